@@ -1,7 +1,7 @@
 package zrtr_pkg;
 
   // Channel tags
-  localparam int NUM_TAGS = 24;
+  localparam int NUM_TAGS = 16;
   localparam int TAG_W = 5;
 
   // Flit and queue entry

@@ -1,0 +1,265 @@
+// Match stage (MA). Each tag requests the outputs it is eligible for, minus those that the
+// pick now in RD could take away from it, and each input ORs its tags' requests. We then look
+// for a permutation of inputs to outputs whose requested pairs cover every contended output,
+// complete it with single-requester outputs, and fall back to a wavefront allocator when no such
+// permutation exists. The extra outputs that RD may also serve are chosen here too and registered
+// with the match, so that neither stage has to derive them at the start of its cycle.
+module zrtr_router_match
+  import zrtr_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   owner,
+  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   eligible,
+  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   reachable,
+  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   credit_two,
+  input  logic [NUM_TAGS-1:0]                  count_two,
+  input  logic [NUM_TAGS-1:0]                  pickable,
+  input  logic [NUM_TAGS-1:0]                  pops_if_picked,
+
+  output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  match_q,
+  output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  extra_q
+);
+
+  localparam int NUM_PERMUTATIONS = 120;
+
+  // Output of input slot k in permutation p, three bits per slot
+  function automatic logic [NUM_PERMUTATIONS-1:0][14:0] permutation_table();
+    logic [NUM_PERMUTATIONS-1:0][14:0] table_value;
+    int index;
+    table_value = '0;
+    index = 0;
+    for (int a = 0; a < 5; a++) begin
+      for (int b = 0; b < 5; b++) begin
+        for (int c = 0; c < 5; c++) begin
+          for (int d = 0; d < 5; d++) begin
+            for (int e = 0; e < 5; e++) begin
+              if (a != b && a != c && a != d && a != e && b != c && b != d && b != e
+                  && c != d && c != e && d != e) begin
+                table_value[index] = {3'(e), 3'(d), 3'(c), 3'(b), 3'(a)};
+                index = index + 1;
+              end
+            end
+          end
+        end
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [NUM_PERMUTATIONS-1:0][14:0] PERMUTATIONS = permutation_table();
+
+  // First set bit at or after the one-hot start position, cyclically
+  function automatic logic [4:0] first_from(input logic [4:0] request, input logic [4:0] start);
+    logic [4:0] grant;
+    logic       blocked;
+    grant = '0;
+    for (int s = 0; s < 5; s++) begin
+      for (int step = 0; step < 5; step++) begin
+        blocked = 1'b0;
+        for (int m = 0; m < step; m++) begin
+          blocked = blocked | request[(s + m) % 5];
+        end
+        grant[(s + step) % 5] = grant[(s + step) % 5] | (start[s] & request[(s + step) % 5] & ~blocked);
+      end
+    end
+    return grant;
+  endfunction
+
+  // OR of all lower bits, in log depth
+  function automatic logic [NUM_PERMUTATIONS-1:0] lower_or(input logic [NUM_PERMUTATIONS-1:0] value);
+    logic [NUM_PERMUTATIONS-1:0] result;
+    result = {value[NUM_PERMUTATIONS-2:0], 1'b0};
+    for (int span = 1; span < NUM_PERMUTATIONS; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
+
+  logic [4:0]                             turn_q;
+  logic [6:0]                             start_q;
+  logic [NUM_PERMUTATIONS-1:0]            start_mask;
+
+  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     tag_request;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    request;
+  logic [NUM_PORTS-1:0]                   contended;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
+  logic [NUM_PERMUTATIONS-1:0]            covering;
+  logic [NUM_PERMUTATIONS-1:0]            covering_late;
+  logic [NUM_PERMUTATIONS-1:0]            chosen;
+  logic                                   found;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    permutation_match;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    single;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    completion;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_request;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_wavefront;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    wavefront_match;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    match;
+  logic [NUM_PORTS-1:0]                   taken;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    extra;
+
+  // Rotating turn and search start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_q <= 5'b00001;
+      start_q <= '0;
+    end else begin
+      turn_q <= {turn_q[3:0], turn_q[4]};
+      start_q <= (start_q == 7'(NUM_PERMUTATIONS - 1)) ? '0 : start_q + 1'b1;
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PERMUTATIONS; p++) begin : g_start_mask
+    assign start_mask[p] = (start_q <= 7'(p));
+  end
+
+  // Tag requests. An output that the current pick may serve is requested only if the tag
+  // stays eligible for it after the pick.
+  for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag_request
+    for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
+      assign tag_request[t][o] = eligible[t][o]
+                                 && (!reachable[t][o] || !pickable[t]
+                                     || (count_two[t] && credit_two[t][o] && pops_if_picked[t]));
+    end
+  end
+
+  // Input requests
+  always_comb begin
+    request = '0;
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        request[i] = request[i] | (owner[t][i] ? tag_request[t] : '0);
+      end
+    end
+  end
+
+  // Contended outputs
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      contended[o] = 1'b0;
+      for (int a = 0; a < NUM_PORTS; a++) begin
+        for (int b = a + 1; b < NUM_PORTS; b++) begin
+          contended[o] = contended[o] | (request[a][o] & request[b][o]);
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_coverable
+    assign coverable[i] = request[i] | ~contended;
+    assign single[i] = request[i] & ~contended;
+  end
+
+  // Permutations covering every contended output
+  for (genvar p = 0; p < NUM_PERMUTATIONS; p++) begin : g_cover
+    assign covering[p] = coverable[0][PERMUTATIONS[p][2:0]]
+                         & coverable[1][PERMUTATIONS[p][5:3]]
+                         & coverable[2][PERMUTATIONS[p][8:6]]
+                         & coverable[3][PERMUTATIONS[p][11:9]]
+                         & coverable[4][PERMUTATIONS[p][14:12]];
+  end
+
+  // First covering permutation at or after the rotating start
+  assign covering_late = covering & start_mask;
+  assign found = |covering;
+  assign chosen = (|covering_late) ? (covering_late & ~lower_or(covering_late))
+                                   : (covering & ~lower_or(covering));
+
+  always_comb begin
+    permutation_match = '0;
+    for (int p = 0; p < NUM_PERMUTATIONS; p++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        permutation_match[i][PERMUTATIONS[p][3*i +: 3]] = permutation_match[i][PERMUTATIONS[p][3*i +: 3]] | chosen[p];
+      end
+    end
+    permutation_match = permutation_match & request;
+  end
+
+  // Single-requester outputs for inputs left free by the permutation
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_completion
+    assign completion[i] = first_from(single[i], turn_q);
+  end
+
+  // Wavefront fallback on inputs relabelled by the turn, diagonal 0 first
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : g_rotate
+    always_comb begin
+      rotated_request[k] = '0;
+      for (int r = 0; r < NUM_PORTS; r++) begin
+        rotated_request[k] = rotated_request[k] | (turn_q[r] ? request[(k + r) % NUM_PORTS] : '0);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [NUM_PORTS-1:0] row_free;
+    logic [NUM_PORTS-1:0] column_free;
+    row_free = '1;
+    column_free = '1;
+    rotated_wavefront = '0;
+    for (int d = 0; d < NUM_PORTS; d++) begin
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        rotated_wavefront[k][(k + d) % NUM_PORTS] = rotated_request[k][(k + d) % NUM_PORTS]
+                                                    & row_free[k] & column_free[(k + d) % NUM_PORTS];
+      end
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        row_free[k] = row_free[k] & ~rotated_wavefront[k][(k + d) % NUM_PORTS];
+        column_free[(k + d) % NUM_PORTS] = column_free[(k + d) % NUM_PORTS]
+                                           & ~rotated_wavefront[k][(k + d) % NUM_PORTS];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_unrotate
+    always_comb begin
+      wavefront_match[i] = '0;
+      for (int r = 0; r < NUM_PORTS; r++) begin
+        wavefront_match[i] = wavefront_match[i] | (turn_q[r] ? rotated_wavefront[(i - r + NUM_PORTS) % NUM_PORTS] : '0);
+      end
+    end
+  end
+
+  // Final match
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_match
+    always_comb begin
+      if (!found) begin
+        match[i] = wavefront_match[i];
+      end else if (|permutation_match[i]) begin
+        match[i] = permutation_match[i];
+      end else begin
+        match[i] = completion[i];
+      end
+    end
+  end
+
+  // Extra outputs: every output left unmatched goes to one of its requesters
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_extra
+    logic [NUM_PORTS-1:0] requesters;
+    logic [NUM_PORTS-1:0] granted;
+
+    always_comb begin
+      taken[o] = 1'b0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        requesters[i] = request[i][o];
+        taken[o] = taken[o] | match[i][o];
+      end
+    end
+
+    assign granted = first_from(requesters, turn_q);
+
+    for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input
+      assign extra[i][o] = granted[i] && !taken[o];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_q <= '0;
+      extra_q <= '0;
+    end else begin
+      match_q <= match;
+      extra_q <= extra;
+    end
+  end
+
+endmodule

@@ -1,0 +1,138 @@
+// Per-tag queue state: region, head, tail, count, owed outputs and discard flag
+module zrtr_router_queue_state
+  import zrtr_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+  input  logic                                      scan_en,
+
+  input  logic [NUM_TAGS-1:0]                       push,
+  input  logic [NUM_TAGS-1:0]                       pop,
+  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]        sent,
+
+  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]        route_mask,
+  input  logic [NUM_TAGS-1:0][COUNT_W-1:0]          route_depth,
+
+  input  logic [NUM_TAGS-1:0]                       region_write,
+  input  logic [QUEUE_ADDR_W-1:0]                   region_base,
+  input  logic [QUEUE_ADDR_W-1:0]                   region_last,
+  input  logic                                      regions_reset,
+  input  logic                                      regions_busy,
+
+  input  logic [NUM_TAGS-1:0]                       discard_set,
+
+  output logic [NUM_TAGS-1:0][QUEUE_ADDR_W-1:0]     head,
+  output logic [NUM_TAGS-1:0][QUEUE_ADDR_W-1:0]     tail,
+  output logic [NUM_TAGS-1:0][COUNT_W-1:0]          count,
+  output logic [NUM_TAGS-1:0][NUM_PORTS-1:0]        owed,
+  output logic [NUM_TAGS-1:0]                       count_one,
+  output logic [NUM_TAGS-1:0]                       count_two,
+  output logic [NUM_TAGS-1:0]                       full,
+  output logic [NUM_TAGS-1:0]                       discard
+);
+
+  for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag
+
+    logic                    region_clk;
+    logic [QUEUE_ADDR_W-1:0] base_q;
+    logic [QUEUE_ADDR_W-1:0] last_q;
+
+    logic                    state_enable;
+    logic                    state_clk;
+    logic [QUEUE_ADDR_W-1:0] head_q;
+    logic [QUEUE_ADDR_W-1:0] tail_q;
+    logic [COUNT_W-1:0]      count_q;
+    logic [NUM_PORTS-1:0]    owed_q;
+    logic                    discard_q;
+
+    logic [QUEUE_ADDR_W-1:0] head_advanced;
+    logic [QUEUE_ADDR_W-1:0] tail_advanced;
+    logic [COUNT_W-1:0]      count_up;
+    logic [COUNT_W-1:0]      count_down;
+
+    // Region bounds, written by the base walk
+    zrtr_icg u_region_icg (
+      .clk         (clk),
+      .enable      (!rst_n || region_write[t]),
+      .test_enable (scan_en),
+      .gated_clk   (region_clk)
+    );
+
+    always_ff @(posedge region_clk) begin
+      if (!rst_n) begin
+        base_q <= '0;
+        last_q <= '0;
+      end else begin
+        base_q <= region_base;
+        last_q <= region_last;
+      end
+    end
+
+    // Pointer candidates
+    assign head_advanced = (head_q == last_q) ? base_q : head_q + 1'b1;
+    assign tail_advanced = (tail_q == last_q) ? base_q : tail_q + 1'b1;
+    assign count_up = count_q + 1'b1;
+    assign count_down = count_q - 1'b1;
+
+    // Queue pointers and owed outputs
+    assign state_enable = !rst_n || push[t] || pop[t] || (|sent[t]) || regions_reset;
+
+    zrtr_icg u_state_icg (
+      .clk         (clk),
+      .enable      (state_enable),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (!rst_n) begin
+        head_q <= '0;
+        tail_q <= '0;
+        count_q <= '0;
+        owed_q <= '0;
+      end else if (regions_reset) begin
+        head_q <= base_q;
+        tail_q <= base_q;
+        count_q <= '0;
+        owed_q <= route_mask[t];
+      end else begin
+        if (pop[t]) begin
+          head_q <= head_advanced;
+        end
+        if (push[t]) begin
+          tail_q <= tail_advanced;
+        end
+        if (push[t] && !pop[t]) begin
+          count_q <= count_up;
+        end else if (pop[t] && !push[t]) begin
+          count_q <= count_down;
+        end
+        if (pop[t]) begin
+          owed_q <= route_mask[t];
+        end else begin
+          owed_q <= owed_q & ~sent[t];
+        end
+      end
+    end
+
+    // Discard flag stays set until the queue has drained
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        discard_q <= 1'b0;
+      end else begin
+        discard_q <= discard_set[t] || (discard_q && (count_one[t] || push[t]));
+      end
+    end
+
+    assign head[t] = head_q;
+    assign tail[t] = tail_q;
+    assign count[t] = count_q;
+    assign owed[t] = owed_q;
+    assign count_one[t] = |count_q;
+    assign count_two[t] = |count_q[COUNT_W-1:1];
+    assign full[t] = regions_busy || (count_q >= route_depth[t]);
+    assign discard[t] = discard_q;
+
+  end
+
+endmodule
