@@ -1,0 +1,20 @@
+# Asynchronous resets and the APB crossing of zrtr_cluster
+
+# Resets
+# rst_n and apb_presetn are asynchronous and reach only the flops of the
+# reset synchronizers, which release them in their own clock. Their wires
+# are held within one core period, and removal is not checked because the
+# release is resynchronized.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+
+# APB crossing
+# Only the req and ack synchronizers and the held address, data and
+# response registers cross between clk and apb_pclk. The held registers
+# are stable while req or ack is up, so one core period bounds the skew
+# between them and the synchronized handshake. The clocks are unrelated,
+# so their tree latencies and the hold check mean nothing here.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]

@@ -1,0 +1,65 @@
+# zrtr_router, functional mode (times in ps, loads in fF)
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The queue SRAM has a single timing view for every corner, so its
+# delays get 10% each way instead of the 5% of the standard cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Scan enable held low in functional mode, so the scan muxes pass
+# functional data and the clock gates follow their own enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+source [file join [file dirname [info script]] port_drivers.tcl]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs {direction == input}
+set outputs {direction == output}
+
+# North and south links: 650 ps at the cluster pin plus 30 ps for the
+# strip buffer and wire, which leaves 320 ps inside.
+set_input_delay {*}$outside -max 680 [get_ports -filter $inputs {n_* s_*}]
+set_input_delay {*}$outside -min 0 [get_ports -filter $inputs {n_* s_*}]
+set_output_delay {*}$outside -max 680 [get_ports -filter $outputs {n_* s_*}]
+set_output_delay {*}$outside -min 0 [get_ports -filter $outputs {n_* s_*}]
+
+# East and west links: 400 ps inside each router leaves 200 ps for the
+# 12 um channel, or for the top's buffer behind a 400 ps cluster edge.
+set_input_delay {*}$outside -max 600 [get_ports -filter $inputs {e_* w_*}]
+set_input_delay {*}$outside -min 0 [get_ports -filter $inputs {e_* w_*}]
+set_output_delay {*}$outside -max 600 [get_ports -filter $outputs {e_* w_*}]
+set_output_delay {*}$outside -min 0 [get_ports -filter $outputs {e_* w_*}]
+
+# Core ports: 450 ps at the cluster pin plus 170 ps for the top row's
+# 100 um crossing on M7 from the south strip buffers.
+set_input_delay {*}$outside -max 620 [get_ports -filter $inputs core_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter $inputs core_*]
+set_output_delay {*}$outside -max 620 [get_ports -filter $outputs core_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter $outputs core_*]
+
+# Configuration, from and to the pipeline registers in the channels
+set_input_delay {*}$outside -max 500 [get_ports -filter $inputs cfg_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter $inputs cfg_*]
+set_output_delay {*}$outside -max 500 [get_ports -filter $outputs cfg_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter $outputs cfg_*]
+
+# Reset, already synchronous from the top's reset pipeline
+set_input_delay {*}$outside -max 500 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
