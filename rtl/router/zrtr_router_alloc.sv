@@ -125,7 +125,7 @@ module zrtr_router_alloc
     end
 
     assign reachable[t] = matched_output[t] | extra_output[t];
-    assign eligible[t] = (count_one[t] && enable && !discard[t]) ? (owed[t] & credit_one[t]) : '0;
+    assign eligible[t] = (count_one[t] && !discard[t]) ? (owed[t] & credit_one[t]) : '0;
     assign pickable[t] = |(eligible[t] & matched_output[t]);
     assign send_if_picked[t] = matched_output[t] | (extra_output[t] & owed[t] & credit_one[t]);
     assign pops_if_picked[t] = ~|(owed[t] & ~send_if_picked[t]);
@@ -147,6 +147,7 @@ module zrtr_router_alloc
   zrtr_router_match u_match (
     .clk            (clk),
     .rst_n          (rst_n),
+    .enable         (enable),
     .owner          (owner),
     .eligible       (eligible),
     .reachable      (reachable),
@@ -164,7 +165,7 @@ module zrtr_router_alloc
     logic [NUM_TAGS-1:0] drain;
 
     for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag
-      assign candidate[t] = pickable[t] && owner[t][i];
+      assign candidate[t] = pickable[t] && owner[t][i] && enable;
       assign drain[t] = drainable[t] && owner[t][i];
     end
 

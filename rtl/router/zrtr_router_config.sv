@@ -86,7 +86,11 @@ module zrtr_router_config
   logic                    full_drop_q;
   logic [15:0]             drop_count_q;
   logic [2:0]              drops;
-  logic [16:0]             drop_sum;
+  logic [3:0]              drop_low;
+  logic [12:0]             drop_high;
+  logic [12:0]             drop_high_next;
+  logic                    drop_saturate;
+  logic [15:0]             drop_sum;
   logic [15:0]             drop_base;
 
   // Request capture
@@ -176,6 +180,7 @@ module zrtr_router_config
     logic [2:0] input_q;
     logic [4:0] mask_q;
     logic [7:0] depth_q;
+    logic [NUM_PORTS-1:0] owner_q;
 
     zrtr_icg u_icg (
       .clk         (clk),
@@ -189,16 +194,19 @@ module zrtr_router_config
         input_q <= 3'd7;
         mask_q <= '0;
         depth_q <= '0;
+        owner_q <= '0;
       end else begin
         input_q <= request_data_q[2:0];
         mask_q <= request_data_q[12:8];
         depth_q <= request_data_q[23:16];
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          owner_q[i] <= (request_data_q[2:0] == 3'(i));
+        end
       end
     end
 
-    for (genvar i = 0; i < NUM_PORTS; i++) begin : g_owner
-      assign owner[t][i] = (input_q == 3'(i));
-    end
+    // Decoded owner kept in its own flops, since it feeds every tag request
+    assign owner[t] = owner_q;
 
     assign route_input[t] = input_q;
     assign route_mask[t] = mask_q;
@@ -253,7 +261,13 @@ module zrtr_router_config
   assign drops = 3'(tag_drop[0] | full_drop[0]) + 3'(tag_drop[1] | full_drop[1]) + 3'(tag_drop[2] | full_drop[2])
                  + 3'(tag_drop[3] | full_drop[3]) + 3'(tag_drop[4] | full_drop[4]);
   assign drop_base = errors_clear ? '0 : drop_count_q;
-  assign drop_sum = {1'b0, drop_base} + 17'(drops);
+
+  // Carry select on the upper bits keeps the late drop inputs off the long carry chain
+  assign drop_low = {1'b0, drop_base[2:0]} + {1'b0, drops};
+  assign drop_high = drop_base[15:3];
+  assign drop_high_next = drop_high + 1'b1;
+  assign drop_saturate = drop_low[3] && (&drop_high);
+  assign drop_sum = drop_low[3] ? {drop_high_next, drop_low[2:0]} : {drop_high, drop_low[2:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,7 +278,7 @@ module zrtr_router_config
     end else begin
       tag_drop_q <= (tag_drop_q && !errors_clear) || (|tag_drop);
       full_drop_q <= (full_drop_q && !errors_clear) || (|full_drop);
-      drop_count_q <= drop_sum[16] ? 16'hffff : drop_sum[15:0];
+      drop_count_q <= drop_saturate ? 16'hffff : drop_sum;
       error_q <= (tag_drop_q && !errors_clear) || (|tag_drop) || (full_drop_q && !errors_clear) || (|full_drop);
     end
   end

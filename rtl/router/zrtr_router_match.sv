@@ -9,6 +9,7 @@ module zrtr_router_match
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 enable,
 
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   owner,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   eligible,
@@ -81,6 +82,7 @@ module zrtr_router_match
   logic [6:0]                             start_q;
   logic [NUM_PERMUTATIONS-1:0]            start_mask;
 
+  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     owner_enabled;
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     tag_request;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    request;
   logic [NUM_PORTS-1:0]                   contended;
@@ -95,8 +97,10 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_request;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_wavefront;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    wavefront_match;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    cover_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    match;
   logic [NUM_PORTS-1:0]                   taken;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    wavefront_extra;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    extra;
 
   // Rotating turn and search start
@@ -124,12 +128,15 @@ module zrtr_router_match
     end
   end
 
-  // Input requests
+  // Input requests. The enable is folded into the owner term, since eligibility leaves it out
+  // to keep it off this path.
+  assign owner_enabled = enable ? owner : '0;
+
   always_comb begin
     request = '0;
     for (int t = 0; t < NUM_TAGS; t++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        request[i] = request[i] | (owner[t][i] ? tag_request[t] : '0);
+        request[i] = request[i] | (owner_enabled[t][i] ? tag_request[t] : '0);
       end
     end
   end
@@ -221,18 +228,13 @@ module zrtr_router_match
 
   // Final match
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_match
-    always_comb begin
-      if (!found) begin
-        match[i] = wavefront_match[i];
-      end else if (|permutation_match[i]) begin
-        match[i] = permutation_match[i];
-      end else begin
-        match[i] = completion[i];
-      end
-    end
+    assign cover_match[i] = (|permutation_match[i]) ? permutation_match[i] : completion[i];
+    assign match[i] = found ? cover_match[i] : wavefront_match[i];
   end
 
-  // Extra outputs: every output left unmatched goes to one of its requesters
+  // Extra outputs: every output left unmatched goes to one of its requesters. With a cover,
+  // every contended output is matched and a single-requester output can only be taken by its
+  // own requester, so the extras are the unmatched single pairs and need no column OR.
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_extra
     logic [NUM_PORTS-1:0] requesters;
     logic [NUM_PORTS-1:0] granted;
@@ -241,14 +243,15 @@ module zrtr_router_match
       taken[o] = 1'b0;
       for (int i = 0; i < NUM_PORTS; i++) begin
         requesters[i] = request[i][o];
-        taken[o] = taken[o] | match[i][o];
+        taken[o] = taken[o] | wavefront_match[i][o];
       end
     end
 
     assign granted = first_from(requesters, turn_q);
 
     for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input
-      assign extra[i][o] = granted[i] && !taken[o];
+      assign wavefront_extra[i][o] = granted[i] && !taken[o];
+      assign extra[i][o] = found ? (single[i][o] && !cover_match[i][o]) : wavefront_extra[i][o];
     end
   end
 
