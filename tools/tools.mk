@@ -1,0 +1,23 @@
+# Tool commands, for every make fragment of the project
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# Every synthesis and layout run takes the same thread count, so runs repeat
+THREADS := 8
+
+# Synthesis by tools/synth.tcl, which reads its design, sources, libraries
+# and constraints from the environment (SYNTH_* and THREADS)
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Layout scripts are plain OpenROAD Tcl
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Four-state simulation, and Verilator builds through the simulator
+SIM_RUN = $(SIM) sim
+SIM_VERILATE = $(SIM) verilate
+
+# Equivalence by job file
+EQUIV_RUN = $(EQUIV) --config
