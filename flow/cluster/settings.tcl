@@ -1,0 +1,45 @@
+# Cluster top settings, by stage
+
+# Floorplan
+set router_master zrtr_router
+set west_strip 20.0
+set east_strip 6.0
+set north_strip 6.0
+set south_strip 10.0
+set channel_width 12.0
+set router_grid_x 0.432
+set router_grid_y 2.16
+set router_halo 0.54
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_avoidance 2.0
+set pins_north {mesh_n*}
+set pins_south {mesh_s* core*}
+set pins_east {mesh_e*}
+set pins_west {mesh_w* apb_* clk rst_n scan_*}
+
+# Power grid
+set rail_strap_width 0.12
+set rail_strap_spacing 0.072
+set rail_strap_pitch 2.976
+set mesh_strap_width 1.6
+set mesh_strap_spacing 1.6
+set mesh_strap_pitch 10.8
+set supply_pin_layer M9
+
+# Scan: chains of one clock domain each, as {clock chain_index}
+set scan_chains {{clk 16} {apb_pclk 17}}
+set scan_band_height 20.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set place_density 0.5

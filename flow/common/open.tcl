@@ -1,0 +1,64 @@
+# Kit views and the level's constraints, shared by every layout stage
+
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+
+# Open a stage database, or link the netlist for the first stage
+proc open_stage {name} {
+  if {$name eq "netlist"} {
+    read_verilog $::env(BUILD_DIR)/1_synth.v
+    link_design $::env(DESIGN)
+  } else {
+    read_db $::env(BUILD_DIR)/$name.odb
+  }
+  set_dont_use $::env(DONT_USE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Every query in the SDC must find something, so a stale name fails the run
+proc read_constraints {sdc} {
+  set ::unmatched_queries {}
+  foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $query flow_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [flow_QUERY {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend ::unmatched_queries "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  read_sdc $sdc
+  foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $query {}
+    rename flow_$query $query
+  }
+  foreach line $::unmatched_queries {
+    puts "Constraint matches nothing: $line"
+  }
+  return [llength $::unmatched_queries]
+}
+
+# Share of standard cells by threshold flavour (cell name suffix)
+proc report_threshold_mix {} {
+  set counts [dict create]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+      continue
+    }
+    dict incr counts $flavour
+    incr total
+  }
+  dict for {flavour count} $counts {
+    puts [format "Threshold %s: %d cells, %.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+  }
+}

@@ -1,0 +1,24 @@
+# Router global placement, with the scan chains stitched between two passes
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/common/open.tcl
+source $flow_dir/router/settings.tcl
+open_stage 2_floorplan
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# First pass for wire length, to give the chains their order
+global_placement -density $place_density
+source $flow_dir/common/scan_stitch.tcl
+
+# Port buffers, which also root the scan enable tree
+buffer_ports
+
+# Timing-driven pass on the stitched netlist
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(BUILD_DIR)/3_1_global.odb
+write_def $::env(BUILD_DIR)/3_1_global.def
