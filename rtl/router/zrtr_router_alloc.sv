@@ -58,7 +58,6 @@ module zrtr_router_alloc
 
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     matched_output;
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     extra_output;
-  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     reachable;
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     eligible;
   logic [NUM_TAGS-1:0]                    pickable;
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     send_if_picked;
@@ -124,7 +123,6 @@ module zrtr_router_alloc
       end
     end
 
-    assign reachable[t] = matched_output[t] | extra_output[t];
     assign eligible[t] = (count_one[t] && !discard[t]) ? (owed[t] & credit_one[t]) : '0;
     assign pickable[t] = |(eligible[t] & matched_output[t]);
     assign send_if_picked[t] = matched_output[t] | (extra_output[t] & owed[t] & credit_one[t]);
@@ -150,11 +148,10 @@ module zrtr_router_alloc
     .enable         (enable),
     .owner          (owner),
     .eligible       (eligible),
-    .reachable      (reachable),
+    .owed           (owed),
+    .credit_one     (credit_one),
     .credit_two     (credit_two),
     .count_two      (count_two),
-    .pickable       (pickable),
-    .pops_if_picked (pops_if_picked),
     .match_q        (match_q),
     .extra_q        (extra_q)
   );

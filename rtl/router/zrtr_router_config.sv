@@ -128,7 +128,7 @@ module zrtr_router_config
 
   assign route_hit = (request_address_q[11:10] == 2'd0) && (index < 8'(NUM_TAGS));
   assign credit_hit = (request_address_q[11:10] == 2'd1) && (output_index < 3'(NUM_PORTS))
-                      && (tag < TAG_W'(NUM_TAGS));
+                      && ({1'b0, tag} < (TAG_W + 1)'(NUM_TAGS));
   assign status_hit = (request_address_q[11:2] == 10'h200);
   assign errors_hit = (request_address_q[11:2] == 10'h201);
   assign discard_hit = (request_address_q[11:2] == 10'h202);
@@ -152,7 +152,7 @@ module zrtr_router_config
       if (credit_hit && (request_data_q[7:0] > MAX_DEPTH)) begin
         refused = 1'b1;
       end
-      if (discard_hit && (enable || (request_data_q[4:0] >= TAG_W'(NUM_TAGS)))) begin
+      if (discard_hit && (enable || ({1'b0, request_data_q[4:0]} >= (TAG_W + 1)'(NUM_TAGS)))) begin
         refused = 1'b1;
       end
     end

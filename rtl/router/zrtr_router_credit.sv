@@ -58,43 +58,24 @@ module zrtr_router_credit
     for (genvar o = 0; o < NUM_PORTS; o++) begin : g_counter
 
       logic [COUNT_W-1:0] credit_q;
-      logic [COUNT_W-1:0] credit_up;
-      logic [COUNT_W-1:0] credit_down;
-      logic               refill_only;
-      logic               spend_only;
-      logic               credit_one_q;
-      logic               credit_two_q;
+      logic [COUNT_W-1:0] credit_step;
 
-      assign credit_up = credit_q + 1'b1;
-      assign credit_down = credit_q - 1'b1;
+      // Plus one on a refill, minus one on a spend
+      assign credit_step = credit_q + {{(COUNT_W-1){spend[t][o]}}, 1'b1};
 
-      assign refill_only = refill[o] && !spend[t][o];
-      assign spend_only = spend[t][o] && !refill[o];
-
-      // Flags beside the counter, from the next value
       always_ff @(posedge tag_clk) begin
         if (!rst_n) begin
           credit_q <= '0;
-          credit_one_q <= 1'b0;
-          credit_two_q <= 1'b0;
         end else if (overwrite[o]) begin
           credit_q <= write_value;
-          credit_one_q <= |write_value;
-          credit_two_q <= |write_value[COUNT_W-1:1];
-        end else if (refill_only) begin
-          credit_q <= credit_up;
-          credit_one_q <= 1'b1;
-          credit_two_q <= credit_one_q;
-        end else if (spend_only) begin
-          credit_q <= credit_down;
-          credit_one_q <= credit_two_q;
-          credit_two_q <= (|credit_q[COUNT_W-1:2]) || (&credit_q[1:0]);
+        end else if (refill[o] != spend[t][o]) begin
+          credit_q <= credit_step;
         end
       end
 
       assign credit[t][o] = credit_q;
-      assign credit_one[t][o] = credit_one_q;
-      assign credit_two[t][o] = credit_two_q;
+      assign credit_one[t][o] = |credit_q;
+      assign credit_two[t][o] = |credit_q[COUNT_W-1:1];
 
     end
 

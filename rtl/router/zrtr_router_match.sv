@@ -13,17 +13,17 @@ module zrtr_router_match
 
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   owner,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   eligible,
-  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   reachable,
+  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   owed,
+  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   credit_one,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   credit_two,
   input  logic [NUM_TAGS-1:0]                  count_two,
-  input  logic [NUM_TAGS-1:0]                  pickable,
-  input  logic [NUM_TAGS-1:0]                  pops_if_picked,
 
   output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  match_q,
   output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  extra_q
 );
 
   localparam int NUM_PERMUTATIONS = 120;
+  localparam int BLOCK_SIZE = 24;
 
   // Output of input slot k in permutation p, three bits per slot
   function automatic logic [NUM_PERMUTATIONS-1:0][14:0] permutation_table();
@@ -69,27 +69,36 @@ module zrtr_router_match
   endfunction
 
   // OR of all lower bits, in log depth
-  function automatic logic [NUM_PERMUTATIONS-1:0] lower_or(input logic [NUM_PERMUTATIONS-1:0] value);
-    logic [NUM_PERMUTATIONS-1:0] result;
-    result = {value[NUM_PERMUTATIONS-2:0], 1'b0};
-    for (int span = 1; span < NUM_PERMUTATIONS; span = span * 2) begin
+  function automatic logic [BLOCK_SIZE-1:0] lower_or(input logic [BLOCK_SIZE-1:0] value);
+    logic [BLOCK_SIZE-1:0] result;
+    result = {value[BLOCK_SIZE-2:0], 1'b0};
+    for (int span = 1; span < BLOCK_SIZE; span = span * 2) begin
       result = result | (result << span);
     end
     return result;
   endfunction
 
   logic [4:0]                             turn_q;
-  logic [6:0]                             start_q;
-  logic [NUM_PERMUTATIONS-1:0]            start_mask;
+  logic [NUM_PORTS-1:0]                   block_q;
+  logic [BLOCK_SIZE-1:0]                  offset_mask_q;
 
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     owner_enabled;
-  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     tag_request;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    reachable;
+  logic [NUM_PORTS-1:0][NUM_TAGS-1:0][NUM_PORTS-1:0] tag_request;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    request;
   logic [NUM_PORTS-1:0]                   contended;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
   logic [NUM_PERMUTATIONS-1:0]            covering;
-  logic [NUM_PERMUTATIONS-1:0]            covering_late;
-  logic [NUM_PERMUTATIONS-1:0]            chosen;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_cover;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_late;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_cover;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_late;
+  logic [NUM_PORTS-1:0]                   any_cover;
+  logic [NUM_PORTS-1:0]                   any_late;
+  logic                                   late_found;
+  logic [NUM_PORTS-1:0]                   next_block;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_cover;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_late;
   logic                                   found;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    permutation_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    single;
@@ -103,28 +112,44 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    wavefront_extra;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    extra;
 
-  // Rotating turn and search start
+  // Rotating turn and search start. The start walks the 120 permutations in five blocks of 24
+  // (block b holds the permutations that give input 0 output b), as a one-hot block and a mask
+  // of the positions at or after the start inside the block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= 5'b00001;
-      start_q <= '0;
+      block_q <= 5'b00001;
+      offset_mask_q <= '1;
     end else begin
       turn_q <= {turn_q[3:0], turn_q[4]};
-      start_q <= (start_q == 7'(NUM_PERMUTATIONS - 1)) ? '0 : start_q + 1'b1;
+      if (offset_mask_q[BLOCK_SIZE-2]) begin
+        offset_mask_q <= {offset_mask_q[BLOCK_SIZE-2:0], 1'b0};
+      end else begin
+        block_q <= {block_q[3:0], block_q[4]};
+        offset_mask_q <= '1;
+      end
     end
   end
 
-  for (genvar p = 0; p < NUM_PERMUTATIONS; p++) begin : g_start_mask
-    assign start_mask[p] = (start_q <= 7'(p));
-  end
+  // Tag requests, worked out once per input from that input's own match and extras. Only the
+  // copy for the owning input is used, which keeps the per-tag owner select of the match off
+  // this path. An output that the current pick may serve is requested only if the tag stays
+  // eligible for it after the pick.
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input_request
+    assign reachable[i] = match_q[i] | extra_q[i];
 
-  // Tag requests. An output that the current pick may serve is requested only if the tag
-  // stays eligible for it after the pick.
-  for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag_request
-    for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
-      assign tag_request[t][o] = eligible[t][o]
-                                 && (!reachable[t][o] || !pickable[t]
-                                     || (count_two[t] && credit_two[t][o] && pops_if_picked[t]));
+    for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag
+      logic pickable;
+      logic pops_if_picked;
+
+      assign pickable = |(eligible[t] & match_q[i]);
+      assign pops_if_picked = &(~owed[t] | match_q[i] | (extra_q[i] & credit_one[t]));
+
+      for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
+        assign tag_request[i][t][o] = eligible[t][o]
+                                      && (!reachable[i][o] || !pickable
+                                          || (count_two[t] && credit_two[t][o] && pops_if_picked));
+      end
     end
   end
 
@@ -136,7 +161,7 @@ module zrtr_router_match
     request = '0;
     for (int t = 0; t < NUM_TAGS; t++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        request[i] = request[i] | (owner_enabled[t][i] ? tag_request[t] : '0);
+        request[i] = request[i] | (owner_enabled[t][i] ? tag_request[i][t] : '0);
       end
     end
   end
@@ -167,17 +192,42 @@ module zrtr_router_match
                          & coverable[4][PERMUTATIONS[p][14:12]];
   end
 
-  // First covering permutation at or after the rotating start
-  assign covering_late = covering & start_mask;
-  assign found = |covering;
-  assign chosen = (|covering_late) ? (covering_late & ~lower_or(covering_late))
-                                   : (covering & ~lower_or(covering));
+  // First covering permutation at or after the rotating start. Each block finds its first
+  // covering permutation and its first one at or after the start offset in parallel, and a
+  // small rotating pick over the blocks then selects one of them. The order is the same as a
+  // single search over all 120 from the start: the start block from the offset on, the
+  // following blocks, and the start block below the offset last.
+  for (genvar b = 0; b < NUM_PORTS; b++) begin : g_block
+    assign block_cover[b] = covering[BLOCK_SIZE*b +: BLOCK_SIZE];
+    assign block_late[b] = block_cover[b] & offset_mask_q;
+    assign first_cover[b] = block_cover[b] & ~lower_or(block_cover[b]);
+    assign first_late[b] = block_late[b] & ~lower_or(block_late[b]);
+    assign any_cover[b] = |block_cover[b];
+    assign any_late[b] = |block_late[b];
+
+    always_comb begin
+      block_match_cover[b] = '0;
+      block_match_late[b] = '0;
+      for (int q = 0; q < BLOCK_SIZE; q++) begin
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          block_match_cover[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_cover[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_cover[b][q];
+          block_match_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_late[b][q];
+        end
+      end
+    end
+  end
+
+  assign found = |any_cover;
+  assign late_found = |(any_late & block_q);
+  assign next_block = first_from(any_cover, {block_q[3:0], block_q[4]});
 
   always_comb begin
     permutation_match = '0;
-    for (int p = 0; p < NUM_PERMUTATIONS; p++) begin
+    for (int b = 0; b < NUM_PORTS; b++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        permutation_match[i][PERMUTATIONS[p][3*i +: 3]] = permutation_match[i][PERMUTATIONS[p][3*i +: 3]] | chosen[p];
+        permutation_match[i] = permutation_match[i]
+                               | (block_q[b] ? block_match_late[b][i] : '0)
+                               | ((next_block[b] && !late_found) ? block_match_cover[b][i] : '0);
       end
     end
     permutation_match = permutation_match & request;

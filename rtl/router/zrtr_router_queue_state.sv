@@ -43,19 +43,15 @@ module zrtr_router_queue_state
     logic [QUEUE_ADDR_W-1:0] tail_q;
     logic [COUNT_W-1:0]      count_q;
     logic [NUM_PORTS-1:0]    owed_q;
-    logic                    count_one_q;
-    logic                    count_two_q;
     logic                    full_q;
     logic                    discard_q;
 
     logic [QUEUE_ADDR_W-1:0] head_advanced;
     logic [QUEUE_ADDR_W-1:0] tail_advanced;
     logic [COUNT_W-1:0]      count_up;
-    logic [COUNT_W-1:0]      count_down;
+    logic [COUNT_W-1:0]      count_step;
     logic                    grow;
     logic                    shrink;
-    logic                    steady;
-    logic [COUNT_W-1:0]      count_next;
 
     // Region bounds, written by the base walk
     zrtr_icg u_region_icg (
@@ -79,7 +75,6 @@ module zrtr_router_queue_state
     assign head_advanced = (head_q == last_q) ? base_q : head_q + 1'b1;
     assign tail_advanced = (tail_q == last_q) ? base_q : tail_q + 1'b1;
     assign count_up = count_q + 1'b1;
-    assign count_down = count_q - 1'b1;
 
     // Queue pointers and owed outputs
     assign state_enable = !rst_n || push[t] || pop[t] || (|sent[t]) || regions_reset;
@@ -91,32 +86,25 @@ module zrtr_router_queue_state
       .gated_clk   (state_clk)
     );
 
-    // Count update with push and pop as late selects
+    // Count plus one on a push, minus one on a pop
     assign grow = push[t] && !pop[t];
     assign shrink = pop[t] && !push[t];
-    assign steady = !(grow || shrink);
-    assign count_next = ({COUNT_W{grow}} & count_up) | ({COUNT_W{shrink}} & count_down) | ({COUNT_W{steady}} & count_q);
+    assign count_step = count_q + {{(COUNT_W-1){pop[t]}}, 1'b1};
 
-    // The count flags are kept in registers beside the count, so that MA and RD read them
-    // straight from flops. full_q relies on count never exceeding the depth, which holds
-    // because the depth only changes while the router is empty and the walk then clears
-    // every count.
+    // full_q relies on count never exceeding the depth, which holds because the depth only
+    // changes while the router is empty and the walk then clears every count.
     always_ff @(posedge state_clk) begin
       if (!rst_n) begin
         head_q <= '0;
         tail_q <= '0;
         count_q <= '0;
         owed_q <= '0;
-        count_one_q <= 1'b0;
-        count_two_q <= 1'b0;
         full_q <= 1'b1;
       end else if (regions_reset) begin
         head_q <= base_q;
         tail_q <= base_q;
         count_q <= '0;
         owed_q <= route_mask[t];
-        count_one_q <= 1'b0;
-        count_two_q <= 1'b0;
         full_q <= (route_depth[t] == '0);
       end else begin
         if (pop[t]) begin
@@ -125,14 +113,12 @@ module zrtr_router_queue_state
         if (push[t]) begin
           tail_q <= tail_advanced;
         end
-        count_q <= count_next;
+        if (grow || shrink) begin
+          count_q <= count_step;
+        end
         if (grow) begin
-          count_one_q <= 1'b1;
-          count_two_q <= count_one_q;
           full_q <= (count_up == route_depth[t]);
         end else if (shrink) begin
-          count_one_q <= count_two_q;
-          count_two_q <= (|count_q[COUNT_W-1:2]) || (&count_q[1:0]);
           full_q <= 1'b0;
         end
         if (pop[t]) begin
@@ -156,8 +142,8 @@ module zrtr_router_queue_state
     assign tail[t] = tail_q;
     assign count[t] = count_q;
     assign owed[t] = owed_q;
-    assign count_one[t] = count_one_q;
-    assign count_two[t] = count_two_q;
+    assign count_one[t] = |count_q;
+    assign count_two[t] = |count_q[COUNT_W-1:1];
     assign full[t] = regions_busy || full_q;
     assign discard[t] = discard_q;
 
