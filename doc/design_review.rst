@@ -1,0 +1,171 @@
+=========================
+Zermatt-RTR design review
+=========================
+
+The cluster plan was reviewed before design work by reviewers who had only
+the hand-off sheet and the plan. R1 to R11 are the faults they showed, each
+with its failing case, and the plan was fixed accordingly. C1 to C4 are
+further failing cases in the fixed plan, whose fixes are part of the
+specification. Coverage marked "planned" has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Single-pass separable allocation with N holding tags for E and S, W
+       holding tags for E and S, and core holding a tag for S, all backlogged.
+       The picks repeat every three cycles and E carries two flits in three,
+       although a full match exists in every cycle.
+     - serious
+     - MA matches inputs to outputs over a request matrix per input and
+       output, and the match is maximal. A multicast head also takes free
+       outputs it owes.
+     - planned: allocation pipeline model; ``test=workload`` (contended
+       output rate 1.0); ``test=directed`` (this case)
+   * - R2
+     - The allocation loop (24-way pick, 5-way grant, credit update) takes
+       0.85 to 1.05 ns of LVT cells at SS plus 50 to 60 ps of wire, against
+       about 920 ps available.
+     - serious
+     - Allocation is split over MA and RD. The router takes 5 cycles, which
+       gives 20 of 21 cycles west to east and 10 of 11 north to south, and no
+       further stage is allowed on the mesh paths.
+     - planned: first synthesis of MA and RD alone at SS; router setup timing
+       at SS in sign-off; ``test=latency``
+   * - R3
+     - A two-cycle allocator sends a stale flit. Tag X holds one flit for E,
+       is picked in cycle k, popped in k+1 and picked again in k+1 from the
+       old count, and the count underflows.
+     - serious
+     - MA withholds every request that the pick now in RD could make stale
+       (as changed by C4). RD re-checks each pick, and a stale pick becomes
+       an empty cycle.
+     - planned: allocation pipeline model; ``test=directed`` (this case);
+       duplicate check of the scoreboard in ``test=random``
+   * - R4
+     - Credits granted in-band at enable. Cluster B alone is disabled and
+       enabled again, its counters toward A clear and tag 9 hangs, while A's
+       counter for tag 7 grows to 16 for an 8-entry queue. Cores have no
+       enable at all.
+     - serious
+     - No in-band grant. Software writes every counter while the fabric is
+       quiet, and only traffic changes it afterwards. The link format is
+       unchanged.
+     - planned: credit protocol model; ``test=config`` (one router
+       reconfigured while its neighbours keep their counters)
+   * - R5
+     - Queue pointers survive a change of depth. Tag 3 shrinks from 32 to 16
+       entries with head and tail at 52, and its next flit is written at 52,
+       inside tag 4's new region.
+     - serious
+     - Route table writes are taken only while disabled and empty. Each write
+       recomputes the bases and resets every queue before it answers.
+     - planned: ``test=config`` (depths shrunk and grown, data checked per
+       tag)
+   * - R6
+     - An APB write raises its request at 0 ns while ``rst_n`` is low from 3
+       to 7 ns. The core half resets, performs the write again at 14 ns and
+       the APB side returns an error at 20 ns. A leftover acknowledge then
+       ends the next read early.
+     - serious
+     - The core half of the crossing is reset by ``apb_presetn`` synchronized
+       to ``clk`` and answers every request, with an error when the core
+       logic is or goes into reset. The APB half never abandons a request.
+       The window around each ``rst_n`` edge where either outcome is allowed
+       is specified.
+     - planned: ``test=reset_transfer``; ``test=reset_core`` (access in the
+       first cycle after the reset)
+   * - R7
+     - Registers behind clock gates that stay shut during reset (enable,
+       route table, queue pointers) keep their old values after a reset in
+       mid-traffic.
+     - moderate
+     - Every clock gate's enable includes the reset.
+     - planned: register check against reset values after a mid-traffic
+       reset in ``test=reset_core``; four-state reset simulation
+   * - R8
+     - Turned SRAMs. R90 puts the M4 pins on a horizontal edge and the M4
+       rails parallel to the M5 straps, so 24 of 40 macros miss the grid.
+     - moderate
+     - Every SRAM upright (R0 or MY), with the N, S and core SRAMs in the
+       north and south bands beside the centre column.
+     - planned: floorplan check in CI (macro orientation); sign-off macro and
+       power grid checks
+   * - R9
+     - The top's IR share is missed at a 50 um bump pitch. 1.3% at
+       1.6 W/mm\ :sup:`2` scales to 1.5% on average and 2.0% over a router at
+       1.9 and 2.5 W/mm\ :sup:`2`.
+     - moderate
+     - Bumps on a 40 um pitch for each rail, with feed points spread over
+       each pad. The 2% limit is shared as 0.4% in a router and 1.6% in the
+       top.
+     - planned: sign-off IR drop at router and cluster level
+   * - R10
+     - The credit loop of about 10 cycles leaves no margin with small queues.
+       32 tags on one input get 4 entries each, and two tags sharing an
+       output 8.
+     - moderate
+     - The specification derives the loop (9 cycles) and the depth rule, and
+       the workload sets its depths by them.
+     - planned: loop measurement in the reference model;
+       ``test=workload``
+   * - R11
+     - Inputs N and W each hold tags for E, S and core, so three flits a
+       cycle are asked of two read ports and one contended output must idle.
+     - moderate
+     - The specification states the condition (k contended outputs need k
+       inputs that can feed them in the same cycle), and the workload stays
+       inside it.
+     - planned: ``test=workload``
+   * - C1
+     - Input N's head is matched to E and input W's head to S, and both heads
+       also owe the core output, which no input is matched to. Both send to
+       it in the same cycle, so the core output gets two flits at once.
+     - serious
+     - Each unmatched output is given to at most one of the inputs that
+       request it, with rotating priority, from the registered match and
+       requests.
+     - planned: allocation pipeline model; ``test=directed`` (this case);
+       ``test=random`` with heavy multicast (seed 2)
+   * - C2
+     - Cluster B is reset alone. A's counters toward B can only be rewritten
+       while A is disabled and empty, but a disabled router cannot empty its
+       queues, so the counters can never be rewritten.
+     - serious
+     - A DISCARD register pops a tag's queue while disabled and returns its
+       credits. The integration notes give the recovery sequence.
+     - planned: credit protocol model; ``test=config`` (recovery with
+       DISCARD)
+   * - C3
+     - N requests W and core, S requests E and core, core requests W and E.
+       The match N to W and S to E is maximal, yet the core output, wanted by
+       two inputs, stays idle.
+     - serious
+     - MA searches the 120 permutations for a match that covers every
+       contended output, and falls back to the wavefront allocator when none
+       exists.
+     - planned: allocation pipeline model; ``test=workload`` (this pattern
+       in one router); ``test=directed`` (this case)
+   * - C4
+     - The look-ahead gives MA the counts and credits left after the pick in
+       RD of the same cycle, so the 24-way pick feeds the match directly and
+       the loop of R2 is back in one cycle.
+     - serious
+     - MA requests from registered state only and withholds what the current
+       pick could make stale. The re-check stays in RD.
+     - planned: first synthesis of MA and RD alone at SS; allocation pipeline
+       model; ``test=directed`` (this case)
+
+The review also checked these items and found them sound: the 422 x 208 um
+outline (ratio 2.03) with its 12 um channels, the router area at 54%
+utilization (about 8,100 um\ :sup:`2`), the pin counts on every edge at both
+levels, the N, S, E, W, core and APB port budgets, the top-row core ports
+crossing the bottom row on M7 (about 25 ps), the crossbar stage (about
+0.55 ns), ``apb_presetn`` alone in mid-traffic, and the drops for invalid
+tags and full queues.

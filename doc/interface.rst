@@ -1,0 +1,752 @@
+===================================
+Zermatt-RTR interface specification
+===================================
+
+This document gives what is seen at the ports and registers of
+``zrtr_cluster`` and ``zrtr_router``, with the outcome wherever two requests
+can meet. The design behind it is described in the Zermatt-RTR
+specification. ``T`` below is the ``clk`` period (1 ns) and ``P`` the
+``apb_pclk`` period (10 ns). Every signal is active high unless its name ends
+in ``_n``.
+
+
+Link ports
+==========
+
+Every link port of either level has the same eight signals, named from the
+side of the block that owns the port. ``rx`` carries flits into the block and
+``tx`` flits out of it.
+
+.. list-table:: Signals of one link port with prefix ``<p>``
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - width
+     - meaning
+   * - ``<p>_rx_valid``
+     - in
+     - 1
+     - a flit arrives in this cycle
+   * - ``<p>_rx_data``
+     - in
+     - 38
+     - {control, tag[4:0], payload[31:0]}
+   * - ``<p>_rx_credit_valid``
+     - out
+     - 1
+     - one credit is returned for an arrived flit
+   * - ``<p>_rx_credit_tag``
+     - out
+     - 5
+     - tag of the returned credit
+   * - ``<p>_tx_valid``
+     - out
+     - 1
+     - a flit leaves in this cycle
+   * - ``<p>_tx_data``
+     - out
+     - 38
+     - {control, tag[4:0], payload[31:0]}
+   * - ``<p>_tx_credit_valid``
+     - in
+     - 1
+     - one credit comes back for a flit sent earlier
+   * - ``<p>_tx_credit_tag``
+     - in
+     - 5
+     - tag of that credit
+
+Link protocol
+-------------
+
+A flit is one cycle with ``rx_valid`` at 1, and a credit return one cycle
+with ``rx_credit_valid`` at 1. At most one flit and one credit return pass in
+each direction of a port in a cycle. Data and tags are ignored while their
+valid is 0. All signals are sampled on the rising edge of ``clk``.
+
+The sender keeps a counter for each output and tag. It sends a flit of tag t
+only while its counter for t is above zero, decrements it on the send and
+increments it on each credit return of t. The receiver returns one credit for
+each entry it pops from a queue, sent or discarded, in the cycle after the
+pop. A dropped flit returns no credit. There is no ready or grant signal, and
+credits come from returns only.
+
+The cluster's link outputs are driven from the routers' output registers
+through wires and buffers only, and its link inputs reach the routers' input
+registers the same way.
+
+
+Ports of zrtr_cluster
+=====================
+
+The cluster has twenty link ports with the signals above: ``mesh_n0`` to
+``mesh_n3``, ``mesh_s0`` to ``mesh_s3``, ``mesh_e0``, ``mesh_e1``,
+``mesh_w0``, ``mesh_w1`` and ``core0`` to ``core7``. Their connection to the
+routers is given in the specification, section *Cluster overview*.
+
+.. list-table:: Other ports of ``zrtr_cluster``
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, asynchronous assertion
+   * - ``apb_pclk``
+     - in
+     - 1
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - APB reset, asynchronous assertion
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 16
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data, 0 outside the cycle with ``apb_pready`` and on errors
+   * - ``apb_pready``
+     - out
+     - 1
+     - ends the access phase, for one cycle
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - error, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 18
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 18
+     - scan chain outputs
+
+Chains 2r and 2r+1 are router r's chains 0 and 1. Chain 16 holds the top's
+``clk`` registers and chain 17 its ``apb_pclk`` registers.
+
+APB transfers
+-------------
+
+The slave always adds wait states, because every access crosses into the
+``clk`` domain and back. The APB half takes a transfer in its first idle
+cycle with ``apb_psel`` at 1 and holds address, direction and write data
+until the answer returns. ``apb_prdata`` and ``apb_pslverr`` are 0 outside
+the cycle with ``apb_pready``, and read data is 0 on every error.
+
+A router access reaches the router's ``cfg_`` pins six or seven ``clk``
+edges after the end of the transfer's first cycle. The router answers N cycles later, and the answer
+takes three more stages back. N is 2 for an ordinary register, and longer
+for a ROUTE write, which walks over the tags to recompute the bases.
+
+.. list-table:: Transfer length in ``apb_pclk`` cycles, setup cycle through the ``apb_pready`` cycle
+   :header-rows: 1
+
+   * - access
+     - after an idle cycle
+     - back to back
+   * - top register
+     - 5
+     - 6
+   * - router register (N = 2)
+     - 6
+     - 7
+   * - ROUTE write, 24 tags
+     - about 8
+     - about 9
+
+A transfer that follows the previous one directly takes one cycle more,
+because the handshake is four-phase and a new request waits until the
+previous acknowledge has dropped. The lengths can vary by a cycle with the
+phase between the clocks.
+
+
+Ports of zrtr_router
+====================
+
+The router has five link ports with the signals above, prefixed ``n``, ``s``,
+``e``, ``w`` and ``core``. Every output of the router is driven from a
+register, and no input reaches an output in the same cycle.
+
+.. list-table:: Other ports of ``zrtr_router``
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset pipeline, registered once more inside
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and clock gate test enable
+   * - ``scan_in``
+     - in
+     - 2
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - scan chain outputs
+   * - ``cfg_valid``
+     - in
+     - 1
+     - one-cycle request for this router
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 for a write, valid with ``cfg_valid``
+   * - ``cfg_address``
+     - in
+     - 12
+     - byte offset in the register window, bits 1:0 ignored
+   * - ``cfg_write_data``
+     - in
+     - 32
+     - write data, valid with ``cfg_valid``
+   * - ``cfg_enable``
+     - in
+     - 1
+     - cluster enable, a level
+   * - ``cfg_response_valid``
+     - out
+     - 1
+     - one-cycle answer, one for each request
+   * - ``cfg_response_error``
+     - out
+     - 1
+     - the request was refused and changed nothing
+   * - ``cfg_read_data``
+     - out
+     - 32
+     - read data, valid with the answer, 0 for writes
+   * - ``cfg_empty``
+     - out
+     - 1
+     - every queue is empty and no flit is in the pipeline
+   * - ``cfg_error``
+     - out
+     - 1
+     - the ERRORS register is not zero
+   * - ``cfg_depth_error``
+     - out
+     - 1
+     - the depths of some input add up to more than 128
+
+The answer to a request comes at least one cycle after it, and the top never
+sends a new request before the answer to the previous one. The levels
+``cfg_empty``, ``cfg_error`` and ``cfg_depth_error`` reflect a request's
+effect no later than its answer. A request that arrives while ``rst_n`` is
+low is ignored.
+
+
+Registers
+=========
+
+Software reaches the cluster through APB. The low 4 KiB hold the cluster's
+own registers, and each router has a 4 KiB window above them.
+
+.. list-table:: APB address map
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+   * - 0x0000
+     - CTRL
+     - RW
+   * - 0x0004
+     - STATUS
+     - RO
+   * - 0x0008
+     - INFO
+     - RO
+   * - 0x1000 * (r+1) + offset
+     - window of router r (r = 0 to 7, offset below 0x1000)
+     - see below
+
+Router r is ``r<row>c<col>`` with r = 4*row + col, so the window of
+``r1c2`` starts at 0x7000. Addresses 0x000C to 0x0FFC and 0x9000 to 0xFFFF
+are unmapped. Bits of a register that are not listed read as 0 and are
+ignored on write.
+
+Cluster registers
+-----------------
+
+.. list-table:: CTRL (0x0000)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - meaning
+   * - 0
+     - enable
+     - 0
+     - routers may send flits
+
+A write of enable = 1 is refused while any router reports a depth error. The
+enable reaches all eight routers in the same cycle, three cycles after the
+write has been carried out.
+
+.. list-table:: STATUS (0x0004)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - empty
+     - every router is empty
+   * - 15:8
+     - error
+     - bit 8+r: router r has a nonzero ERRORS register
+   * - 23:16
+     - depth error
+     - bit 16+r: router r has a depth error
+
+The status levels pass the three return stages of the configuration pipeline,
+so they show the routers' state a few cycles before the read is answered.
+After a core reset STATUS reads 0x00000001.
+
+.. list-table:: INFO (0x0008)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 7:0
+     - number of tags
+     - ``NUM_TAGS`` (24 as planned)
+   * - 15:8
+     - number of routers
+     - 8
+
+Router registers
+----------------
+
+Offsets are byte offsets in the router's window. t is a tag below
+``NUM_TAGS`` and o an output (0 N, 1 S, 2 E, 3 W, 4 core).
+
+.. list-table:: Router register window
+   :header-rows: 1
+
+   * - offset
+     - register
+     - access
+   * - 0x000 + 4*t
+     - ROUTE[t]
+     - RW
+   * - 0x400 + 0x80*o + 4*t
+     - CREDIT[o][t]
+     - RW
+   * - 0x800
+     - STATUS
+     - RO
+   * - 0x804
+     - ERRORS
+     - RW, write clears
+   * - 0x808
+     - DISCARD
+     - RW
+   * - 0xC00 + 4*t
+     - COUNT[t]
+     - RO
+
+Every other offset is unmapped, including the slots of tags from
+``NUM_TAGS`` to 31 and of outputs 5 to 7 (0x680 to 0x7FC).
+
+.. list-table:: ROUTE[t]
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - meaning
+   * - 2:0
+     - input
+     - 7
+     - input that accepts t: 0 N, 1 S, 2 E, 3 W, 4 core, 5 to 7 none (read back as written)
+   * - 12:8
+     - mask
+     - 0
+     - outputs t is copied to, bit 8 N to bit 12 core
+   * - 23:16
+     - depth
+     - 0
+     - queue entries for t, 0 to 128
+
+For example, tag 5 accepted from W, copied to E and core, with 16 entries, is
+written as 0x00101403. The depths of the tags that one input accepts must add
+up to 128 or less. Tags whose input is none take no entries.
+
+.. list-table:: CREDIT[o][t]
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - meaning
+   * - 7:0
+     - credits
+     - 0
+     - credit counter of output o for tag t, 0 to 128
+
+A read returns the counter's value in the cycle the request reaches the
+router.
+
+.. list-table:: Router STATUS (0x800)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - empty
+     - every queue is empty and no flit is in the pipeline
+   * - 1
+     - depth error
+     - the depths of some input add up to more than 128
+   * - 2
+     - discard busy
+     - a discard flag is set
+
+.. list-table:: ERRORS (0x804)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - meaning
+   * - 0
+     - tag drop
+     - 0
+     - sticky: a flit had a tag of ``NUM_TAGS`` or above, or one its input does not accept
+   * - 1
+     - full drop
+     - 0
+     - sticky: a flit arrived at a full queue
+   * - 31:16
+     - drop count
+     - 0
+     - dropped flits, saturating at 0xFFFF
+
+Any write clears the whole register, whatever its data.
+
+.. list-table:: DISCARD (0x808)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - meaning
+   * - 4:0
+     - tag (write)
+     - 
+     - sets the discard flag of this tag
+   * - 0
+     - busy (read)
+     - 0
+     - a discard flag is set
+
+.. list-table:: COUNT[t]
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - meaning
+   * - 7:0
+     - count
+     - 0
+     - flits queued for t
+
+Access rules
+------------
+
+An access is refused with ``apb_pslverr`` = 1 and changes nothing in these
+cases:
+
+* an unmapped address, or a write to a read-only register (both STATUS
+  registers, INFO, COUNT);
+* a CTRL write of enable = 1 while a router reports a depth error;
+* a ROUTE or CREDIT write while the router's enable is 1 or the router is not
+  empty;
+* a ROUTE write with a depth above 128, or a CREDIT write with a value above
+  128;
+* a DISCARD write while the enable is 1, or with a tag of ``NUM_TAGS`` or
+  above;
+* any access while the core logic is in reset, or reset before the access
+  completes.
+
+A refused read returns 0. Reads never change state. A ROUTE write that is
+accepted makes the router recompute every queue base and empty every queue
+before it answers. It still stores a depth that makes the input's sum exceed
+128, and then raises the depth error until the depths fit again. A DISCARD
+write answers at once.
+
+
+Where requests meet
+===================
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Two inputs have flits for one output in the same cycle.
+     - One input is matched to the output, with rotating priority, and the
+       other waits. Order within a tag is kept on every output and order
+       between tags is free.
+   * - A multicast head owes an output that is busy or out of credits.
+     - The head goes to every owed output that it can take in this cycle and
+       stays at the head. It is sent to the remaining outputs in later cycles
+       and popped after the last. The next flit of its tag leaves no output
+       before that.
+   * - The heads of two inputs both owe an output that no input is matched to.
+     - The output takes one of them, with rotating priority. An output
+       sends at most one flit a cycle.
+   * - A flit is sent and a credit returns for the same counter in one cycle.
+     - Both count, so the counter is unchanged.
+   * - A flit is written into a queue and the same queue pops in one cycle.
+     - Both take effect and the count is unchanged.
+   * - A flit arrives at a full queue in the cycle that the queue pops.
+     - The flit is dropped and counted as a full drop. The sender had no
+       credit for it.
+   * - A CREDIT write and a credit return meet on one counter in one cycle.
+     - The written value is kept and the return is lost. Software writes
+       counters only while the link is quiet, so this marks a software error.
+   * - A credit return arrives for a tag of ``NUM_TAGS`` or above.
+     - It is ignored.
+   * - A credit return would take a counter above 128.
+     - The neighbour is at fault. The counter's value afterwards is not
+       specified, and no other counter changes.
+   * - Flits arrive while the enable is 0.
+     - They are stored if their tag is accepted and has room, and are sent
+       after the enable is set. Credit returns are counted as usual.
+   * - A tag is accepted by an input but its mask is 0.
+     - Its flits are stored but never sent. Once its queue is full, further
+       flits are dropped as full drops.
+   * - A ROUTE or CREDIT write arrives while the enable is 1 or the router is
+       not empty.
+     - Refused, nothing changes.
+   * - A flit arrives while an accepted ROUTE write is being carried out.
+     - The flit is dropped and counted. Software keeps the senders quiet
+       during configuration, so this marks a software error.
+   * - The enable is written while router accesses are in flight.
+     - Accesses are carried out one at a time in order, so a router sees the
+       new enable from the first access issued after the CTRL write.
+   * - Flits of a tag keep arriving while its discard flag is set.
+     - They are discarded as well, and the flag stays set. It clears after a
+       cycle that starts with the queue empty and writes no flit into it.
+   * - DISCARD is written for a tag whose queue is empty.
+     - The flag is set and clears in the following cycle unless a flit
+       arrives.
+   * - DISCARD is written again for a tag whose flag is set.
+     - No further effect.
+   * - Several tags of one input are being discarded.
+     - The input pops one entry a cycle among them, in an order that is
+       free.
+   * - The enable is set while a discard is still busy.
+     - A tag whose flag is set is not sent. Its flits are still discarded,
+       in cycles in which its input sends nothing.
+   * - A flit is dropped in the cycle that ERRORS is cleared.
+     - The register is cleared and the new drop is recorded after the
+       clear.
+   * - COUNT or CREDIT is read while traffic flows.
+     - The value of one cycle during the access is returned.
+
+
+Resets
+======
+
+The core logic is reset by ``rst_n`` and the APB half of the register
+crossing by ``apb_presetn``. The core half of the crossing, in the ``clk``
+domain, is reset by ``apb_presetn`` synchronized to ``clk``, so that it
+answers every request even while the core logic is in reset. Both resets
+are asserted asynchronously and released synchronously, and either can be
+applied alone.
+
+Internal timing of rst_n
+------------------------
+
+``rst_n`` passes a two-flop synchronizer with asynchronous assertion and then
+three register stages, with the same depth to every router and every core
+register at the top. Each router registers the reset once more inside. Let
+E1 and F1 be the first rising ``clk`` edges after ``rst_n`` falls and rises.
+
+.. list-table:: Core reset timing
+   :header-rows: 1
+
+   * - event
+     - top core registers
+     - router registers
+   * - take their reset value
+     - from E4
+     - from E5
+   * - run normally again
+     - from F6
+     - from F7
+
+Each of these edges can be one later when the change of ``rst_n`` falls into
+the setup or recovery window of E1 or F1. The reset seen by the top's core
+registers is low for at least two more cycles than the number of rising edges
+during the ``rst_n`` pulse, so three cycles for a pulse of one cycle.
+
+rst_n alone
+-----------
+
+A core reset clears every router and the top's core registers. The route
+tables read as input none, mask 0 and depth 0, the credit counters are 0,
+the queues are empty, the discard flags and ERRORS are 0, the configuration
+pipeline holds no access, and CTRL.enable is 0. The SRAM contents are not
+cleared, but no entry can be read before it is written again.
+
+While the core logic is in reset:
+
+* every ``tx_valid`` and ``rx_credit_valid`` output is 0;
+* arriving flits are not taken, and neither return a credit nor count as
+  drops;
+* arriving credit returns are ignored;
+* every APB access is answered with ``apb_pslverr`` and changes nothing;
+* the APB half and the core half of the crossing keep running, and the core
+  half checks the core reset at each of its decision edges. A response from a
+  router and the reset in the same cycle give an error.
+
+After the reset every arriving flit is dropped as a tag drop until the route
+tables are written again. Credit returns that arrive after the release count
+from zero, so the counters are written after the senders of those returns
+have stopped. Flits that were inside the cluster or on its links when the
+reset took effect are lost, and the neighbours' counters for this cluster's
+queues no longer match. The integration notes give the recovery.
+
+Around the edges of ``rst_n``, with A the ``apb_pclk`` edge that ends the
+first cycle of an APB transfer:
+
+.. list-table:: APB outcome around rst_n
+   :header-rows: 1
+
+   * - transfer
+     - outcome
+   * - ``apb_pready`` sampled before ``rst_n`` falls
+     - normal
+   * - A at least T after ``rst_n`` falls and no later than ``rst_n`` rises
+     - ``apb_pslverr``, nothing changes
+   * - A at least 3T after ``rst_n`` rises
+     - normal
+   * - any other
+     - either; with ``apb_pslverr`` nothing changes
+
+These bounds follow from the crossing. The core half decides a top register
+access on the fourth ``clk`` edge after A, or the fifth after a missed
+synchronizer sample. A router access is decided on every edge from then until its answer
+returns, so it ends with an error whenever the core reset overlaps it. A
+write that ends normally before the core logic enters reset takes effect and
+is then cleared by the reset. At 10 ns per ``apb_pclk`` cycle, a transfer
+set up in the first ``apb_pclk`` cycle after ``rst_n`` rises can end either
+way, and one set up in the second cycle ends normally.
+
+Link traffic around the edges is similar. The routers work normally until the
+core logic enters reset, so flits and credit returns can still pass until
+E5, or E6 when the assertion resolves late. After the release, the ports
+behave as described above from the first normal edge on.
+
+apb_presetn alone
+-----------------
+
+``apb_presetn`` resets the APB half and the core half of the crossing. The
+APB master is reset with it and abandons any transfer in flight, and it
+restarts after the reset. A write of the abandoned transfer may or may not
+have taken effect. If it was a router access, the router still carries it
+out and answers, at most 6 + N cycles after it was issued (N is the router's
+answer time in *APB transfers*). The configuration pipeline, which is in the
+core reset domain, keeps track of it, and the core half waits for that answer
+to pass before it issues the next router access. Core traffic, CTRL, the
+route tables and the credit counters are not affected.
+
+While the APB half is in reset, ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` are 0 and no transfer is taken. The APB half runs normally from
+the third or fourth ``apb_pclk`` edge after ``apb_presetn`` rises, and the
+core half from the third or fourth ``clk`` edge. The APB half takes a
+transfer in its first idle cycle with ``apb_psel`` at 1, in either phase. A
+transfer whose setup phase comes earlier, even in the first cycle after the
+release, is therefore held in its access phase with ``apb_pready`` at 0 and
+completes normally one or two cycles later than usual.
+
+Both resets
+-----------
+
+Applied together, the two resets have the effects of both. They may be
+released in either order. A transfer set up after both have been released
+follows the rules of whichever reset was released last.
+
+Minimum lengths
+---------------
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_n``
+     - 2 ``clk`` cycles (2 ns)
+   * - ``apb_presetn``
+     - 1 ``apb_pclk`` cycle (10 ns)
+
+Both clocks must run during a reset, because every register except those of
+the reset synchronizers resets synchronously.
+
+``rst_n`` needs to be low across one rising ``clk`` edge, and the minimum of
+two cycles gives margin over that. The reasons are these:
+
+* One reset edge clears every register, because all registers of a level
+  take the reset in the same cycle and every clock gate opens while the reset
+  is applied. The router pipeline, the configuration pipeline and any route
+  table update in progress are cleared together.
+* A pulse across one edge holds the top's core reset low for at least three
+  cycles, because the synchronizer asserts at once and releases two edges
+  after ``rst_n`` rises.
+* The routers enter reset one cycle after the top. The top's reset must
+  overlap the routers' by two cycles, so that an answer a router produces in
+  its last cycle before the reset meets a response pipeline that is still in
+  reset.
+* The crossing's core half is not reset. It sees the core reset for at least
+  a cycle and answers the access in progress with an error.
+
+For ``apb_presetn`` one ``apb_pclk`` cycle, across one rising edge, is
+enough because the handshake holds no pipeline. Both synchronizers assert at
+once and each holds its half in reset for at least two edges of its own
+clock. Each half resets its request or acknowledge and the synchronizer of
+the other side's signal on its first reset edge, and both halves restart from
+an idle handshake. The configuration pipeline is not
+reset by ``apb_presetn`` and keeps track of an access in flight.

@@ -1,0 +1,825 @@
+==========================
+Zermatt-RTR specification
+==========================
+
+Zermatt-RTR is one cluster of the wafer's tagged-channel mesh. It contains
+eight identical routers in two rows of four and a thin top level that holds
+the APB slave, the distribution of configuration to the routers and the
+wiring between the routers and the cluster's edges. It is built in ASAP7 and
+runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). The requirements are
+those of the Zermatt-RTR partition hand-off sheet, which this specification
+follows without relaxing any of them. Ports, registers and access rules are
+given in the Zermatt-RTR interface specification, and chip-level notes in the
+Zermatt-RTR integration notes.
+
+
+Cluster overview
+================
+
+The top level is the module ``zrtr_cluster`` and each router is an instance
+of ``zrtr_router`` named ``u_router_r<row>c<col>``. Row 0 is the north row and
+column 0 the west column, and router ``r<row>c<col>`` has the index
+``4*row + col``.
+
+Every router has five ports, named N, S, E, W and core. Neighbouring routers
+are joined by plain wires, E of ``r<row>c<col>`` to W of ``r<row>c<col+1>``
+and S of ``r0c<k>`` to N of ``r1c<k>``. The remaining ports are the cluster's
+ports.
+
+.. list-table:: Cluster link ports
+   :header-rows: 1
+
+   * - cluster port
+     - router port
+   * - ``mesh_n0`` to ``mesh_n3``
+     - N of ``r0c0`` to ``r0c3``
+   * - ``mesh_s0`` to ``mesh_s3``
+     - S of ``r1c0`` to ``r1c3``
+   * - ``mesh_w0``, ``mesh_w1``
+     - W of ``r0c0``, ``r1c0``
+   * - ``mesh_e0``, ``mesh_e1``
+     - E of ``r0c3``, ``r1c3``
+   * - ``core<k>``, k = 0 to 7
+     - core of router row k/4, column k%4
+
+A flit entering the cluster is handled by one router after another. Each
+router looks at the flit's channel tag alone. The route table of the router
+says which input accepts the tag and to which outputs the tag is copied, so a
+tag follows a fixed path (a tree for multicast) that software sets up. The
+fabric is credit based. A flit leaves an output only when the queue it goes
+to has room, so no flit is dropped in normal operation and one tag cannot
+block another.
+
+
+Flits and credits
+=================
+
+A flit is ``valid`` with 38 bits of data. A credit return is ``valid`` with a
+tag. Each link carries flits one way and credit returns the other way, and
+each direction of a port has one such pair.
+
+.. list-table:: Flit format
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 37
+     - control, carried through unchanged
+   * - 36:32
+     - channel tag
+   * - 31:0
+     - payload
+
+The number of tags is the parameter ``NUM_TAGS``. The hand-off sheet plans 24
+and accepts 16 to 32 after trial synthesis. Trial synthesis of the router at
+the slow corner gave about 21,400 cells at 16 tags, 29,800 at 24 and 35,400
+at 32, so ``NUM_TAGS`` is 16, the value nearest the estimate of 20,000 cells
+per router. It takes one value for all eight routers.
+Tags from ``NUM_TAGS`` to 31 fit in the tag field but are invalid.
+
+A sender keeps one counter for each of its outputs and each tag. It may send a
+flit of tag t on output o only while the counter for (o, t) is above zero.
+Sending takes one credit and each credit return for t on o gives one back.
+There is no ready or grant signal on the link.
+
+
+Router
+======
+
+Pipeline
+--------
+
+A flit takes five cycles through a router when nothing contends. If it is on
+a router's input pins in cycle c, it is on the output pins in cycle c+5.
+
+.. list-table:: Router pipeline
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - IR
+     - c
+     - Input register beside the port's pins captures the flit.
+   * - WR
+     - c+1
+     - Tag check, SRAM write at the tag's tail, tail and count update, or a drop.
+   * - MA
+     - c+2
+     - Request matrix from registered state, match of inputs to outputs, registered.
+   * - RD
+     - c+3
+     - Each matched input picks one tag, re-checks it, reads the head entry and
+       updates owed outputs, credits, head and count. A pop registers a credit return.
+   * - XB
+     - c+4
+     - SRAM read data and the picked tag pass the 5x5 multicast crossbar into the
+       output registers, which drive the pins in cycle c+5.
+
+Allocation is split over MA and RD because a 24-way tag pick, a 5-way grant
+and the credit update do not fit one cycle at SS. The cell delays of that loop
+are estimated at 0.85 to 1.05 ns with LVT cells, plus 50 to 60 ps of wire, against
+about 920 ps left after uncertainty and derating. The first synthesis times
+MA and RD alone at SS, with wire estimates, before the rest of the router is
+laid out.
+
+Every output is driven from a register, and every input is captured by a
+register beside its pins. An arriving credit return is registered beside its
+pins and updates the counter one cycle later.
+
+Queues
+------
+
+Each input owns one 128x64 two-port SRAM (``fakeregfile_128x64``, one read and
+one write port, both on ``clk``). It holds the queues of the tags that input
+accepts. A queue holds one tag only, so the tag is not stored, and each entry
+keeps 33 bits (control and payload). The upper 31 bits of each word are
+unused and masked on write.
+
+The queues of one input are laid out one after the other in tag order. The
+router derives each base from the depths in the route table, so two queues
+cannot overlap. For example, if input W accepts tags 2, 5 and 9 with
+depths 16, 32 and 8, they occupy entries 0 to 15, 16 to 47 and 48 to 55, and
+entries 56 to 127 stay unused. A tag that no input accepts takes no entries.
+If the depths of one input add up to more than 128, the router raises a depth
+error and the cluster refuses to be enabled.
+
+A read issued in RD is registered inside the macro, and its data drives the
+crossbar in XB. The read and write ports are independent, so an entry written
+in WR can be read in the RD of a later cycle.
+
+Per-tag state
+-------------
+
+A tag is accepted by one input only, so its queue state is kept once per tag
+rather than once per input and tag.
+
+.. list-table:: State per tag
+   :header-rows: 1
+
+   * - state
+     - bits
+     - meaning
+   * - route input
+     - 3
+     - input that accepts the tag (0 N, 1 S, 2 E, 3 W, 4 core, other values none)
+   * - route mask
+     - 5
+     - outputs the tag is copied to (bit 0 N to bit 4 core)
+   * - depth
+     - 8
+     - queue size, 0 to 128
+   * - base
+     - 7
+     - first entry of the queue, derived from the depths
+   * - head, tail
+     - 7 each
+     - SRAM addresses inside the tag's region
+   * - count
+     - 8
+     - flits queued, 0 to 128
+   * - owed
+     - 5
+     - outputs the head flit has still to be sent to
+   * - discard
+     - 1
+     - the queue is being emptied (see `Discarding a tag`_)
+
+The owed bits are loaded from the route mask whenever an entry becomes the
+head. The head stays in the queue until the last owed output has taken it,
+and is then popped.
+
+Credit tracker
+--------------
+
+The credit tracker holds one counter for each output and each tag, from 0 to
+128, so five times ``NUM_TAGS`` counters in all. Software writes every counter
+while the fabric is quiet, with the depth of the queue that the output feeds.
+Inside the cluster that is the next router's depth for the tag. At the
+cluster's edge it is the depth of the neighbouring cluster's queue for the
+tag, or the size of the core's buffer for it.
+
+From then on only traffic changes a counter. A flit sent takes one credit and
+each credit return adds one, whatever the enable and whatever else happens in
+that cycle. A flit and a credit return for the same counter in one cycle
+leave it unchanged. No credit is granted in-band at enable or anywhere else,
+because a grant on enable loses or doubles credits when one cluster is
+disabled alone and cores have no enable at all.
+
+A pop returns one credit of its tag upstream, on the credit return of the
+input that accepts the tag, in the cycle after the pop. An input pops at most
+one entry a cycle, so credit returns do not queue.
+
+Allocation
+----------
+
+Eligibility
+^^^^^^^^^^^
+
+Tag u at input i is eligible for output o when the cluster is enabled, u has
+at least one flit, the head of u still owes o, and the counter for (o, u) is
+at least 1.
+
+Requests in MA
+^^^^^^^^^^^^^^
+
+MA builds a 5x5 request matrix, input by output, from registered state only.
+This keeps RD's pick out of MA's logic, so the two stay in separate cycles.
+The catch is that the pick in RD during the same cycle can spend the last
+credit or pop the last flit of a tag that MA sees as eligible. MA therefore
+withholds any request that this pick could make stale.
+
+Let S\ :sub:`i` be the outputs that input i may send to in the current RD
+cycle: its registered matched output and its extra outputs (see `Multicast
+extras`_). Both come from registers, so MA knows them without waiting for the
+pick. Tag u at input i requests output o when u is eligible for o and one of
+the following holds.
+
+* Output o is not in S\ :sub:`i`. The pick now in RD cannot send u to o, so it
+  cannot spend u's credit at o or clear the owed bit. Because u still owes o,
+  its head is not popped either.
+* Output o is in S\ :sub:`i`, and u is not eligible for i's matched output, so
+  u cannot be picked now.
+* Output o is in S\ :sub:`i` and u could be picked now, but u has at least two
+  flits, the counter for (o, u) is at least 2, and every output that u still
+  owes is in S\ :sub:`i` with a counter of at least 1. A pick of u then sends
+  the head everywhere it is owed and pops it, and the next head owes o again
+  with a credit left.
+
+Input i requests o when any of its tags does. The rule is conservative, and a
+withheld request costs at most a cycle. In a steady stream with at least two
+flits queued and two credits in hand nothing is withheld. For example, if tag
+X at input N has one flit left for E and N is matched to E now, MA does not
+request E for X in the same cycle, because the RD pick will pop that flit.
+
+Match
+^^^^^
+
+An output is contended when two or more inputs request it. MA first looks for
+a match that serves every contended output. It tries the 120 permutations of
+five inputs onto five outputs, in an order that rotates every cycle, and takes
+the first whose requested pairs cover all contended outputs. The match is
+that permutation's requested pairs, completed by giving each output still free
+to its single requester when that input is free as well (rotating priority
+when one input could take several). If no permutation covers the contended
+outputs, MA falls back to a 5x5 wavefront allocator with rotating priority.
+
+Either way the match is maximal. The permutation search matters where a
+maximal match alone leaves a contended output idle. Take input N requesting
+W and core, S requesting E and core, and core requesting W and E. The match
+N to W, S to E is maximal, yet the core output, requested by two inputs,
+stays idle. The search finds N to core, S to E, core to W instead, and all
+three outputs are busy.
+
+MA registers the matched output of each input (one-hot or none) together
+with the extra outputs described next.
+
+Multicast extras
+^^^^^^^^^^^^^^^^
+
+Each output left unmatched is given to at most one of the inputs that
+requested it, with rotating priority, as an extra output of that input. The
+extras are chosen in MA together with the match and registered with it. An
+output therefore receives at most one flit a cycle, even when the
+heads of two inputs both owe it.
+
+Pick in RD
+^^^^^^^^^^
+
+An input matched to output m picks one tag round-robin among its tags that
+are eligible for m in the current registered state. The head of that tag is
+read and sent to m, and also to every extra output of the input that the head
+still owes and that has a credit for the tag. The owed bits of those outputs
+are cleared and their counters decremented. If no owed bit is left, the head
+is popped. Then the count drops by one, the head advances (wrapping inside
+the tag's region), the owed bits reload from the route mask, and one credit
+is returned upstream in the next cycle.
+
+RD re-checks its pick against the current state. With the request rule above
+the re-check always finds an eligible tag, but it stays in RD anyway, and a
+pick that finds none becomes an empty cycle that sends nothing.
+
+Ordering
+--------
+
+Flits of one tag leave every output in the order in which they arrived. The
+order between different tags is free. A multicast flit may leave its outputs
+in different cycles, and the next flit of its tag leaves no output before
+the head has been sent to all the outputs it owes.
+
+Drops
+-----
+
+A flit is dropped in WR when its tag is ``NUM_TAGS`` or above, when the
+arriving input does not accept its tag, or when the tag's queue is full
+(count equal to depth, which includes depth 0). A dropped flit is not
+written and returns no credit. It sets a sticky bit in the router's error
+register, a tag drop or a full drop, and adds one to a drop count that
+saturates at 65,535. A full drop means that the sender overran its credits,
+so it points at wrong counter settings.
+
+
+Credit loop and queue depths
+============================
+
+The credit loop is the time from a credit being spent to that credit being
+spent again. Walking the pipeline for a flit sent from one router to the next
+with nothing contending gives the following, with the upstream RD in cycle r.
+
+.. list-table:: Credit loop between two routers
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - r
+     - upstream RD picks the flit and spends the credit
+   * - r+1
+     - upstream XB, output register loaded
+   * - r+2
+     - flit on the link, downstream IR
+   * - r+3
+     - downstream WR
+   * - r+4
+     - downstream MA
+   * - r+5
+     - downstream RD pops the flit, credit return registered
+   * - r+6
+     - credit on the link, upstream credit register
+   * - r+7
+     - upstream counter updated
+   * - r+8
+     - upstream MA sees the credit
+   * - r+9
+     - upstream RD spends it again
+
+The loop is therefore 9 cycles. This figure is derived from the pipeline and
+is to be confirmed by the reference model, which measures it. A tag sending
+one flit a cycle has a flit on every step of the loop, so a lone tag at full
+rate needs a downstream depth of at least 9. A smaller depth D lowers its rate
+to about D/9 flits a cycle. Two tags from different inputs that share an output
+each need about half the loop, 5 entries each, because each sends about every
+other cycle. Depths below these figures are legal and only lower the rate.
+
+The same rule applies at the cluster's edges with the neighbour's loop,
+which this cluster does not control. A multicast head stays until its last
+owed output has taken it, so its credit returns, and the loop of its tag,
+stretch by the time it waits.
+
+With 24 tags an input can give 5 entries to each tag, and with 32 tags only
+4. Routes that carry a tag at full rate alone must therefore get larger
+queues at the expense of quieter tags on the same input.
+
+
+Throughput
+==========
+
+Each router forwards one flit a cycle on every output fed by two or more
+active tags from different inputs, under these conditions:
+
+* The k contended outputs of a router can be fed by k different inputs in
+  the same cycle. Each input reads one flit a cycle, so a demand that needs
+  one input to feed two contended outputs at once cannot be met. For example,
+  if inputs N and W each hold tags for E, S and core, three flits a cycle are
+  asked of two read ports.
+* The heads of the tags concerned are unicast. A multicast head holds its tag
+  until all its outputs have taken it.
+* The queues are deep enough for the credit loop, as given above, and the
+  downstream side returns credits at the rate it receives flits.
+
+Under these conditions the permutation search finds a match covering every
+contended output in every cycle, and the request rule keeps each such output
+requested. The sustained workload of the testbench stays inside these
+conditions and reports the lowest rate over the contended outputs.
+
+
+Configuration
+=============
+
+Enable and the quiet fabric
+---------------------------
+
+The cluster has one enable bit, in the control register. It reaches all eight
+routers in the same cycle. While it is 0 a router still accepts arriving
+flits into their queues, because their senders held credits for them, but it
+sends none. Credit returns are still counted.
+
+Route table and credit counter writes are accepted only while the enable is 0
+and the router's queues and pipeline are empty. A write at any other time is
+refused and changes nothing. After each route table write the router
+recomputes every base and resets the head, tail and count of every queue
+before it answers, so a change of depth cannot leave a pointer inside
+another tag's region.
+
+Software brings the fabric up in this order: route tables and depths in every
+router, then the credit counters at every output, then the enable. After a
+core reset this includes the counters that the neighbouring clusters keep for
+this cluster's queues. Writes must happen while the fabric is quiet, which
+means that no router or core that can send to the router concerned is
+enabled with credits toward it, and that all credit returns toward it have
+arrived.
+
+Discarding a tag
+----------------
+
+When one cluster is reset alone, its neighbours' counters toward it no longer
+match its empty queues. They can only be rewritten while the neighbour is
+disabled and empty, and a disabled neighbour cannot empty its queues by
+sending. The discard register solves this. While the enable is 0, writing tag
+t to it sets the discard flag of t. While the flag is set and t has flits, the
+router pops the head of t without sending it, and returns one credit of t
+upstream in the next cycle, just like a normal pop. Flits of t that arrive
+meanwhile are popped too. The flag clears after a cycle that starts with the
+queue empty and writes no flit into it. The write answers at once, and the
+router reports busy while any flag is set. A tag whose flag is set is not
+sent, even if the cluster is enabled again too early.
+
+Several tags can be discarded at the same time. An input still pops one entry
+a cycle, and a discard pop takes a cycle in which that input sends nothing,
+so discarded tags of one input take turns, in an order that is free.
+Software stops the senders first, because every discarded flit returns a
+credit and would let a busy sender refill the queue. The integration notes
+give the full recovery sequence.
+
+
+Top level
+=========
+
+APB slave and crossing
+----------------------
+
+The APB slave sits in the west strip in the ``apb_pclk`` domain. Each access
+crosses to the ``clk`` domain through a four-phase request and acknowledge
+handshake with two-flop synchronizers. Address, direction and write data are
+held stable from the request until the acknowledge returns, and the answer is
+held the same way in the other direction.
+
+The APB half is reset by ``apb_presetn`` through its own synchronizer, and
+it never abandons a request. The core half is reset by ``apb_presetn``
+synchronized to ``clk``, not by ``rst_n``, so it answers every request, even
+one that arrives while the core logic is in reset. Its answer carries an
+error bit, which drives ``apb_pslverr``, when the core logic is in reset at
+any cycle of the access. An access answered with an error changes nothing.
+
+Configuration pipeline
+----------------------
+
+The core half decodes the address and either answers from the top's
+registers or sends the access to one router. Router accesses travel through a
+pipeline of three register stages, along the horizontal channel and then down
+the vertical channels, to every router's ``cfg_`` pins, with the same depth
+for every router. The answer, and each router's empty, error and depth error
+levels, return through three stages as well. The enable travels with the
+requests through the same stages, so it reaches all routers in the same cycle
+and cannot overtake an access that was issued before it. The core half sends
+one access at a time and waits for its answer before the next.
+
+Reset pipeline
+--------------
+
+``rst_n`` is synchronized once in the west strip, with asynchronous assertion
+and synchronous release. Three plain register stages then carry it to every
+router and every core register at the top, with the same depth everywhere.
+Each router registers it once more inside and drives its reset tree from that
+local register. All eight routers therefore enter and leave reset in the same
+cycle, one cycle after the top's core registers. Inside both levels the reset
+is synchronous, because the ASAP7 scan flops have no asynchronous reset. Only
+the flops of the reset synchronizers use an asynchronous reset.
+
+After a core reset the route tables and credit counters are zero, every
+tag's input is none, the queues are empty and the enable is 0. Software
+programs the cluster again, together with the counters that the neighbours
+hold for this cluster's queues. The interface specification gives the
+reset lengths and the behaviour of every port around each reset edge.
+
+Links and latencies
+-------------------
+
+The top adds no register on any link. Router-to-router links cross a 12 um
+channel directly, and the cluster's ports are joined to the outer routers
+through buffers in the edge strips. A core port's flit is captured in its
+router's input register one cycle after it is on the pin, and the output
+register drives the pin directly, for all eight routers alike.
+
+.. list-table:: Latencies without contention
+   :header-rows: 1
+
+   * - path
+     - planned
+     - limit
+   * - ``mesh_w<k>`` to ``mesh_e<k>``, four routers
+     - 20 cycles
+     - 21
+   * - ``mesh_n<k>`` to ``mesh_s<k>``, two routers
+     - 10 cycles
+     - 11
+   * - core pin to input register, all routers
+     - 1 cycle
+     - 3, identical
+   * - output register to core pin, all routers
+     - 0 cycles
+     - 3, identical
+   * - core in to core out through one router
+     - 5 cycles, spread 0
+     -
+
+The mesh paths leave one cycle of margin, so no stage and no link station can
+be added on them.
+
+
+Floorplan
+=========
+
+Router
+------
+
+The router's outline is fixed at RTL freeze from 54% utilization. The planned
+router has 17,000 to 20,000 cells at 24 tags. We assume an average cell area
+of about 0.15 um\ :sup:`2`. That figure rests on the library (a scan flop is
+0.36 um\ :sup:`2` and a two-input gate about 0.06 um\ :sup:`2`) and on an
+estimate of about 2,900 flops in the router, most of them in the credit
+counters, the per-tag state and the route table.
+
+.. list-table:: Router outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells at 0.15 um\ :sup:`2`
+     - 2,550 to 3,000 um\ :sup:`2`
+   * - five SRAMs of 8.36 x 33.6 um
+     - 1,404 um\ :sup:`2`
+   * - total placed area
+     - 3,954 to 4,404 um\ :sup:`2`
+   * - outline at 54%
+     - 7,323 to 8,156 um\ :sup:`2` (86 to 90 um square)
+   * - chosen outline
+     - 90 x 90 um (8,100 um\ :sup:`2`)
+
+The final size comes from the synthesized area. The floorplan script sizes
+the core to 54% utilization from the netlist's cell area plus the SRAMs.
+With 16 tags the netlist of the trial placement had 20,354 cells and
+3,922 um\ :sup:`2` with the SRAMs, which gave a die of 90.67 x 90.72 um
+(core 88.51 x 88.56 um). That matches the 90 um square of the cluster plan. The average cell area is the
+main uncertainty. At 0.3 um\ :sup:`2` a cell, 20,000 cells would need
+13,700 um\ :sup:`2` (117 um square) and the cluster would grow to about
+530 x 262 um, so the figure is checked before the outline is frozen.
+
+The N pins are on the north edge, the S and core pins on the south edge, and
+the E and W pins on their sides. ``clk``, ``rst_n``, the ``cfg_`` pins and
+the scan pins are on the west edge next to the W port. The allocator and
+crossbar sit in a centre column, and the input and output registers beside
+their pins.
+
+Every SRAM stays upright, in R0 or MY. Its signal pins lie on M4 along its
+left edge and its supply rails run horizontally on M4. Turned by 90 degrees,
+the pins would lie on a horizontal edge and the rails would run parallel to
+the M5 straps, which could then not join them. The W and E SRAMs sit at their
+edges, and the N, S and core SRAMs in the north and south bands beside the
+centre column. Each SRAM turns its pin edge toward the column, so the macros
+west of it are placed MY and those east of it R0.
+
+Cluster
+-------
+
+The cluster's width and height follow from the router outline, the 12 um
+channels and the edge strips.
+
+.. list-table:: Cluster outline
+   :header-rows: 1
+
+   * - direction
+     - parts
+     - size
+   * - west to east
+     - 20 um west strip, 4 routers of 90 um, 3 channels of 12 um, 6 um east strip
+     - 422 um
+   * - north to south
+     - 6 um north strip, 2 routers of 90 um, 1 channel of 12 um, 10 um south strip
+     - 208 um
+
+The outline is 422 x 208 um (87,776 um\ :sup:`2`), a ratio of 2.03. The west
+strip holds the APB slave, the clock entry and the roots of the reset and
+configuration pipelines. The north and east strips hold the port buffers of
+their mesh links. The south strip is wider because it buffers 270 signals a
+column (two core ports and one mesh port) and drives the top row's core ports.
+The channels carry the configuration and reset stages and the
+router-to-router links.
+
+.. list-table:: Cluster pins by edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``mesh_n0`` to ``mesh_n3`` above router columns 0 to 3
+   * - south
+     - for column k: ``core<k>``, ``core<k+4>`` and ``mesh_s<k>``
+   * - east
+     - ``mesh_e0`` (row 0), ``mesh_e1`` (row 1)
+   * - west
+     - ``mesh_w0``, ``mesh_w1``, APB, clocks, resets, scan
+
+The top row's core ports reach the south edge over the bottom row. They run
+on M7 above the bottom routers, about 100 um of wire, and are buffered in the
+south strip. That wire adds about 25 ps and no cycle, so the core latency
+stays the same in both rows.
+
+Layers
+------
+
+The routers use M1 to M5 and have their supply pins on M5. The top routes
+signals on M1 to M7 in its strips and channels and on M6 and M7 over the
+routers. M8 and M9 carry power.
+
+
+Clocks, modes and test
+======================
+
+``clk`` is the 1.0 ns core clock and ``apb_pclk`` the 10 ns APB clock, and
+the two are asynchronous. One clock tree enters on the west edge and drives
+the top's registers and the eight routers' ``clk`` pins. It is balanced
+against the routers' internal insertion delay, taken from their timing views,
+so a router's registers see the same clock as the top's. ``apb_pclk`` drives
+only the APB half in the west strip.
+
+There are two modes: ``func``, and ``shift`` with both clocks at 10 ns and
+``scan_en`` at 1. Every flop is on a scan chain except those of the reset
+synchronizers. Each router has two chains and the top two more, one in each
+clock domain, which gives 18 chains at the cluster's pins. A chain stays in
+one clock domain and never ends on the first stage of a synchronizer.
+
+Every register group with an enable is clocked through the clock gate wrapper
+``zrtr_icg``, built on ``ICGx1`` with its test enable on ``scan_en``. Every
+gate's enable includes the reset, so a synchronous reset also reaches the
+registers behind closed gates.
+
+At most 25% of the cells may be SLVT, because of the wafer's leakage budget.
+LVT is not restricted.
+
+
+Power and IR drop
+=================
+
+A router draws about 20 mW, of which about 15 mW is SRAM, and the cluster
+about 165 mW. That is 1.9 W/mm\ :sup:`2` on average over the cluster and
+2.5 W/mm\ :sup:`2` over a router. For IR analysis each queue SRAM is taken at
+3 mW.
+
+The static IR-drop limit is 2% per rail. The two levels' drops add, so it is
+shared as 0.4% inside a router and 1.6% in the top. At the typical 0.7 V that is
+about 2.8 mV and 11.2 mV.
+
+The routers carry M1 and M2 rails and M5 straps, with macro grids joining the
+SRAMs' M4 rails. The top carries an M8 and M9 mesh fed from bumps on a 40 um
+pitch for each rail, about 55 bumps per rail over the cluster. Each bump is
+modelled as M9 sources spread over its pad, with via stacks down to the
+routers' M5 pins and to the channel grids. A 50 um pitch is not enough, because
+a drop of 1.3% at 1.6 W/mm\ :sup:`2` scales to 2.0% over a router (Zermatt-RTR
+design review, R9).
+
+
+Budgets
+=======
+
+Router port budgets
+-------------------
+
+One router design serves all eight places, so each port group takes the
+worst of its uses. A budget is the delay outside the router, counted from
+the mean clock arrival at the registers, and the time inside is what remains
+of the 1,000 ps period. Every router input reaches a register through at
+most a buffer and every output comes straight from a register, so the time
+inside covers one register's setup or clock-to-output and its wire to the
+pin. The same budget is used for inputs and outputs of a group.
+
+.. list-table:: Router port budgets, ``func``
+   :header-rows: 1
+
+   * - router ports
+     - worst use
+     - arithmetic
+     - budget
+     - inside
+   * - ``n_*``, ``s_*``
+     - cluster N or S edge
+     - 650 at the cluster pin + 30 for the strip buffer and its wire
+     - 680 ps
+     - 320 ps
+   * - ``e_*``, ``w_*``
+     - cluster E or W edge, or the next router
+     - 400 at the cluster pin + up to 200 for the top's buffer; between two
+       routers the 12 um channel takes about 10 ps of the 200 left
+     - 600 ps
+     - 400 ps
+   * - ``core_*``
+     - top row, over the bottom row
+     - 450 at the cluster pin + 170 for about 100 um of M7 and the
+       south-strip buffer
+     - 620 ps
+     - 380 ps
+   * - ``cfg_*``, ``rst_n``
+     - top register in a channel
+     - half the period
+     - 500 ps
+     - 500 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - cluster scan pins
+     - as the cluster's scan pins
+     - 450 ps
+     - 550 ps
+
+The budgets must close at the cluster's edges and on router-to-router links
+in flat timing, where the setup uncertainty of 30 ps is counted once.
+
+.. list-table:: Checks of the router budgets (ps)
+   :header-rows: 1
+
+   * - path
+     - arithmetic
+     - total
+   * - N or S edge input
+     - 650 outside + 30 strip + 320 router
+     - 1,000
+   * - N or S edge output
+     - 320 router + 30 strip + 650 outside
+     - 1,000
+   * - E or W edge output
+     - 400 router + 30 strip + 400 outside
+     - 830
+   * - top-row core output
+     - 380 router + 170 top + 450 outside
+     - 1,000
+   * - E to W link between routers
+     - 400 upstream + 10 channel + 400 downstream
+     - 810
+   * - S to N link between routers
+     - 320 upstream + 10 channel + 320 downstream
+     - 650
+
+The N and S pins keep 320 ps inside, 30 ps less than the 350 ps that the
+cluster budget leaves, and that 30 ps pays for the strip. Minimum delays are
+0 at every port. Hold on the links rests on the output register's
+clock-to-output delay and on the clock skew between routers, and is checked
+in flat timing at the fast corner.
+
+In ``shift`` every port has 5 ns outside, at the cluster and at the router.
+
+Cluster budgets and targets
+---------------------------
+
+.. list-table:: Cluster budgets and targets
+   :header-rows: 1
+
+   * - item
+     - plan
+     - limit
+   * - ``mesh_n*``, ``mesh_s*`` input and output delay
+     - 
+     - 650 ps
+   * - ``mesh_e*``, ``mesh_w*`` input and output delay
+     - 
+     - 400 ps
+   * - ``core*`` input and output delay
+     - 
+     - 450 ps
+   * - APB input and output delay (``apb_pclk``)
+     - 
+     - 5 ns
+   * - router cells (16 tags)
+     - 17,000 to 20,000
+     - about 20,000
+   * - top cells
+     - 3,000 to 5,000
+     - about 10,000
+   * - router outline
+     - 90 x 90 um
+     - 54% utilization
+   * - cluster outline
+     - 422 x 208 um
+     - twice as wide as tall, channels at most 12 um
+   * - SLVT share
+     - below 25%
+     - 25%
+   * - static IR drop per rail
+     - 0.4% router, 1.6% top
+     - 2%
+
+The top's cells are mostly port buffers (about 1,800 link signals), the
+configuration and reset stages and the APB slave. If the first synthesis
+confirms the planned count, the top's estimate is lowered, since no function
+at the top needs more.
+
+
+Model checking
+==============
+
+Two Murphi models are planned, one of the credit protocol and one of the
+allocation pipeline. The credit protocol model covers the software-written
+counters, credit returns, enable, reset of one side and
+discards, and treats any message that a state does not expect as an error.
+The allocation pipeline model follows MA and RD cycle by cycle with their
+registered state, the request rule, the permutation search, the extras and
+the re-check. Both check that no flit is lost, duplicated or reordered within
+a tag, that no output takes two flits in a cycle and that the fabric cannot
+deadlock. Their results, and any counterexample, are added here when they
+have run, and each counterexample becomes a directed testbench case.
