@@ -1,0 +1,49 @@
+# Zermatt-RTR cluster: top-level make file
+
+.PHONY: all ci signoff signoff-router signoff-cluster bench-router bench-cluster early-router early-cluster
+
+all: gds
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+-include flow/flow.mk
+-include checks/checks.mk
+
+SIGNOFF ?= signoff
+
+# Quick sign-off groups on every landing
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+
+bench-router:
+	$(SIGNOFF) run signoff/router.toml --only $(CI_SIGNOFF_CHECKS) --out build/ci/router
+
+bench-cluster:
+	$(SIGNOFF) run signoff/cluster.toml --only $(CI_SIGNOFF_CHECKS) --out build/ci/cluster
+
+early-router: build/router/3_1_global.def
+	$(SIGNOFF) run signoff/router.toml --early build/router/3_1_global.def --out build/ci/router.early
+
+early-cluster: build/cluster/1_synth.v
+	$(SIGNOFF) run signoff/cluster.toml --early build/cluster/1_synth.v --out build/ci/cluster.early
+
+# Continuous integration: every step runs, and the summary line counts them
+CI_STEPS := bench-router bench-cluster model-test ci-flow equiv-router early-router early-cluster
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Full sign-off, one level at a time, router first
+signoff-router: gds
+	$(SIGNOFF) run signoff/router.toml
+
+signoff-cluster: gds
+	$(SIGNOFF) run signoff/cluster.toml
+
+signoff: signoff-router signoff-cluster

@@ -1,0 +1,145 @@
+# Project checks beside sign-off, and their self-tests
+
+include tools/equiv.mk
+
+CHECKS_DIR ?= build/checks
+CHECKS_NETLISTS := $(CHECKS_DIR)/netlists
+CHECKS_PYTHON ?= python3 -B
+CHECKS_LIBERTY = $(SLOW_CELL_LIBS) $(SRAM_LIB)
+CELL_LEF_FILES = $(TECH_LEF) $(CELL_LEFS)
+
+ROUTER_UTILIZATION := 0.54
+UTILIZATION_TOLERANCE := 0.03
+MAX_CHANNEL_UM := 12.0
+MAX_SLVT_SHARE := 0.25
+
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CHECKS := equiv-router equiv-cluster scan-shift xprop slvt-share utilization port-latency
+SELFTESTS := selftest-equiv selftest-scan-shift selftest-xprop selftest-slvt-share \
+  selftest-utilization selftest-channels selftest-port-latency
+
+.PHONY: checks checks-selftest scan-shift scan-shift-router scan-shift-cluster xprop slvt-share \
+  utilization port-latency $(SELFTESTS)
+
+# Every check runs, and the last line counts them
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  if $(CHECKS_MAKE) $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+checks-selftest:
+	@passed=0; failed=0; \
+	for test in $(SELFTESTS); do \
+	  if $(CHECKS_MAKE) $$test; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL $$test"; fi; \
+	done; \
+	echo "checks-selftest: $$passed failed as expected, $$failed did not"; \
+	test $$failed -eq 0
+
+# Runs a check that must fail, and fail in the check itself rather than in
+# its setup. Arguments: name, log, command, text of the check's failure.
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(3) > $(2) 2>&1; then tail -20 $(2); echo "$(1): passed a bad input"; exit 1; \
+	elif grep -q "$(4)" $(2); then grep -h "FAIL\|XPROP\|Verdict\|exit" $(2) | head -8; \
+	  echo "$(1): failed on its bad input, as it should"; \
+	else tail -20 $(2); echo "$(1): did not run to a verdict"; exit 1; fi
+endef
+
+# Netlists of the placed layouts
+
+define write_netlist
+	@mkdir -p $(CHECKS_NETLISTS)
+	@NETLIST_ODB=$(1) NETLIST_DROP_PORTS="" NETLIST_FILE=$(2) $(PNR_RUN) checks/write_netlist.tcl \
+	  > $(2:.v=.log) 2>&1 || (tail -20 $(2:.v=.log); exit 1)
+endef
+
+$(CHECKS_NETLISTS)/router_place.v: $(ROUTER_DIR)/3_place.odb checks/write_netlist.tcl
+	$(call write_netlist,$<,$@)
+
+$(CHECKS_NETLISTS)/cluster_place.v: $(CLUSTER_DIR)/3_place.odb checks/write_netlist.tcl
+	$(call write_netlist,$<,$@)
+
+# Scan shift
+
+ROUTER_SCAN = --top zrtr_router --chains 0 1 --clocks clk --sources rtl/models/fakeregfile_128x64.sv
+CLUSTER_SCAN = --top zrtr_cluster --chains 16 17 --clocks clk apb_pclk \
+  --stub $(CHECKS_NETLISTS)/router_place.v:zrtr_router
+SCAN_SHIFT = SIM_RUN="$(SIM_RUN)" $(CHECKS_PYTHON) checks/scan_shift.py --liberty $(CHECKS_LIBERTY)
+
+scan-shift: scan-shift-router scan-shift-cluster
+
+scan-shift-router: $(CHECKS_NETLISTS)/router_place.v
+	$(SCAN_SHIFT) $(ROUTER_SCAN) --netlist $< --work $(CHECKS_DIR)/scan_shift/router
+
+scan-shift-cluster: $(CHECKS_NETLISTS)/cluster_place.v $(CHECKS_NETLISTS)/router_place.v
+	$(SCAN_SHIFT) $(CLUSTER_SCAN) --netlist $< --work $(CHECKS_DIR)/scan_shift/cluster
+
+selftest-scan-shift: $(CHECKS_NETLISTS)/router_place.v
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@$(CHECKS_PYTHON) tests/cases/scan_break_link.py $< $(CHECKS_DIR)/selftest/router_cut_chain.v
+	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/scan_shift.log,\
+	  $(SCAN_SHIFT) $(ROUTER_SCAN) --netlist $(CHECKS_DIR)/selftest/router_cut_chain.v \
+	  --work $(CHECKS_DIR)/selftest/scan_shift,scan-shift FAIL)
+
+# X after reset, on the cluster RTL
+
+XPROP_SOURCES = $(COMMON_RTL) $(ROUTER_RTL) $(CLUSTER_RTL) rtl/models/fakeregfile_128x64.sv
+XPROP_MODELS := $(sort $(wildcard tb/models/*.sv))
+XPROP = SIM_RUN="$(SIM_RUN)" $(CHECKS_PYTHON) checks/xprop.py --timeout 300
+
+xprop:
+	$(XPROP) --work $(CHECKS_DIR)/xprop $(XPROP_SOURCES) $(XPROP_MODELS)
+
+selftest-xprop:
+	@rm -rf $(CHECKS_DIR)/selftest/xprop && mkdir -p $(CHECKS_DIR)/selftest/xprop
+	@cp -r rtl $(CHECKS_DIR)/selftest/xprop/rtl
+	@patch -s -d $(CHECKS_DIR)/selftest/xprop -p1 < tests/cases/xprop_unreset_valid.patch
+	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/xprop.log,\
+	  $(XPROP) --work $(CHECKS_DIR)/selftest/xprop $(patsubst rtl/%,$(CHECKS_DIR)/selftest/xprop/rtl/%,$(XPROP_SOURCES)) \
+	  $(XPROP_MODELS),xprop FAIL)
+
+# Threshold mix
+
+slvt-share: $(ROUTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.odb
+	$(CHECKS_PYTHON) checks/slvt_share.py --limit $(MAX_SLVT_SHARE) $(ROUTER_DIR)/3_place.def $(CLUSTER_DIR)/3_place.def
+
+selftest-slvt-share:
+	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/slvt_share.log,\
+	  $(CHECKS_PYTHON) checks/slvt_share.py --limit $(MAX_SLVT_SHARE) tests/cases/slvt_heavy.def,slvt-share FAIL)
+
+# Utilization and channels
+
+utilization: $(ROUTER_DIR)/2_floorplan.odb $(CLUSTER_DIR)/3_place.odb
+	$(CHECKS_PYTHON) checks/utilization.py --def $(ROUTER_DIR)/2_floorplan.def \
+	  --lef $(CELL_LEF_FILES) $(SRAM_LEF) --target $(ROUTER_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE)
+	$(CHECKS_PYTHON) checks/utilization.py --def $(CLUSTER_DIR)/3_place.def \
+	  --lef $(CELL_LEF_FILES) $(ROUTER_DIR)/zrtr_router.lef --channel-master zrtr_router --max-channel $(MAX_CHANNEL_UM)
+
+selftest-utilization:
+	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/utilization.log,\
+	  $(CHECKS_PYTHON) checks/utilization.py --def tests/cases/crowded_core.def --lef $(CELL_LEF_FILES) \
+	  --target $(ROUTER_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE),utilization FAIL)
+
+selftest-channels:
+	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/channels.log,\
+	  $(CHECKS_PYTHON) checks/utilization.py --def tests/cases/channel_wide.def \
+	  --lef $(CELL_LEF_FILES) tests/cases/router_block.lef --channel-master zrtr_router --max-channel $(MAX_CHANNEL_UM),utilization FAIL)
+
+# Core port latency, through the flat placed netlists
+
+PORT_LATENCY = $(CHECKS_PYTHON) checks/port_latency.py --liberty $(CHECKS_LIBERTY) --router $(CHECKS_NETLISTS)/router_place.v
+
+port-latency: $(CHECKS_NETLISTS)/cluster_place.v $(CHECKS_NETLISTS)/router_place.v
+	$(PORT_LATENCY) --cluster $(CHECKS_NETLISTS)/cluster_place.v
+
+selftest-port-latency: $(CHECKS_NETLISTS)/cluster_place.v $(CHECKS_NETLISTS)/router_place.v
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@$(CHECKS_PYTHON) tests/cases/port_latency_extra_flop.py $< $(CHECKS_DIR)/selftest/cluster_extra_flop.v
+	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/port_latency.log,\
+	  $(PORT_LATENCY) --cluster $(CHECKS_DIR)/selftest/cluster_extra_flop.v,port-latency FAIL)
