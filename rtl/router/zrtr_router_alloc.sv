@@ -48,17 +48,21 @@ module zrtr_router_alloc
   logic [NUM_TAGS-1:0][QUEUE_ADDR_W-1:0]  head;
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     owed;
   logic [NUM_TAGS-1:0]                    count_one;
-  logic [NUM_TAGS-1:0]                    count_two;
   logic [NUM_TAGS-1:0]                    discard;
-  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     credit_one;
-  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     credit_two;
+  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     owed_next;
+  logic [NUM_TAGS-1:0]                    count_one_next;
+  logic [NUM_TAGS-1:0]                    count_two_next;
+  logic [NUM_TAGS-1:0]                    discard_next;
+  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     credit_one_next;
+  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     credit_two_next;
+  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     eligible_q;
+  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     safe_q;
 
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    match_q;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    extra_q;
 
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     matched_output;
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     extra_output;
-  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     eligible;
   logic [NUM_TAGS-1:0]                    pickable;
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     send_if_picked;
   logic [NUM_TAGS-1:0]                    pops_if_picked;
@@ -91,7 +95,10 @@ module zrtr_router_alloc
     .count         (count),
     .owed          (owed),
     .count_one     (count_one),
-    .count_two     (count_two),
+    .owed_next     (owed_next),
+    .count_one_next (count_one_next),
+    .count_two_next (count_two_next),
+    .discard_next  (discard_next),
     .full          (full),
     .discard       (discard)
   );
@@ -108,9 +115,23 @@ module zrtr_router_alloc
     .write_output  (credit_write_output),
     .write_value   (credit_write_value),
     .credit        (credit),
-    .credit_one    (credit_one),
-    .credit_two    (credit_two)
+    .credit_one_next (credit_one_next),
+    .credit_two_next (credit_two_next)
   );
+
+  // Eligibility and the second-credit terms of the match, registered from next-state values.
+  // Both stages then start from a flop instead of the counter zero tests.
+  for (genvar t = 0; t < NUM_TAGS; t++) begin : g_flags
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        eligible_q[t] <= '0;
+        safe_q[t] <= '0;
+      end else begin
+        eligible_q[t] <= (count_one_next[t] && !discard_next[t]) ? (owed_next[t] & credit_one_next[t]) : '0;
+        safe_q[t] <= count_two_next[t] ? credit_two_next[t] : '0;
+      end
+    end
+  end
 
   // Per-tag view of the registered match
   for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag
@@ -123,9 +144,8 @@ module zrtr_router_alloc
       end
     end
 
-    assign eligible[t] = (count_one[t] && !discard[t]) ? (owed[t] & credit_one[t]) : '0;
-    assign pickable[t] = |(eligible[t] & matched_output[t]);
-    assign send_if_picked[t] = matched_output[t] | (extra_output[t] & owed[t] & credit_one[t]);
+    assign pickable[t] = |(eligible_q[t] & matched_output[t]);
+    assign send_if_picked[t] = matched_output[t] | (extra_output[t] & eligible_q[t]);
     assign pops_if_picked[t] = ~|(owed[t] & ~send_if_picked[t]);
     assign drainable[t] = discard[t] && count_one[t];
 
@@ -147,11 +167,9 @@ module zrtr_router_alloc
     .rst_n          (rst_n),
     .enable         (enable),
     .owner          (owner),
-    .eligible       (eligible),
+    .eligible       (eligible_q),
     .owed           (owed),
-    .credit_one     (credit_one),
-    .credit_two     (credit_two),
-    .count_two      (count_two),
+    .safe           (safe_q),
     .match_q        (match_q),
     .extra_q        (extra_q)
   );

@@ -16,8 +16,8 @@ module zrtr_router_credit
   input  logic [COUNT_W-1:0]                               write_value,
 
   output logic [NUM_TAGS-1:0][NUM_PORTS-1:0][COUNT_W-1:0]  credit,
-  output logic [NUM_TAGS-1:0][NUM_PORTS-1:0]               credit_one,
-  output logic [NUM_TAGS-1:0][NUM_PORTS-1:0]               credit_two
+  output logic [NUM_TAGS-1:0][NUM_PORTS-1:0]               credit_one_next,
+  output logic [NUM_TAGS-1:0][NUM_PORTS-1:0]               credit_two_next
 );
 
   logic [NUM_PORTS-1:0]            return_valid_q;
@@ -59,6 +59,9 @@ module zrtr_router_credit
 
       logic [COUNT_W-1:0] credit_q;
       logic [COUNT_W-1:0] credit_step;
+      logic               credit_one;
+      logic               credit_two;
+      logic               credit_three;
 
       // Plus one on a refill, minus one on a spend
       assign credit_step = credit_q + {{(COUNT_W-1){spend[t][o]}}, 1'b1};
@@ -74,8 +77,27 @@ module zrtr_router_credit
       end
 
       assign credit[t][o] = credit_q;
-      assign credit_one[t][o] = |credit_q;
-      assign credit_two[t][o] = |credit_q[COUNT_W-1:1];
+
+      // Next-state flags for the registered eligibility
+      assign credit_one = |credit_q;
+      assign credit_two = |credit_q[COUNT_W-1:1];
+      assign credit_three = (|credit_q[COUNT_W-1:2]) || (&credit_q[1:0]);
+
+      always_comb begin
+        if (overwrite[o]) begin
+          credit_one_next[t][o] = |write_value;
+          credit_two_next[t][o] = |write_value[COUNT_W-1:1];
+        end else if (refill[o] && !spend[t][o]) begin
+          credit_one_next[t][o] = 1'b1;
+          credit_two_next[t][o] = credit_one;
+        end else if (spend[t][o] && !refill[o]) begin
+          credit_one_next[t][o] = credit_two;
+          credit_two_next[t][o] = credit_three;
+        end else begin
+          credit_one_next[t][o] = credit_one;
+          credit_two_next[t][o] = credit_two;
+        end
+      end
 
     end
 

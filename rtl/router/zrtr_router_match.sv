@@ -14,9 +14,7 @@ module zrtr_router_match
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   owner,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   eligible,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   owed,
-  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   credit_one,
-  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   credit_two,
-  input  logic [NUM_TAGS-1:0]                  count_two,
+  input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   safe,
 
   output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  match_q,
   output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  extra_q
@@ -82,9 +80,7 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0]                   block_q;
   logic [BLOCK_SIZE-1:0]                  offset_mask_q;
 
-  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     owner_enabled;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    reachable;
-  logic [NUM_PORTS-1:0][NUM_TAGS-1:0][NUM_PORTS-1:0] tag_request;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    request;
   logic [NUM_PORTS-1:0]                   contended;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
@@ -131,39 +127,45 @@ module zrtr_router_match
     end
   end
 
-  // Tag requests, worked out once per input from that input's own match and extras. Only the
-  // copy for the owning input is used, which keeps the per-tag owner select of the match off
-  // this path. An output that the current pick may serve is requested only if the tag stays
-  // eligible for it after the pick.
+  // Input requests. With no match, or for an output outside the input's match and extras, an
+  // input requests what any of its tags is eligible for. For an output that the pick now in RD
+  // may serve, the request depends on the matched output, so we OR the tags for each possible
+  // matched output and select with the match afterwards, which keeps the match registers off
+  // the OR over tags. A tag eligible for the matched output keeps requesting that output only if
+  // the pick leaves it a second flit and credit, and never requests the extras, since we take
+  // the pick to pop only when the matched output is the last one the tag owes.
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input_request
-    assign reachable[i] = match_q[i] | extra_q[i];
+    logic [NUM_PORTS-1:0]                 any_eligible;
+    logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  kept;
+    logic [NUM_PORTS-1:0]                 kept_selected;
 
-    for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag
-      logic pickable;
-      logic pops_if_picked;
-
-      assign pickable = |(eligible[t] & match_q[i]);
-      assign pops_if_picked = &(~owed[t] | match_q[i] | (extra_q[i] & credit_one[t]));
-
-      for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
-        assign tag_request[i][t][o] = eligible[t][o]
-                                      && (!reachable[i][o] || !pickable
-                                          || (count_two[t] && credit_two[t][o] && pops_if_picked));
+    always_comb begin
+      any_eligible = '0;
+      kept = '0;
+      for (int t = 0; t < NUM_TAGS; t++) begin
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          any_eligible[o] = any_eligible[o] | (owner[t][i] & eligible[t][o]);
+          for (int j = 0; j < NUM_PORTS; j++) begin
+            if (o == j) begin
+              kept[j][o] = kept[j][o] | (owner[t][i] & eligible[t][o] & safe[t][o]
+                                         & ~|(owed[t] & ~(NUM_PORTS'(1) << j)));
+            end else begin
+              kept[j][o] = kept[j][o] | (owner[t][i] & eligible[t][o] & ~eligible[t][j]);
+            end
+          end
+        end
       end
     end
-  end
 
-  // Input requests. The enable is folded into the owner term, since eligibility leaves it out
-  // to keep it off this path.
-  assign owner_enabled = enable ? owner : '0;
-
-  always_comb begin
-    request = '0;
-    for (int t = 0; t < NUM_TAGS; t++) begin
-      for (int i = 0; i < NUM_PORTS; i++) begin
-        request[i] = request[i] | (owner_enabled[t][i] ? tag_request[i][t] : '0);
+    always_comb begin
+      kept_selected = '0;
+      for (int j = 0; j < NUM_PORTS; j++) begin
+        kept_selected = kept_selected | (match_q[i][j] ? kept[j] : '0);
       end
     end
+
+    assign reachable[i] = (|match_q[i]) ? (match_q[i] | extra_q[i]) : '0;
+    assign request[i] = enable ? ((reachable[i] & kept_selected) | (~reachable[i] & any_eligible)) : '0;
   end
 
   // Contended outputs

@@ -26,7 +26,10 @@ module zrtr_router_queue_state
   output logic [NUM_TAGS-1:0][COUNT_W-1:0]          count,
   output logic [NUM_TAGS-1:0][NUM_PORTS-1:0]        owed,
   output logic [NUM_TAGS-1:0]                       count_one,
-  output logic [NUM_TAGS-1:0]                       count_two,
+  output logic [NUM_TAGS-1:0][NUM_PORTS-1:0]        owed_next,
+  output logic [NUM_TAGS-1:0]                       count_one_next,
+  output logic [NUM_TAGS-1:0]                       count_two_next,
+  output logic [NUM_TAGS-1:0]                       discard_next,
   output logic [NUM_TAGS-1:0]                       full,
   output logic [NUM_TAGS-1:0]                       discard
 );
@@ -52,6 +55,8 @@ module zrtr_router_queue_state
     logic [COUNT_W-1:0]      count_step;
     logic                    grow;
     logic                    shrink;
+    logic                    count_two;
+    logic                    count_three;
 
     // Region bounds, written by the base walk
     zrtr_icg u_region_icg (
@@ -130,11 +135,28 @@ module zrtr_router_queue_state
     end
 
     // Discard flag stays set until the queue has drained
+    assign discard_next[t] = discard_set[t] || (discard_q && (count_one[t] || push[t]));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         discard_q <= 1'b0;
       end else begin
-        discard_q <= discard_set[t] || (discard_q && (count_one[t] || push[t]));
+        discard_q <= discard_next[t];
+      end
+    end
+
+    // Next-state flags for the registered eligibility
+    assign count_three = (|count_q[COUNT_W-1:2]) || (&count_q[1:0]);
+
+    always_comb begin
+      if (regions_reset) begin
+        owed_next[t] = route_mask[t];
+        count_one_next[t] = 1'b0;
+        count_two_next[t] = 1'b0;
+      end else begin
+        owed_next[t] = pop[t] ? route_mask[t] : (owed_q & ~sent[t]);
+        count_one_next[t] = grow || (count_one[t] && (!shrink || count_two));
+        count_two_next[t] = grow ? count_one[t] : (shrink ? count_three : count_two);
       end
     end
 
@@ -143,7 +165,7 @@ module zrtr_router_queue_state
     assign count[t] = count_q;
     assign owed[t] = owed_q;
     assign count_one[t] = |count_q;
-    assign count_two[t] = |count_q[COUNT_W-1:1];
+    assign count_two = |count_q[COUNT_W-1:1];
     assign full[t] = regions_busy || full_q;
     assign discard[t] = discard_q;
 
