@@ -240,11 +240,16 @@ the following holds.
   its head is not popped either.
 * Output o is in S\ :sub:`i`, and u is not eligible for i's matched output, so
   u cannot be picked now.
-* Output o is in S\ :sub:`i` and u could be picked now, but u has at least two
-  flits, the counter for (o, u) is at least 2, and every output that u still
-  owes is in S\ :sub:`i` with a counter of at least 1. A pick of u then sends
-  the head everywhere it is owed and pops it, and the next head owes o again
-  with a credit left.
+* Output o is i's matched output and u could be picked now, but u has at
+  least two flits, the counter for (o, u) is at least 2, and o is the only
+  output that u still owes. A pick of u then sends the head to o and pops it,
+  and the next head owes o again with a credit left.
+
+A tag that could be picked now never requests i's extra outputs, because the
+pick may send its head there and clear the owed bit. This is stricter than
+necessary for a multicast head whose extras would complete it, and such a
+head may wait a cycle. A unicast tag owes a single output, so for unicast
+traffic the rule withholds only what the pick can really make stale.
 
 Input i requests o when any of its tags does. The rule is conservative, and a
 withheld request costs at most a cycle. In a steady stream with at least two
