@@ -1,0 +1,244 @@
+"""Figures from the reference model: credit loop, depth rule, latency, throughput."""
+
+from .cluster import Cluster, RouterBench, router_index
+from .router import CORE, EAST, NORTH, PORTS, SOUTH, WEST
+
+WARMUP = 200
+WINDOW = 400
+
+
+def _rate(sink, tags, first, last):
+    hits = sum(1 for cycle, flit in sink.received
+               if first <= cycle < last and flit.tag in tags)
+    return hits / (last - first)
+
+
+def _west_east_row(cluster, tag, depth):
+    path = [(router_index(0, c), WEST, EAST) for c in range(4)]
+    cluster.connect(path, tag, depth=depth)
+    return path
+
+
+# Credit loop and depth rule
+
+def credit_loop_length():
+    """Cycles between two spends of the same credit: router r0c0 sends a
+    lone tag to r0c1 whose queue holds one entry."""
+    cluster = Cluster()
+    _west_east_row(cluster, 0, depth=16)
+    assert cluster.routers[1].set_route(0, WEST, 1 << EAST, 1)
+    assert cluster.set_credit(0, EAST, 0, 1)
+    cluster.enable()
+    cluster.sources["mesh_w0"].stream(0)
+
+    seen = []
+    for _ in range(WARMUP + WINDOW):
+        flit = cluster.routers[0].tx()[EAST]
+        if flit is not None and cluster.cycle >= WARMUP:
+            seen.append(cluster.cycle)
+        cluster.step()
+    gaps = {b - a for a, b in zip(seen, seen[1:])}
+    assert len(gaps) == 1, gaps
+    return gaps.pop()
+
+
+def lone_tag_rate(depth, **options):
+    cluster = Cluster(**options)
+    _west_east_row(cluster, 0, depth=16)
+    assert cluster.routers[1].set_route(0, WEST, 1 << EAST, depth)
+    assert cluster.set_credit(0, EAST, 0, depth)
+    cluster.enable()
+    cluster.sources["mesh_w0"].stream(0)
+    cluster.run(WARMUP + WINDOW)
+    return _rate(cluster.sinks["mesh_e0"], {0}, WARMUP, WARMUP + WINDOW)
+
+
+def shared_output_rate(depth, **options):
+    """Tag 0 from the west and tag 1 from the north share r0c1's east
+    output. Each has `depth` entries at r0c2."""
+    cluster = Cluster(**options)
+    c0, c1, c2, c3 = (router_index(0, c) for c in range(4))
+    cluster.connect([(c0, WEST, EAST), (c1, WEST, EAST), (c2, WEST, EAST), (c3, WEST, EAST)], 0)
+    cluster.connect([(c1, NORTH, EAST), (c2, WEST, EAST), (c3, WEST, EAST)], 1)
+    for tag in (0, 1):
+        assert cluster.routers[c2].set_route(tag, WEST, 1 << EAST, depth)
+        assert cluster.set_credit(c1, EAST, tag, depth)
+    cluster.enable()
+    cluster.sources["mesh_w0"].stream(0)
+    cluster.sources["mesh_n1"].stream(1)
+    cluster.run(WARMUP + WINDOW)
+    return _rate(cluster.sinks["mesh_e0"], {0, 1}, WARMUP, WARMUP + WINDOW)
+
+
+def minimum_depth(rate_function, limit=32, **options):
+    for depth in range(1, limit + 1):
+        if rate_function(depth, **options) >= 1.0:
+            return depth
+    return None
+
+
+# Latency, pin to pin without contention
+
+def _single_flit_latency(cluster, source_name, sink_name, tag):
+    cluster.enable()
+    cluster.sources[source_name].push(tag)
+    cluster.run(60)
+    (sent, flit), = cluster.sources[source_name].sent
+    arrivals = [cycle for cycle, f in cluster.sinks[sink_name].received if f == flit]
+    assert len(arrivals) == 1
+    return arrivals[0] - sent
+
+
+def west_east_latency():
+    cluster = Cluster()
+    _west_east_row(cluster, 0, depth=16)
+    return _single_flit_latency(cluster, "mesh_w0", "mesh_e0", 0)
+
+
+def north_south_latency(column):
+    cluster = Cluster()
+    top, bottom = router_index(0, column), router_index(1, column)
+    cluster.connect([(top, NORTH, SOUTH), (bottom, NORTH, SOUTH)], 0)
+    return _single_flit_latency(cluster, f"mesh_n{column}", f"mesh_s{column}", 0)
+
+
+def core_latency(r):
+    cluster = Cluster()
+    cluster.connect([(r, CORE, CORE)], 0)
+    return _single_flit_latency(cluster, f"core{r}", f"core{r}", 0)
+
+
+# Contended output rate, one router with sources and sinks
+
+def pattern_rates(pattern, depth=16, backlog=False, **options):
+    """pattern: list of (tag, input, output mask). Returns the rate of every
+    output that two or more inputs feed. With backlog the queues fill while
+    the router is disabled; otherwise traffic starts into empty queues."""
+    bench = RouterBench(**options)
+    feeders = [set() for _ in range(PORTS)]
+    for tag, input_port, mask in pattern:
+        bench.add_tag(tag, input_port, mask, depth=depth)
+        bench.sources[input_port].stream(tag)
+        for o in range(PORTS):
+            if mask >> o & 1:
+                feeders[o].add(input_port)
+    if backlog:
+        bench.run(4 * depth)
+    bench.router.set_enable(True)
+    bench.run(WARMUP + WINDOW)
+    return {o: _rate(bench.sinks[o], {t for t, _, _ in pattern}, WARMUP, WARMUP + WINDOW)
+            for o in range(PORTS) if len(feeders[o]) >= 2}
+
+
+# two active tags from different inputs on every output, within the read ports
+PATTERN_EVERY_OUTPUT = [(2 * i + k, i, 1 << ((i + 1 + k) % PORTS))
+                        for i in range(PORTS) for k in range(2)]
+
+# N feeds W and core, S feeds E and core, core feeds W and E
+PATTERN_THREE_OUTPUTS = [
+    (0, NORTH, 1 << WEST), (1, NORTH, 1 << CORE),
+    (2, SOUTH, 1 << EAST), (3, SOUTH, 1 << CORE),
+    (4, CORE, 1 << WEST), (5, CORE, 1 << EAST),
+]
+
+# N {a:E, c:S}, W {b:E, e:S}, core {d:S}
+PATTERN_R1 = [
+    (0, NORTH, 1 << EAST), (2, NORTH, 1 << SOUTH),
+    (1, WEST, 1 << EAST), (4, WEST, 1 << SOUTH),
+    (3, CORE, 1 << SOUTH),
+]
+
+
+# Cluster workload: two active tags from different inputs on every core
+# output and on both east edge outputs
+
+def cluster_workload_rates(depth=16, **options):
+    cluster = Cluster(**options)
+    streams = []
+
+    def add(tag, path, source, sink):
+        cluster.connect(path, tag, depth=depth)
+        streams.append((tag, source, sink))
+
+    for r in range(8):
+        row, column = divmod(r, 4)
+        edge_port, edge = (NORTH, f"mesh_n{column}") if row == 0 else (SOUTH, f"mesh_s{column}")
+        add(2 * r, [(r, CORE, CORE)], f"core{r}", f"core{r}")
+        add(2 * r + 1, [(r, edge_port, CORE)], edge, f"core{r}")
+    top = [router_index(0, c) for c in range(4)]
+    bottom = [router_index(1, c) for c in range(4)]
+    add(16, [(r, WEST, EAST) for r in top], "mesh_w0", "mesh_e0")
+    add(17, [(bottom[3], EAST, NORTH), (top[3], SOUTH, EAST)], "mesh_e1", "mesh_e0")
+    add(18, [(r, WEST, EAST) for r in bottom], "mesh_w1", "mesh_e1")
+    add(19, [(top[3], NORTH, SOUTH), (bottom[3], NORTH, EAST)], "mesh_n3", "mesh_e1")
+
+    cluster.enable()
+    for tag, source, _ in streams:
+        cluster.sources[source].stream(tag)
+    cluster.run(WARMUP + WINDOW)
+
+    rates = {}
+    for sink in sorted({sink for _, _, sink in streams}):
+        tags = {tag for tag, _, s in streams if s == sink}
+        rates[sink] = _rate(cluster.sinks[sink], tags, WARMUP, WARMUP + WINDOW)
+    return rates
+
+
+# The every-output pattern at r0c0, with S and E fed and drained through
+# r1c0 and r0c1
+
+def corner_every_output_rates(depth=16, **options):
+    cluster = Cluster(**options)
+    corner, below, right = router_index(0, 0), router_index(1, 0), router_index(0, 1)
+    entry = {NORTH: ("mesh_n0", []), WEST: ("mesh_w0", []), CORE: ("core0", []),
+             SOUTH: ("mesh_s0", [(below, SOUTH, NORTH)]),
+             EAST: ("mesh_n1", [(right, NORTH, WEST)])}
+    leave = {NORTH: ("mesh_n0", []), WEST: ("mesh_w0", []), CORE: ("core0", []),
+             SOUTH: ("mesh_s0", [(below, NORTH, SOUTH)]),
+             EAST: ("mesh_e0", [(right, WEST, EAST), (router_index(0, 2), WEST, EAST),
+                                (router_index(0, 3), WEST, EAST)])}
+    tags = {}
+    for tag, input_port, mask in PATTERN_EVERY_OUTPUT:
+        output_port = mask.bit_length() - 1
+        source, before = entry[input_port]
+        sink, after = leave[output_port]
+        cluster.connect(before + [(corner, input_port, output_port)] + after, tag, depth=depth)
+        tags[tag] = (source, sink, output_port)
+    cluster.enable()
+    for tag, (source, _, _) in tags.items():
+        cluster.sources[source].stream(tag)
+    cluster.run(WARMUP + WINDOW)
+    return {o: _rate(cluster.sinks[leave[o][0]], {t for t, v in tags.items() if v[2] == o},
+                     WARMUP, WARMUP + WINDOW)
+            for o in range(PORTS)}
+
+
+def figures():
+    result = {
+        "credit_loop": credit_loop_length(),
+        "lone_tag_depth": minimum_depth(lone_tag_rate),
+        "shared_output_depth": minimum_depth(shared_output_rate),
+        "west_east_latency": west_east_latency(),
+        "north_south_latency": max(north_south_latency(k) for k in range(4)),
+    }
+    cores = [core_latency(r) for r in range(8)]
+    result["core_latency"] = max(cores)
+    result["core_latency_spread"] = max(cores) - min(cores)
+    patterns = (("every_output", PATTERN_EVERY_OUTPUT),
+                ("three_outputs", PATTERN_THREE_OUTPUTS),
+                ("r1", PATTERN_R1))
+    for name, pattern in patterns:
+        result[f"rate_{name}_empty"] = pattern_rates(pattern)
+        result[f"rate_{name}_backlog"] = pattern_rates(pattern, backlog=True)
+    result["rate_every_output_empty_requested_cover"] = pattern_rates(
+        PATTERN_EVERY_OUTPUT, cover_mode="requested")
+    result["rate_three_outputs_backlog_wavefront"] = pattern_rates(
+        PATTERN_THREE_OUTPUTS, backlog=True, cover_search=False)
+    result["corner_every_output_empty"] = corner_every_output_rates()
+    result["cluster_workload_minimum"] = min(cluster_workload_rates().values())
+    return result
+
+
+if __name__ == "__main__":
+    for key, value in figures().items():
+        print(f"{key} {value}")

@@ -1,0 +1,202 @@
+import random
+
+import pytest
+
+from . import measure
+from .cluster import Cluster, router_index
+from .router import CORE, EAST, NORTH, SOUTH, WEST
+
+
+# Credit loop and depth rule
+
+def test_credit_loop_is_nine_cycles():
+    assert measure.credit_loop_length() == 9
+
+
+def test_lone_tag_needs_the_loop_length():
+    assert measure.lone_tag_rate(8) < 1.0
+    assert measure.lone_tag_rate(9) == 1.0
+
+
+def test_two_tags_on_one_output_need_half_the_loop():
+    assert measure.shared_output_rate(4) < 1.0
+    assert measure.shared_output_rate(5) == 1.0
+
+
+# Latency
+
+def test_west_east_latency():
+    assert measure.west_east_latency() == 20
+
+
+def test_north_south_latency():
+    assert [measure.north_south_latency(k) for k in range(4)] == [10] * 4
+
+
+def test_core_latency_is_the_same_everywhere():
+    assert [measure.core_latency(r) for r in range(8)] == [5] * 8
+
+
+# Contended output rate
+
+@pytest.mark.parametrize("backlog", [False, True])
+@pytest.mark.parametrize("pattern", ["PATTERN_THREE_OUTPUTS", "PATTERN_R1"])
+def test_contended_outputs_at_full_rate(pattern, backlog):
+    rates = measure.pattern_rates(getattr(measure, pattern), backlog=backlog)
+    assert all(rate == 1.0 for rate in rates.values()), rates
+
+
+def test_every_output_backlogged():
+    rates = measure.pattern_rates(measure.PATTERN_EVERY_OUTPUT, backlog=True)
+    assert all(rate == 1.0 for rate in rates.values()), rates
+
+
+@pytest.mark.xfail(strict=True, reason="the contended-output cover leaves N and W at 0.625")
+def test_every_output_from_empty_queues():
+    rates = measure.pattern_rates(measure.PATTERN_EVERY_OUTPUT)
+    assert all(rate == 1.0 for rate in rates.values()), rates
+
+
+@pytest.mark.parametrize("mode", ["requested", "largest"])
+def test_every_output_from_empty_queues_with_a_wider_cover(mode):
+    rates = measure.pattern_rates(measure.PATTERN_EVERY_OUTPUT, cover_mode=mode)
+    assert all(rate == 1.0 for rate in rates.values()), rates
+
+
+@pytest.mark.xfail(strict=True, reason="the contended-output cover leaves N and W at 0.6675")
+def test_every_output_at_r0c0():
+    rates = measure.corner_every_output_rates()
+    assert all(rate == 1.0 for rate in rates.values()), rates
+
+
+def test_every_output_at_r0c0_with_the_requested_cover():
+    rates = measure.corner_every_output_rates(cover_mode="requested")
+    assert all(rate == 1.0 for rate in rates.values()), rates
+
+
+def test_plain_wavefront_idles_core_on_three_outputs():
+    rates = measure.pattern_rates(measure.PATTERN_THREE_OUTPUTS, backlog=True, cover_search=False)
+    assert rates == {EAST: 1.0, WEST: 1.0, CORE: 0.6}
+
+
+# Cluster traffic, recovery and conservation
+
+def counters_full(cluster, paths):
+    for tag, path, _ in paths:
+        for r, _, o in path:
+            router = cluster.routers[r]
+            if router.credit[o][tag] != router.credit_ceiling[o][tag]:
+                return False
+    return True
+
+
+def build_traffic(cluster, depth=8):
+    paths = [
+        (0, [(router_index(0, c), WEST, EAST) for c in range(4)], depth),
+        (1, [(router_index(0, 1), NORTH, EAST), (router_index(0, 2), WEST, EAST),
+             (router_index(0, 3), WEST, EAST)], depth),
+        (2, [(router_index(0, 2), NORTH, SOUTH), (router_index(1, 2), NORTH, CORE)], depth),
+        (3, [(router_index(1, 0), CORE, EAST), (router_index(1, 1), WEST, NORTH),
+             (router_index(0, 1), SOUTH, CORE)], depth),
+    ]
+    for tag, path, depth in paths:
+        cluster.connect(path, tag, depth=depth)
+    return paths
+
+
+def test_cluster_traffic_keeps_order_and_credits(router_options):
+    rng = random.Random(5)
+    cluster = Cluster(**router_options)
+    paths = build_traffic(cluster)
+    sources = {0: "mesh_w0", 1: "mesh_n1", 2: "mesh_n2", 3: "core4"}
+    sinks = {0: "mesh_e0", 1: "mesh_e0", 2: "core6", 3: "core1"}
+    cluster.enable()
+    for cycle in range(3000):
+        if cycle < 2000:
+            for tag, name in sources.items():
+                if rng.random() < 0.6:
+                    cluster.sources[name].push(tag)
+        cluster.step()
+
+    for tag, name in sources.items():
+        sent = [f.payload for _, f in cluster.sources[name].sent if f.tag == tag]
+        seen = [f.payload for _, f in cluster.sinks[sinks[tag]].received if f.tag == tag]
+        assert seen == sent
+    assert cluster.empty() and counters_full(cluster, paths)
+    assert not any(router.errors or router.stale_picks for router in cluster.routers)
+
+
+def run_until(cluster, condition, limit=500):
+    for _ in range(limit):
+        if condition():
+            return cluster.cycle
+        cluster.step()
+    raise AssertionError("condition never met")
+
+
+def test_recovery_after_one_router_reset():
+    cluster = Cluster()
+    paths = build_traffic(cluster)
+    cluster.enable()
+    cluster.sources["mesh_w0"].stream(0)
+    cluster.sources["mesh_n1"].stream(1)
+    cluster.run(100)
+
+    # r0c1 alone is reset in mid-traffic; its neighbours keep their counters
+    middle = router_index(0, 1)
+    cluster.routers[middle].reset()
+    cluster.sources["mesh_w0"].stream(0, False)
+    cluster.sources["mesh_n1"].stream(1, False)
+    cluster.run(3)
+
+    # disable, discard both sides of r0c1, wait for quiet
+    cluster.enable(False)
+    for r, tag in ((router_index(0, 0), 0), (router_index(0, 2), 0), (router_index(0, 2), 1)):
+        assert cluster.discard(r, tag)
+    quiet = [router_index(0, c) for c in range(3)]
+    run_until(cluster, lambda: all(cluster.routers[r].empty() and not cluster.routers[r].discard_busy()
+                                   for r in quiet))
+    cluster.run(3)
+
+    # reprogram r0c1 and every counter that feeds or leaves it
+    for r in range(8):
+        cluster.routers[r].errors = 0
+    for tag, port, output_port in ((0, WEST, EAST), (1, NORTH, EAST), (3, SOUTH, CORE)):
+        assert cluster.set_route(middle, tag, port, 1 << output_port, 8)
+        assert cluster.set_credit(middle, output_port, tag, 8)
+    assert cluster.set_credit(router_index(0, 0), EAST, 0, 8)
+    cluster.sources["mesh_n1"].set_credit(1, 8)
+
+    cluster.enable()
+    cluster.sources["mesh_w0"].stream(0)
+    cluster.sources["mesh_n1"].stream(1)
+    cluster.run(300)
+    cluster.sources["mesh_w0"].stream(0, False)
+    cluster.sources["mesh_n1"].stream(1, False)
+    cluster.run(100)
+    assert cluster.empty() and counters_full(cluster, paths)
+    assert not any(router.errors for router in cluster.routers)
+
+
+def test_credit_lands_two_cycles_after_empty():
+    # r0c1 holds four flits; its last discard pop empties it, and the credit
+    # reaches r0c0's counter later
+    cluster = Cluster()
+    build_traffic(cluster)
+    assert cluster.set_credit(router_index(0, 1), EAST, 0, 0)
+    cluster.enable()
+    for _ in range(4):
+        cluster.sources["mesh_w0"].push(0)
+    cluster.run(30)
+    cluster.enable(False)
+    assert len(cluster.routers[router_index(0, 1)].queue[0]) == 4
+    assert cluster.discard(router_index(0, 1), 0)
+    upstream = cluster.routers[router_index(0, 0)]
+    empty_at = run_until(cluster, lambda: cluster.routers[router_index(0, 1)].empty())
+    full_at = run_until(cluster, lambda: upstream.credit[EAST][0] == 8)
+    assert full_at - empty_at == 2
+
+
+def test_cluster_workload_at_full_rate():
+    rates = measure.cluster_workload_rates()
+    assert all(rate == 1.0 for rate in rates.values()), rates
