@@ -89,6 +89,7 @@ module zrtr_router_alloc
     .region_last   (region_last),
     .regions_reset (regions_reset),
     .regions_busy  (regions_busy),
+    .enable        (enable),
     .discard_set   (discard_set),
     .head          (head),
     .tail          (tail),
@@ -181,7 +182,7 @@ module zrtr_router_alloc
 
     for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag
       assign candidate[t] = pickable[t] && owner[t][i] && enable;
-      assign drain[t] = drainable[t] && owner[t][i];
+      assign drain[t] = drainable[t] && owner[t][i] && !enable;
     end
 
     zrtr_router_pick u_pick (

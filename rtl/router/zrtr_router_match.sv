@@ -1,9 +1,10 @@
 // Match stage (MA). Each tag requests the outputs it is eligible for, minus those that the
 // pick now in RD could take away from it, and each input ORs its tags' requests. We then look
-// for a permutation of inputs to outputs whose requested pairs cover every contended output,
-// complete it with single-requester outputs, and fall back to a wavefront allocator when no such
-// permutation exists. The extra outputs that RD may also serve are chosen here too and registered
-// with the match, so that neither stage has to derive them at the start of its cycle.
+// for a permutation of inputs to outputs whose requested pairs serve every requested output.
+// Failing that, we take one that covers every contended output and complete it with
+// single-requester outputs, and without either we fall back to a wavefront allocator. The
+// extra outputs that RD may also serve are chosen here too and registered with the match, so
+// that neither stage has to derive them at the start of its cycle.
 module zrtr_router_match
   import zrtr_pkg::*;
 (
@@ -83,6 +84,9 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    reachable;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    request;
   logic [NUM_PORTS-1:0]                   contended;
+  logic [NUM_PORTS-1:0]                   requested;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    servable;
+  logic [NUM_PERMUTATIONS-1:0]            serving;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
   logic [NUM_PERMUTATIONS-1:0]            covering;
   logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_cover;
@@ -97,12 +101,25 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_late;
   logic                                   found;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    permutation_match;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_serve;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_serve_late;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_serve;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_serve_late;
+  logic [NUM_PORTS-1:0]                   any_serve;
+  logic [NUM_PORTS-1:0]                   any_serve_late;
+  logic                                   serve_late_found;
+  logic [NUM_PORTS-1:0]                   next_serve_block;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_serve;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_serve_late;
+  logic                                   serve_found;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    serve_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    single;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    completion;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_request;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_wavefront;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    wavefront_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    cover_match;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    contended_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    match;
   logic [NUM_PORTS-1:0]                   taken;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    wavefront_extra;
@@ -168,7 +185,16 @@ module zrtr_router_match
     assign request[i] = enable ? ((reachable[i] & kept_selected) | (~reachable[i] & any_eligible)) : '0;
   end
 
-  // Contended outputs
+  // Requested and contended outputs
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      requested[o] = 1'b0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        requested[o] = requested[o] | request[i][o];
+      end
+    end
+  end
+
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       contended[o] = 1'b0;
@@ -183,6 +209,16 @@ module zrtr_router_match
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_coverable
     assign coverable[i] = request[i] | ~contended;
     assign single[i] = request[i] & ~contended;
+    assign servable[i] = request[i] | ~requested;
+  end
+
+  // Permutations serving every requested output
+  for (genvar p = 0; p < NUM_PERMUTATIONS; p++) begin : g_serve
+    assign serving[p] = servable[0][PERMUTATIONS[p][2:0]]
+                        & servable[1][PERMUTATIONS[p][5:3]]
+                        & servable[2][PERMUTATIONS[p][8:6]]
+                        & servable[3][PERMUTATIONS[p][11:9]]
+                        & servable[4][PERMUTATIONS[p][14:12]];
   end
 
   // Permutations covering every contended output
@@ -235,6 +271,43 @@ module zrtr_router_match
     permutation_match = permutation_match & request;
   end
 
+  // First serving permutation, same order and structure as the cover search
+  for (genvar b = 0; b < NUM_PORTS; b++) begin : g_serve_block
+    assign block_serve[b] = serving[BLOCK_SIZE*b +: BLOCK_SIZE];
+    assign block_serve_late[b] = block_serve[b] & offset_mask_q;
+    assign first_serve[b] = block_serve[b] & ~lower_or(block_serve[b]);
+    assign first_serve_late[b] = block_serve_late[b] & ~lower_or(block_serve_late[b]);
+    assign any_serve[b] = |block_serve[b];
+    assign any_serve_late[b] = |block_serve_late[b];
+
+    always_comb begin
+      block_match_serve[b] = '0;
+      block_match_serve_late[b] = '0;
+      for (int q = 0; q < BLOCK_SIZE; q++) begin
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          block_match_serve[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_serve[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_serve[b][q];
+          block_match_serve_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_serve_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_serve_late[b][q];
+        end
+      end
+    end
+  end
+
+  assign serve_found = |any_serve;
+  assign serve_late_found = |(any_serve_late & block_q);
+  assign next_serve_block = first_from(any_serve, {block_q[3:0], block_q[4]});
+
+  always_comb begin
+    serve_match = '0;
+    for (int b = 0; b < NUM_PORTS; b++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        serve_match[i] = serve_match[i]
+                         | (block_q[b] ? block_match_serve_late[b][i] : '0)
+                         | ((next_serve_block[b] && !serve_late_found) ? block_match_serve[b][i] : '0);
+      end
+    end
+    serve_match = serve_match & request;
+  end
+
   // Single-requester outputs for inputs left free by the permutation
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_completion
     assign completion[i] = first_from(single[i], turn_q);
@@ -278,15 +351,19 @@ module zrtr_router_match
     end
   end
 
-  // Final match
+  // Final match. A serving permutation also covers every contended output, so found holds
+  // whenever serve_found does.
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_match
-    assign cover_match[i] = (|permutation_match[i]) ? permutation_match[i] : completion[i];
+    assign contended_match[i] = (|permutation_match[i]) ? permutation_match[i] : completion[i];
+    assign cover_match[i] = serve_found ? serve_match[i] : contended_match[i];
     assign match[i] = found ? cover_match[i] : wavefront_match[i];
   end
 
   // Extra outputs: every output left unmatched goes to one of its requesters. With a cover,
   // every contended output is matched and a single-requester output can only be taken by its
-  // own requester, so the extras are the unmatched single pairs and need no column OR.
+  // own requester, so the extras are the unmatched single pairs and need no column OR. A
+  // serving permutation leaves no requested output unmatched and hence no extras, which we use
+  // to keep its match off the extras path.
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_extra
     logic [NUM_PORTS-1:0] requesters;
     logic [NUM_PORTS-1:0] granted;
@@ -303,7 +380,7 @@ module zrtr_router_match
 
     for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input
       assign wavefront_extra[i][o] = granted[i] && !taken[o];
-      assign extra[i][o] = found ? (single[i][o] && !cover_match[i][o]) : wavefront_extra[i][o];
+      assign extra[i][o] = found ? (single[i][o] && !contended_match[i][o] && !serve_found) : wavefront_extra[i][o];
     end
   end
 

@@ -48,7 +48,6 @@ module zrtr_router_pick
   logic [NUM_TAGS-1:0]         upper_pick;
   logic [NUM_TAGS-1:0]         any_pick;
   logic                        picked;
-  logic [NUM_TAGS-1:0]         drain_first;
   logic                        pop;
   logic [NUM_PORTS-1:0]        send;
   logic [TAG_W-1:0]            pick_tag;
@@ -94,9 +93,8 @@ module zrtr_router_pick
     end
   end
 
-  // Discard drains only in cycles without a pick
-  assign drain_first = drain & ~lower_or(drain);
-  assign drain_pick = picked ? '0 : drain_first;
+  // Discard drain, only while disabled and so never beside a pick
+  assign drain_pick = drain & ~lower_or(drain);
 
   assign pop = (|(pick & pops_if_picked)) || (|drain_pick);
   assign pick_tag = encode(pick);

@@ -19,6 +19,7 @@ module zrtr_router_queue_state
   input  logic                                      regions_reset,
   input  logic                                      regions_busy,
 
+  input  logic                                      enable,
   input  logic [NUM_TAGS-1:0]                       discard_set,
 
   output logic [NUM_TAGS-1:0][QUEUE_ADDR_W-1:0]     head,
@@ -134,8 +135,9 @@ module zrtr_router_queue_state
       end
     end
 
-    // Discard flag stays set until the queue has drained
-    assign discard_next[t] = discard_set[t] || (discard_q && (count_one[t] || push[t]));
+    // Discard flag stays set until the queue has drained or the router is enabled. Enabling
+    // stops the discard so that its pops never meet an RD pick that the match did not expect.
+    assign discard_next[t] = discard_set[t] || (discard_q && !enable && (count_one[t] || push[t]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
