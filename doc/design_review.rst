@@ -6,7 +6,9 @@ The cluster plan was reviewed before design work by reviewers who had only
 the hand-off sheet and the plan. R1 to R11 are the faults they showed, each
 with its failing case, and the plan was fixed accordingly. C1 to C4 are
 further failing cases in the fixed plan, whose fixes are part of the
-specification. Coverage marked "planned" has not run yet.
+specification. F1 to F3 are faults that the protocol and reference models
+later found in the specification, and their fixes changed the design.
+Coverage marked "planned" has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +163,51 @@ specification. Coverage marked "planned" has not run yet.
        pick could make stale. The re-check stays in RD.
      - planned: first synthesis of MA and RD alone at SS; allocation pipeline
        model; ``test=directed`` (this case)
+   * - F1
+     - A discard runs on after the enable rises, for example while flits of
+       the tag keep arriving. Tag 0, copied to two outputs, holds two flits.
+       One is discarded while disabled, the enable rises, and in the first
+       enabled cycle the discard pops the last flit while MA matches tag 0
+       from its count of 1, so RD finds no eligible tag. With a second tag on
+       the same input, an RD pop and a discard pop fall in one cycle and need
+       two credit returns on one port, so one credit is lost.
+     - serious
+     - Discard pops only while the enable is 0, and the first cycle with the
+       enable at 1 clears every discard flag. The flits still queued are then
+       sent normally.
+     - allocation pipeline model (``DISCARD_STOPS`` turned off fails with a
+       stale pick); reference model tests (discard stops at enable, a discard
+       running while enabled is caught); planned: ``test=directed`` (this
+       case)
+   * - F2
+     - Requests N {S, E}, S {E, W}, E {core}, W {N}, core {N, S}. The cover of
+       the contended outputs gives S to E, E to core, W to N and core to S,
+       and output W stays idle because its only requester went to E, while
+       N to E, S to W, E to core, W to N and core to S serves all five. With
+       two tags from different inputs on every output, from empty queues, N
+       and W settle at 0.625 (0.6675 at router r0c0 of the cluster).
+     - serious
+     - MA first looks for a permutation whose requested pairs serve every
+       requested output, then for one that covers every contended output,
+       then falls back to the wavefront allocator.
+     - reference model tests (every-output pattern from empty queues and at
+       r0c0, 1.0 on all five with the requested-output search); planned:
+       ``test=directed`` (this case)
+   * - F3
+     - Router 0 sends a flit (counter 2 to 1) and is disabled, router 1 is
+       reset, and software writes router 0's counter back to 2 while the flit
+       is still on the link or in router 1's queue. Counter and flit add up
+       to 3 for a 2-entry queue, and the queue overflows once router 1 is
+       programmed again. The router accepts the write because it checks only
+       its own state.
+     - serious
+     - A counter is written only once every receiver fed by its output is
+       empty and its last credit has landed, 2 cycles after the receiver's
+       empty flag rises. The interface specification states the rule and the
+       integration notes the bring-up and recovery order.
+     - credit protocol model (``QUIET_WRITE`` turned off fails credit
+       conservation); reference model tests (credit lands two cycles after
+       empty, recovery after one router's reset); planned: ``test=directed``
 
 The review also checked these items and found them sound: the 422 x 208 um
 outline (ratio 2.03) with its 12 um channels, the router area at 54%

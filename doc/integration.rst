@@ -125,6 +125,17 @@ disabled:
    each core's counters toward its router's core input.
 #. Write CTRL.enable = 1 in every cluster.
 
+A counter write is only safe once the receiver it counts for is empty and
+its last credit has landed, and the router checks only its own state (see
+the interface specification, section *Access rules*). Inside the cluster
+this holds after a core reset, because all eight routers are reset together
+and nothing moves before the enable. At the edges it does not hold by
+itself. Before step 3, software checks that every neighbouring cluster's
+facing router reads empty in its STATUS and that every core has drained its
+buffers and returned their credits. Before step 4, it checks that this
+cluster's STATUS reads empty. Either way the APB accesses that follow take
+far longer than the 2 cycles the last credit needs.
+
 A tag that must run at one flit a cycle needs a depth of at least the credit
 loop, 9 entries, at every router it passes (see the specification, section
 *Credit loop and queue depths*).
@@ -168,16 +179,24 @@ sending. Discarding does it instead. For each router of A that faces B:
    the cores and the other neighbouring clusters that feed it.
 #. Read COUNT[t] for every tag and write DISCARD with each tag whose count is
    not zero.
-#. Wait until the router's STATUS shows empty and no discard busy.
+#. Wait until the router's STATUS shows empty and no discard busy. CTRL.enable
+   stays 0 until then, because a rising enable ends every discard and the
+   flits left would be sent on.
+#. Check that B's facing router reads empty in its STATUS. After B's reset
+   it holds no flits, since it drops every arrival until its route table is
+   written again.
 #. Write the router's CREDIT counters at its output facing B with B's depths.
 
 The discarded flits are lost, and every discard returns a credit upstream as
 a normal pop would, so the senders' counters stay right. Then program B as
 after any core reset. Its counters toward A get A's depths, since A's facing
 queues are now empty. These counters must be written after A's discards have
-finished, because the discards return credits to B. The cores attached to B
-get their counters toward B rewritten as well, because cores have no enable.
-Finally enable B and A and restart the senders.
+finished and A's router reads empty, because the discards return credits to
+B. The cores attached to B get their counters toward B rewritten as well.
+Cores have no enable, so these counters are written only after B has been
+programmed and reads empty, because B drops any flit that arrives before its
+route table is written and returns no credit for it. Finally enable B and A
+and restart the senders.
 
 
 Scan

@@ -347,7 +347,7 @@ After a core reset STATUS reads 0x00000001.
      - value
    * - 7:0
      - number of tags
-     - ``NUM_TAGS`` (24 as planned)
+     - ``NUM_TAGS`` (16)
    * - 15:8
      - number of routers
      - 8
@@ -515,6 +515,16 @@ before it answers. It still stores a depth that makes the input's sum exceed
 128, and then raises the depth error until the depths fit again. A DISCARD
 write answers at once.
 
+The router accepts a CREDIT write by its own state only, but the counter
+also stands for the receiver at the far end of output o. Software must
+therefore write CREDIT[o][t] only once every receiver fed by o is empty and
+its last credit return has landed. That credit reaches the counter 2 cycles
+after the downstream router's empty flag rises. Software reads STATUS of the
+downstream router, or asks the neighbouring cluster or core for its state,
+and then waits at least two cycles, which the APB access time already covers.
+A write made earlier is accepted and leaves the counter wrong (see the
+outcomes below).
+
 
 Where requests meet
 ===================
@@ -546,6 +556,12 @@ Where requests meet
    * - A CREDIT write and a credit return meet on one counter in one cycle.
      - The written value is kept and the return is lost. Software writes
        counters only while the link is quiet, so this marks a software error.
+   * - A CREDIT write is accepted while the receiver fed by the output still
+       holds flits of the tag, or while flits or credits of the tag are on the
+       link.
+     - The counter is too high by those flits and credits. The receiver's
+       queue can then overflow, which shows as full drops there. The router
+       cannot detect this, so it marks a software error.
    * - A credit return arrives for a tag of ``NUM_TAGS`` or above.
      - It is ignored.
    * - A credit return would take a counter above 128.
@@ -567,8 +583,9 @@ Where requests meet
      - Accesses are carried out one at a time in order, so a router sees the
        new enable from the first access issued after the CTRL write.
    * - Flits of a tag keep arriving while its discard flag is set.
-     - They are discarded as well, and the flag stays set. It clears after a
-       cycle that starts with the queue empty and writes no flit into it.
+     - While the enable is 0 they are discarded as well, and the flag stays
+       set. It clears when the count reaches zero with no flit arriving in
+       that cycle.
    * - DISCARD is written for a tag whose queue is empty.
      - The flag is set and clears in the following cycle unless a flit
        arrives.
@@ -576,10 +593,11 @@ Where requests meet
      - No further effect.
    * - Several tags of one input are being discarded.
      - The input pops one entry a cycle among them, in an order that is
-       free.
+       free, and returns one credit a cycle on its credit return.
    * - The enable is set while a discard is still busy.
-     - A tag whose flag is set is not sent. Its flits are still discarded,
-       in cycles in which its input sends nothing.
+     - The tag is not sent in the first enabled cycle, and every discard
+       flag clears in that cycle. No discard pop happens from then on, and
+       the flits still queued are sent normally.
    * - A flit is dropped in the cycle that ERRORS is cleared.
      - The register is cleared and the new drop is recorded after the
        clear.

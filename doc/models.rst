@@ -89,7 +89,10 @@ The model checks the following.
 Order within a tag follows from these, since only the head is ever sent and
 it leaves only after every owed output took it. The model leaves out the
 other inputs' tables (their requests are free instead), more than two tags
-per input, depths and counters above 2, and the IR, WR and XB stages.
+per input, depths and counters above 2, and the IR, WR and XB stages. Its
+match procedure is the earlier one, which covers the contended outputs
+without first looking for a match that serves every requested output
+(finding 4). That first step is checked by the reference model only.
 
 Results
 -------
@@ -162,8 +165,9 @@ The model raises ``ModelError`` on two flits to one output in a cycle, a flit
 sent twice to one output, two pops at one input in a cycle, and a credit
 counter above the value software wrote. It counts stale picks and drops.
 Three options swap an allocation rule: ``lookahead``, ``single_owner`` and
-``cover_mode`` (``contended`` as specified, and the ``requested`` and
-``largest`` searches discussed under findings). ``cover_search=False`` gives a
+``cover_mode``. The last one takes ``contended`` (the earlier match rule,
+still the model's default), ``requested`` (the rule the router now follows,
+finding 4) or ``largest``. ``cover_search=False`` gives a
 plain wavefront allocator, and ``discard_while_enabled=True`` lets a discard
 run on after the enable rises.
 
@@ -196,11 +200,11 @@ Figures
      - 1.0 on E and S
    * - two tags from different inputs on every output, backlogged
      - 1.0 on all five
-   * - the same from empty queues
+   * - the same from empty queues, ``contended`` search
      - 0.625 on N and W, 1.0 elsewhere (finding 4)
-   * - the same at router r0c0 of the cluster
+   * - the same at router r0c0 of the cluster, ``contended`` search
      - 0.6675 on N and W, 1.0 elsewhere
-   * - both with the ``requested`` search
+   * - both with the ``requested`` search, as the router now matches
      - 1.0 on all five
    * - three-output pattern with a plain wavefront allocator, backlogged
      - 0.6 on core, 1.0 on W and E
@@ -231,8 +235,9 @@ force search, random multicast traffic through one router with a scoreboard
 at its written value when quiet, no stale pick, no drop), the lone-flit and
 shared-extras cases, discard, drops, unicast traffic across the cluster, the
 recovery of one router reset in mid-traffic, and every figure above. The
-two every-output rates from empty queues are expected failures (``xfail``,
-strict) until the match rule changes.
+two every-output rates from empty queues with the default ``contended``
+search are expected failures (``xfail``, strict). The same two cases with
+the ``requested`` search, which the router now uses, pass.
 
 The option ``--allocator-variant`` swaps one rule for the whole suite, so that
 we can see the tests catch a broken allocator.
@@ -266,8 +271,9 @@ the same way. So software must
 rewrite a counter only after the router at the far end of the link is empty
 too, and after the last credit return has landed. The reference model
 measures that landing at 2 cycles after the far router's empty flag rises,
-which the APB path covers many times over. The specification should state
-the rule for both directions: before writing a router's counters, every
+which the APB path covers many times over. The interface specification now
+states the rule, and the integration notes apply it in both directions at
+bring-up and in the recovery: before a router's counters are written, every
 router or edge receiver it sends to must be empty.
 
 2. Recovery needs DISCARD
@@ -301,12 +307,13 @@ RD pop at the same input. The allocation model finds both outcomes with
 
 The fix we model (the default, ``DISCARD_STOPS`` on): discard pops only while
 the enable is 0, and a rising enable clears every discard flag. Flits that
-were not yet discarded are then sent normally.
+were not yet discarded are then sent normally. The router and the
+specification now follow this rule.
 
 4. The contended-output cover can leave an output idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The permutation search only asks that contended outputs be covered. An
+The earlier permutation search only asked that contended outputs be covered. An
 output with a single requester in the current matrix can lose that requester
 to a contended output, even when a permutation serving every requested
 output exists. The look-ahead rule makes this common, because a tag that is
@@ -340,15 +347,16 @@ and r0c1, N and W reach 0.6675. One matrix from the first case:
 
 W has one requester (S), so the search is content with S on E, and N is left
 without an output. N to E, S to W, E to core, W to N, core to S serves all
-five. Over random 5x5 request matrices the specified search returns a match
+five. Over random 5x5 request matrices the earlier search returns a match
 smaller than the largest one in about 40% of cases (density 0.3), against 12%
 for the ``requested`` search and 0.2% for ``largest``, where only the wavefront
 fallback falls short.
 
 The pattern meets every throughput condition of the specification (five
 contended outputs that five inputs can feed, unicast heads, 16 entries per
-tag), so the statement there that the request rule keeps each contended
-output requested does not hold. The fix we propose is the ``requested`` search: first look for a permutation
+tag), so the statement there that the request rule kept each contended
+output requested did not hold. The fix is the ``requested`` search, which the
+router and the specification now follow: first look for a permutation
 whose requested pairs cover every requested output, then for one that covers
 every contended output, then fall back to the wavefront. It is a second copy
 of the same 120-way check against a different output mask. With it both

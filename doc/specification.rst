@@ -74,7 +74,8 @@ The number of tags is the parameter ``NUM_TAGS``. The hand-off sheet plans 24
 and accepts 16 to 32 after trial synthesis. Trial synthesis of the router at
 the slow corner gave about 21,400 cells at 16 tags, 29,800 at 24 and 35,400
 at 32, so ``NUM_TAGS`` is 16, the value nearest the estimate of 20,000 cells
-per router. It takes one value for all eight routers.
+per router. It takes one value for all eight routers. After the timing work
+the router synthesizes to about 23,600 cells at 16 tags.
 Tags from ``NUM_TAGS`` to 31 fit in the tag field but are invalid.
 
 A sender keeps one counter for each of its outputs and each tag. It may send a
@@ -260,20 +261,35 @@ request E for X in the same cycle, because the RD pick will pop that flit.
 Match
 ^^^^^
 
-An output is contended when two or more inputs request it. MA first looks for
-a match that serves every contended output. It tries the 120 permutations of
-five inputs onto five outputs, in an order that rotates every cycle, and takes
-the first whose requested pairs cover all contended outputs. The match is
-that permutation's requested pairs, completed by giving each output still free
-to its single requester when that input is free as well (rotating priority
-when one input could take several). If no permutation covers the contended
-outputs, MA falls back to a 5x5 wavefront allocator with rotating priority.
+An output is requested when at least one input requests it, and contended
+when two or more do. MA searches the 120 permutations of five inputs onto five
+outputs, in an order that rotates every cycle, in three steps.
 
-Either way the match is maximal. The permutation search matters where a
-maximal match alone leaves a contended output idle. Take input N requesting
-W and core, S requesting E and core, and core requesting W and E. The match
-N to W, S to E is maximal, yet the core output, requested by two inputs,
-stays idle. The search finds N to core, S to E, core to W instead, and all
+#. MA takes the first permutation whose requested pairs serve every requested
+   output, and the match is those pairs. No requested output is left over,
+   so there is nothing to complete and no extra to give.
+#. Failing that, MA takes the first permutation whose requested pairs cover
+   every contended output. The match is its requested pairs, completed by
+   giving each output still free to its single requester when that input is
+   free as well (rotating priority when one input could take several).
+#. Failing both, MA falls back to a 5x5 wavefront allocator with rotating
+   priority.
+
+The first step is needed because covering the contended outputs alone can
+leave a requested output idle. Take the requests N {S, E}, S {E, W},
+E {core}, W {N} and core {N, S}. Contended are N, S and E. The second step
+alone can settle on S to E, E to core, W to N and core to S, which leaves
+input N without an output and output W idle, since its only requester went to
+E. N to E, S to W, E to core, W to N and core to S serves all five. Such
+matrices are common, because a tag being read with its last flit withdraws
+its request for a cycle and turns a contended output into one with a single
+requester.
+
+Every step gives a maximal match. The cover of the contended outputs matters
+where a maximal match alone leaves a contended output idle. Take input N
+requesting W and core, S requesting E and core, and core requesting W and E.
+The match N to W, S to E is maximal, yet the core output, requested by two
+inputs, stays idle. The search finds N to core, S to E, core to W instead, and all
 three outputs are busy.
 
 MA registers the matched output of each input (one-hot or none) together
@@ -357,21 +373,22 @@ with nothing contending gives the following, with the upstream RD in cycle r.
    * - r+9
      - upstream RD spends it again
 
-The loop is therefore 9 cycles. This figure is derived from the pipeline and
-is to be confirmed by the reference model, which measures it. A tag sending
-one flit a cycle has a flit on every step of the loop, so a lone tag at full
-rate needs a downstream depth of at least 9. A smaller depth D lowers its rate
-to about D/9 flits a cycle. Two tags from different inputs that share an output
-each need about half the loop, 5 entries each, because each sends about every
-other cycle. Depths below these figures are legal and only lower the rate.
+The loop is therefore 9 cycles, which the reference model measured. A tag
+sending one flit a cycle has a flit on every step of the loop, so a lone tag at
+full rate needs a downstream depth of at least 9. A smaller depth D lowers its
+rate to D/9 flits a cycle, and the model measured 0.67, 0.78 and 0.89 at
+depths 6, 7 and 8. Two tags from different inputs that share an output each
+need about half the loop, because each sends every other cycle. The model
+measured full rate on the output at 5 entries each, and 0.67 and 0.78 at 3
+and 4. Depths below these figures are legal and only lower the rate.
 
 The same rule applies at the cluster's edges with the neighbour's loop,
 which this cluster does not control. A multicast head stays until its last
 owed output has taken it, so its credit returns, and the loop of its tag,
 stretch by the time it waits.
 
-With 24 tags an input can give 5 entries to each tag, and with 32 tags only
-4. Routes that carry a tag at full rate alone must therefore get larger
+With all 16 tags on one input each can get 8 entries, one short of a lone
+tag's 9. Routes that carry a tag at full rate alone must therefore get larger
 queues at the expense of quieter tags on the same input.
 
 
@@ -391,10 +408,18 @@ active tags from different inputs, under these conditions:
 * The queues are deep enough for the credit loop, as given above, and the
   downstream side returns credits at the rate it receives flits.
 
-Under these conditions the permutation search finds a match covering every
-contended output in every cycle, and the request rule keeps each such output
-requested. The sustained workload of the testbench stays inside these
-conditions and reports the lowest rate over the contended outputs.
+MA's guarantee holds for each cycle's request matrix. It gives a match that
+serves every requested output whenever some permutation does, and otherwise
+one that serves every contended output whenever some permutation does. The
+request rule can withhold a tag's request for a cycle, for example while its
+last queued flit is being read, so the match rule alone does not fix the
+rate. With the match rule above, the reference model measured 1.0 on every
+contended output of the patterns it ran: the three-output pattern and the
+design review's R1 pattern, from empty queues and backlogged, two tags from
+different inputs on every output of one router, from empty queues,
+backlogged and at router r0c0 of the cluster, and the cluster workload. The
+sustained workload of the testbench stays inside these conditions and
+reports the lowest rate over the contended outputs.
 
 
 Configuration
@@ -421,7 +446,9 @@ core reset this includes the counters that the neighbouring clusters keep for
 this cluster's queues. Writes must happen while the fabric is quiet, which
 means that no router or core that can send to the router concerned is
 enabled with credits toward it, and that all credit returns toward it have
-arrived.
+arrived. A counter also stands for the queue at the far end of its output,
+and the router cannot see that queue. The interface specification, section
+*Access rules*, gives what software checks before a CREDIT write.
 
 Discarding a tag
 ----------------
@@ -430,20 +457,28 @@ When one cluster is reset alone, its neighbours' counters toward it no longer
 match its empty queues. They can only be rewritten while the neighbour is
 disabled and empty, and a disabled neighbour cannot empty its queues by
 sending. The discard register solves this. While the enable is 0, writing tag
-t to it sets the discard flag of t. While the flag is set and t has flits, the
-router pops the head of t without sending it, and returns one credit of t
-upstream in the next cycle, just like a normal pop. Flits of t that arrive
-meanwhile are popped too. The flag clears after a cycle that starts with the
-queue empty and writes no flit into it. The write answers at once, and the
-router reports busy while any flag is set. A tag whose flag is set is not
-sent, even if the cluster is enabled again too early.
+t to it sets the discard flag of t. In every cycle in which the flag is set,
+the enable is 0 and t has flits, the router pops the head of t without
+sending it, and returns one credit of t upstream on the credit return of the
+accepting input in the next cycle, just like a normal pop. Flits of t that
+arrive meanwhile are popped too. A tag whose flag is set is never eligible
+for sending. The write answers at once, and bit 2 of the router's STATUS
+(discard busy) is set while any flag is set.
 
-Several tags can be discarded at the same time. An input still pops one entry
-a cycle, and a discard pop takes a cycle in which that input sends nothing,
-so discarded tags of one input take turns, in an order that is free.
-Software stops the senders first, because every discarded flit returns a
-credit and would let a busy sender refill the queue. The integration notes
-give the full recovery sequence.
+The flag clears when the count reaches zero with no flit arriving in that
+cycle, or in the first cycle with the enable at 1. The flits still queued
+are then sent normally. Discard pops therefore happen only in cycles in
+which the router sends nothing, so they never meet an RD pick. An earlier
+rule let a discard run on after the enable rose. The allocation model then
+found a pick made stale by a discard pop, and a discard pop beside an RD pop
+at one input, which needs two credit returns on one port in one cycle.
+
+Several tags can be discarded at the same time. An input pops at most one
+entry a cycle, so discarded tags of one input take turns, in an order that
+is free. Software stops the senders first, because every discarded flit
+returns a credit and would let a busy sender refill the queue. It also keeps
+the enable at 0 until discard busy has cleared, because the enable ends every
+discard. The integration notes give the full recovery sequence.
 
 
 Top level
@@ -791,7 +826,7 @@ Cluster budgets and targets
      - 
      - 5 ns
    * - router cells (16 tags)
-     - 17,000 to 20,000
+     - 17,000 to 20,000 planned, about 23,600 synthesized
      - about 20,000
    * - top cells
      - 3,000 to 5,000
@@ -818,7 +853,7 @@ at the top needs more.
 Model checking
 ==============
 
-Two Murphi models are planned, one of the credit protocol and one of the
+There are two Murphi models, one of the credit protocol and one of the
 allocation pipeline. The credit protocol model covers the software-written
 counters, credit returns, enable, reset of one side and
 discards, and treats any message that a state does not expect as an error.
@@ -826,5 +861,11 @@ The allocation pipeline model follows MA and RD cycle by cycle with their
 registered state, the request rule, the permutation search, the extras and
 the re-check. Both check that no flit is lost, duplicated or reordered within
 a tag, that no output takes two flits in a cycle and that the fabric cannot
-deadlock. Their results, and any counterexample, are added here when they
-have run, and each counterexample becomes a directed testbench case.
+deadlock. Both have run, together with a cycle-level reference model of the
+router and the cluster, and their results and counterexamples are given in
+*Protocol and reference models*, section *Findings*. Three findings changed
+the design: a discard stops when the enable rises (see
+`Discarding a tag`_), MA first looks for a match serving every requested
+output (see `Match`_), and a counter write waits for the far end of its
+output to be empty. Each counterexample is planned as a directed testbench
+case.
