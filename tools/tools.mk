@@ -12,8 +12,10 @@ THREADS := 8
 # and constraints from the environment (SYNTH_* and THREADS)
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
-# Layout scripts are plain OpenROAD Tcl
+# Layout scripts are plain OpenROAD Tcl; the steps that only laypnr offers
+# are hooks, which a stage sources from this folder where it has one
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+FLOW_HOOKS := tools/hooks
 
 # Four-state simulation, and Verilator builds through the simulator
 SIM_RUN = $(SIM) sim
