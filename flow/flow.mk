@@ -1,6 +1,6 @@
-# Layout flow: synthesis, floorplan and placement of the router partition
-# and the cluster top. Each stage keeps a key file, a hash of the content of
-# its inputs, and runs again only when that key changes.
+# Layout flow of the router partition and the cluster top, from synthesis to
+# GDS and the hand-off views. Each stage keeps a key file, a hash of the
+# content of its inputs, and runs again only when that key changes.
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -8,15 +8,21 @@ ROUTER_DIR ?= build/router
 CLUSTER_DIR ?= build/cluster
 PKG_SOURCE ?= rtl/common/zrtr_pkg.sv
 
-# Kit views: slow corner, RVT and LVT, the queue SRAM last
+# Kit views by corner, RVT and LVT: slow for synthesis and setup, fast for
+# hold from the clock tree on, typical for the hand-off views
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 THRESHOLDS := RVT LVT
-SLOW_CELL_LIBS := $(foreach vt,$(THRESHOLDS), \
-  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(THRESHOLDS), \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_CELL_LIBS := $(call corner_libs,SS)
+FAST_CELL_LIBS := $(call corner_libs,FF)
+TYPICAL_CELL_LIBS := $(call corner_libs,TT)
+
+# The queue SRAM has one view for every corner, and goes last
 SRAM_LIB := $(KIT_LIB)/fakeregfile_128x64.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -27,6 +33,12 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 KEY = sh flow/scripts/content_key.sh
+
+# Run a layout stage into its log, keep its wall time, and show the log's end if it fails
+timed_run = start=$$(date +%s); $(3) > $(1)/logs/$(2).log 2>&1 \
+  || { tail -20 $(1)/logs/$(2).log; exit 1; }; \
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(1)/logs/run_times.txt
+
 SDC_FILES := $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)
 COMMON_RTL := $(PKG_SOURCE) $(filter-out rtl/common/zrtr_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 ROUTER_RTL := $(sort $(wildcard rtl/router/*.sv))
@@ -37,8 +49,15 @@ KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) \
 SDC_HELPERS := /opt/signoff
 SYNTH_ENV = THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_DEFINES="" SYNTH_SDC_DIR=$(SDC_HELPERS)
 
-.PHONY: synth place synth-router floorplan-router global-router place-router abstract-router \
-  synth-cluster floorplan-cluster global-cluster place-cluster ci-flow check-router check-cluster FORCE
+# GDS: the kit's cells streamed into the layout by KLayout
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+.PHONY: synth place synth-router floorplan-router global-router place-router \
+  cts-router global-route-router route-router final-router views-router gds \
+  synth-cluster floorplan-cluster global-cluster place-cluster cts-cluster global-route-cluster \
+  route-cluster final-cluster views-cluster ci-flow check-router check-cluster FORCE
 FORCE:
 
 synth: synth-router synth-cluster
@@ -54,7 +73,6 @@ synth-router: $(ROUTER_DIR)/1_synth.v
 floorplan-router: $(ROUTER_DIR)/2_floorplan.odb
 global-router: $(ROUTER_DIR)/3_1_global.odb
 place-router: $(ROUTER_DIR)/3_place.odb $(ROUTER_DIR)/place.png
-abstract-router: $(ROUTER_DIR)/zrtr_router.lef
 
 $(ROUTER_DIR)/synth.key: $(COMMON_RTL) $(ROUTER_RTL) $(SDC_FILES) tools/synth.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) $(SLOW_CELL_LIBS) $(SRAM_LIB) $(DONT_USE) $(ROUTER_SDC)
@@ -97,14 +115,72 @@ $(ROUTER_DIR)/place.png: $(ROUTER_DIR)/3_place.odb flow/common/picture.tcl
 	  PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(ROUTER_DIR)/logs/picture.log 2>&1
 
-# Abstract of the placed router for the cluster: LEF and slow-corner Liberty
-$(ROUTER_DIR)/abstract.key: $(ROUTER_DIR)/3_place.odb flow/router/abstract.tcl flow/common/open.tcl $(SDC_FILES) FORCE
-	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC)
-$(ROUTER_DIR)/zrtr_router.lef: $(ROUTER_DIR)/abstract.key
-	@echo "Abstract of zrtr_router"
-	@$(ROUTER_LAYOUT_ENV) $(PNR_RUN) flow/router/abstract.tcl > $(ROUTER_DIR)/logs/4_abstract.log 2>&1 \
-	  || (tail -20 $(ROUTER_DIR)/logs/4_abstract.log; exit 1)
-$(ROUTER_DIR)/zrtr_router_slow.lib: $(ROUTER_DIR)/zrtr_router.lef
+# Clock tree, routing and finishing, timed at the slow and fast corners
+ROUTER_LATE_ENV = $(ROUTER_LAYOUT_ENV) FAST_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIB)" FLOW_HOOKS=$(FLOW_HOOKS)
+hook = flow/common/hooks.tcl $(wildcard $(FLOW_HOOKS)/$(1).tcl)
+ROUTER_LATE_INPUTS = flow/router/settings.tcl flow/router/finish_settings.tcl flow/common/open.tcl $(SDC_FILES)
+
+cts-router: $(ROUTER_DIR)/4_cts.odb
+global-route-router: $(ROUTER_DIR)/5_1_grt.odb
+route-router: $(ROUTER_DIR)/5_route.odb
+final-router: $(ROUTER_DIR)/6_final.def $(ROUTER_DIR)/6_final.gds $(ROUTER_DIR)/final.png
+
+$(ROUTER_DIR)/cts.key: $(ROUTER_DIR)/3_place.odb flow/router/cts.tcl $(call hook,clock_tree) $(ROUTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC) $(FAST_CELL_LIBS)
+$(ROUTER_DIR)/4_cts.odb: $(ROUTER_DIR)/cts.key
+	@echo "Clock tree of zrtr_router"
+	@$(call timed_run,$(ROUTER_DIR),4_cts,$(ROUTER_LATE_ENV) $(PNR_RUN) flow/router/cts.tcl)
+	@head -4 $(ROUTER_DIR)/cts_timing.txt
+
+$(ROUTER_DIR)/grt.key: $(ROUTER_DIR)/4_cts.odb flow/router/global_route.tcl $(ROUTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC) $(FAST_CELL_LIBS)
+$(ROUTER_DIR)/5_1_grt.odb: $(ROUTER_DIR)/grt.key
+	@echo "Global route of zrtr_router"
+	@$(call timed_run,$(ROUTER_DIR),5_1_grt,$(ROUTER_LATE_ENV) $(PNR_RUN) flow/router/global_route.tcl)
+	@head -4 $(ROUTER_DIR)/grt_timing.txt
+
+$(ROUTER_DIR)/route.key: $(ROUTER_DIR)/5_1_grt.odb flow/common/detail_route.tcl $(call hook,detail_route) $(ROUTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC) $(FAST_CELL_LIBS)
+$(ROUTER_DIR)/5_route.odb: $(ROUTER_DIR)/route.key
+	@echo "Detailed route of zrtr_router"
+	@$(call timed_run,$(ROUTER_DIR),5_route,$(ROUTER_LATE_ENV) LEVEL=router $(PNR_RUN) flow/common/detail_route.tcl)
+
+$(ROUTER_DIR)/final.key: $(ROUTER_DIR)/5_route.odb flow/common/final.tcl $(call hook,extract) $(ROUTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC) $(FAST_CELL_LIBS)
+$(ROUTER_DIR)/6_final.def: $(ROUTER_DIR)/final.key
+	@echo "Fill and final reports of zrtr_router"
+	@$(call timed_run,$(ROUTER_DIR),6_final,$(ROUTER_LATE_ENV) LEVEL=router $(PNR_RUN) flow/common/final.tcl)
+	@head -8 $(ROUTER_DIR)/final_timing.txt
+$(ROUTER_DIR)/6_final.odb $(ROUTER_DIR)/6_final.v: $(ROUTER_DIR)/6_final.def
+
+$(ROUTER_DIR)/6_final.gds: $(ROUTER_DIR)/6_final.def flow/scripts/def_to_gds.py
+	@echo "GDS of zrtr_router"
+	@$(PYTHON) flow/scripts/def_to_gds.py --def $< --out $@ \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) \
+	  --layer-map $(LAYER_MAP) --allow-empty 'fakeregfile_.*' > $(ROUTER_DIR)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $(ROUTER_DIR)/logs/6_gds.log; exit 1)
+
+$(ROUTER_DIR)/final.png: $(ROUTER_DIR)/6_final.def flow/common/picture.tcl
+	@$(KIT_ENV) MACRO_LEFS="$(SRAM_LEF)" PICTURE_DEF=$(ROUTER_DIR)/6_final.def \
+	  PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $(ROUTER_DIR)/logs/final_picture.log 2>&1
+
+# Hand-off views of the routed router, one session a corner, since with
+# several corners loaded every model takes the slow clock-to-output
+ROUTER_VIEW_DIR := $(ROUTER_DIR)
+ROUTER_VIEW_RUN = $(ROUTER_LAYOUT_ENV) FLOW_HOOKS=$(FLOW_HOOKS) VIEW_DIR=$(ROUTER_VIEW_DIR) $(PNR_RUN) flow/common/views.tcl
+views-router: $(ROUTER_VIEW_DIR)/zrtr_router.lef
+
+$(ROUTER_DIR)/views.key: $(ROUTER_DIR)/6_final.odb flow/common/views.tcl $(call hook,extract) $(ROUTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC) $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS)
+$(ROUTER_VIEW_DIR)/zrtr_router.lef: $(ROUTER_DIR)/views.key
+	@echo "Views of zrtr_router"
+	@mkdir -p $(ROUTER_VIEW_DIR)
+	@$(call timed_run,$(ROUTER_DIR),7_views_ss,VIEW_CORNER=ss CORNER_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIB)" $(ROUTER_VIEW_RUN))
+	@$(call timed_run,$(ROUTER_DIR),7_views_tt,VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_CELL_LIBS) $(SRAM_LIB)" $(ROUTER_VIEW_RUN))
+	@$(call timed_run,$(ROUTER_DIR),7_views_ff,VIEW_CORNER=ff CORNER_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIB)" $(ROUTER_VIEW_RUN))
+$(foreach corner,ss tt ff,$(ROUTER_VIEW_DIR)/zrtr_router_$(corner).lib $(ROUTER_VIEW_DIR)/zrtr_router_$(corner).spef) \
+  $(ROUTER_VIEW_DIR)/zrtr_router.v: $(ROUTER_VIEW_DIR)/zrtr_router.lef
 
 # Floorplan and scan targets, on the router's DEF
 check-router: $(ROUTER_DIR)/3_place.odb
@@ -122,13 +198,14 @@ ci-flow: $(ROUTER_DIR)/3_1_global.odb
 	  --floorplan-def $(ROUTER_DIR)/2_floorplan.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/router/settings.tcl
 
-# Cluster top, with the placed router's abstract as its partition view
+# Cluster top, with the routed router's views as its partition
 
 CLUSTER_SDC ?= flow/sdc/cluster_func.sdc
-ROUTER_VIEWS := $(ROUTER_DIR)/zrtr_router.lef $(ROUTER_DIR)/zrtr_router_slow.lib
+ROUTER_LEF := $(ROUTER_VIEW_DIR)/zrtr_router.lef
+ROUTER_VIEWS := $(ROUTER_LEF) $(ROUTER_VIEW_DIR)/zrtr_router_ss.lib
 CLUSTER_LAYOUT_ENV = $(KIT_ENV) DESIGN=zrtr_cluster BUILD_DIR=$(CLUSTER_DIR) \
-  SDC_FILE=$(CLUSTER_SDC) MACRO_LEFS="$(ROUTER_DIR)/zrtr_router.lef" \
-  SLOW_LIBS="$(SLOW_CELL_LIBS) $(ROUTER_DIR)/zrtr_router_slow.lib"
+  SDC_FILE=$(CLUSTER_SDC) MACRO_LEFS="$(ROUTER_LEF)" \
+  SLOW_LIBS="$(SLOW_CELL_LIBS) $(ROUTER_VIEW_DIR)/zrtr_router_ss.lib"
 
 synth-cluster: $(CLUSTER_DIR)/1_synth.v
 floorplan-cluster: $(CLUSTER_DIR)/2_floorplan.odb
@@ -142,7 +219,7 @@ $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/synth.key
 	@echo "Synthesis of zrtr_cluster"
 	@$(SYNTH_ENV) SYNTH_TOP=zrtr_cluster SYNTH_OUT_DIR=$(CLUSTER_DIR) SYNTH_BLACKBOXES="" \
 	  SYNTH_SOURCES="$(COMMON_RTL) $(CLUSTER_RTL)" SYNTH_SDC=$(CLUSTER_SDC) \
-	  SYNTH_LIBS="$(SLOW_CELL_LIBS) $(ROUTER_DIR)/zrtr_router_slow.lib" \
+	  SYNTH_LIBS="$(SLOW_CELL_LIBS) $(ROUTER_VIEW_DIR)/zrtr_router_ss.lib" \
 	  $(SYNTH_RUN) > $(CLUSTER_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(CLUSTER_DIR)/logs/1_synth.log; exit 1)
 	@grep -h "cells" $(CLUSTER_DIR)/synth_results.txt | head -3
 
@@ -172,10 +249,79 @@ $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/place.key
 	@head -2 $(CLUSTER_DIR)/place_timing.txt
 
 $(CLUSTER_DIR)/place.png: $(CLUSTER_DIR)/3_place.odb flow/common/picture.tcl
-	@$(KIT_ENV) MACRO_LEFS="$(ROUTER_DIR)/zrtr_router.lef" PICTURE_DEF=$(CLUSTER_DIR)/3_place.def \
+	@$(KIT_ENV) MACRO_LEFS="$(ROUTER_LEF)" PICTURE_DEF=$(CLUSTER_DIR)/3_place.def \
 	  PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(CLUSTER_DIR)/logs/picture.log 2>&1
 
 check-cluster: $(CLUSTER_DIR)/3_place.odb
 	@python3 flow/scripts/check_floorplan.py --level cluster --def $(CLUSTER_DIR)/3_place.def \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(ROUTER_DIR)/zrtr_router.lef --settings flow/cluster/settings.tcl
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(ROUTER_LEF) --settings flow/cluster/settings.tcl
+
+# Cluster clock tree, routing and finishing, at the slow and fast corners
+CLUSTER_LATE_ENV = $(CLUSTER_LAYOUT_ENV) FLOW_HOOKS=$(FLOW_HOOKS) \
+  FAST_LIBS="$(FAST_CELL_LIBS) $(ROUTER_VIEW_DIR)/zrtr_router_ff.lib"
+CLUSTER_LATE_INPUTS = flow/cluster/settings.tcl flow/cluster/finish_settings.tcl flow/common/open.tcl $(SDC_FILES) \
+  $(ROUTER_VIEW_DIR)/zrtr_router_ff.lib
+
+cts-cluster: $(CLUSTER_DIR)/4_cts.odb
+global-route-cluster: $(CLUSTER_DIR)/5_1_grt.odb
+route-cluster: $(CLUSTER_DIR)/5_route.odb
+final-cluster: $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/6_final.gds $(CLUSTER_DIR)/final.png
+
+$(CLUSTER_DIR)/cts.key: $(CLUSTER_DIR)/3_place.odb flow/cluster/cts.tcl $(call hook,clock_tree) $(CLUSTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(CLUSTER_SDC) $(FAST_CELL_LIBS)
+$(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_DIR)/cts.key
+	@echo "Clock tree of zrtr_cluster"
+	@$(call timed_run,$(CLUSTER_DIR),4_cts,$(CLUSTER_LATE_ENV) $(PNR_RUN) flow/cluster/cts.tcl)
+	@head -4 $(CLUSTER_DIR)/cts_timing.txt
+
+$(CLUSTER_DIR)/grt.key: $(CLUSTER_DIR)/4_cts.odb flow/cluster/global_route.tcl $(CLUSTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(CLUSTER_SDC) $(FAST_CELL_LIBS)
+$(CLUSTER_DIR)/5_1_grt.odb: $(CLUSTER_DIR)/grt.key
+	@echo "Global route of zrtr_cluster"
+	@$(call timed_run,$(CLUSTER_DIR),5_1_grt,$(CLUSTER_LATE_ENV) $(PNR_RUN) flow/cluster/global_route.tcl)
+	@head -4 $(CLUSTER_DIR)/grt_timing.txt
+
+$(CLUSTER_DIR)/route.key: $(CLUSTER_DIR)/5_1_grt.odb flow/common/detail_route.tcl $(call hook,detail_route) $(CLUSTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(CLUSTER_SDC) $(FAST_CELL_LIBS)
+$(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.key
+	@echo "Detailed route of zrtr_cluster"
+	@$(call timed_run,$(CLUSTER_DIR),5_route,$(CLUSTER_LATE_ENV) LEVEL=cluster $(PNR_RUN) flow/common/detail_route.tcl)
+
+$(CLUSTER_DIR)/final.key: $(CLUSTER_DIR)/5_route.odb flow/common/final.tcl $(call hook,extract) $(CLUSTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(CLUSTER_SDC) $(FAST_CELL_LIBS)
+$(CLUSTER_DIR)/6_final.def: $(CLUSTER_DIR)/final.key
+	@echo "Fill and final reports of zrtr_cluster"
+	@$(call timed_run,$(CLUSTER_DIR),6_final,$(CLUSTER_LATE_ENV) LEVEL=cluster $(PNR_RUN) flow/common/final.tcl)
+	@head -8 $(CLUSTER_DIR)/final_timing.txt
+$(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.v: $(CLUSTER_DIR)/6_final.def
+
+# The router's GDS comes in as one cell, with its register files still empty
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/6_final.def $(ROUTER_DIR)/6_final.gds flow/scripts/def_to_gds.py
+	@echo "GDS of zrtr_cluster"
+	@$(PYTHON) flow/scripts/def_to_gds.py --def $< --out $@ \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(ROUTER_LEF) --gds $(CELL_GDS) $(ROUTER_DIR)/6_final.gds \
+	  --layer-map $(LAYER_MAP) --allow-empty 'fakeregfile_.*' > $(CLUSTER_DIR)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $(CLUSTER_DIR)/logs/6_gds.log; exit 1)
+
+$(CLUSTER_DIR)/final.png: $(CLUSTER_DIR)/6_final.def flow/common/picture.tcl
+	@$(KIT_ENV) MACRO_LEFS="$(ROUTER_LEF)" PICTURE_DEF=$(CLUSTER_DIR)/6_final.def \
+	  PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $(CLUSTER_DIR)/logs/final_picture.log 2>&1
+
+# Hand-off views of the cluster
+CLUSTER_VIEW_DIR := $(CLUSTER_DIR)
+CLUSTER_VIEW_RUN = $(CLUSTER_LAYOUT_ENV) FLOW_HOOKS=$(FLOW_HOOKS) VIEW_DIR=$(CLUSTER_VIEW_DIR) $(PNR_RUN) flow/common/views.tcl
+views-cluster: $(CLUSTER_VIEW_DIR)/zrtr_cluster.lef
+
+$(CLUSTER_DIR)/views.key: $(CLUSTER_DIR)/6_final.odb flow/common/views.tcl $(call hook,extract) $(CLUSTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(CLUSTER_SDC) $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS)
+$(CLUSTER_VIEW_DIR)/zrtr_cluster.lef: $(CLUSTER_DIR)/views.key $(ROUTER_VIEW_DIR)/zrtr_router.lef
+	@echo "Views of zrtr_cluster"
+	@mkdir -p $(CLUSTER_VIEW_DIR)
+	@$(call timed_run,$(CLUSTER_DIR),7_views_ss,VIEW_CORNER=ss CORNER_LIBS="$(SLOW_CELL_LIBS) $(ROUTER_VIEW_DIR)/zrtr_router_ss.lib" $(CLUSTER_VIEW_RUN))
+	@$(call timed_run,$(CLUSTER_DIR),7_views_tt,VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_CELL_LIBS) $(ROUTER_VIEW_DIR)/zrtr_router_tt.lib" $(CLUSTER_VIEW_RUN))
+	@$(call timed_run,$(CLUSTER_DIR),7_views_ff,VIEW_CORNER=ff CORNER_LIBS="$(FAST_CELL_LIBS) $(ROUTER_VIEW_DIR)/zrtr_router_ff.lib" $(CLUSTER_VIEW_RUN))
+
+# GDS of both levels
+gds: $(ROUTER_DIR)/6_final.gds $(CLUSTER_DIR)/6_final.gds

@@ -6,16 +6,17 @@ source $flow_dir/cluster/settings.tcl
 open_stage 2_floorplan
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 
 # First pass for wire length, to give the chains their order
-global_placement -density $place_density
+global_placement -density $place_density -routability_driven
 source $flow_dir/common/scan_stitch.tcl
 
 # Port buffers, which also root the scan enable tree
 buffer_ports
 
 # Timing-driven pass on the stitched netlist
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -22,15 +22,17 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing $mesh_stra
   -pitch $mesh_strap_pitch -offset [expr {$mesh_strap_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks from M5 to M8 pass V6, whose default arrays stand closer than
+# the layout rules allow, so they get a wider cut pitch too.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
 # Wider cut pitch between M8 and M9 than the tool's default, which the
 # layout rules refuse.
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # Routers: via stacks from the mesh down to their M5 supply pins
 define_pdn_grid -name router -macro -cells $router_master -voltage_domains CORE \
   -orient {R0} -halo [list $router_halo $router_halo $router_halo $router_halo]
-add_pdn_connect -grid router -layers {M5 M8}
+add_pdn_connect -grid router -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
 pdngen

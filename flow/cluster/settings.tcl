@@ -32,6 +32,8 @@ set mesh_strap_width 1.6
 set mesh_strap_spacing 1.6
 set mesh_strap_pitch 10.8
 set supply_pin_layer M9
+set stack_cut_pitch 0.078
+set mesh_cut_pitch 0.114
 
 # Scan: chains of one clock domain each, as {clock chain_index}
 set scan_chains {{clk 16} {apb_pclk 17}}
@@ -40,6 +42,7 @@ set scan_band_height 20.0
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set layer_adjustment 0.25
 
 # Placement
 set place_density 0.5

@@ -6,8 +6,24 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+# Liberty: a single corner (CORNER_LIBS) for the hand-off views, the slow and
+# fast corners together from the clock tree on, else the slow corner alone
+if {[info exists ::env(CORNER_LIBS)]} {
+  foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+  }
+} elseif {[info exists ::env(FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # Open a stage database, or link the netlist for the first stage
@@ -61,4 +77,39 @@ proc report_threshold_mix {} {
   dict for {flavour count} $counts {
     puts [format "Threshold %s: %d cells, %.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
   }
+}
+
+# Setup and hold summary, worst paths and limits, for a stage report
+proc report_stage_timing {report} {
+  set corners [sta::corners]
+  report_worst_slack -max > $report
+  report_tns -max >> $report
+  report_worst_slack -min >> $report
+  report_tns -min >> $report
+  report_clock_skew >> $report
+  report_clock_latency >> $report
+  foreach corner $corners {
+    set name [$corner name]
+    report_checks -path_delay max -corner $name -group_path_count 20 -sort_by_slack -format end >> $report
+    report_checks -path_delay min -corner $name -group_path_count 20 -sort_by_slack -format end >> $report
+  }
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+}
+
+# Timer pins of every macro instance's named pins, such as an SRAM's clocks
+proc macro_pins {master pins} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set name [string map {\\ {} [ \\[ ] \\]} [$inst getName]]
+    foreach pin $pins {
+      lappend found [get_pins $name/$pin]
+    }
+  }
+  return $found
 }

@@ -68,18 +68,26 @@ set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 set column_centre [expr {$core_left + $core_width / 2}]
-set middle_y [expr {$core_bottom + round(($core_height - $sram_height) / 2 / $row_height) * $row_height}]
 
-# SRAM pins are on the left edge, so SRAMs west of the centre column are mirrored (MY)
-# to face it, and those east of it stay R0.
+# SRAM pins are on the left edge, so SRAMs west of the centre column are
+# mirrored (MY) to face it, and those east of it stay R0.
+# The SRAMs are tall strips that stop horizontal routes on M2 and M4, so no
+# two of them share a column: with N and S both west of the centre column,
+# everything from the west edge had to pass the 17 um between them, and
+# global routing found 807 nets for 539 tracks there. N therefore sits west
+# of the column, S and core east of it, and W and E take the corners that
+# face away from them. The core SRAM's pins face the back of the S SRAM
+# across a channel.
 set column_west_x [expr {$column_centre - $column_half_width - $sram_width}]
 set column_east_x [expr {$column_centre + $column_half_width}]
+set core_sram_x [expr {$column_east_x + $sram_width + 2 * $sram_halo + $sram_channel}]
+set top_y [expr {$core_top - $sram_height}]
 set sram_places [dict create \
-  w    [list $core_left $middle_y MY] \
-  e    [list [expr {$core_right - $sram_width}] $middle_y R0] \
-  n    [list $column_west_x [expr {$core_top - $sram_height}] MY] \
-  s    [list $column_west_x $core_bottom MY] \
-  core [list $column_east_x $core_bottom R0]]
+  w    [list $core_left $core_bottom MY] \
+  e    [list [expr {$core_right - $sram_width}] $top_y R0] \
+  n    [list $column_west_x $top_y MY] \
+  s    [list $column_east_x $core_bottom R0] \
+  core [list $core_sram_x $core_bottom R0]]
 
 set sram_pin_pitch [expr {double([[[ord::get_db_tech] findLayer $pin_layer_horizontal] getPitch]) / $dbu}]
 set placed {}
@@ -90,6 +98,7 @@ foreach sram $srams {
     error "two SRAMs serve input $port"
   }
   lappend placed $port
+  set sram_of($port) $sram
   lassign [dict get $sram_places $port] x y orientation
   set x [expr {round($x / $site_width) * $site_width}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -116,6 +125,16 @@ foreach sram $srams {
     [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
+
+# The placer filled the channel between the S and core SRAMs with logic, and
+# global routing then found 422 nets for 331 tracks at its mouth (645 for
+# 486 at twice the width). A soft blockage leaves it to the core SRAM's
+# wires and to repair buffers.
+set channel_box [list \
+  [expr {[[$sram_of(s) getBBox] xMax] + $halo}] [[$sram_of(s) getBBox] yMin] \
+  [expr {[[$sram_of(core) getBBox] xMin] - $halo}] [expr {[[$sram_of(core) getBBox] yMax] + $halo}]]
+set channel_blockage [odb::dbBlockage_create $block {*}$channel_box]
+$channel_blockage setSoft
 
 # Rows, taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -153,11 +172,94 @@ foreach sram $srams {
   if {$y0 <= $core_bottom} { lappend excluded -exclude bottom:$x0-$x1 }
   if {$y1 >= $core_top} { lappend excluded -exclude top:$x0-$x1 }
 }
+
+# The channel between the S and core SRAMs carries the core SRAM's pins,
+# so the edge below it gets no pins. Nor does the east edge beside the core
+# SRAM, whose narrow strip there would wall them in.
+set channel_x0 [expr {double([[$sram_of(s) getBBox] xMax]) / $dbu + $sram_halo}]
+set channel_x1 [expr {double([[$sram_of(core) getBBox] xMin]) / $dbu - $sram_halo}]
+lappend excluded -exclude bottom:$channel_x0-$channel_x1
+set strip_y1 [expr {double([[$sram_of(core) getBBox] yMax]) / $dbu + $sram_halo}]
+lappend excluded -exclude right:0-$strip_y1 -exclude bottom:$channel_x1-[expr {$core_right + $core_margin}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance $pin_corner_avoidance {*}$excluded
 
 # Power grid
 source $flow_dir/router/pdn.tcl
+
+# M5 kept off the SRAM pins beside the macro's rails
+# 52 pins of each SRAM lie within the height of one of the macro's own M4
+# supply rails, which ends 24 nm inside the pin. Reached by a via from M5,
+# such a pin got a patch that ran into the rail (a short to VDD), so M5 is
+# kept off the macro's edge there and the router enters the pin along M4.
+# A strap over the spot already keeps M5 away.
+set access_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+set rail_layer [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+set keep [expr {round($rail_pin_keepout * $dbu)}]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] eq $access_layer} {
+        lappend straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set keepouts 0
+foreach sram $srams {
+  set rails {}
+  foreach mterm [[$sram getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $rail_layer} {
+          lappend rails [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach iterm [$sram getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm getNet] eq "NULL" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set beside_rail 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        foreach rail $rails {
+          lassign $rail rail_y0 rail_y1
+          if {[$box yMin] >= $rail_y0 && [$box yMax] <= $rail_y1} {
+            set beside_rail 1
+          }
+        }
+      }
+    }
+    if {!$beside_rail} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x0 [expr {[$pin xMin] - $keep}]
+    set x1 [expr {[$pin xMax] + $keep}]
+    set covered 0
+    foreach strap $straps {
+      lassign $strap strap_x0 strap_x1
+      if {$strap_x0 < $x1 && $strap_x1 > $x0} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      odb::dbObstruction_create $block $access_layer $x0 [expr {[$pin yMin] - $keep}] $x1 [expr {[$pin yMax] + $keep}]
+      incr keepouts
+    }
+  }
+}
+puts "M5 keep-outs at SRAM pins beside rails: $keepouts"
 
 # Scan flops in place of plain flops
 source $flow_dir/common/scan_swap.tcl

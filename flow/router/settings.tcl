@@ -6,7 +6,9 @@ set core_margin 1.08
 set site asap7sc7p5t
 set sram_master fakeregfile_128x64
 set sram_halo 1.08
+set rail_pin_keepout 0.2
 set column_half_width 10.8
+set sram_channel 4.32
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -32,6 +34,7 @@ set scan_band_height 20.0
 # Routing
 set min_routing_layer M2
 set max_routing_layer M5
+set layer_adjustment 0.15
 
 # Placement
 set place_density 0.62

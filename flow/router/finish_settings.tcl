@@ -1,0 +1,20 @@
+# Router settings from the clock tree on, by stage
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set sram_clock_pins {rclk wclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Repair after the tree, in ps
+set setup_margin 5
+set hold_margin 5
+set sram_hold_uncertainty 30
+
+# Routing
+set clock_min_routing_layer M3
+
+# Finishing
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
