@@ -12,14 +12,14 @@ include tools/tools.mk
 
 SIGNOFF ?= signoff
 
-# Quick sign-off groups on every landing
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
-
+# Quick sign-off groups on every landing. The router is tested where it
+# stands, so its mutants are drawn at the cluster, where the draw covers the
+# router's modules too.
 bench-router:
-	$(SIGNOFF) run signoff/router.toml --only $(CI_SIGNOFF_CHECKS) --out build/ci/router
+	$(SIGNOFF) run signoff/router.toml --only lock,design,bench --out build/ci/router
 
 bench-cluster:
-	$(SIGNOFF) run signoff/cluster.toml --only $(CI_SIGNOFF_CHECKS) --out build/ci/cluster
+	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants --out build/ci/cluster
 
 early-router: build/router/3_1_global.def
 	$(SIGNOFF) run signoff/router.toml --early build/router/3_1_global.def --out build/ci/router.early
