@@ -15,12 +15,12 @@ MAX_SLVT_SHARE := 0.25
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CHECKS := equiv-router equiv-cluster scan-shift xprop slvt-share utilization port-latency
+CHECKS := equiv-router equiv-cluster scan-shift xprop slvt-share utilization port-latency flat-timing
 SELFTESTS := selftest-equiv selftest-scan-shift selftest-xprop selftest-slvt-share \
-  selftest-utilization selftest-channels selftest-port-latency
+  selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing
 
 .PHONY: checks checks-selftest scan-shift scan-shift-router scan-shift-cluster xprop slvt-share \
-  utilization port-latency $(SELFTESTS)
+  utilization port-latency flat-timing $(SELFTESTS)
 
 # Every check runs, and the last line counts them
 checks:
@@ -143,3 +143,43 @@ selftest-port-latency: $(CHECKS_NETLISTS)/cluster_place.v $(CHECKS_NETLISTS)/rou
 	@$(CHECKS_PYTHON) tests/cases/port_latency_extra_flop.py $< $(CHECKS_DIR)/selftest/cluster_extra_flop.v
 	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/port_latency.log,\
 	  $(PORT_LATENCY) --cluster $(CHECKS_DIR)/selftest/cluster_extra_flop.v,port-latency FAIL)
+
+# Flat timing of the cluster with the routed routers, setup at SS and hold
+# at FF, each mode and corner in a session of its own
+
+FLAT_DIR := build/flat
+FLAT_ROUTERS := $(foreach row,0 1,$(foreach col,0 1 2 3,u_router_r$(row)c$(col)))
+FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+flat_libs = $(if $(filter ss,$(1)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(SRAM_LIB)
+
+# Arguments: mode, corner, SDC, report
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4) FLAT_LIBS="$(call flat_libs,$(2))" \
+  FLAT_ROUTER_NETLIST=$(ROUTER_VIEW_DIR)/zrtr_router.v FLAT_ROUTER_SPEF=$(ROUTER_VIEW_DIR)/zrtr_router_$(2).spef \
+  FLAT_CLUSTER_NETLIST=$(CLUSTER_DIR)/6_final.v FLAT_CLUSTER_SPEF=$(CLUSTER_DIR)/6_final.spef \
+  FLAT_ROUTERS="$(FLAT_ROUTERS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) \
+  $(PNR_RUN) checks/flat_timing.tcl
+
+# Arguments: session (mode_corner)
+flat_words = $(subst _, ,$(1))
+flat_mode = $(word 1,$(flat_words))
+flat_session = $(call flat_timing,$(flat_mode),$(word 2,$(flat_words)),flow/sdc/cluster_$(flat_mode).sdc,$(FLAT_DIR)/$(1).rpt)
+
+# Every session runs, even after a failing one
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	$(foreach session,$(FLAT_SESSIONS),start=$$(date +%s); \
+	  $(call flat_session,$(session)) > $(FLAT_DIR)/$(session).log 2>&1 || failed=$$((failed + 1)); \
+	  grep "^flat-timing $(call flat_words,$(session)) " $(FLAT_DIR)/$(session).log \
+	    || { tail -5 $(FLAT_DIR)/$(session).log; echo "flat-timing $(call flat_words,$(session)): no verdict, FAIL"; }; \
+	  echo "$(session) $$(( $$(date +%s) - start )) s" >> $(FLAT_DIR)/run_times.txt;) \
+	if [ $$failed -eq 0 ]; then echo "flat-timing: $(words $(FLAT_SESSIONS)) sessions, PASS"; \
+	else echo "flat-timing: $$failed of $(words $(FLAT_SESSIONS)) sessions failed, FAIL"; exit 1; fi
+
+# The core clock cut to 600 ps
+selftest-flat-timing:
+	@rm -rf $(FLAT_DIR)/selftest && mkdir -p $(FLAT_DIR)/selftest
+	@cp -r flow/sdc $(FLAT_DIR)/selftest/sdc
+	@patch -s -d $(FLAT_DIR)/selftest -p1 < tests/cases/flat_timing_short_period.patch
+	$(call expect_failure,$@,$(FLAT_DIR)/selftest/func_ss.log,\
+	  $(call flat_timing,func,ss,$(FLAT_DIR)/selftest/sdc/cluster_func.sdc,$(FLAT_DIR)/selftest/func_ss.rpt),flat-timing func ss setup: .* FAIL)
