@@ -54,6 +54,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=directed",
+      "+test=sweep",
       "+test=config",
       "+test=reset_core",
       "+test=reset_apb",

@@ -3,7 +3,7 @@
 TB_TOP := zrtr_tb
 TB_BUILD := build/tb
 
-# The package comes first, the simulation models of kit cells last
+# The parameter package comes first, then the design, the kit cell models and the bench
 TB_RTL := rtl/common/zrtr_pkg.sv \
           $(filter-out rtl/common/zrtr_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
           $(sort $(wildcard rtl/models/*.sv)) \
@@ -18,6 +18,7 @@ TB_RUNS := test=workload \
            test=random,seed=1 \
            test=random,seed=2 \
            test=directed \
+           test=sweep \
            test=config \
            test=reset_core \
            test=reset_apb \

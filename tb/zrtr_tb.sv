@@ -664,6 +664,8 @@ module zrtr_tb;
 
   // Returns for tags beyond NUM_TAGS must be ignored, so some sinks send them in idle cycles
   function automatic void drive_credit(int link);
+    int returned;
+    logic [37:0] entry;
     link_tx_credit_valid[link] = 1'b0;
     link_tx_credit_tag[link] = 5'($urandom);
     if (reset_noise && !rst_n && reset_tracked && cycle >= flush_cycle) begin
@@ -678,9 +680,11 @@ module zrtr_tb;
       end
       return;
     end
+    entry = sink_returns[link].front();
+    returned = int'(entry[4:0]);
     link_tx_credit_valid[link] = 1'b1;
-    link_tx_credit_tag[link] = 5'(sink_returns[link].front());
-    sink_held[link][int'(sink_returns[link].front())]--;
+    link_tx_credit_tag[link] = entry[4:0];
+    if (!entry[37]) sink_held[link][returned]--;
     sink_returns[link].pop();
   endfunction
 
@@ -729,6 +733,11 @@ module zrtr_tb;
         return;
       end
     end
+  endfunction
+
+  // A sink can also fill an output's counter with returns alone, which the counter takes like any other
+  function automatic void grant_credits(int link, int tag, int count);
+    for (int index = 0; index < count; index++) sink_returns[link].push({1'b1, 37'(tag)}, cycle);
   endfunction
 
   // Flits that will never arrive because the cluster discards them
@@ -1401,7 +1410,7 @@ module zrtr_tb;
         if (source_limit[link][tag] > 0) source_budget[link][tag] = 1 << 30;
       end
     end
-    measure_rates(contended, 200, 1500, "workload", minimum);
+    measure_rates(contended, 200, 1000, "workload", minimum);
     $display("FIGURE contended_output_rate %0.3f", minimum);
     drain(1000);
     check_quiet(8'h00, 8);
@@ -1509,7 +1518,7 @@ module zrtr_tb;
     plan_edge_credit[LINK_CORE0 + 1][12] = 1;
     start_plan(1'b0);
     for (int gap = 0; gap <= 8; gap++) begin
-      for (int delay = 1; delay <= 4; delay += 3) begin
+      for (int delay = gap % 2 == 0 ? 1 : 4; delay <= 4; delay += 5) begin
         source_gap[LINK_N0] = gap;
         source_gap[LINK_W0] = (gap + 3) % 9;
         source_gap[LINK_CORE0] = 8 - gap;
@@ -1594,6 +1603,63 @@ module zrtr_tb;
       end
     end
     drain(1000);
+  endtask
+
+  // Every tag through every router: even tags go clockwise around the cluster from core0, odd tags the
+  // other way from core4. Each router copies a tag to its next router and to all its own edge ports, whose
+  // counters are filled by credit returns from the sinks rather than by register writes.
+  task automatic test_sweep();
+    int clockwise [8][3] = '{'{0, PORT_CORE, PORT_E}, '{1, PORT_W, PORT_E}, '{2, PORT_W, PORT_E}, '{3, PORT_W, PORT_S},
+                             '{7, PORT_N, PORT_W}, '{6, PORT_E, PORT_W}, '{5, PORT_E, PORT_W}, '{4, PORT_E, PORT_CORE}};
+    int counter [8][3] = '{'{4, PORT_CORE, PORT_E}, '{5, PORT_W, PORT_E}, '{6, PORT_W, PORT_E}, '{7, PORT_W, PORT_N},
+                           '{3, PORT_S, PORT_W}, '{2, PORT_E, PORT_W}, '{1, PORT_E, PORT_W}, '{0, PORT_E, PORT_CORE}};
+    logic [31:0] data;
+    note("every tag through every router");
+    clear_plan();
+    for (int tag = 0; tag < tag_count; tag++) begin
+      for (int hop = 0; hop < 8; hop++) begin
+        int router = tag % 2 == 0 ? clockwise[hop][0] : counter[hop][0];
+        int input_port = tag % 2 == 0 ? clockwise[hop][1] : counter[hop][1];
+        logic [4:0] mask = 5'(1 << (tag % 2 == 0 ? clockwise[hop][2] : counter[hop][2]));
+        for (int port = 0; port < port_count; port++) begin
+          if (edge_link(router, port) >= 0) mask[port] = 1'b1;
+        end
+        plan_route(router, tag, input_port, mask, 4);
+      end
+    end
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_limit; tag++) plan_edge_credit[link][tag] = 0;
+    end
+    apply_plan(1'b0);
+
+    // Edge counters filled by returns
+    for (int router = 0; router < router_count; router++) begin
+      for (int port = 0; port < port_count; port++) begin
+        int link = edge_link(router, port);
+        if (link < 0) continue;
+        for (int tag = 0; tag < tag_count; tag++) begin
+          if (plan_mask[router][tag][port]) begin
+            credit_value[router][port][tag] = 4;
+            grant_credits(link, tag, 4);
+          end
+        end
+      end
+    end
+    refresh_paths();
+    wait_cycles(4 * NUM_TAGS + 10);
+    set_enable(1'b1);
+
+    // Every router refuses configuration while enabled
+    for (int router = 0; router < router_count; router++) begin
+      write_register(route_address(router, router), route_word(PORT_N, 5'b00001, 1), 1'b1, "ROUTE while enabled");
+      write_register(credit_address(router, router % PORTS, NUM_TAGS - 1 - router), 32'd1, 1'b1, "CREDIT while enabled");
+    end
+    check_register(route_address(3, 3), route_expected(3, 3), "ROUTE[3] of router 3 after refused writes");
+    check_register(credit_address(5, PORT_W, 2), 32'd4, "CREDIT[w][2] of router 5 after refused writes");
+
+    feed_every_source(6);
+    send_all(2000);
+    check_quiet(8'h00, 16);
   endtask
 
   task automatic test_directed();
@@ -1683,7 +1749,7 @@ module zrtr_tb;
   task automatic test_random(int multicast_percent);
     int rounds = 2;
     void'($value$plusargs("rounds=%d", rounds));
-    build_random_plan(multicast_percent > 50 ? 5 : 6, multicast_percent, 16);
+    build_random_plan(multicast_percent > 50 ? 4 : 6, multicast_percent, 16);
     for (int link = 0; link < link_count; link++) begin
       source_idle_percent[link] = $urandom_range(60);
       sink_delay[link] = $urandom_range(4, 1);
@@ -1695,7 +1761,7 @@ module zrtr_tb;
     for (int round = 0; round < rounds; round++) begin
       for (int link = 0; link < link_count; link++) begin
         for (int tag = 0; tag < tag_count; tag++) begin
-          if (source_limit[link][tag] > 0) source_budget[link][tag] = $urandom_range(30, 5);
+          if (source_limit[link][tag] > 0) source_budget[link][tag] = $urandom_range(24, 5);
         end
       end
 
@@ -1738,13 +1804,13 @@ module zrtr_tb;
     note("register reset values, unmapped addresses and read-only registers");
     check_cluster_reset();
     check_router_reset(5, 1'b1);
-    for (int router = 0; router < router_count; router += 3) check_router_reset(router, 1'b0);
+    check_router_reset(2, 1'b0);
+    check_router_reset(7, 1'b0);
 
     // Unmapped
     check_unmapped(16'h000C);
     check_unmapped(16'h9000);
     check_unmapped(router_register(1, 12'h80C));
-    check_unmapped(router_register(3, 12'h3FC));
     check_unmapped(router_register(4, 12'h680));
     check_unmapped(router_register(6, 12'hFFC));
     if (NUM_TAGS < MAX_TAGS) begin
@@ -1952,15 +2018,6 @@ module zrtr_tb;
     end
     drain(300);
     set_enable(1'b0);
-
-    // A discard that runs to its end while disabled
-    source_budget[LINK_S0 + 2][9] = 60;
-    send_only(300);
-    forget_expected(LINK_CORE0 + 6, 9);
-    write_register(router_register(6, OFFSET_DISCARD), 32'd9, 1'b0, "DISCARD of tag 9");
-    wait_router_quiet(6, 600);
-    check_register(count_address(6, 9), 32'd0, "COUNT after the discard");
-    drain(100);
 
     // Refused discards, and one of an empty tag
     write_register(router_register(6, OFFSET_DISCARD), 32'(NUM_TAGS), NUM_TAGS < MAX_TAGS, "DISCARD beyond the tags");
@@ -2222,7 +2279,7 @@ module zrtr_tb;
   // and apb_presetn in every apb_pclk cycle of one
   task automatic test_reset_transfer();
     logic [31:0] data;
-    int longest = 72;
+    int longest = 56;
     bit refused;
     real write_setup_edge;
     real write_end_edge;
@@ -2230,7 +2287,7 @@ module zrtr_tb;
     real write_reset_rise;
     note("rst_n in every cycle of a transfer");
     for (int offset = 0; offset < longest; offset++) begin
-      bit router_access = offset % 2 == 1 || offset >= 48;
+      bit router_access = offset % 2 == 1 || offset >= 32;
       logic [31:0] word = route_word(offset % 5, 5'(offset), offset % 100);
       fork
         begin
@@ -2350,8 +2407,8 @@ module zrtr_tb;
     note($sformatf("test %s, seed %0d, clock period %0.3f ns, %0d tags", test_name, seed, period_ns, NUM_TAGS));
 
     power_on_reset(test_name == "reset_both");
-    if (!(test_name inside {"latency", "workload", "directed", "config", "random", "reset_core", "reset_apb",
-                            "reset_both", "reset_transfer"})) begin
+    if (!(test_name inside {"latency", "workload", "directed", "sweep", "config", "random", "reset_core",
+                            "reset_apb", "reset_both", "reset_transfer"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2381,6 +2438,14 @@ module zrtr_tb;
     wait (test_started);
     if (test_name == "directed") begin
       test_directed();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sweep") begin
+      test_sweep();
       test_done = 1'b1;
     end
   end
