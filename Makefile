@@ -19,7 +19,7 @@ bench-router:
 	$(SIGNOFF) run signoff/router.toml --only lock,design,bench --out build/ci/router
 
 bench-cluster:
-	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants --out build/ci/cluster
+	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/cluster
 
 early-router: build/router/3_1_global.def
 	$(SIGNOFF) run signoff/router.toml --early build/router/3_1_global.def --out build/ci/router.early

@@ -8,7 +8,13 @@ with its failing case, and the plan was fixed accordingly. C1 to C4 are
 further failing cases in the fixed plan, whose fixes are part of the
 specification. F1 to F3 are faults that the protocol and reference models
 later found in the specification, and their fixes changed the design.
-Coverage marked "planned" has not run yet.
+
+The last column names what now checks each fix: a testbench run (by its
+``test`` plusarg), a model, a sign-off check or one of our own checks. Every
+testbench run named here passes on the RTL. All of them except
+``test=sweep``, which was added later, also passed in the cluster sign-off on
+the synthesized and final netlists. Three checks behind this table fail or
+fall short, and they are listed under `Open items`_.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +34,9 @@ Coverage marked "planned" has not run yet.
      - MA matches inputs to outputs over a request matrix per input and
        output, and the match is maximal. A multicast head also takes free
        outputs it owes.
-     - planned: allocation pipeline model; ``test=workload`` (contended
-       output rate 1.0); ``test=directed`` (this case)
+     - * allocation pipeline model
+       * ``test=workload``, contended output rate 1.000
+       * ``test=directed``, this pattern
    * - R2
      - The allocation loop (24-way pick, 5-way grant, credit update) takes
        0.85 to 1.05 ns of LVT cells at SS plus 50 to 60 ps of wire, against
@@ -38,8 +45,17 @@ Coverage marked "planned" has not run yet.
      - Allocation is split over MA and RD. The router takes 5 cycles, which
        gives 20 of 21 cycles west to east and 10 of 11 north to south, and no
        further stage is allowed on the mesh paths.
-     - planned: first synthesis of MA and RD alone at SS; router setup timing
-       at SS in sign-off; ``test=latency``
+     - * first synthesis of MA and RD at SS, where the
+         match stage missed by about 300 ps and was
+         fixed in three RTL rounds
+       * router placement, 24.7 ps short at 7df9655
+         and met after
+       * router sign-off, setup +19.9 ps at SS
+       * cluster sign-off timing, 42 of 42 items
+       * ``test=latency``, 20 cycles west to east and
+         10 north to south
+       * flat timing fails setup in ``u_router_r1c3``
+         (see `Open items`_)
    * - R3
      - A two-cycle allocator sends a stale flit. Tag X holds one flit for E,
        is picked in cycle k, popped in k+1 and picked again in k+1 from the
@@ -48,8 +64,12 @@ Coverage marked "planned" has not run yet.
      - MA withholds every request that the pick now in RD could make stale
        (as changed by C4). RD re-checks each pick, and a stale pick becomes
        an empty cycle.
-     - planned: allocation pipeline model; ``test=directed`` (this case);
-       duplicate check of the scoreboard in ``test=random``
+     - * allocation pipeline model (``LOOKAHEAD``
+         turned off fails with a stale pick)
+       * ``test=directed``, last flit and last credit
+         at every gap of 0 to 8 cycles
+       * ``test=random``, seeds 1 and 2, no duplicate
+         or loss on the scoreboard
    * - R4
      - Credits granted in-band at enable. Cluster B alone is disabled and
        enabled again, its counters toward A clear and tag 9 hangs, while A's
@@ -59,8 +79,9 @@ Coverage marked "planned" has not run yet.
      - No in-band grant. Software writes every counter while the fabric is
        quiet, and only traffic changes it afterwards. The link format is
        unchanged.
-     - planned: credit protocol model; ``test=config`` (one router
-       reconfigured while its neighbours keep their counters)
+     - * credit protocol model
+       * ``test=config``, one router reconfigured while
+         its neighbours keep their counters
    * - R5
      - Queue pointers survive a change of depth. Tag 3 shrinks from 32 to 16
        entries with head and tail at 52, and its next flit is written at 52,
@@ -68,8 +89,8 @@ Coverage marked "planned" has not run yet.
      - serious
      - Route table writes are taken only while disabled and empty. Each write
        recomputes the bases and resets every queue before it answers.
-     - planned: ``test=config`` (depths shrunk and grown, data checked per
-       tag)
+     - * ``test=config``, depths shrunk and grown with
+         the data checked
    * - R6
      - An APB write raises its request at 0 ns while ``rst_n`` is low from 3
        to 7 ns. The core half resets, performs the write again at 14 ns and
@@ -81,24 +102,33 @@ Coverage marked "planned" has not run yet.
        logic is or goes into reset. The APB half never abandons a request.
        The window around each ``rst_n`` edge where either outcome is allowed
        is specified.
-     - planned: ``test=reset_transfer``; ``test=reset_core`` (access in the
-       first cycle after the reset)
+     - * ``test=reset_transfer``, a minimum-length
+         ``rst_n`` pulse at every offset of 0 to 55
+         ``clk`` cycles into an APB transfer, and the
+         same for ``apb_presetn``
+       * ``test=reset_core``, ``test=reset_apb`` and
+         ``test=reset_both`` (both resets from a random
+         start state)
    * - R7
      - Registers behind clock gates that stay shut during reset (enable,
        route table, queue pointers) keep their old values after a reset in
        mid-traffic.
      - moderate
      - Every clock gate's enable includes the reset.
-     - planned: register check against reset values after a mid-traffic
-       reset in ``test=reset_core``; four-state reset simulation
+     - * ``test=reset_core``, ``test=reset_apb`` and
+         ``test=reset_both``
+       * four-state simulation, no control output
+         unknown after reset
    * - R8
      - Turned SRAMs. R90 puts the M4 pins on a horizontal edge and the M4
        rails parallel to the M5 straps, so 24 of 40 macros miss the grid.
      - moderate
      - Every SRAM upright (R0 or MY), with the N, S and core SRAMs in the
        north and south bands beside the centre column.
-     - planned: floorplan check in CI (macro orientation); sign-off macro and
-       power grid checks
+     - * floorplan check in CI, macro orientation
+         R0 or MY
+       * router sign-off macro check (SRAMs upright,
+         pins reached) and grid check
    * - R9
      - The top's IR share is missed at a 50 um bump pitch. 1.3% at
        1.6 W/mm\ :sup:`2` scales to 1.5% on average and 2.0% over a router at
@@ -107,7 +137,11 @@ Coverage marked "planned" has not run yet.
      - Bumps on a 40 um pitch for each rail, with feed points spread over
        each pad. The 2% limit is shared as 0.4% in a router and 1.6% in the
        top.
-     - planned: sign-off IR drop at router and cluster level
+     - * cluster sign-off static IR drop, with the
+         supply fed over its M9 pin shapes
+       * router sign-off grid check
+       * cluster DRC fails on the top's power-grid
+         vias (see `Open items`_)
    * - R10
      - The credit loop of about 10 cycles leaves no margin with small queues.
        32 tags on one input get 4 entries each, and two tags sharing an
@@ -115,8 +149,11 @@ Coverage marked "planned" has not run yet.
      - moderate
      - The specification derives the loop (9 cycles) and the depth rule, and
        the workload sets its depths by them.
-     - planned: loop measurement in the reference model;
-       ``test=workload``
+     - * reference model tests, loop of 9 cycles
+       * ``test=latency``, credit return 4 cycles
+         after a flit arrives
+       * ``test=workload``, contended output rate
+         1.000
    * - R11
      - Inputs N and W each hold tags for E, S and core, so three flits a
        cycle are asked of two read ports and one contended output must idle.
@@ -124,7 +161,8 @@ Coverage marked "planned" has not run yet.
      - The specification states the condition (k contended outputs need k
        inputs that can feed them in the same cycle), and the workload stays
        inside it.
-     - planned: ``test=workload``
+     - * ``test=workload``, contended output rate
+         1.000
    * - C1
      - Input N's head is matched to E and input W's head to S, and both heads
        also owe the core output, which no input is matched to. Both send to
@@ -133,8 +171,11 @@ Coverage marked "planned" has not run yet.
      - Each unmatched output is given to at most one of the inputs that
        request it, with rotating priority, from the registered match and
        requests.
-     - planned: allocation pipeline model; ``test=directed`` (this case);
-       ``test=random`` with heavy multicast (seed 2)
+     - * allocation pipeline model (``SINGLE_OWNER``
+         turned off fails with two flits on one output)
+       * ``test=directed``, this case
+       * ``test=random``, seeds 1 and 2, random
+         multicast
    * - C2
      - Cluster B is reset alone. A's counters toward B can only be rewritten
        while A is disabled and empty, but a disabled router cannot empty its
@@ -142,8 +183,9 @@ Coverage marked "planned" has not run yet.
      - serious
      - A DISCARD register pops a tag's queue while disabled and returns its
        credits. The integration notes give the recovery sequence.
-     - planned: credit protocol model; ``test=config`` (recovery with
-       DISCARD)
+     - * credit protocol model (``HAS_DISCARD`` turned
+         off fails liveness)
+       * ``test=config``, recovery with DISCARD
    * - C3
      - N requests W and core, S requests E and core, core requests W and E.
        The match N to W and S to E is maximal, yet the core output, wanted by
@@ -152,8 +194,9 @@ Coverage marked "planned" has not run yet.
      - MA searches the 120 permutations for a match that covers every
        contended output, and falls back to the wavefront allocator when none
        exists.
-     - planned: allocation pipeline model; ``test=workload`` (this pattern
-       in one router); ``test=directed`` (this case)
+     - * allocation pipeline model
+       * reference model tests, this pattern at 1.0
+       * ``test=directed``, this pattern
    * - C4
      - The look-ahead gives MA the counts and credits left after the pick in
        RD of the same cycle, so the 24-way pick feeds the match directly and
@@ -161,8 +204,12 @@ Coverage marked "planned" has not run yet.
      - serious
      - MA requests from registered state only and withholds what the current
        pick could make stale. The re-check stays in RD.
-     - planned: first synthesis of MA and RD alone at SS; allocation pipeline
-       model; ``test=directed`` (this case)
+     - * first synthesis of MA and RD at SS (see R2)
+       * allocation pipeline model (``LOOKAHEAD``
+         turned off fails with a stale pick)
+       * ``test=directed``, together with R3
+       * flat timing fails setup from ``match_q[6]``
+         (see `Open items`_)
    * - F1
      - A discard runs on after the enable rises, for example while flits of
        the tag keep arriving. Tag 0, copied to two outputs, holds two flits.
@@ -175,10 +222,13 @@ Coverage marked "planned" has not run yet.
      - Discard pops only while the enable is 0, and the first cycle with the
        enable at 1 clears every discard flag. The flits still queued are then
        sent normally.
-     - allocation pipeline model (``DISCARD_STOPS`` turned off fails with a
-       stale pick); reference model tests (discard stops at enable, a discard
-       running while enabled is caught); planned: ``test=directed`` (this
-       case)
+     - * allocation pipeline model (``DISCARD_STOPS``
+         turned off fails with a stale pick)
+       * reference model tests (discard stops at
+         enable, a discard running while enabled is
+         caught)
+       * ``test=config``, DISCARD with the enable
+         rising
    * - F2
      - Requests N {S, E}, S {E, W}, E {core}, W {N}, core {N, S}. The cover of
        the contended outputs gives S to E, E to core, W to N and core to S,
@@ -190,9 +240,10 @@ Coverage marked "planned" has not run yet.
      - MA first looks for a permutation whose requested pairs serve every
        requested output, then for one that covers every contended output,
        then falls back to the wavefront allocator.
-     - reference model tests (every-output pattern from empty queues and at
-       r0c0, 1.0 on all five with the requested-output search); planned:
-       ``test=directed`` (this case)
+     - * reference model tests (every-output pattern
+         from empty queues and at r0c0, 1.0 on all five
+         with the requested-output search)
+       * ``test=directed``, this pattern
    * - F3
      - Router 0 sends a flit (counter 2 to 1) and is disabled, router 1 is
        reset, and software writes router 0's counter back to 2 while the flit
@@ -205,9 +256,12 @@ Coverage marked "planned" has not run yet.
        empty and its last credit has landed, 2 cycles after the receiver's
        empty flag rises. The interface specification states the rule and the
        integration notes the bring-up and recovery order.
-     - credit protocol model (``QUIET_WRITE`` turned off fails credit
-       conservation); reference model tests (credit lands two cycles after
-       empty, recovery after one router's reset); planned: ``test=directed``
+     - * credit protocol model (``QUIET_WRITE`` turned
+         off fails credit conservation)
+       * reference model tests (credit lands two
+         cycles after empty, recovery after one
+         router's reset)
+       * no testbench run covers this case
 
 The review also checked these items and found them sound: the 422 x 208 um
 outline (ratio 2.03) with its 12 um channels, the router area at 54%
@@ -215,4 +269,37 @@ utilization (about 8,100 um\ :sup:`2`), the pin counts on every edge at both
 levels, the N, S, E, W, core and APB port budgets, the top-row core ports
 crossing the bottom row on M7 (about 25 ps), the crossbar stage (about
 0.55 ns), ``apb_presetn`` alone in mid-traffic, and the drops for invalid
-tags and full queues.
+tags and full queues. As built, the cluster measures 424.1 x 209.3 um with
+channels of 11.2 um between columns and 11.1 um between rows, and the router
+90.558 x 90.72 um (8,215 um\ :sup:`2`). The port-latency check finds 1 cycle
+from every core pin to its input register and 0 cycles from every output
+register to its pin, in all eight routers.
+
+
+Open items
+==========
+
+These checks fail or fall short of their bar. The rest of the table passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 53 25
+
+   * - check
+     - result
+     - rows
+   * - mutation check of the cluster testbench
+     - 15 of 30 mutants caught in the general draw, below the bar, and 18 of
+       20 in the control draw. The testbench runs named in the table are
+       therefore weaker evidence than their passes suggest.
+     - every row that names a testbench run
+   * - cluster DRC
+     - Fails on the top's power-grid vias (M6.W.2 and V7.M7.EN.1). The grid
+       is being fixed, and the other cluster sign-off checks pass.
+     - R9
+   * - flat timing across both levels
+     - ``func`` setup fails by 16.9 ps at SS in ``u_router_r1c3``, from
+       ``match_q[6]`` to the read address of the S queue SRAM. Hold and
+       ``shift`` pass. The router's own sign-off and the cluster timing with
+       the router's Liberty views both meet.
+     - R2, C4

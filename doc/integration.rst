@@ -2,8 +2,8 @@
 Zermatt-RTR integration notes
 ===============================
 
-The cluster is a 422 x 208 um hard block that is placed once for each row of
-eight compute cores. It connects to the cluster above and below through four
+The cluster is a 424.1 x 209.3 um hard block that is placed once for each
+row of eight compute cores. It connects to the cluster above and below through four
 mesh links each, to the clusters on either side through two mesh links each,
 and to its eight cores through their core ports. These notes give what the
 chip needs to place, time, bring up and test it. Ports and registers are

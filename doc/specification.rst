@@ -572,7 +572,7 @@ Floorplan
 Router
 ------
 
-The router's outline is fixed at RTL freeze from 54% utilization. The planned
+The router's outline was fixed at RTL freeze from 54% utilization. The planned
 router has 17,000 to 20,000 cells at 24 tags. We assume an average cell area
 of about 0.15 um\ :sup:`2`. That figure rests on the library (a scan flop is
 0.36 um\ :sup:`2` and a two-input gate about 0.06 um\ :sup:`2`) and on an
@@ -596,13 +596,32 @@ counters, the per-tag state and the route table.
      - 90 x 90 um (8,100 um\ :sup:`2`)
 
 The final size comes from the synthesized area. The floorplan script sizes
-the core to 54% utilization from the netlist's cell area plus the SRAMs.
-With 16 tags the netlist of the trial placement had 20,354 cells and
-3,922 um\ :sup:`2` with the SRAMs, which gave a die of 90.67 x 90.72 um
-(core 88.51 x 88.56 um). That matches the 90 um square of the cluster plan. The average cell area is the
-main uncertainty. At 0.3 um\ :sup:`2` a cell, 20,000 cells would need
-13,700 um\ :sup:`2` (117 um square) and the cluster would grow to about
-530 x 262 um, so the figure is checked before the outline is frozen.
+the core to 54% utilization from the netlist's cell area plus the SRAMs. The
+scan flops, timing repair and the clock tree are added later, and they bring
+the placed utilization to 65%. The router as signed off at RTL freeze
+measures as follows.
+
+.. list-table:: Router outline as built
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 90.558 x 90.72 um (8,215 um\ :sup:`2`)
+   * - core
+     - 88.398 x 88.56 um (7,829 um\ :sup:`2`)
+   * - standard cells
+     - 3,649 um\ :sup:`2`
+   * - five SRAMs
+     - 1,404 um\ :sup:`2`
+   * - placed utilization
+     - 65%
+
+At 54% the core holds about 4,230 um\ :sup:`2`, so the synthesized cells
+took about 2,800 um\ :sup:`2`, inside the estimate above. The average cell
+area was the main uncertainty. At 0.3 um\ :sup:`2` a cell, 20,000 cells would
+have needed 13,700 um\ :sup:`2` (117 um square) and the cluster would have
+grown to about 530 x 262 um.
 
 The N pins are on the north edge, the S and core pins on the south edge, and
 the E and W pins on their sides. ``clk``, ``rst_n``, the ``cfg_`` pins and
@@ -613,10 +632,35 @@ their pins.
 Every SRAM stays upright, in R0 or MY. Its signal pins lie on M4 along its
 left edge and its supply rails run horizontally on M4. Turned by 90 degrees,
 the pins would lie on a horizontal edge and the rails would run parallel to
-the M5 straps, which could then not join them. The W and E SRAMs sit at their
-edges, and the N, S and core SRAMs in the north and south bands beside the
-centre column. Each SRAM turns its pin edge toward the column, so the macros
-west of it are placed MY and those east of it R0.
+the M5 straps, which could then not join them. Each SRAM turns its pin edge
+toward the logic, so the macros west of the centre column are placed MY and
+those east of it R0.
+
+.. list-table:: Router SRAM placement
+   :header-rows: 1
+
+   * - SRAM
+     - place
+     - orientation
+   * - W
+     - south-west corner, at the west edge
+     - MY
+   * - E
+     - north-east corner, at the east edge
+     - R0
+   * - N
+     - north band, west of the centre column
+     - MY
+   * - S
+     - south band, east of the centre column
+     - R0
+   * - core
+     - south band, east of the S SRAM across a 4.32 um channel
+     - R0
+
+The first arrangement had the N and S SRAMs both west of the centre column.
+It failed global routing, with 807 nets to pass over 539 tracks, so the S
+and core SRAMs were moved east of the column.
 
 Cluster
 -------
@@ -637,13 +681,33 @@ channels and the edge strips.
      - 6 um north strip, 2 routers of 90 um, 1 channel of 12 um, 10 um south strip
      - 208 um
 
-The outline is 422 x 208 um (87,776 um\ :sup:`2`), a ratio of 2.03. The west
-strip holds the APB slave, the clock entry and the roots of the reset and
-configuration pipelines. The north and east strips hold the port buffers of
-their mesh links. The south strip is wider because it buffers 270 signals a
-column (two core ports and one mesh port) and drives the top row's core ports.
-The channels carry the configuration and reset stages and the
-router-to-router links.
+The plan gives 422 x 208 um (87,776 um\ :sup:`2`). The routers came out
+slightly larger than 90 um, and the floorplan script places each router on a
+grid shared by the sites, rows and routing tracks. The cluster as built
+measures as follows, still a ratio of 2.03.
+
+.. list-table:: Cluster outline as built
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 424.1 x 209.3 um (88,735 um\ :sup:`2`)
+   * - core
+     - 87,372 um\ :sup:`2`
+   * - router columns 0 to 3
+     - x = 20.3, 122.7, 225.1 and 327.5 um
+   * - router rows 0 and 1
+     - y = 112.3 and 10.8 um
+   * - channels
+     - 11.2 um between columns, 11.1 um between rows
+
+The west strip holds the APB slave, the clock entry and the roots of the
+reset and configuration pipelines. The north and east strips hold the port
+buffers of their mesh links. The south strip is wider because it buffers
+270 signals a column (two core ports and one mesh port) and drives the top
+row's core ports. The channels carry the configuration and reset stages and
+the router-to-router links.
 
 .. list-table:: Cluster pins by edge
    :header-rows: 1
@@ -869,3 +933,12 @@ the design: a discard stops when the enable rises (see
 output (see `Match`_), and a counter write waits for the far end of its
 output to be empty. Each counterexample is planned as a directed testbench
 case.
+
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 2426d82, and neither the router nor the cluster
+RTL has changed since. The cluster sign-off on that RTL met the coverage
+bar. A later RTL change needs a written reason, taken from a report, a review
+or a failing test.
