@@ -15,11 +15,11 @@ MAX_SLVT_SHARE := 0.25
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CHECKS := equiv-router equiv-cluster scan-shift xprop slvt-share utilization port-latency flat-timing
-SELFTESTS := selftest-equiv selftest-scan-shift selftest-xprop selftest-slvt-share \
+CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share utilization port-latency flat-timing
+SELFTESTS := selftest-equiv selftest-scan-shift selftest-xprop selftest-reset-state selftest-slvt-share \
   selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing
 
-.PHONY: checks checks-selftest scan-shift scan-shift-router scan-shift-cluster xprop slvt-share \
+.PHONY: checks checks-selftest scan-shift scan-shift-router scan-shift-cluster xprop reset-state slvt-share \
   utilization port-latency flat-timing $(SELFTESTS)
 
 # Every check runs, and the last line counts them
@@ -103,6 +103,23 @@ selftest-xprop:
 	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/xprop.log,\
 	  $(XPROP) --work $(CHECKS_DIR)/selftest/xprop $(patsubst rtl/%,$(CHECKS_DIR)/selftest/xprop/rtl/%,$(XPROP_SOURCES)) \
 	  $(XPROP_MODELS),xprop FAIL)
+
+# Every register at its reset value after a reset in mid-traffic
+
+YOSYS ?= yosys
+RESET_STATE_SOURCES = $(XPROP_SOURCES) tb/models/ICGx1_ASAP7_75t_R.sv
+RESET_STATE = SIM_RUN="$(SIM_RUN)" YOSYS="$(YOSYS)" $(CHECKS_PYTHON) checks/reset_state.py --timeout 600
+
+reset-state:
+	$(RESET_STATE) --work $(CHECKS_DIR)/reset_state $(RESET_STATE_SOURCES)
+
+selftest-reset-state:
+	@rm -rf $(CHECKS_DIR)/selftest/reset_state && mkdir -p $(CHECKS_DIR)/selftest/reset_state
+	@cp -r rtl $(CHECKS_DIR)/selftest/reset_state/rtl
+	@patch -s -d $(CHECKS_DIR)/selftest/reset_state -p1 < tests/cases/reset_state_unreset_error.patch
+	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/reset_state.log,\
+	  $(RESET_STATE) --work $(CHECKS_DIR)/selftest/reset_state \
+	  $(patsubst rtl/%,$(CHECKS_DIR)/selftest/reset_state/rtl/%,$(RESET_STATE_SOURCES)),NOT COVERED .*tag_drop_q)
 
 # Threshold mix
 
