@@ -23,8 +23,11 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing $mesh_stra
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stacks from M5 to M8 pass V6, whose default arrays stand closer than
-# the layout rules allow, so they get a wider cut pitch too.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+# the layout rules allow, so they get a wider cut pitch too. Their rows are
+# capped because a stack as tall as the M8 strap leaves an M6 patch over the
+# layer's 0.64 um width limit, and a V7 array one cut longer than the V6
+# array under it, whose end cuts then lack their M7 enclosure.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 
 # Wider cut pitch between M8 and M9 than the tool's default, which the
 # layout rules refuse.
@@ -33,6 +36,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 # Routers: via stacks from the mesh down to their M5 supply pins
 define_pdn_grid -name router -macro -cells $router_master -voltage_domains CORE \
   -orient {R0} -halo [list $router_halo $router_halo $router_halo $router_halo]
-add_pdn_connect -grid router -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid router -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 
 pdngen

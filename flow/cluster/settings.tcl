@@ -33,6 +33,7 @@ set mesh_strap_spacing 1.6
 set mesh_strap_pitch 10.8
 set supply_pin_layer M9
 set stack_cut_pitch 0.078
+set stack_max_rows 7
 set mesh_cut_pitch 0.114
 
 # Scan: chains of one clock domain each, as {clock chain_index}
