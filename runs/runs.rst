@@ -69,9 +69,20 @@ the SRAMs.
      - 0
      - pass (36 of 100 windows)
      - 3,649
+   * - first whole sign-off
+     - 2426d82
+     - cluster
+     - sign-off, all groups
+     - +36.8
+     - 0
+     - +14.5
+     - 0
+     - fail, 1,410 markers in 2 rules
+     - 960 (top cells)
 
 The records below explain the runs that decided something.
 
 * `Trial placement of the router <01_router_trial_place.rst>`_
 * `Router floorplan congestion <02_router_floorplan_congestion.rst>`_
 * `First whole sign-off of the router <03_router_first_signoff.rst>`_
+* `First whole sign-off of the cluster <04_cluster_first_signoff.rst>`_
