@@ -12,9 +12,9 @@ include tools/tools.mk
 
 SIGNOFF ?= signoff
 
-# Quick sign-off groups on every landing. The router is tested where it
-# stands, so its mutants are drawn at the cluster, where the draw covers the
-# router's modules too.
+# Quick sign-off groups on every landing, with coverage from the RTL freeze
+# on. The router is tested where it stands, so its mutants are drawn at the
+# cluster, where the draw covers the router's modules too.
 bench-router:
 	$(SIGNOFF) run signoff/router.toml --only lock,design,bench --out build/ci/router
 
@@ -39,11 +39,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off, one level at a time, router first
+# Full sign-off, one level at a time, router first, then the project's own checks
 signoff-router: gds
 	$(SIGNOFF) run signoff/router.toml
 
-signoff-cluster: gds
+signoff-cluster: gds signoff-router
 	$(SIGNOFF) run signoff/cluster.toml
 
 signoff: signoff-router signoff-cluster
+	$(MAKE) --no-print-directory checks
