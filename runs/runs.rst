@@ -86,3 +86,4 @@ The records below explain the runs that decided something.
 * `Router floorplan congestion <02_router_floorplan_congestion.rst>`_
 * `First whole sign-off of the router <03_router_first_signoff.rst>`_
 * `First whole sign-off of the cluster <04_cluster_first_signoff.rst>`_
+* `Cluster power-grid DRC <05_cluster_grid_drc.rst>`_
