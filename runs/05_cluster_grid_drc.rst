@@ -37,9 +37,8 @@ V7 cut sits over a V6 cut.
      - 0.0145
      - 0.0126
 
-The sign-off deck ran on 181 of the die's 903 windows both times. A script
-of our own that counts the same two rules over the whole die found none
-after the fix. It is not part of the project.
+The sign-off deck ran on 181 of the die's 903 windows both times, so the
+other windows were not checked in these runs.
 
 The bumps are now modelled as M9 sources: each rail on a 40 um grid, 105
 bumps per rail, four points 4 um apart along every M9 strap under a 16 um
