@@ -79,6 +79,26 @@ the SRAMs.
      - 0
      - fail, 1,410 markers in 2 rules
      - 960 (top cells)
+   * - whole sign-off of the router
+     - 2426d82 (bench b3e88fc)
+     - router
+     - sign-off, all groups
+     - +19.9
+     - 0
+     - +7.1
+     - 0
+     - pass
+     - 3,649
+   * - sign-off after the grid fix (mutants in a run of their own)
+     - 2426d82 (layout bfe9d45)
+     - cluster
+     - sign-off, all groups
+     - +32.7
+     - 0
+     - +12.6
+     - 0
+     - pass (181 of 903 windows)
+     - 914 (top cells)
 
 The records below explain the runs that decided something.
 
