@@ -931,8 +931,9 @@ router and the cluster, and their results and counterexamples are given in
 the design: a discard stops when the enable rises (see
 `Discarding a tag`_), MA first looks for a match serving every requested
 output (see `Match`_), and a counter write waits for the far end of its
-output to be empty. Each counterexample is planned as a directed testbench
-case.
+output to be empty. The counterexamples of the first two are directed
+testbench cases (``test=directed`` and ``test=config``). The third is a rule
+for software, and no testbench run covers it yet.
 
 
 RTL freeze
