@@ -101,3 +101,10 @@ max = 11
 [[goal]]
 figure = "bench_core_latency_spread"
 max = 0
+
+# Outline fixed at RTL freeze from the router outline, 11.2 um channels and
+# the edge strips: about 424.1 x 209.3 um, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 88730.0
+max = 88740.0

@@ -30,3 +30,9 @@ macro_mw.fakeregfile_128x64 = 3.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline fixed at RTL freeze from 54% utilization: 90.558 x 90.72 um
+[[goal]]
+figure = "die_area_um2"
+min = 8215.0
+max = 8216.0
