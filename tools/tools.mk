@@ -6,7 +6,7 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 
 # Every synthesis and layout run takes the same thread count, so runs repeat
-THREADS := 8
+THREADS := 4
 
 # Synthesis by tools/synth.tcl, which reads its design, sources, libraries
 # and constraints from the environment (SYNTH_* and THREADS)
