@@ -233,7 +233,7 @@ register, and no input reaches an output in the same cycle.
    * - ``cfg_write_data``
      - in
      - 32
-     - write data, valid with ``cfg_valid``
+     - write data, valid with ``cfg_valid``; bits 31:24 and 15:13 are held in no field, and the cluster ties them to 0
    * - ``cfg_enable``
      - in
      - 1

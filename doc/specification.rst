@@ -491,7 +491,11 @@ The APB slave sits in the west strip in the ``apb_pclk`` domain. Each access
 crosses to the ``clk`` domain through a four-phase request and acknowledge
 handshake with two-flop synchronizers. Address, direction and write data are
 held stable from the request until the acknowledge returns, and the answer is
-held the same way in the other direction.
+held the same way in the other direction. Only the 21 write-data bits that
+some register holds (23:16 and 12:0) are captured and carried on to the
+routers, whose ``cfg_write_data`` bits 31:24 and 15:13 are tied to 0 at the
+top. Flops for the other 11 bits would serve nothing, because no router or
+top register reads them.
 
 The APB half is reset by ``apb_presetn`` through its own synchronizer, and
 it never abandons a request. The core half is reset by ``apb_presetn``

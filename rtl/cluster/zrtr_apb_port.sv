@@ -24,7 +24,7 @@ module zrtr_apb_port
   output logic        request,
   output logic        request_write,
   output logic [13:0] request_address,
-  output logic [31:0] request_write_data,
+  output logic [CFG_DATA_W-1:0] request_write_data,
   input  logic        acknowledge,
   input  logic        response_error,
   input  logic [31:0] response_read_data
@@ -40,7 +40,7 @@ module zrtr_apb_port
 
   logic        held_write_q;
   logic [13:0] held_address_q;
-  logic [31:0] held_write_data_q;
+  logic [CFG_DATA_W-1:0] held_write_data_q;
   logic [31:0] read_data_q;
 
   // Reset and acknowledge synchronizers
@@ -104,7 +104,7 @@ module zrtr_apb_port
     end else begin
       held_write_q      <= apb_pwrite;
       held_address_q    <= apb_paddr[15:2];
-      held_write_data_q <= apb_pwdata;
+      held_write_data_q <= cfg_data_pack(apb_pwdata);
     end
   end
 

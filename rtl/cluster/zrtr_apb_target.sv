@@ -16,7 +16,7 @@ module zrtr_apb_target
   input  logic                       request,
   input  logic                       request_write,
   input  logic [13:0]                request_address,
-  input  logic [31:0]                request_write_data,
+  input  logic [CFG_DATA_W-1:0]      request_write_data,
   output logic                       acknowledge,
   output logic                       response_error,
   output logic [31:0]                response_read_data,
@@ -26,7 +26,7 @@ module zrtr_apb_target
   output logic [2:0]                 cfg_request_router,
   output logic                       cfg_request_write,
   output logic [9:0]                 cfg_request_address,
-  output logic [31:0]                cfg_request_write_data,
+  output logic [CFG_DATA_W-1:0]      cfg_request_write_data,
   input  logic                       cfg_idle,
   input  logic                       cfg_response_valid,
   input  logic                       cfg_response_error,
@@ -54,7 +54,7 @@ module zrtr_apb_target
 
   logic        access_write_q;
   logic [13:0] access_address_q;
-  logic [31:0] access_write_data_q;
+  logic [CFG_DATA_W-1:0] access_write_data_q;
   logic        error_q;
   logic [31:0] read_data_q;
 

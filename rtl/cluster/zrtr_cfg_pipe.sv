@@ -14,7 +14,7 @@ module zrtr_cfg_pipe
   input  logic [2:0]                         request_router,
   input  logic                               request_write,
   input  logic [9:0]                         request_address,
-  input  logic [31:0]                        request_write_data,
+  input  logic [CFG_DATA_W-1:0]              request_write_data,
   input  logic                               enable,
   output logic                               idle,
   output logic                               response_valid,
@@ -44,7 +44,7 @@ module zrtr_cfg_pipe
   logic [CFG_STAGES-1:0][NUM_ROUTERS-1:0] valid_q;
   logic [CFG_STAGES-1:0]                  write_q;
   logic [CFG_STAGES-1:0][9:0]             address_q;
-  logic [CFG_STAGES-1:0][31:0]            write_data_q;
+  logic [CFG_STAGES-1:0][CFG_DATA_W-1:0]  write_data_q;
   logic [CFG_STAGES-1:0]                  enable_q;
 
   logic [NUM_ROUTERS-1:0] valid_decoded;
@@ -73,7 +73,7 @@ module zrtr_cfg_pipe
   assign cfg_valid      = valid_q[CFG_STAGES-1];
   assign cfg_write      = write_q[CFG_STAGES-1];
   assign cfg_address    = {address_q[CFG_STAGES-1], 2'b00};
-  assign cfg_write_data = write_data_q[CFG_STAGES-1];
+  assign cfg_write_data = cfg_data_unpack(write_data_q[CFG_STAGES-1]);
   assign cfg_enable     = enable_q[CFG_STAGES-1];
 
   // Response combine

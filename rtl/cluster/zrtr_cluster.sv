@@ -206,7 +206,7 @@ module zrtr_cluster
   logic        request;
   logic        request_write;
   logic [13:0] request_address;
-  logic [31:0] request_write_data;
+  logic [CFG_DATA_W-1:0] request_write_data;
   logic        acknowledge;
   logic        response_error;
   logic [31:0] response_read_data;
@@ -236,7 +236,7 @@ module zrtr_cluster
   logic [2:0]  cfg_request_router;
   logic        cfg_request_write;
   logic [9:0]  cfg_request_address;
-  logic [31:0] cfg_request_write_data;
+  logic [CFG_DATA_W-1:0] cfg_request_write_data;
   logic        cfg_idle;
   logic        cfg_pipe_response_valid;
   logic        cfg_pipe_response_error;

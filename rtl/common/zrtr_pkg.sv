@@ -27,4 +27,16 @@ package zrtr_pkg;
   localparam int ROUTER_SCAN_CHAINS = 2;
   localparam int CLUSTER_SCAN_CHAINS = 18;
 
+  // Write-data bits that some register holds (31:24 and 15:13 are in no
+  // field), carried packed from the APB port to the routers
+  localparam int CFG_DATA_W = 21;
+
+  function automatic logic [CFG_DATA_W-1:0] cfg_data_pack(input logic [31:0] word);
+    return {word[23:16], word[12:0]};
+  endfunction
+
+  function automatic logic [31:0] cfg_data_unpack(input logic [CFG_DATA_W-1:0] data);
+    return {8'd0, data[20:13], 3'd0, data[12:0]};
+  endfunction
+
 endpackage
