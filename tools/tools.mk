@@ -21,5 +21,8 @@ FLOW_HOOKS := tools/hooks
 SIM_RUN = $(SIM) sim
 SIM_VERILATE = $(SIM) verilate
 
+# Netlists run on the kit's cell models without their specify blocks
+SIM_NO_TIMING := -nospecify
+
 # Equivalence by job file
 EQUIV_RUN = $(EQUIV) --config
