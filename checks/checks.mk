@@ -15,12 +15,12 @@ MAX_SLVT_SHARE := 0.25
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share utilization port-latency flat-timing
+CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share utilization port-latency flat-timing latency
 SELFTESTS := selftest-equiv selftest-scan-shift selftest-xprop selftest-reset-state selftest-slvt-share \
-  selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing
+  selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing selftest-latency
 
 .PHONY: checks checks-selftest scan-shift scan-shift-router scan-shift-cluster xprop reset-state slvt-share \
-  utilization port-latency flat-timing $(SELFTESTS)
+  utilization port-latency flat-timing latency $(SELFTESTS)
 
 # Every check runs, and the last line counts them
 checks:
@@ -200,3 +200,25 @@ selftest-flat-timing:
 	@patch -s -d $(FLAT_DIR)/selftest -p1 < tests/cases/flat_timing_short_period.patch
 	$(call expect_failure,$@,$(FLAT_DIR)/selftest/func_ss.log,\
 	  $(call flat_timing,func,ss,$(FLAT_DIR)/selftest/sdc/cluster_func.sdc,$(FLAT_DIR)/selftest/func_ss.rpt),flat-timing func ss setup: .* FAIL)
+
+# Fixed latencies on the RTL, on the routed cluster with the routers' RTL and
+# on both routed netlists
+
+LATENCY_DIR := $(CHECKS_DIR)/latency
+LATENCY_RTL = $(COMMON_RTL) $(ROUTER_RTL) $(CLUSTER_RTL) rtl/models/fakeregfile_128x64.sv \
+  $(sort $(wildcard tb/models/*.sv))
+LATENCY = SIM_RUN="$(SIM_RUN)" $(CHECKS_PYTHON) checks/latency.py --timeout 600
+
+latency: $(ROUTER_DIR)/6_final.v $(CLUSTER_DIR)/6_final.v
+	$(LATENCY) --work $(LATENCY_DIR) --rtl $(LATENCY_RTL) --cluster-rtl $(CLUSTER_RTL) --router-rtl $(ROUTER_RTL) \
+	  --cluster-netlist $(CLUSTER_DIR)/6_final.v --router-netlist $(ROUTER_DIR)/6_final.v \
+	  --kit-models $(PLATFORM_DIR)/verilog/stdcell --netlist-options="$(SIM_NO_TIMING)"
+
+# One more register stage on the core5 input, in the RTL
+selftest-latency:
+	@rm -rf $(LATENCY_DIR)/selftest && mkdir -p $(LATENCY_DIR)/selftest
+	@cp -r rtl $(LATENCY_DIR)/selftest/rtl
+	@patch -s -d $(LATENCY_DIR)/selftest -p1 < tests/cases/latency_core_stage/core_stage.patch
+	$(call expect_failure,$@,$(LATENCY_DIR)/selftest/latency.log,\
+	  $(LATENCY) --runs rtl --work $(LATENCY_DIR)/selftest/run \
+	  --rtl $(patsubst rtl/%,$(LATENCY_DIR)/selftest/rtl/%,$(LATENCY_RTL)),input register. spread.*FAIL)
