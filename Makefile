@@ -8,7 +8,9 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include checks/checks.mk
+-include checks/clock_figures.mk
 
 SIGNOFF ?= signoff
 
@@ -39,7 +41,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off, one level at a time, router first, then the project's own checks
+# Full sign-off, one level at a time, router first, then the project's own
+# checks, the hand-off views and the clock figures
 signoff-router: gds
 	$(SIGNOFF) run signoff/router.toml
 
@@ -48,3 +51,4 @@ signoff-cluster: gds signoff-router
 
 signoff: signoff-router signoff-cluster
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory handoff clock-figures

@@ -17,7 +17,8 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share utilization port-latency flat-timing latency
 SELFTESTS := selftest-equiv selftest-scan-shift selftest-xprop selftest-reset-state selftest-slvt-share \
-  selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing selftest-latency
+  selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing selftest-latency \
+  selftest-handoff selftest-clock-figures
 
 .PHONY: checks checks-selftest scan-shift scan-shift-router scan-shift-cluster xprop reset-state slvt-share \
   utilization port-latency flat-timing latency $(SELFTESTS)
