@@ -100,11 +100,25 @@ for {set column 0} {$column < 4} {incr column} {
   set_io_pin_constraint -region bottom:$x0-$x1 \
     -pin_names [ports_matching $block [list "mesh_s${column}_*" "core${column}_*" "core${core_below}_*"]]
 }
+
+# East and west mesh pins meet the next cluster's pins by abutment. Each east
+# pin takes the height of its router's own east pin, and the west pin that it
+# meets in the neighbour (tx to rx, rx to tx) takes the same height.
+set pin_size [list $mesh_pin_width $mesh_pin_depth]
 foreach row {0 1} {
-  set y0 $row_y($row)
-  set y1 [expr {$y0 + $router_height}]
-  set_io_pin_constraint -region right:$y0-$y1 -pin_names [ports_matching $block "mesh_e${row}_*"]
-  set_io_pin_constraint -region left:$y0-$y1 -pin_names [ports_matching $block "mesh_w${row}_*"]
+  set east_router [$block findInst u_router_r${row}c3]
+  set origin_y [lindex [$east_router getOrigin] 1]
+  foreach name [ports_matching $block "mesh_e${row}_*"] {
+    regexp "^mesh_e${row}_(tx|rx)_(.*)\$" $name -> direction signal
+    set partner [expr {$direction eq "tx" ? "rx" : "tx"}]
+    set router_pin [$router findMTerm "e_${direction}_$signal"]
+    set box [lindex [[lindex [$router_pin getMPins] 0] getGeometry] 0]
+    set y [expr {($origin_y + ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
+    place_pin -pin_name $name -layer $pin_layer_horizontal \
+      -location [list $die_width $y] -pin_size $pin_size -force_to_die_boundary
+    place_pin -pin_name "mesh_w${row}_${partner}_$signal" -layer $pin_layer_horizontal \
+      -location [list 0 $y] -pin_size $pin_size -force_to_die_boundary
+  }
 }
 set_io_pin_constraint -region left:* -pin_names [ports_matching $block {apb_* clk rst_n scan_*}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
