@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include checks/checks.mk
 -include checks/clock_figures.mk
+-include flow/docs.mk
 
 SIGNOFF ?= signoff
 

@@ -727,10 +727,278 @@ the router-to-router links.
    * - west
      - ``mesh_w0``, ``mesh_w1``, APB, clocks, resets, scan
 
-The top row's core ports reach the south edge over the bottom row. They run
-on M7 above the bottom routers, about 100 um of wire, and are buffered in the
-south strip. That wire adds about 25 ps and no cycle, so the core latency
-stays the same in both rows.
+The top row's core ports reach the south edge over the bottom row, on M7
+above the bottom routers, driven from buffers in the south strip. That wire
+costs slack and no cycle, so the core latency stays the same in both rows
+(see `Bus plan`_).
+
+Bus plan
+--------
+
+Every long bus of the cluster is a plain wire with repeaters, and no link
+carries a register station. The mesh paths leave one cycle of margin (20 of
+21 cycles from west to east, 10 of 11 from north to south). A flit from
+``mesh_w0`` to ``mesh_e0`` crosses five top-level wires, the two edge links
+and three links along the row, and a station costs a cycle on each of them,
+so the edge links and the links between routers have none. The core ports
+would have room for a station within their limit of 3 cycles, but both rows
+must show the same count, and the top row's crossing of row 1 fits the cycle
+without one. The configuration and reset pipelines have three register
+stages each. They exist to give every router the same depth, not to shorten
+a wire, and the table shows where the stage next to the routers was placed.
+
+The routers carry no feedthrough. Their abstract blocks M1 to M5, so every
+top-level wire over a router runs on M6 or M7, and the column *over routers*
+gives the share of each group's wire that does. The links along the rows
+cross the 11.2 um channels between columns and the links between the rows
+the 11.1 um channel between the rows. The clock tree stays in the strips and
+channels.
+
+The top-row core ports ``core0`` to ``core3`` take the same cycles as the
+bottom row's. Both rows have no station, so a flit on a core pin is captured
+in its router's input register one cycle later and the output register
+drives the pin directly. The project's check ``port-latency`` measures 1 and
+0 cycles for all eight routers (README, *Targets and results*), and the
+sign-off bench (``test=latency``) measured a core latency spread of 0 cycles
+in the sign-off after the grid fix. The longer wire of the top row shows only
+as less setup slack than the bottom row's.
+
+Repeater spacing
+^^^^^^^^^^^^^^^^
+
+We size the longest unrepeated run of each group from the kit's wire RC and
+the drive of the repeater that the group uses most, both at SS. A run must
+meet two bounds. Its far-end slew, taken as the repeater's own transition at
+the full load combined with 2.2 times the wire's distributed RC, stays within
+the kit's limit of 320 ps (60 ps on the clock tree). The delay that the wire
+adds to the repeater's own stays within the share of the cycle that the
+router port budgets leave to the top on that path.
+
+.. list-table:: Share of the cycle for the top's wire
+   :header-rows: 1
+
+   * - bus group
+     - share
+     - derivation
+   * - core ports
+     - 170 ps
+     - core port budget of 620 ps less the 450 ps outside the cluster
+   * - north and south mesh links
+     - 30 ps
+     - the strip buffer and its wire
+   * - east and west mesh links
+     - 200 ps
+     - E and W port budget of 600 ps less the 400 ps outside
+   * - links along the rows
+     - 170 ps
+     - 1,000 ps less 400 ps inside each router and 30 ps of uncertainty
+   * - links between the rows
+     - 330 ps
+     - 1,000 ps less 320 ps inside each router and 30 ps of uncertainty
+   * - configuration and reset
+     - 500 ps
+     - the budget of the routers' ``cfg_`` and ``rst_n`` pins
+   * - scan chains and ``scan_en``
+     - 5 ns
+     - the ``shift`` budget
+
+For example, the kit gives M7 12.5 ohm/um and 0.147 fF/um. A BUFx2 at SS
+(0.51 fF of input and about 3.1 kohm of drive) that drives 115 um of M7 sees
+17.4 fF and 12.9 ps of wire RC. The far end gets about 131 ps of slew, and the
+wire adds about 61 ps to the buffer's own 37 ps. The slew limit is reached at
+about 265 um, where the added delay also comes close to the 170 ps share. One
+buffer in the south strip therefore drives a top-row core port across the
+whole of row 1, and no repeater is needed over the routers.
+
+Measured bus groups
+^^^^^^^^^^^^^^^^^^^
+
+The table below is written by ``make bus-plan`` and pasted here by it. The
+script traces every signal of a group in the routed DEF from its driver (a
+port, a router pin or a register) through buffers and inverters to its load.
+The wire per path adds the routed length of every net on the path, with all
+branches of a fan-out net, and the repeaters per path count its buffers and
+inverters. The longest run is the longest path from a driver along its net's
+routed tree, on the layer that carries most of that net, next to the run
+allowed for the group's repeater by the bounds above. The slack columns give
+the worst path through any router pin of the group in flat sessions that
+read both netlists, the top's SPEF and the router's SPEF for each of the
+eight copies, with the constraints of the flat timing check. They are setup
+at SS and hold at FF in ``func``, and in ``shift`` for the scan groups. For the
+clock the table gives the arrival and slew at the first loads inside the
+routers. ``scan_en`` is held by case analysis in both modes, so its row is
+timed with that case analysis lifted.
+
+The figures below come from the current routed layouts, whose cluster
+layout is the one of the sign-off after the grid fix. Every group meets
+setup and hold. The flat timing check's only miss (-16.9 ps at SS) lies
+inside ``u_router_r1c3``, on no bus. The north and south mesh links have the
+least setup slack, because their outside budget of 650 ps leaves the
+routers 320 ps.
+
+.. begin generated bus-plan
+
+Generated by ``make bus-plan`` (``checks/bus_plan.py`` and ``checks/bus_plan.tcl``) from ``6_final.def`` (sha256 25aa076e) and the flat sessions ``func_ss func_ff shift_ss shift_ff``. Do not edit by hand.
+
+.. list-table:: Bus groups of the routed cluster
+   :header-rows: 1
+
+   * - bus group
+     - signals (drivers)
+     - from and to
+     - wire per path (um)
+     - layers
+     - stations
+     - repeaters per path
+     - longest run (um)
+     - over routers
+     - setup SS (ps)
+     - hold FF (ps)
+   * - top-row core ports
+     - ``core0`` to ``core3`` (360)
+     - south edge pins to core of ``r0c0`` to ``r0c3``, across row 1
+     - 113 to 218
+     - M7 67%, M4 10%, M3 8%, M5 7%
+     - none
+     - 1 to 8
+     - 114 on M7, 265 allowed with ``BUFx2``
+     - 62%
+     - +68.7
+     - +44.3
+   * - bottom-row core ports
+     - ``core4`` to ``core7`` (360)
+     - south edge pins to core of ``r1c0`` to ``r1c3``
+     - 11 to 19
+     - M3 45%, M5 39%, M4 9%, M2 7%
+     - none
+     - 1 to 5
+     - 10 on M3, 192 allowed with ``BUFx2``
+     - 0%
+     - +141.2
+     - +7.6
+   * - north mesh links
+     - ``mesh_n0`` to ``mesh_n3`` (360)
+     - north edge pins to N of ``r0c0`` to ``r0c3``
+     - 6 to 8
+     - M5 57%, M3 38%
+     - none
+     - 1 to 3
+     - 5 on M5, 52 allowed with ``BUFx2``
+     - 0%
+     - +8.0
+     - +10.4
+   * - south mesh links
+     - ``mesh_s0`` to ``mesh_s3`` (360)
+     - S of ``r1c0`` to ``r1c3`` to south edge pins
+     - 11 to 23
+     - M5 37%, M3 29%, M4 11%, M7 10%, M2 9%
+     - none
+     - 1 to 4
+     - 16 on M5, 52 allowed with ``BUFx2``
+     - 1%
+     - +14.3
+     - +9.1
+   * - east and west mesh links
+     - ``mesh_w0``, ``mesh_w1``, ``mesh_e0``, ``mesh_e1`` (360)
+     - side strip pins to W of column 0 and E of column 3
+     - 5 to 22
+     - M2 61%, M4 36%
+     - none
+     - 1 to 4
+     - 16 on M2, 157 allowed with ``BUFx2``
+     - 0%
+     - +247.0
+     - +8.8
+   * - links along the rows
+     - six E to W links (540)
+     - E of ``r<row>c<k>`` to W of ``r<row>c<k+1>``
+     - 12 to 49
+     - M4 32%, M3 20%, M5 20%, M2 12%, M6 11%, M7 5%
+     - none
+     - 0 to 2
+     - 38 on M5, 214 allowed with ``BUFx2``
+     - 1%
+     - +473.2
+     - +59.4
+   * - links between the rows
+     - four S to N links (360)
+     - S of ``r0c<k>`` to N of ``r1c<k>``
+     - 11 to 35
+     - M5 41%, M6 21%, M4 16%, M7 15%, M3 6%
+     - none
+     - 0 to 1
+     - 35 on M4, 197 allowed with ``BUFx2``
+     - 4%
+     - +514.5
+     - +67.8
+   * - configuration requests
+     - ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``, ``cfg_enable`` (52, 16 tied)
+     - last request stage of the configuration pipeline to ``cfg_`` inputs of all routers
+     - 31 to 549
+     - M6 60%, M2 12%, M4 8%, M3 7%, M5 6%, M7 6%
+     - 3 stages, the one at the routers placed at x 13 to 145, y 100 to 114
+     - 2 to 21
+     - 114 on M6, 230 allowed with ``BUFx2``
+     - 58%
+     - +162.2
+     - +104.3
+   * - configuration responses
+     - ``cfg_response_*``, ``cfg_read_data``, ``cfg_empty``, ``cfg_error``, ``cfg_depth_error`` (296)
+     - ``cfg_`` outputs of all routers to the first response stage
+     - 56 to 386
+     - M2 24%, M4 23%, M6 20%, M5 12%, M3 11%, M7 10%
+     - 3 stages, the one at the routers placed at x 68 to 151, y 101 to 112
+     - 0 to 11
+     - 106 on M6, 230 allowed with ``BUFx2``
+     - 15%
+     - +161.4
+     - +48.1
+   * - core reset
+     - ``rst_n`` of the routers (1)
+     - last stage of the reset pipeline to ``rst_n`` of all routers
+     - 135 to 382
+     - M6 26%, M4 21%, M3 21%, M5 11%, M2 10%, M7 10%
+     - 3 stages, the one at the routers placed at x 74, y 106
+     - 6 to 13
+     - 114 on M6, 230 allowed with ``BUFx2``
+     - 24%
+     - +151.2
+     - +179.3
+   * - router scan chains
+     - ``scan_in[15:0]``, ``scan_out[15:0]`` (32)
+     - west edge pins to ``scan_in`` and from ``scan_out`` of all routers
+     - 20 to 386
+     - M6 73%, M4 14%, M2 5%, M7 5%
+     - none
+     - 1 to 8
+     - 103 on M6, 230 allowed with ``BUFx2``
+     - 46%
+     - +4498.1 (shift)
+     - +17.8 (shift)
+   * - scan enable
+     - ``scan_en`` (1)
+     - west edge pin to ``scan_en`` of all routers
+     - 108 to 519
+     - M6 40%, M3 20%, M4 14%, M2 14%, M5 8%
+     - none
+     - 3 to 14
+     - 93 on M6, 291 allowed with ``BUFx3``
+     - 38%
+     - +2622.8, slew 102 (shift)
+     - +74.6, slew 56 (shift)
+   * - core clock
+     - ``clk`` (1)
+     - west edge pin to ``clk`` of all routers
+     - 540 to 580
+     - M6 57%, M7 41%
+     - none
+     - 4
+     - 101 on M6, 135 allowed with ``BUFx12f``
+     - 0%
+     - arrival 172 to 185, slew 20
+     - arrival 90 to 99, slew 15
+
+.. end generated bus-plan
 
 Layers
 ------
