@@ -1053,6 +1053,140 @@ routers' M5 pins and to the channel grids. A 50 um pitch is not enough, because
 a drop of 1.3% at 1.6 W/mm\ :sup:`2` scales to 2.0% over a router (Zermatt-RTR
 design review, R9).
 
+Router power grid
+-----------------
+
+Each router carries its own grid on its own layers. M1 and M2 rails, 18 nm
+wide and joined by V1 cuts along their length, run on every row boundary.
+Vertical M5 straps of 0.12 um cross the whole core in VDD and VSS pairs,
+0.072 um apart. A via stack joins each strap to every rail of its net that
+it crosses, and over an SRAM the straps land on the macro's own M4 rails.
+Every strap is also a supply pin of the router, and the cluster lands on
+these pins from M6 wherever its grid crosses them.
+
+The router's static IR analysis feeds each supply pin over its whole length,
+so the straps themselves take no drop in the router's figure. The 0.4% of
+the router (2.8 mV of the typical 0.7 V) is spent in the rails, in the via
+stacks and in the SRAMs' connection. The drop along a strap between the
+points where the cluster lands on it belongs to the top's 1.6%.
+
+At the 45.2 mW of the router's sign-off workload each rail carries 64.6 mA.
+The five queue SRAMs take 60.8 mA of it, 12.2 mA each (5.5 mW from the kit's
+Liberty plus the 3 mW added for IR analysis). The logic takes the other
+3.8 mA, about 0.6 uA/um\ :sup:`2` on average, so in the logic it is the
+single large cell that sets the drop. The five SRAM clock buffers (BUFx12f)
+draw 44 uA each and the clock tree's leaf buffers up to 41 uA. An SRAM has
+45 M4 rails per net, 0.096 um wide and 0.768 um apart across its full
+8.36 um width, and the analysis draws the SRAM's current from the middle of
+each rail, about 0.28 mA a rail.
+
+.. list-table:: Router grid resistances
+   :header-rows: 1
+
+   * - element
+     - resistance
+   * - M1 rail, 0.018 um
+     - 70.4 ohm/um
+   * - M2 rail, 0.018 um
+     - 46.2 ohm/um
+   * - M1 and M2 rails together
+     - 27.9 ohm/um
+   * - via stack from M2 to M5 under a 0.12 um strap (V2 3 cuts, V3 2, V4 2)
+     - 20.2 ohm
+   * - SRAM M4 rail, 0.096 um
+     - 5.1 ohm/um
+   * - V4 from an SRAM rail to a 0.12 um strap (2 cuts)
+     - 5.9 ohm
+
+These follow from the sheet and cut resistances that the sign-off uses for
+ASAP7: 1.268, 0.832 and 0.487 ohm per square on M1, M2 and M4, 17.2 ohm per
+V1 to V3 cut and 11.8 ohm per V4 cut.
+
+A cell's current flows along its rail to the nearest stacks. A load I at a
+rail end that is fed from one side only, L from the nearest strap, drops
+I x (20.2 ohm + 27.9 ohm/um x L). Between two pairs at a distance p the
+worst place is the middle, where the two sides in parallel give
+I x (20.2 ohm + 27.9 ohm/um x p/2) / 2. For example, one SRAM clock buffer
+at the end of a 2.3 um rail, where the rail is cut by the SRAM's keep-out,
+drops 44 uA x 84 ohm = 3.7 mV, more than the whole limit. Rails are cut at
+both sides of every SRAM keep-out and at the core's sides, so each of those
+ends needs a pair close by.
+
+.. list-table:: Router grid budget, per rail (VDD and VSS alike)
+   :header-rows: 1
+
+   * - part
+     - current
+     - allowed drop
+     - built
+   * - feed and M5 straps
+     - 64.6 mA
+     - none in the router, since the straps are the pins
+     - 34 straps per net, each a supply pin over the core's height
+   * - via stacks from M2 to M5
+     - 44 uA (one clock buffer)
+     - 0.9 mV
+     - 20.2 ohm per crossing, 0.12 um straps with 3, 2 and 2 cuts on V2, V3 and V4
+   * - M1 and M2 rails
+     - 44 uA
+     - 1.1 mV (25 ohm)
+     - rail ends at most 0.6 um from a pair, pairs at most 4.13 um apart
+       (regular pitch 2.976 um)
+   * - SRAM M4 rails and V4
+     - 0.28 mA a rail
+     - 1.4 mV (5 ohm a rail)
+     - a pair across each SRAM's middle and the regular pairs over the macro,
+       2 V4 cuts at each crossing
+   * - margin
+     -
+     - 0.8 mV at a cell, 1.4 mV at an SRAM
+     -
+
+The 1.1 mV of the rails allows 0.9 um of rail fed from one side at 44 uA.
+We place a pair within 0.6 um of every rail end, which leaves room for the
+other cells on the same rail end. Between pairs the 2.0 mV of rail and stack
+allows up to 5.1 um, so the regular pitch of 2.976 um (62 M5 tracks) and the
+widest gap of 4.13 um both hold. At an SRAM, one strap next to the middle
+gives 0.28 mA x (5.9 + 0.5) ohm = 1.8 mV alone. The regular pairs over the
+same macro, 1.5 to 3 um from its middle (13 to 21 ohm each), bring a rail to
+about 3.6 ohm, or 1.0 mV.
+
+The straps are placed by three rules:
+
+* Regular pairs stand at a pitch of 2.976 um, centred on the core.
+* Every rail end with no pair within 0.6 um gets a pair 0.1 um past it. That
+  pair takes the place of any regular pair within half a pitch, so the logic
+  column keeps its M5 tracks.
+* Every SRAM gets a pair across its middle, over the macro, where it costs
+  no signal track.
+
+This gives 19 regular pairs, 10 at rail ends and 5 over SRAM middles, so
+34 supply pins per net, 0.8 to 4.1 um apart. They take 10.6 um of the
+88.4 um core width on M5 (12%).
+
+The router's sign-off checks of power, IR drop, grid, routing, slack and
+DRC on the layout with this grid (run record *Router power grid*) measured
+the following. The worst node on both rails is now the W SRAM. It sits at
+the core's west side, so besides its middle pair only two pairs cross it,
+2.8 and 4.0 um from its middle. The worst cell, an SRAM clock buffer, drops
+1.01 mV on VDD.
+
+.. list-table:: Router static IR drop, measured
+   :header-rows: 1
+
+   * - rail
+     - power
+     - worst drop
+     - worst node
+   * - VDD
+     - 45.2 mW
+     - 0.154% (1.08 mV)
+     - W queue SRAM, (5.26, 18.05)
+   * - VSS
+     - 45.2 mW
+     - 0.158% (1.11 mV)
+     - W queue SRAM, (5.26, 17.66)
+
 
 Budgets
 =======

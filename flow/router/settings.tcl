@@ -21,10 +21,13 @@ set pins_south {s_* core_*}
 set pins_east {e_*}
 set pins_west {w_* clk rst_n cfg_* scan_*}
 
-# Power grid
+# Power grid, in um
+set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 2.976
+set rail_end_reach 0.6
+set rail_end_gap 0.1
 set supply_pin_layer M5
 
 # Scan: chains of one clock domain each, as {clock chain_index}
