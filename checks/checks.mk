@@ -17,8 +17,9 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share utilization port-latency flat-timing latency
 SELFTESTS := selftest-equiv selftest-scan-shift selftest-xprop selftest-reset-state selftest-slvt-share \
-  selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing selftest-latency \
-  selftest-handoff selftest-clock-figures
+  selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing \
+  selftest-flat-timing-hold selftest-flat-timing-clock selftest-flat-timing-case selftest-flat-timing-derate \
+  selftest-flat-timing-routers selftest-flat-timing-spef selftest-latency selftest-handoff selftest-clock-figures
 
 .PHONY: checks checks-selftest scan-shift scan-shift-router scan-shift-cluster xprop reset-state slvt-share \
   utilization port-latency flat-timing latency $(SELFTESTS)
@@ -162,45 +163,96 @@ selftest-port-latency: $(CHECKS_NETLISTS)/cluster_place.v $(CHECKS_NETLISTS)/rou
 	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/port_latency.log,\
 	  $(PORT_LATENCY) --cluster $(CHECKS_DIR)/selftest/cluster_extra_flop.v,port-latency FAIL)
 
-# Flat timing of the cluster with the routed routers, setup at SS and hold
-# at FF, each mode and corner in a session of its own
+# Flat timing of the cluster with the routed routers, setup and hold at SS
+# and at FF in both modes, each in a session of its own
 
 FLAT_DIR := build/flat
 FLAT_ROUTERS := $(foreach row,0 1,$(foreach col,0 1 2 3,u_router_r$(row)c$(col)))
-FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,ss ff,$(foreach check,setup hold,$(mode)_$(corner)_$(check))))
 flat_libs = $(if $(filter ss,$(1)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(SRAM_LIB)
 
-# Arguments: mode, corner, SDC, report
-flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4) FLAT_LIBS="$(call flat_libs,$(2))" \
-  FLAT_ROUTER_NETLIST=$(ROUTER_VIEW_DIR)/zrtr_router.v FLAT_ROUTER_SPEF=$(ROUTER_VIEW_DIR)/zrtr_router_$(2).spef \
+# Arguments: mode, corner, check, cluster SDC, router SDC directory, report
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_SDC=$(4) \
+  FLAT_ROUTER_SDC=$(5)/router_$(1).sdc FLAT_ROUTER_CELLS=$(5)/router_cells.tcl \
+  FLAT_REPORT=$(6) FLAT_GROUPS=$(6:.rpt=.groups) FLAT_LIBS="$(call flat_libs,$(2))" \
+  FLAT_ROUTER_NETLIST=$(ROUTER_VIEW_DIR)/zrtr_router.v FLAT_ROUTER_SPEF=$(or $(FLAT_ROUTER_SPEF),$(ROUTER_VIEW_DIR)/zrtr_router_$(2).spef) \
   FLAT_CLUSTER_NETLIST=$(CLUSTER_DIR)/6_final.v FLAT_CLUSTER_SPEF=$(CLUSTER_DIR)/6_final.spef \
-  FLAT_ROUTERS="$(FLAT_ROUTERS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) \
+  FLAT_ROUTERS="$(or $(FLAT_ROUTER_LIST),$(FLAT_ROUTERS))" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) \
   $(PNR_RUN) checks/flat_timing.tcl
 
-# Arguments: session (mode_corner)
+# Arguments: session (mode_corner_check)
 flat_words = $(subst _, ,$(1))
 flat_mode = $(word 1,$(flat_words))
-flat_session = $(call flat_timing,$(flat_mode),$(word 2,$(flat_words)),flow/sdc/cluster_$(flat_mode).sdc,$(FLAT_DIR)/$(1).rpt)
+flat_session = $(call flat_timing,$(flat_mode),$(word 2,$(flat_words)),$(word 3,$(flat_words)),flow/sdc/cluster_$(flat_mode).sdc,flow/sdc,$(FLAT_DIR)/$(1).rpt)
 
 # Every session runs, even after a failing one
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/run_times.txt
 	@failed=0; \
 	$(foreach session,$(FLAT_SESSIONS),start=$$(date +%s); \
 	  $(call flat_session,$(session)) > $(FLAT_DIR)/$(session).log 2>&1 || failed=$$((failed + 1)); \
-	  grep "^flat-timing $(call flat_words,$(session)) " $(FLAT_DIR)/$(session).log \
+	  grep "^flat-timing $(call flat_words,$(session)): " $(FLAT_DIR)/$(session).log \
 	    || { tail -5 $(FLAT_DIR)/$(session).log; echo "flat-timing $(call flat_words,$(session)): no verdict, FAIL"; }; \
 	  echo "$(session) $$(( $$(date +%s) - start )) s" >> $(FLAT_DIR)/run_times.txt;) \
 	if [ $$failed -eq 0 ]; then echo "flat-timing: $(words $(FLAT_SESSIONS)) sessions, PASS"; \
 	else echo "flat-timing: $$failed of $(words $(FLAT_SESSIONS)) sessions failed, FAIL"; exit 1; fi
 
+# Bad inputs, each in a folder of its own with a copy of the constraints
+FLAT_SELFTEST := $(FLAT_DIR)/selftest
+flat_selftest_setup = rm -rf $(FLAT_SELFTEST)/$(1) && mkdir -p $(FLAT_SELFTEST)/$(1) && cp -r flow/sdc $(FLAT_SELFTEST)/$(1)/sdc
+flat_case = $(FLAT_SELFTEST)/$(1)
+flat_selftest_session = $(call flat_timing,$(2),$(3),$(4),$(flat_case)/sdc/cluster_$(2).sdc,$(flat_case)/sdc,$(flat_case)/$(2)_$(3)_$(4).rpt)
+
 # The core clock cut to 600 ps
 selftest-flat-timing:
-	@rm -rf $(FLAT_DIR)/selftest && mkdir -p $(FLAT_DIR)/selftest
-	@cp -r flow/sdc $(FLAT_DIR)/selftest/sdc
-	@patch -s -d $(FLAT_DIR)/selftest -p1 < tests/cases/flat_timing_short_period.patch
-	$(call expect_failure,$@,$(FLAT_DIR)/selftest/func_ss.log,\
-	  $(call flat_timing,func,ss,$(FLAT_DIR)/selftest/sdc/cluster_func.sdc,$(FLAT_DIR)/selftest/func_ss.rpt),flat-timing func ss setup: .* FAIL)
+	@$(call flat_selftest_setup,short_period)
+	@patch -s -d $(FLAT_SELFTEST)/short_period -p1 < tests/cases/flat_timing_short_period.patch
+	$(call expect_failure,$@,$(FLAT_SELFTEST)/short_period.log,\
+	  $(call flat_selftest_session,short_period,func,ss,setup),flat-timing func ss setup: .* FAIL)
+
+# 100 ps of hold uncertainty in shift
+selftest-flat-timing-hold:
+	@$(call flat_selftest_setup,hold_uncertainty)
+	@patch -s -d $(FLAT_SELFTEST)/hold_uncertainty -p1 < tests/cases/flat_timing_hold_uncertainty.patch
+	$(call expect_failure,$@,$(FLAT_SELFTEST)/hold_uncertainty.log,\
+	  $(call flat_selftest_session,hold_uncertainty,shift,ff,hold),flat-timing shift ff hold: .* FAIL)
+
+# The router assumes a 5 ps clock edge, sharper than the top delivers
+selftest-flat-timing-clock:
+	@$(call flat_selftest_setup,sharp_clock)
+	@patch -s -d $(FLAT_SELFTEST)/sharp_clock -p1 < tests/cases/flat_timing_sharp_clock.patch
+	$(call expect_failure,$@,$(FLAT_SELFTEST)/sharp_clock.log,\
+	  $(call flat_selftest_session,sharp_clock,func,ss,setup),clk slew .* over 5 ps)
+
+# Scan enable left free in the cluster's func constraints
+selftest-flat-timing-case:
+	@$(call flat_selftest_setup,free_scan_en)
+	@patch -s -d $(FLAT_SELFTEST)/free_scan_en -p1 < tests/cases/flat_timing_free_scan_en.patch
+	$(call expect_failure,$@,$(FLAT_SELFTEST)/free_scan_en.log,\
+	  $(call flat_selftest_session,free_scan_en,func,ff,hold),scan_en is X inside)
+
+# The SRAM derates named by a library cell that does not exist
+selftest-flat-timing-derate:
+	@$(call flat_selftest_setup,wrong_sram)
+	@patch -s -d $(FLAT_SELFTEST)/wrong_sram -p1 < tests/cases/flat_timing_wrong_sram.patch
+	$(call expect_failure,$@,$(FLAT_SELFTEST)/wrong_sram.log,\
+	  $(call flat_selftest_session,wrong_sram,func,ss,setup),router cell derates reach 0 SRAM views)
+
+# One router copy left out of the list
+selftest-flat-timing-routers: FLAT_ROUTER_LIST = $(filter-out u_router_r1c3,$(FLAT_ROUTERS))
+selftest-flat-timing-routers:
+	@$(call flat_selftest_setup,seven_routers)
+	$(call expect_failure,$@,$(FLAT_SELFTEST)/seven_routers.log,\
+	  $(call flat_selftest_session,seven_routers,func,ss,setup),router copies in the netlist)
+
+# One net taken out of the router's SPEF
+selftest-flat-timing-spef: FLAT_ROUTER_SPEF = $(FLAT_SELFTEST)/missing_net/zrtr_router_ss.spef
+selftest-flat-timing-spef:
+	@$(call flat_selftest_setup,missing_net)
+	@$(CHECKS_PYTHON) tests/cases/flat_timing_drop_net.py $(ROUTER_VIEW_DIR)/zrtr_router_ss.spef $(FLAT_ROUTER_SPEF)
+	$(call expect_failure,$@,$(FLAT_SELFTEST)/missing_net.log,\
+	  $(call flat_selftest_session,missing_net,func,ss,setup),flat-timing func ss setup: .* [1-9][0-9]* unannotated nets.* FAIL)
 
 # Fixed latencies on the RTL, on the routed cluster with the routers' RTL and
 # on both routed netlists

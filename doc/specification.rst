@@ -1015,8 +1015,8 @@ Clocks, modes and test
 the two are asynchronous. One clock tree enters on the west edge and drives
 the top's registers and the eight routers' ``clk`` pins. It is balanced
 against the routers' internal insertion delay, taken from their timing views,
-so a router's registers see the same clock as the top's. ``apb_pclk`` drives
-only the APB half in the west strip.
+and then evened out at the router pins, as the next subsection describes.
+``apb_pclk`` drives only the APB half in the west strip.
 
 There are two modes: ``func``, and ``shift`` with both clocks at 10 ns and
 ``scan_en`` at 1. Every flop is on a scan chain except those of the reset
@@ -1031,6 +1031,75 @@ registers behind closed gates.
 
 At most 25% of the cells may be SLVT, because of the wafer's leakage budget.
 LVT is not restricted.
+
+Clock hand-off between the levels
+---------------------------------
+
+Each level is signed off with the other as an assumption, so the two must
+agree on what crosses at a router's ``clk`` pin. The tree builder balances a
+router pin by the latest register of the router's timing model, which left
+the routers' mean register clock about 40 ps ahead of the top's registers at
+SS, and left the eight pins 14 ps apart. After the tree is built, the top
+therefore puts a delay cell and a ``BUFx12f`` driver beside every router pin
+and sizes the delay cell so that each pin arrives 40 ps after the pins' old
+mean. The driver keeps the edge sharp, because a slow edge at the pin also
+delays the router's own tree.
+
+.. list-table:: What each level assumes of the other at a router's ``clk`` pin
+   :header-rows: 1
+
+   * - item
+     - router assumes
+     - cluster delivers (flat timing)
+   * - edge at the pin
+     - a ``BUFx4`` driver with a 20 ps input edge on ``clk``, in both modes,
+       which gives about 35 ps at the pin
+     - at most 15.2 ps at SS and 8.0 ps at FF
+   * - latency at the pin
+     - none of its own, since its timing model gives its inner insertion
+       delay against the pin's edge
+     - 225.6 to 229.9 ps at SS, 139.3 to 141.5 ps at FF (late arrival)
+   * - skew between routers
+     - 15 ps, the hold that mesh outputs keep past the mean clock edge
+       (``-min -15`` on ``n_*``, ``s_*``, ``e_*`` and ``w_*``)
+     - 4.3 ps at SS, 2.2 ps at FF (spread of late arrival)
+   * - derates and uncertainty
+     - 5% on cells and nets, 10% on the queue SRAM's cell delays, 30 ps setup
+       and 10 ps hold uncertainty
+     - the same, since flat timing sources the router's library-cell derates
+       and both levels set the same uncertainty
+   * - ``scan_en``
+     - held at 0 in ``func`` and 1 in ``shift``
+     - the same value reaches every router, which flat timing checks
+
+The router's sign-off asks for a driving cell on every port, clocks
+included, so the edge is given as a ``BUFx4`` driver whose own input edge
+is 20 ps. Into the router's clock net that driver makes an edge of about
+35 ps at SS, slower than any that the cluster delivers. Flat timing fails
+when a router pin gets an edge slower than the driver's 20 ps input edge.
+
+Every router input keeps a minimum delay of 0, and each mesh output holds
+for 15 ps after the mean edge. On a link between two routers the far end can
+then be clocked up to 15 ps later than the near end before hold is at risk.
+For example, with the figures above a link sees at most 2.2 ps of skew at
+FF, and its flat hold slack is about 70 ps, since the output register's
+clock-to-output delay comes on top of the budget.
+
+The top's own timing counts its port budgets from the mean of the top's
+registers, while flat timing counts them from the mean over every register,
+the routers' included. The two means must therefore stay close, which is
+what the 40 ps lead at the router pins does. The registers that the top
+clocks straight from an input port get 30 ps more hold uncertainty during
+the top's hold repair for the rest of that difference.
+
+Flat timing runs in the layout tool's timer, which slows a gate whose inputs
+switch within one window. The sign-off timer does not, so a path inside a
+router can read up to 30 ps worse in flat timing than in the router's own
+sign-off, and in one copy only. The check is kept on the stricter timer.
+
+These figures come from the flat timing check (``make flat-timing``) on the
+layout of this change, as the run record *Flat timing across both levels*
+gives them.
 
 
 Power and IR drop

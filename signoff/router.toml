@@ -25,18 +25,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
 
-# Port budgets of the partition, derived from the cluster's in the specification (Budgets)
+# Port budgets of the partition, derived from the cluster's in the specification (Budgets).
+# Mesh outputs hold 15 ps past the mean edge, for the skew between routers (Clocks).
 [[timing.port]]
 name = ["n_*", "s_*"]
 modes = ["func"]
 input_ns = [0.0, 0.680]
-output_ns = [0.0, 0.680]
+output_ns = [-0.015, 0.680]
 
 [[timing.port]]
 name = ["e_*", "w_*"]
 modes = ["func"]
 input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+output_ns = [-0.015, 0.600]
 
 [[timing.port]]
 name = ["core_*"]

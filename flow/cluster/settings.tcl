@@ -49,3 +49,18 @@ set layer_adjustment 0.25
 
 # Placement
 set place_density 0.5
+
+# Clock at the router pins: a delay cell and a driver of their own beside
+# each pin, the delay cell sized from the list so that every pin arrives
+# router_clock_lead after the pins' mean after the tree (ps, um)
+set router_clock_pin clk
+set router_clock_lead 40.0
+set router_clock_offset 1.5
+set router_clock_max_slew 18.0
+set router_clock_driver BUFx12f_ASAP7_75t_L
+set router_clock_sizes {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R
+  BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Hold uncertainty of the top's registers behind input ports during repair
+set port_hold_uncertainty 40

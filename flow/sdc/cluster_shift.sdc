@@ -19,6 +19,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Port drivers and loads
 set here [file dirname [info script]]
 source [file join $here port_drivers.tcl]
+if {![info exists ::writing_timing_model] || !$::writing_timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk apb_pclk}]
+}
 
 # Port budgets, half the shift period on each side
 source /opt/signoff/sdc.tcl

@@ -9,10 +9,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The queue SRAM has a single timing view for every corner, so its
-# delays get 10% each way instead of the 5% of the standard cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# Queue SRAM derates
+source [file join [file dirname [info script]] router_cells.tcl]
 
 # Scan enable held low in functional mode, so the scan muxes pass
 # functional data and the clock gates follow their own enables.
@@ -21,25 +19,40 @@ set_case_analysis 0 [get_ports scan_en]
 # Port drivers and loads
 source [file join [file dirname [info script]] port_drivers.tcl]
 
+# The clock pin gets the same driver as the data pins, whose input edge of
+# 20 ps covers the slowest edge that the cluster's tree delivers to a
+# router at the slow corner (15.2 ps in flat timing). The driver makes the
+# edge at the pin about 35 ps, so the router's own timing sees no sharper
+# clock than it gets in the cluster. Left out while a timing model is
+# written, like the data pins' drivers.
+if {![info exists ::writing_timing_model] || !$::writing_timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y -input_transition_rise 20 -input_transition_fall 20 [get_ports clk]
+}
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs {direction == input}
 set outputs {direction == output}
 
+# Mesh link outputs hold for 15 ps after the mean clock edge, because the
+# router at the far end of a link may be clocked up to that much later (the
+# spread of the cluster's tree at the routers' clk pins). Its inputs keep a
+# minimum of 0, so the two ends together cover that skew.
+
 # North and south links: 650 ps at the cluster pin plus 30 ps for the
 # strip buffer and wire, which leaves 320 ps inside.
 set_input_delay {*}$outside -max 680 [get_ports -filter $inputs {n_* s_*}]
 set_input_delay {*}$outside -min 0 [get_ports -filter $inputs {n_* s_*}]
 set_output_delay {*}$outside -max 680 [get_ports -filter $outputs {n_* s_*}]
-set_output_delay {*}$outside -min 0 [get_ports -filter $outputs {n_* s_*}]
+set_output_delay {*}$outside -min -15 [get_ports -filter $outputs {n_* s_*}]
 
 # East and west links: 400 ps inside each router leaves 200 ps for the
 # 12 um channel, or for the top's buffer behind a 400 ps cluster edge.
 set_input_delay {*}$outside -max 600 [get_ports -filter $inputs {e_* w_*}]
 set_input_delay {*}$outside -min 0 [get_ports -filter $inputs {e_* w_*}]
 set_output_delay {*}$outside -max 600 [get_ports -filter $outputs {e_* w_*}]
-set_output_delay {*}$outside -min 0 [get_ports -filter $outputs {e_* w_*}]
+set_output_delay {*}$outside -min -15 [get_ports -filter $outputs {e_* w_*}]
 
 # Core ports: 450 ps at the cluster pin plus 170 ps for the top row's
 # 100 um crossing on M7 from the south strip buffers.

@@ -9,10 +9,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The queue SRAM has a single timing view for every corner, so its
-# delays get 10% each way instead of the 5% of the standard cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# Queue SRAM derates
+source [file join [file dirname [info script]] router_cells.tcl]
 
 # Scan enable held high while shifting, so every scan flop takes its
 # scan input and every clock gate stays open.
@@ -20,6 +18,16 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Port drivers and loads
 source [file join [file dirname [info script]] port_drivers.tcl]
+
+# The clock pin gets the same driver as the data pins, whose input edge of
+# 20 ps covers the slowest edge that the cluster's tree delivers to a
+# router at the slow corner (15.2 ps in flat timing). The driver makes the
+# edge at the pin about 35 ps, so the router's own timing sees no sharper
+# clock than it gets in the cluster. Left out while a timing model is
+# written, like the data pins' drivers.
+if {![info exists ::writing_timing_model] || !$::writing_timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y -input_transition_rise 20 -input_transition_fall 20 [get_ports clk]
+}
 
 # Port budgets, half the shift period on each side
 source /opt/signoff/sdc.tcl
