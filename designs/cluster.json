@@ -45,8 +45,12 @@
       "tb/zrtr_tb_pkg.sv",
       "tb/zrtr_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -59,7 +63,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=trace"
     ]
   },
   "spec": "doc/specification.rst",

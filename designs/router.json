@@ -40,8 +40,12 @@
       "tb/zrtr_tb_pkg.sv",
       "tb/zrtr_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -54,7 +58,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=trace"
     ],
     "instance": "dut.u_router_r0c0"
   },

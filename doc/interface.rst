@@ -592,8 +592,9 @@ Where requests meet
    * - DISCARD is written again for a tag whose flag is set.
      - No further effect.
    * - Several tags of one input are being discarded.
-     - The input pops one entry a cycle among them, in an order that is
-       free, and returns one credit a cycle on its credit return.
+     - The input pops one entry a cycle among them, the lowest-numbered tag
+       first (see `Pick and send`_), and returns one credit a cycle on its
+       credit return.
    * - The enable is set while a discard is still busy.
      - The tag is not sent in the first enabled cycle, and every discard
        flag clears in that cycle. No discard pop happens from then on, and
@@ -603,6 +604,182 @@ Where requests meet
        clear.
    * - COUNT or CREDIT is read while traffic flows.
      - The value of one cycle during the access is returned.
+
+
+Arbitration order
+=================
+
+The routers are deterministic, and the cores' compiled schedules depend on
+the exact cycle in which each flit leaves. This section fixes every choice
+the allocator makes and the cycle of every flit and credit return at every
+port, so that a cycle-level reference can predict the pins exactly. It
+specifies the design as built. Ports are numbered N 0, S 1, E 2, W 3 and
+core 4, as in the route table.
+
+Cycle numbering and rotation
+----------------------------
+
+Let F7 be the ``clk`` edge from which the router registers run normally
+after a core reset (see *Internal timing of rst_n*). Router cycle 0 is the
+cycle that ends with F7, and router cycle n the one that ends n edges later.
+In router cycle n the match stage uses
+
+* the search start s = n mod 120, and
+* the turn r = n mod 5.
+
+Both advance by one in every cycle whatever the enable, the traffic and the
+register accesses do, and restart only with a core reset. All eight routers
+of the cluster leave reset in the same cycle, so they share n.
+
+Counting the cluster's cycles from any origin, if ``rst_n`` rises during
+cycle R, so that F1 ends cycle R, router cycle 0 is cycle R + 6.
+
+State used in a cycle
+---------------------
+
+Every decision in a cycle is taken from the registers as they stand at the
+start of that cycle:
+
+* per tag: the count, the owed outputs and the discard flag;
+* per output and tag: the credit counter;
+* per input: the matched output (or none) and the extra outputs that the
+  match stage registered at the end of the previous cycle, and the last tag
+  that the input picked.
+
+Tag u at input i is eligible for output o when u has at least one flit, its
+discard flag is clear, the head of u still owes o and the counter (o, u) is
+at least 1. The enable is not part of eligibility. It gates the requests and
+the picks instead, so a disabled router requests nothing, matches nothing
+and sends nothing. A tag is safe for o when it has at least two flits and
+the counter (o, u) is at least 2.
+
+Pipeline timing
+---------------
+
+A flit on the ``rx`` pins of a router in cycle c is held in the input
+register in cycle c + 1. In that cycle (WR) it is written if its tag is
+accepted by that input and the queue was not full at the start of the cycle
+(count below depth). The count rises at the end of c + 1, so the tag can be
+requested by MA in c + 2 at the earliest. A flit picked by RD in cycle d is
+in the output register, and on the ``tx`` pins, in cycle d + 2. The pick
+decrements the counters of the outputs it sends to at the end of d. A pop in
+cycle d puts the credit return on the input's ``rx_credit`` pins in cycle
+d + 1. A credit return on the ``tx_credit`` pins in cycle c is registered at
+the end of c and counted at the end of c + 1, so eligibility sees it in
+c + 2. A flit with no contention therefore spends 5 cycles from input pins
+to output pins, and its credit return appears 4 cycles after the flit was on
+the input pins.
+
+While ``tx_valid`` is 0 the ``tx_data`` pins keep the last flit sent on that
+output, or 0 after a core reset. ``rx_credit_tag`` carries no information
+while ``rx_credit_valid`` is 0.
+
+Requests
+--------
+
+Let m be the matched output of input i in the current cycle and X its extra
+outputs, and let S = {m} plus X when i is matched, and empty otherwise. With
+the enable at 1, input i requests output o when one of its tags u is
+eligible for o and
+
+* o is not in S, or
+* o is in X and u is not eligible for m, or
+* o is m, u is safe for m, and m is the only output that u still owes.
+
+The requests of an input are the OR over its tags. These are the rules of
+the specification, section *Requests in MA*.
+
+Match
+-----
+
+An output is requested when some input requests it and contended when two
+or more inputs do. A single output of input i is one that i alone requests.
+
+The 120 permutations of outputs onto inputs are numbered 0 to 119 in
+lexicographic order of the outputs given to N, S, E, W and core. Permutation
+0 gives every input its own port, permutation 1 gives W core and core W, and
+block b (permutations 24b to 24b + 23) holds those that give N output b. A
+search visits the permutations from s upward, wraps from 119 to 0 and stops
+at s - 1. A permutation serves the requests when every requested output is
+given to an input that requests it, and covers them when every contended
+output is.
+
+#. If some permutation serves, the first one in search order gives the
+   match, which is its requested pairs. There are no extras.
+#. Otherwise, if some permutation covers, the first one in search order
+   gives its requested pairs. An input left without a pair takes the first
+   of its single outputs counted from output r upward (r, r + 1, and so on
+   mod 5), if it has one. Each input's extras are its single outputs other
+   than its matched one.
+#. Otherwise the wavefront decides. In steps d = 0 to 4, each input i still
+   unmatched takes output (i - r + d) mod 5 if it requests it and that output
+   is still free. Every requested output left free is then an extra of its
+   first requester counted from input r upward.
+
+Every output is matched or an extra of at most one input, so it receives at
+most one flit a cycle. An input with extras but no match sends nothing.
+
+Pick and send
+-------------
+
+In RD each matched input picks one of its tags that is eligible for m: the
+lowest-numbered such tag above the last tag this input picked, or, if there
+is none, the lowest-numbered one. After a reset the lowest is taken. The
+last-picked tag changes only when the input picks. A matched input without
+an eligible tag sends nothing that cycle.
+
+The picked head is sent to m and to every extra output for which the tag is
+eligible. Those owed bits are cleared and those counters decremented. When
+no owed bit is left, the head is popped: the count falls by one, the owed
+bits reload from the route mask and a credit return of the tag follows in
+the next cycle. A push and a pop of the same queue in one cycle leave the
+count unchanged, and so do a spend and a credit return on one counter.
+
+A discard pop takes, in each cycle with the enable at 0, the lowest-numbered
+tag of each input whose flag is set and which holds a flit. A flag clears at
+the end of a cycle in which the enable is 1, or in which its queue held no
+flit and took none.
+
+Cluster timing
+--------------
+
+The top adds no register on a link. A router's output register drives its
+neighbour's input pins, and each cluster port is wired to its router's port.
+A flit on a cluster input pin in cycle c is thus in the router's input
+register in c + 1, and the cluster's timing is that of its routers, linked
+pin to pin.
+
+Worked example
+--------------
+
+Input N of a router holds three tags whose heads owe E, W and core, and
+input W one tag whose head owes E, with credits everywhere and no match
+registered. The requests are N {E, W, core} and W {E}. Only E is contended.
+No permutation serves, because N alone asks for both W and core, so step 2
+decides.
+
+* In router cycle 37 the search starts at permutation 37 and the first
+  covering one is 41, which gives N output S, S output W, E output core, W
+  output E and core output N. Its only requested pair is W to E. N is left
+  without a pair, and its single outputs are W and core. Counting from
+  output r = 2 it takes W. The match is N to W and W to E, and N has core as
+  an extra. In cycle 38 N picks the head of its W tag and W the head of its
+  E tag, and both are on the pins in cycle 40. The extra core stays idle,
+  because the picked head does not owe it.
+* In router cycle 61 the first covering permutation is 61 itself, which
+  gives N output E. The match is N to E alone, N's extras are W and core,
+  and input W waits. In cycle 62 N picks the head of its E tag.
+
+Had N held one multicast head owing E, W and core instead, the same cycle 61
+match would have it picked in cycle 62, sent to all three outputs and
+popped.
+
+Two inputs whose heads both owe E, W and core leave three contended outputs and
+only two requesters, so nothing covers and the wavefront decides. In router
+cycle 0 (r = 0) with N and W requesting E, W and core, step d = 0 offers N
+output N and W output W. W takes W, N gets nothing until step 2 offers it E,
+and core is left for the extras. Its first requester from input 0 is N, so
+N is matched to E with core as an extra, and W to W.
 
 
 Resets

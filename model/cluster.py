@@ -3,7 +3,7 @@
 from collections import deque
 from itertools import count
 
-from .router import CORE, EAST, NORTH, PORTS, SOUTH, WEST, Flit, ModelError, Router
+from .router import CORE, EAST, NORTH, NUM_TAGS, PORTS, SOUTH, WEST, Flit, ModelError, Router
 
 ROWS = 2
 COLUMNS = 4
@@ -115,7 +115,7 @@ def neighbour(r, port):
 
 
 class Cluster:
-    def __init__(self, num_tags=24, sink_delay=4, **router_options):
+    def __init__(self, num_tags=NUM_TAGS, sink_delay=4, **router_options):
         self.num_tags = num_tags
         self.routers = [Router(num_tags, name=f"r{r // COLUMNS}c{r % COLUMNS}", **router_options)
                         for r in range(NUM_ROUTERS)]
@@ -165,12 +165,22 @@ class Cluster:
 
     # One cycle
 
-    def step(self):
+    def edge_outputs(self):
+        """What the cluster drives at each edge port in this cycle, as
+        (flit or None, data pins, returned credit's tag or None)."""
+        pins = {}
+        for name, (r, p) in self.edges.items():
+            router = self.routers[r]
+            pins[name] = (router.tx()[p], router.tx_data()[p], router.rx_credit()[p])
+        return pins
+
+    def step_edges(self, rx, credit):
+        """One cycle, with the flits and credit returns that the neighbours
+        drive at the edge ports, by edge name (missing names are idle)."""
         tx = [router.tx() for router in self.routers]
         credit_back = [router.rx_credit() for router in self.routers]
         rx_in = [[None] * PORTS for _ in self.routers]
         credit_in = [[None] * PORTS for _ in self.routers]
-
         for r in range(NUM_ROUTERS):
             for p in range(PORTS):
                 name = edge_name(r, p)
@@ -179,14 +189,20 @@ class Cluster:
                     rx_in[r][p] = tx[other][q]
                     credit_in[r][p] = credit_back[other][q]
                 else:
-                    rx_in[r][p] = self.sources[name].drive(self.cycle)
-                    credit_in[r][p] = self.sinks[name].drive(self.cycle)
-                    self.sinks[name].accept(self.cycle, tx[r][p])
-                    self.sources[name].take_credit(credit_back[r][p])
-
+                    rx_in[r][p] = rx.get(name)
+                    credit_in[r][p] = credit.get(name)
         for r, router in enumerate(self.routers):
             router.step(rx_in[r], credit_in[r])
         self.cycle += 1
+
+    def step(self):
+        rx, credit = {}, {}
+        for name, (flit, _, returned) in self.edge_outputs().items():
+            rx[name] = self.sources[name].drive(self.cycle)
+            credit[name] = self.sinks[name].drive(self.cycle)
+            self.sinks[name].accept(self.cycle, flit)
+            self.sources[name].take_credit(returned)
+        self.step_edges(rx, credit)
 
     def run(self, cycles):
         for _ in range(cycles):
@@ -196,7 +212,7 @@ class Cluster:
 class RouterBench:
     """One router with a source and a sink on each of its five ports."""
 
-    def __init__(self, num_tags=24, sink_delay=4, **router_options):
+    def __init__(self, num_tags=NUM_TAGS, sink_delay=4, **router_options):
         self.router = Router(num_tags, name="bench", **router_options)
         self.sources = [Source(num_tags) for _ in range(PORTS)]
         self.sinks = [Sink(sink_delay) for _ in range(PORTS)]

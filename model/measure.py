@@ -167,10 +167,10 @@ def cluster_workload_rates(depth=16, **options):
         add(2 * r + 1, [(r, edge_port, CORE)], edge, f"core{r}")
     top = [router_index(0, c) for c in range(4)]
     bottom = [router_index(1, c) for c in range(4)]
-    add(16, [(r, WEST, EAST) for r in top], "mesh_w0", "mesh_e0")
-    add(17, [(bottom[3], EAST, NORTH), (top[3], SOUTH, EAST)], "mesh_e1", "mesh_e0")
-    add(18, [(r, WEST, EAST) for r in bottom], "mesh_w1", "mesh_e1")
-    add(19, [(top[3], NORTH, SOUTH), (bottom[3], NORTH, EAST)], "mesh_n3", "mesh_e1")
+    add(8, [(r, WEST, EAST) for r in top], "mesh_w0", "mesh_e0")
+    add(9, [(bottom[3], EAST, NORTH), (top[3], SOUTH, EAST)], "mesh_e1", "mesh_e0")
+    add(0, [(r, WEST, EAST) for r in bottom], "mesh_w1", "mesh_e1")
+    add(1, [(top[3], NORTH, SOUTH), (bottom[3], NORTH, EAST)], "mesh_n3", "mesh_e1")
 
     cluster.enable()
     for tag, source, _ in streams:
@@ -230,8 +230,8 @@ def figures():
     for name, pattern in patterns:
         result[f"rate_{name}_empty"] = pattern_rates(pattern)
         result[f"rate_{name}_backlog"] = pattern_rates(pattern, backlog=True)
-    result["rate_every_output_empty_requested_cover"] = pattern_rates(
-        PATTERN_EVERY_OUTPUT, cover_mode="requested")
+    result["rate_every_output_empty_contended_cover"] = pattern_rates(
+        PATTERN_EVERY_OUTPUT, cover_mode="contended")
     result["rate_three_outputs_backlog_wavefront"] = pattern_rates(
         PATTERN_THREE_OUTPUTS, backlog=True, cover_search=False)
     result["corner_every_output_empty"] = corner_every_output_rates()

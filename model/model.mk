@@ -4,7 +4,7 @@ MODEL_BUILD := build/model
 RUMUR := rumur --deadlock-detection stuck --threads 4
 MURPHI_CC := cc -O2 -mcx16
 
-.PHONY: model model-credit model-alloc model-variants model-test model-figures
+.PHONY: model model-credit model-alloc model-variants model-test model-figures traces trace-wrong
 
 model: model-credit model-alloc model-variants
 
@@ -53,3 +53,19 @@ model-test:
 
 model-figures:
 	python3 -m model.measure
+
+# Trace run of the testbench: configuration, stimulus and expected pins from the cluster model
+TRACE_WRONG := tests/cases/trace_late
+
+traces:
+	python3 -m model.trace --out tb/vectors --wrong $(TRACE_WRONG)
+
+# The trace run against the deliberately wrong expected trace must fail at its first mismatch
+trace-wrong:
+	$(MAKE) --no-print-directory $(TB_FILELIST)
+	if $(SIM_RUN) -f $(TB_FILELIST) --top $(TB_TOP) +test=trace +trace_expected=$(TRACE_WRONG)/trace_expected.hex \
+	    +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/trace-wrong.log 2>&1; then \
+	  echo "trace-wrong: passed against $(TRACE_WRONG)"; exit 1; \
+	fi
+	grep "trace cycle" $(TB_BUILD)/trace-wrong.log
+	@echo "trace-wrong: fails at the first mismatch, as it must"

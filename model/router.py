@@ -1,4 +1,5 @@
-"""Cycle-level model of one router: IR, WR, MA, RD and XB."""
+"""Cycle-exact model of one router: IR, WR, MA, RD and XB, following the
+interface specification, section Arbitration order."""
 
 from collections import deque, namedtuple
 
@@ -9,6 +10,7 @@ PORT_NAMES = ("n", "s", "e", "w", "core")
 QUEUE_DEPTH = 128
 MAX_CREDIT = 128
 NO_INPUT = 7
+NUM_TAGS = 16
 
 ERROR_TAG_DROP = 1
 ERROR_FULL_DROP = 2
@@ -24,16 +26,21 @@ class ModelError(AssertionError):
 class Router:
     """One router with its registers. step() advances one clock cycle from
     the pins seen in that cycle; tx() and rx_credit() give the pins driven
-    from the registers in the current cycle."""
+    from the registers in the current cycle.
 
-    def __init__(self, num_tags=24, lookahead=True, cover_search=True,
-                 single_owner=True, discard_while_enabled=False, cover_mode="contended",
-                 name=""):
+    phase is the number of cycles since the router left reset, which sets
+    the match stage's rotation. lookahead=False drops the request rule's
+    withholding, for the model's own tests."""
+
+    def __init__(self, num_tags=NUM_TAGS, lookahead=True, cover_search=True,
+                 single_owner=True, discard_while_enabled=False, cover_mode="requested",
+                 name="", phase=0):
         self.name = name
         self.num_tags = num_tags
         self.lookahead = lookahead
         self.discard_while_enabled = discard_while_enabled
         self.allocator = Allocator(cover_search, single_owner, cover_mode)
+        self.phase = phase
 
         # route table
         self.accept = [NO_INPUT] * num_tags
@@ -53,23 +60,33 @@ class Router:
         self.enable = False
         self.input_reg = [None] * PORTS
         self.match = [None] * PORTS
-        self.request = [[False] * PORTS for _ in range(PORTS)]
+        self.extras = [set() for _ in range(PORTS)]
+        self.last_pick = [None] * PORTS
         self.read_reg = [None] * PORTS
         self.output_reg = [None] * PORTS
+        self.output_data = [Flit(0, 0, 0)] * PORTS
         self.credit_return_reg = [None] * PORTS
         self.credit_arrival_reg = [None] * PORTS
-        self.pick_pointer = [0] * PORTS
 
-        # status
+        # status and statistics
         self.errors = 0
         self.drop_count = 0
         self.stale_picks = 0
+        self.extra_sends = 0
+        self.decisions = {"serve": 0, "cover": 0, "wavefront": 0}
+        self.contended = [0] * PORTS
+        self.credit_stalls = 0
+        self.full_cycles = 0
         self.cycle = 0
 
     # Pins
 
     def tx(self):
         return list(self.output_reg)
+
+    def tx_data(self):
+        """Data pins, which keep the last flit sent while valid is 0."""
+        return list(self.output_data)
 
     def rx_credit(self):
         return list(self.credit_return_reg)
@@ -109,9 +126,7 @@ class Router:
         return True
 
     def set_enable(self, level):
-        # Discard runs only while disabled, so a rising enable ends it.
-        if level and not self.enable and not self.discard_while_enabled:
-            self.discard_flag = [False] * self.num_tags
+        # Discard flags clear at the end of the first enabled cycle (see step)
         self.enable = level
 
     def discard(self, tag):
@@ -134,65 +149,60 @@ class Router:
         return [t for t in range(self.num_tags) if self.accept[t] == input_port]
 
     def eligible(self, tag, output_port):
-        return (self.enable and len(self.queue[tag]) >= 1
+        """Eligibility without the enable, as the registered flags hold it."""
+        return (len(self.queue[tag]) >= 1 and not self.discard_flag[tag]
                 and self.owed[tag] >> output_port & 1
                 and self.credit[output_port][tag] >= 1)
 
-    def requests(self, tag, output_port, reach, pickable):
-        if not self.eligible(tag, output_port):
-            return False
-        if not self.lookahead or output_port not in reach or not pickable:
-            return True
+    def safe(self, tag, output_port):
+        return len(self.queue[tag]) >= 2 and self.credit[output_port][tag] >= 2
 
-        # the pick now in RD may be this tag: ask only if it pops and the
-        # next head still owes the output with a credit to spend
-        if len(self.queue[tag]) < 2 or self.credit[output_port][tag] < 2:
-            return False
-        for x in range(PORTS):
-            if self.owed[tag] >> x & 1:
-                if x not in reach or self.credit[x][tag] < 1:
-                    return False
-        return True
+    def input_requests(self, i):
+        """Outputs that input i requests in MA, from this cycle's state."""
+        matched = self.match[i]
+        reach = set() if matched is None else {matched} | self.extras[i]
+        request = [False] * PORTS
+        for u in self.tags_of(i):
+            for o in range(PORTS):
+                if not self.eligible(u, o):
+                    continue
+                if not self.lookahead or o not in reach:
+                    request[o] = True
+                elif o != matched:
+                    request[o] |= not self.eligible(u, matched)
+                else:
+                    request[o] |= self.safe(u, o) and self.owed[u] == 1 << o
+        return request
 
     # One clock cycle
 
     def step(self, rx, tx_credit):
-        extras = self.allocator.extras(self.match, self.request)
-        reach = []
-        for i in range(PORTS):
-            if self.match[i] is None:
-                reach.append(set())
-            else:
-                reach.append({self.match[i]} | {o for o in range(PORTS) if i in extras[o]})
-
         # RD picks from the registered match
         picks = [None] * PORTS
         for i in range(PORTS):
-            o = self.match[i]
-            if o is None or not self.enable:
+            m = self.match[i]
+            if m is None or not self.enable:
                 continue
-            tags = self.tags_of(i)
-            ready = [t for t in tags if self.eligible(t, o)]
+            ready = [t for t in self.tags_of(i) if self.eligible(t, m)]
             if not ready:
                 self.stale_picks += 1
                 continue
-            after = [t for t in ready if t > self.pick_pointer[i]]
+            after = [t for t in ready if self.last_pick[i] is not None and t > self.last_pick[i]]
             u = after[0] if after else ready[0]
-            outputs = {o} | {x for x in range(PORTS)
-                             if i in extras[x] and x != o and self.eligible(u, x)}
+            outputs = {m} | {x for x in self.extras[i] if self.eligible(u, x)}
             picks[i] = (u, outputs)
 
         # MA requests from the same registered state
-        request = [[False] * PORTS for _ in range(PORTS)]
-        for i in range(PORTS):
-            for u in self.tags_of(i):
-                if not self.queue[u]:
-                    continue
-                pickable = self.match[i] is not None and self.eligible(u, self.match[i])
-                for o in range(PORTS):
-                    if self.requests(u, o, reach[i], pickable):
-                        request[i][o] = True
-        match = self.allocator.match(request) if self.enable else [None] * PORTS
+        if self.enable:
+            request = [self.input_requests(i) for i in range(PORTS)]
+        else:
+            request = [[False] * PORTS for _ in range(PORTS)]
+        match, extras, decision = self.allocator.match(request, self.phase)
+        if any(any(row) for row in request):
+            self.decisions[decision] += 1
+            for o in range(PORTS):
+                if sum(request[i][o] for i in range(PORTS)) >= 2:
+                    self.contended[o] += 1
 
         # XB into the output registers
         output_next = [None] * PORTS
@@ -204,9 +214,19 @@ class Router:
                     raise ModelError(f"{self.name}: two flits on output {o} in cycle {self.cycle}")
                 output_next[o] = Flit(read.control, read.tag, read.payload)
 
+        # a queue counts as full by its state at the start of the cycle
+        full = [len(self.queue[t]) >= self.depth[t] for t in range(self.num_tags)]
+        occupied = [len(self.queue[t]) >= 1 for t in range(self.num_tags)]
+        if any(full[t] and self.depth[t] > 0 for t in range(self.num_tags)):
+            self.full_cycles += 1
+        if any(occupied[t] and self.owed[t] >> o & 1 and self.credit[o][t] == 0
+               for t in range(self.num_tags) for o in range(PORTS)):
+            self.credit_stalls += 1
+
         # RD updates
         read_next = [None] * PORTS
         credit_return_next = [None] * PORTS
+        spend = [[0] * self.num_tags for _ in range(PORTS)]
         pops = [0] * PORTS
         for i, pick in enumerate(picks):
             if pick is None:
@@ -217,20 +237,22 @@ class Router:
                 if not self.owed[u] >> o & 1:
                     raise ModelError(f"{self.name}: tag {u} sent twice to output {o}")
                 self.owed[u] &= ~(1 << o)
-                self.credit[o][u] -= 1
+                spend[o][u] = 1
+            if len(outputs) > 1:
+                self.extra_sends += 1
             read_next[i] = Read(u, control, payload, frozenset(outputs))
-            self.pick_pointer[i] = u
+            self.last_pick[i] = u
             if self.owed[u] == 0:
                 self.queue[u].popleft()
                 self.owed[u] = self.mask[u]
                 credit_return_next[i] = u
                 pops[i] += 1
 
-        # discard pops, one per input and cycle
+        # discard pops, the lowest flagged tag of each input
         if self.discard_while_enabled or not self.enable:
             for i in range(PORTS):
                 for u in self.tags_of(i):
-                    if self.discard_flag[u] and self.queue[u]:
+                    if self.discard_flag[u] and occupied[u]:
                         if pops[i]:
                             raise ModelError(f"{self.name}: two pops at input {i} in cycle {self.cycle}")
                         self.queue[u].popleft()
@@ -238,19 +260,20 @@ class Router:
                         credit_return_next[i] = u
                         pops[i] += 1
                         break
-        for u in range(self.num_tags):
-            if self.discard_flag[u] and not self.queue[u]:
-                self.discard_flag[u] = False
 
-        # arriving credits reach the counters one cycle after their register
-        for o, tag in enumerate(self.credit_arrival_reg):
-            if tag is None:
-                continue
-            if tag >= self.num_tags or self.credit[o][tag] >= self.credit_ceiling[o][tag]:
-                raise ModelError(f"{self.name}: credit counter {o}/{tag} above its depth")
-            self.credit[o][tag] += 1
+        # credit returns registered in the last cycle, against this cycle's spends
+        for o in range(PORTS):
+            refill = self.credit_arrival_reg[o]
+            if refill is not None and refill >= self.num_tags:
+                refill = None
+            for u in range(self.num_tags):
+                change = (1 if refill == u else 0) - spend[o][u]
+                if change > 0 and self.credit[o][u] >= self.credit_ceiling[o][u]:
+                    raise ModelError(f"{self.name}: credit counter {o}/{u} above its depth")
+                self.credit[o][u] += change
 
         # WR
+        pushed = [False] * self.num_tags
         for p, flit in enumerate(self.input_reg):
             if flit is None:
                 continue
@@ -258,20 +281,29 @@ class Router:
             if t >= self.num_tags or self.accept[t] != p:
                 self.errors |= ERROR_TAG_DROP
                 self.drop_count = min(self.drop_count + 1, 0xFFFF)
-            elif len(self.queue[t]) >= self.depth[t]:
+            elif full[t]:
                 self.errors |= ERROR_FULL_DROP
                 self.drop_count = min(self.drop_count + 1, 0xFFFF)
             else:
-                if not self.queue[t]:
-                    self.owed[t] = self.mask[t]
                 self.queue[t].append((flit.control, flit.payload))
+                pushed[t] = True
+
+        # a discard flag stays while the queue held a flit or took one
+        for u in range(self.num_tags):
+            if self.discard_flag[u]:
+                self.discard_flag[u] = ((self.discard_while_enabled or not self.enable)
+                                        and (occupied[u] or pushed[u]))
 
         # registers
         self.input_reg = list(rx)
         self.credit_arrival_reg = list(tx_credit)
         self.match = match
-        self.request = request
+        self.extras = extras
         self.read_reg = read_next
         self.output_reg = output_next
+        for o, flit in enumerate(output_next):
+            if flit is not None:
+                self.output_data[o] = flit
         self.credit_return_reg = credit_return_next
         self.cycle += 1
+        self.phase += 1

@@ -51,26 +51,25 @@ def test_every_output_backlogged():
     assert all(rate == 1.0 for rate in rates.values()), rates
 
 
-@pytest.mark.xfail(strict=True, reason="the contended-output cover leaves N and W at 0.625")
 def test_every_output_from_empty_queues():
     rates = measure.pattern_rates(measure.PATTERN_EVERY_OUTPUT)
     assert all(rate == 1.0 for rate in rates.values()), rates
 
 
-@pytest.mark.parametrize("mode", ["requested", "largest"])
-def test_every_output_from_empty_queues_with_a_wider_cover(mode):
-    rates = measure.pattern_rates(measure.PATTERN_EVERY_OUTPUT, cover_mode=mode)
+@pytest.mark.xfail(strict=True, reason="without the serving search, core drops to 0.77")
+def test_every_output_from_empty_queues_with_the_contended_cover_alone():
+    rates = measure.pattern_rates(measure.PATTERN_EVERY_OUTPUT, cover_mode="contended")
     assert all(rate == 1.0 for rate in rates.values()), rates
 
 
-@pytest.mark.xfail(strict=True, reason="the contended-output cover leaves N and W at 0.6675")
 def test_every_output_at_r0c0():
     rates = measure.corner_every_output_rates()
     assert all(rate == 1.0 for rate in rates.values()), rates
 
 
-def test_every_output_at_r0c0_with_the_requested_cover():
-    rates = measure.corner_every_output_rates(cover_mode="requested")
+@pytest.mark.xfail(strict=True, reason="without the serving search, core drops to 0.79")
+def test_every_output_at_r0c0_with_the_contended_cover_alone():
+    rates = measure.corner_every_output_rates(cover_mode="contended")
     assert all(rate == 1.0 for rate in rates.values()), rates
 
 

@@ -4,7 +4,7 @@ from collections import defaultdict
 import pytest
 
 from .cluster import RouterBench
-from .router import CORE, EAST, NORTH, PORTS, SOUTH, WEST, ModelError
+from .router import CORE, EAST, NORTH, NUM_TAGS, PORTS, SOUTH, WEST, ModelError
 
 
 def check_scoreboard(bench, masks):
@@ -40,7 +40,7 @@ def test_random_multicast(seed, router_options):
     rng = random.Random(seed)
     bench = RouterBench(**router_options)
     masks, depths = {}, {}
-    for tag in range(24):
+    for tag in range(NUM_TAGS):
         input_port = tag % PORTS
         masks[tag] = rng.randrange(1, 1 << PORTS)
         depths[tag] = rng.randrange(1, 12)

@@ -23,14 +23,15 @@ TB_RUNS := test=workload \
            test=reset_core \
            test=reset_apb \
            test=reset_both \
-           test=reset_transfer
+           test=reset_transfer \
+           test=trace
 TB_PERIOD_NS ?= 1
 
 VERILATOR ?= verilator
 
-$(TB_FILELIST): $(TB_RTL) $(TB_SOURCES) tb/tb.mk
+$(TB_FILELIST): $(TB_RTL) $(TB_SOURCES) tb/zrtr_tb_trace.svh tb/tb.mk
 	mkdir -p $(TB_BUILD)
-	printf '%s\n' $(TB_RTL) $(TB_SOURCES) > $@
+	printf '%s\n' +incdir+tb $(TB_RTL) $(TB_SOURCES) > $@
 
 # Every run in turn; a run passes when its last bench line is BENCH PASS and nothing failed
 .PHONY: sim

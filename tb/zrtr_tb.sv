@@ -2408,7 +2408,7 @@ module zrtr_tb;
 
     power_on_reset(test_name == "reset_both");
     if (!(test_name inside {"latency", "workload", "directed", "sweep", "config", "random", "reset_core",
-                            "reset_apb", "reset_both", "reset_transfer"})) begin
+                            "reset_apb", "reset_both", "reset_transfer", "trace"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2500,5 +2500,7 @@ module zrtr_tb;
       test_done = 1'b1;
     end
   end
+
+`include "zrtr_tb_trace.svh"
 
 endmodule

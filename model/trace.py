@@ -1,0 +1,479 @@
+"""Vectors of the testbench's trace run, from the cluster model."""
+
+import argparse
+import copy
+import random
+import sys
+from collections import deque
+from pathlib import Path
+
+from .cluster import COLUMNS, NUM_ROUTERS, Cluster, edge_name, neighbour
+from .router import CORE, EAST, NORTH, NUM_TAGS, PORT_NAMES, PORTS, SOUTH, WEST, Flit
+
+COMMAND = "make traces"
+SEED = 10
+
+# Edge links in the testbench's numbering
+LINKS = ([f"mesh_n{c}" for c in range(4)] + [f"mesh_s{c}" for c in range(4)]
+         + ["mesh_e0", "mesh_e1", "mesh_w0", "mesh_w1"] + [f"core{r}" for r in range(8)])
+
+# The match stage's rotation at trace cycle 0, counted from the routers'
+# first cycle out of reset
+START_PHASE = 0
+
+OP_WRITE = 1
+OP_CHECK = 2
+OP_PHASE = 3
+OP_LENGTH = 4
+
+DEPTHS = (2, 3, 4, 5, 6, 8, 12)
+
+
+def router_name(r):
+    return f"r{r // COLUMNS}c{r % COLUMNS}"
+
+
+def edge_ports(r):
+    return [p for p in range(PORTS) if edge_name(r, p) is not None]
+
+
+def feeders(route):
+    """Inputs feeding each (router, output) under a plan."""
+    fed = {(r, o): set() for r in range(NUM_ROUTERS) for o in range(PORTS)}
+    for (r, tag), (p, mask, _) in route.items():
+        for o in range(PORTS):
+            if mask >> o & 1:
+                fed[(r, o)].add(p)
+    return fed
+
+
+def plan_shortfalls(route):
+    """What a plan lacks for the trace: an input without tags, an output fed
+    from fewer than two inputs, a router without two inputs that share three
+    outputs (where the wavefront can decide), or tag 15 never entering at N."""
+    fed = feeders(route)
+    missing = []
+    for r in range(NUM_ROUTERS):
+        inputs = {p for (q, _), (p, _, _) in route.items() if q == r}
+        missing += [f"{router_name(r)} input {PORT_NAMES[p]}" for p in range(PORTS) if p not in inputs]
+        missing += [f"{router_name(r)} output {PORT_NAMES[o]}" for o in range(PORTS) if len(fed[(r, o)]) < 2]
+        outputs = {p: {o for o in range(PORTS) if p in fed[(r, o)]} for p in range(PORTS)}
+        if not any(len(outputs[a] & outputs[b]) >= 3 for a in range(PORTS) for b in range(a + 1, PORTS)):
+            missing.append(f"{router_name(r)} wavefront")
+    if not any(tag == NUM_TAGS - 1 and p == 0 for (_, tag), (p, _, _) in route.items()):
+        missing.append("tag 15 at N")
+    return missing
+
+
+# Slots that the random trees seldom fill: (tag, [(router, input, outputs)]),
+# entered at the first router. Tag 13 leaves r1c1 and tag 1 leaves r0c2 to
+# the west, tag 7 enters r0c3 where its queue fills behind a slow mesh_n3,
+# tag 9 crosses r0c3 from S to W, and tags 4 to 6 give r0c0's N input three
+# outputs, W among them.
+DIRECTED = [
+    (13, [(5, CORE, (WEST,)), (4, EAST, (CORE,))]),
+    (1, [(2, CORE, (WEST,)), (1, EAST, (CORE, NORTH))]),
+    (7, [(3, CORE, (NORTH,))]),
+    (9, [(7, SOUTH, (NORTH,)), (3, SOUTH, (WEST,)), (2, EAST, (CORE,))]),
+    (4, [(0, NORTH, (WEST,))]),
+    (5, [(0, NORTH, (CORE,))]),
+    (6, [(0, NORTH, (EAST,)), (1, WEST, (CORE,))]),
+]
+
+
+def directed_trees(rng, route, entries):
+    for tag, path in DIRECTED:
+        first, port, _ = path[0]
+        entries.append((edge_name(first, port), tag, None))
+        for r, p, outputs in path:
+            route[(r, tag)] = (p, sum(1 << o for o in outputs), rng.choice(DEPTHS))
+
+
+def wavefront_pairs(rng, route, entries, reserved):
+    """At each router, two multicast tags from two edge inputs to the same
+    three outputs. While both heads wait and no third input asks for those
+    outputs, no permutation covers them and the wavefront decides. An
+    output into a neighbour continues there to the neighbour's core."""
+    for r in rng.sample(range(NUM_ROUTERS), NUM_ROUTERS):
+        inputs = rng.sample(edge_ports(r), 2)
+        edges = [o for o in range(PORTS) if edge_name(r, o) is not None]
+        inner = [o for o in range(PORTS) if edge_name(r, o) is None]
+        outputs = (rng.sample(edges, min(3, len(edges)))
+                   + rng.sample(inner, max(0, 3 - len(edges))))
+        onward = [neighbour(r, o)[0] for o in outputs if edge_name(r, o) is None]
+        tags = [t for t in range(NUM_TAGS)
+                if (r, t) not in route and all((n, t) not in route for n in onward)]
+        if len(tags) < 2:
+            continue
+        mask = sum(1 << o for o in outputs)
+        reserved.update((r, o) for o in outputs)
+        for p, tag in zip(inputs, rng.sample(tags, 2)):
+            route[(r, tag)] = (p, mask, rng.choice(DEPTHS))
+            entries.append((edge_name(r, p), tag, r))
+            for o in outputs:
+                if edge_name(r, o) is None:
+                    other, q = neighbour(r, o)
+                    route[(other, tag)] = (q, 1 << CORE, rng.choice(DEPTHS))
+
+
+def build_plan(rng, trees_per_tag=3, levels=4, exclusive=0.8):
+    """Route trees, up to trees_per_tag for each tag, grown where outputs
+    still lack a second feeding input. Returns {(router, tag): (input, mask,
+    depth)} and, for each tree, its entry link, its tag and the router of its
+    wavefront pair (or None)."""
+    route = {}
+    entries = []
+    reserved = set()
+    directed_trees(rng, route, entries)
+    wavefront_pairs(rng, route, entries, reserved)
+    for tag in rng.sample(range(NUM_TAGS), NUM_TAGS):
+        for _ in range(trees_per_tag):
+            starts = [(r, p) for r in range(NUM_ROUTERS) for p in edge_ports(r)
+                      if (r, tag) not in route]
+            if not starts:
+                break
+            r, p = rng.choice(starts)
+            route[(r, tag)] = None
+            entries.append((edge_name(r, p), tag, None))
+            pending = deque([(r, p, 0)])
+            while pending:
+                r, p, level = pending.popleft()
+                fed = feeders({k: v for k, v in route.items() if v is not None})
+                candidates = []
+                for o in range(PORTS):
+                    if edge_name(r, o) is None:
+                        other, _ = neighbour(r, o)
+                        if level >= levels or (other, tag) in route:
+                            continue
+                    weight = 1 + 3 * (p not in fed[(r, o)]) * max(0, 2 - len(fed[(r, o)]))
+                    if edge_name(r, o) is None and level < 2:
+                        weight += 2
+                    candidates.append((o, weight))
+                open_outputs = [c for c in candidates
+                                if (r, c[0]) not in reserved or rng.random() >= exclusive]
+                candidates = open_outputs or candidates
+                width = rng.choices((1, 2, 3), weights=(55, 30, 15))[0]
+                mask = 0
+                while candidates and width:
+                    o = rng.choices([c[0] for c in candidates], weights=[c[1] for c in candidates])[0]
+                    candidates = [c for c in candidates if c[0] != o]
+                    width -= 1
+                    mask |= 1 << o
+                    if edge_name(r, o) is None:
+                        other, q = neighbour(r, o)
+                        route[(other, tag)] = None
+                        pending.append((other, q, level + 1))
+                route[(r, tag)] = (p, mask, rng.choice(DEPTHS))
+    return route, entries
+
+
+def choose_plan(rng, tries=400):
+    """The first plan without shortfalls, else the one with the fewest."""
+    best = None
+    for _ in range(tries):
+        route, entries = build_plan(rng)
+        missing = plan_shortfalls(route)
+        if best is None or len(missing) < len(best[2]):
+            best = (route, entries, missing)
+        if not missing:
+            break
+    return best
+
+
+def apb_writes(route, edge_credit):
+    writes = []
+    for (r, tag), (p, mask, depth) in sorted(route.items()):
+        writes.append((0x1000 * (r + 1) + 4 * tag, depth << 16 | mask << 8 | p))
+    for (r, tag), (p, mask, depth) in sorted(route.items()):
+        for o in range(PORTS):
+            if not mask >> o & 1:
+                continue
+            name = edge_name(r, o)
+            if name is None:
+                other, _ = neighbour(r, o)
+                value = route[(other, tag)][2]
+            else:
+                value = edge_credit[(name, tag)]
+            writes.append((0x1000 * (r + 1) + 0x400 + 0x80 * o + 4 * tag, value))
+    writes.append((0x0000, 1))
+    return writes
+
+
+class Neighbour:
+    """The far side of one edge link: a sender with its own counters and a
+    receiver returning a credit per flit after a delay, with stalls."""
+
+    def __init__(self, rng, name):
+        self.rng = rng
+        self.name = name
+        self.credit = {}
+        self.ceiling = {}
+        self.budget = {}
+        self.pointer = 0
+        self.idle = rng.choice((0.0, 0.1, 0.3, 0.5))
+        self.delay = rng.randrange(1, 7)
+        self.returns = deque()
+        self.stalls = []
+
+    def stalled(self, cycle):
+        return any(first <= cycle < last for first, last in self.stalls)
+
+    def send(self, cycle):
+        if cycle % 400 == 0:
+            self.idle = self.rng.choice((0.0, 0.0, 0.1, 0.3, 0.6))
+        if self.rng.random() < self.idle:
+            return None
+        tags = sorted(self.budget)
+        for step in range(len(tags)):
+            tag = tags[(self.pointer + 1 + step) % len(tags)]
+            if self.budget[tag] > 0 and self.credit[tag] > 0:
+                self.pointer = tags.index(tag)
+                self.budget[tag] -= 1
+                self.credit[tag] -= 1
+                return Flit(self.rng.randrange(2), tag, self.rng.getrandbits(32))
+        return None
+
+    def receive(self, cycle, flit):
+        if flit is not None:
+            self.returns.append((cycle + self.delay, flit.tag))
+
+    def return_credit(self, cycle):
+        if self.returns and self.returns[0][0] <= cycle and not self.stalled(cycle):
+            return self.returns.popleft()[1]
+        return None
+
+    def take_credit(self, tag):
+        if tag is None:
+            return
+        if self.credit[tag] >= self.ceiling[tag]:
+            raise AssertionError(f"{self.name}: credit for tag {tag} above the queue's depth")
+        self.credit[tag] += 1
+
+    def quiet(self):
+        return (not self.returns and all(self.credit[t] == self.ceiling[t] for t in self.credit)
+                and all(b == 0 for b in self.budget.values()))
+
+
+def full_drop_follows(cluster, name, flit, rx, credit):
+    """Whether a flit sent now without credit is dropped as a full drop,
+    tried on a copy of the cluster."""
+    trial = copy.deepcopy(cluster)
+    r, _ = trial.edges[name]
+    before = trial.routers[r].drop_count
+    trial.step_edges(dict(rx, **{name: flit}), credit)
+    trial.step_edges({}, {})
+    return trial.routers[r].drop_count == before + 1
+
+
+def run(seed, flits_per_tag=72, overruns=40, bad_tags=32, span=1200, limit=8000):
+    rng = random.Random(seed)
+    route, entries, missing = choose_plan(rng)
+    edge_credit = {}
+    for (r, tag), (p, mask, depth) in route.items():
+        for o in range(PORTS):
+            if mask >> o & 1 and edge_name(r, o) is not None:
+                edge_credit[(edge_name(r, o), tag)] = rng.choice((2, 3, 4, 6, 8, 10))
+
+    cluster = Cluster(num_tags=NUM_TAGS, phase=START_PHASE)
+    for (r, tag), (p, mask, depth) in sorted(route.items()):
+        assert cluster.set_route(r, tag, p, mask, depth)
+    neighbours = {name: Neighbour(rng, name) for name in LINKS}
+    for (r, tag), (p, mask, depth) in sorted(route.items()):
+        for o in range(PORTS):
+            if mask >> o & 1:
+                name = edge_name(r, o)
+                value = route[neighbour(r, o)[0], tag][2] if name is None else edge_credit[(name, tag)]
+                assert cluster.set_credit(r, o, tag, value)
+    for name, tag, paired in entries:
+        r, p = cluster.edges[name]
+        depth = route[(r, tag)][2]
+        neighbours[name].credit[tag] = depth
+        neighbours[name].ceiling[tag] = depth
+        neighbours[name].budget[tag] = 0 if paired is not None else flits_per_tag + rng.randrange(flits_per_tag)
+
+    # the two multicast tags of each router's pair are sent in bursts, both in the same cycles
+    bursts = {}
+    for r in range(NUM_ROUTERS):
+        pair = [(name, tag) for name, tag, paired in entries if paired == r]
+        if len(pair) == 2:
+            for first in range(rng.randrange(10, 40), span, rng.randrange(35, 60)):
+                for k in range(rng.randrange(1, 4)):
+                    bursts.setdefault(first + k, []).append(pair)
+    for side in neighbours.values():
+        for _ in range(rng.randrange(2, 5)):
+            first = rng.randrange(50, span)
+            side.stalls.append((first, first + rng.randrange(20, 120)))
+    assert cluster.enable()
+
+    # tags each edge port does not accept, for tag drops
+    refused = {}
+    for name, (r, p) in cluster.edges.items():
+        refused[name] = [t for t in range(32) if t >= NUM_TAGS or route.get((r, t), (None,))[0] != p]
+    bad_cycles = sorted(rng.sample(range(20, span), bad_tags))
+    overrun_left = overruns
+    overrun_count = {}
+
+    stimulus, expected = [], []
+    cycle = 0
+    while True:
+        pins = cluster.edge_outputs()
+        rx, credit = {}, {}
+        for name in LINKS:
+            side = neighbours[name]
+            flit, _, returned = pins[name]
+            side.receive(cycle, flit)
+            side.take_credit(returned)
+            credit[name] = side.return_credit(cycle)
+            rx[name] = side.send(cycle)
+        for pair in bursts.pop(cycle, []):
+            if all(neighbours[name].credit[tag] > 0 for name, tag in pair):
+                for name, tag in pair:
+                    if rx[name] is not None:
+                        neighbours[name].budget[rx[name].tag] += 1
+                        neighbours[name].credit[rx[name].tag] += 1
+                    neighbours[name].credit[tag] -= 1
+                    rx[name] = Flit(rng.randrange(2), tag, rng.getrandbits(32))
+            else:
+                bursts.setdefault(cycle + 1, []).append(pair)
+
+        # a few flits outside the rules on idle links
+        if bad_cycles and cycle >= bad_cycles[0]:
+            name = rng.choice(LINKS)
+            if rx[name] is None:
+                rx[name] = Flit(rng.randrange(2), rng.choice(refused[name]), rng.getrandbits(32))
+                bad_cycles.pop(0)
+        if overrun_left and cycle % 7 == 3:
+            choices = [(name, tag) for name in LINKS if rx[name] is None
+                       for tag, value in neighbours[name].credit.items()
+                       if value == 0 and neighbours[name].budget[tag] > 0]
+            if choices:
+                fewest = min(overrun_count.get(c, 0) for c in choices)
+                name, tag = rng.choice([c for c in choices if overrun_count.get(c, 0) == fewest])
+                flit = Flit(rng.randrange(2), tag, rng.getrandbits(32))
+                overrun_count[(name, tag)] = overrun_count.get((name, tag), 0) + 1
+                if full_drop_follows(cluster, name, flit, rx, credit):
+                    rx[name] = flit
+                    overrun_left -= 1
+
+        stimulus.append({name: (rx[name], credit[name]) for name in LINKS})
+        expected.append(pins)
+        cluster.step_edges(rx, credit)
+        cycle += 1
+        if (cycle > 20 and not bursts and cluster.empty()
+                and all(side.quiet() for side in neighbours.values())):
+            break
+        if cycle >= limit:
+            raise AssertionError(f"traffic still running after {limit} cycles")
+
+    # trailing cycles in which nothing may move
+    for _ in range(8):
+        stimulus.append({})
+        expected.append(cluster.edge_outputs())
+        cluster.step_edges({}, {})
+
+    checks = []
+    for r, router in enumerate(cluster.routers):
+        checks.append((0x1000 * (r + 1) + 0x804, router.drop_count << 16 | router.errors))
+    checks.append((0x0004, 0x00000001 | sum(1 << (8 + r) for r, router in enumerate(cluster.routers)
+                                            if router.errors)))
+    return {
+        "route": route, "entries": entries, "cluster": cluster,
+        "writes": apb_writes(route, edge_credit), "checks": checks,
+        "stimulus": stimulus, "expected": expected,
+        "overruns": overruns - overrun_left, "missing": missing,
+    }
+
+
+# One line per cycle and edge link with a flit or a credit on it. Fields
+# are nibble-aligned so that the files read by eye: cycle, link, credit
+# valid, credit tag, flit valid and the 38 flit bits. A link that is missing
+# from a cycle is idle, and its tx data pins keep the last flit sent.
+def word(cycle, link, credit_tag, flit):
+    credit_valid = credit_tag is not None
+    valid = flit is not None
+    data = (flit.control << 37 | flit.tag << 32 | flit.payload) if valid else 0
+    return (f"{cycle:04x}_{link:02x}_{int(credit_valid):x}_{credit_tag or 0:02x}"
+            f"_{int(valid):x}_{data:010x}")
+
+
+def header(what):
+    return f"// {what}, generated by '{COMMAND}' (model/trace.py); do not edit\n"
+
+
+def write_files(result, out, seed):
+    out.mkdir(parents=True, exist_ok=True)
+    with open(out / "trace_config.hex", "w") as f:
+        f.write(header(f"Trace run, seed {seed}: APB writes (op 1), reads checked after the trace (op 2), "
+                       f"start phase (op 3) and cycles (op 4) as {{op[3:0], address[15:0], data[31:0]}}"))
+        for address, data in result["writes"]:
+            f.write(f"{OP_WRITE:x}_{address:04x}_{data:08x}\n")
+        for address, data in result["checks"]:
+            f.write(f"{OP_CHECK:x}_{address:04x}_{data:08x}\n")
+        f.write(f"{OP_PHASE:x}_0000_{START_PHASE:08x}\n")
+        f.write(f"{OP_LENGTH:x}_0000_{len(result['stimulus']):08x}\n")
+    with open(out / "trace_stimulus.hex", "w") as f:
+        f.write(header(f"Trace run, seed {seed}: rx flits and tx credit returns at the edge links"))
+        for cycle, links in enumerate(result["stimulus"]):
+            for link, name in enumerate(LINKS):
+                flit, credit = links.get(name, (None, None))
+                if flit is not None or credit is not None:
+                    f.write(word(cycle, link, credit, flit) + "\n")
+    write_expected(result, out / "trace_expected.hex", seed)
+
+
+def write_expected(result, path, seed, skew=None):
+    """skew=(cycle, link) moves the first flit at or after that cycle on
+    that link one cycle later, to give a wrong trace."""
+    lines = []
+    for cycle, pins in enumerate(result["expected"]):
+        for link, name in enumerate(LINKS):
+            flit, _, returned = pins[name]
+            if flit is not None or returned is not None:
+                lines.append([cycle, link, returned, flit])
+    what = f"Trace run, seed {seed}: tx flits and rx credit returns at the edge links"
+    if skew is not None:
+        first, link = skew
+        entry = next(e for e in lines if e[0] >= first and e[1] == link and e[3] is not None)
+        entry[0] += 1
+        what = f"Deliberately wrong trace: the {LINKS[link]} flit of cycle {entry[0] - 1} a cycle late"
+        lines.sort(key=lambda e: (e[0], e[1]))
+    with open(path, "w") as f:
+        f.write(header(what))
+        for cycle, link, returned, flit in lines:
+            f.write(word(cycle, link, returned, flit) + "\n")
+
+
+def summary(result):
+    cluster = result["cluster"]
+    lines = [f"{len(result['stimulus'])} cycles, {len(result['writes'])} APB writes, "
+             f"{len(result['entries'])} route trees, {result['overruns']} overruns, "
+             f"plan lacks: {', '.join(result['missing']) or 'nothing'}"]
+    for r, router in enumerate(cluster.routers):
+        inputs = sorted({p for (q, t), (p, _, _) in result["route"].items() if q == r})
+        tags = sorted({t for (q, t) in result["route"] if q == r})
+        lines.append(
+            f"{router_name(r)}: {len(tags)} tags, inputs {','.join(PORT_NAMES[p] for p in inputs)}, "
+            f"serve {router.decisions['serve']} cover {router.decisions['cover']} "
+            f"wavefront {router.decisions['wavefront']}, contended "
+            f"{'/'.join(str(c) for c in router.contended)}, extra sends {router.extra_sends}, "
+            f"credit stalls {router.credit_stalls}, full {router.full_cycles}, drops {router.drop_count}")
+    return "\n".join(lines)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--out", type=Path, default=Path("tb/vectors"))
+    parser.add_argument("--wrong", type=Path, help="folder for a deliberately wrong expected trace")
+    args = parser.parse_args(argv)
+    result = run(args.seed)
+    write_files(result, args.out, args.seed)
+    if args.wrong is not None:
+        args.wrong.mkdir(parents=True, exist_ok=True)
+        write_expected(result, args.wrong / "trace_expected.hex", args.seed, skew=(200, LINKS.index("mesh_e0")))
+    print(summary(result))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
