@@ -504,6 +504,17 @@ one that arrives while the core logic is in reset. Its answer carries an
 error bit, which drives ``apb_pslverr``, when the core logic is in reset at
 any cycle of the access. An access answered with an error changes nothing.
 
+Both synchronizers assert at once when ``apb_presetn`` falls and set their
+second stage on the second rising edge of their own clock after it rises. The
+APB half therefore takes a transfer from the third ``apb_pclk`` edge after the
+release, and a transfer whose first cycle ends on the second edge is taken one
+edge later and takes one cycle more. The core half starts an access on the
+third ``clk`` edge after A. Because it is held in reset from the moment
+``apb_presetn`` falls, an access is carried out only if the core half started
+it before the fall. For example, a CTRL write is dropped when ``apb_presetn``
+falls between the second and third ``clk`` edges after A, and carried out
+when it falls between the third and fourth.
+
 Configuration pipeline
 ----------------------
 
@@ -528,6 +539,16 @@ local register. All eight routers therefore enter and leave reset in the same
 cycle, one cycle after the top's core registers. Inside both levels the reset
 is synchronous, because the ASAP7 scan flops have no asynchronous reset. Only
 the flops of the reset synchronizers use an asynchronous reset.
+
+With F1 the first rising ``clk`` edge after ``rst_n`` rises (as in the
+Zermatt-RTR interface specification, section *Internal timing of rst_n*), the
+synchronizer's second stage sets on F2 and the three stages follow on F3 to
+F5. The top's core registers run normally from F6 and the routers from F7. The
+first flit that a router takes is therefore the one sampled at its input pins
+on F7, and right after the reset it is counted as a tag drop. A flit sampled
+on F6 is ignored and not counted. A top register access is decided on the
+fourth ``clk`` edge after A, the ``apb_pclk`` edge that ends its first cycle,
+so it is carried out when that edge is F6 and refused when it is F5.
 
 After a core reset the route tables and credit counters are zero, every
 tag's input is none, the queues are empty and the enable is 0. Software

@@ -418,6 +418,33 @@ module zrtr_tb;
   int          credit_delay_min [NUM_LINKS];
   int          credit_delay_max [NUM_LINKS];
 
+  // Returns held back per tag, and flits placed in one exact cycle
+  bit          sink_hold [NUM_LINKS][MAX_TAGS];
+  bit          timed_armed [NUM_LINKS][2];
+  longint      timed_cycle [NUM_LINKS][2];
+  logic [37:0] timed_data [NUM_LINKS][2];
+
+  // First due return whose tag is not held
+  function automatic int next_return(int link);
+    for (int index = 0; index < sink_returns[link].size(); index++) begin
+      if (sink_returns[link].stamp[index] > cycle) return -1;
+      if (!sink_hold[link][sink_returns[link].data[index][4:0]]) return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit drive_timed_flit(int link);
+    for (int slot = 0; slot < 2; slot++) begin
+      if (timed_armed[link][slot] && timed_cycle[link][slot] == cycle) begin
+        timed_armed[link][slot] = 1'b0;
+        link_rx_valid[link] = 1'b1;
+        link_rx_data[link] = timed_data[link][slot];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Scoreboard: per exit link and tag, the flits still to come in order
   zrtr_tb_queue expected [NUM_LINKS][MAX_TAGS];
   bit          expected_skip [NUM_LINKS][MAX_TAGS];
@@ -665,6 +692,7 @@ module zrtr_tb;
   // Returns for tags beyond NUM_TAGS must be ignored, so some sinks send them in idle cycles
   function automatic void drive_credit(int link);
     int returned;
+    int index;
     logic [37:0] entry;
     link_tx_credit_valid[link] = 1'b0;
     link_tx_credit_tag[link] = 5'($urandom);
@@ -673,19 +701,20 @@ module zrtr_tb;
       return;
     end
     if (!rst_n || reset_tracked || sink_stall[link]) return;
-    if (sink_returns[link].size() == 0 || sink_returns[link].front_stamp() > cycle) begin
+    index = next_return(link);
+    if (index < 0) begin
       if (NUM_TAGS < MAX_TAGS && sink_bogus_percent[link] > 0 && $urandom_range(99) < sink_bogus_percent[link]) begin
         link_tx_credit_valid[link] = 1'b1;
         link_tx_credit_tag[link] = 5'($urandom_range(MAX_TAGS - 1, NUM_TAGS));
       end
       return;
     end
-    entry = sink_returns[link].front();
+    entry = sink_returns[link].data[index];
     returned = int'(entry[4:0]);
     link_tx_credit_valid[link] = 1'b1;
     link_tx_credit_tag[link] = entry[4:0];
     if (!entry[37]) sink_held[link][returned]--;
-    sink_returns[link].pop();
+    sink_returns[link].remove(index);
   endfunction
 
   function automatic void send_flit(int link, int tag);
@@ -708,6 +737,7 @@ module zrtr_tb;
   function automatic void drive_source(int link);
     link_rx_valid[link] = 1'b0;
     link_rx_data[link] = {6'($urandom), 32'($urandom)};
+    if (drive_timed_flit(link)) return;
     if (reset_noise && !rst_n && reset_tracked && cycle >= flush_cycle) begin
       link_rx_valid[link] = 1'($urandom);
       return;
@@ -1624,7 +1654,8 @@ module zrtr_tb;
         for (int port = 0; port < port_count; port++) begin
           if (edge_link(router, port) >= 0) mask[port] = 1'b1;
         end
-        plan_route(router, tag, input_port, mask, 4);
+        // Depths differ from tag to tag, so a counter written for the wrong tag shows
+        plan_route(router, tag, input_port, mask, 3 + (5 * tag) % 7);
       end
     end
     for (int link = 0; link < link_count; link++) begin
@@ -1655,11 +1686,13 @@ module zrtr_tb;
       write_register(credit_address(router, router % PORTS, NUM_TAGS - 1 - router), 32'd1, 1'b1, "CREDIT while enabled");
     end
     check_register(route_address(3, 3), route_expected(3, 3), "ROUTE[3] of router 3 after refused writes");
-    check_register(credit_address(5, PORT_W, 2), 32'd4, "CREDIT[w][2] of router 5 after refused writes");
+    check_register(credit_address(5, PORT_W, 2), 32'(credit_value[5][PORT_W][2]), "CREDIT[w][2] of router 5 after refused writes");
 
     feed_every_source(6);
     send_all(2000);
     check_quiet(8'h00, 16);
+    sweep_discard_all();
+    read_back_credits();
   endtask
 
   task automatic test_directed();
@@ -2090,6 +2123,7 @@ module zrtr_tb;
     config_depth_change();
     config_discard();
     config_one_router();
+    queue_depths();
     check_quiet(8'h00, 8);
   endtask
 
@@ -2201,6 +2235,7 @@ module zrtr_tb;
     settle_core_reset();
     check_plan_cleared();
     check_quiet(8'h00, 8);
+    reset_first_cycles();
   endtask
 
   task automatic test_reset_apb();
@@ -2230,6 +2265,7 @@ module zrtr_tb;
     end
     drain(1000);
     check_quiet(8'h00, 8);
+    apb_reset_edges();
   endtask
 
   task automatic test_reset_both();
@@ -2361,6 +2397,330 @@ module zrtr_tb;
       check_register(ADDR_INFO, {16'b0, 8'd8, 8'(NUM_TAGS)}, "INFO after a cut write");
     end
     check_router_reset(5, 1'b0);
+  endtask
+
+  // Credits, queues, discards and reset edges
+
+  // Last router of a sweep ring: even tags end at r1c0, odd tags at r0c0
+  function automatic int sweep_last_router(int tag);
+    return tag % 2 == 0 ? 4 : 0;
+  endfunction
+
+  // Holds the returns of every edge output, or of the last router's edge outputs alone
+  function automatic void hold_sweep_edges(bit every_router, bit hold);
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        sink_hold[link][tag] = hold && (every_router || link_router(link) == sweep_last_router(tag));
+      end
+    end
+  endfunction
+
+  // Flits that the tree of a tag can take from a router on once the held outputs stop returning credits:
+  // its own queue, and the least that any of its outputs can take. Relaxed once per router so that the
+  // values settle from the leaves up.
+  function automatic int tree_capacity(int root, int tag);
+    int room [ROUTERS];
+    for (int router = 0; router < router_count; router++) room[router] = 1 << 20;
+    for (int pass = 0; pass < router_count; pass++) begin
+      for (int router = 0; router < router_count; router++) begin
+        int least = 1 << 20;
+        if (route_input[router][tag] >= PORTS) continue;
+        for (int port = 0; port < port_count; port++) begin
+          int link = edge_link(router, port);
+          int take;
+          if (!route_mask[router][tag][port]) continue;
+          if (link >= 0) take = sink_hold[link][tag] ? credit_value[router][port][tag] : 1 << 20;
+          else take = room[neighbour_router(router, port)];
+          if (take < least) least = take;
+        end
+        room[router] = route_depth[router][tag] + least;
+      end
+    end
+    return room[root];
+  endfunction
+
+  // Waits until no source sends and no sink receives for a while
+  task automatic wait_settled(int timeout_cycles, string label);
+    longint last_arrivals = -1;
+    longint last_budget = -1;
+    for (int waited = 0; waited < timeout_cycles; waited += 40) begin
+      longint arrivals = 0;
+      longint budget = 0;
+      wait_cycles(40);
+      for (int link = 0; link < link_count; link++) begin
+        arrivals += sink_arrivals[link];
+        for (int tag = 0; tag < tag_count; tag++) budget += longint'(source_budget[link][tag]);
+      end
+      if (arrivals == last_arrivals && budget == last_budget) return;
+      last_arrivals = arrivals;
+      last_budget = budget;
+    end
+    fail($sformatf("%s: traffic still moving after %0d cycles", label, timeout_cycles));
+  endtask
+
+  // Fills every ring against held outputs and checks the exact number of flits taken at the entry and
+  // received at each held output. A counter one too high shows as a drop or an extra flit, one too low
+  // as a flit fewer.
+  task automatic sweep_fill(string label, bit every_router, bit overflow);
+    int offered = 1000;
+    hold_sweep_edges(every_router, 1'b1);
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (source_limit[link][tag] > 0) source_budget[link][tag] = offered;
+      end
+    end
+    wait_settled(3000, label);
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (source_limit[link][tag] > 0) begin
+          int wanted = tree_capacity(link_router(link), tag);
+          if (offered - source_budget[link][tag] != wanted) begin
+            $error("%s: %s took %0d flits of tag %0d, expected %0d", label, link_name(link),
+                   offered - source_budget[link][tag], tag, wanted);
+            fail("flits taken against held outputs");
+          end
+        end
+        if (sink_hold[link][tag] && sink_held[link][tag] != sink_limit[link][tag]) begin
+          $error("%s: %s received %0d flits of tag %0d on %0d credits", label, link_name(link),
+                 sink_held[link][tag], tag, sink_limit[link][tag]);
+          fail("flits received against granted credits");
+        end
+      end
+    end
+    stop_sources();
+
+    // One more flit at every full entry queue is a full drop
+    if (overflow) begin
+      for (int link = 0; link < link_count; link++) begin
+        for (int tag = 0; tag < tag_count; tag++) begin
+          if (source_limit[link][tag] > 0) inject_flit(link, tag);
+        end
+      end
+      wait_cycles(40);
+      for (int link = 0; link < link_count; link++) begin
+        int accepted = 0;
+        for (int tag = 0; tag < tag_count; tag++) accepted += source_limit[link][tag] > 0;
+        if (accepted > 0) begin
+          check_register(router_register(link_router(link), OFFSET_ERRORS), {16'(accepted), 16'h2},
+                         $sformatf("ERRORS of router %0d after one flit too many per tag", link_router(link)));
+          write_register(router_register(link_router(link), OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
+        end
+      end
+    end
+  endtask
+
+  // Every queue of every router full, then a discard of every tag in every router. Each discard must
+  // empty its queue and return one credit per flit, which the second fill measures.
+  task automatic sweep_discard_all();
+    note("every edge output held, then full rings and DISCARD of every tag in every router");
+    sweep_fill("every edge output held", 1'b1, 1'b1);
+    hold_sweep_edges(1'b1, 1'b0);
+    drain(2000);
+    sweep_fill("last edge outputs held", 1'b0, 1'b0);
+    set_enable(1'b0);
+    for (int router = 0; router < router_count; router++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        write_register(router_register(router, OFFSET_DISCARD), 32'(tag), 1'b0, "DISCARD");
+      end
+    end
+    wait_cycles(20);
+    for (int router = 0; router < router_count; router++) begin
+      check_register(router_register(router, OFFSET_STATUS), 32'h1,
+                     $sformatf("STATUS of router %0d after discarding every tag", router));
+    end
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (source_credit[link][tag] != source_limit[link][tag]) begin
+          $error("%s got %0d of %0d credits of tag %0d back from the discard", link_name(link),
+                 source_credit[link][tag], source_limit[link][tag], tag);
+          fail("credit returns of a discard");
+        end
+        forget_expected(link, tag);
+      end
+    end
+    hold_sweep_edges(1'b1, 1'b0);
+    wait_cycles(10);
+
+    set_enable(1'b1);
+    sweep_fill("last edge outputs held after the discards", 1'b0, 1'b0);
+    hold_sweep_edges(1'b1, 1'b0);
+    drain(2000);
+    check_register(ADDR_STATUS, 32'h1, "STATUS after the discards");
+  endtask
+
+  // Counters read back against the bench's accounting: every output of one tag in every router, the
+  // tag moving on by two from router to router. All 640 would take about 40 us of APB time.
+  task automatic read_back_credits();
+    for (int router = 0; router < router_count; router++) begin
+      int tag = (2 * router + router / 4) % NUM_TAGS;
+      for (int port = 0; port < port_count; port++) begin
+        check_register(credit_address(router, port, tag), 32'(credit_value[router][port][tag]),
+                       $sformatf("CREDIT[%s][%0d] of router %0d after traffic", port_name(port), tag, router));
+      end
+    end
+  endtask
+
+  // Queues of several depths at the edge inputs of every router, filled to exactly their depth while
+  // disabled. One flit more per tag is a counted full drop, and every stored flit leaves in order on the
+  // core output.
+  task automatic queue_depths();
+    int depths[4] = '{1, 6, 16, 105};
+    int ports[$];
+    note("queues filled to their depth in every router");
+    fresh_start();
+    clear_plan();
+    for (int router = 0; router < router_count; router++) begin
+      router_edge_ports(router, ports);
+      for (int index = 0; index < 4; index++) begin
+        plan_route(router, router % 4 + 4 * index, ports[index % ports.size()], 5'(1 << PORT_CORE),
+                   depths[(index + router) % 4]);
+      end
+    end
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_limit; tag++) plan_edge_credit[link][tag] = 0;
+    end
+    apply_plan(1'b0);
+
+    // Core output counters filled by returns. The deepest queue's counter starts above 64, so that its
+    // upper bits count down and up again.
+    for (int router = 0; router < router_count; router++) begin
+      for (int index = 0; index < 4; index++) begin
+        int tag = router % 4 + 4 * index;
+        int credits = index == (7 - router) % 4 ? 66 : 2 + index;
+        credit_value[router][PORT_CORE][tag] = credits;
+        grant_credits(LINK_CORE0 + router, tag, credits);
+      end
+    end
+    refresh_paths();
+    wait_cycles(90);
+
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_count; tag++) source_budget[link][tag] = source_limit[link][tag];
+    end
+    send_only(400);
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (source_limit[link][tag] > 0) inject_flit(link, tag);
+      end
+    end
+    wait_cycles(20);
+    for (int router = 0; router < router_count; router++) begin
+      int largest = router % 4 + 4 * ((7 - router) % 4);
+      check_register(count_address(router, largest), 32'(route_depth[router][largest]),
+                     $sformatf("COUNT[%0d] of router %0d when full", largest, router));
+      check_register(router_register(router, OFFSET_ERRORS), {16'd4, 16'h2},
+                     $sformatf("ERRORS of router %0d after one flit too many per tag", router));
+      write_register(router_register(router, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
+    end
+    set_enable(1'b1);
+    drain(1500);
+    set_enable(1'b0);
+    for (int router = 0; router < router_count; router++) begin
+      int largest = router % 4 + 4 * ((7 - router) % 4);
+      check_register(credit_address(router, PORT_CORE, largest), 32'd66,
+                     $sformatf("CREDIT[core][%0d] of router %0d after draining", largest, router));
+    end
+  endtask
+
+  // Reset release, core side. The routers take flits from F7 (the seventh clk edge after rst_n rises),
+  // and right after a reset every flit is a counted tag drop. A flit sampled on F6 must vanish.
+  task automatic reset_first_cycles();
+    logic [31:0] data;
+    note("first cycle after rst_n for flits and APB accesses");
+    pulse_core_reset(CORE_RESET_CYCLES);
+
+    // Still the negedge at which rst_n rose, so the cycle count is that of F0
+    for (int router = 0; router < router_count; router++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        timed_armed[LINK_CORE0 + router][slot] = 1'b1;
+        timed_cycle[LINK_CORE0 + router][slot] = cycle + (slot == 0 ? 64'd5 : 64'd6);
+        timed_data[LINK_CORE0 + router][slot] = {1'b0, 5'(router), 32'($urandom)};
+      end
+    end
+    settle_core_reset();
+    for (int router = 0; router < router_count; router++) begin
+      read_register(router_register(router, OFFSET_ERRORS), 1'b0, "ERRORS", data);
+      if (data != 32'h0001_0001) begin
+        $error("router %0d: ERRORS %08h after flits sampled on F6 and F7 of rst_n, expected 00010001 (the F7 flit alone)",
+               router, data);
+        fail("first flit after rst_n");
+      end
+      write_register(router_register(router, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
+    end
+
+    // A CTRL write is decided on the fourth clk edge after A. If that edge is F6 it is carried out, if it
+    // is F5 it is refused.
+    for (int early = 0; early < 2; early++) begin
+      real rise_before_a;
+      fork
+        write_register(ADDR_CTRL, 32'h1, early == 1, "CTRL around the rst_n release");
+        begin
+          @(posedge apb_psel);
+          repeat (early + 1) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (CORE_RESET_CYCLES) @(negedge clk);
+          rst_n = 1'b1;
+          @(posedge apb_pclk);
+          rise_before_a = ($realtime - core_rise_time[core_rise_time.size() - 1]) / period_ns;
+        end
+      join
+      if (rise_before_a != (early == 1 ? 1.25 : 2.25)) begin
+        fail($sformatf("bench timing: rst_n rose %0.2f cycles before A", rise_before_a));
+      end
+      if (last_error != (early == 1)) begin
+        $error("CTRL write decided on F%0d of rst_n was %s", early == 1 ? 5 : 6, last_error ? "refused" : "carried out");
+        fail("first APB access after rst_n");
+      end
+      settle_core_reset();
+      if (early == 1) check_register(ADDR_CTRL, 32'h0, "CTRL after a refused write and rst_n");
+    end
+    check_register(ADDR_CTRL, 32'h0, "CTRL");
+  endtask
+
+  // Reset edges, APB side. The APB half takes a transfer from the third apb_pclk edge after apb_presetn
+  // rises, so one whose first cycle ends on the second edge is held a cycle longer. The core half is reset
+  // as soon as apb_presetn falls: an access it would start on the next clk edge is dropped, and one it
+  // started before the fall is carried out.
+  task automatic apb_reset_edges();
+    logic [31:0] data;
+    int usual;
+    note("first transfer after apb_presetn, and an access cut on either side of its start");
+    if (enable_mirror) set_enable(1'b0);
+    read_register(ADDR_CTRL, 1'b0, "CTRL", data);
+    usual = apb_length;
+    for (int late = 0; late < 2; late++) begin
+      pulse_apb_reset(APB_RESET_CYCLES);
+      if (late == 1) @(negedge apb_pclk);
+      read_register(ADDR_CTRL, 1'b0, "CTRL right after apb_presetn", data);
+      if (apb_length != usual + 1 - late) begin
+        $error("CTRL read with its first cycle ending on edge %0d after apb_presetn rose took %0d apb_pclk cycles, expected %0d",
+               2 + late, apb_length, usual + 1 - late);
+        fail("first transfer after apb_presetn");
+      end
+    end
+
+    for (int started = 0; started < 2; started++) begin
+      fork
+        write_register(ADDR_CTRL, 32'h1, 1'b0, "CTRL cut by apb_presetn");
+        begin
+          @(posedge apb_psel);
+          @(posedge apb_pclk);
+          repeat (2 + started) @(posedge clk);
+          @(negedge clk);
+          apb_presetn = 1'b0;
+          repeat (2) @(negedge apb_pclk);
+          apb_presetn = 1'b1;
+        end
+      join
+      if (!last_aborted) fail("CTRL write was not cut by apb_presetn");
+      read_register(ADDR_CTRL, 1'b0, "CTRL after a cut write", data);
+      if (data != 32'(started)) begin
+        $error("CTRL reads %0d after apb_presetn fell %s the core half started the write", data,
+               started == 1 ? "after" : "before");
+        fail("access cut by apb_presetn");
+      end
+    end
+    set_enable(1'b0);
   endtask
 
   // Watchdog

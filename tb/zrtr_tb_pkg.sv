@@ -170,6 +170,11 @@ package zrtr_tb_pkg;
       data.delete();
       stamp.delete();
     endfunction
+
+    function void remove(int index);
+      data.delete(index);
+      stamp.delete(index);
+    endfunction
   endclass
 
 endpackage
