@@ -1278,6 +1278,145 @@ the core's west side, so besides its middle pair only two pairs cross it,
      - W queue SRAM, (5.26, 17.66)
 
 
+Cluster power grid
+------------------
+
+The top brings each rail from the bumps to the routers' M5 supply pins
+through four layers of straps. The bumps feed vertical M9 straps, which
+cross horizontal M8 straps over the whole die. Over each router, vertical M7
+straps join the M8 straps to horizontal M6 straps, and every M6 strap lands
+on each M5 supply pin of its rail that it crosses. The strips and channels
+keep their own M5 straps, joined to M8 by seven-cut stacks.
+
+Each router is counted at its own run's 45.2 mW, which is 64.6 mA per rail
+at 0.7 V, or about 2.15 mA on each of its 30 supply pins per rail. The IR
+analysis feeds that current into every pin at the middle of the pins'
+extent, 45.36 um above the router's origin (56.16 um in the bottom row and
+157.68 um in the top row), so the grid is built round that line. A pin is
+0.12 um wide, which is 3.86 ohm/um of M5. In the first grid the nearest
+stack stood 3.2 um from the middle on VDD and 4.3 um on VSS, and the pin
+alone dropped 20 mV of the 27.6 mV measured on VDD.
+
+Four M6 straps cross the pins at their middle line, VSS, VDD, VSS and VDD
+from the bottom, 0.16 um apart. The VDD strap just below the line and the
+VSS strap just above it have their nearest V5 row 0.12 um from the middle,
+and each rail has a second landing 0.82 um away on the other side. The lower
+pair repeats every 4.928 um along the pins. An M8 pair is centred on the
+same line, and its pitch divides the distance between the two router rows
+(101.52 um in 19 steps of 5.343 um), so both rows see the same grid. The M9
+straps and the bump feed points are the same as before. The positions are
+taken from the router's LEF and placement, so the grid follows the router's
+supply pins when they change.
+
+.. list-table:: Cluster grid straps
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - VDD to VSS gap (um)
+     - pitch (um)
+     - extent
+   * - M9
+     - 1.6
+     - 1.6
+     - 10.8
+     - whole die, with the bump feed points
+   * - M8
+     - 1.6
+     - 1.04
+     - 5.343
+     - whole die, a pair centred on each row's pin middle
+   * - M7
+     - 0.544
+     - 0.072
+     - 4.48
+     - routers
+   * - M6
+     - 0.544
+     - 0.16
+     - 4.928, and one more pair at the pin middle
+     - routers
+   * - M5
+     - 0.12
+     - 0.072
+     - 2.976
+     - strips and channels (the routers' pins are their own)
+
+.. list-table:: Cluster grid via arrays
+   :header-rows: 1
+
+   * - crossing
+     - cuts
+     - cut pitch (um)
+   * - router M5 pin and M6 strap (V5)
+     - 7 rows of 2
+     - 0.078 along the pin, 0.06 across it
+   * - M6 and M7 straps (V6)
+     - 7 by 7
+     - 0.078
+   * - M7 and M8 straps (V7)
+     - 7 by 21
+     - 0.078
+   * - M8 and M9 straps (V8)
+     - 14 by 14
+     - 0.114
+   * - channel M5 strap and M8 strap (V5 to V7 stack)
+     - 7 in each layer
+     - 0.078
+
+The V6 and V8 cut pitches and the seven-cut limit of the channel stacks
+follow from the layout rules, as recorded in the run record "Cluster
+power-grid DRC".
+
+The budget below shares the 11.2 mV per rail over the path from a pin's
+middle to the bumps. The estimates use the analysis's resistances (0.463
+ohm per square on M5, 0.38 on M6 and 0.401 on M7 to M9, and per cut 11.8 on
+V5, 8.2 on V6 and V7 and 6.3 on V8). VSS is the same grid mirrored about the
+pin middle, so the same figures hold for both rails.
+
+.. list-table:: Drop budget per rail
+   :header-rows: 1
+
+   * - part
+     - current
+     - estimate
+     - allowed
+   * - router pin from its middle to the nearest V5 row (0.12 um)
+     - about 1.4 mA of the pin's 2.15 mA
+     - 1.0 mV
+     - 1.5 mV
+   * - V5 landing, 14 cuts (0.84 ohm)
+     - 1.4 mA
+     - 1.2 mV
+     - 1.5 mV
+   * - M6 strap to the nearest M7 strap (0.70 ohm/um, at most 2.24 um)
+     - 0.72 mA per um of strap
+     - 1.3 mV
+     - 1.5 mV
+   * - V6, M7 (0.74 ohm/um, about 0.5 um) and V7
+     - 3.2 mA per M7 strap
+     - 1.9 mV
+     - 2.2 mV
+   * - M8 strap at the pin middle to the next M9 strap (0.25 ohm/um, at most 5.4 um)
+     - 64.6 mA per router, 0.71 mA per um
+     - 2.6 mV
+     - 2.8 mV
+   * - V8, M9 and the bump feed points
+     - 520 mA per rail for the cluster
+     - not estimated
+     - 1.7 mV
+   * - total
+     -
+     - 8.0 mV and the last part
+     - 11.2 mV
+
+The sign-off analysis at the measured 363.9 mW gives 1.03% (7.2 mV) on VDD
+and 0.96% (6.7 mV) on VSS, at the pin middle of ``u_router_r0c1`` and
+``u_router_r0c0``. The stretch of pin from the middle to the first landing
+now drops at most 1.3 mV on VDD and 1.8 mV on VSS, against 20.1 mV and
+22.4 mV in the first grid. With the router's denser supply pins (34 per
+rail) the same grid gives 0.99% and 0.94%.
+
 Budgets
 =======
 

@@ -33,8 +33,18 @@ set rail_strap_pitch 2.976
 set mesh_strap_width 1.6
 set mesh_strap_spacing 1.6
 set mesh_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_spacing 1.04
+set m8_target_pitch 5.4
+set landing_strap_width 0.544
+set landing_strap_spacing 0.16
+set landing_pitch 4.928
+set riser_strap_width 0.544
+set riser_strap_spacing 0.072
+set riser_pitch 4.48
 set supply_pin_layer M9
 set stack_cut_pitch 0.078
+set landing_cut_pitch 0.06
 set stack_max_rows 7
 set mesh_cut_pitch 0.114
 
