@@ -47,9 +47,15 @@ ci:
 signoff-router: gds
 	$(SIGNOFF) run signoff/router.toml
 
-signoff-cluster: gds signoff-router
+signoff-cluster: gds
 	$(SIGNOFF) run signoff/cluster.toml
 
-signoff: signoff-router signoff-cluster
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory handoff clock-figures
+# Every part runs even when an earlier one fails, and the last line counts
+# the failures, which are the next work
+signoff: gds
+	@failed=0; \
+	for step in signoff-router signoff-cluster checks handoff clock-figures; do \
+	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "make signoff: $$failed of 5 parts failed"; \
+	test $$failed -eq 0
