@@ -263,6 +263,90 @@ fall short, and they are listed under `Open items`_.
          router's reset)
        * no testbench run covers this case
 
+Later work that changed the design or its checks was reviewed the same way.
+S1 to S7 are the faults found while the sign-off misses were closed, each
+with the case that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Flat timing read the cluster's constraints only, which lack the 10%
+       derate that the router gives the queue SRAM, so an SRAM read path
+       was timed 11 ps kinder in the cluster than in the router's own
+       sign-off.
+     - moderate
+     - The SRAM derate names the library cell in a piece that both router
+       modes and every flat session source.
+     - * ``flat-timing``, eight sessions
+       * ``selftest-flat-timing-derate``
+   * - S2
+     - The top's tree balanced each router pin by the latest register of
+       the router's timing model, so the routers' mean register clock sat
+       about 40 ps ahead of the top's and the eight pins 14 ps apart. The
+       top's mesh outputs then missed flat setup by 23 to 37 ps, and flat
+       hold held by 0.11 ps. The router assumed no particular edge at its
+       ``clk`` pin.
+     - serious
+     - Every router pin gets its own delay cell and driver, placed to
+       arrive 40 ps after the pins' old mean. Mesh outputs hold 15 ps past
+       the mean edge. The router's ``clk`` keeps a driver whose 20 ps input
+       edge is above the 15.2 ps that the top delivers.
+     - * ``flat-timing`` (``selftest-flat-timing-clock``)
+       * ``clock-figures``
+       * router sign-off ``sdc`` and ``slack``
+   * - S3
+     - The router's M1 and M2 rails, cut by each SRAM's keep-out and fed
+       from one side, carried the SRAM clock buffers' current 2.3 um to the
+       nearest strap: 0.57% drop against 0.4%.
+     - moderate
+     - Strap pairs just past every rail end and across every SRAM, derived
+       in the specification (Power).
+     - router sign-off ``ir``
+   * - S4
+     - The analysis feeds each router's current into the middle of its M5
+       supply pins, 3.2 to 4.3 um from the nearest stack of the top's grid,
+       and 20 mV of the cluster's 27.6 mV drop lay along those pins.
+     - serious
+     - An M6 band crosses every router's pins at their middle, with M7
+       straps up to M8 pairs over both rows' pin middles.
+     - cluster sign-off ``ir``
+   * - S5
+     - The testbench checked data, order and rates only, so a mutant that
+       changed a choice among equal matches or lost one cycle survived
+       (19 and 15 of 30 caught).
+     - moderate
+     - The interface specification fixes the arbitration order cycle by
+       cycle. ``test=trace`` compares every output in every cycle with
+       traces of the reference model. Further runs check credit accounting
+       at every output, queue-full at the configured depth, discards in
+       every router and the first cycle after each reset.
+     - * sign-off ``mutants``
+       * ``tests/cases/trace_late`` (fails as it must)
+   * - S6
+     - The APB holding register, the crossing's access register and the
+       three configuration stages carried all 32 write-data bits, while
+       bits 31:24 and 15:13 fall in no register: 55 flops served nothing.
+     - minor
+     - Only the 21 bits that some register holds are carried, and the
+       routers' other ``cfg_write_data`` pins are tied to 0.
+     - * ``test=config``, ``test=sweep``
+       * cluster sign-off ``equiv``
+   * - S7
+     - The pin placer spread each row's ``mesh_e`` and ``mesh_w`` pins
+       freely, so the east pins of one cluster missed the west pins of the
+       next by up to 37 um, and the abutting links could not join.
+     - serious
+     - Each east pin takes its router's own east pin height, and the west
+       pin that meets it in the neighbour the same height.
+     - ``make pin-tables`` (facing pins in the integration notes)
+
 The review also checked these items and found them sound: the 422 x 208 um
 outline (ratio 2.03) with its 12 um channels, the router area at 54%
 utilization (about 8,100 um\ :sup:`2`), the pin counts on every edge at both

@@ -228,16 +228,26 @@ W {E, S}, core {S}.
 Tests
 ~~~~~
 
-``make model-test`` runs the pytest suite in ``model/`` (36 tests, about 12 s).
+``make model-test`` runs the pytest suite in ``model/`` (41 tests, about 21 s).
 It checks the match procedure on random request matrices against a brute
 force search, random multicast traffic through one router with a scoreboard
 (per-tag order on every output, nothing lost or repeated, every counter back
 at its written value when quiet, no stale pick, no drop), the lone-flit and
 shared-extras cases, discard, drops, unicast traffic across the cluster, the
 recovery of one router reset in mid-traffic, and every figure above. The
-two every-output rates from empty queues with the default ``contended``
-search are expected failures (``xfail``, strict). The same two cases with
-the ``requested`` search, which the router now uses, pass.
+two every-output rates from empty queues with the earlier search rule,
+which covered the contended outputs only, are expected failures (``xfail``,
+strict). The model's default now follows the arbitration order of the
+interface specification cycle by cycle (search start and turn from the
+cycle number, the three-step match, pick pointer, extras and discard
+order), and ``test_trace.py`` checks that the committed testbench vectors
+are what the generator writes.
+
+``make traces`` runs ``model/trace.py``, which drives the whole cluster
+model with a fixed configuration and stimulus and writes them, with the
+expected output of every cluster port in every cycle, into ``tb/vectors``.
+The testbench run ``test=trace`` replays them and stops at the first
+output that differs.
 
 The option ``--allocator-variant`` swaps one rule for the whole suite, so that
 we can see the tests catch a broken allocator.
@@ -248,7 +258,7 @@ we can see the tests catch a broken allocator.
    * - variant
      - result
    * - ``specified``
-     - 34 passed, 2 xfailed
+     - 39 passed, 2 xfailed
    * - ``shared-extras`` (every requester of a free output sends to it)
      - 7 failed: the three match checks, the three random multicast runs and the shared-extras case
    * - ``no-lookahead`` (plain eligibility)
