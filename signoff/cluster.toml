@@ -70,6 +70,12 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset within the word is ignored"
 
+# Write-data bits in no register
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "bits 31:24 and 15:13 of a written word fall in no field of any router or top register, so the APB port captures only the other 21 bits"
+
 # Supply bumps: each rail on a 40 um grid, VSS offset by half a pitch in x and y,
 # fed at four points along every M9 strap of its rail under the 16 um pad
 [power]
