@@ -45,7 +45,7 @@ equiv-router: $(ROUTER_DIR)/3_1_global.odb
 # check covers their inside
 equiv-cluster: $(CLUSTER_DIR)/3_1_global.odb
 	$(call equiv_check,$(EQUIV_DIR)/cluster,$(CLUSTER_DIR)/3_1_global.odb,zrtr_cluster,\
-	  $(SLOW_CELL_LIBS) $(ROUTER_DIR)/zrtr_router_slow.lib,$(COMMON_RTL) $(CLUSTER_RTL),$(CLUSTER_DIR)/stages,\
+	  $(SLOW_CELL_LIBS) $(ROUTER_VIEW_DIR)/zrtr_router_ss.lib,$(COMMON_RTL) $(CLUSTER_RTL),$(CLUSTER_DIR)/stages,\
 	  clk apb_pclk,rst_n: 0$(comma) apb_presetn: 0,control_rule: off,)
 
 # Self-test: one output register of the router loses its data input
