@@ -100,6 +100,47 @@ the SRAMs.
      - pass (181 of 903 windows)
      - 914 (top cells)
 
+   * - router grid trial (sign-off power, ir, grid, routing, slack, drc)
+     - 2426d82 (grid of 0a46ba6)
+     - router
+     - GDS, sign-off groups
+     - +20.6
+     - 0
+     - +8.1
+     - 0 after detailed route
+     - pass (36 of 100 windows, two draws)
+     - 3,667
+   * - cluster grid trial (sign-off power, ir, grid, routing, slack, drc)
+     - 2426d82 (grid of d2b029e)
+     - cluster
+     - GDS, sign-off groups
+     - +42.5
+     - 0
+     - +7.5
+     - none
+     - pass (181 of 903 windows)
+     - not recorded
+   * - release sign-off (``make signoff`` from a clean checkout)
+     - 0639f09
+     - router
+     - sign-off, all groups: SIGNOFF PASS
+     - +30.3
+     - 0
+     - +8.1
+     - 178 gcell edges at global route, 0 markers after detailed route
+     - pass (36 of 100 windows)
+     - 3,670
+   * - release sign-off (cluster run again with ``--record``)
+     - 0bd6753
+     - cluster
+     - sign-off, all groups: SIGNOFF PASS
+     - +24.7
+     - 0
+     - +12.6
+     - none
+     - pass (181 of 903 windows)
+     - 897 (top cells)
+
 The records below explain the runs that decided something.
 
 * `Trial placement of the router <01_router_trial_place.rst>`_
@@ -107,3 +148,10 @@ The records below explain the runs that decided something.
 * `First whole sign-off of the router <03_router_first_signoff.rst>`_
 * `First whole sign-off of the cluster <04_cluster_first_signoff.rst>`_
 * `Cluster power-grid DRC <05_cluster_grid_drc.rst>`_
+* `Flat timing across both levels <06_flat_timing.rst>`_
+* `Router power grid <07_router_grid.rst>`_
+* `Cluster power grid <08_cluster_grid.rst>`_
+* `Cycle-exact trace run of the cluster bench <09_bench_timing.rst>`_
+* `Sharper testbench checks for credits, queues, discards and resets <10_bench_checks.rst>`_
+* `Router power by group <11_power_by_group.rst>`_
+* `Release sign-off <12_release_signoff.rst>`_
