@@ -1529,11 +1529,11 @@ Cluster budgets and targets
      - 
      - 5 ns
    * - router cells (16 tags)
-     - 17,000 to 20,000 planned, about 23,600 synthesized
+     - 17,000 to 20,000 planned, 23,007 synthesized
      - about 20,000
    * - top cells
-     - 3,000 to 5,000
-     - about 10,000
+     - 1,122 synthesized (planned 3,000 to 5,000)
+     - about 10,000 (estimate)
    * - router outline
      - 90 x 90 um
      - 54% utilization
@@ -1547,10 +1547,14 @@ Cluster budgets and targets
      - 0.4% router, 1.6% top
      - 2%
 
-The top's cells are mostly port buffers (about 1,800 link signals), the
-configuration and reset stages and the APB slave. If the first synthesis
-confirms the planned count, the top's estimate is lowered, since no function
-at the top needs more.
+The top's planned size is therefore lowered to what its synthesis gives:
+1,122 cells in the release sign-off run (1,239 before the unused write-data
+flops went), against the hand-off sheet's estimate of about 10,000. The top
+holds the APB slave and its crossing, the configuration and reset stages
+and the clock and port buffers. Its link ports need no stations (see the
+bus plan), and no function at the top needs more, so nothing is added to
+reach the estimate. The layout's buffers and clock cells come on top of the
+synthesized count.
 
 
 Model checking
