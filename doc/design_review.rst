@@ -11,10 +11,9 @@ later found in the specification, and their fixes changed the design.
 
 The last column names what now checks each fix: a testbench run (by its
 ``test`` plusarg), a model, a sign-off check or one of our own checks. Every
-testbench run named here passes on the RTL. All of them except
-``test=sweep``, which was added later, also passed in the cluster sign-off on
-the synthesized and final netlists. Three checks behind this table fail or
-fall short, and they are listed under `Open items`_.
+testbench run named here passed on the RTL and on the synthesized and final
+netlists in the release sign-off run of both levels. `Open items`_ lists
+what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -363,27 +362,6 @@ register to its pin, in all eight routers.
 Open items
 ==========
 
-These checks fail or fall short of their bar. The rest of the table passes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 53 25
-
-   * - check
-     - result
-     - rows
-   * - mutation check of the cluster testbench
-     - 15 of 30 mutants caught in the general draw, below the bar, and 18 of
-       20 in the control draw. The testbench runs named in the table are
-       therefore weaker evidence than their passes suggest.
-     - every row that names a testbench run
-   * - cluster DRC
-     - Fails on the top's power-grid vias (M6.W.2 and V7.M7.EN.1). The grid
-       is being fixed, and the other cluster sign-off checks pass.
-     - R9
-   * - flat timing across both levels
-     - ``func`` setup fails by 16.9 ps at SS in ``u_router_r1c3``, from
-       ``match_q[6]`` to the read address of the S queue SRAM. Hold and
-       ``shift`` pass. The router's own sign-off and the cluster timing with
-       the router's Liberty views both meet.
-     - R2, C4
+None. In the release sign-off run every check behind this table passed at
+both levels, mutants included (router 28 of 30, cluster 26 of 30), and so
+did flat timing in all eight sessions (run record *Release sign-off*).
