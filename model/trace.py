@@ -68,8 +68,12 @@ def plan_shortfalls(route):
 # Slots that the random trees seldom fill: (tag, [(router, input, outputs)]),
 # entered at the first router. Tag 13 leaves r1c1 and tag 1 leaves r0c2 to
 # the west, tag 7 enters r0c3 where its queue fills behind a slow mesh_n3,
-# tag 9 crosses r0c3 from S to W, and tags 4 to 6 give r0c0's N input three
-# outputs, W among them.
+# tag 9 crosses r0c3 from S to W, tags 4 to 6 give r0c0's N input three
+# outputs, W among them, and tag 10 is a multicast there to W and core, so
+# that W is often an extra output of N. Tag 3 enters r1c3 at E and turns
+# back at r1c2 towards r1c3 as well as going S and to the core: r1c3 takes
+# tag 3 at E only, so it refuses each returned copy as a tag drop, and at
+# r1c2 input E requests its own port.
 DIRECTED = [
     (13, [(5, CORE, (WEST,)), (4, EAST, (CORE,))]),
     (1, [(2, CORE, (WEST,)), (1, EAST, (CORE, NORTH))]),
@@ -78,7 +82,16 @@ DIRECTED = [
     (4, [(0, NORTH, (WEST,))]),
     (5, [(0, NORTH, (CORE,))]),
     (6, [(0, NORTH, (EAST,)), (1, WEST, (CORE,))]),
+    (10, [(0, NORTH, (WEST, CORE))]),
+    (3, [(7, EAST, (WEST,)), (6, EAST, (EAST, SOUTH, CORE))]),
 ]
+
+# A copy that the next router refuses returns no credit, so its counter is
+# written to the most it holds, and a tree with such a copy sends fewer
+# flits than that in all.
+REFUSED_CREDIT = 128
+REFUSED_TREE_FLITS = 100
+
 
 
 def directed_trees(rng, route, entries):
@@ -180,6 +193,24 @@ def choose_plan(rng, tries=400):
     return best
 
 
+def refuses_copy(route, r, tag, o):
+    """Whether the router behind inner output o refuses tag's copies
+    (it takes the tag at another input, or not at all)."""
+    other, q = neighbour(r, o)
+    return (other, tag) not in route or route[(other, tag)][0] != q
+
+
+def counter_value(route, edge_credit, r, o, tag):
+    """What the plan writes to CREDIT[o][tag] of router r: the sink's credit
+    at an edge, the next router's depth inside, the most for refused copies."""
+    name = edge_name(r, o)
+    if name is not None:
+        return edge_credit[(name, tag)]
+    if refuses_copy(route, r, tag, o):
+        return REFUSED_CREDIT
+    return route[(neighbour(r, o)[0], tag)][2]
+
+
 def apb_writes(route, edge_credit):
     writes = []
     for (r, tag), (p, mask, depth) in sorted(route.items()):
@@ -188,12 +219,7 @@ def apb_writes(route, edge_credit):
         for o in range(PORTS):
             if not mask >> o & 1:
                 continue
-            name = edge_name(r, o)
-            if name is None:
-                other, _ = neighbour(r, o)
-                value = route[(other, tag)][2]
-            else:
-                value = edge_credit[(name, tag)]
+            value = counter_value(route, edge_credit, r, o, tag)
             writes.append((0x1000 * (r + 1) + 0x400 + 0x80 * o + 4 * tag, value))
     writes.append((0x0000, 1))
     return writes
@@ -274,6 +300,9 @@ def run(seed, flits_per_tag=72, overruns=40, bad_tags=32, span=1200, limit=8000)
             if mask >> o & 1 and edge_name(r, o) is not None:
                 edge_credit[(edge_name(r, o), tag)] = rng.choice((2, 3, 4, 6, 8, 10))
 
+    refusing_tags = {tag for (r, tag), (p, mask, depth) in route.items()
+                     for o in range(PORTS) if mask >> o & 1 and edge_name(r, o) is None
+                     and refuses_copy(route, r, tag, o)}
     cluster = Cluster(num_tags=NUM_TAGS, phase=START_PHASE)
     for (r, tag), (p, mask, depth) in sorted(route.items()):
         assert cluster.set_route(r, tag, p, mask, depth)
@@ -281,15 +310,15 @@ def run(seed, flits_per_tag=72, overruns=40, bad_tags=32, span=1200, limit=8000)
     for (r, tag), (p, mask, depth) in sorted(route.items()):
         for o in range(PORTS):
             if mask >> o & 1:
-                name = edge_name(r, o)
-                value = route[neighbour(r, o)[0], tag][2] if name is None else edge_credit[(name, tag)]
-                assert cluster.set_credit(r, o, tag, value)
+                assert cluster.set_credit(r, o, tag, counter_value(route, edge_credit, r, o, tag))
     for name, tag, paired in entries:
         r, p = cluster.edges[name]
         depth = route[(r, tag)][2]
         neighbours[name].credit[tag] = depth
         neighbours[name].ceiling[tag] = depth
         neighbours[name].budget[tag] = 0 if paired is not None else flits_per_tag + rng.randrange(flits_per_tag)
+        if tag in refusing_tags:
+            neighbours[name].budget[tag] = min(neighbours[name].budget[tag], REFUSED_TREE_FLITS)
 
     # the two multicast tags of each router's pair are sent in bursts, both in the same cycles
     bursts = {}

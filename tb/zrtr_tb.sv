@@ -2115,6 +2115,25 @@ module zrtr_tb;
     set_enable(1'b0);
   endtask
 
+  // A CREDIT write changes its own counter only. At each router r, one write to tag r + 1 at every
+  // output, then tag r read back at every output: a write decoded into a wrong tag's counter shows as
+  // a changed value there. The written values differ from tag r's, which the mirror holds.
+  task automatic config_credit_decode();
+    note("a CREDIT write reaches its own counter only, at every router and output");
+    if (enable_mirror) set_enable(1'b0);
+    for (int router = 0; router < router_count; router++) begin
+      int other = (router + 1) % tag_count;
+      for (int port = 0; port < port_count; port++) begin
+        write_credit(router, port, other, (credit_value[router][port][router] + 37 + 5 * port) % 129, 1'b0);
+      end
+      for (int port = 0; port < port_count; port++) begin
+        check_register(credit_address(router, port, router), 32'(credit_value[router][port][router]),
+                       $sformatf("CREDIT[%s][%0d] of router %0d after a write to tag %0d", port_name(port), router,
+                                 router, other));
+      end
+    end
+  endtask
+
   task automatic test_config();
     config_reset_values();
     config_fields();
@@ -2125,6 +2144,7 @@ module zrtr_tb;
     config_one_router();
     queue_depths();
     check_quiet(8'h00, 8);
+    config_credit_decode();
   endtask
 
   // A plan with traffic through every router: straight rows and columns, core U-turns and a multicast tree
