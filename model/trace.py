@@ -73,7 +73,8 @@ def plan_shortfalls(route):
 # that W is often an extra output of N. Tag 3 enters r1c3 at E and turns
 # back at r1c2 towards r1c3 as well as going S and to the core: r1c3 takes
 # tag 3 at E only, so it refuses each returned copy as a tag drop, and at
-# r1c2 input E requests its own port.
+# r1c2 input E requests its own port. Tag 11 goes from r0c3's core to W, so
+# that the core and tag 9 from S contend for W there.
 DIRECTED = [
     (13, [(5, CORE, (WEST,)), (4, EAST, (CORE,))]),
     (1, [(2, CORE, (WEST,)), (1, EAST, (CORE, NORTH))]),
@@ -84,6 +85,7 @@ DIRECTED = [
     (6, [(0, NORTH, (EAST,)), (1, WEST, (CORE,))]),
     (10, [(0, NORTH, (WEST, CORE))]),
     (3, [(7, EAST, (WEST,)), (6, EAST, (EAST, SOUTH, CORE))]),
+    (11, [(3, CORE, (WEST,)), (2, EAST, (CORE,))]),
 ]
 
 # A copy that the next router refuses returns no credit, so its counter is
@@ -291,7 +293,7 @@ def full_drop_follows(cluster, name, flit, rx, credit):
     return trial.routers[r].drop_count == before + 1
 
 
-def run(seed, flits_per_tag=72, overruns=40, bad_tags=32, span=1200, limit=8000):
+def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=30000):
     rng = random.Random(seed)
     route, entries, missing = choose_plan(rng)
     edge_credit = {}
