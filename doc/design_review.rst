@@ -328,6 +328,10 @@ with the case that showed it.
        every router and the first cycle after each reset.
      - * sign-off ``mutants``
        * ``tests/cases/trace_late`` (fails as it must)
+       * ``test=config`` (a CREDIT write reaches its own counter only)
+       * ``test=trace`` slots for extras at r0c0, a refused U-turn at
+         r1c2 and contention for W at r0c3 (run record *Mutant margin at
+         the cluster*)
    * - S6
      - The APB holding register, the crossing's access register and the
        three configuration stages carried all 32 write-data bits, while
@@ -362,6 +366,7 @@ register to its pin, in all eight routers.
 Open items
 ==========
 
-None. In the release sign-off run every check behind this table passed at
-both levels, mutants included (router 28 of 30, cluster 26 of 30), and so
-did flat timing in all eight sessions (run record *Release sign-off*).
+None. In the second release sign-off run every check behind this table
+passed at both levels, mutants included (router 28 of 30, cluster 28 of
+30), and so did flat timing in all eight sessions (run records *Release
+sign-off* and *Mutant margin at the cluster*).

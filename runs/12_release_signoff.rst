@@ -83,3 +83,11 @@ the limit of about 40 s that the sign-off asks for.
 Not checked: DRC ran on the windows named above only, the SRAM paths rest
 on a typical-only view, and each router enters the cluster's IR drop as its
 own run's power.
+
+After this run
+--------------
+
+The integration run of this tree caught 25 of the cluster's 30 general
+mutants, one below the bar, and the release did not land. The bench was
+strengthened and the release run repeated at 42f8bfc: run record *Mutant
+margin at the cluster*.

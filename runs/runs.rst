@@ -140,6 +140,26 @@ the SRAMs.
      - none
      - pass (181 of 903 windows)
      - 897 (top cells)
+   * - second release sign-off (``make signoff``, layouts from a clean clone of eb40192, bench of 42f8bfc)
+     - 42f8bfc
+     - router
+     - sign-off, all groups: SIGNOFF PASS
+     - +30.3
+     - 0
+     - +8.1
+     - 178 gcell edges at global route, 0 markers after detailed route
+     - pass (36 of 100 windows)
+     - 3,670
+   * - second release sign-off (same run)
+     - 42f8bfc
+     - cluster
+     - sign-off, all groups: SIGNOFF PASS
+     - +24.7
+     - 0
+     - +12.6
+     - none
+     - pass (181 of 903 windows)
+     - 897 (top cells)
 
 The records below explain the runs that decided something.
 
@@ -155,3 +175,4 @@ The records below explain the runs that decided something.
 * `Sharper testbench checks for credits, queues, discards and resets <10_bench_checks.rst>`_
 * `Router power by group <11_power_by_group.rst>`_
 * `Release sign-off <12_release_signoff.rst>`_
+* `Mutant margin at the cluster <13_mutant_margin.rst>`_
