@@ -50,16 +50,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=directed",
-      "+test=sweep",
+      "+test=random +seed=1 +apb_period_ns=2.2",
+      "+test=random +seed=2 +apb_period_ns=2.2",
+      "+test=directed +apb_period_ns=2.2",
+      "+test=sweep +apb_period_ns=2.2",
       "+test=config",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_transfer",
-      "+test=trace"
+      "+test=trace +apb_period_ns=2.2"
     ],
     "instance": "dut.u_router_r0c0"
   },

@@ -5,7 +5,13 @@ import pytest
 from . import trace
 
 VECTORS = Path(__file__).resolve().parent.parent / "tb" / "vectors"
-FILES = ("trace_config.hex", "trace_stimulus.hex", "trace_expected.hex")
+FILES = ("_config.hex", "_stimulus.hex", "_expected.hex")
+
+
+@pytest.fixture(scope="module", params=trace.PLANS, ids=[prefix for prefix, _ in trace.PLANS])
+def plan(request):
+    prefix, seed = request.param
+    return prefix, seed, trace.run(seed)
 
 
 @pytest.fixture(scope="module")
@@ -13,19 +19,21 @@ def result():
     return trace.run(trace.SEED)
 
 
-def test_committed_vectors_are_current(result, tmp_path):
-    trace.write_files(result, tmp_path, trace.SEED)
-    for name in FILES:
+def test_committed_vectors_are_current(plan, tmp_path):
+    prefix, seed, result = plan
+    trace.write_files(result, tmp_path, seed, prefix)
+    for suffix in FILES:
+        name = prefix + suffix
         assert (tmp_path / name).read_text() == (VECTORS / name).read_text(), \
             f"{name} differs from the model, run 'make traces'"
 
 
-def test_plan_reaches_every_input_and_output(result):
-    assert result["missing"] == []
+def test_plan_reaches_every_input_and_output(plan):
+    assert plan[2]["missing"] == []
 
 
-def test_every_router_sees_each_search_step(result):
-    for router in result["cluster"].routers:
+def test_every_router_sees_each_search_step(plan):
+    for router in plan[2]["cluster"].routers:
         assert min(router.decisions.values()) > 0, router.name
         assert min(router.contended) > 0, router.name
         assert router.extra_sends > 0 and router.credit_stalls > 0 and router.full_cycles > 0

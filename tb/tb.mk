@@ -15,16 +15,16 @@ TB_FILELIST := $(TB_BUILD)/files.f
 # One entry per run; commas separate the plusargs of a run
 TB_RUNS := test=workload \
            test=latency \
-           test=random,seed=1 \
-           test=random,seed=2 \
-           test=directed \
-           test=sweep \
+           test=random,seed=1,apb_period_ns=2.2 \
+           test=random,seed=2,apb_period_ns=2.2 \
+           test=directed,apb_period_ns=2.2 \
+           test=sweep,apb_period_ns=2.2 \
            test=config \
            test=reset_core \
            test=reset_apb \
            test=reset_both \
            test=reset_transfer \
-           test=trace
+           test=trace,apb_period_ns=2.2
 TB_PERIOD_NS ?= 1
 
 VERILATOR ?= verilator

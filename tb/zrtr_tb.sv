@@ -39,11 +39,19 @@ module zrtr_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The APB clock is offset by a quarter nanosecond so that its edges never meet the core clock's
+  // The APB clock is offset by a quarter nanosecond so that its edges never meet the core clock's. It runs
+  // at the specification's 100 MHz unless +apb_period_ns gives another period: the runs whose subject is
+  // the fabric, not the APB, configure at 2.2 ns (about 455 MHz), which shortens their hundreds of accesses
+  // and moves the APB edges against clk from access to access, since 2.2 is no multiple of the clk
+  // period. The handshake's cycle counts are judged at 10 ns only.
+  localparam real APB_SPEC_PERIOD_NS = 10.0;
+  real apb_period_ns;
   initial begin
+    apb_period_ns = APB_SPEC_PERIOD_NS;
+    void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
     apb_pclk = 1'b0;
     #0.25;
-    forever #5.0 apb_pclk = ~apb_pclk;
+    forever #(apb_period_ns / 2.0) apb_pclk = ~apb_pclk;
   end
 
   initial cycle = 0;
@@ -920,7 +928,7 @@ module zrtr_tb;
     if (!aborted) begin
       @(posedge apb_pclk);
       apb_end_edge = $realtime;
-      apb_length = int'((apb_end_edge - apb_setup_edge) / 10.0) + 1;
+      apb_length = int'((apb_end_edge - apb_setup_edge) / apb_period_ns) + 1;
       @(negedge apb_pclk);
     end
     apb_psel = 1'b0;
@@ -961,7 +969,8 @@ module zrtr_tb;
     end else if (last_error && !expect_error && outcome == OUTCOME_NORMAL) begin
       fail($sformatf("%s %s (%04h) was refused", kind, what, address));
     end
-    if (outcome == OUTCOME_NORMAL && !resets_near(apb_setup_edge, apb_end_edge)) begin
+    if (outcome == OUTCOME_NORMAL && !resets_near(apb_setup_edge, apb_end_edge)
+        && apb_period_ns == APB_SPEC_PERIOD_NS) begin
       int shortest = address < 16'h1000 ? 4 : 5;
       int longest = address < 16'h1000 ? 6 : 7;
       if (write && address >= 16'h1000 && address[11:10] == 2'b00 && !expect_error) longest = 12;

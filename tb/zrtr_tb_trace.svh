@@ -1,4 +1,5 @@
-// Trace run, included in zrtr_tb: the reference model's stimulus and expected pins, cycle by cycle
+// Trace run, included in zrtr_tb: the reference model's stimulus and expected pins, cycle by cycle, for
+// two traffic plans (files trace_* and trace2_*), with a core reset between them
 
   localparam int TRACE_CONFIG_SIZE = 1024;
   localparam int TRACE_SIZE = 65536;
@@ -29,16 +30,17 @@
                      data[31:0], credit_valid, credit_tag);
   endfunction
 
-  task automatic trace_load(output int phase, output int length);
+  // +trace_expected replaces the first plan's expected pins
+  task automatic trace_load(input string prefix, output int phase, output int length);
     string folder = "tb/vectors";
     string config_file;
     string stimulus_file;
     string expected_file;
     void'($value$plusargs("trace_dir=%s", folder));
-    config_file = {folder, "/trace_config.hex"};
-    stimulus_file = {folder, "/trace_stimulus.hex"};
-    expected_file = {folder, "/trace_expected.hex"};
-    void'($value$plusargs("trace_expected=%s", expected_file));
+    config_file = {folder, "/", prefix, "_config.hex"};
+    stimulus_file = {folder, "/", prefix, "_stimulus.hex"};
+    expected_file = {folder, "/", prefix, "_expected.hex"};
+    if (prefix == "trace") void'($value$plusargs("trace_expected=%s", expected_file));
     for (int index = 0; index < TRACE_CONFIG_SIZE; index++) trace_config[index] = '1;
     for (int index = 0; index < TRACE_SIZE; index++) begin
       trace_stimulus[index] = '1;
@@ -59,14 +61,14 @@
     end
   endtask
 
-  task automatic test_trace();
+  task automatic trace_plan(string prefix);
     int phase;
     int length;
     int stimulus_index = 0;
     int expected_index = 0;
     logic [37:0] held [NUM_LINKS];
 
-    trace_load(phase, length);
+    trace_load(prefix, phase, length);
     if (phase < 0 || length <= 0) return;
 
     // Configuration and enable
@@ -84,7 +86,7 @@
       @(negedge clk);
     end while ((cycle - trace_reset_rise - longint'(TRACE_PHASE_OFFSET)) % longint'(TRACE_SEARCH_LENGTH)
                != longint'(phase));
-    note($sformatf("trace starts at phase %0d, %0d cycles", phase, length));
+    note($sformatf("%s starts at phase %0d, %0d cycles", prefix, phase, length));
 
     for (int trace_cycle = 0; trace_cycle < length; trace_cycle++) begin
       #(period_ns / 4.0);
@@ -109,11 +111,12 @@
                && link_rx_credit_valid[link] === want_credit
                && (!want_credit || link_rx_credit_tag[link] === want_tag);
         if (!same) begin
-          $error("trace cycle %0d, %s: expected %s, seen %s", trace_cycle, link_name(link),
+          $error("%s cycle %0d, %s: expected %s, seen %s", prefix, trace_cycle, link_name(link),
                  trace_pins(want_valid, want_data, want_credit, want_tag),
                  trace_pins(link_tx_valid[link], link_tx_data[link], link_rx_credit_valid[link],
                             link_rx_credit_tag[link]));
-          fail($sformatf("trace differs from the reference model at cycle %0d on %s", trace_cycle, link_name(link)));
+          fail($sformatf("%s differs from the reference model at cycle %0d on %s", prefix, trace_cycle,
+                         link_name(link)));
           finish_run();
         end
       end
@@ -134,16 +137,24 @@
       @(negedge clk);
     end
     if (trace_expected[expected_index][79:64] != 16'hffff) begin
-      fail($sformatf("trace ended with expected entries left, the next for cycle %0d",
+      fail($sformatf("%s ended with expected entries left, the next for cycle %0d", prefix,
                      trace_expected[expected_index][79:64]));
     end
 
     // Drop counts and status after the trace
     for (int index = 0; index < TRACE_CONFIG_SIZE; index++) begin
       if (trace_config[index][51:48] == TRACE_CHECK) begin
-        check_register(trace_config[index][47:32], trace_config[index][31:0], "register after the trace");
+        check_register(trace_config[index][47:32], trace_config[index][31:0], {"register after ", prefix});
       end
     end
+  endtask
+
+  // The second plan starts from a core reset, as the model's does, so that the match stage's rotation and
+  // every pointer begin again
+  task automatic test_trace();
+    trace_plan("trace");
+    fresh_start();
+    trace_plan("trace2");
   endtask
 
   initial begin
