@@ -332,6 +332,9 @@ with the case that showed it.
        * ``test=trace`` slots for extras at r0c0, a refused U-turn at
          r1c2 and contention for W at r0c3 (run record *Mutant margin at
          the cluster*)
+       * ``test=trace`` slots for S against N at r0c0, an extra W while E
+         waits, counters above 64 read back and one written 2, and a second
+         traffic plan (run record *Last survivors and the bench's time*)
    * - S6
      - The APB holding register, the crossing's access register and the
        three configuration stages carried all 32 write-data bits, while
@@ -366,7 +369,9 @@ register to its pin, in all eight routers.
 Open items
 ==========
 
-None. In the second release sign-off run every check behind this table
-passed at both levels, mutants included (router 28 of 30, cluster 28 of
-30), and so did flat timing in all eight sessions (run records *Release
-sign-off* and *Mutant margin at the cluster*).
+None. In the third sign-off run every check behind this table passed at
+both levels, mutants included (router 30 of 30, cluster 28 of 30), and so
+did flat timing in all eight sessions (run records *Release sign-off*,
+*Mutant margin at the cluster* and *Last survivors and the bench's time*).
+The cluster's mutants 26, 31 and 105 rest on equivalence arguments, not on
+finished proofs.

@@ -228,7 +228,7 @@ W {E, S}, core {S}.
 Tests
 ~~~~~
 
-``make model-test`` runs the pytest suite in ``model/`` (41 tests, about 21 s).
+``make model-test`` runs the pytest suite in ``model/`` (44 tests; 58 s at commit 6e8a045).
 It checks the match procedure on random request matrices against a brute
 force search, random multicast traffic through one router with a scoreboard
 (per-tag order on every output, nothing lost or repeated, every counter back
@@ -244,13 +244,21 @@ order), and ``test_trace.py`` checks that the committed testbench vectors
 are what the generator writes.
 
 ``make traces`` runs ``model/trace.py``, which drives the whole cluster
-model with a fixed configuration and stimulus and writes them, with the
-expected output of every cluster port in every cycle, into ``tb/vectors``.
-The testbench run ``test=trace`` replays them and stops at the first
-output that differs.
+model through two traffic plans (seeds 10 and 13), each a fixed
+configuration and stimulus, and writes them, with the expected output of
+every cluster port in every cycle, into ``tb/vectors`` (files ``trace_*``
+and ``trace2_*``). Each plan ends with the reads that it checks: the drop
+count and errors of every router, the cluster's status, and every credit
+counter written above 64. The testbench run ``test=trace`` replays the
+first plan, resets the core, replays the second, and stops at the first
+output that differs. The second seed was chosen by which sign-off mutants
+the trace caught with it (run record *Last survivors and the bench's
+time*).
 
 The option ``--allocator-variant`` swaps one rule for the whole suite, so that
-we can see the tests catch a broken allocator.
+we can see the tests catch a broken allocator. The results below are from
+runs at commit 6e8a045; the trace tests compare the committed vectors with
+the specified model, whatever the option.
 
 .. list-table::
    :header-rows: 1
@@ -258,11 +266,11 @@ we can see the tests catch a broken allocator.
    * - variant
      - result
    * - ``specified``
-     - 39 passed, 2 xfailed
+     - 42 passed, 2 xfailed
    * - ``shared-extras`` (every requester of a free output sends to it)
      - 7 failed: the three match checks, the three random multicast runs and the shared-extras case
    * - ``no-lookahead`` (plain eligibility)
-     - 5 failed: 156 to 246 stale picks in each random run, 2 in the lone-flit case, and the cluster run
+     - 5 failed: 164 to 279 stale picks in each random run, 2 in the lone-flit case, and the cluster run
 
 Findings
 --------

@@ -160,6 +160,26 @@ the SRAMs.
      - none
      - pass (181 of 903 windows)
      - 897 (top cells)
+   * - third sign-off (``make signoff``, layouts of the second release run, bench of 6e8a045)
+     - 6e8a045
+     - router
+     - sign-off, all groups: SIGNOFF PASS
+     - +30.3
+     - 0
+     - +8.1
+     - 178 gcell edges at global route, 0 markers after detailed route
+     - pass (36 of 100 windows)
+     - 3,670
+   * - third sign-off (same run)
+     - 6e8a045
+     - cluster
+     - sign-off, all groups: SIGNOFF PASS
+     - +24.7
+     - 0
+     - +12.6
+     - none
+     - pass (181 of 903 windows)
+     - 897 (top cells)
 
 The records below explain the runs that decided something.
 
@@ -176,3 +196,4 @@ The records below explain the runs that decided something.
 * `Router power by group <11_power_by_group.rst>`_
 * `Release sign-off <12_release_signoff.rst>`_
 * `Mutant margin at the cluster <13_mutant_margin.rst>`_
+* `Last survivors and the bench's time <14_last_survivors.rst>`_
