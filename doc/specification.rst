@@ -132,9 +132,10 @@ Queues
 ------
 
 Each input owns one 128x64 two-port SRAM (``fakeregfile_128x64``, one read and
-one write port, both on ``clk``). It holds the queues of the tags that input
-accepts. A queue holds one tag only, so the tag is not stored, and each entry
-keeps 33 bits (control and payload). The upper 31 bits of each word are
+one write port, each clocked from ``clk`` through a clock gate of its own). It
+holds the queues of the tags that input accepts. A queue holds one tag only,
+so the tag is not stored, and each entry keeps 33 bits (control and
+payload). The upper 31 bits of each word are
 unused and masked on write.
 
 The queues of one input are laid out one after the other in tag order. The
@@ -148,6 +149,24 @@ error and the cluster refuses to be enabled.
 A read issued in RD is registered inside the macro, and its data drives the
 crossbar in XB. The read and write ports are independent, so an entry written
 in WR can be read in the RD of a later cycle.
+
+The SRAM's view charges the same internal energy on every edge of ``wclk``
+and ``rclk``, whatever ``wen_in`` and ``ren_in`` are, so an idle port costs
+as much as a busy one. Each port's clock is therefore gated by its own
+enable. The write clock runs in the cycles in which the input register
+pushes a flit into one of the input's queues (WR), and the read clock in the
+cycles in which the input's tag pick chooses a tag (RD). The same enables
+still drive ``wen_in`` and ``ren_in``, so the SRAM loses only edges at which
+it did nothing. An input that receives nothing, such as a core input in most
+workloads, clocks neither port.
+
+The two ports now take their edges from two gates, and the view does not say
+which edge comes first when a read and a write of one entry fall in one
+cycle. Flow control never lets that happen. A queue's tail meets its head
+only when the queue is empty, and then nothing is read, or when it is full,
+and then the input refuses the write and drops the flit. The project's
+``sram-duty`` check asserts in the sustained workload that no cycle enables
+both ports at one address.
 
 Per-tag state
 -------------
@@ -620,11 +639,12 @@ counters, the per-tag state and the route table.
    * - chosen outline
      - 90 x 90 um (8,100 um\ :sup:`2`)
 
-The final size comes from the synthesized area. The floorplan script sizes
-the core to 54% utilization from the netlist's cell area plus the SRAMs. The
-scan flops, timing repair and the clock tree are added later, and they bring
-the placed utilization to 65%. The router as signed off at RTL freeze
-measures as follows.
+The final size came from the synthesized area at RTL freeze. The floorplan
+script then sized the core to 54% utilization from the netlist's cell area
+plus the SRAMs, rounded up to whole sites and rows, and added a 1.08 um
+margin on each side. The scan flops, timing repair and the clock tree are
+added later, and they bring the placed utilization to 65%. The router as
+signed off at RTL freeze measures as follows.
 
 .. list-table:: Router outline as built
    :header-rows: 1
@@ -647,6 +667,19 @@ took about 2,800 um\ :sup:`2`, inside the estimate above. The average cell
 area was the main uncertainty. At 0.3 um\ :sup:`2` a cell, 20,000 cells would
 have needed 13,700 um\ :sup:`2` (117 um square) and the cluster would have
 grown to about 530 x 262 um.
+
+The cluster and chip integration were given this outline and the pins of
+release 1.1, so both are now fixed. The router's settings hold the die as
+90.558 x 90.72 um, and the core inside the same 1.08 um margin is
+88.398 x 88.56 um, which is 1,637 sites of 0.054 um by 328 rows of 0.27 um.
+A change of the netlist no longer moves the outline. The floorplan prints
+the synthesized netlist's share of the core against it, and the floorplan
+check still holds that share within 1.5 points of 54% (release 1.2 has
+53.5%). Every signal pin is placed where release 1.1 has
+it, from a pin-placement script that ``flow/scripts/pin_placement.py``
+wrote from that layout. The router's abstract (LEF) is written with
+whole-layer obstructions, so it depends only on the outline and the pins.
+It is committed, and the sign-off compares each build's abstract with it.
 
 The N pins are on the north edge, the S and core pins on the south edge, and
 the E and W pins on their sides. ``clk``, ``rst_n``, the ``cfg_`` pins and
@@ -1047,6 +1080,25 @@ Every register group with an enable is clocked through the clock gate wrapper
 ``zrtr_icg``, built on ``ICGx1`` with its test enable on ``scan_en``. Every
 gate's enable includes the reset, so a synchronous reset also reaches the
 registers behind closed gates.
+
+The queue SRAMs' write and read clocks go through the same wrapper, with the
+exact write and read enables (Queues) and the test enable on ``scan_en``.
+Their enables need not include the reset, because the SRAM is not reset and
+its enable pins carry the same enables. Scan shift opens both gates, as it
+opens every other gate, so the SRAMs are clocked in every shift cycle with
+whatever enables the shifted state gives, exactly as with free clocks.
+
+The read enable comes out of the tag-pick loop next to the SRAM read, which
+is the router's slowest logic, and the gate sees the clock earlier than the
+SRAM pin behind it. It still meets the gate's setup at SS with the derates,
+with more than 280 ps of slack at placement (gate setup 86 ps), so no
+earlier enable was needed. Each gate is fixed by the floorplan in the first
+free sites outside its SRAM's keep-out, facing the clock pins, so that the
+gated clock wire is a few microns long. After the register tree is built,
+an SRAM's two gates hang on the net that feeds the nearest ungated register
+leaf buffer, where a leaf buffer would hang, so the gate's delay takes the
+place of a leaf buffer's and the SRAM pins are clocked with the registers
+around them.
 
 At most 25% of the cells may be SLVT, because of the wafer's leakage budget.
 LVT is not restricted.
@@ -1582,7 +1634,22 @@ for software, and no testbench run covers it yet.
 RTL freeze
 ==========
 
-The RTL was frozen at commit 2426d82, and neither the router nor the cluster
-RTL has changed since. The cluster sign-off on that RTL met the coverage
-bar. A later RTL change needs a written reason, taken from a report, a review
-or a failing test.
+The RTL was frozen at commit 2426d82. The cluster sign-off on that RTL met
+the coverage bar. A later RTL change needs a written reason, taken from a
+report, a review or a failing test. Two changes were made after the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The top carries only the 21 configuration write-data bits that some
+       register holds (release 1.0).
+     - 55 flops held bits that no register reads (run record *Router power
+       by group*).
+   * - Both clocks of every queue SRAM are gated by the port's own enable
+       (release 1.2).
+     - The router's power report showed the SRAMs' clock pins charged on
+       every edge, busy or idle, at 27.6 of the router's 45.3 mW (run
+       record *Queue SRAM clock gating*).
+

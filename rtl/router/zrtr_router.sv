@@ -169,6 +169,7 @@ module zrtr_router
 
     zrtr_queue_ram u_queue_ram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (write_enable[i]),
       .write_address (write_address[i]),
       .write_data    (write_data[i]),
