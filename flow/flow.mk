@@ -85,7 +85,7 @@ $(ROUTER_DIR)/1_synth.v: $(ROUTER_DIR)/synth.key
 	  $(SYNTH_RUN) > $(ROUTER_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(ROUTER_DIR)/logs/1_synth.log; exit 1)
 	@grep -h "cells" $(ROUTER_DIR)/synth_results.txt | head -3
 
-$(ROUTER_DIR)/floorplan.key: $(ROUTER_DIR)/1_synth.v flow/router/floorplan.tcl flow/router/pdn.tcl \
+$(ROUTER_DIR)/floorplan.key: $(ROUTER_DIR)/1_synth.v flow/router/floorplan.tcl flow/router/pins.tcl flow/router/pdn.tcl \
   flow/router/settings.tcl flow/common/open.tcl flow/common/scan_swap.tcl $(SDC_FILES) FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC)
 $(ROUTER_DIR)/2_floorplan.odb: $(ROUTER_DIR)/floorplan.key

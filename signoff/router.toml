@@ -14,6 +14,18 @@ sdc = ["flow/sdc/router_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/router_shift.sdc"]
 
+# The abstract that the cluster and chip integration were given (release 1.1):
+# every build must give it again (specification, Floorplan)
+[[rebuilt]]
+committed = "flow/router/zrtr_router.lef"
+built = "build/router/zrtr_router.lef"
+
+# Release 1.2 target: router power in the sustained workload, with the queue
+# SRAM clocks gated (45.28 mW at release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 36.0
+
 # The kit's register file model has other pin names
 [[macro]]
 name = "fakeregfile_128x64"

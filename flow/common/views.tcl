@@ -22,7 +22,21 @@ write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# The abstract covers every layer that it uses with one obstruction, so it
+# depends only on the outline and the pins and can be committed and compared
+# from build to build. The writer's own stamp line is replaced by ours.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  set file [open $views/$design.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set file [open $views/$design.lef w]
+  puts $file "# Abstract of $design: outline, pins and whole-layer obstructions, from flow/common/views.tcl"
+  foreach line [lrange $lines 0 end-1] {
+    if {![string match "# generated-by:*" $line]} {
+      puts $file $line
+    }
+  }
+  close $file
   write_verilog $views/$design.v
 }

@@ -13,24 +13,42 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the tree
-# The tree builder puts macros on a tree of their own, which clocks the SRAMs
-# well ahead of the flops around them and costs hold buffers on every input.
-# They are taken off here and joined to the register tree once it is built.
-set sram_clock_iterms {}
+# SRAM clock gates off the tree
+# Each SRAM clock pin is driven by a clock gate of its own, fixed beside the
+# pin by the floorplan. The tree builder would give the gates a tree of
+# their own, which clocks the SRAMs well ahead of the flops around them and
+# costs hold buffers on every SRAM input. The gates' clock pins are taken
+# off here and joined to the register tree once it is built.
+proc driving_inst {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
+  set gates {}
   foreach pin $sram_clock_pins {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-      lappend sram_clock_iterms $iterm
-      $iterm disconnect
+    set gate [driving_inst [$inst findITerm $pin]]
+    if {$gate eq "NULL" || ![string match $sram_clock_gate_master [[$gate getMaster] getName]]} {
+      error "clock pin $pin of SRAM [$inst getName] is not driven by a clock gate"
     }
+    [$gate findITerm CLK] disconnect
+    lappend gates $gate
   }
+  lappend sram_gates [list $inst $gates]
 }
-puts "SRAM clock pins taken off the tree: [llength $sram_clock_iterms]"
+puts "SRAM clock gates taken off the tree: [expr {2 * [llength $sram_gates]}]"
 
 # Register tree
 estimate_parasitics -placement
@@ -38,10 +56,10 @@ set clock_tree_options {}
 run_hook clock_tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
-# SRAM clock leaves
-# Both clock pins of an SRAM load 50 fF, several times a register leaf, so
-# each SRAM gets a leaf buffer of its own. It hangs on the net that feeds the
-# nearest ungated register leaf, so the SRAM is clocked with the registers.
+# SRAM clock gates on the register tree
+# An SRAM's two gates take the place of a register leaf buffer: they hang on
+# the net that feeds the nearest ungated register leaf, so that each gate
+# drives its SRAM pin at about the time a leaf buffer drives its registers.
 proc output_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -86,42 +104,29 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $leaves] == 0} {
-  error "no ungated leaf of the clock tree found for the SRAMs"
+  error "no ungated leaf of the clock tree found for the SRAM clock gates"
 }
 
-set leaf_master [[ord::get_db] findMaster $sram_clock_buffer]
-set index 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  set box [[$inst findITerm [lindex $sram_clock_pins 0]] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+foreach entry $sram_gates {
+  lassign $entry inst gates
+  lassign [[lindex $gates 0] getLocation] gate_x gate_y
   set nearest {}
   set nearest_distance {}
   foreach leaf $leaves {
     lassign $leaf leaf_inst x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     if {$nearest_distance eq "" || $distance < $nearest_distance} {
       set nearest $leaf_inst
       set nearest_distance $distance
     }
   }
   set parent [[$nearest findITerm A] getNet]
-
-  set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$index]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  set leaf_net [odb::dbNet_create $block clknet_sram_$index]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf_net
-  foreach pin $sram_clock_pins {
-    [$inst findITerm $pin] connect $leaf_net
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $parent
   }
-  puts "[$inst getName] clocked by [$buffer getName] from [$parent getName]"
-  incr index
+  puts [format "%s: clock gates %s on %s, beside leaf %s (%.1f um away)" [$inst getName] \
+    [join [lmap gate $gates {$gate getName}] ", "] [$parent getName] [$nearest getName] \
+    [expr {double($nearest_distance) / $dbu}]]
 }
 global_connect
 detailed_placement

@@ -5,8 +5,6 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_max_skew 25
-set sram_clock_pins {rclk wclk}
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Repair after the tree, in ps
 set setup_margin 5

@@ -9,7 +9,11 @@ read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized area
+# Outline: fixed figures from the router's settings. The outline was sized
+# once, at the RTL freeze, from the synthesized area at the target
+# utilization; it is the outline that the cluster and chip integration were
+# given, so a change of the netlist no longer moves it. The area of this
+# netlist is printed against it.
 set cell_area 0.0
 set srams {}
 foreach inst [$block getInsts] {
@@ -27,13 +31,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
-set side [expr {sqrt($cell_area / $core_utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Outline: cells and SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {figure step} [list $core_width $site_width $core_height $row_height] {
+  set steps [expr {$figure / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "core side $figure um is not a whole number of $step um steps"
+  }
+}
+puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um; cells and SRAMs %.1f um2, %.1f%% of the core" \
+  $die_width $die_height $core_width $core_height $cell_area \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -140,49 +148,139 @@ $channel_blockage setSoft
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# Pins by side
-proc ports_matching {block patterns} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
+# SRAM clock gates next to their SRAM's clock pins
+# Each queue SRAM's write and read clocks come through a clock gate of their
+# own. The gates are found from the nets on the SRAM's clock pins and fixed
+# in the first free sites just outside the keep-out, facing the pins, one
+# row apart, so that the gated clock wire is a few microns long. A gate
+# drives an SRAM clock pin of 25 fF, under which the synthesized ICGx1 has a
+# 200 ps edge, so each takes the strongest gate of the library instead.
+set gate_master [[ord::get_db] findMaster $sram_clock_gate_cell]
+proc driving_inst {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
     }
   }
-  return $names
-}
-set_io_pin_constraint -region top:* -pin_names [ports_matching $block $pins_north]
-set_io_pin_constraint -region bottom:* -pin_names [ports_matching $block $pins_south]
-set_io_pin_constraint -region right:* -pin_names [ports_matching $block $pins_east]
-set_io_pin_constraint -region left:* -pin_names [ports_matching $block $pins_west]
-
-# Edges in front of an SRAM that touches the core boundary get no pins.
-set excluded {}
-foreach sram $srams {
-  set box [$sram getBBox]
-  set x0 [expr {double([$box xMin]) / $dbu - $sram_halo}]
-  set x1 [expr {double([$box xMax]) / $dbu + $sram_halo}]
-  set y0 [expr {double([$box yMin]) / $dbu - $sram_halo}]
-  set y1 [expr {double([$box yMax]) / $dbu + $sram_halo}]
-  if {$x0 <= $core_left} { lappend excluded -exclude left:$y0-$y1 }
-  if {$x1 >= $core_right} { lappend excluded -exclude right:$y0-$y1 }
-  if {$y0 <= $core_bottom} { lappend excluded -exclude bottom:$x0-$x1 }
-  if {$y1 >= $core_top} { lappend excluded -exclude top:$x0-$x1 }
+  return NULL
 }
 
-# The channel between the S and core SRAMs carries the core SRAM's pins,
-# so the edge below it gets no pins. Nor does the east edge beside the core
-# SRAM, whose narrow strip there would wall them in.
-set channel_x0 [expr {double([[$sram_of(s) getBBox] xMax]) / $dbu + $sram_halo}]
-set channel_x1 [expr {double([[$sram_of(core) getBBox] xMin]) / $dbu - $sram_halo}]
-lappend excluded -exclude bottom:$channel_x0-$channel_x1
-set strip_y1 [expr {double([[$sram_of(core) getBBox] yMax]) / $dbu + $sram_halo}]
-lappend excluded -exclude right:0-$strip_y1 -exclude bottom:$channel_x1-[expr {$core_right + $core_margin}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_avoidance {*}$excluded
+proc site_taken {block x0 y0 x1 y1} {
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc row_at {block y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set core_left_dbu [expr {round($core_left * $dbu)}]
+set gates_placed 0
+foreach port $port_order {
+  set sram $sram_of($port)
+  set sram_box [$sram getBBox]
+  # Pins on the macro's left edge, or on its right edge when mirrored
+  set pins_right [expr {[$sram getOrient] eq "MY"}]
+  set row_offset 0
+  foreach pin $sram_clock_pins {
+    set gate [driving_inst [$sram findITerm $pin]]
+    if {$gate eq "NULL" || ![string match $sram_clock_gate_master [[$gate getMaster] getName]]} {
+      error "clock pin $pin of SRAM [$sram getName] is not driven by a clock gate"
+    }
+    $gate swapMaster $gate_master
+    set gate_width [$gate_master getWidth]
+    set pin_box [[$sram findITerm $pin] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $row_offset * $row_dbu}]
+    set row [row_at $block $pin_y]
+    if {$row eq "NULL"} {
+      error "no row beside the clock pin $pin of SRAM [$sram getName]"
+    }
+    set row_y [[$row getBBox] yMin]
+    if {$pins_right} {
+      set x [expr {[$sram_box xMax] + $halo}]
+      set x [expr {$core_left_dbu + int(ceil(double($x - $core_left_dbu) / $site_dbu)) * $site_dbu}]
+      set step $site_dbu
+    } else {
+      set x [expr {[$sram_box xMin] - $halo - $gate_width}]
+      set x [expr {$core_left_dbu + int(floor(double($x - $core_left_dbu) / $site_dbu)) * $site_dbu}]
+      set step [expr {-$site_dbu}]
+    }
+    set tries 0
+    while {[site_taken $block $x $row_y [expr {$x + $gate_width}] [expr {$row_y + $row_dbu}]]} {
+      set x [expr {$x + $step}]
+      if {[incr tries] > 100} {
+        error "no free site for the clock gate [$gate getName] beside SRAM [$sram getName]"
+      }
+    }
+    $gate setOrient [$row getOrient]
+    $gate setLocation $x $row_y
+    $gate setPlacementStatus FIRM
+    puts [format "Clock gate %s (%s) of %s pin %s at (%.3f %.3f)" [$gate getName] $sram_clock_gate_cell \
+      [$sram getName] $pin [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
+    incr gates_placed
+    incr row_offset
+  }
+}
+if {$gates_placed != 2 * [llength $srams]} {
+  error "placed $gates_placed SRAM clock gates, expected [expr {2 * [llength $srams]}]"
+}
+
+# Pins of release 1.1
+# The cluster and chip integration were given the pins of release 1.1, so
+# every signal pin is placed where that layout has it, from a script that
+# flow/scripts/pin_placement.py wrote from it. Release 1.1 placed them with
+# place_pins by side (N pins on the top edge, S and core on the bottom, E on
+# the right, W, clock, reset, configuration and scan on the left), off the
+# edges in front of SRAMs, the channel between the S and core SRAMs and the
+# east strip beside the core SRAM.
+source $flow_dir/router/pins.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set placed_pin 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE" && [$bpin getPlacementStatus] ne "UNPLACED"} {
+      set placed_pin 1
+    }
+  }
+  if {!$placed_pin} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "pins not placed by the pin script: [lrange $unplaced 0 9]"
+}
 
 # Power grid
 source $flow_dir/router/pdn.tcl

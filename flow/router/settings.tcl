@@ -1,10 +1,18 @@
 # Router partition settings, by stage
 
 # Floorplan
+# The outline is fixed (specification, Floorplan): sized once at the RTL
+# freeze from the synthesized area at 54% utilization, and kept since, so
+# that the router's abstract stays the one the cluster was given.
 set core_utilization 0.54
+set die_width 90.558
+set die_height 90.72
 set core_margin 1.08
 set site asap7sc7p5t
 set sram_master fakeregfile_128x64
+set sram_clock_pins {rclk wclk}
+set sram_clock_gate_master ICGx*_ASAP7_75t_*
+set sram_clock_gate_cell ICGx8DC_ASAP7_75t_L
 set sram_halo 1.08
 set rail_pin_keepout 0.2
 set column_half_width 10.8
