@@ -15,14 +15,16 @@ MAX_SLVT_SHARE := 0.25
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share utilization port-latency flat-timing latency
+CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share utilization port-latency flat-timing latency \
+  sram-duty
 SELFTESTS := selftest-equiv selftest-scan-shift selftest-xprop selftest-reset-state selftest-slvt-share \
   selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing \
   selftest-flat-timing-hold selftest-flat-timing-clock selftest-flat-timing-case selftest-flat-timing-derate \
-  selftest-flat-timing-routers selftest-flat-timing-spef selftest-latency selftest-handoff selftest-clock-figures
+  selftest-flat-timing-routers selftest-flat-timing-spef selftest-latency selftest-handoff selftest-clock-figures \
+  selftest-sram-duty selftest-sram-duty-address
 
 .PHONY: checks checks-selftest scan-shift scan-shift-router scan-shift-cluster xprop reset-state slvt-share \
-  utilization port-latency flat-timing latency $(SELFTESTS)
+  utilization port-latency flat-timing latency sram-duty $(SELFTESTS)
 
 # Every check runs, and the last line counts them
 checks:
@@ -275,3 +277,32 @@ selftest-latency:
 	$(call expect_failure,$@,$(LATENCY_DIR)/selftest/latency.log,\
 	  $(LATENCY) --runs rtl --work $(LATENCY_DIR)/selftest/run \
 	  --rtl $(patsubst rtl/%,$(LATENCY_DIR)/selftest/rtl/%,$(LATENCY_RTL)),input register. spread.*FAIL)
+
+# Gated SRAM clocks against their enables, in the bench's workload run with
+# the same plusargs as the bench's own run
+
+SRAM_DUTY_DIR := $(CHECKS_DIR)/sram_duty
+SRAM_DUTY_RUN = $(firstword $(filter test=workload test=workload$(comma)%,$(TB_RUNS)))
+SRAM_DUTY_PLUSARGS = $(if $(SRAM_DUTY_RUN),+$(subst $(comma), +,$(SRAM_DUTY_RUN)) +period_ns=$(TB_PERIOD_NS))
+SRAM_DUTY = SIM_RUN="$(SIM_RUN)" $(CHECKS_PYTHON) checks/sram_duty.py --timeout 300 --top $(TB_TOP) \
+  --plusargs "$(SRAM_DUTY_PLUSARGS)" --incdir tb
+SRAM_DUTY_SOURCES = $(TB_SOURCES) checks/sram_duty_monitor.sv
+
+sram-duty:
+	$(SRAM_DUTY) --work $(SRAM_DUTY_DIR) $(TB_RTL) $(SRAM_DUTY_SOURCES)
+
+# The read clock gate held open
+selftest-sram-duty:
+	@rm -rf $(SRAM_DUTY_DIR)/selftest && mkdir -p $(SRAM_DUTY_DIR)/selftest
+	@cp -r rtl $(SRAM_DUTY_DIR)/selftest/rtl
+	@patch -s -d $(SRAM_DUTY_DIR)/selftest -p1 < tests/cases/sram_duty_free_read_clock.patch
+	$(call expect_failure,$@,$(SRAM_DUTY_DIR)/selftest/sram_duty.log,\
+	  $(SRAM_DUTY) --work $(SRAM_DUTY_DIR)/selftest/run \
+	  $(patsubst rtl/%,$(SRAM_DUTY_DIR)/selftest/rtl/%,$(TB_RTL)) $(SRAM_DUTY_SOURCES),read clock edges against)
+
+# The monitor's read address taken from the write address, so that every
+# cycle with both ports enabled looks like a write and a read of one entry
+selftest-sram-duty-address:
+	$(call expect_failure,$@,$(SRAM_DUTY_DIR)/selftest_address/sram_duty.log,\
+	  $(SRAM_DUTY) --define SRAM_DUTY_SAME_ADDRESS --work $(SRAM_DUTY_DIR)/selftest_address/run \
+	  $(TB_RTL) $(SRAM_DUTY_SOURCES),cycles write and read one address)
