@@ -353,6 +353,65 @@ with the case that showed it.
        pin that meets it in the neighbour the same height.
      - ``make pin-tables`` (facing pins in the integration notes)
 
+The gating of the queue SRAM clocks in release 1.2 changed the clock
+structure, so it was reviewed the same way before the layout was built,
+from the requirements and the specification's changed sections (Queues,
+Floorplan, Clocks, modes and test). G1 to G3 are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - An ``ICGx1`` drives the SRAM clock pin of 25 fF. At SS its output
+       rises in about 190 ps with a 360 ps edge, over the library's and
+       the SRAM view's slew limits, and clocks the SRAM some 100 ps after
+       the registers around it, so every SRAM input needs hold buffers and
+       the read data reaches XB later. The first clock tree built gave
+       204 ps through the gate and a 383 ps edge.
+     - serious
+     - The floorplan sizes each SRAM gate to ``ICGx8DC``, and the tree
+       hangs the gates where a leaf buffer would hang.
+     - * router sign-off ``electrical``, ``clocks`` and ``slack``
+       * clock arrival at the SRAM pins after global route (run record
+         *Queue SRAM clock gating*)
+   * - G2
+     - The two ports now take their edges from two gates with wires of
+       their own. If a read and a write of one entry fell in one cycle, the
+       order of the two edges would decide whether the read returns the old
+       or the new word, which the SRAM view leaves open.
+     - minor
+     - None in the design. Flow control rules the case out, because a
+       queue's tail meets its head only when the queue is empty (no read)
+       or full (the write is refused). The specification says so.
+     - * ``sram-duty`` (no cycle writes and reads one address in the
+         sustained workload)
+       * ``selftest-sram-duty-address``
+   * - G3
+     - The changed Floorplan section said that a check holds the placed
+       utilization near 54%, while the router as built is placed at 65%.
+     - minor
+     - The section now names the floorplan check, which holds the
+       synthesized netlist's share of the core within 1.5 points of 54%.
+     - ``check-router`` and ``utilization``
+
+The review worked these cases through and found no fault: the gate's
+enable at SS with OCV against the gate's earlier clock (the enable comes
+after the register leaf and meets the gate's 86 ps setup with over 150 ps
+to spare after the tree), the first read after an idle stretch (the
+latch holds the gate closed and the SRAM keeps its output), a write and a
+read of one entry in one cycle (correct in the RTL, G2 apart), scan shift
+and capture (the gates are open in shift as with free clocks, and
+``scan_en`` reaches the gated clock only through the latch), each reset in
+mid-traffic (the enables are low from the second reset cycle on, and an
+entry written in the first lies outside every queue afterwards), glitches
+on the gated clock, and the fixed outline and pins.
+
 The review also checked these items and found them sound: the 422 x 208 um
 outline (ratio 2.03) with its 12 um channels, the router area at 54%
 utilization (about 8,100 um\ :sup:`2`), the pin counts on every edge at both

@@ -153,6 +153,30 @@ dict for {clock indexes} $chains_by_clock {
     set band_count [expr {2 * max(1, round(double($span) / $band_height / 2))}]
     set chain [follow_stages [serpentine $slice $band_count] $second_stages]
 
+    # The scan output takes the last flop's output net as it is, so a last
+    # flop whose output also drives a wide functional fan-out (such as the
+    # router's local reset stage) gives a slow scan output that the level
+    # above cannot meet. The last flop is therefore the one of the chain's
+    # last eight with the fewest loads, synchronizer stages left in place.
+    set best_position -1
+    set best_loads {}
+    for {set step [expr {max(0, [llength $chain] - 8)}]} {$step < [llength $chain]} {incr step} {
+      set inst [lindex $chain $step]
+      if {[string match *sync_stage* [bare_name $inst]]} {
+        continue
+      }
+      set net [[$inst findITerm QN] getNet]
+      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      if {$best_loads eq "" || $loads < $best_loads} {
+        set best_position $step
+        set best_loads $loads
+      }
+    }
+    if {$best_position >= 0 && $best_position != [llength $chain] - 1} {
+      set last_flop [lindex $chain $best_position]
+      set chain [concat [lreplace $chain $best_position $best_position] [list $last_flop]]
+    }
+
     # Scan in, flop to flop, scan out
     set previous [[scan_port $block "scan_in\[$index\]"] getNet]
     foreach inst $chain {
@@ -183,6 +207,6 @@ dict for {clock indexes} $chains_by_clock {
       }
     }
     $scan_out connect $previous
-    puts "Scan chain $index on clock $clock: [llength $chain] flops"
+    puts "Scan chain $index on clock $clock: [llength $chain] flops, last [bare_name [lindex $chain end]]"
   }
 }
