@@ -1497,9 +1497,10 @@ pin. The same budget is used for inputs and outputs of a group.
      - inside
    * - ``n_*``, ``s_*``
      - cluster N or S edge
-     - 650 at the cluster pin + 30 for the strip buffer and its wire
-     - 680 ps
-     - 320 ps
+     - 650 at the cluster pin + 30 for the strip buffer and its wire, and
+       20 more on inputs for flat timing's later reference
+     - 680 ps out, 700 ps in
+     - 320 ps out, 300 ps in
    * - ``e_*``, ``w_*``
      - cluster E or W edge, or the next router
      - 400 at the cluster pin + up to 200 for the top's buffer; between two
@@ -1517,11 +1518,16 @@ pin. The same budget is used for inputs and outputs of a group.
      - half the period
      - 500 ps
      - 500 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - cluster scan pins
+   * - ``scan_en``
+     - cluster scan pin
      - as the cluster's scan pins
      - 450 ps
      - 550 ps
+   * - ``scan_in``, ``scan_out``
+     - cluster scan pins on the west edge, from the far routers
+     - 450 at the cluster pin + 300 for the top's route of about 430 um
+     - 750 ps
+     - 250 ps
 
 The budgets must close at the cluster's edges and on router-to-router links
 in flat timing, where the setup uncertainty of 30 ps is counted once.
@@ -1533,7 +1539,10 @@ in flat timing, where the setup uncertainty of 30 ps is counted once.
      - arithmetic
      - total
    * - N or S edge input
-     - 650 outside + 30 strip + 320 router
+     - 650 outside + 30 strip + 20 reference + 300 router
+     - 1,000
+   * - scan output of an east router
+     - 250 router + 300 top + 450 outside
      - 1,000
    * - N or S edge output
      - 320 router + 30 strip + 650 outside
@@ -1552,7 +1561,16 @@ in flat timing, where the setup uncertainty of 30 ps is counted once.
      - 650
 
 The N and S pins keep 320 ps inside, 30 ps less than the 350 ps that the
-cluster budget leaves, and that 30 ps pays for the strip. Minimum delays are
+cluster budget leaves, and that 30 ps pays for the strip. Flat timing counts
+the cluster's input budgets from the mean clock over every register, which
+lies about 30 ps after the mean of a router's own registers, so an N input
+that met its router budget by 16 ps missed flat setup by 3.5 ps in the
+first build of release 1.2. The N and S inputs therefore keep 20 ps more
+inside the router. The scan pins of all 16 router chains sit on the
+cluster's west edge, so the chains of the east routers cross about 430 um
+of the top, which took 285 ps in that build. Their router budget includes
+300 ps for it, where it had been the cluster pin's 450 ps alone, and flat
+timing had found ``scan_out[15]`` 28 ps short. Minimum delays are
 0 at every port. Hold on the links rests on the output register's
 clock-to-output delay and on the clock skew between routers, and is checked
 in flat timing at the fast corner.

@@ -39,10 +39,11 @@ reason = "scan flops are swapped in and stitched by the layout flow after the fl
 
 # Port budgets of the partition, derived from the cluster's in the specification (Budgets).
 # Mesh outputs hold 15 ps past the mean edge, for the skew between routers (Clocks).
+# N and S inputs keep 20 ps for flat timing's later reference (Budgets).
 [[timing.port]]
 name = ["n_*", "s_*"]
 modes = ["func"]
-input_ns = [0.0, 0.680]
+input_ns = [0.0, 0.700]
 output_ns = [-0.015, 0.680]
 
 [[timing.port]]
@@ -64,10 +65,16 @@ input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+
+# Scan data crosses the top between the far routers and the cluster's west pins
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = ["*"]

@@ -41,8 +41,10 @@ set outputs {direction == output}
 # minimum of 0, so the two ends together cover that skew.
 
 # North and south links: 650 ps at the cluster pin plus 30 ps for the
-# strip buffer and wire, which leaves 320 ps inside.
-set_input_delay {*}$outside -max 680 [get_ports -filter $inputs {n_* s_*}]
+# strip buffer and wire, which leaves 320 ps inside. Inputs keep 20 ps
+# more, because flat timing counts the cluster's budget from a mean clock
+# about 30 ps later than the router's own.
+set_input_delay {*}$outside -max 700 [get_ports -filter $inputs {n_* s_*}]
 set_input_delay {*}$outside -min 0 [get_ports -filter $inputs {n_* s_*}]
 set_output_delay {*}$outside -max 680 [get_ports -filter $outputs {n_* s_*}]
 set_output_delay {*}$outside -min -15 [get_ports -filter $outputs {n_* s_*}]
@@ -71,8 +73,10 @@ set_output_delay {*}$outside -min 0 [get_ports -filter $outputs cfg_*]
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan
-set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
+# Scan: 450 ps at the cluster's west pins plus 300 ps for the top's route
+# of about 430 um from the far routers
+set_input_delay {*}$outside -max 450 [get_ports scan_en]
+set_input_delay {*}$outside -max 750 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
