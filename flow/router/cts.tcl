@@ -54,7 +54,8 @@ puts "SRAM clock gates taken off the tree: [expr {2 * [llength $sram_gates]}]"
 estimate_parasitics -placement
 set clock_tree_options {}
 run_hook clock_tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_max_diameter $clock_sink_max_diameter {*}$clock_tree_options
 
 # SRAM clock gates on the register tree
 # An SRAM's two gates take the place of a register leaf buffer: they hang on

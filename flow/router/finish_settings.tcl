@@ -5,6 +5,10 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_max_skew 25
+# A leaf cluster of the core input registers, spread 28 um along the south
+# edge and driven from one end, put its far register 50.1 ps after the mean
+# of the port registers, over the 50 ps that the sign-off allows.
+set clock_sink_max_diameter 20
 
 # Repair after the tree, in ps
 set setup_margin 5
