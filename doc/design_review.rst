@@ -428,9 +428,8 @@ register to its pin, in all eight routers.
 Open items
 ==========
 
-None. In the third sign-off run every check behind this table passed at
-both levels, mutants included (router 30 of 30, cluster 28 of 30), and so
-did flat timing in all eight sessions (run records *Release sign-off*,
-*Mutant margin at the cluster* and *Last survivors and the bench's time*).
-The cluster's mutants 26, 31 and 105 rest on equivalence arguments, not on
-finished proofs.
+None. In the release 1.2 sign-off run every check behind these tables
+passed at both levels, mutants included (router 30 of 30, cluster 28 of
+30), and so did flat timing in all eight sessions and the ``sram-duty``
+check (run record *Queue SRAM clock gating*). The cluster's mutants 26, 31
+and 105 rest on equivalence arguments, not on finished proofs.
