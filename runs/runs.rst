@@ -180,6 +180,56 @@ the SRAMs.
      - none
      - pass (181 of 903 windows)
      - 897 (top cells)
+   * - first whole sign-off of the gated router (layouts of 16dda21)
+     - 16dda21
+     - router
+     - sign-off, all groups: SIGNOFF FAIL, clocks (port skew 50.07 ps against 50 ps)
+     - +9.5
+     - 0
+     - +6.1
+     - not kept (the build folder was reused)
+     - pass (36 of 100 windows)
+     - 3,584
+   * - release 1.2 record (``signoff run --record``, layouts of e8a04a5)
+     - e8a04a5
+     - router
+     - sign-off, all groups: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +7.7
+     - 34 gcell edges over the adjusted capacity at global route, all with free tracks; 0 markers after detailed route
+     - pass (36 of 100 windows)
+     - 3,574
+   * - release 1.2 record (same layouts)
+     - e8a04a5
+     - cluster
+     - sign-off, all groups: SIGNOFF PASS
+     - +32.7
+     - 0
+     - +11.8
+     - none
+     - pass (181 of 903 windows)
+     - 861 (top cells)
+   * - release 1.2 sign-off (``make signoff``, clean clone of 381540c, empty build folder)
+     - 381540c
+     - router
+     - sign-off, all groups: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +7.7
+     - 34 gcell edges over the adjusted capacity at global route, all with free tracks; 0 markers after detailed route
+     - pass (36 of 100 windows)
+     - 3,574
+   * - release 1.2 sign-off (same run)
+     - 381540c
+     - cluster
+     - sign-off, all groups: SIGNOFF PASS
+     - +32.7
+     - 0
+     - +11.8
+     - none
+     - pass (181 of 903 windows)
+     - 861 (top cells)
 
 The records below explain the runs that decided something.
 
@@ -197,3 +247,4 @@ The records below explain the runs that decided something.
 * `Release sign-off <12_release_signoff.rst>`_
 * `Mutant margin at the cluster <13_mutant_margin.rst>`_
 * `Last survivors and the bench's time <14_last_survivors.rst>`_
+* `Queue SRAM clock gating <15_sram_clock_gating.rst>`_
