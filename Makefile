@@ -31,7 +31,7 @@ early-cluster: build/cluster/1_synth.v
 	$(SIGNOFF) run signoff/cluster.toml --early build/cluster/1_synth.v --out build/ci/cluster.early
 
 # Continuous integration: every step runs, and the summary line counts them
-CI_STEPS := bench-router bench-cluster model-test ci-flow equiv-router early-router early-cluster
+CI_STEPS := bench-router bench-cluster model-test ci-flow check-pins equiv-router early-router early-cluster
 
 ci:
 	@passed=0; failed=0; \

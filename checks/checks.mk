@@ -21,7 +21,7 @@ SELFTESTS := selftest-equiv selftest-scan-shift selftest-xprop selftest-reset-st
   selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing \
   selftest-flat-timing-hold selftest-flat-timing-clock selftest-flat-timing-case selftest-flat-timing-derate \
   selftest-flat-timing-routers selftest-flat-timing-spef selftest-latency selftest-handoff selftest-clock-figures \
-  selftest-sram-duty selftest-sram-duty-address
+  selftest-sram-duty selftest-sram-duty-address selftest-pins selftest-pin-abutment
 
 .PHONY: checks checks-selftest scan-shift scan-shift-router scan-shift-cluster xprop reset-state slvt-share \
   utilization port-latency flat-timing latency sram-duty $(SELFTESTS)
@@ -306,3 +306,24 @@ selftest-sram-duty-address:
 	$(call expect_failure,$@,$(SRAM_DUTY_DIR)/selftest_address/sram_duty.log,\
 	  $(SRAM_DUTY) --define SRAM_DUTY_SAME_ADDRESS --work $(SRAM_DUTY_DIR)/selftest_address/run \
 	  $(TB_RTL) $(SRAM_DUTY_SOURCES),cycles write and read one address)
+
+# Pin scripts: the cluster's clk moved by two tracks, and one west mesh pin
+# off the height of the east pin that it meets
+PIN_SELFTEST_DIR := $(CHECKS_DIR)/pins
+
+selftest-pins: $(CLUSTER_DIR)/2_floorplan.odb
+	@mkdir -p $(PIN_SELFTEST_DIR)
+	@sed 's/^\(place_pin -pin_name {clk} -layer M4 -location {0.042\) 102.828}/\1 103.26}/' \
+	  flow/cluster/pins.tcl > $(PIN_SELFTEST_DIR)/clk_moved.tcl
+	@! cmp -s flow/cluster/pins.tcl $(PIN_SELFTEST_DIR)/clk_moved.tcl
+	$(call expect_failure,$@,$(PIN_SELFTEST_DIR)/clk_moved.log,\
+	  $(CHECKS_PYTHON) flow/scripts/pin_placement.py --def $(CLUSTER_DIR)/2_floorplan.def \
+	  --check $(PIN_SELFTEST_DIR)/clk_moved.tcl,1 differ$(comma) FAIL)
+
+selftest-pin-abutment:
+	@mkdir -p $(PIN_SELFTEST_DIR)
+	@sed 's/^\(place_pin -pin_name {mesh_w0_rx_credit_tag\[0\]} -layer M4 -location {0.042\) 166.476}/\1 166.908}/' \
+	  flow/cluster/pins.tcl > $(PIN_SELFTEST_DIR)/west_moved.tcl
+	@! cmp -s flow/cluster/pins.tcl $(PIN_SELFTEST_DIR)/west_moved.tcl
+	$(call expect_failure,$@,$(PIN_SELFTEST_DIR)/west_moved.log,\
+	  $(CHECKS_PYTHON) flow/scripts/pin_placement.py --abutment $(PIN_SELFTEST_DIR)/west_moved.tcl,1 faults$(comma) FAIL)

@@ -57,7 +57,7 @@ LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 .PHONY: synth place synth-router floorplan-router global-router place-router \
   cts-router global-route-router route-router final-router views-router gds \
   synth-cluster floorplan-cluster global-cluster place-cluster cts-cluster global-route-cluster \
-  route-cluster final-cluster views-cluster ci-flow check-router check-cluster FORCE
+  route-cluster final-cluster views-cluster ci-flow check-router check-cluster check-pins FORCE
 FORCE:
 
 synth: synth-router synth-cluster
@@ -223,7 +223,7 @@ $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/synth.key
 	  $(SYNTH_RUN) > $(CLUSTER_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(CLUSTER_DIR)/logs/1_synth.log; exit 1)
 	@grep -h "cells" $(CLUSTER_DIR)/synth_results.txt | head -3
 
-$(CLUSTER_DIR)/floorplan.key: $(CLUSTER_DIR)/1_synth.v $(ROUTER_VIEWS) flow/cluster/floorplan.tcl \
+$(CLUSTER_DIR)/floorplan.key: $(CLUSTER_DIR)/1_synth.v $(ROUTER_VIEWS) flow/cluster/floorplan.tcl flow/cluster/pins.tcl \
   flow/cluster/pdn.tcl flow/cluster/settings.tcl flow/common/open.tcl flow/common/scan_swap.tcl $(SDC_FILES) FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) $(CLUSTER_SDC)
 $(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/floorplan.key
@@ -252,6 +252,13 @@ $(CLUSTER_DIR)/place.png: $(CLUSTER_DIR)/3_place.odb flow/common/picture.tcl
 	@$(KIT_ENV) MACRO_LEFS="$(ROUTER_LEF)" PICTURE_DEF=$(CLUSTER_DIR)/3_place.def \
 	  PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(CLUSTER_DIR)/logs/picture.log 2>&1
+
+# Pins held at both levels: every built pin on its committed place, and the
+# cluster's east and west mesh pins by the abutment rule
+check-pins: $(ROUTER_DIR)/2_floorplan.odb $(CLUSTER_DIR)/2_floorplan.odb
+	@python3 flow/scripts/pin_placement.py --def $(ROUTER_DIR)/2_floorplan.def --check flow/router/pins.tcl
+	@python3 flow/scripts/pin_placement.py --def $(CLUSTER_DIR)/2_floorplan.def --check flow/cluster/pins.tcl \
+	  --abutment flow/cluster/pins.tcl
 
 check-cluster: $(CLUSTER_DIR)/3_place.odb
 	@python3 flow/scripts/check_floorplan.py --level cluster --def $(CLUSTER_DIR)/3_place.def \

@@ -15,6 +15,12 @@ sdc = ["flow/sdc/cluster_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/cluster_shift.sdc"]
 
+# The abstract that chip integration was given (release 1.2 pins and
+# outline): every build must give it again (specification, Cluster)
+[[rebuilt]]
+committed = "flow/cluster/zrtr_cluster.lef"
+built = "build/cluster/zrtr_cluster.lef"
+
 # The kit's register file model has other pin names
 [[macro]]
 name = "fakeregfile_128x64"

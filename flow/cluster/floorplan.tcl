@@ -91,20 +91,50 @@ proc ports_matching {block patterns} {
   return $names
 }
 
-# Mesh and core links sit over their router's column or beside its row
-for {set column 0} {$column < 4} {incr column} {
-  set x0 [lindex $column_x $column]
-  set x1 [expr {$x0 + $router_width}]
-  set_io_pin_constraint -region top:$x0-$x1 -pin_names [ports_matching $block "mesh_n${column}_*"]
-  set core_below [expr {$column + 4}]
-  set_io_pin_constraint -region bottom:$x0-$x1 \
-    -pin_names [ports_matching $block [list "mesh_s${column}_*" "core${column}_*" "core${core_below}_*"]]
+# Pins of release 1.2
+# Chip integration was given the pins of release 1.2, so every signal pin is
+# placed where that layout has it, from a script that
+# flow/scripts/pin_placement.py wrote from it. Release 1.2 placed the mesh N
+# pins over their router's column on the top edge, the mesh S and core pins
+# under it on the bottom edge, the APB, clock, reset and scan pins on the left
+# edge, and the east and west mesh pins by the abutment rule below.
+source $flow_dir/cluster/pins.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set placed_pin 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE" && [$bpin getPlacementStatus] ne "UNPLACED"} {
+      set placed_pin 1
+    }
+  }
+  if {!$placed_pin} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "pins not placed by the pin script: [lrange $unplaced 0 9]"
 }
 
 # East and west mesh pins meet the next cluster's pins by abutment. Each east
 # pin takes the height of its router's own east pin, and the west pin that it
-# meets in the neighbour (tx to rx, rx to tx) takes the same height.
-set pin_size [list $mesh_pin_width $mesh_pin_depth]
+# meets in the neighbour (tx to rx, rx to tx) takes the same height. The pin
+# script must agree with this rule.
+proc pin_box {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no pin $name"
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set die_right [expr {round($die_width * $dbu)}]
+set mesh_width [expr {round($mesh_pin_width * $dbu)}]
+set mesh_depth [expr {round($mesh_pin_depth * $dbu)}]
+set rule_faults {}
+set rule_pins 0
 foreach row {0 1} {
   set east_router [$block findInst u_router_r${row}c3]
   set origin_y [lindex [$east_router getOrigin] 1]
@@ -113,16 +143,23 @@ foreach row {0 1} {
     set partner [expr {$direction eq "tx" ? "rx" : "tx"}]
     set router_pin [$router findMTerm "e_${direction}_$signal"]
     set box [lindex [[lindex [$router_pin getMPins] 0] getGeometry] 0]
-    set y [expr {($origin_y + ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
-    place_pin -pin_name $name -layer $pin_layer_horizontal \
-      -location [list $die_width $y] -pin_size $pin_size -force_to_die_boundary
-    place_pin -pin_name "mesh_w${row}_${partner}_$signal" -layer $pin_layer_horizontal \
-      -location [list 0 $y] -pin_size $pin_size -force_to_die_boundary
+    set centre_y [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]
+    set want_y0 [expr {$centre_y - $mesh_depth / 2}]
+    set want_y1 [expr {$centre_y + $mesh_depth / 2}]
+    foreach {pin want_x0 want_x1} [list $name [expr {$die_right - $mesh_width}] $die_right \
+                                      "mesh_w${row}_${partner}_$signal" 0 $mesh_width] {
+      set got [pin_box $block $pin]
+      if {$got ne [list $want_x0 $want_y0 $want_x1 $want_y1]} {
+        lappend rule_faults "$pin at $got, rule $want_x0 $want_y0 $want_x1 $want_y1"
+      }
+      incr rule_pins
+    }
   }
 }
-set_io_pin_constraint -region left:* -pin_names [ports_matching $block {apb_* clk rst_n scan_*}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_avoidance
+if {[llength $rule_faults] > 0} {
+  error "pin script and abutment rule differ at [llength $rule_faults] pins: [lrange $rule_faults 0 4]"
+}
+puts "Abutment rule: $rule_pins east and west mesh pins where the rule puts them"
 
 # Power grid
 source $flow_dir/cluster/pdn.tcl

@@ -18,7 +18,6 @@ set tap_distance 25
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set pin_corner_avoidance 2.0
 set mesh_pin_width 0.084
 set mesh_pin_depth 0.024
 set pins_north {mesh_n*}

@@ -257,7 +257,8 @@ if {$gates_placed != 2 * [llength $srams]} {
 # Pins of release 1.1
 # The cluster and chip integration were given the pins of release 1.1, so
 # every signal pin is placed where that layout has it, from a script that
-# flow/scripts/pin_placement.py wrote from it. Release 1.1 placed them with
+# flow/scripts/pin_placement.py wrote from the release 1.2 layout, which holds
+# the same pins. Release 1.1 placed them with
 # place_pins by side (N pins on the top edge, S and core on the bottom, E on
 # the right, W, clock, reset, configuration and scan on the left), off the
 # edges in front of SRAMs, the channel between the S and core SRAMs and the
