@@ -66,7 +66,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    layout.write(arguments.out)
+    # Dates written as zero, so that the same database always streams to the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(arguments.out, save)
     print(f"Wrote {arguments.out}: top cell {top.name}, {layout.cells()} cells")
     return 0
 
