@@ -85,7 +85,7 @@ $(ROUTER_DIR)/1_synth.v: $(ROUTER_DIR)/synth.key
 	  $(SYNTH_RUN) > $(ROUTER_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(ROUTER_DIR)/logs/1_synth.log; exit 1)
 	@grep -h "cells" $(ROUTER_DIR)/synth_results.txt | head -3
 
-$(ROUTER_DIR)/floorplan.key: $(ROUTER_DIR)/1_synth.v flow/router/floorplan.tcl flow/router/pins.tcl flow/router/pdn.tcl \
+$(ROUTER_DIR)/floorplan.key: $(ROUTER_DIR)/1_synth.v flow/router/floorplan.tcl flow/router/pins.tcl flow/common/pin_script.tcl flow/router/pdn.tcl \
   flow/router/settings.tcl flow/common/open.tcl flow/common/scan_swap.tcl $(SDC_FILES) FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC)
 $(ROUTER_DIR)/2_floorplan.odb: $(ROUTER_DIR)/floorplan.key
@@ -223,7 +223,7 @@ $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/synth.key
 	  $(SYNTH_RUN) > $(CLUSTER_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(CLUSTER_DIR)/logs/1_synth.log; exit 1)
 	@grep -h "cells" $(CLUSTER_DIR)/synth_results.txt | head -3
 
-$(CLUSTER_DIR)/floorplan.key: $(CLUSTER_DIR)/1_synth.v $(ROUTER_VIEWS) flow/cluster/floorplan.tcl flow/cluster/pins.tcl \
+$(CLUSTER_DIR)/floorplan.key: $(CLUSTER_DIR)/1_synth.v $(ROUTER_VIEWS) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/common/pin_script.tcl \
   flow/cluster/pdn.tcl flow/cluster/settings.tcl flow/common/open.tcl flow/common/scan_swap.tcl $(SDC_FILES) FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) $(CLUSTER_SDC)
 $(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/floorplan.key

@@ -98,25 +98,8 @@ proc ports_matching {block patterns} {
 # pins over their router's column on the top edge, the mesh S and core pins
 # under it on the bottom edge, the APB, clock, reset and scan pins on the left
 # edge, and the east and west mesh pins by the abutment rule below.
-source $flow_dir/cluster/pins.tcl
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set placed_pin 0
-  foreach bpin [$bterm getBPins] {
-    if {[$bpin getPlacementStatus] ne "NONE" && [$bpin getPlacementStatus] ne "UNPLACED"} {
-      set placed_pin 1
-    }
-  }
-  if {!$placed_pin} {
-    lappend unplaced [$bterm getName]
-  }
-}
-if {[llength $unplaced] > 0} {
-  error "pins not placed by the pin script: [lrange $unplaced 0 9]"
-}
+source $flow_dir/common/pin_script.tcl
+place_pins_from_script $block $flow_dir/cluster/pins.tcl
 
 # East and west mesh pins meet the next cluster's pins by abutment. Each east
 # pin takes the height of its router's own east pin, and the west pin that it

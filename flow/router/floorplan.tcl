@@ -263,25 +263,8 @@ if {$gates_placed != 2 * [llength $srams]} {
 # the right, W, clock, reset, configuration and scan on the left), off the
 # edges in front of SRAMs, the channel between the S and core SRAMs and the
 # east strip beside the core SRAM.
-source $flow_dir/router/pins.tcl
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set placed_pin 0
-  foreach bpin [$bterm getBPins] {
-    if {[$bpin getPlacementStatus] ne "NONE" && [$bpin getPlacementStatus] ne "UNPLACED"} {
-      set placed_pin 1
-    }
-  }
-  if {!$placed_pin} {
-    lappend unplaced [$bterm getName]
-  }
-}
-if {[llength $unplaced] > 0} {
-  error "pins not placed by the pin script: [lrange $unplaced 0 9]"
-}
+source $flow_dir/common/pin_script.tcl
+place_pins_from_script $block $flow_dir/router/pins.tcl
 
 # Power grid
 source $flow_dir/router/pdn.tcl
