@@ -248,8 +248,11 @@ model through two traffic plans (seeds 10 and 13), each a fixed
 configuration and stimulus, and writes them, with the expected output of
 every cluster port in every cycle, into ``tb/vectors`` (files ``trace_*``
 and ``trace2_*``). Each plan ends with the reads that it checks: the drop
-count and errors of every router, the cluster's status, and every credit
-counter written above 64. The testbench run ``test=trace`` replays the
+count and errors of every router and the cluster's status. The first plan
+also reads every credit counter written above 64. The second reads all 640
+credit counters (8 routers, 5 outputs, 16 tags) against the model's values,
+so that a counter left set by the core reset or written through a wrong
+decode shows up too. The testbench run ``test=trace`` replays the
 first plan, resets the core, replays the second, and stops at the first
 output that differs. The second seed was chosen by which sign-off mutants
 the trace caught with it (run record *Last survivors and the bench's

@@ -11,7 +11,7 @@ FILES = ("_config.hex", "_stimulus.hex", "_expected.hex")
 @pytest.fixture(scope="module", params=trace.PLANS, ids=[prefix for prefix, _ in trace.PLANS])
 def plan(request):
     prefix, seed = request.param
-    return prefix, seed, trace.run(seed)
+    return prefix, seed, trace.run(seed, every_counter=prefix == trace.EVERY_COUNTER_PLAN)
 
 
 @pytest.fixture(scope="module")
@@ -46,3 +46,15 @@ def test_wrong_trace_differs_in_one_flit(result, tmp_path):
     right = (tmp_path / "right.hex").read_text().splitlines()[1:]
     wrong = (tmp_path / "wrong.hex").read_text().splitlines()[1:]
     assert len(right) == len(wrong) and len(set(right) ^ set(wrong)) == 2
+
+
+def test_credit_counters_read_back(plan):
+    prefix, _, result = plan
+    checks = dict(result["checks"])
+    routers = result["cluster"].routers
+    counters = [(r, o, tag) for r in range(len(routers)) for o in range(trace.PORTS) for tag in range(trace.NUM_TAGS)]
+    read = [(r, o, tag) for r, o, tag in counters if trace.credit_address(r, o, tag) in checks]
+    for r, o, tag in read:
+        assert checks[trace.credit_address(r, o, tag)] == routers[r].credit[o][tag], (r, o, tag)
+    if prefix == trace.EVERY_COUNTER_PLAN:
+        assert len(read) == len(counters)

@@ -115,6 +115,12 @@ EDGE_CREDIT_HIGH = {("mesh_n0", 10): 90}
 EDGE_CREDIT_LOW = {("mesh_e0", 15): 2}
 HIGH_COUNTER = 64
 
+# The second plan reads back every credit counter of every router, also the
+# ones it never wrote, which the core reset before it must have left at 0.
+# The first plan reads only those above HIGH_COUNTER. The 640 reads take
+# 16 us of simulated time, and in both plans they would put the bench's
+# runs well over their 40 s in all.
+EVERY_COUNTER_PLAN = "trace2"
 
 
 def directed_trees(rng, route, entries):
@@ -240,6 +246,10 @@ def counter_value(route, edge_credit, r, o, tag):
     return route[(neighbour(r, o)[0], tag)][2]
 
 
+def credit_address(r, o, tag):
+    return 0x1000 * (r + 1) + 0x400 + 0x80 * o + 4 * tag
+
+
 def apb_writes(route, edge_credit):
     writes = []
     for (r, tag), (p, mask, depth) in sorted(route.items()):
@@ -249,7 +259,7 @@ def apb_writes(route, edge_credit):
             if not mask >> o & 1:
                 continue
             value = counter_value(route, edge_credit, r, o, tag)
-            writes.append((0x1000 * (r + 1) + 0x400 + 0x80 * o + 4 * tag, value))
+            writes.append((credit_address(r, o, tag), value))
     writes.append((0x0000, 1))
     return writes
 
@@ -320,7 +330,7 @@ def full_drop_follows(cluster, name, flit, rx, credit):
     return trial.routers[r].drop_count == before + 1
 
 
-def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=30000):
+def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=30000, every_counter=False):
     rng = random.Random(seed)
     route, entries, missing = choose_plan(rng)
     edge_credit = {}
@@ -431,11 +441,12 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
         expected.append(cluster.edge_outputs())
         cluster.step_edges({}, {})
 
-    checks = []
-    for (r, tag), (p, mask, depth) in sorted(route.items()):
-        for o in range(PORTS):
-            if mask >> o & 1 and counter_value(route, edge_credit, r, o, tag) > HIGH_COUNTER:
-                checks.append((0x1000 * (r + 1) + 0x400 + 0x80 * o + 4 * tag, cluster.routers[r].credit[o][tag]))
+    if every_counter:
+        counters = [(r, o, tag) for r in range(NUM_ROUTERS) for o in range(PORTS) for tag in range(NUM_TAGS)]
+    else:
+        counters = [(r, o, tag) for (r, tag), (p, mask, depth) in sorted(route.items()) for o in range(PORTS)
+                    if mask >> o & 1 and counter_value(route, edge_credit, r, o, tag) > HIGH_COUNTER]
+    checks = [(credit_address(r, o, tag), cluster.routers[r].credit[o][tag]) for r, o, tag in counters]
     for r, router in enumerate(cluster.routers):
         checks.append((0x1000 * (r + 1) + 0x804, router.drop_count << 16 | router.errors))
     checks.append((0x0004, 0x00000001 | sum(1 << (8 + r) for r, router in enumerate(cluster.routers)
@@ -532,7 +543,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     plans = PLANS if not args.seed else tuple(zip((p for p, _ in PLANS), args.seed))
     for index, (prefix, seed) in enumerate(plans):
-        result = run(seed)
+        result = run(seed, every_counter=prefix == EVERY_COUNTER_PLAN)
         write_files(result, args.out, seed, prefix)
         if args.wrong is not None and index == 0:
             args.wrong.mkdir(parents=True, exist_ok=True)

@@ -1,7 +1,7 @@
 // Trace run, included in zrtr_tb: the reference model's stimulus and expected pins, cycle by cycle, for
 // two traffic plans (files trace_* and trace2_*), with a core reset between them
 
-  localparam int TRACE_CONFIG_SIZE = 1024;
+  localparam int TRACE_CONFIG_SIZE = 2048;
   localparam int TRACE_SIZE = 65536;
   localparam int TRACE_SEARCH_LENGTH = 120;
 
@@ -28,6 +28,15 @@
   function automatic string trace_pins(logic valid, logic [37:0] data, logic credit_valid, logic [4:0] credit_tag);
     return $sformatf("flit %b tag %0d control %b payload %08h, credit %b tag %0d", valid, data[36:32], data[37],
                      data[31:0], credit_valid, credit_tag);
+  endfunction
+
+  function automatic string trace_register(logic [15:0] address, string prefix);
+    int router = int'(address[15:12]) - 1;
+    if (router >= 0 && router < ROUTERS && address[11:0] >= OFFSET_CREDIT && address[11:0] < 12'h680) begin
+      return $sformatf("CREDIT[%s][%0d] of router %0d after %s", port_name(int'(address[9:7])),
+                       int'(address[6:2]), router, prefix);
+    end
+    return {"register after ", prefix};
   endfunction
 
   // +trace_expected replaces the first plan's expected pins
@@ -141,10 +150,11 @@
                      trace_expected[expected_index][79:64]));
     end
 
-    // Drop counts and status after the trace
+    // Credit counters, drop counts and status after the trace
     for (int index = 0; index < TRACE_CONFIG_SIZE; index++) begin
       if (trace_config[index][51:48] == TRACE_CHECK) begin
-        check_register(trace_config[index][47:32], trace_config[index][31:0], {"register after ", prefix});
+        check_register(trace_config[index][47:32], trace_config[index][31:0],
+                       trace_register(trace_config[index][47:32], prefix));
       end
     end
   endtask
