@@ -461,6 +461,8 @@ module zrtr_tb;
   // Idle cycles of measured outputs, reported with the backlog behind them
   logic [NUM_LINKS-1:0] idle_watch;
   int                   idle_reports;
+  real                  rate_window_start_ns;
+  real                  rate_window_end_ns;
 
   function automatic void report_idle(int link);
     string backlog = "";
@@ -1406,8 +1408,10 @@ module zrtr_tb;
     for (int link = 0; link < link_count; link++) start_count[link] = sink_arrivals[link];
     idle_watch = outputs;
     idle_reports = 6;
+    rate_window_start_ns = $realtime;
     wait_cycles(window);
     idle_watch = '0;
+    rate_window_end_ns = $realtime;
     minimum = 2.0;
     for (int link = 0; link < link_count; link++) begin
       if (outputs[link]) begin
@@ -1451,6 +1455,8 @@ module zrtr_tb;
     end
     measure_rates(contended, 200, 1000, "workload", minimum);
     $display("FIGURE contended_output_rate %0.3f", minimum);
+    $display("FIGURE rate_window_start_ns %0.1f", rate_window_start_ns);
+    $display("FIGURE rate_window_end_ns %0.1f", rate_window_end_ns);
     drain(1000);
     check_quiet(8'h00, 8);
   endtask
