@@ -65,6 +65,26 @@ def cell_box(layout, column, row, columns, rows, die):
     return db.Region(box.to_itype(layout.dbu))
 
 
+# Via area of the whole layout in each grid window, by layer, kept across
+# window layouts and runs, since every window layout looks up the same windows
+TOTALS = {}
+LAYOUTS = {}
+
+
+def full_via_area(full_layout, via_indexes, column, row, grid, die):
+    if (column, row) not in TOTALS:
+        columns, rows = grid
+        box = cell_box(full_layout, column, row, columns, rows, die)
+        top = full_layout.top_cell()
+        areas = {}
+        for key, index in via_indexes.items():
+            full = db.Region(top.begin_shapes_rec_overlapping(index, box.bbox()))
+            full.merge()
+            areas[key] = (full & box).area()
+        TOTALS[(column, row)] = areas
+    return TOTALS[(column, row)]
+
+
 def best_cell(path, full_layout, via_indexes, grid, die):
     """The grid window whose vias the window layout holds most fully, near its centre."""
     x, y, _ = window_centre(path)
@@ -74,16 +94,14 @@ def best_cell(path, full_layout, via_indexes, grid, die):
     layout = db.Layout()
     layout.read(path)
     regions = layer_regions(layout)
-    top = full_layout.top_cell()
     scores = []
     for column in range(max(0, guess_column - 1), min(columns, guess_column + 2)):
         for row in range(max(0, guess_row - 1), min(rows, guess_row + 2)):
             box = cell_box(full_layout, column, row, columns, rows, die)
             held = total = 0
-            for key, index in via_indexes.items():
-                full = db.Region(top.begin_shapes_rec_overlapping(index, box.bbox()))
-                full.merge()
-                total += (full & box).area()
+            areas = full_via_area(full_layout, via_indexes, column, row, grid, die)
+            for key in via_indexes:
+                total += areas[key]
                 if key in regions:
                     held += (regions[key] & box).area()
             if total:
@@ -98,8 +116,10 @@ def run_windows(folder, gds):
     paths = glob.glob(os.path.join(folder, "drc", "window*.gds"))
     if not paths:
         raise SystemExit(f"drc-windows FAIL: no window layouts in {folder}/drc")
-    full_layout = db.Layout()
-    full_layout.read(gds)
+    if gds not in LAYOUTS:
+        LAYOUTS[gds] = db.Layout()
+        LAYOUTS[gds].read(gds)
+    full_layout = LAYOUTS[gds]
     top = full_layout.top_cell()
     die = top.dbbox_per_layer(full_layout.layer(*BOUNDARY_LAYER))
     if die.empty():
