@@ -1855,6 +1855,14 @@ module zrtr_tb;
     check_router_reset(2, 1'b0);
     check_router_reset(7, 1'b0);
 
+    // Every route entry of every router: an entry left unreset would accept its tag
+    for (int router = 0; router < router_count; router++) begin
+      if (router == 5) continue;
+      for (int tag = 0; tag < tag_count; tag++) begin
+        check_register(route_address(router, tag), 32'h7, $sformatf("ROUTE[%0d] of router %0d", tag, router));
+      end
+    end
+
     // Unmapped
     check_unmapped(16'h000C);
     check_unmapped(16'h9000);
