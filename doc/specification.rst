@@ -781,6 +781,16 @@ the router-to-router links.
    * - west
      - ``mesh_w0``, ``mesh_w1``, APB, clocks, resets, scan
 
+Release 1.2 placed these pins with the pin placer, and release 1.3 holds
+them there. The cluster's floorplan places every signal pin from a
+pin-placement script that ``flow/scripts/pin_placement.py`` wrote from the
+release 1.2 layout, and stops if an east or west mesh pin is off the
+abutment rule (each east pin at the height of its router's own east pin,
+and the west pin that it meets in the neighbour at the same height). The
+cluster's abstract is committed, and the sign-off compares each build's
+abstract with it, as for the router. A netlist change therefore no longer
+moves a cluster pin.
+
 The top row's core ports reach the south edge over the bottom row, on M7
 above the bottom routers, driven from buffers in the south strip. That wire
 costs slack and no cycle, so the core latency stays the same in both rows
@@ -1194,6 +1204,16 @@ router at that figure and draws 167 mW, 1.9 W/mm\ :sup:`2` on average
 release 1.1 figures and are unchanged, so they hold more margin now. A
 workload that kept every input of every router busy would clock all ten
 SRAM ports, and the grids are sized for that case.
+
+The 20.6 mW is averaged over the whole 8,710 ns workload run, and the
+release goal of at most 36 mW is judged on that figure. Most of the run is
+configuration and draining. Over the run's 1,000-cycle rate window alone
+(6,729.5 to 7,729.5 ns), where the three busy inputs write and read in every
+cycle and the other two in none, the router draws 38.0 mW, 16.7 mW of it in
+the three busy SRAMs (5.58 mW each) and 0.26 mW in the two idle ones. That
+figure is an estimate from an analysis-only configuration
+(``signoff/router_window.toml``) on the typical-only SRAM view (run record
+*Cluster pins held, DRC windows and fresh mutant draws*).
 
 The static IR-drop limit is 2% per rail. The two levels' drops add, so it is
 shared as 0.4% inside a router and 1.6% in the top. At the typical 0.7 V that is
