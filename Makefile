@@ -47,7 +47,7 @@ ci:
 signoff-router: gds
 	$(SIGNOFF) run signoff/router.toml
 
-signoff-cluster: gds
+signoff-cluster: gds views-cluster
 	$(SIGNOFF) run signoff/cluster.toml
 
 # Every part runs even when an earlier one fails, and the last line counts
