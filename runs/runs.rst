@@ -248,3 +248,4 @@ The records below explain the runs that decided something.
 * `Mutant margin at the cluster <13_mutant_margin.rst>`_
 * `Last survivors and the bench's time <14_last_survivors.rst>`_
 * `Queue SRAM clock gating <15_sram_clock_gating.rst>`_
+* `Cluster pins held, DRC windows and fresh mutant draws <16_handoff_release.rst>`_
