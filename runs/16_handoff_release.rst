@@ -290,7 +290,7 @@ Sign-off run
 ------------
 
 ``make signoff`` in a clean clone of 4deede5 (empty build folder, 10:39
-to 12:10 UTC) gave SIGNOFF FAIL at both levels and ``2 of 5 parts
+to 11:54 UTC) gave SIGNOFF FAIL at both levels and ``2 of 5 parts
 failed``; the project's checks (11 of 11), the hand-off views with their
 read-back and the clock figures passed. Every design check passed at both
 levels. The failures are bookkeeping of this release's own changes:
