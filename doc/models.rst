@@ -244,19 +244,45 @@ order), and ``test_trace.py`` checks that the committed testbench vectors
 are what the generator writes.
 
 ``make traces`` runs ``model/trace.py``, which drives the whole cluster
-model through two traffic plans (seeds 10 and 13), each a fixed
+model through three traffic plans (seeds 10, 13 and 23), each a fixed
 configuration and stimulus, and writes them, with the expected output of
-every cluster port in every cycle, into ``tb/vectors`` (files ``trace_*``
-and ``trace2_*``). Each plan ends with the reads that it checks: the drop
-count and errors of every router and the cluster's status. The first plan
-also reads every credit counter written above 64. The second reads all 640
-credit counters (8 routers, 5 outputs, 16 tags) against the model's values,
-so that a counter left set by the core reset or written through a wrong
-decode shows up too. The testbench run ``test=trace`` replays the
-first plan, resets the core, replays the second, and stops at the first
-output that differs. The second seed was chosen by which sign-off mutants
-the trace caught with it (run record *Last survivors and the bench's
-time*).
+every cluster port in every cycle, into ``tb/vectors`` (files ``trace_*``,
+``trace2_*`` and ``trace3_*``). Each plan ends with the reads that it
+checks: the drop count and errors of every router and the cluster's status.
+The first plan also reads every credit counter written above 64. The second
+reads all 640 credit counters (8 routers, 5 outputs, 16 tags) against the
+model's values, so that a counter left set by the core reset or written
+through a wrong decode shows up too. The testbench run ``test=trace``
+replays the first plan, resets the core, replays the second, resets it
+again, replays the third, and stops at the first output that differs.
+
+The first two plans are random trees. The third is built for the allocator.
+Every input of every router takes two tags, and each tag is taken at five
+routers, once at each input port, so that every pair of input port and tag
+occurs at exactly one router. An inner input takes its tags from the
+neighbour behind it, which takes them at another input. Each of these tags
+is copied to all five outputs, its own port included, and a copy into a
+router that takes the tag at another input is refused there as a tag drop.
+Every output is therefore contended whenever two inputs hold flits, and a
+head goes out over several cycles as outputs and credits free up. With
+fewer than five inputs busy no permutation covers the contended outputs, so
+the wavefront decides some 250 times at every router. When an input is
+matched to one output with another as its extra, it often holds a second
+tag that still owes the extra but not the matched output, and that tag must
+keep requesting the extra. The core input of every router also takes the
+router's six remaining tags, which send a few flits each to the router's
+edge outputs, so that its pick chooses among up to eight tags. The edge counters of this plan
+are not written. The receivers return their credits at the start, one a
+cycle on each link. Among valid placements, the generator prefers those
+that give an input tags the first two plans do not give it.
+
+The seeds of the second and third plans were chosen by which mutants the
+trace caught with them: the second among seeds 11 to 14 on the sign-off's
+own draws (run record *Last survivors and the bench's time*), the third
+among seeds 20 to 24 on the allocator survivors of the fresh draws with
+seeds 401 and 402 (run record *Cluster pins held, DRC windows and fresh
+mutant draws*). Those draws therefore no longer measure the trace run, and
+the run record gives the catch of a later, unused seed.
 
 The option ``--allocator-variant`` swaps one rule for the whole suite, so that
 we can see the tests catch a broken allocator. The results below are from

@@ -11,7 +11,7 @@ FILES = ("_config.hex", "_stimulus.hex", "_expected.hex")
 @pytest.fixture(scope="module", params=trace.PLANS, ids=[prefix for prefix, _ in trace.PLANS])
 def plan(request):
     prefix, seed = request.param
-    return prefix, seed, trace.run(seed, every_counter=prefix == trace.EVERY_COUNTER_PLAN)
+    return prefix, seed, trace.run_plan(prefix, seed)
 
 
 @pytest.fixture(scope="module")
@@ -58,3 +58,10 @@ def test_credit_counters_read_back(plan):
         assert checks[trace.credit_address(r, o, tag)] == routers[r].credit[o][tag], (r, o, tag)
     if prefix == trace.EVERY_COUNTER_PLAN:
         assert len(read) == len(counters)
+
+
+def test_slot_plan_gives_every_input_two_broadcast_tags(plan):
+    prefix, _, result = plan
+    if prefix != trace.SLOT_PLAN:
+        pytest.skip("random trees")
+    assert trace.slot_shortfalls(result["route"]) == []

@@ -2,6 +2,7 @@
 
 import argparse
 import copy
+import itertools
 import random
 import sys
 from collections import deque
@@ -11,12 +12,13 @@ from .cluster import COLUMNS, NUM_ROUTERS, Cluster, edge_name, neighbour
 from .router import CORE, EAST, NORTH, NUM_TAGS, PORT_NAMES, PORTS, SOUTH, WEST, Flit
 
 COMMAND = "make traces"
-# Two traffic plans, played one after the other with a core reset between
-# them, under these file prefixes. Each plan reaches other corners of the
-# match search, since the random trees differ; the second seed was chosen
+# Three traffic plans, played one after the other with a core reset between
+# them, under these file prefixes. The first two are random trees, and each
+# reaches other corners of the match search; the second seed was chosen
 # among four candidates (11 to 14) by which mutants of the sign-off's draws
-# the trace run caught with it.
-PLANS = (("trace", 10), ("trace2", 13))
+# the trace run caught with it. The third is the slot plan (SLOT_PLAN), and
+# its seed was chosen among five (20 to 24) in the same way.
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering
@@ -122,6 +124,26 @@ HIGH_COUNTER = 64
 # runs well over their 40 s in all.
 EVERY_COUNTER_PLAN = "trace2"
 
+# The third plan places every tag at five routers, one for each input port,
+# two tags at every input, and copies each of them to all five outputs. Its
+# trees send up to REFUSED_TREE_FLITS each, since every tree has refused
+# copies, and the tags that the core inputs take besides send a few flits.
+SLOT_PLAN = "trace3"
+SLOTS_PER_INPUT = 2
+SLOT_FLITS = 100
+LIGHT_FLITS = 6
+
+
+def run_plan(prefix, seed):
+    if prefix == SLOT_PLAN:
+        known = set()
+        for other, other_seed in PLANS:
+            if other != SLOT_PLAN:
+                route = choose_plan(random.Random(other_seed))[0]
+                known.update((r, p, tag) for (r, tag), (p, _, _) in route.items())
+        return run(seed, flits_per_tag=SLOT_FLITS, slots=True, known=frozenset(known))
+    return run(seed, every_counter=prefix == EVERY_COUNTER_PLAN)
+
 
 def directed_trees(rng, route, entries):
     for tag, path in DIRECTED:
@@ -215,6 +237,133 @@ def build_plan(rng, trees_per_tag=3, levels=4, exclusive=0.8):
     return route, entries
 
 
+def feeder(r, p):
+    """Router and output that drive input p of router r, or None at an edge."""
+    if edge_name(r, p) is not None:
+        return None
+    return neighbour(r, p)
+
+
+def slot_placements():
+    """Ways to place one tag at five routers, one for each input port, where
+    an inner input is fed by a neighbour that takes the tag at another
+    input, and following the feeders always ends at an edge."""
+    placements = []
+    for routers in itertools.permutations(range(NUM_ROUTERS), PORTS):
+        port_at = {r: p for p, r in enumerate(routers)}
+        fed = True
+        for p, r in enumerate(routers):
+            up = feeder(r, p)
+            if up is not None and port_at.get(up[0], up[1]) == up[1]:
+                fed = False
+        for p, r in enumerate(routers):
+            seen = set()
+            while fed and feeder(r, p) is not None:
+                fed = r not in seen
+                seen.add(r)
+                r = feeder(r, p)[0]
+                p = port_at[r]
+        if fed:
+            placements.append(routers)
+    return placements
+
+
+def place_slots(rng, placements, known=frozenset(), per_input=SLOTS_PER_INPUT):
+    """One placement for each tag, so that every input of every router takes
+    exactly per_input tags. Placements that give an input a tag it has in
+    none of the known (router, input, tag) are tried first. Returns the
+    placements in tag order."""
+    inputs = [(r, p) for r in range(NUM_ROUTERS) for p in range(PORTS)]
+    taken = {key: 0 for key in inputs}
+    chosen = []
+
+    def unseen(routers):
+        return sum((r, p, len(chosen)) not in known for p, r in enumerate(routers))
+
+    # fitting holds the placements, each with its inputs as bits, that fit
+    # the inputs still open
+    def search(fitting):
+        if len(chosen) == NUM_TAGS:
+            return True
+        options = {key: 0 for key in inputs}
+        for routers, _ in fitting:
+            for p, r in enumerate(routers):
+                options[(r, p)] += 1
+        open_inputs = [key for key in inputs if taken[key] < per_input]
+        key = min(open_inputs, key=lambda k: (options[k], rng.random()))
+        candidates = [routers for routers, _ in fitting if routers[key[1]] == key[0]]
+        rng.shuffle(candidates)
+        candidates.sort(key=unseen, reverse=True)
+        for routers in candidates[:6]:
+            closed = 0
+            for p, r in enumerate(routers):
+                taken[(r, p)] += 1
+                if taken[(r, p)] == per_input:
+                    closed |= 1 << (PORTS * r + p)
+            chosen.append(routers)
+            if search([(other, mask) for other, mask in fitting if not mask & closed]):
+                return True
+            chosen.pop()
+            for p, r in enumerate(routers):
+                taken[(r, p)] -= 1
+        return False
+
+    start = [(routers, sum(1 << (PORTS * r + p) for p, r in enumerate(routers))) for routers in placements]
+    assert search(start), "no placement of the slots"
+    return chosen
+
+
+def slot_plan(rng, known=frozenset()):
+    """Every input of every router takes two tags, and every tag is taken
+    at one router on each of the five input ports. Each of these tags goes
+    to all five outputs, its own port included, so that every output is
+    contended whenever two inputs hold flits, and copies into a router that
+    takes the tag at another input are refused there. The core input also
+    takes every tag that its router has left, for the router's edge
+    outputs."""
+    route = {}
+    entries = []
+    for tag, routers in enumerate(place_slots(rng, slot_placements(), known)):
+        for p, r in enumerate(routers):
+            route[(r, tag)] = (p, (1 << PORTS) - 1, rng.choice(DEPTHS))
+            if feeder(r, p) is None:
+                entries.append((edge_name(r, p), tag, None))
+    light = set()
+    for r in range(NUM_ROUTERS):
+        edges = sum(1 << o for o in edge_ports(r))
+        for tag in range(NUM_TAGS):
+            if (r, tag) not in route:
+                route[(r, tag)] = (CORE, edges, rng.choice(DEPTHS))
+                entries.append((edge_name(r, CORE), tag, None))
+                light.add((edge_name(r, CORE), tag))
+    return route, entries, plan_shortfalls(route), light
+
+
+def slot_shortfalls(route):
+    """Where a slot plan breaks its rules: an input without exactly two tags
+    for all five outputs, a tag not taken once at each input port, or an
+    inner input whose tag the neighbour does not send to it."""
+    missing = []
+    every = (1 << PORTS) - 1
+    for r in range(NUM_ROUTERS):
+        for p in range(PORTS):
+            count = sum(1 for (q, t), (i, mask, _) in route.items() if q == r and i == p and mask == every)
+            if count != SLOTS_PER_INPUT:
+                missing.append(f"{router_name(r)} input {PORT_NAMES[p]}: {count} tags for every output")
+    for tag in range(NUM_TAGS):
+        for p in range(PORTS):
+            places = [r for (r, t), (i, mask, _) in route.items() if t == tag and i == p and mask == every]
+            if len(places) != 1:
+                missing.append(f"tag {tag} at input {PORT_NAMES[p]} of {len(places)} routers")
+    for (r, tag), (p, mask, _) in route.items():
+        up = feeder(r, p)
+        if mask == every and up is not None and (up[0], tag) not in route:
+            missing.append(f"{router_name(r)} input {PORT_NAMES[p]}: tag {tag} not sent")
+        elif mask == every and up is not None and not route[(up[0], tag)][1] >> up[1] & 1:
+            missing.append(f"{router_name(r)} input {PORT_NAMES[p]}: tag {tag} not sent")
+    return missing
+
+
 def choose_plan(rng, tries=400):
     """The first plan without shortfalls, else the one with the fewest."""
     best = None
@@ -250,13 +399,13 @@ def credit_address(r, o, tag):
     return 0x1000 * (r + 1) + 0x400 + 0x80 * o + 4 * tag
 
 
-def apb_writes(route, edge_credit):
+def apb_writes(route, edge_credit, edges=True):
     writes = []
     for (r, tag), (p, mask, depth) in sorted(route.items()):
         writes.append((0x1000 * (r + 1) + 4 * tag, depth << 16 | mask << 8 | p))
     for (r, tag), (p, mask, depth) in sorted(route.items()):
         for o in range(PORTS):
-            if not mask >> o & 1:
+            if not mask >> o & 1 or (not edges and edge_name(r, o) is not None):
                 continue
             value = counter_value(route, edge_credit, r, o, tag)
             writes.append((credit_address(r, o, tag), value))
@@ -330,9 +479,10 @@ def full_drop_follows(cluster, name, flit, rx, credit):
     return trial.routers[r].drop_count == before + 1
 
 
-def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=30000, every_counter=False):
+def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=30000, every_counter=False,
+        slots=False, known=frozenset()):
     rng = random.Random(seed)
-    route, entries, missing = choose_plan(rng)
+    route, entries, missing, light = slot_plan(rng, known) if slots else (*choose_plan(rng), set())
     edge_credit = {}
     for (r, tag), (p, mask, depth) in route.items():
         for o in range(PORTS):
@@ -350,8 +500,18 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
     neighbours = {name: Neighbour(rng, name) for name in LINKS}
     for (r, tag), (p, mask, depth) in sorted(route.items()):
         for o in range(PORTS):
-            if mask >> o & 1:
+            if mask >> o & 1 and not (slots and edge_name(r, o) is not None):
                 assert cluster.set_credit(r, o, tag, counter_value(route, edge_credit, r, o, tag))
+
+    # The slot plan leaves its edge counters at 0 and has the receivers
+    # return their credits at the start, one a cycle on each link.
+    if slots:
+        for name in LINKS:
+            r, o = cluster.edges[name]
+            owed = {tag: edge_credit[(name, tag)] for tag in range(NUM_TAGS)
+                    if (r, tag) in route and route[(r, tag)][1] >> o & 1}
+            for k in range(max(owed.values(), default=0)):
+                neighbours[name].returns.extend((0, tag) for tag, value in owed.items() if k < value)
     for name, tag, paired in entries:
         r, p = cluster.edges[name]
         depth = route[(r, tag)][2]
@@ -360,6 +520,8 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
         neighbours[name].budget[tag] = 0 if paired is not None else flits_per_tag + rng.randrange(flits_per_tag)
         if tag in refusing_tags:
             neighbours[name].budget[tag] = min(neighbours[name].budget[tag], REFUSED_TREE_FLITS)
+        if (name, tag) in light:
+            neighbours[name].budget[tag] = LIGHT_FLITS + rng.randrange(LIGHT_FLITS)
 
     # the two multicast tags of each router's pair are sent in bursts, both in the same cycles
     bursts = {}
@@ -443,6 +605,8 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
 
     if every_counter:
         counters = [(r, o, tag) for r in range(NUM_ROUTERS) for o in range(PORTS) for tag in range(NUM_TAGS)]
+    elif slots:
+        counters = []
     else:
         counters = [(r, o, tag) for (r, tag), (p, mask, depth) in sorted(route.items()) for o in range(PORTS)
                     if mask >> o & 1 and counter_value(route, edge_credit, r, o, tag) > HIGH_COUNTER]
@@ -453,7 +617,7 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
                                             if router.errors)))
     return {
         "route": route, "entries": entries, "cluster": cluster,
-        "writes": apb_writes(route, edge_credit), "checks": checks,
+        "writes": apb_writes(route, edge_credit, edges=not slots), "checks": checks,
         "stimulus": stimulus, "expected": expected,
         "overruns": overruns - overrun_left, "missing": missing,
     }
@@ -543,7 +707,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     plans = PLANS if not args.seed else tuple(zip((p for p, _ in PLANS), args.seed))
     for index, (prefix, seed) in enumerate(plans):
-        result = run(seed, every_counter=prefix == EVERY_COUNTER_PLAN)
+        result = run_plan(prefix, seed)
         write_files(result, args.out, seed, prefix)
         if args.wrong is not None and index == 0:
             args.wrong.mkdir(parents=True, exist_ok=True)
