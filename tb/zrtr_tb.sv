@@ -20,6 +20,18 @@ module zrtr_tb;
   localparam int ROUTER_LATENCY = 5;
   localparam int CREDIT_LATENCY = 4;
 
+  // A credit return on the pins releases a flit waiting for it onto the output pins five cycles later
+  localparam int CREDIT_RELEASE = 5;
+
+  // Flits timed against an APB access (wait_access_cycles): a STATUS read swept over seven flit cycles
+  // around a lone flit, and a stream that starts after a ROUTE write is decided and runs past its walk
+  localparam int STATUS_WINDOW_SPAN = 7;
+  localparam int WALK_STREAM_START = 20;
+
+  // An access starts on the edge that ends its first cycle only once the acknowledge of the access before
+  // it has dropped, which at 2.2 ns takes a few cycles after pready
+  localparam int HANDSHAKE_SETTLE = 6;
+
   // Limits of the bench itself
   localparam int APB_TIMEOUT = 300;
   localparam int MAX_ERRORS = 20;
@@ -1582,6 +1594,236 @@ module zrtr_tb;
     sink_delay[LINK_CORE0 + 1] = 1;
   endtask
 
+  // Waits for the next APB access and then for a number of clk edges, counted from the last clk edge
+  // before the apb_pclk edge that ends the access's first cycle. The request leaves on that apb_pclk edge
+  // and is sampled on the next clk edge, so a flit placed this way meets the access in the same cycle
+  // whatever the phase of the two clocks.
+  task automatic wait_access_cycles(int edges);
+    real first_edge;
+    @(posedge apb_psel);
+    first_edge = $realtime + apb_period_ns / 2.0;
+    do @(posedge clk); while ($realtime + period_ns < first_edge);
+    repeat (edges) @(posedge clk);
+  endtask
+
+  // Every tag of every router on the core input with an equal share of its 128 entries, sent back to the
+  // core output. Every queue of the cluster is then reached from a bench link.
+  task automatic plan_core_queues();
+    clear_plan();
+    for (int router = 0; router < router_count; router++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        plan_route(router, tag, PORT_CORE, 5'(1 << PORT_CORE), 128 / NUM_TAGS);
+        write_route(router, tag, PORT_CORE, 5'(1 << PORT_CORE), 128 / NUM_TAGS, 1'b0);
+      end
+    end
+    refresh_paths();
+    reload_source_credits();
+  endtask
+
+  // Every queue filled to its depth while disabled; one flit more per tag is a full drop
+  task automatic core_queues_full();
+    note("every queue of every router filled to its depth");
+    for (int router = 0; router < router_count; router++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        source_budget[LINK_CORE0 + router][tag] = source_limit[LINK_CORE0 + router][tag];
+      end
+    end
+    send_only(400);
+    for (int router = 0; router < router_count; router++) begin
+      for (int tag = 0; tag < tag_count; tag++) inject_flit(LINK_CORE0 + router, tag);
+    end
+    wait_cycles(NUM_TAGS + 10);
+    for (int router = 0; router < router_count; router++) begin
+      check_register(router_register(router, OFFSET_ERRORS), {16'(NUM_TAGS), 16'h2},
+                     $sformatf("ERRORS of router %0d after one flit too many for every tag", router));
+      write_register(router_register(router, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
+    end
+  endtask
+
+  // One credit in circulation per tag, with the queues full and the counters at 0. The sink returns the
+  // credit a fixed delay after each flit, and each return must release the next flit CREDIT_RELEASE
+  // cycles later, so the flits of a tag arrive at a constant spacing. Two tags run at a time, the second
+  // started half a spacing after the first, so that they never want the core output in the same cycle.
+  task automatic core_credit_release();
+    int flits = 128 / NUM_TAGS;
+    int spacing = sink_delay[LINK_CORE0] + CREDIT_RELEASE;
+    note("every core counter refilled from 0 by single returns");
+    set_enable(1'b1);
+    for (int pair = 0; pair < tag_count; pair += 2) begin
+      int left [ROUTERS][2];
+      longint last [ROUTERS][2];
+      int arrivals [ROUTERS][2];
+      bit wrong [ROUTERS][2];
+      for (int index = 0; index < 2; index++) begin
+        int tag = pair + index;
+        for (int router = 0; router < router_count; router++) begin
+          credit_value[router][PORT_CORE][tag] = 1;
+          grant_credits(LINK_CORE0 + router, tag, 1);
+          left[router][index] = expected[LINK_CORE0 + router][tag].size();
+          arrivals[router][index] = 0;
+          wrong[router][index] = 1'b0;
+        end
+        refresh_paths();
+        if (index == 0) wait_cycles(spacing / 2);
+      end
+      for (int waited = 0; waited < flits * (spacing + 2) + 20; waited++) begin
+        wait_cycles(1);
+        for (int router = 0; router < router_count; router++) begin
+          for (int index = 0; index < 2; index++) begin
+            int tag = pair + index;
+            if (expected[LINK_CORE0 + router][tag].size() == left[router][index]) continue;
+            left[router][index] = expected[LINK_CORE0 + router][tag].size();
+            if (arrivals[router][index] > 0 && cycle - last[router][index] != longint'(spacing)
+                && !wrong[router][index]) begin
+              wrong[router][index] = 1'b1;
+              fail($sformatf("core%0d tag %0d: flit %0d came %0d cycles after the one before, expected %0d", router,
+                             tag, arrivals[router][index], cycle - last[router][index], spacing));
+            end
+            last[router][index] = cycle;
+            arrivals[router][index]++;
+          end
+        end
+      end
+      for (int router = 0; router < router_count; router++) begin
+        for (int index = 0; index < 2; index++) begin
+          if (arrivals[router][index] != flits) begin
+            fail($sformatf("core%0d tag %0d: %0d flits left on one credit, expected %0d", router, pair + index,
+                           arrivals[router][index], flits));
+          end
+        end
+      end
+    end
+  endtask
+
+  // The enable rises while every router is discarding a tag that its core keeps feeding. The flag must
+  // clear in the first enabled cycle and the flits still queued leave in order. Two rounds take every tag
+  // once somewhere in the cluster.
+  task automatic core_discard_enable();
+    note("enable during a discard in every router");
+    for (int round = 0; round < 2; round++) begin
+      int tags [ROUTERS];
+      for (int router = 0; router < router_count; router++) tags[router] = (router + 3 + ROUTERS * round) % NUM_TAGS;
+      set_enable(1'b0);
+      for (int router = 0; router < router_count; router++) source_budget[LINK_CORE0 + router][tags[router]] = 1 << 30;
+      wait_cycles(30);
+      for (int router = 0; router < router_count; router++) begin
+        expected_skip[LINK_CORE0 + router][tags[router]] = 1'b1;
+        write_register(router_register(router, OFFSET_DISCARD), 32'(tags[router]), 1'b0, "DISCARD of a tag still fed");
+      end
+      set_enable(1'b1);
+      drain(1000);
+      for (int router = 0; router < router_count; router++) begin
+        if (expected_skip[LINK_CORE0 + router][tags[router]]) begin
+          fail($sformatf("router %0d: no flit of tag %0d was left to send after the enable ended its discard", router,
+                         tags[router]));
+        end
+      end
+    end
+  endtask
+
+  // A lone flit is inside its router from the input register to the output register, so STATUS reads
+  // busy for exactly ROUTER_LATENCY consecutive flit cycles around a read, at the same place in every
+  // router.
+  task automatic core_status_window();
+    int first_router_start = -1;
+    note("router STATUS around a lone flit, in every router");
+    for (int router = 0; router < router_count; router++) begin
+      int tag = (router + 9) % NUM_TAGS;
+      string pattern = "";
+      int busy = 0;
+      int start = -1;
+      int stop = -1;
+      for (int offset = 0; offset < STATUS_WINDOW_SPAN; offset++) begin
+        logic [31:0] data;
+        wait_cycles(HANDSHAKE_SETTLE);
+        fork
+          read_register(router_register(router, OFFSET_STATUS), 1'b0, "STATUS with a lone flit", data);
+          begin
+            wait_access_cycles(offset);
+            source_budget[LINK_CORE0 + router][tag] = 1;
+          end
+        join
+        pattern = {pattern, data[0] ? "." : "B"};
+        if (!data[0]) begin
+          busy++;
+          if (start < 0) start = offset;
+          stop = offset;
+        end
+      end
+      if (busy != ROUTER_LATENCY || stop - start + 1 != busy) begin
+        fail($sformatf("router %0d: STATUS busy pattern %s over flit offsets 0 to %0d, expected %0d busy in a row",
+                       router, pattern, STATUS_WINDOW_SPAN - 1, ROUTER_LATENCY));
+      end else if (first_router_start >= 0 && start != first_router_start) begin
+        fail($sformatf("router %0d: STATUS busy from offset %0d, router 0 from %0d", router, start, first_router_start));
+      end
+      if (router == 0) first_router_start = start;
+      if (debug) note($sformatf("router %0d STATUS pattern %s", router, pattern));
+    end
+    drain(200);
+  endtask
+
+  // An accepted ROUTE write lays out the regions again. Flits that arrive during the walk are full drops,
+  // and the ones after it are queued and sent once enabled, so every flit shows either in the drop count
+  // or at the core output.
+  task automatic core_walk_drops();
+    int flits = 128 / NUM_TAGS;
+    int dropped [ROUTERS];
+    longint start_count [ROUTERS];
+    note("ROUTE rewritten in every router with flits arriving during the walk");
+    set_enable(1'b0);
+    for (int router = 0; router < router_count; router++) begin
+      int tag = (router + 5) % NUM_TAGS;
+      int link = LINK_CORE0 + router;
+      logic [31:0] errors;
+      start_count[router] = sink_arrivals[link];
+      wait_cycles(HANDSHAKE_SETTLE);
+      fork
+        write_register(route_address(router, tag), route_expected(router, tag), 1'b0, "ROUTE with flits on the way");
+        begin
+          wait_access_cycles(WALK_STREAM_START);
+          source_budget[link][tag] = flits;
+        end
+      join
+      wait_cycles(10);
+      read_register(router_register(router, OFFSET_ERRORS), 1'b0, "ERRORS after the walk", errors);
+      dropped[router] = int'(errors[31:16]);
+      if (errors[15:0] != 16'h2 || dropped[router] == 0 || dropped[router] == flits) begin
+        fail($sformatf("router %0d: ERRORS %08h after %0d flits sent across the end of a walk, expected some as full drops",
+                       router, errors, flits));
+      end
+
+      // Credits of the dropped flits never return, and the queued flits follow the dropped ones
+      for (int index = 0; index < dropped[router] && credit_pending[link][tag].size() > 0; index++) begin
+        credit_pending[link][tag].pop();
+        source_credit[link][tag]++;
+      end
+      expected_skip[link][tag] = 1'b1;
+      write_register(router_register(router, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
+    end
+    set_enable(1'b1);
+    drain(1000);
+    for (int router = 0; router < router_count; router++) begin
+      int queued = int'(sink_arrivals[LINK_CORE0 + router] - start_count[router]);
+      if (debug) note($sformatf("router %0d: %0d dropped during the walk, %0d queued", router, dropped[router], queued));
+      if (dropped[router] + queued != flits) begin
+        fail($sformatf("router %0d: of %0d flits sent around a ROUTE write %0d were dropped and %0d queued",
+                       router, flits, dropped[router], queued));
+      end
+    end
+  endtask
+
+  // Every queue, core counter, discard flag and region walk of the cluster
+  task automatic directed_core_queues();
+    note("every queue of every router from its core port");
+    fresh_start();
+    plan_core_queues();
+    core_queues_full();
+    core_credit_release();
+    core_discard_enable();
+    core_status_window();
+    core_walk_drops();
+  endtask
+
   // An uncontended multicast flit leaves all its outputs in the same cycle
   task automatic directed_multicast_latency();
     note("multicast without contention");
@@ -1718,6 +1960,7 @@ module zrtr_tb;
     directed_c1();
     directed_stale_picks();
     check_quiet(8'h00, 8);
+    directed_core_queues();
   endtask
 
   // Random trees: every tag gets one or two trees from random entry links, each router at most once per tag,
@@ -2140,7 +2383,8 @@ module zrtr_tb;
 
   // A CREDIT write changes its own counter only. At each router r, one write to tag r + 1 at every
   // output, then tag r read back at every output: a write decoded into a wrong tag's counter shows as
-  // a changed value there. The written values differ from tag r's, which the mirror holds.
+  // a changed value there. The written values differ from tag r's, which the mirror holds. A write to the
+  // slot of tag NUM_TAGS + r is unmapped and refused, and must not reach tag r either.
   task automatic config_credit_decode();
     note("a CREDIT write reaches its own counter only, at every router and output");
     if (enable_mirror) set_enable(1'b0);
@@ -2148,6 +2392,11 @@ module zrtr_tb;
       int other = (router + 1) % tag_count;
       for (int port = 0; port < port_count; port++) begin
         write_credit(router, port, other, (credit_value[router][port][router] + 37 + 5 * port) % 129, 1'b0);
+      end
+      if (NUM_TAGS + router < MAX_TAGS) begin
+        write_register(credit_address(router, router % PORTS, NUM_TAGS + router),
+                       32'((credit_value[router][router % PORTS][router] + 41) % 129), 1'b1,
+                       "CREDIT of a tag beyond the tag count");
       end
       for (int port = 0; port < port_count; port++) begin
         check_register(credit_address(router, port, router), 32'(credit_value[router][port][router]),
