@@ -2,6 +2,8 @@ name,figure,value
 cluster,bench_contended_output_rate,1
 cluster,bench_core_latency_spread,0
 cluster,bench_north_south_latency,10
+cluster,bench_rate_window_end_ns,7729.5
+cluster,bench_rate_window_start_ns,6729.5
 cluster,bench_west_east_latency,20
 cluster,cell_area_um2,860.993
 cluster,core_area_um2,87371.7
@@ -19,6 +21,8 @@ cluster,wire_length_um,184516
 router,bench_contended_output_rate,1
 router,bench_core_latency_spread,0
 router,bench_north_south_latency,10
+router,bench_rate_window_end_ns,7729.5
+router,bench_rate_window_start_ns,6729.5
 router,bench_west_east_latency,20
 router,cell_area_um2,3573.97
 router,core_area_um2,7828.53
