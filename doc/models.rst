@@ -244,17 +244,17 @@ order), and ``test_trace.py`` checks that the committed testbench vectors
 are what the generator writes.
 
 ``make traces`` runs ``model/trace.py``, which drives the whole cluster
-model through three traffic plans (seeds 10, 13 and 23), each a fixed
+model through four traffic plans (seeds 10, 13, 23 and 13), each a fixed
 configuration and stimulus, and writes them, with the expected output of
-every cluster port in every cycle, into ``tb/vectors`` (files ``trace_*``,
-``trace2_*`` and ``trace3_*``). Each plan ends with the reads that it
-checks: the drop count and errors of every router and the cluster's status.
+every cluster port in every cycle, into ``tb/vectors`` (files ``trace_*``
+to ``trace4_*``). Each plan ends with the reads that it checks: the drop
+count and errors of every router and the cluster's status.
 The first plan also reads every credit counter written above 64. The second
 reads all 640 credit counters (8 routers, 5 outputs, 16 tags) against the
 model's values, so that a counter left set by the core reset or written
 through a wrong decode shows up too. The testbench run ``test=trace``
-replays the first plan, resets the core, replays the second, resets it
-again, replays the third, and stops at the first output that differs.
+replays the plans in turn with a core reset before each after the first,
+and stops at the first output that differs.
 
 The first two plans are random trees. The third is built for the allocator.
 Every input of every router takes two tags, and each tag is taken at five
@@ -275,6 +275,21 @@ edge outputs, so that its pick chooses among up to eight tags. The edge counters
 are not written. The receivers return their credits at the start, one a
 cycle on each link. Among valid placements, the generator prefers those
 that give an input tags the first two plans do not give it.
+
+The fourth plan checks the order of the permutation search. Only the core
+inputs send, and each takes five tags, one for each output of its router
+(tag 5r + o, modulo 16, at router r for output o), so that the eight core
+inputs hold 40 different pairs of tag and output. A copy into a neighbour
+is refused there. No output is contended, so while two or more of these
+tags wait every permutation covers the requests and none serves them. The
+core input is then matched to the output that the permutation at the
+search start gives it, if it requests that output, and its other requested
+outputs become its extras. Two permutations that follow each other in the
+search order never give the core input the same output, so a search that
+takes the next permutation as well as, or instead of, the first shows on
+the pins or in the drop counts. The sources never idle, and the seed is the
+first from 1 up at which every router decides by a covering permutation at
+all 120 search starts, which ``test_trace.py`` checks.
 
 The seeds of the second and third plans were chosen by which mutants the
 trace caught with them: the second among seeds 11 to 14 on the sign-off's

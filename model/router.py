@@ -3,7 +3,7 @@ interface specification, section Arbitration order."""
 
 from collections import deque, namedtuple
 
-from .allocator import PORTS, Allocator
+from .allocator import PERMUTATIONS, PORTS, Allocator
 
 NORTH, SOUTH, EAST, WEST, CORE = range(PORTS)
 PORT_NAMES = ("n", "s", "e", "w", "core")
@@ -74,6 +74,7 @@ class Router:
         self.stale_picks = 0
         self.extra_sends = 0
         self.decisions = {"serve": 0, "cover": 0, "wavefront": 0}
+        self.cover_starts = set()
         self.contended = [0] * PORTS
         self.credit_stalls = 0
         self.full_cycles = 0
@@ -200,6 +201,8 @@ class Router:
         match, extras, decision = self.allocator.match(request, self.phase)
         if any(any(row) for row in request):
             self.decisions[decision] += 1
+            if decision == "cover":
+                self.cover_starts.add(self.phase % len(PERMUTATIONS))
             for o in range(PORTS):
                 if sum(request[i][o] for i in range(PORTS)) >= 2:
                     self.contended[o] += 1

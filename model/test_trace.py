@@ -3,6 +3,7 @@ from pathlib import Path
 import pytest
 
 from . import trace
+from .allocator import SEARCH_LENGTH
 
 VECTORS = Path(__file__).resolve().parent.parent / "tb" / "vectors"
 FILES = ("_config.hex", "_stimulus.hex", "_expected.hex")
@@ -33,6 +34,8 @@ def test_plan_reaches_every_input_and_output(plan):
 
 
 def test_every_router_sees_each_search_step(plan):
+    if plan[0] == trace.SEARCH_PLAN:
+        pytest.skip("core inputs alone")
     for router in plan[2]["cluster"].routers:
         assert min(router.decisions.values()) > 0, router.name
         assert min(router.contended) > 0, router.name
@@ -65,3 +68,12 @@ def test_slot_plan_gives_every_input_two_broadcast_tags(plan):
     if prefix != trace.SLOT_PLAN:
         pytest.skip("random trees")
     assert trace.slot_shortfalls(result["route"]) == []
+
+
+def test_search_plan_covers_at_every_start(plan):
+    prefix, _, result = plan
+    if prefix != trace.SEARCH_PLAN:
+        pytest.skip("not the search plan")
+    assert trace.search_shortfalls(result["route"]) == []
+    for router in result["cluster"].routers:
+        assert len(router.cover_starts) == SEARCH_LENGTH, router.name

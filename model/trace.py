@@ -12,13 +12,15 @@ from .cluster import COLUMNS, NUM_ROUTERS, Cluster, edge_name, neighbour
 from .router import CORE, EAST, NORTH, NUM_TAGS, PORT_NAMES, PORTS, SOUTH, WEST, Flit
 
 COMMAND = "make traces"
-# Three traffic plans, played one after the other with a core reset between
+# Four traffic plans, played one after the other with a core reset between
 # them, under these file prefixes. The first two are random trees, and each
 # reaches other corners of the match search; the second seed was chosen
 # among four candidates (11 to 14) by which mutants of the sign-off's draws
 # the trace run caught with it. The third is the slot plan (SLOT_PLAN), and
-# its seed was chosen among five (20 to 24) in the same way.
-PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23))
+# its seed was chosen among five (20 to 24) in the same way. The fourth is
+# the search plan (SEARCH_PLAN), with the first seed from 1 up at which
+# every router covers its requests at all 120 search starts.
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 13))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering
@@ -134,11 +136,26 @@ SLOT_FLITS = 100
 LIGHT_FLITS = 6
 
 
+# The fourth plan has only the core inputs send. Each takes one tag for
+# each of its router's outputs, and a copy into a neighbour is refused
+# there. No output is then contended, and while two or more of the tags
+# wait, every permutation covers the requests and none serves them. The
+# core input then gets the output that the permutation at the search start
+# gives it, when it requests that one, and its other requested outputs
+# become extras. Its sources never idle, so that the tags stay backlogged
+# past a whole search round.
+SEARCH_PLAN = "trace4"
+SEARCH_FLITS = 100
+SEARCH_SPAN = 300
+
+
 def run_plan(prefix, seed):
+    if prefix == SEARCH_PLAN:
+        return run(seed, flits_per_tag=SEARCH_FLITS, overruns=8, bad_tags=8, span=SEARCH_SPAN, search=True)
     if prefix == SLOT_PLAN:
         known = set()
         for other, other_seed in PLANS:
-            if other != SLOT_PLAN:
+            if other not in (SLOT_PLAN, SEARCH_PLAN):
                 route = choose_plan(random.Random(other_seed))[0]
                 known.update((r, p, tag) for (r, tag), (p, _, _) in route.items())
         return run(seed, flits_per_tag=SLOT_FLITS, slots=True, known=frozenset(known))
@@ -364,6 +381,30 @@ def slot_shortfalls(route):
     return missing
 
 
+def search_plan(rng):
+    """Five tags at the core input of each router r, tag (o + 5r) mod 16
+    for output o, so that the eight core inputs hold 40 different pairs of
+    tag and output."""
+    route = {}
+    entries = []
+    for r in range(NUM_ROUTERS):
+        for o in range(PORTS):
+            tag = (o + PORTS * r) % NUM_TAGS
+            route[(r, tag)] = (CORE, 1 << o, rng.choice(DEPTHS))
+            entries.append((edge_name(r, CORE), tag, None))
+    return route, entries, search_shortfalls(route)
+
+
+def search_shortfalls(route):
+    """A router whose core input lacks a tag of its own for an output."""
+    missing = []
+    for r in range(NUM_ROUTERS):
+        masks = [mask for (q, _), (p, mask, _) in route.items() if q == r and p == CORE]
+        missing += [f"{router_name(r)} core input: no tag for {PORT_NAMES[o]}"
+                    for o in range(PORTS) if (1 << o) not in masks]
+    return missing
+
+
 def choose_plan(rng, tries=400):
     """The first plan without shortfalls, else the one with the fewest."""
     best = None
@@ -425,6 +466,7 @@ class Neighbour:
         self.budget = {}
         self.pointer = 0
         self.idle = rng.choice((0.0, 0.1, 0.3, 0.5))
+        self.idle_choices = (0.0, 0.0, 0.1, 0.3, 0.6)
         self.delay = rng.randrange(1, 7)
         self.returns = deque()
         self.stalls = []
@@ -434,7 +476,7 @@ class Neighbour:
 
     def send(self, cycle):
         if cycle % 400 == 0:
-            self.idle = self.rng.choice((0.0, 0.0, 0.1, 0.3, 0.6))
+            self.idle = self.rng.choice(self.idle_choices)
         if self.rng.random() < self.idle:
             return None
         tags = sorted(self.budget)
@@ -480,9 +522,13 @@ def full_drop_follows(cluster, name, flit, rx, credit):
 
 
 def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=30000, every_counter=False,
-        slots=False, known=frozenset()):
+        slots=False, known=frozenset(), search=False):
     rng = random.Random(seed)
-    route, entries, missing, light = slot_plan(rng, known) if slots else (*choose_plan(rng), set())
+    if slots:
+        route, entries, missing, light = slot_plan(rng, known)
+    else:
+        route, entries, missing = search_plan(rng) if search else choose_plan(rng)
+        light = set()
     edge_credit = {}
     for (r, tag), (p, mask, depth) in route.items():
         for o in range(PORTS):
@@ -498,6 +544,9 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
     for (r, tag), (p, mask, depth) in sorted(route.items()):
         assert cluster.set_route(r, tag, p, mask, depth)
     neighbours = {name: Neighbour(rng, name) for name in LINKS}
+    if search:
+        for side in neighbours.values():
+            side.idle_choices = (0.0,)
     for (r, tag), (p, mask, depth) in sorted(route.items()):
         for o in range(PORTS):
             if mask >> o & 1 and not (slots and edge_name(r, o) is not None):

@@ -1,5 +1,5 @@
 // Trace run, included in zrtr_tb: the reference model's stimulus and expected pins, cycle by cycle, for
-// three traffic plans (files trace_*, trace2_* and trace3_*), with a core reset before each after the first
+// four traffic plans (files trace_* to trace4_*), with a core reset before each after the first
 
   localparam int TRACE_CONFIG_SIZE = 2048;
   localparam int TRACE_SIZE = 65536;
@@ -159,14 +159,16 @@
     end
   endtask
 
-  // The second and third plans start from a core reset, as the model's do, so that the match stage's rotation
-  // and every pointer begin again
+  // The later plans start from a core reset, as the model's do, so that the match stage's rotation and every
+  // pointer begin again
   task automatic test_trace();
     trace_plan("trace");
     fresh_start();
     trace_plan("trace2");
     fresh_start();
     trace_plan("trace3");
+    fresh_start();
+    trace_plan("trace4");
   endtask
 
   initial begin
