@@ -6,6 +6,7 @@ module zrtr_tb;
   import zrtr_tb_pkg::*;
 
   localparam int NUM_TAGS = zrtr_pkg::NUM_TAGS;
+  localparam int QUEUE_DEPTH = zrtr_pkg::QUEUE_DEPTH;
 
   // Minimum reset lengths, in cycles of their own clocks
   localparam int CORE_RESET_CYCLES = 2;
@@ -1812,6 +1813,21 @@ module zrtr_tb;
     end
   endtask
 
+  // A core reset empties every queue, whatever it held, so STATUS reads empty again
+  task automatic core_reset_full();
+    note("rst_n with every queue of every router holding flits");
+    set_enable(1'b0);
+    for (int router = 0; router < router_count; router++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        source_budget[LINK_CORE0 + router][tag] = source_limit[LINK_CORE0 + router][tag];
+      end
+    end
+    send_only(400);
+    check_register(ADDR_STATUS, 32'h0, "STATUS with every queue holding flits");
+    fresh_start();
+    check_register(ADDR_STATUS, 32'h1, "STATUS after rst_n with every queue holding flits");
+  endtask
+
   // Every queue, core counter, discard flag and region walk of the cluster
   task automatic directed_core_queues();
     note("every queue of every router from its core port");
@@ -1822,6 +1838,301 @@ module zrtr_tb;
     core_discard_enable();
     core_status_window();
     core_walk_drops();
+    core_discard_disabled();
+    core_reset_full();
+  endtask
+
+  // Queues of the largest depth, 128 entries. In each round every router takes one tag on its core input
+  // and the next tag on its mesh edge input, both sent back out of the port they came from. Eight rounds
+  // take every tag of every router once. A full queue counts exactly 128, the next flit is a full drop,
+  // and all 128 leave in order.
+  task automatic directed_full_depth();
+    note("every tag of every router in a queue of 128 entries");
+    for (int round = 0; round < tag_count / 2; round++) begin
+      fresh_start();
+      for (int router = 0; router < router_count; router++) begin
+        int core_tag = (2 * round + router) % NUM_TAGS;
+        int edge_tag = (core_tag + 1) % NUM_TAGS;
+        int edge_port = router < 4 ? PORT_N : PORT_S;
+        write_route(router, core_tag, PORT_CORE, 5'(1 << PORT_CORE), QUEUE_DEPTH, 1'b0);
+        write_route(router, edge_tag, edge_port, 5'(1 << edge_port), QUEUE_DEPTH, 1'b0);
+        credit_value[router][PORT_CORE][core_tag] = 16;
+        credit_value[router][edge_port][edge_tag] = 16;
+        grant_credits(LINK_CORE0 + router, core_tag, 16);
+        grant_credits(edge_link(router, edge_port), edge_tag, 16);
+      end
+      refresh_paths();
+      reload_source_credits();
+      for (int link = 0; link < link_count; link++) begin
+        for (int tag = 0; tag < tag_count; tag++) source_budget[link][tag] = source_limit[link][tag];
+      end
+      send_only(400);
+      for (int link = 0; link < link_count; link++) begin
+        for (int tag = 0; tag < tag_count; tag++) begin
+          if (source_limit[link][tag] > 0) inject_flit(link, tag);
+        end
+      end
+      wait_cycles(20);
+      if (round == 0) begin
+        check_register(count_address(0, 0), 32'(QUEUE_DEPTH), "COUNT[0] of router 0 with 128 flits queued");
+      end
+      check_register(ADDR_STATUS, 32'h0000_FF00, "STATUS with full queues of 128 entries and one flit too many");
+      set_enable(1'b1);
+      drain(1000);
+    end
+  endtask
+
+  // A CREDIT write changes its own counter only, and every counter keeps what was written. In each router,
+  // one counter of every tag is written, at an output that moves on with the tag, and then all five
+  // counters of that tag are read back.
+  task automatic directed_credit_writes();
+    note("one CREDIT write per tag in every router, each followed by the five counters of its tag");
+    fresh_start();
+    for (int router = 0; router < router_count; router++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        int port = (tag + router) % PORTS;
+        write_credit(router, port, tag, 1 + (37 * tag + 11 * router + 5 * port) % QUEUE_DEPTH, 1'b0);
+        for (int read_port = 0; read_port < port_count; read_port++) begin
+          check_register(credit_address(router, read_port, tag), 32'(credit_value[router][read_port][tag]),
+                         $sformatf("CREDIT[%s][%0d] of router %0d after a write to CREDIT[%s][%0d]",
+                                   port_name(read_port), tag, router, port_name(port), tag));
+        end
+      end
+    end
+  endtask
+
+  // Every tag of router 0 on its S input, fed through router 4, which takes them at its core input. Both
+  // inputs hold two flits of every tag when the enable drops, and every tag is then discarded in both
+  // routers. Router 0 returns its credits to router 4's N counters, which must read back full.
+  task automatic directed_inner_discard();
+    int feeder = neighbour_router(0, PORT_S);
+    int entry = edge_link(feeder, PORT_CORE);
+    int depth = 2;
+    note("DISCARD of every tag at an inner input and at the input feeding it");
+    fresh_start();
+    clear_plan();
+    for (int tag = 0; tag < tag_count; tag++) begin
+      plan_route(0, tag, PORT_S, 5'(1 << PORT_W), depth);
+      plan_route(feeder, tag, PORT_CORE, 5'(1 << PORT_N), depth);
+      plan_edge_credit[LINK_W0][tag] = 0;
+    end
+    start_plan(1'b0);
+
+    // Router 0 has no credit toward W, so both queues fill
+    for (int tag = 0; tag < tag_count; tag++) source_budget[entry][tag] = 2 * depth;
+    send_only(300);
+    wait_cycles(10);
+    set_enable(1'b0);
+    for (int tag = 0; tag < tag_count; tag++) begin
+      write_register(router_register(0, OFFSET_DISCARD), 32'(tag), 1'b0, "DISCARD at router 0");
+      write_register(router_register(feeder, OFFSET_DISCARD), 32'(tag), 1'b0,
+                     $sformatf("DISCARD at router %0d", feeder));
+    end
+    wait_router_quiet(0, 300);
+    wait_router_quiet(feeder, 300);
+
+    for (int tag = 0; tag < tag_count; tag++) begin
+      check_register(credit_address(feeder, PORT_N, tag), 32'(depth),
+                     $sformatf("CREDIT[n][%0d] of router %0d after the discard behind it", tag, feeder));
+      if (source_credit[entry][tag] != source_limit[entry][tag]) begin
+        $error("%s got %0d of %0d credits of tag %0d back from the discard", link_name(entry),
+               source_credit[entry][tag], source_limit[entry][tag], tag);
+        fail("credit returns of a discard");
+      end
+      forget_expected(LINK_W0, tag);
+    end
+  endtask
+
+  // Every tag of every core input discarded with the enable held at 0. Each queue must empty before the
+  // enable returns, with one credit back per flit, and the router must then read empty and idle.
+  task automatic core_discard_disabled();
+    int flits = 2;
+    note("DISCARD of every core queue in every router while disabled");
+    if (enable_mirror) set_enable(1'b0);
+    for (int router = 0; router < router_count; router++) begin
+      for (int tag = 0; tag < tag_count; tag++) source_budget[LINK_CORE0 + router][tag] = flits;
+    end
+    send_only(NUM_TAGS * flits + 20);
+    for (int router = 0; router < router_count; router++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        forget_expected(LINK_CORE0 + router, tag);
+        write_register(router_register(router, OFFSET_DISCARD), 32'(tag), 1'b0, "DISCARD of a core queue");
+      end
+    end
+    wait_cycles(flits + 10);
+    for (int router = 0; router < router_count; router++) begin
+      check_register(router_register(router, OFFSET_STATUS), 32'h1,
+                     $sformatf("STATUS of router %0d after discarding its core queues while disabled", router));
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (source_credit[LINK_CORE0 + router][tag] != source_limit[LINK_CORE0 + router][tag]) begin
+          fail($sformatf("core%0d got %0d of %0d credits of tag %0d back from a discard while disabled", router,
+                         source_credit[LINK_CORE0 + router][tag], source_limit[LINK_CORE0 + router][tag], tag));
+        end
+      end
+    end
+  endtask
+
+  // Every core input picks a middle tag, then rst_n. Afterwards a lower and a higher tag wait at each
+  // core input for the same output, and the first pick after the enable must be the lower one.
+  task automatic core_pick_after_reset();
+    int middle = NUM_TAGS / 2;
+    int low [ROUTERS];
+    int high [ROUTERS];
+    int first [ROUTERS];
+    bit waiting;
+    note("first tag picked at every core input after rst_n");
+    for (int router = 0; router < router_count; router++) begin
+      write_route(router, middle, PORT_CORE, 5'(1 << PORT_CORE), 2, 1'b0);
+      credit_value[router][PORT_CORE][middle] = 1;
+      grant_credits(LINK_CORE0 + router, middle, 1);
+    end
+    refresh_paths();
+    reload_source_credits();
+    set_enable(1'b1);
+    for (int router = 0; router < router_count; router++) source_budget[LINK_CORE0 + router][middle] = 1;
+    drain(200);
+    fresh_start();
+
+    for (int router = 0; router < router_count; router++) begin
+      low[router] = router % middle;
+      high[router] = middle + 1 + router % (NUM_TAGS - middle - 1);
+      first[router] = -1;
+      write_route(router, low[router], PORT_CORE, 5'(1 << PORT_CORE), 2, 1'b0);
+      write_route(router, high[router], PORT_CORE, 5'(1 << PORT_CORE), 2, 1'b0);
+      credit_value[router][PORT_CORE][low[router]] = 1;
+      credit_value[router][PORT_CORE][high[router]] = 1;
+      grant_credits(LINK_CORE0 + router, low[router], 1);
+      grant_credits(LINK_CORE0 + router, high[router], 1);
+    end
+    refresh_paths();
+    reload_source_credits();
+    for (int router = 0; router < router_count; router++) begin
+      source_budget[LINK_CORE0 + router][high[router]] = 1;
+      source_budget[LINK_CORE0 + router][low[router]] = 1;
+    end
+    send_only(50);
+
+    // One flit leaves a core output per cycle, so the first tag out is the first picked
+    fork
+      set_enable(1'b1);
+      for (int waited = 0; waited < 200; waited++) begin
+        wait_cycles(1);
+        waiting = 1'b0;
+        for (int router = 0; router < router_count; router++) begin
+          if (first[router] >= 0) continue;
+          if (expected[LINK_CORE0 + router][low[router]].size() == 0) first[router] = low[router];
+          else if (expected[LINK_CORE0 + router][high[router]].size() == 0) first[router] = high[router];
+          else waiting = 1'b1;
+        end
+        if (!waiting) break;
+      end
+    join
+    for (int router = 0; router < router_count; router++) begin
+      if (first[router] != low[router]) begin
+        fail($sformatf("core%0d: tag %0d left first after rst_n, expected tag %0d, the lowest of tags %0d and %0d",
+                       router, first[router], low[router], low[router], high[router]));
+      end
+    end
+    drain(200);
+  endtask
+
+  // The error and depth error bit of every router in the cluster STATUS. Depth errors are raised from
+  // router 0 up and tag drops from router 7 down, so every bit is read in both states beside others.
+  // A core reset then clears them all.
+  task automatic status_every_router();
+    logic [7:0] errors = '0;
+    logic [7:0] depth_errors = '0;
+    note("cluster STATUS bits of every router");
+    if (enable_mirror) set_enable(1'b0);
+    for (int router = 0; router < router_count; router++) begin
+      int dropping = ROUTERS - 1 - router;
+      int spare = -1;
+      int used = 0;
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (route_input[router][tag] == PORT_CORE) used += route_depth[router][tag];
+        else if (route_input[router][tag] >= PORTS) spare = tag;
+      end
+      if (spare < 0 || used == 0) fail($sformatf("bench plan: no depth error can be raised in router %0d", router));
+      if (NUM_TAGS < MAX_TAGS) begin
+        inject_flit(LINK_CORE0 + dropping, NUM_TAGS);
+        errors[dropping] = 1'b1;
+      end
+      write_route(router, spare, PORT_CORE, 5'(1 << PORT_CORE), 129 - used, 1'b0);
+      depth_errors[router] = 1'b1;
+      check_register(ADDR_STATUS, {8'b0, depth_errors, errors, 8'h01},
+                     $sformatf("STATUS with depth errors in routers 0 to %0d and tag drops in routers %0d to 7", router,
+                               dropping));
+    end
+    fresh_start();
+    check_register(ADDR_STATUS, 32'h1, "STATUS after rst_n");
+  endtask
+
+  function automatic int port_toward(int router, int next);
+    for (int port = 0; port < PORT_CORE; port++) begin
+      if (edge_link(router, port) < 0 && neighbour_router(router, port) == next) return port;
+    end
+    return -1;
+  endfunction
+
+  // Two snakes through all eight routers, each with one tag, whose queues fill up against a last router
+  // that never sends. They enter the inputs of the middle and west column links, where the sweep's rings
+  // never discard. With the enable at 0 a DISCARD of both tags in every router must empty every queue,
+  // and each pop returns a credit upstream, so every counter along a snake is back at its written value.
+  task automatic neighbour_discards();
+    int paths [2][ROUTERS] = '{'{0, 4, 5, 1, 2, 6, 7, 3}, '{3, 7, 6, 2, 1, 5, 4, 0}};
+    int entries [2] = '{PORT_N, PORT_E};
+    int tags [2];
+    int depth = 4;
+    note("DISCARD of full queues at inputs from other routers");
+    fresh_start();
+    clear_plan();
+    for (int path = 0; path < 2; path++) begin
+      tags[path] = (path + 1) * NUM_TAGS / 3;
+      for (int step = 0; step < router_count; step++) begin
+        int router = paths[path][step];
+        int input_port = step == 0 ? entries[path] : port_toward(router, paths[path][step - 1]);
+        logic [4:0] mask = step == router_count - 1 ? 5'b0 : 5'(1 << port_toward(router, paths[path][step + 1]));
+        plan_route(router, tags[path], input_port, mask, depth);
+      end
+    end
+    start_plan(1'b0);
+    for (int path = 0; path < 2; path++) begin
+      source_budget[edge_link(paths[path][0], entries[path])][tags[path]] = depth * ROUTERS;
+    end
+    send_only(400);
+    wait_cycles(ROUTERS * (ROUTER_LATENCY + CREDIT_LATENCY) + 20);
+    set_enable(1'b0);
+
+    // The last queue of a snake fills last
+    for (int path = 0; path < 2; path++) begin
+      check_register(count_address(paths[path][ROUTERS - 1], tags[path]), 32'(depth),
+                     $sformatf("COUNT[%0d] of router %0d at the end of a snake", tags[path], paths[path][ROUTERS - 1]));
+    end
+
+    for (int router = 0; router < router_count; router++) begin
+      for (int path = 0; path < 2; path++) begin
+        write_register(router_register(router, OFFSET_DISCARD), 32'(tags[path]), 1'b0, "DISCARD of a snake's tag");
+      end
+    end
+    wait_cycles(depth + 10);
+    for (int router = 0; router < router_count; router++) begin
+      check_register(router_register(router, OFFSET_STATUS), 32'h1,
+                     $sformatf("STATUS of router %0d after discarding the snakes' tags", router));
+    end
+    for (int path = 0; path < 2; path++) begin
+      int link = edge_link(paths[path][0], entries[path]);
+      if (source_credit[link][tags[path]] != source_limit[link][tags[path]]) begin
+        fail($sformatf("%s got %0d of %0d credits of tag %0d back from the discards", link_name(link),
+                       source_credit[link][tags[path]], source_limit[link][tags[path]], tags[path]));
+      end
+      for (int step = 0; step < router_count - 1; step++) begin
+        int router = paths[path][step];
+        int port = port_toward(router, paths[path][step + 1]);
+        check_register(credit_address(router, port, tags[path]), 32'(depth),
+                       $sformatf("CREDIT[%s][%0d] of router %0d after the discard downstream", port_name(port),
+                                 tags[path], router));
+      end
+    end
   endtask
 
   // An uncontended multicast flit leaves all its outputs in the same cycle
@@ -1961,6 +2272,12 @@ module zrtr_tb;
     directed_stale_picks();
     check_quiet(8'h00, 8);
     directed_core_queues();
+    core_pick_after_reset();
+    status_every_router();
+    neighbour_discards();
+    directed_full_depth();
+    directed_credit_writes();
+    directed_inner_discard();
   endtask
 
   // Random trees: every tag gets one or two trees from random entry links, each router at most once per tag,
@@ -2555,6 +2872,27 @@ module zrtr_tb;
       join
       check_register(ADDR_INFO, {16'b0, 8'd8, 8'(NUM_TAGS)}, "INFO after an abandoned access");
     end
+
+    // Refused accesses, a top and a router one, cut in each of their cycles. The core half clears its answer
+    // on the first clk edge after apb_presetn falls, so the fall is placed in the last clk cycle before an
+    // apb_pclk edge, where the APB half is already in reset and the error answer is still there. pslverr
+    // must never show outside a pready cycle.
+    for (int index = 0; index < 16; index++) begin
+      int offset = index % 8;
+      logic [15:0] address = index < 8 ? 16'h000C : router_register(index % ROUTERS, 12'h80C);
+      fork
+        read_register(address, 1'b1, "refused access cut by apb_presetn", data);
+        begin
+          @(negedge apb_pclk);
+          repeat (offset) @(negedge apb_pclk);
+          #(apb_period_ns / 2.0 - period_ns / 2.0);
+          apb_presetn = 1'b0;
+          repeat (APB_RESET_CYCLES) @(negedge apb_pclk);
+          apb_presetn = 1'b1;
+        end
+      join
+      check_register(ADDR_INFO, {16'b0, 8'd8, 8'(NUM_TAGS)}, "INFO after an abandoned refused access");
+    end
     drain(1000);
     check_quiet(8'h00, 8);
     apb_reset_edges();
@@ -2967,6 +3305,46 @@ module zrtr_tb;
       if (early == 1) check_register(ADDR_CTRL, 32'h0, "CTRL after a refused write and rst_n");
     end
     check_register(ADDR_CTRL, 32'h0, "CTRL");
+    status_first_cycles();
+  endtask
+
+  // STATUS after rst_n, read with the core half deciding on F6 up to F13. Before each reset one router
+  // reports a depth error and every router a tag drop. Whatever the routers reported before, the first
+  // reads after the reset show empty routers without errors.
+  task automatic status_first_cycles();
+    logic [31:0] data;
+    note("STATUS in the first cycles after rst_n, with errors and a depth error before it");
+    for (int later = 0; later < 8; later++) begin
+      int router = later % ROUTERS;
+      write_route(router, 1, PORT_CORE, 5'(1 << PORT_CORE), 100, 1'b0);
+      write_route(router, 2, PORT_CORE, 5'(1 << PORT_CORE), 29, 1'b0);
+      for (int link = LINK_CORE0; link < LINK_CORE0 + ROUTERS; link++) inject_flit(link, 3);
+      check_register(ADDR_STATUS, {8'b0, 8'(1 << router), 8'hFF, 8'h01}, "STATUS with drops and a depth error");
+
+      // The read starts on the apb_pclk negedge after the one below, and rst_n rises 'later' cycles earlier
+      // than in the F6 case of reset_first_cycles
+      fork
+        begin
+          @(negedge apb_pclk);
+          read_register(ADDR_STATUS, 1'b0, "STATUS right after rst_n", data);
+        end
+        begin
+          @(negedge apb_pclk);
+          repeat (11 - later) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (CORE_RESET_CYCLES) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      if ((apb_setup_edge - core_rise_time[core_rise_time.size() - 1]) / period_ns != 2.25 + later) begin
+        fail($sformatf("bench timing: rst_n rose %0.2f cycles before A",
+                       (apb_setup_edge - core_rise_time[core_rise_time.size() - 1]) / period_ns));
+      end
+      if (!last_error && data != 32'h1) begin
+        fail($sformatf("STATUS decided on F%0d of rst_n reads %08h, expected 00000001", 6 + later, data));
+      end
+      settle_core_reset();
+    end
   endtask
 
   // Reset edges, APB side. The APB half takes a transfer from the third apb_pclk edge after apb_presetn
