@@ -255,15 +255,171 @@ still have no new test, so the third seed measured much the same bench.
      - 13 of 20 (65%), **fail**, 2 more proved equivalent, 1 set aside
 
 Its cluster survivors are again mostly in the match search and the
-extras (``zrtr_router_match.sv`` lines 75, 252 and 382 among them). Tests
-for the allocator's extra outputs, the extra grants, the wavefront
-fallback and the queue-state and configuration survivors listed above
-were being written and did not land in this release. Equivalence
-arguments were not written for any of the survivors: the likely ones are
-the reset value of an unused ``tail_q`` (402 cluster 99, which the region
-walk overwrites before any push), the data clock gates' reset term
-(401 router 111, 401 cluster 102) and the region write of an unrouted tag
-(401 router 92), none of them proved.
+extras (``zrtr_router_match.sv`` lines 75, 252 and 382 among them).
+
+Tests for the survivors
+-----------------------
+
+Each survivor that can change what the ports or registers show got a check
+written from the interface specification's rules for the function it
+breaks, not from the mutated line, in two rounds.
+
+* c1440b9: a third traffic plan for the trace run, built for the
+  allocator. Every input of every router takes two tags, every tag is taken
+  once at every input port somewhere in the cluster, and each is copied to
+  all five outputs, so every output is contended and the extras and the
+  wavefront decide often (*Reference models*, trace run). Its seed was
+  chosen among seeds 20 to 24 by the allocator survivors of seeds 401 and
+  402 that it caught.
+* 7bbe7b5: every queue of the cluster from its core port (full drops at the
+  depth, the release spacing of single credit returns, the enable during a
+  discard, STATUS around a lone flit, flits across the end of a walk) and
+  the unmapped CREDIT slot of a tag beyond the tag count.
+* 1e710eb: a fourth traffic plan in which only the core inputs send, one
+  tag for each output, so that every permutation covers and the matched
+  output follows the permutation at the search start. Its seed is the first
+  at which every router covers at all 120 starts, which the model test
+  checks.
+* 2e86e9c: every core queue discarded while disabled, a core reset with
+  every queue full, the first pick after a reset at every core input, the
+  depth error and error bits of every router in the cluster STATUS,
+  discards of full queues at inputs fed by other routers, every tag of
+  every router in a 128-entry queue, one CREDIT write per tag with its five
+  counters read back, DISCARD at an inner input and at the input feeding
+  it, STATUS on each edge as the status pipeline restarts after a core
+  reset, and refused accesses cut by the APB reset at every offset.
+
+A fourth fresh seed, 404, measured the bench of 7bbe7b5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, seed 404, bench of 7bbe7b5
+     - general draw (bar 85%)
+     - control draw (bar 70%)
+   * - router
+     - 30 of 30 (100%), pass
+     - 20 of 20 (100%), pass
+   * - cluster
+     - 26 of 30 (86.7%), pass
+     - 17 of 20 (85%), pass
+
+Its seven cluster survivors were then used for the second round, like
+those of seeds 401 to 403. The 52 survivors of seeds 401 to 404 at both
+levels were each run again through all twelve bench runs, with the bench
+of 2e86e9c built into each draw's mutated design. Because the tests were
+written with these mutants in view, the figures below show what the tests
+reach, not how well the bench catches faults in general.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivors of seeds 401 to 404
+     - count
+   * - caught by the first round (c1440b9, 7bbe7b5)
+     - 25
+   * - caught by the second round (1e710eb, 2e86e9c)
+     - 12
+   * - argued equivalent, below
+     - 8
+   * - change behaviour, still no test
+     - 7
+
+The eight argued equivalent (arguments from the RTL, none proved):
+
+* 401 cluster 102, 401 router 111 and 403 cluster 107, the reset term of
+  an input's data clock gate. The data register is read only through the
+  push, tag drop and full drop terms, all gated by the valid flag, and the
+  edge that sets the valid flag has ``rx_valid`` at 1 and ``rst_n`` high,
+  where every variant of the gate is open. The data read is the same.
+* 402 cluster 99, the reset value of tag 15's ``tail_q``. A tag is pushed
+  only once some input accepts it, which needs an accepted ROUTE write, and
+  the walk of that write loads every ``tail_q`` from its base while the
+  walk holds every queue full. The reset value is never read.
+* 402 cluster 106, ``walk_busy_q`` stuck at 1 in the region write. Outside
+  a walk the walk index rests at 16, which matches no tag, except after a
+  core reset and before the first ROUTE write, when every tag's input is
+  unrouted and the owned term is 0.
+* 401 router 92, ``walk_owned`` stuck at 1 in the region write. Tags with
+  no input then get a region written too, but such a tag is never
+  accepted, so its count stays 0 and its region is never read, and giving
+  it an input takes a ROUTE write whose walk writes the region again.
+* 401 cluster 11, one tag's region gate clocked on the inverted clock. The
+  region registers then load in the middle of the cycle in which they are
+  written, from registers only, and nothing reads them in that half cycle:
+  the walk holds the queues full, the router is empty and disabled while a
+  ROUTE write is carried out, and the regions' reset never falls in a cycle
+  of the walk. In silicon this would be a half-cycle timing path, which
+  the synthesized netlist does not have.
+* 404 cluster 14, an SRAM's write gate enable stuck at 1 at the memory's
+  write enable pin. The memory writes only on a rising edge of its gated
+  clock, which with ``scan_en`` at 0 rises only when the write enable was
+  1, so on every edge that writes both designs have the pin at 1.
+
+The seven that change behaviour and still have no test:
+
+* 402 cluster 2, 403 cluster 29, 403 router 11 and 404 cluster 27, one
+  term of the request rule for an extra output (specification, Requests in
+  MA, second case), each bound to one tag at one input with one matched
+  output. There are 12,800 such terms (40 inputs, 16 tags, 5 extras, 4
+  matched outputs). A count over the model's four plans, made while the
+  tests were written and not kept as a script, found 1,987 of them
+  (about 16%) reached. We estimate that a plan reaching them all would
+  about double the bench's time.
+* 403 cluster 25, one tag never pushed at one input of one router, so its
+  flits become full drops. Catching the class needs every tag accepted at
+  every input of every router, 640 ROUTE writes or, by our estimate, some
+  28,000 cycles.
+* 404 cluster 106 and 108, the discard pop of one tag at one input fed by
+  another router. By a count made while the tests were written (not kept
+  as a script), about 380 of the 640 pairs of input and tag are never
+  discarded in a run, and discarding them all would take an estimated
+  35 us of simulated time more.
+
+Seed 405 then measured the bench of 2e86e9c, the release bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, seed 405, bench of 2e86e9c
+     - general draw (bar 85%)
+     - control draw (bar 70%)
+   * - router
+     - 30 of 30 (100%), pass, 1 set aside
+     - 20 of 20 (100%), pass, 2 more proved equivalent
+   * - cluster
+     - 26 of 30 (86.7%), pass, 2 more proved equivalent
+     - 18 of 20 (90%), pass
+
+The cluster's six survivors, by mutant and line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed 405, cluster, mutant
+     - line and change
+   * - 4
+     - ``zrtr_router_match.sv:170``, ``~eligible[t][j]`` inverted in the kept request for an extra output (r0c1)
+   * - 26
+     - ``zrtr_router_match.sv:170``, an eligibility bit stuck at 1 in the same term (r1c3)
+   * - 7
+     - ``zrtr_router_pick.sv:31``, bit 4 of the pick's after-pointer mask stuck at 1 (r1c3)
+   * - 31
+     - ``zrtr_router_credit.sv:84``, the upper bits' term of a counter's at-least-three flag stuck at 1 (r0c2)
+   * - 102 (control)
+     - ``zrtr_router_queue_state.sv:103``, bit 5 of ``tail_q``'s reset value of tag 7 inverted (r0c3)
+   * - 107 (control)
+     - ``zrtr_apb_port.sv:100``, the APB reset of the held write flag stuck at 1
+
+The general draw passes its bar by one mutant. Two survivors are again in
+the request rule for extra outputs, and 102 is of the kind argued
+equivalent above for 402 cluster 99. The other three were not examined in
+this release.
+
+The bench's twelve runs took 63 s (router) and 75 s (cluster) in the
+sign-off run below, over the 40 s that the sign-off advises, so the netlist simulations and the
+mutant runs take longer. The workload run is unchanged, so the recorded
+bench figures did not move.
 
 DRC windows
 -----------
@@ -289,35 +445,52 @@ with more layout, and these two hold almost none, so they stay unchecked.
 Sign-off run
 ------------
 
-``make signoff`` in a clean clone of 4deede5 (empty build folder, 10:39
-to 11:54 UTC) gave SIGNOFF FAIL at both levels and ``2 of 5 parts
-failed``; the project's checks (11 of 11), the hand-off views with their
-read-back and the clock figures passed. Every design check passed at both
-levels. The failures are bookkeeping of this release's own changes:
+The first ``make signoff`` of this release, in a clean clone of 4deede5
+(10:39 to 11:54 UTC), gave SIGNOFF FAIL at both levels on bookkeeping
+only. The bench's two new figures were not yet in ``runs/signoff.csv``
+(``record``), the cluster's abstract was built only after the cluster's
+sign-off (``rebuilt``, since fixed in the make file, so that
+``signoff-cluster`` first writes the views), and the cluster's ``levels``
+followed from the router's FAIL. Every design check passed. The two
+figures were then recorded with ``signoff run signoff/LEVEL.toml --only
+bench --record`` at each level (9818fa0); no other recorded figure moved.
 
-* ``record`` at both levels: the bench's two new figures
-  (``bench_rate_window_start_ns``, ``bench_rate_window_end_ns``) are not in
-  ``runs/signoff.csv``, which only a whole run with ``--record`` writes.
-* ``rebuilt`` at the cluster: ``make signoff`` built the cluster's
-  abstract only after the cluster's sign-off, so the file was missing when
-  it was compared (fixed in the make file afterwards, not run again). The
-  abstract that the same run then wrote equals the committed one byte for
-  byte.
-* ``levels`` at the cluster follows from the router's FAIL.
+The release run is ``make signoff`` in a clean clone of 2e86e9c, with an
+empty build folder, from 18:56 to 20:11 UTC::
 
-The figures of that run equal release 1.2's: router 20.63 mW, setup
-+13.1 ps, hold +7.7 ps, mutants 30 of 30 and 20 of 20; cluster 167.25 mW,
-setup +32.7 ps, hold +11.8 ps, mutants 28 of 30 and 19 of 20; DRC of the
-default draw PASS at both levels; flat timing passed all eight sessions.
+  SIGNOFF PASS router: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS cluster: 31 passed; not applicable: frozen, antenna, faults
+  checks: 11 passed, 0 failed
+  clock-figures: tables in build/clock/clock_figures.rst, PASS
+  make signoff: 0 of 5 parts failed
+
+Its layouts are again those of release 1.2 (cluster ``6_final.def``
+26fe2421..., GDS digest 71aab767...; router 6_final.def f4b56ad2..., GDS
+digest b71776ab...), and both abstracts equal the committed ones. The
+figures equal release 1.2's: router 20.63 mW, setup +13.1 ps, hold
++7.7 ps; cluster 167.25 mW, setup +32.7 ps, hold +11.8 ps; flat timing
+func setup +1.96 ps at SS and hold +8.01 ps at FF. The sign-off's own
+mutant draws gave 30 of 30 and 20 of 20 at the router and 28 of 30 and
+19 of 20 at the cluster, with the same survivors as before (26, 31 and
+105). The bench passed on the RTL and on the synthesized and final
+netlists at both levels::
+
+  PASS  bench        15 of 15 items passed, 664 s
+          note: the runs took 63 s in all; over 40 s makes gatesim and mutants slow
+  PASS  gatesim      24 of 24 items passed, 1202 s
+
+(router; at the cluster the runs took 75 s in all, on a machine that also
+ran the seed 405 draws).
 
 Not done
 --------
 
-* No SIGNOFF PASS at release 1.3's commit: a whole run with ``--record``
-  and a ``make signoff`` with the fixed make file are the next runs.
-* Release 1.3 is not tagged.
-* The fresh draws fail the general bar at the cluster (70% and 73.3%) and
-  at the router once (83.3%); the allocator and queue-state survivors have
-  no new test yet.
+* Seven survivors of the fresh draws change behaviour and have no test
+  (listed above); the tests they need cost more simulated time than the
+  bench can take as it is.
+* The eight survivors argued equivalent, and the sign-off draw's 31 and
+  105, have no proof.
+* The bench's runs take 63 to 75 s, over the 40 s that the sign-off
+  advises.
 * 136 of the cluster's windows and the router's windows (0, 0) and (0, 2)
   were never checked by DRC.
