@@ -244,10 +244,10 @@ order), and ``test_trace.py`` checks that the committed testbench vectors
 are what the generator writes.
 
 ``make traces`` runs ``model/trace.py``, which drives the whole cluster
-model through four traffic plans (seeds 10, 13, 23 and 13), each a fixed
-configuration and stimulus, and writes them, with the expected output of
-every cluster port in every cycle, into ``tb/vectors`` (files ``trace_*``
-to ``trace4_*``). Each plan ends with the reads that it checks: the drop
+model through six traffic plans (seeds 10, 13, 23, 13, 1 and 1), each a
+fixed configuration and stimulus, and writes them, with the expected output
+of every cluster port in every cycle, into ``tb/vectors`` (files
+``trace_*`` to ``trace6_*``). Each plan ends with the reads that it checks: the drop
 count and errors of every router and the cluster's status.
 The first plan also reads every credit counter written above 64. The second
 reads all 640 credit counters (8 routers, 5 outputs, 16 tags) against the
@@ -290,6 +290,101 @@ takes the next permutation as well as, or instead of, the first shows on
 the pins or in the drop counts. The sources never idle, and the seed is the
 first from 1 up at which every router decides by a covering permutation at
 all 120 search starts, which ``test_trace.py`` checks.
+
+The fifth and sixth plans are fanout plans, made for three rules that the
+earlier plans reach too seldom: the request rule for an input's extra
+outputs, the round-robin pick and the registered flags of small credit
+counters. Every router takes all 16 tags, three or four at each input, and
+the tags of one input lie at least 8 numbers apart from lowest to highest.
+Every tag is copied to all five outputs. It enters at each edge input that
+takes it, and an inner input takes it from the neighbour behind it, so every
+tag flows down a forest that reaches all eight routers. A copy into a
+neighbour that takes the tag at another input is refused there, and its
+counter is written to 128. The queues hold 2 to 4 flits, so the counters of
+the accepted copies hold 2 to 4 credits as well. The edge counters are not
+written, and the receivers return 2 to 4 credits for each tag at the start.
+The generator begins with a random assignment of tags to inputs and swaps
+tags between the inputs of one router, first to break feeder loops and then
+to avoid the (router, input, tag) that an earlier plan already has. Only 7
+of the fifth plan's 128 occur in an earlier plan, and 28 of the sixth
+plan's, where ``test_trace.py`` allows a quarter. Each plan adds 449 APB
+writes and about 16 us of simulated time.
+
+The model keeps three statistics for these plans. A term of the extras
+request rule is a tuple (input i, tag u at i, matched output j, extra output
+o), so the cluster has 12,800 of them (8 routers, 5 inputs, 16 tags, 5
+matched and 4 extra outputs). In a cycle in which i is matched to j and has
+o as an extra, a term is decisive when a fault in that term alone would lose
+or add i's request for o.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - tag u in that cycle
+   * - lose
+     - eligible for o and not for j, and no other tag at i requests o
+   * - gain-matched
+     - eligible for o and for j, and no tag at i requests o
+   * - gain-extra
+     - eligible for neither, and no tag at i requests o
+
+For the pick, the model records for each input the last-picked tags (the
+pointer positions) at which the round-robin pick differed from the lowest
+pickable tag, and counts the picks made among three or more pickable tags.
+The pointer can only stand at one of the input's own tags, so an input with
+three or four tags reaches at most two or three positions. For the credit
+flags, it records the counters that a spend took from 3 to 2 and, in the
+next cycle, from 2 to 1, with at least two flits queued in both cycles.
+
+Decisive terms found over the plans, per router (out of 1,600) and for the
+whole cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - first four plans
+     - with the fanout plans
+   * - lose
+     - 206 to 267, 1,987 (15.5%)
+     - 615 to 686, 5,193 (40.6%)
+   * - gain-matched
+     - 221 to 263, 1,954 (15.3%)
+     - 766 to 831, 6,447 (50.4%)
+   * - gain-extra
+     - 364 to 419, 3,115 (24.3%)
+     - 909 to 996, 7,682 (60.0%)
+
+In each of the first four plans some input has at most one pointer position
+at which the pick turns, and every input of the fanout plans has two or
+three. The fanout plans count down 56 and 61 counters, against 7 to 51 in
+each earlier plan. ``test_trace.py`` checks each fanout plan against these
+targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - statistic
+     - target
+   * - lose terms, every router
+     - 160
+   * - gain-matched terms, every router
+     - 250
+   * - pointer positions where the pick turns, every input
+     - 2
+   * - picks among three or more pickable tags, every input
+     - 10
+   * - counters counted down from 3 through 1, every router
+     - 3
+
+The seed of each fanout plan is the first from 1 up whose plan meets these
+targets and the plan rules of the first plans (every input used, tag 15
+taken at N somewhere, and so on), which is seed 1 for both. The targets
+were set after the statistics of seeds 1 to 9 of each plan had been looked
+at, so they describe what these plans reach rather than a bar fixed in
+advance. No mutant run was used to choose them. ``make traces`` prints the
+targets that a plan misses.
 
 The seeds of the second and third plans were chosen by which mutants the
 trace caught with them: the second among seeds 11 to 14 on the sign-off's

@@ -12,6 +12,10 @@ MAX_CREDIT = 128
 NO_INPUT = 7
 NUM_TAGS = 16
 
+# Terms (input, tag, matched, extra) of the extras request rule whose
+# change alone would lose or add the input's request for the extra
+DECISIVE_KINDS = ("lose", "gain-matched", "gain-extra")
+
 ERROR_TAG_DROP = 1
 ERROR_FULL_DROP = 2
 
@@ -79,6 +83,13 @@ class Router:
         self.credit_stalls = 0
         self.full_cycles = 0
         self.cycle = 0
+
+        # coverage of the request rule for extras, the pick pointer and small counters
+        self.decisive = {kind: set() for kind in DECISIVE_KINDS}
+        self.turns = [set() for _ in range(PORTS)]
+        self.crowded_picks = [0] * PORTS
+        self.countdowns = set()
+        self.spent_from_three = set()
 
     # Pins
 
@@ -175,6 +186,28 @@ class Router:
                     request[o] |= self.safe(u, o) and self.owed[u] == 1 << o
         return request
 
+    def note_decisive_terms(self, i):
+        matched = self.match[i]
+        if matched is None or not self.extras[i]:
+            return
+        tags = self.tags_of(i)
+        for o in self.extras[i]:
+            givers = [u for u in tags if self.eligible(u, o) and not self.eligible(u, matched)]
+            for u in tags:
+                if any(v != u for v in givers):
+                    continue
+                for_extra = self.eligible(u, o)
+                for_matched = self.eligible(u, matched)
+                if for_extra and not for_matched:
+                    kind = "lose"
+                elif for_extra:
+                    kind = "gain-matched"
+                elif not for_matched:
+                    kind = "gain-extra"
+                else:
+                    continue
+                self.decisive[kind].add((i, u, matched, o))
+
     # One clock cycle
 
     def step(self, rx, tx_credit):
@@ -190,12 +223,18 @@ class Router:
                 continue
             after = [t for t in ready if self.last_pick[i] is not None and t > self.last_pick[i]]
             u = after[0] if after else ready[0]
+            if u != ready[0]:
+                self.turns[i].add(self.last_pick[i])
+            if len(ready) >= 3:
+                self.crowded_picks[i] += 1
             outputs = {m} | {x for x in self.extras[i] if self.eligible(u, x)}
             picks[i] = (u, outputs)
 
         # MA requests from the same registered state
         if self.enable:
             request = [self.input_requests(i) for i in range(PORTS)]
+            for i in range(PORTS):
+                self.note_decisive_terms(i)
         else:
             request = [[False] * PORTS for _ in range(PORTS)]
         match, extras, decision = self.allocator.match(request, self.phase)
@@ -219,6 +258,7 @@ class Router:
 
         # a queue counts as full by its state at the start of the cycle
         full = [len(self.queue[t]) >= self.depth[t] for t in range(self.num_tags)]
+        flits = [len(q) for q in self.queue]
         occupied = [len(self.queue[t]) >= 1 for t in range(self.num_tags)]
         if any(full[t] and self.depth[t] > 0 for t in range(self.num_tags)):
             self.full_cycles += 1
@@ -265,6 +305,7 @@ class Router:
                         break
 
         # credit returns registered in the last cycle, against this cycle's spends
+        from_three = set()
         for o in range(PORTS):
             refill = self.credit_arrival_reg[o]
             if refill is not None and refill >= self.num_tags:
@@ -273,7 +314,13 @@ class Router:
                 change = (1 if refill == u else 0) - spend[o][u]
                 if change > 0 and self.credit[o][u] >= self.credit_ceiling[o][u]:
                     raise ModelError(f"{self.name}: credit counter {o}/{u} above its depth")
+                if change < 0 and flits[u] >= 2:
+                    if self.credit[o][u] == 3:
+                        from_three.add((o, u))
+                    elif self.credit[o][u] == 2 and (o, u) in self.spent_from_three:
+                        self.countdowns.add((o, u))
                 self.credit[o][u] += change
+        self.spent_from_three = from_three
 
         # WR
         pushed = [False] * self.num_tags

@@ -77,3 +77,40 @@ def test_search_plan_covers_at_every_start(plan):
     assert trace.search_shortfalls(result["route"]) == []
     for router in result["cluster"].routers:
         assert len(router.cover_starts) == SEARCH_LENGTH, router.name
+
+
+def test_fanout_plan_gives_every_router_all_tags(plan):
+    prefix, _, result = plan
+    if prefix not in trace.FANOUT_PLANS:
+        pytest.skip("not a fanout plan")
+    assert trace.fanout_shortfalls(result["route"]) == []
+    others = trace.known_inputs(prefix)
+    repeated = [(r, p, tag) for (r, tag), (p, _, _) in result["route"].items() if (r, p, tag) in others]
+    assert len(repeated) <= len(result["route"]) // 4, f"{len(repeated)} inputs of earlier plans"
+
+
+def test_fanout_plan_reaches_decisive_terms(plan):
+    prefix, _, result = plan
+    if prefix not in trace.FANOUT_PLANS:
+        pytest.skip("not a fanout plan")
+    for router in result["cluster"].routers:
+        for kind in ("lose", "gain-matched"):
+            assert len(router.decisive[kind]) >= trace.FANOUT_TARGETS[kind], (router.name, kind)
+
+
+def test_fanout_plan_turns_the_pick_at_every_input(plan):
+    prefix, _, result = plan
+    if prefix not in trace.FANOUT_PLANS:
+        pytest.skip("not a fanout plan")
+    for router in result["cluster"].routers:
+        for p in range(trace.PORTS):
+            assert len(router.turns[p]) >= trace.FANOUT_TARGETS["turns"], (router.name, p)
+            assert router.crowded_picks[p] >= trace.FANOUT_TARGETS["crowded picks"], (router.name, p)
+
+
+def test_fanout_plan_counts_down_small_counters(plan):
+    prefix, _, result = plan
+    if prefix not in trace.FANOUT_PLANS:
+        pytest.skip("not a fanout plan")
+    for router in result["cluster"].routers:
+        assert len(router.countdowns) >= trace.FANOUT_TARGETS["countdowns"], router.name

@@ -2,6 +2,7 @@
 
 import argparse
 import copy
+import functools
 import itertools
 import random
 import sys
@@ -9,18 +10,20 @@ from collections import deque
 from pathlib import Path
 
 from .cluster import COLUMNS, NUM_ROUTERS, Cluster, edge_name, neighbour
-from .router import CORE, EAST, NORTH, NUM_TAGS, PORT_NAMES, PORTS, SOUTH, WEST, Flit
+from .router import CORE, DECISIVE_KINDS, EAST, NORTH, NUM_TAGS, PORT_NAMES, PORTS, SOUTH, WEST, Flit
 
 COMMAND = "make traces"
-# Four traffic plans, played one after the other with a core reset between
+# Six traffic plans, played one after the other with a core reset between
 # them, under these file prefixes. The first two are random trees, and each
 # reaches other corners of the match search; the second seed was chosen
 # among four candidates (11 to 14) by which mutants of the sign-off's draws
 # the trace run caught with it. The third is the slot plan (SLOT_PLAN), and
 # its seed was chosen among five (20 to 24) in the same way. The fourth is
 # the search plan (SEARCH_PLAN), with the first seed from 1 up at which
-# every router covers its requests at all 120 search starts.
-PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 13))
+# every router covers its requests at all 120 search starts. The fifth and
+# sixth are fanout plans (FANOUT_PLANS), each with the first seed from 1 up
+# that meets FANOUT_TARGETS and the plan's own rules.
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 13), ("trace5", 1), ("trace6", 1))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering
@@ -149,16 +152,58 @@ SEARCH_FLITS = 100
 SEARCH_SPAN = 300
 
 
+# The fanout plans give every router all 16 tags, three or four at each
+# input, and copy every tag to all five outputs. Each tag enters at the
+# edge inputs that take it and reaches every router, so that a copy into a
+# neighbour goes on there when the neighbour takes the tag at the facing
+# input and is refused otherwise. The queues hold 2 to 4 flits, so the
+# counters of accepted copies hold 2 to 4 credits, and the edge counters
+# fill to as many from the receivers.
+FANOUT_PLANS = ("trace5", "trace6")
+FANOUT_TAGS_PER_INPUT = (3, 4)
+FANOUT_SPREAD = NUM_TAGS // 2
+FANOUT_DEPTHS = (2, 3, 3, 4, 4)
+FANOUT_FLITS = 60
+FANOUT_SPAN = 600
+FANOUT_MOVES = 20000
+
+# What each fanout plan must reach at every router: decisive terms of the
+# extras request rule by kind, pointer positions at which an input's
+# round-robin pick differs from its lowest pickable tag, picks among three
+# or more pickable tags at each input, and counters spent from 3 to 2 and
+# from 2 to 1 in back-to-back cycles. The seed of each plan is the first
+# from 1 up that reaches all of them.
+FANOUT_TARGETS = {"lose": 160, "gain-matched": 250, "turns": 2, "crowded picks": 10, "countdowns": 3}
+
+
+@functools.lru_cache(maxsize=None)
+def known_inputs(prefix):
+    """(router, input, tag) of the plans before prefix."""
+    known = set()
+    for other, other_seed in PLANS:
+        if other == prefix:
+            break
+        rng = random.Random(other_seed)
+        if other == SLOT_PLAN:
+            route = slot_plan(rng, known_inputs(SLOT_PLAN))[0]
+        elif other == SEARCH_PLAN:
+            route = search_plan(rng)[0]
+        elif other in FANOUT_PLANS:
+            route = fanout_plan(rng, known_inputs(other))[0]
+        else:
+            route = choose_plan(rng)[0]
+        known.update((r, p, tag) for (r, tag), (p, _, _) in route.items())
+    return frozenset(known)
+
+
 def run_plan(prefix, seed):
+    if prefix in FANOUT_PLANS:
+        return run(seed, flits_per_tag=FANOUT_FLITS, overruns=8, bad_tags=8, span=FANOUT_SPAN, fanout=True,
+                   known=known_inputs(prefix))
     if prefix == SEARCH_PLAN:
         return run(seed, flits_per_tag=SEARCH_FLITS, overruns=8, bad_tags=8, span=SEARCH_SPAN, search=True)
     if prefix == SLOT_PLAN:
-        known = set()
-        for other, other_seed in PLANS:
-            if other not in (SLOT_PLAN, SEARCH_PLAN):
-                route = choose_plan(random.Random(other_seed))[0]
-                known.update((r, p, tag) for (r, tag), (p, _, _) in route.items())
-        return run(seed, flits_per_tag=SLOT_FLITS, slots=True, known=frozenset(known))
+        return run(seed, flits_per_tag=SLOT_FLITS, slots=True, known=known_inputs(prefix))
     return run(seed, every_counter=prefix == EVERY_COUNTER_PLAN)
 
 
@@ -405,6 +450,116 @@ def search_shortfalls(route):
     return missing
 
 
+def upstream_loops(port_of, tag):
+    """Routers whose chain of feeders for tag runs in a circle."""
+    looped = set()
+    for r in range(NUM_ROUTERS):
+        seen = set()
+        at = r
+        while feeder(at, port_of[at][tag]) is not None:
+            if at in seen:
+                looped.add(r)
+                break
+            seen.add(at)
+            at = feeder(at, port_of[at][tag])[0]
+    return looped
+
+
+def fanout_plan(rng, known=frozenset()):
+    """Every router takes all tags, FANOUT_TAGS_PER_INPUT at each input,
+    with every input's tags FANOUT_SPREAD or more apart. Starting from a
+    random assignment, swaps of two tags between inputs of one router
+    remove feeder loops first and then inputs that the known (router,
+    input, tag) already hold."""
+    port_of = []
+    for r in range(NUM_ROUTERS):
+        sizes = [FANOUT_TAGS_PER_INPUT[0]] * PORTS
+        for p in rng.sample(range(PORTS), NUM_TAGS - sum(sizes)):
+            sizes[p] += 1
+        ports = [p for p in range(PORTS) for _ in range(sizes[p])]
+        rng.shuffle(ports)
+        port_of.append(ports)
+
+    def cost(tag):
+        return (100 * len(upstream_loops(port_of, tag))
+                + sum((r, port_of[r][tag], tag) in known for r in range(NUM_ROUTERS)))
+
+    def spread(r, p):
+        tags = [t for t in range(NUM_TAGS) if port_of[r][t] == p]
+        return max(tags) - min(tags)
+
+    costs = [cost(tag) for tag in range(NUM_TAGS)]
+    for _ in range(FANOUT_MOVES):
+        r = rng.randrange(NUM_ROUTERS)
+        a, b = rng.sample(range(NUM_TAGS), 2)
+        pa, pb = port_of[r][a], port_of[r][b]
+        if pa == pb:
+            continue
+        narrow = min(spread(r, pa), spread(r, pb))
+        port_of[r][a], port_of[r][b] = pb, pa
+        new_a, new_b = cost(a), cost(b)
+        wide = min(spread(r, pa), spread(r, pb)) >= min(narrow, FANOUT_SPREAD)
+        if wide and new_a + new_b <= costs[a] + costs[b]:
+            costs[a], costs[b] = new_a, new_b
+        else:
+            port_of[r][a], port_of[r][b] = pa, pb
+
+    route = {}
+    entries = []
+    every = (1 << PORTS) - 1
+    for r in range(NUM_ROUTERS):
+        for tag in range(NUM_TAGS):
+            p = port_of[r][tag]
+            route[(r, tag)] = (p, every, rng.choice(FANOUT_DEPTHS))
+            if feeder(r, p) is None:
+                entries.append((edge_name(r, p), tag, None))
+    return route, entries, plan_shortfalls(route) + fanout_shortfalls(route)
+
+
+def fanout_misses(cluster):
+    """Where a run falls short of FANOUT_TARGETS."""
+    misses = []
+    for router in cluster.routers:
+        for kind in ("lose", "gain-matched"):
+            if len(router.decisive[kind]) < FANOUT_TARGETS[kind]:
+                misses.append(f"{router.name}: {len(router.decisive[kind])} {kind} terms")
+        for p in range(PORTS):
+            if len(router.turns[p]) < FANOUT_TARGETS["turns"]:
+                misses.append(f"{router.name} input {PORT_NAMES[p]}: turns at {len(router.turns[p])} positions")
+            if router.crowded_picks[p] < FANOUT_TARGETS["crowded picks"]:
+                misses.append(f"{router.name} input {PORT_NAMES[p]}: {router.crowded_picks[p]} crowded picks")
+        if len(router.countdowns) < FANOUT_TARGETS["countdowns"]:
+            misses.append(f"{router.name}: {len(router.countdowns)} countdowns")
+    return misses
+
+
+def fanout_shortfalls(route):
+    """Where a fanout plan breaks its rules: a router without every tag, an
+    input with too few or too many or with tags too close together, a tag
+    not sent to all five outputs, or a feeder loop."""
+    missing = []
+    every = (1 << PORTS) - 1
+    port_of = [[None] * NUM_TAGS for _ in range(NUM_ROUTERS)]
+    for (r, tag), (p, mask, _) in route.items():
+        port_of[r][tag] = p
+        if mask != every:
+            missing.append(f"{router_name(r)} tag {tag}: not copied to every output")
+    for r in range(NUM_ROUTERS):
+        if None in port_of[r]:
+            missing.append(f"{router_name(r)}: not every tag")
+            continue
+        for p in range(PORTS):
+            tags = [t for t in range(NUM_TAGS) if port_of[r][t] == p]
+            if not FANOUT_TAGS_PER_INPUT[0] <= len(tags) <= FANOUT_TAGS_PER_INPUT[-1]:
+                missing.append(f"{router_name(r)} input {PORT_NAMES[p]}: {len(tags)} tags")
+            elif tags[-1] - tags[0] < FANOUT_SPREAD:
+                missing.append(f"{router_name(r)} input {PORT_NAMES[p]}: tags {tags[0]} to {tags[-1]} only")
+    if not missing:
+        for tag in range(NUM_TAGS):
+            missing += [f"{router_name(r)} tag {tag}: feeder loop" for r in sorted(upstream_loops(port_of, tag))]
+    return missing
+
+
 def choose_plan(rng, tries=400):
     """The first plan without shortfalls, else the one with the fewest."""
     best = None
@@ -522,10 +677,13 @@ def full_drop_follows(cluster, name, flit, rx, credit):
 
 
 def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=30000, every_counter=False,
-        slots=False, known=frozenset(), search=False):
+        slots=False, known=frozenset(), search=False, fanout=False):
     rng = random.Random(seed)
     if slots:
         route, entries, missing, light = slot_plan(rng, known)
+    elif fanout:
+        route, entries, missing = fanout_plan(rng, known)
+        light = set()
     else:
         route, entries, missing = search_plan(rng) if search else choose_plan(rng)
         light = set()
@@ -533,9 +691,13 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
     for (r, tag), (p, mask, depth) in route.items():
         for o in range(PORTS):
             if mask >> o & 1 and edge_name(r, o) is not None:
-                edge_credit[(edge_name(r, o), tag)] = rng.choice((2, 3, 4, 6, 8, 10))
-    edge_credit.update(EDGE_CREDIT_HIGH)
-    edge_credit.update(EDGE_CREDIT_LOW)
+                edge_credit[(edge_name(r, o), tag)] = rng.choice(FANOUT_DEPTHS if fanout else (2, 3, 4, 6, 8, 10))
+    if not fanout:
+        edge_credit.update(EDGE_CREDIT_HIGH)
+        edge_credit.update(EDGE_CREDIT_LOW)
+
+    # Edge counters that the plan leaves at 0 for the receivers to fill
+    unwritten = slots or fanout
 
     refusing_tags = {tag for (r, tag), (p, mask, depth) in route.items()
                      for o in range(PORTS) if mask >> o & 1 and edge_name(r, o) is None
@@ -549,12 +711,12 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
             side.idle_choices = (0.0,)
     for (r, tag), (p, mask, depth) in sorted(route.items()):
         for o in range(PORTS):
-            if mask >> o & 1 and not (slots and edge_name(r, o) is not None):
+            if mask >> o & 1 and not (unwritten and edge_name(r, o) is not None):
                 assert cluster.set_credit(r, o, tag, counter_value(route, edge_credit, r, o, tag))
 
-    # The slot plan leaves its edge counters at 0 and has the receivers
-    # return their credits at the start, one a cycle on each link.
-    if slots:
+    # The slot and fanout plans leave their edge counters at 0 and have the
+    # receivers return their credits at the start, one a cycle on each link.
+    if unwritten:
         for name in LINKS:
             r, o = cluster.edges[name]
             owed = {tag: edge_credit[(name, tag)] for tag in range(NUM_TAGS)
@@ -654,7 +816,7 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
 
     if every_counter:
         counters = [(r, o, tag) for r in range(NUM_ROUTERS) for o in range(PORTS) for tag in range(NUM_TAGS)]
-    elif slots:
+    elif unwritten:
         counters = []
     else:
         counters = [(r, o, tag) for (r, tag), (p, mask, depth) in sorted(route.items()) for o in range(PORTS)
@@ -666,7 +828,7 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
                                             if router.errors)))
     return {
         "route": route, "entries": entries, "cluster": cluster,
-        "writes": apb_writes(route, edge_credit, edges=not slots), "checks": checks,
+        "writes": apb_writes(route, edge_credit, edges=not unwritten), "checks": checks,
         "stimulus": stimulus, "expected": expected,
         "overruns": overruns - overrun_left, "missing": missing,
     }
@@ -744,7 +906,11 @@ def summary(result):
             f"serve {router.decisions['serve']} cover {router.decisions['cover']} "
             f"wavefront {router.decisions['wavefront']}, contended "
             f"{'/'.join(str(c) for c in router.contended)}, extra sends {router.extra_sends}, "
-            f"credit stalls {router.credit_stalls}, full {router.full_cycles}, drops {router.drop_count}")
+            f"credit stalls {router.credit_stalls}, full {router.full_cycles}, drops {router.drop_count}, "
+            f"decisive {'/'.join(str(len(router.decisive[kind])) for kind in DECISIVE_KINDS)}, "
+            f"turns {'/'.join(str(len(turns)) for turns in router.turns)}, "
+            f"crowded picks {'/'.join(str(count) for count in router.crowded_picks)}, "
+            f"countdowns {len(router.countdowns)}")
     return "\n".join(lines)
 
 
@@ -762,6 +928,8 @@ def main(argv=None):
             args.wrong.mkdir(parents=True, exist_ok=True)
             write_expected(result, args.wrong / "trace_expected.hex", seed, skew=(200, LINKS.index("mesh_e0")))
         print(f"{prefix}, seed {seed}: " + summary(result))
+        if prefix in FANOUT_PLANS:
+            print(f"{prefix} targets missed: {', '.join(fanout_misses(result['cluster'])) or 'none'}")
     return 0
 
 

@@ -1,5 +1,5 @@
 // Trace run, included in zrtr_tb: the reference model's stimulus and expected pins, cycle by cycle, for
-// four traffic plans (files trace_* to trace4_*), with a core reset before each after the first
+// six traffic plans (files trace_* to trace6_*), with a core reset before each after the first
 
   localparam int TRACE_CONFIG_SIZE = 2048;
   localparam int TRACE_SIZE = 65536;
@@ -169,6 +169,10 @@
     trace_plan("trace3");
     fresh_start();
     trace_plan("trace4");
+    fresh_start();
+    trace_plan("trace5");
+    fresh_start();
+    trace_plan("trace6");
   endtask
 
   initial begin
