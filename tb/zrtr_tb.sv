@@ -2261,6 +2261,7 @@ module zrtr_tb;
     check_quiet(8'h00, 16);
     sweep_discard_all();
     read_back_credits();
+    sweep_every_input();
   endtask
 
   task automatic test_directed();
@@ -3186,6 +3187,138 @@ module zrtr_tb;
       for (int port = 0; port < port_count; port++) begin
         check_register(credit_address(router, port, tag), 32'(credit_value[router][port][tag]),
                        $sformatf("CREDIT[%s][%0d] of router %0d after traffic", port_name(port), tag, router));
+      end
+    end
+  endtask
+
+  // Output that carries a tag on to the next router when the chains take their flits at input_port, or -1
+  // at the last router of a chain. Core inputs make chains of one router.
+  function automatic int chain_output(int router, int input_port);
+    int port = opposite_port(input_port);
+    if (input_port == PORT_CORE || edge_link(router, port) >= 0) return -1;
+    return port;
+  endfunction
+
+  // With the last router's core output out of credit, every queue along the chain fills to its depth
+  function automatic int chain_capacity(int router, int input_port, int tag);
+    int room = 0;
+    while (router >= 0) begin
+      int port = chain_output(router, input_port);
+      room += route_depth[router][tag];
+      router = port < 0 ? -1 : neighbour_router(router, port);
+    end
+    return room;
+  endfunction
+
+  // Offers every entry link more than its chains hold and checks what each took. A counter between two
+  // routers one too low shows as a flit fewer, one too high as a full drop and a flit more.
+  task automatic chain_fill(int input_port, string label);
+    int offered = 1000;
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (source_limit[link][tag] > 0) source_budget[link][tag] = offered;
+      end
+    end
+    wait_settled(3000, label);
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (source_limit[link][tag] > 0) begin
+          int taken = offered - source_budget[link][tag];
+          int wanted = chain_capacity(link_router(link), input_port, tag);
+          if (taken != wanted) begin
+            $error("%s: %s took %0d flits of tag %0d, expected %0d", label, link_name(link), taken, tag, wanted);
+            fail("flits taken by the chains of one input");
+          end
+        end
+      end
+    end
+    stop_sources();
+  endtask
+
+  // Every tag of every router at each of its four link inputs in turn (the core inputs are covered by
+  // core_queues_full and core_discard_disabled). In the phase of input p, the links on side p feed chains
+  // of routers along the rows or columns, and every router takes all tags at p, copies them to its core
+  // output and passes them on to the next router of its chain. The
+  // core outputs of the chains' last routers start without credit, so all queues fill up. A discard of
+  // every tag with the queues full must empty the cluster and return every credit, which a second fill
+  // measures, and the flits of the second fill then drain to the cores in order.
+  task automatic sweep_every_input();
+    int core_credit = 2;
+    note("every tag queued and discarded at every link input of every router");
+    for (int input_port = 0; input_port < PORT_CORE; input_port++) begin
+      string side = port_name(input_port);
+      fresh_start();
+
+      // Routes, then the counters between routers. Neighbouring tags get different depths, so a counter
+      // or a credit return of the wrong tag shows in the fills.
+      for (int router = 0; router < router_count; router++) begin
+        int port = chain_output(router, input_port);
+        for (int tag = 0; tag < tag_count; tag++) begin
+          logic [4:0] mask = 5'(1 << PORT_CORE);
+          if (port >= 0) mask[port] = 1'b1;
+          write_route(router, tag, input_port, mask, 1 + tag % 3, 1'b0);
+        end
+      end
+      for (int router = 0; router < router_count; router++) begin
+        int port = chain_output(router, input_port);
+        if (port < 0) continue;
+        for (int tag = 0; tag < tag_count; tag++) begin
+          write_credit(router, port, tag, route_depth[neighbour_router(router, port)][tag], 1'b0);
+        end
+      end
+
+      // Core counters of all but the last routers
+      for (int router = 0; router < router_count; router++) begin
+        if (chain_output(router, input_port) < 0) continue;
+        for (int tag = 0; tag < tag_count; tag++) begin
+          credit_value[router][PORT_CORE][tag] = core_credit;
+          grant_credits(LINK_CORE0 + router, tag, core_credit);
+        end
+      end
+      refresh_paths();
+      reload_source_credits();
+      set_enable(1'b1);
+      chain_fill(input_port, $sformatf("chains into %s inputs", side));
+
+      // Discard with every queue full
+      set_enable(1'b0);
+      for (int router = 0; router < router_count; router++) begin
+        for (int tag = 0; tag < tag_count; tag++) begin
+          write_register(router_register(router, OFFSET_DISCARD), 32'(tag), 1'b0,
+                         $sformatf("DISCARD at router %0d", router));
+        end
+      end
+      wait_cycles(20);
+      check_register(ADDR_STATUS, 32'h1, $sformatf("STATUS after discarding every tag at the %s inputs", side));
+      for (int link = 0; link < link_count; link++) begin
+        for (int tag = 0; tag < tag_count; tag++) begin
+          if (source_credit[link][tag] != source_limit[link][tag]) begin
+            $error("%s got %0d of %0d credits of tag %0d back from the discard at the %s inputs", link_name(link),
+                   source_credit[link][tag], source_limit[link][tag], tag, side);
+            fail("credit returns of a discard");
+          end
+          forget_expected(link, tag);
+        end
+      end
+
+      // The second fill takes as much as the first only if the discard returned every credit
+      set_enable(1'b1);
+      chain_fill(input_port, $sformatf("chains into %s inputs after the discard", side));
+
+      // Core credit for the last routers, then drain
+      for (int router = 0; router < router_count; router++) begin
+        if (chain_output(router, input_port) >= 0) continue;
+        for (int tag = 0; tag < tag_count; tag++) begin
+          credit_value[router][PORT_CORE][tag] = core_credit;
+          grant_credits(LINK_CORE0 + router, tag, core_credit);
+        end
+      end
+      refresh_paths();
+      drain(2000);
+      check_register(ADDR_STATUS, 32'h1, $sformatf("STATUS after draining the chains into %s inputs", side));
+      for (int router = 0; router < router_count; router++) begin
+        check_register(router_register(router, OFFSET_ERRORS), 32'h0,
+                       $sformatf("ERRORS of router %0d after the chains into %s inputs", router, side));
       end
     end
   endtask
