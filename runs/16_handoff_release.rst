@@ -376,7 +376,8 @@ The seven that change behaviour and still have no test:
   discarded in a run, and discarding them all would take an estimated
   35 us of simulated time more.
 
-Seed 405 then measured the bench of 2e86e9c, the release bench:
+Seed 405 then measured the bench of 2e86e9c, on which the second sign-off
+run of this release was made:
 
 .. list-table::
    :header-rows: 1
@@ -413,13 +414,149 @@ The cluster's six survivors, by mutant and line:
 
 The general draw passes its bar by one mutant. Two survivors are again in
 the request rule for extra outputs, and 102 is of the kind argued
-equivalent above for 402 cluster 99. The other three were not examined in
-this release.
+equivalent above for 402 cluster 99. The bench's twelve runs took 63 s
+(router) and 75 s (cluster) in the first release run (*Sign-off run*,
+below).
 
-The bench's twelve runs took 63 s (router) and 75 s (cluster) in the
-sign-off run below, over the 40 s that the sign-off advises, so the netlist simulations and the
-mutant runs take longer. The workload run is unchanged, so the recorded
-bench figures did not move.
+A third round of tests
+----------------------
+
+Two more changes were written from the specification for the classes that
+the bench of 2e86e9c still missed.
+
+* 0d2eec0: two fanout plans for the trace run. Every router takes all 16
+  tags, three or four at each input, each copied to all five outputs, with
+  queues and counters of 2 to 4 (*Protocol and reference models*, Reference
+  model). The model now counts the decisive terms of the request rule for
+  extra outputs, the pointer positions at which the pick turns, and the
+  counters spent from 3 through 1 in consecutive cycles, and its tests hold
+  both plans to targets. The targets were set from the statistics of seeds
+  1 to 9, and each plan's seed is the first that meets them (seed 1 for
+  both). No mutant run chose them.
+* 51dd69e: the sweep run takes all 16 tags of every router at each of the
+  four link inputs in turn, in chains along the rows and columns, fills
+  every queue to its depth, discards every tag with the queues full and
+  fills again. A lost queue write or a lost discard pop at any of the 512
+  link-input triples then changes what the links take or leaves the
+  cluster busy. The core inputs were covered already.
+
+Each new check was seen to fail on a bad input. A copy of the ingress RTL
+that loses the queue write of tag 13 at the N input of r1c1 fails the sweep
+run (``chains into n inputs after the discard: mesh_n1 took 2 flits of tag
+13, expected 4``), and a copy of the allocator RTL that loses the discard
+pop of tag 11 at the W input of r0c2 fails it too (``read of STATUS after
+discarding every tag at the w inputs (0004): 00000000, expected
+00000001``). With the earlier bench both pass the sweep run, and with the
+new one the sweep run is the only one of the twelve that fails. The four new
+model tests all fail on a fanout plan whose tags go only to the routers
+they feed, and the countdown test fails on one with every queue and
+counter at 2.
+
+A term of the request rule for extra outputs is decisive in a cycle when a
+fault in that term alone would lose or add the input's request (model,
+all plans, out of the cluster's 12,800 terms):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - first four plans
+     - with the fanout plans
+   * - lose a request
+     - 1,987 (15.5%)
+     - 5,193 (40.6%)
+   * - add a request, tag eligible for the matched output
+     - 1,954 (15.3%)
+     - 6,447 (50.4%)
+   * - add a request, tag eligible for neither
+     - 3,115 (24.3%)
+     - 7,682 (60.0%)
+
+The 21 survivors of seeds 401 to 405 that the bench of 2e86e9c left (the
+seven and the eight above, and the six of seed 405) were each run again
+through all twelve runs, with the bench of 51dd69e built into each draw's
+mutated design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivors of seeds 401 to 405
+     - count
+   * - now caught: 403 cluster 25, 404 cluster 106 and 108 (sweep run), 405 cluster 26 and 403 router 11 (trace run)
+     - 5
+   * - argued equivalent (the eight above, 405 cluster 102 and 107)
+     - 10
+   * - change behaviour, still no test
+     - 6
+
+405 cluster 102 is the reset value of a ``tail_q``, argued equivalent like
+402 cluster 99. In 405 cluster 107 the held write flag of the APB half
+keeps its value through the APB reset. The core half reads it only when it
+starts an access on a synchronized request, and after an APB reset the
+request is low and the core half's synchronizer is reset from the same
+pin. The request then rises only after a capture, which loads the held
+flag in the same edge, so every read sees a captured value.
+
+The six without a test:
+
+* 402 cluster 2, 403 cluster 29, 404 cluster 27 and 405 cluster 4, single
+  terms of the request rule for extra outputs that no plan makes decisive.
+  Each fanout plan adds about 12% of the lose terms, and a term belongs to
+  the input that takes the tag, so reaching them all needs plans for many
+  more assignments of tags to inputs.
+* 405 cluster 7, one bit of the pick pointer at the N input of r1c3. The
+  fanout plans turn the pick at two or three pointer positions of every
+  input, since an input holds three or four tags. Every position needs all
+  sixteen tags pickable at one input.
+* 405 cluster 31, the at-least-three flag of one counter (r0c2, tag 1,
+  output N). The flag feeds only the third case of the request rule, a tag
+  that owes only its matched output, and the fanout plans copy every tag to
+  all five outputs.
+
+Seed 406 then measured the bench of 51dd69e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, seed 406, bench of 51dd69e
+     - general draw (bar 85%)
+     - control draw (bar 70%)
+   * - router
+     - 28 of 30 (93.3%), pass
+     - 20 of 20 (100%), pass
+   * - cluster
+     - 28 of 30 (93.3%), pass, 1 more proved equivalent
+     - 20 of 20 (100%), pass, 1 more proved equivalent
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed 406, level, mutant
+     - line and change
+   * - router 11
+     - ``zrtr_router_credit.sv:67``, bit 7 of a counter (tag 14, core output) stuck at 0 into its step adder
+   * - router 18
+     - ``zrtr_router_config.sv:316``, bit 3 of the reset value of the configuration read data register inverted
+   * - cluster 3
+     - ``zrtr_router_match.sv:170``, one whole term of the kept request for an extra output stuck at 0 (r0c3, core input)
+   * - cluster 4
+     - ``zrtr_icg.sv:8``, the test enable of the core input's data clock gate inverted (r0c3)
+
+Router 18 and cluster 4 are argued equivalent. The read data register is
+loaded on the first edge after the reset, and its reset value only stands
+while the response valid flag is low, which masks it in the configuration
+pipeline. Cluster 4 opens the data register's clock gate in every cycle,
+and the data register is read only through terms gated by the valid flag,
+whose setting edge has ``rx_valid`` at 1, where the gate is open in both
+designs (like 401 cluster 102 above). Router 11 changes behaviour: a
+counter at its maximum of 128 that is spent becomes 255, not 127. The
+bench writes 128 only to the counters of refused copies, which are never
+spent, so this has no test. Cluster 3 is one more term of the request rule.
+
+The new tests cost time. The bench's twelve runs took 82 s at the router in
+the release run (sweep run 15.6 s and trace run 21.3 s, against 5.0 s and
+16.7 s before, timed one by one on the sign-off's build), over the 40 s
+that the sign-off advises.
 
 DRC windows
 -----------
@@ -433,7 +570,22 @@ the 14 draws that together added the most: seeds 304, 308, 309, 311, 313,
 315, 322, 323, 326, 327, 333, 334, 335 and 337 (34 to 52 minutes each).
 Every draw gave PASS with no violation. With the sign-off's own draw and
 seeds 301 and 302 of release 1.2, on the same stream (digest above), 767 of
-the 903 windows (84.9%) have been checked, and 136 (15.1%) never have.
+the 903 windows (84.9%) had then been checked.
+
+We then listed 28 more draws (seeds 353 to 380, started and stopped the
+same way) and ran to the end eleven more chosen by the same rule: seeds
+350, 374, 375, 359, 379, 316, 325, 361, 356, 360 and 365, one to three side
+by side on four cores each, from 21:39 on 24 December to 02:57 UTC on 25
+December (50 to 55 minutes each, beside the release run and the mutant
+draws). Every draw gave PASS with no violation. 867 of the 903 windows
+(96.0%) have now been checked, and 36 (4.0%) never have. 34 of those lie
+inside the router partitions, where the router's own draws checked 98 of
+its 100 windows on the same router layout, so what stays unchecked there
+is mainly the top's grid and wiring above the routers. 11 of the 36 are
+more than 30% over a queue SRAM (of 165 such windows in the die), because
+the draw favours windows with more layout. The cluster draws of this
+release took about 19 hours of draw time on four cores each, well past the
+five hours planned, on cores that the other work left free.
 
 The router's layout is unchanged, so its 98 checked windows stand. Its
 windows (0, 0) and (0, 2) lie 77% and 88% over the W queue SRAM, a black
@@ -455,8 +607,14 @@ followed from the router's FAIL. Every design check passed. The two
 figures were then recorded with ``signoff run signoff/LEVEL.toml --only
 bench --record`` at each level (9818fa0); no other recorded figure moved.
 
-The release run is ``make signoff`` in a clean clone of 2e86e9c, with an
-empty build folder, from 18:56 to 20:11 UTC::
+The second run, ``make signoff`` in a clean clone of 2e86e9c with an
+empty build folder (18:56 to 20:11 UTC on 24 December), gave SIGNOFF PASS
+at both levels with no part failing, on the bench before the third round
+of tests.
+
+The release run is ``make signoff`` in a clean clone of 51dd69e, with an
+empty build folder, from 23:34 on 24 December to 01:05 UTC on 25
+December::
 
   SIGNOFF PASS router: 30 passed; not applicable: frozen, antenna, levels, faults
   SIGNOFF PASS cluster: 31 passed; not applicable: frozen, antenna, faults
@@ -465,32 +623,36 @@ empty build folder, from 18:56 to 20:11 UTC::
   make signoff: 0 of 5 parts failed
 
 Its layouts are again those of release 1.2 (cluster ``6_final.def``
-26fe2421..., GDS digest 71aab767...; router 6_final.def f4b56ad2..., GDS
-digest b71776ab...), and both abstracts equal the committed ones. The
+26fe2421..., GDS digest 71aab767...; router ``6_final.def`` f4b56ad2...,
+GDS digest b71776ab...), and both abstracts equal the committed ones. The
 figures equal release 1.2's: router 20.63 mW, setup +13.1 ps, hold
 +7.7 ps; cluster 167.25 mW, setup +32.7 ps, hold +11.8 ps; flat timing
-func setup +1.96 ps at SS and hold +8.01 ps at FF. The sign-off's own
-mutant draws gave 30 of 30 and 20 of 20 at the router and 28 of 30 and
-19 of 20 at the cluster, with the same survivors as before (26, 31 and
-105). The bench passed on the RTL and on the synthesized and final
-netlists at both levels::
+func setup +1.96 ps at SS and hold +8.01 ps at FF. Every recorded figure
+stayed within its record (``record`` passed at both levels). The
+sign-off's own mutant draws gave 30 of 30 (one more proved equivalent)
+and 20 of 20 at the router, and 28 of 30 (two more proved equivalent) and
+19 of 20 at the cluster, with the survivors of earlier runs (26, 31 and
+105). Line coverage is 100% at both levels, branch coverage 99.3%
+(router) and 99.0% (cluster). The bench passed on the RTL and on the
+synthesized and final netlists at both levels::
 
-  PASS  bench        15 of 15 items passed, 664 s
-          note: the runs took 63 s in all; over 40 s makes gatesim and mutants slow
-  PASS  gatesim      24 of 24 items passed, 1202 s
+  PASS  bench        15 of 15 items passed, 418 s
+          note: the runs took 82 s in all; over 40 s makes gatesim and mutants slow
+  PASS  gatesim      24 of 24 items passed, 1209 s
 
-(router; at the cluster the runs took 75 s in all, on a machine that also
-ran the seed 405 draws).
+(router; at the cluster the runs took 99 s in all, on a machine that also
+ran two DRC draws).
 
 Not done
 --------
 
-* Seven survivors of the fresh draws change behaviour and have no test
-  (listed above); the tests they need cost more simulated time than the
-  bench can take as it is.
-* The eight survivors argued equivalent, and the sign-off draw's 31 and
-  105, have no proof.
-* The bench's runs take 63 to 75 s, over the 40 s that the sign-off
+* Eight survivors of the fresh draws change behaviour and have no test:
+  five single terms of the request rule for extra outputs, one bit of one
+  input's pick pointer, one counter's at-least-three flag, and a counter
+  spent at its maximum of 128 (listed above).
+* The ten survivors argued equivalent, seed 406's router 18 and cluster 4,
+  and the sign-off draw's 31 and 105 have no proof.
+* The bench's runs take 82 to 99 s, over the 40 s that the sign-off
   advises.
-* 136 of the cluster's windows and the router's windows (0, 0) and (0, 2)
-  were never checked by DRC.
+* 36 of the cluster's 903 windows (4.0%) and the router's windows (0, 0)
+  and (0, 2) were never checked by DRC.

@@ -230,6 +230,66 @@ the SRAMs.
      - none
      - pass (181 of 903 windows)
      - 861 (top cells)
+   * - release 1.3, first run (``make signoff``, clean clone of 4deede5, empty build folder)
+     - 4deede5
+     - router
+     - sign-off, all groups: SIGNOFF FAIL (record: two new bench figures not yet in the record)
+     - +13.1
+     - 0
+     - +7.7
+     - 34 gcell edges over the adjusted capacity at global route, all with free tracks; 0 markers after detailed route
+     - pass (36 of 100 windows)
+     - 3,574
+   * - release 1.3, first run (same run)
+     - 4deede5
+     - cluster
+     - sign-off, all groups: SIGNOFF FAIL (record as at the router, rebuilt: abstract written after the sign-off, levels)
+     - +32.7
+     - 0
+     - +11.8
+     - none
+     - pass (181 of 903 windows)
+     - 861 (top cells)
+   * - release 1.3, second run (``make signoff``, clean clone of 2e86e9c, empty build folder)
+     - 2e86e9c
+     - router
+     - sign-off, all groups: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +7.7
+     - 34 gcell edges over the adjusted capacity at global route, all with free tracks; 0 markers after detailed route
+     - pass (36 of 100 windows)
+     - 3,574
+   * - release 1.3, second run (same run)
+     - 2e86e9c
+     - cluster
+     - sign-off, all groups: SIGNOFF PASS
+     - +32.7
+     - 0
+     - +11.8
+     - none
+     - pass (181 of 903 windows)
+     - 861 (top cells)
+   * - release 1.3 sign-off (``make signoff``, clean clone of 51dd69e, empty build folder)
+     - 51dd69e
+     - router
+     - sign-off, all groups: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +7.7
+     - 34 gcell edges over the adjusted capacity at global route, all with free tracks; 0 markers after detailed route
+     - pass (36 of 100 windows)
+     - 3,574
+   * - release 1.3 sign-off (same run)
+     - 51dd69e
+     - cluster
+     - sign-off, all groups: SIGNOFF PASS
+     - +32.7
+     - 0
+     - +11.8
+     - none
+     - pass (181 of 903 windows)
+     - 861 (top cells)
 
 The records below explain the runs that decided something.
 
