@@ -3089,12 +3089,11 @@ module zrtr_tb;
     fail($sformatf("%s: traffic still moving after %0d cycles", label, timeout_cycles));
   endtask
 
-  // Fills every ring against held outputs and checks the exact number of flits taken at the entry and
-  // received at each held output. A counter one too high shows as a drop or an extra flit, one too low
-  // as a flit fewer.
-  task automatic sweep_fill(string label, bit every_router, bit overflow);
+  // Offers every source more flits than the cluster can hold, waits until nothing moves and checks what
+  // each entry link took. The room behind an entry is the tree's against held outputs for input_port -1,
+  // else that of the chains taking their flits at input_port.
+  task automatic offer_and_count(int input_port, string label, string what);
     int offered = 1000;
-    hold_sweep_edges(every_router, 1'b1);
     for (int link = 0; link < link_count; link++) begin
       for (int tag = 0; tag < tag_count; tag++) begin
         if (source_limit[link][tag] > 0) source_budget[link][tag] = offered;
@@ -3104,13 +3103,27 @@ module zrtr_tb;
     for (int link = 0; link < link_count; link++) begin
       for (int tag = 0; tag < tag_count; tag++) begin
         if (source_limit[link][tag] > 0) begin
-          int wanted = tree_capacity(link_router(link), tag);
-          if (offered - source_budget[link][tag] != wanted) begin
-            $error("%s: %s took %0d flits of tag %0d, expected %0d", label, link_name(link),
-                   offered - source_budget[link][tag], tag, wanted);
-            fail("flits taken against held outputs");
+          int taken = offered - source_budget[link][tag];
+          int wanted = input_port < 0 ? tree_capacity(link_router(link), tag)
+                                      : chain_capacity(link_router(link), input_port, tag);
+          if (taken != wanted) begin
+            $error("%s: %s took %0d flits of tag %0d, expected %0d", label, link_name(link), taken, tag, wanted);
+            fail(what);
           end
         end
+      end
+    end
+    stop_sources();
+  endtask
+
+  // Fills every ring against held outputs and checks the exact number of flits taken at the entry and
+  // received at each held output. A counter one too high shows as a drop or an extra flit, one too low
+  // as a flit fewer.
+  task automatic sweep_fill(string label, bit every_router, bit overflow);
+    hold_sweep_edges(every_router, 1'b1);
+    offer_and_count(-1, label, "flits taken against held outputs");
+    for (int link = 0; link < link_count; link++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
         if (sink_hold[link][tag] && sink_held[link][tag] != sink_limit[link][tag]) begin
           $error("%s: %s received %0d flits of tag %0d on %0d credits", label, link_name(link),
                  sink_held[link][tag], tag, sink_limit[link][tag]);
@@ -3118,7 +3131,6 @@ module zrtr_tb;
         end
       end
     end
-    stop_sources();
 
     // One more flit at every full entry queue is a full drop
     if (overflow) begin
@@ -3213,26 +3225,7 @@ module zrtr_tb;
   // Offers every entry link more than its chains hold and checks what each took. A counter between two
   // routers one too low shows as a flit fewer, one too high as a full drop and a flit more.
   task automatic chain_fill(int input_port, string label);
-    int offered = 1000;
-    for (int link = 0; link < link_count; link++) begin
-      for (int tag = 0; tag < tag_count; tag++) begin
-        if (source_limit[link][tag] > 0) source_budget[link][tag] = offered;
-      end
-    end
-    wait_settled(3000, label);
-    for (int link = 0; link < link_count; link++) begin
-      for (int tag = 0; tag < tag_count; tag++) begin
-        if (source_limit[link][tag] > 0) begin
-          int taken = offered - source_budget[link][tag];
-          int wanted = chain_capacity(link_router(link), input_port, tag);
-          if (taken != wanted) begin
-            $error("%s: %s took %0d flits of tag %0d, expected %0d", label, link_name(link), taken, tag, wanted);
-            fail("flits taken by the chains of one input");
-          end
-        end
-      end
-    end
-    stop_sources();
+    offer_and_count(input_port, label, "flits taken by the chains of one input");
   endtask
 
   // Every tag of every router at each of its four link inputs in turn (the core inputs are covered by
