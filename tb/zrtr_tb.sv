@@ -1845,7 +1845,8 @@ module zrtr_tb;
   // Queues of the largest depth, 128 entries. In each round every router takes one tag on its core input
   // and the next tag on its mesh edge input, both sent back out of the port they came from. Eight rounds
   // take every tag of every router once. A full queue counts exactly 128, the next flit is a full drop,
-  // and all 128 leave in order.
+  // and all 128 leave in order. The two output counters start at their largest value, 128, so the first
+  // flit spends from it, and they must read 128 again once every credit is back.
   task automatic directed_full_depth();
     note("every tag of every router in a queue of 128 entries");
     for (int round = 0; round < tag_count / 2; round++) begin
@@ -1856,10 +1857,10 @@ module zrtr_tb;
         int edge_port = router < 4 ? PORT_N : PORT_S;
         write_route(router, core_tag, PORT_CORE, 5'(1 << PORT_CORE), QUEUE_DEPTH, 1'b0);
         write_route(router, edge_tag, edge_port, 5'(1 << edge_port), QUEUE_DEPTH, 1'b0);
-        credit_value[router][PORT_CORE][core_tag] = 16;
-        credit_value[router][edge_port][edge_tag] = 16;
-        grant_credits(LINK_CORE0 + router, core_tag, 16);
-        grant_credits(edge_link(router, edge_port), edge_tag, 16);
+        credit_value[router][PORT_CORE][core_tag] = QUEUE_DEPTH;
+        credit_value[router][edge_port][edge_tag] = QUEUE_DEPTH;
+        grant_credits(LINK_CORE0 + router, core_tag, QUEUE_DEPTH);
+        grant_credits(edge_link(router, edge_port), edge_tag, QUEUE_DEPTH);
       end
       refresh_paths();
       reload_source_credits();
@@ -1879,6 +1880,15 @@ module zrtr_tb;
       check_register(ADDR_STATUS, 32'h0000_FF00, "STATUS with full queues of 128 entries and one flit too many");
       set_enable(1'b1);
       drain(1000);
+      for (int router = 0; router < router_count; router++) begin
+        int core_tag = (2 * round + router) % NUM_TAGS;
+        int edge_port = router < 4 ? PORT_N : PORT_S;
+        check_register(credit_address(router, PORT_CORE, core_tag), 32'(QUEUE_DEPTH),
+                       $sformatf("CREDIT[core][%0d] of router %0d after 128 flits", core_tag, router));
+        check_register(credit_address(router, edge_port, (core_tag + 1) % NUM_TAGS), 32'(QUEUE_DEPTH),
+                       $sformatf("CREDIT[%s][%0d] of router %0d after 128 flits", port_name(edge_port),
+                                 (core_tag + 1) % NUM_TAGS, router));
+      end
     end
   endtask
 
