@@ -3238,6 +3238,43 @@ module zrtr_tb;
     offer_and_count(input_port, label, "flits taken by the chains of one input");
   endtask
 
+  // Round-robin pick at the last routers of the chains, whose input holds every tag with flits and core
+  // credit when the enable rises. Each tag is picked once before any is picked again, in rising tag order
+  // from where the pointer stood, so the first tag_count flits on the core output rise with at most one
+  // wrap.
+  task automatic check_first_picks(int input_port, string label);
+    int seen [ROUTERS][$];
+    int complete = 0;
+    for (int waited = 0; waited < 400 && complete < router_count; waited++) begin
+      @(negedge clk);
+      complete = 0;
+      for (int router = 0; router < router_count; router++) begin
+        int link = LINK_CORE0 + router;
+        if (chain_output(router, input_port) >= 0 || seen[router].size() == tag_count) begin
+          complete++;
+        end else if (link_tx_valid[link] === 1'b1) begin
+          seen[router].push_back(int'(link_tx_data[link][36:32]));
+        end
+      end
+    end
+    for (int router = 0; router < router_count; router++) begin
+      int wraps = 0;
+      logic [MAX_TAGS-1:0] picked = '0;
+      string order = "";
+      if (chain_output(router, input_port) >= 0) continue;
+      foreach (seen[router][index]) begin
+        order = {order, $sformatf(" %0d", seen[router][index])};
+        picked[seen[router][index]] = 1'b1;
+        if (index > 0 && seen[router][index] <= seen[router][index - 1]) wraps++;
+      end
+      if ($countones(picked) != tag_count || wraps > 1) begin
+        $error("%s: first picks at the %s input of router %0d after the enable:%s", label,
+               port_name(input_port), router, order);
+        fail("round-robin order of the first picks");
+      end
+    end
+  endtask
+
   // Every tag of every router at each of its four link inputs in turn (the core inputs are covered by
   // core_queues_full and core_discard_disabled). In the phase of input p, the links on side p feed chains
   // of routers along the rows or columns, and every router takes all tags at p, copies them to its core
@@ -3308,7 +3345,9 @@ module zrtr_tb;
       set_enable(1'b1);
       chain_fill(input_port, $sformatf("chains into %s inputs after the discard", side));
 
-      // Core credit for the last routers, then drain
+      // Core credit for the last routers while disabled, then every tag at their inputs is pickable from
+      // the first enabled cycle on
+      set_enable(1'b0);
       for (int router = 0; router < router_count; router++) begin
         if (chain_output(router, input_port) >= 0) continue;
         for (int tag = 0; tag < tag_count; tag++) begin
@@ -3317,6 +3356,11 @@ module zrtr_tb;
         end
       end
       refresh_paths();
+      wait_cycles(tag_count * core_credit + 4);
+      fork
+        set_enable(1'b1);
+        check_first_picks(input_port, $sformatf("chains into %s inputs", side));
+      join
       drain(2000);
       check_register(ADDR_STATUS, 32'h1, $sformatf("STATUS after draining the chains into %s inputs", side));
       for (int router = 0; router < router_count; router++) begin
