@@ -114,3 +114,12 @@ def test_fanout_plan_counts_down_small_counters(plan):
         pytest.skip("not a fanout plan")
     for router in result["cluster"].routers:
         assert len(router.countdowns) >= trace.FANOUT_TARGETS["countdowns"], router.name
+
+
+def test_extras_plan_reaches_its_terms(plan):
+    prefix, _, result = plan
+    if prefix != trace.EXTRAS_PLAN:
+        pytest.skip("not the extras plan")
+    assert trace.extras_shortfalls(result["route"]) == []
+    assert trace.extras_misses(result["cluster"]) == []
+

@@ -13,7 +13,7 @@ from .cluster import COLUMNS, NUM_ROUTERS, Cluster, edge_name, neighbour
 from .router import CORE, DECISIVE_KINDS, EAST, NORTH, NUM_TAGS, PORT_NAMES, PORTS, SOUTH, WEST, Flit
 
 COMMAND = "make traces"
-# Six traffic plans, played one after the other with a core reset between
+# Seven traffic plans, played one after the other with a core reset between
 # them, under these file prefixes. The first two are random trees, and each
 # reaches other corners of the match search; the second seed was chosen
 # among four candidates (11 to 14) by which mutants of the sign-off's draws
@@ -22,8 +22,11 @@ COMMAND = "make traces"
 # the search plan (SEARCH_PLAN), with the first seed from 1 up at which
 # every router covers its requests at all 120 search starts. The fifth and
 # sixth are fanout plans (FANOUT_PLANS), each with the first seed from 1 up
-# that meets FANOUT_TARGETS and the plan's own rules.
-PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 13), ("trace5", 1), ("trace6", 1))
+# that meets FANOUT_TARGETS and the plan's own rules. The seventh is the
+# extras plan (EXTRAS_PLAN), with the first seed from 1 up that meets its
+# rules and makes every one of its fixed terms decisive.
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 13), ("trace5", 1), ("trace6", 1),
+         ("trace7", 2))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering
@@ -176,6 +179,22 @@ FANOUT_MOVES = 20000
 FANOUT_TARGETS = {"lose": 160, "gain-matched": 250, "turns": 2, "crowded picks": 10, "countdowns": 3}
 
 
+# The extras plan gives every router all 16 tags as the fanout plans do,
+# but copies each tag to every output except one. While its input is
+# matched to that output through another tag, the tag is eligible for its
+# other outputs and not for the matched one, which is the second case of
+# the request rule for extra outputs. Five tags are placed at terms that
+# no earlier plan made decisive, (router, tag) to (input, matched output
+# left out, extra output), and must make them decisive; the others are
+# drawn. Every router must also reach EXTRAS_LOSE decisive lose terms.
+EXTRAS_PLAN = "trace7"
+EXTRAS_FIXED = {(4, 5): (SOUTH, EAST, NORTH), (3, 1): (CORE, EAST, WEST), (4, 4): (EAST, NORTH, SOUTH),
+                (1, 11): (NORTH, CORE, NORTH), (3, 10): (CORE, WEST, NORTH)}
+EXTRAS_FLITS = 30
+EXTRAS_SPAN = 300
+EXTRAS_LOSE = 90
+
+
 @functools.lru_cache(maxsize=None)
 def known_inputs(prefix):
     """(router, input, tag) of the plans before prefix."""
@@ -190,6 +209,8 @@ def known_inputs(prefix):
             route = search_plan(rng)[0]
         elif other in FANOUT_PLANS:
             route = fanout_plan(rng, known_inputs(other))[0]
+        elif other == EXTRAS_PLAN:
+            route = extras_plan(rng)[0]
         else:
             route = choose_plan(rng)[0]
         known.update((r, p, tag) for (r, tag), (p, _, _) in route.items())
@@ -197,6 +218,8 @@ def known_inputs(prefix):
 
 
 def run_plan(prefix, seed):
+    if prefix == EXTRAS_PLAN:
+        return run(seed, flits_per_tag=EXTRAS_FLITS, overruns=4, bad_tags=4, span=EXTRAS_SPAN, extras=True)
     if prefix in FANOUT_PLANS:
         return run(seed, flits_per_tag=FANOUT_FLITS, overruns=8, bad_tags=8, span=FANOUT_SPAN, fanout=True,
                    known=known_inputs(prefix))
@@ -471,6 +494,24 @@ def fanout_plan(rng, known=frozenset()):
     random assignment, swaps of two tags between inputs of one router
     remove feeder loops first and then inputs that the known (router,
     input, tag) already hold."""
+    port_of = assign_inputs(rng, known)
+    route = {}
+    entries = []
+    every = (1 << PORTS) - 1
+    for r in range(NUM_ROUTERS):
+        for tag in range(NUM_TAGS):
+            p = port_of[r][tag]
+            route[(r, tag)] = (p, every, rng.choice(FANOUT_DEPTHS))
+            if feeder(r, p) is None:
+                entries.append((edge_name(r, p), tag, None))
+    return route, entries, plan_shortfalls(route) + fanout_shortfalls(route)
+
+
+def assign_inputs(rng, known=frozenset(), fixed=None, cut=None):
+    """Input of every (router, tag), FANOUT_TAGS_PER_INPUT at each input. The
+    fixed {(router, tag): input} stay where they are, and cut(port_of, tag)
+    counts inner inputs of tag that their feeder would not serve."""
+    fixed = fixed or {}
     port_of = []
     for r in range(NUM_ROUTERS):
         sizes = [FANOUT_TAGS_PER_INPUT[0]] * PORTS
@@ -478,10 +519,15 @@ def fanout_plan(rng, known=frozenset()):
             sizes[p] += 1
         ports = [p for p in range(PORTS) for _ in range(sizes[p])]
         rng.shuffle(ports)
+        for (q, tag), p in fixed.items():
+            if q == r and ports[tag] != p:
+                other = next(t for t in range(NUM_TAGS) if ports[t] == p and (r, t) not in fixed)
+                ports[tag], ports[other] = p, ports[tag]
         port_of.append(ports)
 
     def cost(tag):
         return (100 * len(upstream_loops(port_of, tag))
+                + (100 * cut(port_of, tag) if cut else 0)
                 + sum((r, port_of[r][tag], tag) in known for r in range(NUM_ROUTERS)))
 
     def spread(r, p):
@@ -493,7 +539,7 @@ def fanout_plan(rng, known=frozenset()):
         r = rng.randrange(NUM_ROUTERS)
         a, b = rng.sample(range(NUM_TAGS), 2)
         pa, pb = port_of[r][a], port_of[r][b]
-        if pa == pb:
+        if pa == pb or (r, a) in fixed or (r, b) in fixed:
             continue
         narrow = min(spread(r, pa), spread(r, pb))
         port_of[r][a], port_of[r][b] = pb, pa
@@ -503,17 +549,7 @@ def fanout_plan(rng, known=frozenset()):
             costs[a], costs[b] = new_a, new_b
         else:
             port_of[r][a], port_of[r][b] = pa, pb
-
-    route = {}
-    entries = []
-    every = (1 << PORTS) - 1
-    for r in range(NUM_ROUTERS):
-        for tag in range(NUM_TAGS):
-            p = port_of[r][tag]
-            route[(r, tag)] = (p, every, rng.choice(FANOUT_DEPTHS))
-            if feeder(r, p) is None:
-                entries.append((edge_name(r, p), tag, None))
-    return route, entries, plan_shortfalls(route) + fanout_shortfalls(route)
+    return port_of
 
 
 def fanout_misses(cluster):
@@ -558,6 +594,77 @@ def fanout_shortfalls(route):
         for tag in range(NUM_TAGS):
             missing += [f"{router_name(r)} tag {tag}: feeder loop" for r in sorted(upstream_loops(port_of, tag))]
     return missing
+
+
+def extras_plan(rng):
+    """Every router takes all tags as in a fanout plan, and each tag goes to
+    every output but one: the one in EXTRAS_FIXED, else one drawn among
+    those that feed no neighbour."""
+    fixed = {key: p for key, (p, _, _) in EXTRAS_FIXED.items()}
+
+    def cut(port_of, tag):
+        starved = 0
+        for (r, t), (_, left_out, _) in EXTRAS_FIXED.items():
+            if t == tag and edge_name(r, left_out) is None:
+                other, q = neighbour(r, left_out)
+                starved += port_of[other][tag] == q
+        return starved
+
+    port_of = assign_inputs(rng, fixed=fixed, cut=cut)
+
+    def feeds(r, tag, o):
+        if edge_name(r, o) is not None:
+            return False
+        other, q = neighbour(r, o)
+        return port_of[other][tag] == q
+
+    route = {}
+    entries = []
+    every = (1 << PORTS) - 1
+    for r in range(NUM_ROUTERS):
+        for tag in range(NUM_TAGS):
+            p = port_of[r][tag]
+            if (r, tag) in EXTRAS_FIXED:
+                left_out = EXTRAS_FIXED[(r, tag)][1]
+            else:
+                left_out = rng.choice([o for o in range(PORTS) if not feeds(r, tag, o)])
+            route[(r, tag)] = (p, every & ~(1 << left_out), rng.choice(FANOUT_DEPTHS))
+            if feeder(r, p) is None:
+                entries.append((edge_name(r, p), tag, None))
+    return route, entries, plan_shortfalls(route) + extras_shortfalls(route)
+
+
+def extras_shortfalls(route):
+    """Where an extras plan breaks its rules: a router without every tag, an
+    inner input that its feeder does not serve, or a feeder loop."""
+    missing = []
+    port_of = [[None] * NUM_TAGS for _ in range(NUM_ROUTERS)]
+    for (r, tag), (p, mask, _) in route.items():
+        port_of[r][tag] = p
+        up = feeder(r, p)
+        if up is not None and not route[(up[0], tag)][1] >> up[1] & 1:
+            missing.append(f"{router_name(r)} input {PORT_NAMES[p]}: tag {tag} not sent")
+    for r in range(NUM_ROUTERS):
+        if None in port_of[r]:
+            missing.append(f"{router_name(r)}: not every tag")
+    if not missing:
+        for tag in range(NUM_TAGS):
+            missing += [f"{router_name(r)} tag {tag}: feeder loop" for r in sorted(upstream_loops(port_of, tag))]
+    return missing
+
+
+def extras_misses(cluster):
+    """Where a run falls short: a router with fewer than EXTRAS_LOSE decisive
+    lose terms, or a fixed term never decisive."""
+    misses = []
+    for router in cluster.routers:
+        if len(router.decisive["lose"]) < EXTRAS_LOSE:
+            misses.append(f"{router.name}: {len(router.decisive['lose'])} lose terms")
+    for (r, tag), (p, matched, extra) in EXTRAS_FIXED.items():
+        if (p, tag, matched, extra) not in cluster.routers[r].decisive["lose"]:
+            misses.append(f"{router_name(r)} input {PORT_NAMES[p]} tag {tag}: no lose term with "
+                          f"{PORT_NAMES[matched]} matched and {PORT_NAMES[extra]} extra")
+    return misses
 
 
 def choose_plan(rng, tries=400):
@@ -677,10 +784,13 @@ def full_drop_follows(cluster, name, flit, rx, credit):
 
 
 def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=30000, every_counter=False,
-        slots=False, known=frozenset(), search=False, fanout=False):
+        slots=False, known=frozenset(), search=False, fanout=False, extras=False):
     rng = random.Random(seed)
     if slots:
         route, entries, missing, light = slot_plan(rng, known)
+    elif extras:
+        route, entries, missing = extras_plan(rng)
+        light = set()
     elif fanout:
         route, entries, missing = fanout_plan(rng, known)
         light = set()
@@ -691,13 +801,14 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
     for (r, tag), (p, mask, depth) in route.items():
         for o in range(PORTS):
             if mask >> o & 1 and edge_name(r, o) is not None:
-                edge_credit[(edge_name(r, o), tag)] = rng.choice(FANOUT_DEPTHS if fanout else (2, 3, 4, 6, 8, 10))
-    if not fanout:
+                edge_credit[(edge_name(r, o), tag)] = rng.choice(FANOUT_DEPTHS if fanout or extras
+                                                                 else (2, 3, 4, 6, 8, 10))
+    if not fanout and not extras:
         edge_credit.update(EDGE_CREDIT_HIGH)
         edge_credit.update(EDGE_CREDIT_LOW)
 
     # Edge counters that the plan leaves at 0 for the receivers to fill
-    unwritten = slots or fanout
+    unwritten = slots or fanout or extras
 
     refusing_tags = {tag for (r, tag), (p, mask, depth) in route.items()
                      for o in range(PORTS) if mask >> o & 1 and edge_name(r, o) is None
@@ -930,6 +1041,9 @@ def main(argv=None):
         print(f"{prefix}, seed {seed}: " + summary(result))
         if prefix in FANOUT_PLANS:
             print(f"{prefix} targets missed: {', '.join(fanout_misses(result['cluster'])) or 'none'}")
+        if prefix == EXTRAS_PLAN:
+            misses = extras_misses(result["cluster"])
+            print(f"{prefix} targets missed: {', '.join(misses) or 'none'}")
     return 0
 
 

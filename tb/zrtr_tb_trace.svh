@@ -1,5 +1,5 @@
 // Trace run, included in zrtr_tb: the reference model's stimulus and expected pins, cycle by cycle, for
-// six traffic plans (files trace_* to trace6_*), with a core reset before each after the first
+// seven traffic plans (files trace_* to trace7_*), with a core reset before each after the first
 
   localparam int TRACE_CONFIG_SIZE = 2048;
   localparam int TRACE_SIZE = 65536;
@@ -173,6 +173,8 @@
     trace_plan("trace5");
     fresh_start();
     trace_plan("trace6");
+    fresh_start();
+    trace_plan("trace7");
   endtask
 
   initial begin
