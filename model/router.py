@@ -90,6 +90,9 @@ class Router:
         self.crowded_picks = [0] * PORTS
         self.countdowns = set()
         self.spent_from_three = set()
+        # picks in the cycle after one that spent a counter from 2 to 1
+        self.last_credit_picks = set()
+        self.spent_from_two = set()
 
     # Pins
 
@@ -306,6 +309,7 @@ class Router:
 
         # credit returns registered in the last cycle, against this cycle's spends
         from_three = set()
+        from_two = set()
         for o in range(PORTS):
             refill = self.credit_arrival_reg[o]
             if refill is not None and refill >= self.num_tags:
@@ -319,8 +323,13 @@ class Router:
                         from_three.add((o, u))
                     elif self.credit[o][u] == 2 and (o, u) in self.spent_from_three:
                         self.countdowns.add((o, u))
+                    if self.credit[o][u] == 2:
+                        from_two.add((o, u))
+                if spend[o][u] and (o, u) in self.spent_from_two:
+                    self.last_credit_picks.add((o, u))
                 self.credit[o][u] += change
         self.spent_from_three = from_three
+        self.spent_from_two = from_two
 
         # WR
         pushed = [False] * self.num_tags

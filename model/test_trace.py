@@ -36,6 +36,8 @@ def test_plan_reaches_every_input_and_output(plan):
 def test_every_router_sees_each_search_step(plan):
     if plan[0] == trace.SEARCH_PLAN:
         pytest.skip("core inputs alone")
+    if plan[0] == trace.COUNTDOWN_PLAN:
+        pytest.skip("two tags per router")
     for router in plan[2]["cluster"].routers:
         assert min(router.decisions.values()) > 0, router.name
         assert min(router.contended) > 0, router.name
@@ -123,3 +125,9 @@ def test_extras_plan_reaches_its_terms(plan):
     assert trace.extras_shortfalls(result["route"]) == []
     assert trace.extras_misses(result["cluster"]) == []
 
+
+def test_countdown_plan_takes_last_credits_back_to_back(plan):
+    prefix, _, result = plan
+    if prefix != trace.COUNTDOWN_PLAN:
+        pytest.skip("not the countdown plan")
+    assert trace.countdown_misses(result["cluster"]) == []

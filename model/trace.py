@@ -13,7 +13,7 @@ from .cluster import COLUMNS, NUM_ROUTERS, Cluster, edge_name, neighbour
 from .router import CORE, DECISIVE_KINDS, EAST, NORTH, NUM_TAGS, PORT_NAMES, PORTS, SOUTH, WEST, Flit
 
 COMMAND = "make traces"
-# Seven traffic plans, played one after the other with a core reset between
+# Eight traffic plans, played one after the other with a core reset between
 # them, under these file prefixes. The first two are random trees, and each
 # reaches other corners of the match search; the second seed was chosen
 # among four candidates (11 to 14) by which mutants of the sign-off's draws
@@ -24,9 +24,12 @@ COMMAND = "make traces"
 # sixth are fanout plans (FANOUT_PLANS), each with the first seed from 1 up
 # that meets FANOUT_TARGETS and the plan's own rules. The seventh is the
 # extras plan (EXTRAS_PLAN), with the first seed from 1 up that meets its
-# rules and makes every one of its fixed terms decisive.
+# rules and makes every one of its fixed terms decisive. The eighth is the
+# countdown plan (COUNTDOWN_PLAN), with the first seed from 1 up at which
+# every router picks tag 1 with its last credit in the cycle after a pick
+# with two.
 PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 13), ("trace5", 1), ("trace6", 1),
-         ("trace7", 2))
+         ("trace7", 2), ("trace8", 3))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering
@@ -195,6 +198,22 @@ EXTRAS_SPAN = 300
 EXTRAS_LOSE = 90
 
 
+# The countdown plan has two tags at each router, both sent back out of its
+# mesh edge port: tag 1 from that port's input without pause, and tag 2
+# from the core input now and then (COUNTDOWN_IDLE). Their counters at
+# the edge output hold COUNTDOWN_CREDIT, filled by the receiver, so tag 1
+# waits for credit and is often picked with 2 credits and again with its
+# last one in the next cycle. Right after that pick it has to withhold its
+# request (the third case of the request rule), and tag 2 gets the output.
+COUNTDOWN_PLAN = "trace8"
+COUNTDOWN_TAGS = (1, 2)
+COUNTDOWN_CREDIT = 3
+COUNTDOWN_DEPTH = 8
+COUNTDOWN_IDLE = 0.7
+COUNTDOWN_FLITS = 40
+COUNTDOWN_SPAN = 200
+
+
 @functools.lru_cache(maxsize=None)
 def known_inputs(prefix):
     """(router, input, tag) of the plans before prefix."""
@@ -211,6 +230,8 @@ def known_inputs(prefix):
             route = fanout_plan(rng, known_inputs(other))[0]
         elif other == EXTRAS_PLAN:
             route = extras_plan(rng)[0]
+        elif other == COUNTDOWN_PLAN:
+            route = countdown_plan()[0]
         else:
             route = choose_plan(rng)[0]
         known.update((r, p, tag) for (r, tag), (p, _, _) in route.items())
@@ -218,6 +239,9 @@ def known_inputs(prefix):
 
 
 def run_plan(prefix, seed):
+    if prefix == COUNTDOWN_PLAN:
+        return run(seed, flits_per_tag=COUNTDOWN_FLITS, overruns=0, bad_tags=0, span=COUNTDOWN_SPAN,
+                   countdown=True)
     if prefix == EXTRAS_PLAN:
         return run(seed, flits_per_tag=EXTRAS_FLITS, overruns=4, bad_tags=4, span=EXTRAS_SPAN, extras=True)
     if prefix in FANOUT_PLANS:
@@ -634,6 +658,33 @@ def extras_plan(rng):
     return route, entries, plan_shortfalls(route) + extras_shortfalls(route)
 
 
+def mesh_port(r):
+    return NORTH if edge_name(r, NORTH) is not None else SOUTH
+
+
+def countdown_plan():
+    """Tag 1 at each router's mesh edge input and tag 2 at its core input,
+    both to the mesh edge output."""
+    route = {}
+    entries = []
+    first, second = COUNTDOWN_TAGS
+    for r in range(NUM_ROUTERS):
+        port = mesh_port(r)
+        route[(r, first)] = (port, 1 << port, COUNTDOWN_DEPTH)
+        route[(r, second)] = (CORE, 1 << port, COUNTDOWN_DEPTH)
+        entries.append((edge_name(r, port), first, None))
+        entries.append((edge_name(r, CORE), second, None))
+    return route, entries, []
+
+
+def countdown_misses(cluster):
+    """Routers at which tag 1 never took its last credit in the cycle after
+    a pick with two."""
+    tag = COUNTDOWN_TAGS[0]
+    return [f"{router.name}: tag {tag} never picked with its last credit after a pick with two"
+            for r, router in enumerate(cluster.routers) if (mesh_port(r), tag) not in router.last_credit_picks]
+
+
 def extras_shortfalls(route):
     """Where an extras plan breaks its rules: a router without every tag, an
     inner input that its feeder does not serve, or a feeder loop."""
@@ -784,10 +835,13 @@ def full_drop_follows(cluster, name, flit, rx, credit):
 
 
 def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=30000, every_counter=False,
-        slots=False, known=frozenset(), search=False, fanout=False, extras=False):
+        slots=False, known=frozenset(), search=False, fanout=False, extras=False, countdown=False):
     rng = random.Random(seed)
     if slots:
         route, entries, missing, light = slot_plan(rng, known)
+    elif countdown:
+        route, entries, missing = countdown_plan()
+        light = set()
     elif extras:
         route, entries, missing = extras_plan(rng)
         light = set()
@@ -803,12 +857,14 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
             if mask >> o & 1 and edge_name(r, o) is not None:
                 edge_credit[(edge_name(r, o), tag)] = rng.choice(FANOUT_DEPTHS if fanout or extras
                                                                  else (2, 3, 4, 6, 8, 10))
-    if not fanout and not extras:
+                if countdown:
+                    edge_credit[(edge_name(r, o), tag)] = COUNTDOWN_CREDIT
+    if not fanout and not extras and not countdown:
         edge_credit.update(EDGE_CREDIT_HIGH)
         edge_credit.update(EDGE_CREDIT_LOW)
 
     # Edge counters that the plan leaves at 0 for the receivers to fill
-    unwritten = slots or fanout or extras
+    unwritten = slots or fanout or extras or countdown
 
     refusing_tags = {tag for (r, tag), (p, mask, depth) in route.items()
                      for o in range(PORTS) if mask >> o & 1 and edge_name(r, o) is None
@@ -817,9 +873,12 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
     for (r, tag), (p, mask, depth) in sorted(route.items()):
         assert cluster.set_route(r, tag, p, mask, depth)
     neighbours = {name: Neighbour(rng, name) for name in LINKS}
-    if search:
+    if search or countdown:
         for side in neighbours.values():
             side.idle_choices = (0.0,)
+    if countdown:
+        for r in range(NUM_ROUTERS):
+            neighbours[edge_name(r, CORE)].idle_choices = (COUNTDOWN_IDLE,)
     for (r, tag), (p, mask, depth) in sorted(route.items()):
         for o in range(PORTS):
             if mask >> o & 1 and not (unwritten and edge_name(r, o) is not None):
@@ -1041,6 +1100,8 @@ def main(argv=None):
         print(f"{prefix}, seed {seed}: " + summary(result))
         if prefix in FANOUT_PLANS:
             print(f"{prefix} targets missed: {', '.join(fanout_misses(result['cluster'])) or 'none'}")
+        if prefix == COUNTDOWN_PLAN:
+            print(f"{prefix} targets missed: {', '.join(countdown_misses(result['cluster'])) or 'none'}")
         if prefix == EXTRAS_PLAN:
             misses = extras_misses(result["cluster"])
             print(f"{prefix} targets missed: {', '.join(misses) or 'none'}")

@@ -1,5 +1,5 @@
 // Trace run, included in zrtr_tb: the reference model's stimulus and expected pins, cycle by cycle, for
-// seven traffic plans (files trace_* to trace7_*), with a core reset before each after the first
+// eight traffic plans (files trace_* to trace8_*), with a core reset before each after the first
 
   localparam int TRACE_CONFIG_SIZE = 2048;
   localparam int TRACE_SIZE = 65536;
@@ -175,6 +175,8 @@
     trace_plan("trace6");
     fresh_start();
     trace_plan("trace7");
+    fresh_start();
+    trace_plan("trace8");
   endtask
 
   initial begin
