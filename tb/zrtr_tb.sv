@@ -1845,8 +1845,10 @@ module zrtr_tb;
   // Queues of the largest depth, 128 entries. In each round every router takes one tag on its core input
   // and the next tag on its mesh edge input, both sent back out of the port they came from. Eight rounds
   // take every tag of every router once. A full queue counts exactly 128, the next flit is a full drop,
-  // and all 128 leave in order. The two output counters start at their largest value, 128, so the first
-  // flit spends from it, and they must read 128 again once every credit is back.
+  // and all 128 leave in order. The two output counters start at their largest value, 128. Once every
+  // credit is back, one more flit of each tag is sent with its return held, and both counters must then
+  // read 127. We read them before the return, because a wrong result of a spend from 128 can be put
+  // right by the counter's next update.
   task automatic directed_full_depth();
     note("every tag of every router in a queue of 128 entries");
     for (int round = 0; round < tag_count / 2; round++) begin
@@ -1880,15 +1882,32 @@ module zrtr_tb;
       check_register(ADDR_STATUS, 32'h0000_FF00, "STATUS with full queues of 128 entries and one flit too many");
       set_enable(1'b1);
       drain(1000);
+
+      // One flit more per tag, whose credit return is held
       for (int router = 0; router < router_count; router++) begin
         int core_tag = (2 * round + router) % NUM_TAGS;
         int edge_port = router < 4 ? PORT_N : PORT_S;
-        check_register(credit_address(router, PORT_CORE, core_tag), 32'(QUEUE_DEPTH),
-                       $sformatf("CREDIT[core][%0d] of router %0d after 128 flits", core_tag, router));
-        check_register(credit_address(router, edge_port, (core_tag + 1) % NUM_TAGS), 32'(QUEUE_DEPTH),
-                       $sformatf("CREDIT[%s][%0d] of router %0d after 128 flits", port_name(edge_port),
-                                 (core_tag + 1) % NUM_TAGS, router));
+        sink_hold[LINK_CORE0 + router][core_tag] = 1'b1;
+        sink_hold[edge_link(router, edge_port)][(core_tag + 1) % NUM_TAGS] = 1'b1;
       end
+      for (int link = 0; link < link_count; link++) begin
+        for (int tag = 0; tag < tag_count; tag++) source_budget[link][tag] = int'(source_limit[link][tag] > 0);
+      end
+      send_only(100);
+      wait_cycles(12);
+      for (int router = 0; router < router_count; router++) begin
+        int core_tag = (2 * round + router) % NUM_TAGS;
+        int edge_port = router < 4 ? PORT_N : PORT_S;
+        check_register(credit_address(router, PORT_CORE, core_tag), 32'(QUEUE_DEPTH - 1),
+                       $sformatf("CREDIT[core][%0d] of router %0d after one flit spent from 128", core_tag, router));
+        check_register(credit_address(router, edge_port, (core_tag + 1) % NUM_TAGS), 32'(QUEUE_DEPTH - 1),
+                       $sformatf("CREDIT[%s][%0d] of router %0d after one flit spent from 128",
+                                 port_name(edge_port), (core_tag + 1) % NUM_TAGS, router));
+      end
+      for (int link = 0; link < link_count; link++) begin
+        for (int tag = 0; tag < tag_count; tag++) sink_hold[link][tag] = 1'b0;
+      end
+      drain(200);
     end
   endtask
 
