@@ -49,7 +49,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +apb_period_ns=2.2",
       "+test=random +seed=1 +apb_period_ns=2.2",
       "+test=random +seed=2 +apb_period_ns=2.2",
       "+test=directed +apb_period_ns=2.2",

@@ -14,7 +14,7 @@ TB_FILELIST := $(TB_BUILD)/files.f
 
 # One entry per run; commas separate the plusargs of a run
 TB_RUNS := test=workload \
-           test=latency \
+           test=latency,apb_period_ns=2.2 \
            test=random,seed=1,apb_period_ns=2.2 \
            test=random,seed=2,apb_period_ns=2.2 \
            test=directed,apb_period_ns=2.2 \
