@@ -19,27 +19,66 @@ SIGNOFF ?= signoff
 # on. The router is tested where it stands, so its mutants are drawn at the
 # cluster, where the draw covers the router's modules too.
 bench-router:
-	$(SIGNOFF) run signoff/router.toml --only lock,design,bench --out build/ci/router
+	$(SIGNOFF) run signoff/router.toml -j $(BENCH_ROUTER_CORES) --only lock,design,bench --out build/ci/router
 
 bench-cluster:
-	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/cluster
+	$(SIGNOFF) run signoff/cluster.toml -j $(BENCH_CLUSTER_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/ci/cluster
 
 early-router: build/router/3_1_global.def
-	$(SIGNOFF) run signoff/router.toml --early build/router/3_1_global.def --out build/ci/router.early
+	$(SIGNOFF) run signoff/router.toml -j $(EARLY_CORES) --early build/router/3_1_global.def --out build/ci/router.early
 
 early-cluster: build/cluster/1_synth.v
-	$(SIGNOFF) run signoff/cluster.toml --early build/cluster/1_synth.v --out build/ci/cluster.early
+	$(SIGNOFF) run signoff/cluster.toml -j $(EARLY_CORES) --early build/cluster/1_synth.v --out build/ci/cluster.early
 
 # Continuous integration: every step runs, and the summary line counts them
 CI_STEPS := bench-router bench-cluster model-test ci-flow check-pins equiv-router early-router early-cluster
+CI_DIR := build/ci
+
+# CI runs its steps side by side on 15 cores. The layout steps and the
+# equivalence check take 4 threads each and the model's tests one. The
+# cluster's mutants are the longest step, so that sign-off gets 6 cores and
+# the router's bench 3, which gives 14 cores while ci-flow runs and 15 while
+# equivalence, the early router check and the rest of the layout run beside
+# the mutants.
+BENCH_ROUTER_CORES ?= 3
+BENCH_CLUSTER_CORES ?= 6
+EARLY_CORES ?= 1
+
+# early-router reads the global placement of ci-flow, and check-pins and
+# equiv-router build on it. early-cluster reads the cluster netlist, which
+# check-pins builds on its way to the cluster floorplan. Steps that share a
+# build target therefore never make it at the same time.
+ci-step/check-pins ci-step/equiv-router ci-step/early-router: | ci-step/ci-flow
+ci-step/early-cluster: | ci-step/check-pins
+
+# Each step in its own make, with its output in its own log. A failing step
+# leaves its result for the summary and does not stop the others. A step
+# whose earlier step failed is not run and fails, because it would otherwise
+# rebuild that step's targets beside the other steps that wait for them.
+ci-step/%:
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); result=PASS; \
+	for earlier in $(patsubst ci-step/%,%,$|); do \
+	  grep -q '^PASS' $(CI_DIR)/$$earlier.result || { result=FAIL; echo "not run: $$earlier failed" > $(CI_DIR)/$*.log; }; \
+	done; \
+	if [ $$result = PASS ] && ! $(MAKE) --no-print-directory -j1 $* > $(CI_DIR)/$*.log 2>&1; then result=FAIL; fi; \
+	echo "$$result $* $$(( $$(date +%s) - start )) s" > $(CI_DIR)/$*.result; \
+	cat $(CI_DIR)/$*.result
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/*.result
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(addprefix ci-step/,$(CI_STEPS)); \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
-	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	  if grep -q '^PASS' $(CI_DIR)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step, log $(CI_DIR)/$$step.log:"; \
+	    tail -n 30 $(CI_DIR)/$$step.log 2>/dev/null | sed 's/^/  /'; \
+	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # Full sign-off, one level at a time, router first, then the project's own
