@@ -33,9 +33,11 @@ module zrtr_tb;
   // it has dropped, which at 2.2 ns takes a few cycles after pready
   localparam int HANDSHAKE_SETTLE = 6;
 
-  // Limits of the bench itself
+  // Limits of the bench itself. A run ends at its first failure, because the mutant and gate-level
+  // runs repeat every run and a failing one only costs time from there on; +max_errors=N lets a run go
+  // on to its Nth failure when debugging.
   localparam int APB_TIMEOUT = 300;
-  localparam int MAX_ERRORS = 20;
+  int max_errors = 1;
 
   // Clocks
   real period_ns;
@@ -299,7 +301,7 @@ module zrtr_tb;
   function automatic void fail(string message);
     error_count++;
     $display("BENCH FAIL at %0t ns, cycle %0d: %s", $realtime, cycle, message);
-    if (error_count >= MAX_ERRORS) begin
+    if (error_count >= max_errors) begin
       finish_run();
     end
   endfunction
@@ -3611,6 +3613,7 @@ module zrtr_tb;
     seed = 1;
     error_count = 0;
     debug = $test$plusargs("debug");
+    void'($value$plusargs("max_errors=%d", max_errors));
     $timeformat(-9, 1, "", 0);
     apb_accesses = 0;
     apb_checked = 1'b0;
