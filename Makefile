@@ -35,31 +35,35 @@ early-cluster: build/cluster/1_synth.v
 CI_STEPS := bench-router bench-cluster model-test ci-flow check-pins equiv-router early-router early-cluster
 CI_DIR := build/ci
 
-# CI runs its steps side by side on 15 cores. The layout steps and the
-# equivalence check take 4 threads each and the model's tests one. The
-# cluster's mutants are the longest step, so that sign-off gets 6 cores and
-# the router's bench 3, which gives 14 cores while ci-flow runs and 15 while
-# equivalence, the early router check and the rest of the layout run beside
-# the mutants.
-BENCH_ROUTER_CORES ?= 3
-BENCH_CLUSTER_CORES ?= 6
-EARLY_CORES ?= 1
+# CI runs its steps side by side on 15 cores. The cluster's sign-off groups
+# take longest, mostly in its mutant runs, so they get 9 cores. The router's
+# bench and the model's tests take one core each. The layout steps take 4
+# threads, and so do equivalence and the early checks' timing sessions, so
+# these run one after another on the remaining 4 cores: ci-flow, equivalence
+# of its netlist, the early router check, check-pins (the rest of the router
+# flow and the cluster's floorplan) and the early cluster check.
+BENCH_ROUTER_CORES ?= 1
+BENCH_CLUSTER_CORES ?= 9
+EARLY_CORES ?= 4
 
-# early-router reads the global placement of ci-flow, and check-pins and
-# equiv-router build on it. early-cluster reads the cluster netlist, which
-# check-pins builds on its way to the cluster floorplan. Steps that share a
-# build target therefore never make it at the same time.
-ci-step/check-pins ci-step/equiv-router ci-step/early-router: | ci-step/ci-flow
+ci-step/equiv-router: | ci-step/ci-flow
+ci-step/early-router: | ci-step/equiv-router
+ci-step/check-pins: | ci-step/early-router
 ci-step/early-cluster: | ci-step/check-pins
 
+# Steps that read what an earlier step built. If that step failed, they fail
+# without running, because they would otherwise rebuild its targets.
+CI_NEEDS_equiv-router := ci-flow
+CI_NEEDS_early-router := ci-flow
+CI_NEEDS_check-pins := ci-flow
+CI_NEEDS_early-cluster := check-pins
+
 # Each step in its own make, with its output in its own log. A failing step
-# leaves its result for the summary and does not stop the others. A step
-# whose earlier step failed is not run and fails, because it would otherwise
-# rebuild that step's targets beside the other steps that wait for them.
+# leaves its result for the summary and does not stop the others.
 ci-step/%:
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); result=PASS; \
-	for earlier in $(patsubst ci-step/%,%,$|); do \
+	for earlier in $(CI_NEEDS_$*); do \
 	  grep -q '^PASS' $(CI_DIR)/$$earlier.result || { result=FAIL; echo "not run: $$earlier failed" > $(CI_DIR)/$*.log; }; \
 	done; \
 	if [ $$result = PASS ] && ! $(MAKE) --no-print-directory -j1 $* > $(CI_DIR)/$*.log 2>&1; then result=FAIL; fi; \
