@@ -1,6 +1,6 @@
 # Zermatt-RTR cluster: top-level make file
 
-.PHONY: all ci signoff signoff-router signoff-cluster bench-router bench-cluster early-router early-cluster
+.PHONY: all ci ci-steps signoff signoff-router signoff-cluster bench-router bench-cluster early-router early-cluster
 
 all: gds
 
@@ -70,10 +70,12 @@ ci-step/%:
 	echo "$$result $* $$(( $$(date +%s) - start )) s" > $(CI_DIR)/$*.result; \
 	cat $(CI_DIR)/$*.result
 
+ci-steps: $(addprefix ci-step/,$(CI_STEPS))
+
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/*.result
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(addprefix ci-step/,$(CI_STEPS)); \
+	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) ci-steps; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if grep -q '^PASS' $(CI_DIR)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \
