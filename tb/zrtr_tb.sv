@@ -2508,6 +2508,20 @@ module zrtr_tb;
     write_register(credit_address(2, PORT_W, 3), 32'd0, 1'b0, "CREDIT of 0");
     credit_value[2][PORT_W][3] = 0;
     write_route(1, 2, 7, 5'b0, 0, 1'b1);
+
+    // In every router, a depth above 128 is refused and only in ROUTE, so a CREDIT word whose unused
+    // bits 23:16 read above 128 is still taken
+    for (int router = 0; router < router_count; router++) begin
+      write_register(route_address(router, 2), route_word(4, 5'b10000, 129), 1'b1,
+                     $sformatf("ROUTE with depth 129 in router %0d", router));
+      check_register(route_address(router, 2),
+                     route_word(route_input[router][2], route_mask[router][2], route_depth[router][2]),
+                     $sformatf("ROUTE[2] of router %0d after a refusal", router));
+      write_register(credit_address(router, PORT_W, 3), 32'h00CD_0005, 1'b0,
+                     $sformatf("CREDIT with bits 23:16 above 128 in router %0d", router));
+      check_register(credit_address(router, PORT_W, 3), 32'h5, $sformatf("CREDIT[w][3] of router %0d", router));
+      write_credit(router, PORT_W, 3, credit_value[router][PORT_W][3], 1'b0);
+    end
   endtask
 
   // Depths of one input adding up to more than 128 block the enable
