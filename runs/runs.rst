@@ -309,3 +309,4 @@ The records below explain the runs that decided something.
 * `Last survivors and the bench's time <14_last_survivors.rst>`_
 * `Queue SRAM clock gating <15_sram_clock_gating.rst>`_
 * `Cluster pins held, DRC windows and fresh mutant draws <16_handoff_release.rst>`_
+* `Survivor tests, bench time and CI side by side <17_bench_survivors_ci.rst>`_
