@@ -456,12 +456,31 @@ router.
      - full drop
      - 0
      - sticky: a flit arrived at a full queue
+   * - 12:8
+     - first drop tag (from release 1.4)
+     - 0
+     - tag field of the first flit dropped since reset or since the last
+       accepted write to ERRORS
+   * - 15:13
+     - first drop input (from release 1.4)
+     - 0
+     - input that the first dropped flit arrived on: 0 N, 1 S, 2 E, 3 W,
+       4 core
    * - 31:16
      - drop count
      - 0
      - dropped flits, saturating at 0xFFFF
 
-Any write clears the whole register, whatever its data.
+Any write clears the whole register, whatever its data. A drop in the cycle
+of an accepted write is counted and recorded after the clear.
+
+Bits 15:8 hold the first drop until the register is cleared, and read 0
+while bits 1:0 are 0. They take the tag field as it arrived, so a tag of
+``NUM_TAGS`` or above is recorded as sent. When several inputs drop a flit
+in the same cycle, the lowest-numbered input and its flit are recorded. For
+example, after a reset, a flit of tag 30 at W followed by a full drop of
+tag 4 at N reads 0x0002_7E03 (two drops, input 3, tag 30, both flags). Up to
+release 1.3 bits 15:8 read 0.
 
 .. list-table:: DISCARD (0x808)
    :header-rows: 1

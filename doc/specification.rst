@@ -358,6 +358,14 @@ register, a tag drop or a full drop, and adds one to a drop count that
 saturates at 65,535. A full drop means that the sender overran its credits,
 so it points at wrong counter settings.
 
+From release 1.4 the error register also holds the tag field and the input
+of the first flit dropped since reset or since software last cleared the
+register, so that bring-up software can tell which link and tag overran.
+When several inputs drop in one cycle, the lowest-numbered input (N before
+S, E, W and core) is recorded. The capture registers sit in the
+configuration unit on the ungated ``clk`` branch of the drop flags, and take
+the drop lines and the input registers' tag fields, both at the end of WR.
+
 
 Credit loop and queue depths
 ============================
