@@ -425,6 +425,94 @@ from every core pin to its input register and 0 cycles from every output
 register to its pin, in all eight routers.
 
 
+First drop in ERRORS (release 1.4)
+==================================
+
+Release 1.4 adds the tag field and the input of the first dropped flit to
+each router's ERRORS register (interface specification, *Router
+registers*, and specification, *Drops*). The router is changed as a
+functional ECO on its routed release 1.3 database, while the cluster's own
+layout stays as it is, so the ECO plan was reviewed the same way before the
+change was built. E1 to E5 are the faults shown in the plan, and each was
+fixed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO had no timing repair, and its goal for cells added left no
+       room for one. A new flop stitched into a scan chain between two
+       neighbours on another clock leaf fails the scan hop's hold at FF,
+       where the router's worst hold is already a scan hop at +7.65 ps.
+     - serious
+     - Setup and hold are repaired after the new cells are placed, with the
+       frozen flow's margins and every unchanged cell locked. The bound on
+       cells added is the cone of the change plus a stated allowance for
+       repair buffers.
+     - * router ECO sign-off ``slack``
+       * the ECO sign-off's goals on cells added, removed and moved, and
+         its ``frozen`` check
+   * - E2
+     - The detailed router can move clock trunks, and flat func setup holds
+       by +1.96 ps. A rerouted trunk shifts the clock arrival at a port
+       register of r0c2, and flat func setup fails while the cluster stays
+       frozen.
+     - moderate
+     - The clock nets keep their wiring, or the clock arrival at every port
+       register is compared before and after the ECO against a stated
+       tolerance. The nets rerouted are recorded, not bounded.
+     - * the ECO run record
+       * ``flat-timing`` on the ECO revision
+   * - E3
+     - The project's checks read the placed netlist, which carries none of
+       the ECO's edits. Scan shift, port latency and the SLVT share would
+       pass on the release 1.3 netlist.
+     - moderate
+     - The checks read a netlist and a DEF written from the ECO's final
+       database, and each chain's length is compared with its frozen length
+       plus the flops that the plan assigns to it.
+     - ``make signoff`` project checks on the ECO revision
+   * - E4
+     - "Nearest leaf or gate" could clock the capture flops from a gated
+       branch. On the branch of a ROUTE gate the capture never loads during
+       traffic, so ERRORS reads a full drop with tag 0 and input N.
+     - moderate
+     - New flops hang on a leaf of the ungated ``clk`` branch that clocks
+       the drop flags, and the plan names that leaf.
+     - * equivalence of the ECO netlist with the patched RTL
+       * the testbench's first-drop tests in ``test=directed``,
+         ``test=config``, ``test=reset_core``, ``test=reset_apb`` and
+         ``test=reset_both``
+   * - E5
+     - A new flop could become the last flop of a chain. ``scan_out`` has
+       220 ps inside the router, and a loaded last flop on a leaf of its own
+       repeats release 1.2's 76 ps miss at the cluster.
+     - moderate
+     - New flops go only between two existing flops, so every chain keeps
+       its last flop. The ECO run record gives the ``scan_out`` slack before
+       and after.
+     - cluster ECO sign-off timing in shift mode
+
+The first-drop tests pass on the patched RTL in the bench check of the
+router's and of the cluster's sign-off (``--only lock,design,bench``, with
+the test patch applied). The other checks named above run on the ECO
+revision, which that result does not cover.
+
+Second review of the change
+---------------------------
+
+A second review of the release 1.4 change is in progress. Its findings go
+here, numbered from E6, in the table form above.
+
+.. Findings of the second review of the release 1.4 change: table rows E6 onward.
+
+
 Open items
 ==========
 
