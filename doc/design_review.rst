@@ -507,10 +507,47 @@ revision, which that result does not cover.
 Second review of the change
 ---------------------------
 
-A second review of the release 1.4 change is in progress. Its findings go
-here, numbered from E6, in the table form above.
+A second review was given only the requirements and the change (its
+specification text, the RTL patch and the ECO plan). It ran the patched RTL
+in a directed simulation, synthesized it with the frozen settings and timed
+the release 1.3 database with added load. The function held in every case
+it worked (same-cycle drops at several inputs, a write with a drop, a write
+with nothing pending, the saturated count, each reset, the read path
+through the APB slave, the clock leaf of the drop flags and the scan
+chains' ends). It found two faults in the ECO's mechanics.
 
-.. Findings of the second review of the release 1.4 change: table rows E6 onward.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E6
+     - The changed registers' fan-in cones, taken back to register outputs
+       as the plan said, are 539 gates against the patch's 54. They rebuild
+       the whole drop detection and load the Q nets of all 80 ``owner_q``
+       registers. ``owner_q[4]`` of tag 3 starts the router's worst setup
+       path (+7.7 ps at SS, 2.3 fF, one sink), which fails at +1.0 fF, and
+       its locked driver leaves repair only buffers that add to the same
+       net.
+     - serious
+     - The cones stop at nets of the routed database that carry the same
+       function, which each cut is proved to do, so that only the priority
+       select, the load enable and the read multiplexers come in.
+     - * equivalence of the ECO netlist with the patched RTL
+       * router ECO sign-off ``slack``
+   * - E7
+     - Synthesis bars scan flops, so the patched netlist gives the new
+       registers as plain ``DFFHQNx1``, and the ECO does not run the
+       floorplan stage that swaps them. A flop without SI and SE cannot
+       join a chain.
+     - minor
+     - The ECO swaps each new flop to ``SDFHx1`` under its own name before
+       placement, with SE on ``scan_en``, and stitches it.
+     - ``scan-shift`` on the ECO revision, with each chain's length
 
 
 Open items
