@@ -36,16 +36,16 @@ define equiv_check
 	  test $$status -eq 0
 endef
 
-equiv-router: $(ROUTER_DIR)/3_1_global.odb
-	$(call equiv_check,$(EQUIV_DIR)/router,$(ROUTER_DIR)/3_1_global.odb,zrtr_router,\
-	  $(SLOW_CELL_LIBS) $(SRAM_LIB),$(COMMON_RTL) $(ROUTER_RTL),$(ROUTER_DIR)/stages,\
+equiv-router: $(CHECK_ROUTER_EQUIV_ODB)
+	$(call equiv_check,$(EQUIV_DIR)/router,$(CHECK_ROUTER_EQUIV_ODB),zrtr_router,\
+	  $(SLOW_CELL_LIBS) $(SRAM_LIB),$(call check_rtl,$(COMMON_RTL) $(ROUTER_RTL)),$(CHECK_ROUTER_STAGES),\
 	  clk,rst_n: 0,,)
 
 # The routers are boxes here, compared at their pins, and the router's own
 # check covers their inside
 equiv-cluster: $(CLUSTER_DIR)/3_1_global.odb
 	$(call equiv_check,$(EQUIV_DIR)/cluster,$(CLUSTER_DIR)/3_1_global.odb,zrtr_cluster,\
-	  $(SLOW_CELL_LIBS) $(ROUTER_VIEW_DIR)/zrtr_router_ss.lib,$(COMMON_RTL) $(CLUSTER_RTL),$(CLUSTER_DIR)/stages,\
+	  $(SLOW_CELL_LIBS) $(CHECK_ROUTER_VIEWS)/zrtr_router_ss.lib,$(call check_rtl,$(COMMON_RTL) $(CLUSTER_RTL)),$(CLUSTER_DIR)/stages,\
 	  clk apb_pclk,rst_n: 0$(comma) apb_presetn: 0,control_rule: off,)
 
 # Self-test: one output register of the router loses its data input
