@@ -1,7 +1,5 @@
 # Project checks beside sign-off, and their self-tests
 
-include tools/equiv.mk
-
 CHECKS_DIR ?= build/checks
 CHECKS_NETLISTS := $(CHECKS_DIR)/netlists
 CHECKS_PYTHON ?= python3 -B
@@ -13,11 +11,31 @@ UTILIZATION_TOLERANCE := 0.03
 MAX_CHANNEL_UM := 12.0
 MAX_SLVT_SHARE := 0.25
 
+# Inputs of the checks: by default release 1.3's own build. The ECO revision
+# runs the same checks on its patched sources and on netlists and DEF written
+# from its final database (checks-eco).
+CHECK_RTL_DIR ?= rtl
+CHECK_TB_DIR ?= tb
+CHECK_ROUTER_ODB ?= $(ROUTER_DIR)/3_place.odb
+CHECK_ROUTER_DEF ?= $(ROUTER_DIR)/3_place.def
+CHECK_ROUTER_NETLIST ?= $(ROUTER_DIR)/6_final.v
+CHECK_ROUTER_VIEWS ?= $(ROUTER_VIEW_DIR)
+CHECK_ROUTER_EQUIV_ODB ?= $(ROUTER_DIR)/3_1_global.odb
+CHECK_ROUTER_STAGES ?= $(ROUTER_DIR)/stages
+check_rtl = $(patsubst rtl/%,$(CHECK_RTL_DIR)/%,$(patsubst tb/%,$(CHECK_TB_DIR)/%,$(1)))
+
+# Scan flops in each chain of the stitched layouts, chains 0 and 1 of the
+# router and 16 and 17 of the top
+ROUTER_CHAIN_LENGTHS ?= 1315 1315
+CLUSTER_CHAIN_LENGTHS ?= 355 74
+
+include tools/equiv.mk
+
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share utilization port-latency flat-timing latency \
   sram-duty
-SELFTESTS := selftest-equiv selftest-scan-shift selftest-xprop selftest-reset-state selftest-slvt-share \
+SELFTESTS := selftest-equiv selftest-scan-shift selftest-scan-length selftest-xprop selftest-reset-state selftest-slvt-share \
   selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing \
   selftest-flat-timing-hold selftest-flat-timing-clock selftest-flat-timing-case selftest-flat-timing-derate \
   selftest-flat-timing-routers selftest-flat-timing-spef selftest-latency selftest-handoff selftest-clock-figures \
@@ -63,7 +81,7 @@ define write_netlist
 	  > $(2:.v=.log) 2>&1 || (tail -20 $(2:.v=.log); exit 1)
 endef
 
-$(CHECKS_NETLISTS)/router_place.v: $(ROUTER_DIR)/3_place.odb checks/write_netlist.tcl
+$(CHECKS_NETLISTS)/router_place.v: $(CHECK_ROUTER_ODB) checks/write_netlist.tcl
 	$(call write_netlist,$<,$@)
 
 $(CHECKS_NETLISTS)/cluster_place.v: $(CLUSTER_DIR)/3_place.odb checks/write_netlist.tcl
@@ -71,8 +89,9 @@ $(CHECKS_NETLISTS)/cluster_place.v: $(CLUSTER_DIR)/3_place.odb checks/write_netl
 
 # Scan shift
 
-ROUTER_SCAN = --top zrtr_router --chains 0 1 --clocks clk --sources rtl/models/fakeregfile_128x64.sv
-CLUSTER_SCAN = --top zrtr_cluster --chains 16 17 --clocks clk apb_pclk \
+ROUTER_SCAN = --top zrtr_router --chains 0 1 --lengths $(ROUTER_CHAIN_LENGTHS) --clocks clk \
+  --sources $(call check_rtl,rtl/models/fakeregfile_128x64.sv)
+CLUSTER_SCAN = --top zrtr_cluster --chains 16 17 --lengths $(CLUSTER_CHAIN_LENGTHS) --clocks clk apb_pclk \
   --stub $(CHECKS_NETLISTS)/router_place.v:zrtr_router
 SCAN_SHIFT = SIM_RUN="$(SIM_RUN)" $(CHECKS_PYTHON) checks/scan_shift.py --liberty $(CHECKS_LIBERTY)
 
@@ -91,9 +110,15 @@ selftest-scan-shift: $(CHECKS_NETLISTS)/router_place.v
 	  $(SCAN_SHIFT) $(ROUTER_SCAN) --netlist $(CHECKS_DIR)/selftest/router_cut_chain.v \
 	  --work $(CHECKS_DIR)/selftest/scan_shift,scan-shift FAIL)
 
+# The router's chain 0 expected one flop longer than it is
+selftest-scan-length: $(CHECKS_NETLISTS)/router_place.v
+	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/scan_length.log,\
+	  $(SCAN_SHIFT) $(ROUTER_SCAN) --netlist $< --work $(CHECKS_DIR)/selftest/scan_length \
+	  --lengths $(shell expr $(firstword $(ROUTER_CHAIN_LENGTHS)) + 1) $(word 2,$(ROUTER_CHAIN_LENGTHS)),expected [0-9]* flops)
+
 # X after reset, on the cluster RTL
 
-XPROP_SOURCES = $(COMMON_RTL) $(ROUTER_RTL) $(CLUSTER_RTL) rtl/models/fakeregfile_128x64.sv
+XPROP_SOURCES = $(call check_rtl,$(COMMON_RTL) $(ROUTER_RTL) $(CLUSTER_RTL) rtl/models/fakeregfile_128x64.sv)
 XPROP_MODELS := $(sort $(wildcard tb/models/*.sv))
 XPROP = SIM_RUN="$(SIM_RUN)" $(CHECKS_PYTHON) checks/xprop.py --timeout 300
 
@@ -111,7 +136,7 @@ selftest-xprop:
 # Every register at its reset value after a reset in mid-traffic
 
 YOSYS ?= yosys
-RESET_STATE_SOURCES = $(XPROP_SOURCES) tb/models/ICGx1_ASAP7_75t_R.sv
+RESET_STATE_SOURCES = $(XPROP_SOURCES) $(call check_rtl,tb/models/ICGx1_ASAP7_75t_R.sv)
 RESET_STATE = SIM_RUN="$(SIM_RUN)" YOSYS="$(YOSYS)" $(CHECKS_PYTHON) checks/reset_state.py --timeout 600
 
 reset-state:
@@ -127,8 +152,8 @@ selftest-reset-state:
 
 # Threshold mix
 
-slvt-share: $(ROUTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.odb
-	$(CHECKS_PYTHON) checks/slvt_share.py --limit $(MAX_SLVT_SHARE) $(ROUTER_DIR)/3_place.def $(CLUSTER_DIR)/3_place.def
+slvt-share: $(CHECK_ROUTER_ODB) $(CLUSTER_DIR)/3_place.odb
+	$(CHECKS_PYTHON) checks/slvt_share.py --limit $(MAX_SLVT_SHARE) $(CHECK_ROUTER_DEF) $(CLUSTER_DIR)/3_place.def
 
 selftest-slvt-share:
 	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/slvt_share.log,\
@@ -177,7 +202,7 @@ flat_libs = $(if $(filter ss,$(1)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(SRAM_L
 flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_SDC=$(4) \
   FLAT_ROUTER_SDC=$(5)/router_$(1).sdc FLAT_ROUTER_CELLS=$(5)/router_cells.tcl \
   FLAT_REPORT=$(6) FLAT_GROUPS=$(6:.rpt=.groups) FLAT_LIBS="$(call flat_libs,$(2))" \
-  FLAT_ROUTER_NETLIST=$(ROUTER_VIEW_DIR)/zrtr_router.v FLAT_ROUTER_SPEF=$(or $(FLAT_ROUTER_SPEF),$(ROUTER_VIEW_DIR)/zrtr_router_$(2).spef) \
+  FLAT_ROUTER_NETLIST=$(CHECK_ROUTER_VIEWS)/zrtr_router.v FLAT_ROUTER_SPEF=$(or $(FLAT_ROUTER_SPEF),$(CHECK_ROUTER_VIEWS)/zrtr_router_$(2).spef) \
   FLAT_CLUSTER_NETLIST=$(CLUSTER_DIR)/6_final.v FLAT_CLUSTER_SPEF=$(CLUSTER_DIR)/6_final.spef \
   FLAT_ROUTERS="$(or $(FLAT_ROUTER_LIST),$(FLAT_ROUTERS))" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) \
   $(PNR_RUN) checks/flat_timing.tcl
@@ -260,13 +285,14 @@ selftest-flat-timing-spef:
 # on both routed netlists
 
 LATENCY_DIR := $(CHECKS_DIR)/latency
-LATENCY_RTL = $(COMMON_RTL) $(ROUTER_RTL) $(CLUSTER_RTL) rtl/models/fakeregfile_128x64.sv \
-  $(sort $(wildcard tb/models/*.sv))
+LATENCY_RTL = $(call check_rtl,$(COMMON_RTL) $(ROUTER_RTL) $(CLUSTER_RTL) rtl/models/fakeregfile_128x64.sv \
+  $(sort $(wildcard tb/models/*.sv)))
 LATENCY = SIM_RUN="$(SIM_RUN)" $(CHECKS_PYTHON) checks/latency.py --timeout 600
 
-latency: $(ROUTER_DIR)/6_final.v $(CLUSTER_DIR)/6_final.v
-	$(LATENCY) --work $(LATENCY_DIR) --rtl $(LATENCY_RTL) --cluster-rtl $(CLUSTER_RTL) --router-rtl $(ROUTER_RTL) \
-	  --cluster-netlist $(CLUSTER_DIR)/6_final.v --router-netlist $(ROUTER_DIR)/6_final.v \
+latency: $(CHECK_ROUTER_NETLIST) $(CLUSTER_DIR)/6_final.v
+	$(LATENCY) --work $(LATENCY_DIR) --rtl $(LATENCY_RTL) --cluster-rtl $(call check_rtl,$(CLUSTER_RTL)) \
+	  --router-rtl $(call check_rtl,$(ROUTER_RTL)) \
+	  --cluster-netlist $(CLUSTER_DIR)/6_final.v --router-netlist $(CHECK_ROUTER_NETLIST) \
 	  --kit-models $(PLATFORM_DIR)/verilog/stdcell --netlist-options="$(SIM_NO_TIMING)"
 
 # One more register stage on the core5 input, in the RTL
@@ -285,11 +311,11 @@ SRAM_DUTY_DIR := $(CHECKS_DIR)/sram_duty
 SRAM_DUTY_RUN = $(firstword $(filter test=workload test=workload$(comma)%,$(TB_RUNS)))
 SRAM_DUTY_PLUSARGS = $(if $(SRAM_DUTY_RUN),+$(subst $(comma), +,$(SRAM_DUTY_RUN)) +period_ns=$(TB_PERIOD_NS))
 SRAM_DUTY = SIM_RUN="$(SIM_RUN)" $(CHECKS_PYTHON) checks/sram_duty.py --timeout 300 --top $(TB_TOP) \
-  --plusargs "$(SRAM_DUTY_PLUSARGS)" --incdir tb
-SRAM_DUTY_SOURCES = $(TB_SOURCES) checks/sram_duty_monitor.sv
+  --plusargs "$(SRAM_DUTY_PLUSARGS)" --incdir $(CHECK_TB_DIR)
+SRAM_DUTY_SOURCES = $(call check_rtl,$(TB_SOURCES)) checks/sram_duty_monitor.sv
 
 sram-duty:
-	$(SRAM_DUTY) --work $(SRAM_DUTY_DIR) $(TB_RTL) $(SRAM_DUTY_SOURCES)
+	$(SRAM_DUTY) --work $(SRAM_DUTY_DIR) $(call check_rtl,$(TB_RTL)) $(SRAM_DUTY_SOURCES)
 
 # The read clock gate held open
 selftest-sram-duty:

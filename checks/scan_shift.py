@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--chains", nargs="+", type=int, required=True)
+    parser.add_argument("--lengths", nargs="*", type=int, default=[],
+                        help="expected scan flops of each chain, in the order of --chains")
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=["scan_en=1"])
     parser.add_argument("--sources", nargs="*", default=[])
@@ -97,6 +99,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
+
+    if args.lengths and len(args.lengths) != len(args.chains):
+        raise CheckError(f"{len(args.lengths)} lengths given for {len(args.chains)} chains")
+    wanted = dict(zip(args.chains, args.lengths))
 
     simulator = os.environ.get("SIM_RUN")
     if not simulator:
@@ -184,9 +190,13 @@ def main():
             continue
         flops, polarity = found[0]
         total += flops
-        good = polarity == flops % 2
-        print(f"{index:>5}  {flops:>6}  {'yes' if polarity else 'no':>8}  {'ok' if good else 'FAIL (inversion count)'}")
-        failures += not good
+        verdict = "ok"
+        if polarity != flops % 2:
+            verdict = "FAIL (inversion count)"
+        elif index in wanted and flops != wanted[index]:
+            verdict = f"FAIL (expected {wanted[index]} flops)"
+        print(f"{index:>5}  {flops:>6}  {'yes' if polarity else 'no':>8}  {verdict}")
+        failures += verdict != "ok"
     print(f"scan flops in {args.top}: {expected}, through the chains: {total}")
     if not failures and total != expected:
         print("FAIL: the chains do not pass through every scan flop")
