@@ -9,6 +9,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 -include checks/checks.mk
 -include checks/clock_figures.mk
 -include flow/docs.mk
