@@ -10,7 +10,7 @@ ECO_PATCHES := eco/router_rtl.patch
 ECO_COMMON_RTL := $(addprefix $(ECO_SOURCE_DIR)/,$(COMMON_RTL))
 ECO_ROUTER_RTL := $(addprefix $(ECO_SOURCE_DIR)/,$(ROUTER_RTL))
 
-.PHONY: eco-rtl synth-eco-router eco-router final-eco-router views-eco-router sdc-eco-router eco
+.PHONY: eco-rtl eco-tests synth-eco-router eco-router final-eco-router views-eco-router sdc-eco-router eco
 
 eco: final-eco-router views-eco-router sdc-eco-router
 
@@ -29,6 +29,27 @@ $(ECO_SOURCE_DIR)/patched: $(ECO_DIR)/rtl.key
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@cat $(ECO_PATCHES) | sha256sum > $@
+
+# Patched bench and reference model, apart from the RTL so that a change of
+# the test patch does not redo the layout
+ECO_TEST_PATCH := eco/bench.patch
+TEST_SOURCES := $(shell git ls-files tb model 2>/dev/null)
+
+eco-tests: $(ECO_SOURCE_DIR)/tests_patched
+
+$(ECO_DIR)/tests.key: $(TEST_SOURCES) $(ECO_TEST_PATCH) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^)
+$(ECO_SOURCE_DIR)/tests_patched: $(ECO_DIR)/tests.key $(ECO_SOURCE_DIR)/patched
+	@echo "Patched bench and model of the ECO"
+	@rm -rf $(ECO_SOURCE_DIR)/tb $(ECO_SOURCE_DIR)/model
+	@cp -r tb model $(ECO_SOURCE_DIR)/
+	@patch --batch --forward --no-backup-if-mismatch -s -p1 -d $(ECO_SOURCE_DIR) < $(ECO_TEST_PATCH) \
+	  || { echo "$(ECO_TEST_PATCH) does not apply"; exit 1; }
+	@sha256sum $(ECO_TEST_PATCH) > $@
+
+# Design files of the patched copy, for its sign-off
+$(ECO_DIR)/designs/%.json: designs/%.json flow/scripts/eco_design.py $(ECO_SOURCE_DIR)/tests_patched
+	@python3 flow/scripts/eco_design.py --design $< --source $(ECO_SOURCE_DIR) --out $@
 
 # Synthesis of the patched router with the frozen script, libraries and constraints
 synth-eco-router: $(ECO_ROUTER_DIR)/1_synth.v
