@@ -25,6 +25,7 @@ $(ECO_SOURCE_DIR)/patched: $(ECO_DIR)/rtl.key
 	@rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
 	@cp -r rtl $(ECO_SOURCE_DIR)/rtl
 	@for patch in $(ECO_PATCHES); do \
+	  test -s $$patch || { echo "$$patch is empty"; exit 1; }; \
 	  patch --batch --forward --no-backup-if-mismatch -s -p1 -d $(ECO_SOURCE_DIR) < $$patch \
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
@@ -43,6 +44,7 @@ $(ECO_SOURCE_DIR)/tests_patched: $(ECO_DIR)/tests.key $(ECO_SOURCE_DIR)/patched
 	@echo "Patched bench and model of the ECO"
 	@rm -rf $(ECO_SOURCE_DIR)/tb $(ECO_SOURCE_DIR)/model
 	@cp -r tb model $(ECO_SOURCE_DIR)/
+	@test -s $(ECO_TEST_PATCH) || { echo "$(ECO_TEST_PATCH) is empty"; exit 1; }
 	@patch --batch --forward --no-backup-if-mismatch -s -p1 -d $(ECO_SOURCE_DIR) < $(ECO_TEST_PATCH) \
 	  || { echo "$(ECO_TEST_PATCH) does not apply"; exit 1; }
 	@sha256sum $(ECO_TEST_PATCH) > $@
