@@ -157,3 +157,8 @@ eco-clock-router: $(ECO_ROUTER_DIR)/zrtr_router.lef $(ROUTER_VIEW_DIR)/zrtr_rout
 	@python3 flow/scripts/clock_arrival_change.py --tolerance-ps $(ECO_CLOCK_TOLERANCE_PS) \
 	  $(foreach corner,ss ff,--corner $(corner) $(ECO_ROUTER_DIR)/clock/start_$(corner).tsv $(ECO_ROUTER_DIR)/clock/eco_$(corner).tsv) \
 	  > $(ECO_ROUTER_DIR)/clock/arrival_change.txt; status=$$?; cat $(ECO_ROUTER_DIR)/clock/arrival_change.txt; exit $$status
+
+# Picture of the ECO's router with its new cells in red
+$(ECO_ROUTER_DIR)/eco.png: $(ECO_ROUTER_DIR)/6_final.def flow/scripts/eco_picture.py
+	@$(PYTHON) flow/scripts/eco_picture.py --def $< --lef $(CELL_LEFS) $(SRAM_LEF) \
+	  --cells 'eco_*' 'u_config.first_*' --out $@
