@@ -290,6 +290,56 @@ the SRAMs.
      - none
      - pass (181 of 903 windows)
      - 861 (top cells)
+   * - ECO run 1, full cones (539 gates)
+     - eco patch
+     - router
+     - routed
+     - -154
+     - not recorded
+     - not recorded
+     - none
+     - 3,906 route markers
+     - not recorded
+   * - ECO run 3b, cuts proved, sign-off without the deck group
+     - eco patch
+     - router
+     - sign-off groups logic, timing, layout
+     - +10.5
+     - 0
+     - not recorded
+     - none
+     - not run
+     - not recorded
+   * - ECO run 5, the ECO revision (sign-off, all groups)
+     - 0512b5a
+     - router_eco
+     - sign-off: SIGNOFF FAIL (slack, electrical)
+     - -49.1
+     - -129
+     - +8.2
+     - none
+     - pass
+     - 3,583
+   * - ECO, held clock and critical wiring
+     - eco patch
+     - router
+     - sign-off groups logic, timing, layout
+     - -106.1
+     - -299
+     - +7.3
+     - none
+     - 2 shorts, 4 markers
+     - not recorded
+   * - ECO revision at the top (sign-off, all groups)
+     - 0512b5a
+     - cluster_eco
+     - sign-off: SIGNOFF FAIL (router minimum period, levels, record)
+     - +32.8 (top), -77.3 (router minimum period)
+     - 0 (top)
+     - +11.8
+     - none
+     - pass
+     - 861 (top cells)
 
 The records below explain the runs that decided something.
 
@@ -310,3 +360,4 @@ The records below explain the runs that decided something.
 * `Queue SRAM clock gating <15_sram_clock_gating.rst>`_
 * `Cluster pins held, DRC windows and fresh mutant draws <16_handoff_release.rst>`_
 * `Survivor tests, bench time and CI side by side <17_bench_survivors_ci.rst>`_
+* `Release 1.4: the first drop in ERRORS as a router ECO <18_router_eco.rst>`_
