@@ -58,6 +58,14 @@ at a chain's start or end, so chain 0 grows from 1,315 to 1,316 flops
 clock arrival at any port register, before against after, is 2 ps at SS
 and at FF.
 
+.. image:: router_eco.png
+   :alt: The ECO router, its 121 new cells in red, the queue SRAMs in green
+
+The picture is drawn from the ECO's ``6_final.def`` by
+``flow/scripts/eco_picture.py``. The new cells sit in and around the
+configuration unit, west of the centre, and eight new cells lie by the E
+input's register far to the east.
+
 What the stage does
 -------------------
 
