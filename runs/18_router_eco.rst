@@ -63,8 +63,8 @@ and at FF.
 
 The picture is drawn from the ECO's ``6_final.def`` by
 ``flow/scripts/eco_picture.py``. The new cells sit in and around the
-configuration unit, west of the centre, and eight new cells lie by the E
-input's register far to the east.
+configuration unit, west of the centre, and a few lie elsewhere, two of
+them at the east edge.
 
 What the stage does
 -------------------
