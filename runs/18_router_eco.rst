@@ -275,6 +275,16 @@ was then built again from the committed stage in another clone
 one.
 
 
+CI
+--
+
+CI runs the patched copy's design and bench checks at both levels
+(``bench-router-eco``, ``bench-cluster-eco``) beside its other steps.
+``.ci/run`` on a clean clone of a997433, with an empty build folder, passed all
+10 steps in 972 s; the ECO's bench steps took 322 s (router) and 301 s
+(cluster), and the cluster's bench, coverage and mutants, the longest step,
+972 s.
+
 Not done
 --------
 
@@ -296,7 +306,6 @@ Not done
 * ``runs/signoff.csv`` has the ECO router's figures from its whole run, but
   only four of the ECO cluster's (setup, hold, period, power), from the
   partial run above.
-* CI was not timed again with the ECO's bench steps added.
 * ``duplicates`` lists the ECO's synthesis rule against the frozen one
   (kept apart so the frozen rule stays as it is) and a repeated block in
   ``flow/common/clock_arrival.tcl``.
