@@ -129,12 +129,14 @@ $(ECO_ROUTER_DIR)/zrtr_router.lef: $(ECO_ROUTER_DIR)/views.key flow/router/zrtr_
 $(foreach corner,ss tt ff,$(ECO_ROUTER_DIR)/zrtr_router_$(corner).lib $(ECO_ROUTER_DIR)/zrtr_router_$(corner).spef) \
   $(ECO_ROUTER_DIR)/zrtr_router.v: $(ECO_ROUTER_DIR)/zrtr_router.lef
 
-# Constraints of each mode, written against the ECO's routed block
+# Constraints of each mode, written against the ECO's routed block in a
+# session with the slow libraries alone, as the frozen hand-off's are, so
+# that the driving cells name no library of one corner
 sdc-eco-router: $(ECO_ROUTER_DIR)/zrtr_router_func.sdc $(ECO_ROUTER_DIR)/zrtr_router_shift.sdc
 
 $(ECO_ROUTER_DIR)/zrtr_router_%.sdc: flow/sdc/router_%.sdc $(ECO_ROUTER_DIR)/6_final.def flow/common/handoff_sdc.tcl $(SDC_FILES)
 	@echo "Constraints of the zrtr_router ECO, $* mode"
-	@$(ECO_ROUTER_ENV) SDC_FILE=$< HANDOFF_SDC=$@ $(PNR_RUN) flow/common/handoff_sdc.tcl \
+	@$(ROUTER_LAYOUT_ENV) BUILD_DIR=$(ECO_ROUTER_DIR) SDC_FILE=$< HANDOFF_SDC=$@ $(PNR_RUN) flow/common/handoff_sdc.tcl \
 	  > $(ECO_ROUTER_DIR)/logs/7_sdc_$*.log 2>&1 || (tail -20 $(ECO_ROUTER_DIR)/logs/7_sdc_$*.log; exit 1)
 
 # Clock arrival at the port registers before and after the ECO, at SS and FF
