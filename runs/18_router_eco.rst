@@ -275,6 +275,20 @@ was then built again from the committed stage in another clone
 one.
 
 
+Hand-off
+--------
+
+``make handoff`` gives the ECO revision's views: the ECO router's, and the
+cluster's views written from its release 1.3 database with the ECO router's
+abstract and timing views. Run on 36fd3bb (with the ECO's database given by
+hand, as for the checks), every read-back passed: the router at SS, TT and
+FF and its GDS, and the cluster at SS, TT and FF and its GDS (668,810
+instances linked, every net annotated, both SDC files matched). The first
+run failed the router's read-back at TT, because the ECO's constraints had
+been written in a session with both corners' libraries, which names the
+slow library in every driving cell; they are now written with the slow
+libraries alone, as the frozen hand-off's are.
+
 CI
 --
 
@@ -302,7 +316,6 @@ Not done
   the release 1.3 build and the ECO database built from this commit's
   stage, and the release 1.3 revision's layout, timing and deck groups
   were not run again (its layouts and constraints are unchanged).
-* ``make handoff`` of the ECO revision, with its read-back, was not run.
 * ``runs/signoff.csv`` has the ECO router's figures from its whole run, but
   only four of the ECO cluster's (setup, hold, period, power), from the
   partial run above.
