@@ -34,15 +34,15 @@ include tools/equiv.mk
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share utilization port-latency flat-timing latency \
-  sram-duty
+  sram-duty match-extras
 SELFTESTS := selftest-equiv selftest-scan-shift selftest-scan-length selftest-xprop selftest-reset-state selftest-slvt-share \
   selftest-utilization selftest-channels selftest-port-latency selftest-flat-timing \
   selftest-flat-timing-hold selftest-flat-timing-clock selftest-flat-timing-case selftest-flat-timing-derate \
   selftest-flat-timing-routers selftest-flat-timing-spef selftest-latency selftest-handoff selftest-clock-figures \
-  selftest-sram-duty selftest-sram-duty-address selftest-pins selftest-pin-abutment
+  selftest-sram-duty selftest-sram-duty-address selftest-pins selftest-pin-abutment selftest-match-extras
 
 .PHONY: checks checks-selftest scan-shift scan-shift-router scan-shift-cluster xprop reset-state slvt-share \
-  utilization port-latency flat-timing latency sram-duty $(SELFTESTS)
+  utilization port-latency flat-timing latency sram-duty match-extras $(SELFTESTS)
 
 # Every check runs, and the last line counts them
 checks:
@@ -332,6 +332,24 @@ selftest-sram-duty-address:
 	$(call expect_failure,$@,$(SRAM_DUTY_DIR)/selftest_address/sram_duty.log,\
 	  $(SRAM_DUTY) --define SRAM_DUTY_SAME_ADDRESS --work $(SRAM_DUTY_DIR)/selftest_address/run \
 	  $(TB_RTL) $(SRAM_DUTY_SOURCES),cycles write and read one address)
+
+# Extras that repeat the matched output, against the match unit as written.
+# The read stages see only the match and its union with the extras. The
+# proof starts with every flop at zero and rst_n free, so the states after a
+# reset are covered as well.
+
+YOSYS_ABC ?= yosys-abc
+MATCH_EXTRAS = YOSYS="$(YOSYS)" YOSYS_ABC="$(YOSYS_ABC)" $(CHECKS_PYTHON) checks/match_extras.py --timeout 900 \
+  --package $(call check_rtl,rtl/common/zrtr_pkg.sv) --match $(call check_rtl,rtl/router/zrtr_router_match.sv)
+
+match-extras:
+	$(MATCH_EXTRAS) --patch checks/match_extras_repeat_match.patch --work $(CHECKS_DIR)/match_extras
+
+# Every requester of an output matched elsewhere takes it as an extra
+selftest-match-extras:
+	$(call expect_failure,$@,$(CHECKS_DIR)/selftest/match_extras.log,\
+	  $(MATCH_EXTRAS) --patch tests/cases/match_extras_contended.patch \
+	  --work $(CHECKS_DIR)/selftest/match_extras,match and reach not proved)
 
 # Pin scripts: the cluster's clk moved by two tracks, and one west mesh pin
 # off the height of the east pin that it meets
