@@ -29,7 +29,7 @@ signoff-cluster-eco: $(ECO_DIR)/designs/cluster.json $(ECO_CLUSTER_DIR)/6_final.
 # floorplan is release 1.3's, so utilization is not repeated. The plan puts
 # four new flops into each of the router's chains.
 ECO_CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share port-latency flat-timing latency \
-  sram-duty
+  sram-duty match-extras
 ECO_ROUTER_CHAIN_LENGTHS ?= 1319 1319
 
 checks-eco: $(ECO_SOURCE_DIR)/tests_patched final-eco-router views-eco-router
