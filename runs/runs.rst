@@ -361,3 +361,4 @@ The records below explain the runs that decided something.
 * `Cluster pins held, DRC windows and fresh mutant draws <16_handoff_release.rst>`_
 * `Survivor tests, bench time and CI side by side <17_bench_survivors_ci.rst>`_
 * `Release 1.4: the first drop in ERRORS as a router ECO <18_router_eco.rst>`_
+* `Survivor 21 of the ECO draw: extras that repeat the match <19_match_extras_survivor.rst>`_
