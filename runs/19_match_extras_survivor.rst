@@ -21,8 +21,9 @@ What the mutant changes
 
 In step 2 the match of every input is ``contended_match``, so a bit that
 the mutant adds to ``extra[i]`` is always a bit of ``match[i]`` in the same
-cycle. Both are registered together, and the mutant's ``extra_q`` is the
-written ``extra_q`` plus, at most, the matched output itself.
+cycle. Both are registered together, so with the same requests the
+mutant's ``extra_q`` is the written ``extra_q`` plus, at most, the matched
+output itself.
 
 We looked for every reader of ``extra_q``. There are two.
 
@@ -34,9 +35,10 @@ We looked for every reader of ``extra_q``. There are two.
   also the matched output adds nothing to that.
 
 No register, status field or port reads ``extra_q`` otherwise, and
-``scan_out`` is tied to 0 in the RTL. The requests, the match, every other
-register and every port are therefore the same in every cycle, and only the
-``extra_q`` flops of the match unit differ. The mutant is equivalent at the
+``scan_out`` is tied to 0 in the RTL. By induction from the reset, the
+requests, the match, every other register and every port are therefore the
+same in every cycle, and only the ``extra_q`` flops of the match unit
+differ. The mutant is equivalent at the
 router's ports, and no test can catch it.
 
 An example is the specification's worked example. The N input holds tags
@@ -108,6 +110,10 @@ What did not finish
   between the registers that would make the difference harmless (see the
   tools' notes).
 * The sign-off's own analysis gives up after about a minute, so survivor 21
-  stays a survivor of this draw. The ECO's draw was not run again, because
-  nothing that it reads has changed. It keeps 29 of 30, against the 26 that
-  the limits ask for.
+  stays a survivor of this draw. The draw was run again on the patched
+  copies of this commit (``--only lock,design,bench,mutants -j 4``, 741 s
+  for the mutants), with the same verdict for every mutant::
+
+    PASS  mutants      2 of 2 items passed, 741 s
+    96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
