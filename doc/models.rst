@@ -228,7 +228,10 @@ W {E, S}, core {S}.
 Tests
 ~~~~~
 
-``make model-test`` runs the pytest suite in ``model/`` (44 tests; 58 s at commit 6e8a045).
+``make model-test`` runs the pytest suite in ``model/``. At commit c73f9af it
+collected 134 cases and took 135 s: 78 passed, 2 failed as expected (the
+cluster cases without the serving search, marked xfail), and 54 were skipped
+because they belong to another trace plan than the one they were given.
 It checks the match procedure on random request matrices against a brute
 force search, random multicast traffic through one router with a scoreboard
 (per-tag order on every output, nothing lost or repeated, every counter back
