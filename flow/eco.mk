@@ -88,7 +88,7 @@ eco-router: $(ECO_ROUTER_DIR)/5_route.odb
 final-eco-router: $(ECO_ROUTER_DIR)/6_final.def $(ECO_ROUTER_DIR)/6_final.gds
 
 $(ECO_ROUTER_DIR)/eco.key: $(ROUTER_DIR)/6_final.odb $(ECO_ROUTER_DIR)/eco_cone.tcl flow/router/eco.tcl \
-  $(call hook,eco_route) $(ROUTER_LATE_INPUTS) FORCE
+  $(call hook,eco_route) $(call hook,eco_repair) $(call hook,route_options) $(ROUTER_LATE_INPUTS) FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC) $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS)
 $(ECO_ROUTER_DIR)/5_route.odb: $(ECO_ROUTER_DIR)/eco.key
 	@echo "ECO of zrtr_router"

@@ -26,11 +26,11 @@ signoff-cluster-eco: $(ECO_DIR)/designs/cluster.json $(ECO_CLUSTER_DIR)/6_final.
 
 # The project's checks on the ECO revision: patched sources, and netlists and
 # DEF written from the ECO's final database in place of the placed ones. The
-# floorplan is release 1.3's, so utilization is not repeated. The plan puts
-# four new flops into each of the router's chains.
+# floorplan is release 1.3's, so utilization is not repeated. The ECO puts
+# two new flops into the router's chain 0 and six into chain 1.
 ECO_CHECKS := equiv-router equiv-cluster scan-shift xprop reset-state slvt-share port-latency flat-timing latency \
   sram-duty match-extras
-ECO_ROUTER_CHAIN_LENGTHS ?= 1319 1319
+ECO_ROUTER_CHAIN_LENGTHS ?= 1317 1321
 
 checks-eco: $(ECO_SOURCE_DIR)/tests_patched final-eco-router views-eco-router
 	@$(MAKE) --no-print-directory checks CHECKS="$(ECO_CHECKS)" CHECKS_DIR=$(ECO_DIR)/checks \

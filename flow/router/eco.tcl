@@ -110,20 +110,53 @@ while {[llength [$net getBTerms]] == 0} {
   set net [[[$driver getInst] findITerm A] getNet]
 }
 set leaf_driver [[driver_iterm $leaf_net] getInst]
-puts $log "Clock leaf: [bare_name $leaf_net], driven by [bare_name $leaf_driver] ([[$leaf_driver getMaster] getName])"
+puts $log "Clock leaf of the drop flags: [bare_name $leaf_net], driven by [bare_name $leaf_driver] ([[$leaf_driver getMaster] getName])"
 
-set sink_x 0
-set sink_y 0
-set sink_count 0
-foreach iterm [$leaf_net getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lassign [centre [$iterm getInst]] x y
-    incr sink_x $x
-    incr sink_y $y
-    incr sink_count
+proc sink_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Leaves for the new flops: the drop flags' leaf and its sibling leaves,
+# driven by buffers from the same branch net, whose sinks lie within
+# $leaf_reach of the drop flags' leaf. Each takes at most $flops_per_leaf
+# new flops, so that no leaf's arrival moves by more than a fraction of the
+# plan's tolerance. All of them hang on the ungated branch that clocks the
+# drop flags.
+set leaf_reach [expr {20 * $dbu}]
+set flops_per_leaf 2
+set branch_net [[$leaf_driver findITerm A] getNet]
+set flag_place [sink_centre $leaf_net]
+set leaves {}
+foreach iterm [$branch_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set place [sink_centre $net]
+  set reach [distance $place $flag_place]
+  if {$reach <= $leaf_reach} {
+    lappend leaves [list $reach $net $place]
   }
 }
-set flop_place [list [expr {$sink_x / $sink_count}] [expr {$sink_y / $sink_count}]]
+set leaves [lsort -integer -index 0 $leaves]
+foreach entry $leaves {
+  lassign $entry reach net place
+  puts $log [format "Clock leaf for new flops: %s, driven by %s, sinks centred %.1f um from the drop flags' leaf" \
+    [bare_name $net] [bare_name [[driver_iterm $net] getInst]] [expr {double($reach) / $dbu}]]
+}
+set flop_place $flag_place
 
 # Nets of the cones, by synthesized name
 set eco_nets [dict create]
@@ -171,14 +204,20 @@ foreach entry $eco_registers {
       error "no scan twin for $master of $name"
     }
     set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$threshold] $escaped]
-    [$inst findITerm CLK] connect $leaf_net
+    set leaf_index [expr {[llength $new_flops] / $flops_per_leaf}]
+    if {$leaf_index >= [llength $leaves]} {
+      error "[llength $leaves] clock leaves within reach give no room for new flop $name"
+    }
+    lassign [lindex $leaves $leaf_index] reach flop_leaf flop_leaf_place
+    [$inst findITerm CLK] connect $flop_leaf
     [$inst findITerm QN] connect [eco_net [dict get $pins QN]]
     $inst setOrient R0
-    $inst setLocation {*}$flop_place
+    $inst setLocation {*}$flop_leaf_place
     $inst setPlacementStatus PLACED
     lappend added $inst
     lappend new_flops $inst
-    touch $leaf_net
+    touch $flop_leaf
+    puts $log "New flop $name on [bare_name $flop_leaf]"
   }
   dict set register_of $name $inst
 }
@@ -212,6 +251,8 @@ foreach entry $eco_leaves {
 }
 
 set leaf_nets [dict create]
+set isolated [dict create]
+set isolation_master BUFx2_ASAP7_75t_L
 foreach entry $eco_leaves {
   lassign $entry synthesized kind source pin candidates
   if {$kind eq "register" && [dict exists $register_of $source]} {
@@ -254,6 +295,30 @@ foreach entry $eco_leaves {
     lappend taps $tap
     touch $best
     continue
+  }
+  # A start net under the slack floor keeps a single new load: a buffer
+  # beside its driver, which carries the new loads and their wire. Without
+  # it, an OR3 of the request decode that took five new loads drove 17 fF
+  # of ECO wire, and the read data's old paths lost 90 ps.
+  set slack [dict get $start_slacks [bare_name $best]]
+  if {$slack < $leaf_slack_floor} {
+    set name [bare_name $best]
+    if {![dict exists $isolated $name]} {
+      set index [dict size $isolated]
+      set buffer [odb::dbInst_create $block [$db findMaster $isolation_master] "eco_isolate$index"]
+      set net [odb::dbNet_create $block "eco_isolated$index"]
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $net
+      $buffer setOrient R0
+      $buffer setLocation {*}[centre [[driver_iterm $best] getInst]]
+      $buffer setPlacementStatus PLACED
+      lappend taps $buffer
+      touch $best
+      touch $net
+      dict set isolated $name $net
+      puts $log [format "Isolated: %s (start slack %.1f ps) by eco_isolate%d" $name $slack $index]
+    }
+    set best [dict get $isolated $name]
   }
   dict set leaf_nets $synthesized $best
 }
@@ -556,7 +621,9 @@ global_connect
 # Start cells are locked and held from sizing, so repair adds buffers and
 # sizes new cells only. Repair cells take the ECO's prefix, so that they can
 # be told from the start cells. Every net whose pins changed loses its wires
-# and is routed again.
+# and is routed again. Setup repair removes no buffers: on placement
+# estimates it took out 20 of the isolation buffers, which pay only on the
+# routed wires.
 set eco_names [dict create]
 foreach inst $added {
   dict set eco_names [bare_name $inst] cone
@@ -589,7 +656,7 @@ proc name_repair_cells {round} {
   }
 }
 
-proc route_changes {before round} {
+proc route_changes {before round {detail 1}} {
   global block build min_routing_layer max_routing_layer log
   set rerouted 0
   foreach net [$block getNets] {
@@ -606,10 +673,38 @@ proc route_changes {before round} {
   }
   puts $log "$round: $rerouted nets with new pins routed again"
   global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-  detailed_route -output_drc $build/eco_route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  if {!$detail} {
+    return $rerouted
+  }
+  # A call ends once its marker count stops falling, and a further call goes
+  # on from its wires, so the route is called again while markers remain.
+  # Each call gets a time limit, since the solver for the last markers can
+  # spend an hour next to an SRAM corner.
+  set route_options {}
+  run_hook route_options
+  for {set call 1} {$call <= 6} {incr call} {
+    detailed_route -output_drc $build/eco_route_drc.rpt {*}$route_options \
+      -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+    set marker_nets [route_marker_nets]
+    puts $log "$round: detailed route call $call leaves markers on [llength $marker_nets] nets"
+    flush $log
+    if {[llength $marker_nets] == 0} {
+      break
+    }
+  }
   run_hook eco_route
   return $rerouted
+}
+
+proc route_marker_nets {} {
+  global build
+  set file [open $build/eco_route_drc.rpt]
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    lappend names [string map {\\ {}} $name]
+  }
+  close $file
+  return [lsort -unique $names]
 }
 
 proc check_start_cells {round} {
@@ -637,52 +732,98 @@ report_worst_slack -max > $build/eco_timing_placed.txt
 report_worst_slack -min >> $build/eco_timing_placed.txt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >> $build/eco_timing_placed.txt
 
+# The repair's settings that only the layout tool has
+run_hook eco_repair
+# The sign-off's delay calculation read one repaired net 7 ps over the
+# 320 ps slew limit that the layout's own met, so repairs keep 10% in hand
+set slew_margin 10
 lock_start_cells 1
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_buffer_removal
 detailed_placement
 lock_start_cells 0
 check_start_cells "placement repair"
 name_repair_cells placement
-set rerouted [route_changes $start_pins placement]
+set rerouted [route_changes $start_pins placement 0]
 
-# Second round on extracted parasitics
+# Repair on the global routes
+# Placement estimates read the new cones' paths 100 to 170 ps faster than the
+# routed wires, which go round the SRAM corners, so setup is repaired once
+# more on the global routes before the detailed route.
+estimate_parasitics -global_routing
+report_worst_slack -max >> $build/eco_timing_placed.txt
+set before [signal_pins]
+global_route -start_incremental
+lock_start_cells 1
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_buffer_removal
+detailed_placement
+lock_start_cells 0
+check_start_cells "global route repair"
+name_repair_cells "global route"
+incr rerouted [route_changes $before "global route"]
+
+# Rounds on extracted parasitics
 # Placement estimates read setup about 25 ps better than extraction on the
 # start layout and hold a few ps worse, so setup and hold are repaired on
 # the routed wires, with the margins of the frozen flow's routed repair.
 # The extra hold uncertainty of the SRAM clock pins belongs to the repairs
 # before the route: on extracted wires it asked for 182 hold buffers on
-# start paths that meet hold.
+# start paths that meet hold. Each route moves some start nets again, so
+# the rounds go on while an end fails setup or hold or a pin its slew limit,
+# up to $routed_rounds. Repairs still aim at the margins, but a round that
+# only misses a margin is not routed again, since each route moved more
+# than it gained there.
+set routed_rounds 3
 set extract_options {}
 run_hook extract
 set extract_options [concat -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules $extract_options]
-extract_parasitics {*}$extract_options
-write_spef $build/eco_routed.spef
-read_spef $build/eco_routed.spef
-report_worst_slack -max > $build/eco_timing_routed.txt
-report_worst_slack -min >> $build/eco_timing_routed.txt
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >> $build/eco_timing_routed.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end >> $build/eco_timing_routed.txt
-
-set before [signal_pins]
-global_route -start_incremental
-lock_start_cells 1
-# The route also moves start nets to make way, and a few come out long
-# enough to break the slew limit. Each timing repair runs only where an end
-# misses its margin, because hold repair pads ends that already meet it and
-# put 166 buffers on start paths.
-repair_design
-if {[worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap
+proc time_routed {round} {
+  global build extract_options
+  extract_parasitics {*}$extract_options
+  write_spef $build/eco_routed.spef
+  read_spef $build/eco_routed.spef
+  set file [open $build/eco_timing_routed.txt a]
+  puts $file "Round $round"
+  close $file
+  report_worst_slack -max >> $build/eco_timing_routed.txt
+  report_worst_slack -min >> $build/eco_timing_routed.txt
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >> $build/eco_timing_routed.txt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end >> $build/eco_timing_routed.txt
 }
-if {[worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+file delete $build/eco_timing_routed.txt
+for {set round 1} {$round <= $routed_rounds} {incr round} {
+  time_routed "routed $round"
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts $log [format "Routed round %d: setup %.2f ps, hold %.2f ps" $round $setup $hold]
+  set slews [sta::max_slew_violation_count]
+  puts $log [format "Routed round %d: %d pins over the slew limit" $round $slews]
+  if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+    break
+  }
+  set before [signal_pins]
+  global_route -start_incremental
+  lock_start_cells 1
+  # The route also moves start nets to make way, and a few come out long
+  # enough to break the slew limit. Each timing repair runs only where an end
+  # misses its margin, because hold repair pads ends that already meet it and
+  # put 166 buffers on start paths.
+  repair_design -slew_margin $slew_margin
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_buffer_removal
+  }
+  if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  detailed_placement
+  lock_start_cells 0
+  check_start_cells "routed repair $round"
+  name_repair_cells "routed $round"
+  incr rerouted [route_changes $before "routed $round"]
 }
-detailed_placement
-lock_start_cells 0
-check_start_cells "routed repair"
-name_repair_cells routed
-incr rerouted [route_changes $before routed]
+time_routed final
+puts $log [format "After the routed rounds: setup %.2f ps, hold %.2f ps" [worst_slack -max] [worst_slack -min]]
 
 set gone {}
 foreach name [dict keys $start_cells] {
