@@ -483,8 +483,11 @@ fixed in it.
        branch. On the branch of a ROUTE gate the capture never loads during
        traffic, so ERRORS reads a full drop with tag 0 and input N.
      - moderate
-     - New flops hang on a leaf of the ungated ``clk`` branch that clocks
-       the drop flags, and the plan names that leaf.
+     - New flops hang on leaves of the ungated ``clk`` branch that clocks
+       the drop flags: the drop flags' own leaf and the sibling leaves that
+       the same branch net drives, at most two new flops on each, so that
+       no leaf's arrival moves by more than the plan's tolerance. The plan
+       names the leaves.
      - * equivalence of the ECO netlist with the patched RTL
        * the testbench's first-drop tests in ``test=directed``,
          ``test=config``, ``test=reset_core``, ``test=reset_apb`` and

@@ -340,6 +340,46 @@ the SRAMs.
      - none
      - pass
      - 861 (top cells)
+   * - ECO run 6, new flops on four leaves, buffered start nets
+     - eco patch
+     - router
+     - routed
+     - +6.4 (own report)
+     - 0
+     - +8.0
+     - none
+     - over 600 route markers
+     - not recorded
+   * - ECO run 11, repair on the global routes (sign-off, all groups)
+     - eco patch
+     - router_eco
+     - sign-off: SIGNOFF FAIL (goals, one slew pin)
+     - +12.7
+     - 0
+     - +6.1
+     - none
+     - pass
+     - 3,596
+   * - ECO run 12, the ECO revision (sign-off, all groups)
+     - 4ec0643
+     - router_eco
+     - sign-off: SIGNOFF FAIL (goals: 329 cells added)
+     - +13.8
+     - 0
+     - +8.1
+     - none
+     - pass
+     - 3,604
+   * - ECO run 12 at the top (sign-off, all groups)
+     - 4ec0643
+     - cluster_eco
+     - sign-off: SIGNOFF OPEN (levels)
+     - +32.9 (top)
+     - 0
+     - +11.8
+     - none
+     - pass
+     - 861 (top cells)
 
 The records below explain the runs that decided something.
 

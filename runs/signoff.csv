@@ -18,10 +18,25 @@ cluster,setup_slack_ns,0.032664
 cluster,synth_cells,1121
 cluster,timed_endpoints,7838
 cluster,wire_length_um,184516
+cluster_eco,bench_contended_output_rate,1
+cluster_eco,bench_core_latency_spread,0
+cluster_eco,bench_north_south_latency,10
+cluster_eco,bench_rate_window_end_ns,7729.5
+cluster_eco,bench_rate_window_start_ns,6729.5
+cluster_eco,bench_west_east_latency,20
+cluster_eco,cell_area_um2,860.993
+cluster_eco,core_area_um2,87371.7
+cluster_eco,die_area_um2,88735
+cluster_eco,excepted_endpoints,308
+cluster_eco,exceptions,8
 cluster_eco,hold_slack_ns,0.011813
+cluster_eco,max_delays_ns,1
 cluster_eco,period_ns,1
-cluster_eco,power_mw,167.409
-cluster_eco,setup_slack_ns,0.032839
+cluster_eco,power_mw,167.417
+cluster_eco,setup_slack_ns,0.03287
+cluster_eco,synth_cells,1121
+cluster_eco,timed_endpoints,7838
+cluster_eco,wire_length_um,184516
 router,bench_contended_output_rate,1
 router,bench_core_latency_spread,0
 router,bench_north_south_latency,10
@@ -46,15 +61,15 @@ router_eco,bench_north_south_latency,10
 router_eco,bench_rate_window_end_ns,7729.5
 router_eco,bench_rate_window_start_ns,6729.5
 router_eco,bench_west_east_latency,20
-router_eco,cell_area_um2,3583.17
+router_eco,cell_area_um2,3603.94
 router_eco,core_area_um2,7828.53
 router_eco,die_area_um2,8215.42
 router_eco,excepted_endpoints,0
 router_eco,exceptions,2
-router_eco,hold_slack_ns,0.008249
+router_eco,hold_slack_ns,0.008078
 router_eco,period_ns,1
-router_eco,power_mw,20.6519
-router_eco,setup_slack_ns,-0.049128
+router_eco,power_mw,20.6529
+router_eco,setup_slack_ns,0.013751
 router_eco,synth_cells,22732
 router_eco,timed_endpoints,11718
-router_eco,wire_length_um,206660
+router_eco,wire_length_um,207362

@@ -30,7 +30,7 @@ except = [
   "_34022_", "_34034_", "_34035_", "_34041_", "_34042_", "rebuffer1270", "_34050_", "_34051_",
   "_34059_", "_34060_", "_34014_", "_34017_", "rebuffer11788", "_34032_", "_34033_"
 ]
-reason = "the first_tag_q and first_input_q flops are new registers, hung on the clock leaf of the drop flags; the other cells made the old next state of read_data_q[15:8] (three tie cells and the gates that only fed those bits) and are left without load by the new one"
+reason = "the first_tag_q and first_input_q flops are new registers, hung on the leaves of the ungated branch that clocks the drop flags; the other cells made the old next state of read_data_q[15:8] (three tie cells and the gates that only fed those bits) and are left without load by the new one"
 
 # ECO size from the synthesized cones: 104 gates, 8 inverters and 8 flops
 # that the start layout lacks, with up to 40 repair buffers (one for every
