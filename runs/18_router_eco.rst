@@ -361,7 +361,11 @@ CI runs the patched copy's design and bench checks at both levels
 ``.ci/run`` on a clean clone of a997433, with an empty build folder, passed all
 10 steps in 972 s; the ECO's bench steps took 322 s (router) and 301 s
 (cluster), and the cluster's bench, coverage and mutants, the longest step,
-972 s.
+972 s. At the end of the release, ``.ci/run`` on a clean clone of 4c573dd
+with an empty home and build folder passed all 10 steps in 1,144 s, just
+under the 20-minute aim, on a machine that had just finished the ECO's
+sign-off runs; the cluster's bench, coverage and mutants were again the
+longest step.
 
 Not done
 --------
