@@ -75,6 +75,9 @@ class Router:
         # status and statistics
         self.errors = 0
         self.drop_count = 0
+        self.first_drop_tag = 0
+        self.first_drop_input = 0
+        self.errors_clear = False
         self.stale_picks = 0
         self.extra_sends = 0
         self.decisions = {"serve": 0, "cover": 0, "wavefront": 0}
@@ -153,6 +156,15 @@ class Router:
     def discard_busy(self):
         return any(self.discard_flag)
 
+    def clear_errors(self):
+        """An accepted write to ERRORS, carried out in the next step. A drop
+        in that same cycle is counted and recorded after the clear."""
+        self.errors_clear = True
+
+    def errors_register(self):
+        return (self.drop_count << 16 | self.first_drop_input << 13
+                | self.first_drop_tag << 8 | self.errors)
+
     def reset(self):
         self.__init__(self.num_tags, self.lookahead, self.allocator.cover_search,
                       self.allocator.single_owner, self.discard_while_enabled,
@@ -210,6 +222,13 @@ class Router:
                 else:
                     continue
                 self.decisive[kind].add((i, u, matched, o))
+
+    def drop(self, input_port, tag, kind):
+        if not self.errors:
+            self.first_drop_tag = tag
+            self.first_drop_input = input_port
+        self.errors |= kind
+        self.drop_count = min(self.drop_count + 1, 0xFFFF)
 
     # One clock cycle
 
@@ -331,18 +350,24 @@ class Router:
         self.spent_from_three = from_three
         self.spent_from_two = from_two
 
-        # WR
+        # ERRORS write
+        if self.errors_clear:
+            self.errors = 0
+            self.drop_count = 0
+            self.first_drop_tag = 0
+            self.first_drop_input = 0
+            self.errors_clear = False
+
+        # WR in port order, which records the lowest input of a cycle's drops
         pushed = [False] * self.num_tags
         for p, flit in enumerate(self.input_reg):
             if flit is None:
                 continue
             t = flit.tag
             if t >= self.num_tags or self.accept[t] != p:
-                self.errors |= ERROR_TAG_DROP
-                self.drop_count = min(self.drop_count + 1, 0xFFFF)
+                self.drop(p, t, ERROR_TAG_DROP)
             elif full[t]:
-                self.errors |= ERROR_FULL_DROP
-                self.drop_count = min(self.drop_count + 1, 0xFFFF)
+                self.drop(p, t, ERROR_FULL_DROP)
             else:
                 self.queue[t].append((flit.control, flit.payload))
                 pushed[t] = True

@@ -4,7 +4,7 @@ from collections import defaultdict
 import pytest
 
 from .cluster import RouterBench
-from .router import CORE, EAST, NORTH, NUM_TAGS, PORTS, SOUTH, WEST, ModelError
+from .router import CORE, EAST, NORTH, NUM_TAGS, PORTS, SOUTH, WEST, Flit, ModelError, Router
 
 
 def check_scoreboard(bench, masks):
@@ -154,3 +154,103 @@ def test_discard_stops_at_enable():
 def test_discard_running_while_enabled_is_caught():
     with pytest.raises(ModelError):
         discard_then_enable(discard_while_enabled=True)
+
+
+# First drop in ERRORS
+
+def errors_router():
+    # tag 2 at W, one entry, held while disabled
+    router = Router()
+    assert router.set_route(2, WEST, 1 << CORE, 1)
+    return router
+
+
+def arrive(router, flits, clear=False):
+    """Flits {input: tag} on the pins in one cycle, then the cycle of their
+    WR, in which an ERRORS write lands when clear is set."""
+    rx = [None] * PORTS
+    for port, tag in flits.items():
+        rx[port] = Flit(0, tag, 0)
+    router.step(rx, [None] * PORTS)
+    if clear:
+        router.clear_errors()
+    router.step([None] * PORTS, [None] * PORTS)
+
+
+def errors_word(count, input_port, tag, flags):
+    return count << 16 | input_port << 13 | tag << 8 | flags
+
+
+@pytest.mark.parametrize("input_port", range(PORTS))
+def test_first_tag_drop_at_each_input(input_port):
+    router = errors_router()
+    arrive(router, {input_port: 9 + input_port})
+    assert router.errors_register() == errors_word(1, input_port, 9 + input_port, 1)
+
+
+@pytest.mark.parametrize("input_port", range(PORTS))
+def test_first_full_drop_at_each_input(input_port):
+    router = Router()
+    assert router.set_route(13, input_port, 1 << CORE, 1)
+    arrive(router, {input_port: 13})
+    assert router.errors_register() == 0
+    arrive(router, {input_port: 13})
+    assert router.errors_register() == errors_word(1, input_port, 13, 2)
+
+
+def test_tag_at_or_above_the_tag_count_is_recorded_as_sent():
+    # the specification's example: tag 30 at W, then a full drop of tag 4 at N
+    router = Router()
+    assert router.set_route(4, NORTH, 1 << CORE, 1)
+    arrive(router, {NORTH: 4})
+    arrive(router, {WEST: 30})
+    arrive(router, {NORTH: 4})
+    assert router.errors_register() == 0x0002_7E03
+
+
+def test_lowest_input_wins_in_one_cycle():
+    router = errors_router()
+    arrive(router, {WEST: 2})
+    arrive(router, {CORE: 7, WEST: 2, SOUTH: 11, EAST: 12})
+    assert router.errors_register() == errors_word(4, SOUTH, 11, 3)
+
+    # a full drop below a tag drop
+    router = errors_router()
+    arrive(router, {WEST: 2})
+    arrive(router, {CORE: 7, WEST: 2})
+    assert router.errors_register() == errors_word(2, WEST, 2, 3)
+
+
+def test_later_drop_does_not_overwrite():
+    router = errors_router()
+    arrive(router, {EAST: 5})
+    arrive(router, {WEST: 2})
+    arrive(router, {NORTH: 6, WEST: 2})
+    assert router.errors_register() == errors_word(3, EAST, 5, 3)
+
+
+def test_clear_in_the_cycle_of_a_drop():
+    router = errors_router()
+    arrive(router, {NORTH: 6})
+    arrive(router, {CORE: 17}, clear=True)
+    assert router.errors_register() == errors_word(1, CORE, 17, 1)
+
+
+def test_clear_with_no_drop_pending():
+    router = errors_router()
+    arrive(router, {SOUTH: 1})
+    arrive(router, {}, clear=True)
+    assert router.errors_register() == 0
+    arrive(router, {WEST: 2})
+    arrive(router, {WEST: 2})
+    assert router.errors_register() == errors_word(1, WEST, 2, 2)
+
+
+def test_reset_clears_the_capture():
+    router = errors_router()
+    arrive(router, {EAST: 31})
+    assert router.errors_register() == errors_word(1, EAST, 31, 1)
+    router.reset()
+    assert router.errors_register() == 0
+    arrive(router, {CORE: 3})
+    assert router.errors_register() == errors_word(1, CORE, 3, 1)

@@ -993,7 +993,7 @@ def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=300
                     if mask >> o & 1 and counter_value(route, edge_credit, r, o, tag) > HIGH_COUNTER]
     checks = [(credit_address(r, o, tag), cluster.routers[r].credit[o][tag]) for r, o, tag in counters]
     for r, router in enumerate(cluster.routers):
-        checks.append((0x1000 * (r + 1) + 0x804, router.drop_count << 16 | router.errors))
+        checks.append((0x1000 * (r + 1) + 0x804, router.errors_register()))
     checks.append((0x0004, 0x00000001 | sum(1 << (8 + r) for r, router in enumerate(cluster.routers)
                                             if router.errors)))
     return {

@@ -1637,7 +1637,7 @@ module zrtr_tb;
     end
     wait_cycles(NUM_TAGS + 10);
     for (int router = 0; router < router_count; router++) begin
-      check_register(router_register(router, OFFSET_ERRORS), {16'(NUM_TAGS), 16'h2},
+      check_register(router_register(router, OFFSET_ERRORS), {16'(NUM_TAGS), first_injected(router), 8'h02},
                      $sformatf("ERRORS of router %0d after one flit too many for every tag", router));
       write_register(router_register(router, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
     end
@@ -1790,7 +1790,7 @@ module zrtr_tb;
       wait_cycles(10);
       read_register(router_register(router, OFFSET_ERRORS), 1'b0, "ERRORS after the walk", errors);
       dropped[router] = int'(errors[31:16]);
-      if (errors[15:0] != 16'h2 || dropped[router] == 0 || dropped[router] == flits) begin
+      if (errors[15:0] != {3'(PORT_CORE), 5'(tag), 8'h02} || dropped[router] == 0 || dropped[router] == flits) begin
         fail($sformatf("router %0d: ERRORS %08h after %0d flits sent across the end of a walk, expected some as full drops",
                        router, errors, flits));
       end
@@ -2310,6 +2310,7 @@ module zrtr_tb;
     directed_full_depth();
     directed_credit_writes();
     directed_inner_discard();
+    first_drop_every_input();
   endtask
 
   // Random trees: every tag gets one or two trees from random entry links, each router at most once per tag,
@@ -2569,7 +2570,10 @@ module zrtr_tb;
     inject_flit(LINK_E0, tag + 1);
     inject_flit(LINK_N0 + 3, tag);
     wait_cycles(20);
-    check_register(router_register(3, OFFSET_ERRORS), {16'(NUM_TAGS < MAX_TAGS ? 3 : 2), 16'h1}, "ERRORS of router 3 after tag drops");
+
+    // The N flit arrives with the first E flit, and N is the lower input
+    check_register(router_register(3, OFFSET_ERRORS), {16'(NUM_TAGS < MAX_TAGS ? 3 : 2), 3'(PORT_N), 5'(tag), 8'h01},
+                   "ERRORS of router 3 after tag drops");
 
     // Four flits fill the queue and two more are full drops
     source_budget[LINK_E0][tag] = 4;
@@ -2578,8 +2582,10 @@ module zrtr_tb;
     inject_flit(LINK_E0, tag);
     wait_cycles(20);
     check_register(count_address(3, tag), 32'd4, "COUNT of a full queue");
-    check_register(router_register(3, OFFSET_ERRORS), {16'(NUM_TAGS < MAX_TAGS ? 5 : 4), 16'h3}, "ERRORS of router 3 after full drops");
-    check_register(router_register(3, OFFSET_ERRORS), {16'(NUM_TAGS < MAX_TAGS ? 5 : 4), 16'h3}, "ERRORS of router 3 read again");
+    check_register(router_register(3, OFFSET_ERRORS), {16'(NUM_TAGS < MAX_TAGS ? 5 : 4), 3'(PORT_N), 5'(tag), 8'h03},
+                   "ERRORS of router 3 after full drops");
+    check_register(router_register(3, OFFSET_ERRORS), {16'(NUM_TAGS < MAX_TAGS ? 5 : 4), 3'(PORT_N), 5'(tag), 8'h03},
+                   "ERRORS of router 3 read again");
     check_register(router_register(3, OFFSET_STATUS), 32'h0, "STATUS of router 3 with flits queued");
     check_register(ADDR_STATUS, 32'h0000_0800, "STATUS with flits queued and errors");
 
@@ -2594,7 +2600,7 @@ module zrtr_tb;
     inject_flit(LINK_CORE0 + 5, 8);
     wait_cycles(20);
     check_register(count_address(5, 8), 32'd2, "COUNT of a tag with mask 0");
-    check_register(router_register(5, OFFSET_ERRORS), 32'h0001_0002, "ERRORS of router 5");
+    check_register(router_register(5, OFFSET_ERRORS), {16'd1, 3'(PORT_CORE), 5'd8, 8'h02}, "ERRORS of router 5");
 
     // Any write clears ERRORS
     write_register(router_register(3, OFFSET_ERRORS), $urandom, 1'b0, "ERRORS");
@@ -2774,6 +2780,7 @@ module zrtr_tb;
     config_fields();
     config_depth_error();
     config_drops();
+    errors_clear_with_drop();
     config_depth_change();
     config_discard();
     config_one_router();
@@ -2890,6 +2897,7 @@ module zrtr_tb;
     settle_core_reset();
     check_plan_cleared();
     check_quiet(8'h00, 8);
+    capture_every_router(MAX_TAGS - 1);
     reset_first_cycles();
   endtask
 
@@ -2899,9 +2907,11 @@ module zrtr_tb;
     plan_background();
     start_plan(1'b0);
     run_background(200);
+    capture_every_router(MAX_TAGS - 1);
     pulse_apb_reset(APB_RESET_CYCLES);
     check_register(ADDR_CTRL, 32'h1, "CTRL right after apb_presetn");
     check_register(route_address(1, 4), route_expected(1, 4), "ROUTE[4] of router 1 after apb_presetn");
+    check_every_capture(MAX_TAGS - 1, "apb_presetn in mid-capture");
     run_background(200);
 
     // Reset in the middle of accesses of both kinds, which the master abandons
@@ -2952,6 +2962,7 @@ module zrtr_tb;
     for (int link = 0; link < link_count; link++) source_idle_percent[link] = $urandom_range(40);
     start_plan(1'b0);
     feed_every_source(1 << 30);
+    capture_every_router(MAX_TAGS - 1);
     fork
       begin
         wait_cycles(wait_before);
@@ -2978,6 +2989,8 @@ module zrtr_tb;
     settle_core_reset();
     for (int link = 0; link < link_count; link++) source_idle_percent[link] = 0;
     check_plan_cleared();
+    capture_every_router(MAX_TAGS - 9);
+    check_every_capture(MAX_TAGS - 9, "both resets in mid-capture and a new drop");
 
     // Traffic again through every router
     plan_uturns();
@@ -3189,7 +3202,8 @@ module zrtr_tb;
         int accepted = 0;
         for (int tag = 0; tag < tag_count; tag++) accepted += source_limit[link][tag] > 0;
         if (accepted > 0) begin
-          check_register(router_register(link_router(link), OFFSET_ERRORS), {16'(accepted), 16'h2},
+          check_register(router_register(link_router(link), OFFSET_ERRORS),
+                         {16'(accepted), first_injected(link_router(link)), 8'h02},
                          $sformatf("ERRORS of router %0d after one flit too many per tag", link_router(link)));
           write_register(router_register(link_router(link), OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
         end
@@ -3453,7 +3467,7 @@ module zrtr_tb;
       int largest = router % 4 + 4 * ((7 - router) % 4);
       check_register(count_address(router, largest), 32'(route_depth[router][largest]),
                      $sformatf("COUNT[%0d] of router %0d when full", largest, router));
-      check_register(router_register(router, OFFSET_ERRORS), {16'd4, 16'h2},
+      check_register(router_register(router, OFFSET_ERRORS), {16'd4, first_injected(router), 8'h02},
                      $sformatf("ERRORS of router %0d after one flit too many per tag", router));
       write_register(router_register(router, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
     end
@@ -3485,9 +3499,9 @@ module zrtr_tb;
     settle_core_reset();
     for (int router = 0; router < router_count; router++) begin
       read_register(router_register(router, OFFSET_ERRORS), 1'b0, "ERRORS", data);
-      if (data != 32'h0001_0001) begin
-        $error("router %0d: ERRORS %08h after flits sampled on F6 and F7 of rst_n, expected 00010001 (the F7 flit alone)",
-               router, data);
+      if (data != {16'd1, 3'(PORT_CORE), 5'(router), 8'h01}) begin
+        $error("router %0d: ERRORS %08h after flits sampled on F6 and F7 of rst_n, expected %08h (the F7 flit alone)",
+               router, data, {16'd1, 3'(PORT_CORE), 5'(router), 8'h01});
         fail("first flit after rst_n");
       end
       write_register(router_register(router, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
@@ -3606,6 +3620,157 @@ module zrtr_tb;
       end
     end
     set_enable(1'b0);
+  endtask
+
+  // First drop in ERRORS
+
+  function automatic logic [31:0] errors_word(int count, int input_port, int tag, logic [1:0] flags);
+    return {16'(count), 3'(input_port), 5'(tag), 6'b0, flags};
+  endfunction
+
+  // ERRORS bits 15:8 after one flit of every tag that a router accepts at its edge inputs has arrived,
+  // every link starting in the same cycle with its lowest tag: that tag at the lowest such input
+  function automatic logic [7:0] first_injected(int router);
+    for (int port = 0; port < port_count; port++) begin
+      int link = edge_link(router, port);
+      if (link < 0) continue;
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (source_limit[link][tag] > 0) return {3'(port), 5'(tag)};
+      end
+    end
+    return '0;
+  endfunction
+
+  // Tag of the first drop at an input in the rounds below. It differs between the routers of a round, and
+  // it is never 0 at input N, where the capture would read as 0.
+  function automatic int round_tag(int router, int port);
+    return (router + 5 * port + 1) % NUM_TAGS;
+  endfunction
+
+  // Tag drops at every edge input of every router in one cycle, each with its own tag
+  task automatic first_drop_same_cycle();
+    note("tag drops at every edge input of every router in one cycle");
+    for (int link = 0; link < link_count; link++) inject_flit(link, NUM_TAGS + link % NUM_TAGS);
+    wait_cycles(10);
+    for (int router = 0; router < router_count; router++) begin
+      int lowest = -1;
+      int drops = 0;
+      for (int port = 0; port < port_count; port++) begin
+        if (edge_link(router, port) < 0) continue;
+        if (lowest < 0) lowest = port;
+        drops++;
+      end
+      check_register(router_register(router, OFFSET_ERRORS),
+                     errors_word(drops, lowest, NUM_TAGS + edge_link(router, lowest) % NUM_TAGS, 2'b01),
+                     $sformatf("ERRORS of router %0d after a tag drop at each edge input in one cycle", router));
+    end
+  endtask
+
+  // First drop at one input of every router, a tag drop or a full drop into a one-entry queue that never
+  // sends. An edge input gets its flits from the bench. An inner input gets them from its neighbour, which
+  // takes them at its core input, and a full drop there needs that neighbour's counter set to two for the
+  // one entry. A tag drop at another input follows and must not replace the first.
+  task automatic first_drop_round(int port, bit full);
+    int flits = full ? 2 : 1;
+    string kind = full ? "full" : "tag";
+    for (int router = 0; router < router_count; router++) begin
+      int tag = round_tag(router, port);
+      if (full) write_route(router, tag, port, 5'b0, 1, 1'b0);
+      if (edge_link(router, port) < 0) begin
+        int feeder = neighbour_router(router, port);
+        write_route(feeder, tag, PORT_CORE, 5'(1 << opposite_port(port)), flits, 1'b0);
+        write_credit(feeder, opposite_port(port), tag, flits, 1'b0);
+      end
+    end
+    if (port != PORT_CORE) set_enable(1'b1);
+
+    for (int router = 0; router < router_count; router++) begin
+      int tag = round_tag(router, port);
+      int link = edge_link(router, port);
+      if (link < 0) begin
+        link = LINK_CORE0 + neighbour_router(router, port);
+        source_limit[link][tag] = flits;
+        source_credit[link][tag] = 0;
+      end else if (!full) begin
+        tag += NUM_TAGS;
+      end
+      repeat (flits) inject_flit(link, tag);
+    end
+    wait_cycles(12);
+
+    for (int router = 0; router < router_count; router++) begin
+      int outer = router_row(router) == 0 ? PORT_N : PORT_S;
+      int later = outer == port ? PORT_CORE : outer;
+      inject_flit(edge_link(router, later), NUM_TAGS + (round_tag(router, port) + 8) % NUM_TAGS);
+    end
+    wait_cycles(10);
+
+    for (int router = 0; router < router_count; router++) begin
+      int tag = round_tag(router, port);
+      if (!full && edge_link(router, port) >= 0) tag += NUM_TAGS;
+      check_register(router_register(router, OFFSET_ERRORS), errors_word(2, port, tag, full ? 2'b11 : 2'b01),
+                     $sformatf("ERRORS of router %0d after a %s drop at %s and a later tag drop", router, kind,
+                               port_name(port)));
+    end
+  endtask
+
+  // Every input of every router, each kind of drop in a round of its own after a core reset
+  task automatic first_drop_every_input();
+    note("first drop in ERRORS at every input of every router");
+    fresh_start();
+    first_drop_same_cycle();
+    for (int port = 0; port < port_count; port++) begin
+      for (int full = 0; full < 2; full++) begin
+        fresh_start();
+        first_drop_round(port, full == 1);
+      end
+    end
+    fresh_start();
+  endtask
+
+  // A flit placed this many edges into a write to a router's ERRORS (wait_access_cycles) is dropped in the
+  // cycle in which the write clears the register. One placed an edge earlier is dropped before the clear.
+  localparam int ERRORS_CLEAR_EDGE = 6;
+
+  // ERRORS writes to router 0 with a tag drop an edge before the clear, in the cycle of the clear with no
+  // drop pending, and in the cycle of the clear with one pending. The last two must read as that drop alone.
+  task automatic errors_clear_with_drop();
+    note("ERRORS written in the cycle of a drop, with and without a drop pending");
+    inject_flit(LINK_CORE0, MAX_TAGS - 1);
+    wait_cycles(10);
+    for (int trial = 0; trial < 3; trial++) begin
+      int link = trial == 1 ? LINK_W0 : LINK_N0;
+      int tag = NUM_TAGS + 4 * trial + 1;
+      wait_cycles(HANDSHAKE_SETTLE);
+      fork
+        write_register(router_register(0, OFFSET_ERRORS), $urandom, 1'b0, "ERRORS");
+        begin
+          wait_access_cycles(trial == 0 ? ERRORS_CLEAR_EDGE - 1 : ERRORS_CLEAR_EDGE);
+          inject_flit(link, tag);
+        end
+      join
+      wait_cycles(10);
+      check_register(router_register(0, OFFSET_ERRORS), trial == 0 ? 32'h0 : errors_word(1, link_port(link), tag, 2'b01),
+                     $sformatf("ERRORS of router 0 after a write with a tag drop at %s, trial %0d", link_name(link), trial));
+    end
+    write_register(router_register(0, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
+  endtask
+
+  // A tag drop at every router's core input, of tag first_tag - r, which is recorded as sent
+  task automatic capture_every_router(int first_tag);
+    logic [31:0] data;
+    for (int router = 0; router < router_count; router++) inject_flit(LINK_CORE0 + router, first_tag - router);
+    wait_cycles(10);
+    read_register(ADDR_STATUS, 1'b0, "STATUS with a drop in every router", data);
+    if (data[15:8] != 8'hFF) fail($sformatf("STATUS %08h with a tag drop in every router, expected all error bits", data));
+  endtask
+
+  task automatic check_every_capture(int first_tag, string what);
+    for (int router = 0; router < router_count; router++) begin
+      check_register(router_register(router, OFFSET_ERRORS), errors_word(1, PORT_CORE, first_tag - router, 2'b01),
+                     $sformatf("ERRORS of router %0d after %s", router, what));
+      write_register(router_register(router, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
+    end
   endtask
 
   // Watchdog

@@ -93,6 +93,7 @@ module zrtr_router
   logic [NUM_PORTS-1:0][STORE_W-1:0]                read_data;
   logic [NUM_PORTS-1:0]                             tag_drop;
   logic [NUM_PORTS-1:0]                             full_drop;
+  logic [NUM_PORTS-1:0][TAG_W-1:0]                  drop_tag;
   logic [NUM_PORTS-1:0]                             ingress_busy;
 
   logic [NUM_TAGS-1:0]                              region_write;
@@ -164,6 +165,7 @@ module zrtr_router
       .write_data    (write_data[i]),
       .tag_drop      (tag_drop[i]),
       .full_drop     (full_drop[i]),
+      .drop_tag      (drop_tag[i]),
       .busy          (ingress_busy[i])
     );
 
@@ -259,6 +261,7 @@ module zrtr_router
     .discard_busy        (discard_busy),
     .tag_drop            (tag_drop),
     .full_drop           (full_drop),
+    .drop_tag            (drop_tag),
     .owner               (owner),
     .route_mask          (route_mask),
     .route_depth         (route_depth),

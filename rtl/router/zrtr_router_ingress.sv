@@ -19,6 +19,7 @@ module zrtr_router_ingress
   output logic [STORE_W-1:0]                       write_data,
   output logic                                     tag_drop,
   output logic                                     full_drop,
+  output logic [TAG_W-1:0]                         drop_tag,
   output logic                                     busy
 );
 
@@ -77,6 +78,7 @@ module zrtr_router_ingress
   // Drops
   assign tag_drop = valid_q && !known;
   assign full_drop = valid_q && known && !write_enable;
+  assign drop_tag = tag;
   assign busy = valid_q;
 
 endmodule
