@@ -11,16 +11,29 @@ PORTS = 5
 PERMUTATIONS = list(permutations(range(PORTS)))
 SEARCH_LENGTH = len(PERMUTATIONS)
 
-SERVE, COVER, WAVEFRONT = "serve", "cover", "wavefront"
+PAIR, COVER, WAVEFRONT = "pair", "cover", "wavefront"
 
 
 def requested_outputs(request):
     return [o for o in range(PORTS) if any(request[i][o] for i in range(PORTS))]
 
 
-def contended_outputs(request):
+def contended_outputs(request, fed=None):
+    """Outputs that are requested and fed by two or more inputs. fed[i][o]
+    says that input i holds a tag eligible for o, whether or not its request
+    is withheld; without it the requests stand for the feeders."""
+    if fed is None:
+        fed = request
     return [o for o in range(PORTS)
-            if sum(request[i][o] for i in range(PORTS)) >= 2]
+            if any(request[i][o] for i in range(PORTS))
+            and sum(bool(fed[i][o]) for i in range(PORTS)) >= 2]
+
+
+def turn_pair(phase):
+    """The turn pair (input, output): the output is phase mod 5, and the
+    input moves on each time the output wraps, so all 25 pairs come round
+    in 25 cycles."""
+    return (phase // PORTS) % PORTS, phase % PORTS
 
 
 def single_outputs(request, i):
@@ -37,22 +50,25 @@ def first_from(candidates, start):
     return None
 
 
-def find_permutation(request, start, outputs):
+def find_permutation(request, start, outputs, pair=None):
     """First permutation from start, cyclically, whose requested pairs take
-    every output in outputs. Returns (index, match) or None."""
+    every output in outputs, and which gives pair[0] the output pair[1] when
+    a pair is given. Returns (index, match) or None."""
     for step in range(SEARCH_LENGTH):
         k = (start + step) % SEARCH_LENGTH
         perm = PERMUTATIONS[k]
+        if pair is not None and perm[pair[0]] != pair[1]:
+            continue
         owner = {perm[i]: i for i in range(PORTS)}
         if all(request[owner[o]][o] for o in outputs):
             return k, [perm[i] if request[i][perm[i]] else None for i in range(PORTS)]
     return None
 
 
-def find_cover(request, start, outputs=None):
+def find_cover(request, start, outputs=None, pair=None):
     if outputs is None:
         outputs = contended_outputs(request)
-    return find_permutation(request, start, outputs)
+    return find_permutation(request, start, outputs, pair)
 
 
 def wavefront(request, turn):
@@ -70,45 +86,49 @@ def wavefront(request, turn):
 
 class Allocator:
     """The match stage's search. phase counts the router's cycles from
-    reset; the search starts at permutation phase mod 120 and the turn is
-    phase mod 5.
+    reset; the search starts at permutation phase mod 120, the turn is
+    phase mod 5, and the turn pair is turn_pair(phase).
 
-    Variants for the model's tests: cover_mode "contended" drops the search
-    for a permutation serving every requested output, cover_search=False
-    leaves only the wavefront, and single_owner=False gives an unmatched
-    output to every input that requests it."""
+    Variants for the model's tests: cover_search=False leaves only the
+    wavefront, single_owner=False gives an unmatched output to every input
+    that requests it, pair_step=False drops the search for a cover that
+    gives the turn pair, and fed_contention=False counts only requests as
+    feeders of an output."""
 
-    def __init__(self, cover_search=True, single_owner=True, cover_mode="requested"):
-        assert cover_mode in ("requested", "contended")
+    def __init__(self, cover_search=True, single_owner=True, pair_step=True, fed_contention=True):
         self.cover_search = cover_search
-        self.cover_mode = cover_mode
         self.single_owner = single_owner
-        self.decisions = {SERVE: 0, COVER: 0, WAVEFRONT: 0}
+        self.pair_step = pair_step
+        self.fed_contention = fed_contention
+        self.decisions = {PAIR: 0, COVER: 0, WAVEFRONT: 0}
 
-    def match(self, request, phase):
+    def match(self, request, phase, fed=None):
         """Returns (match, extras, step): match[i] is an output or None,
-        extras[i] a set of outputs."""
+        extras[i] a set of outputs. fed[i][o] says that input i holds a tag
+        eligible for o, withheld request or not."""
         start = phase % SEARCH_LENGTH
         turn = phase % PORTS
         extras = [set() for _ in range(PORTS)]
-
-        if self.cover_search and self.cover_mode == "requested":
-            found = find_permutation(request, start, requested_outputs(request))
-            if found is not None:
-                self.decisions[SERVE] += 1
-                return found[1], extras, SERVE
+        contended = contended_outputs(request, fed if self.fed_contention else None)
 
         if self.cover_search:
-            found = find_cover(request, start)
+            found, step = None, None
+            pair_input, pair_output = turn_pair(phase)
+            if self.pair_step and request[pair_input][pair_output]:
+                found = find_cover(request, start, contended, (pair_input, pair_output))
+                step = PAIR
+            if found is None:
+                found = find_cover(request, start, contended)
+                step = COVER
             if found is not None:
                 match = found[1]
                 for i in range(PORTS):
-                    singles = single_outputs(request, i)
+                    singles = single_outputs(request, i) - set(contended)
                     if match[i] is None:
                         match[i] = first_from(singles, turn)
                     extras[i] = singles - {match[i]}
-                self.decisions[COVER] += 1
-                return match, extras, COVER
+                self.decisions[step] += 1
+                return match, extras, step
 
         match = wavefront(request, turn)
         taken = {o for o in match if o is not None}

@@ -3,7 +3,7 @@ interface specification, section Arbitration order."""
 
 from collections import deque, namedtuple
 
-from .allocator import PERMUTATIONS, PORTS, Allocator
+from .allocator import PERMUTATIONS, PORTS, Allocator, contended_outputs
 
 NORTH, SOUTH, EAST, WEST, CORE = range(PORTS)
 PORT_NAMES = ("n", "s", "e", "w", "core")
@@ -37,13 +37,13 @@ class Router:
     withholding, for the model's own tests."""
 
     def __init__(self, num_tags=NUM_TAGS, lookahead=True, cover_search=True,
-                 single_owner=True, discard_while_enabled=False, cover_mode="requested",
-                 name="", phase=0):
+                 single_owner=True, discard_while_enabled=False, pair_step=True,
+                 fed_contention=True, name="", phase=0):
         self.name = name
         self.num_tags = num_tags
         self.lookahead = lookahead
         self.discard_while_enabled = discard_while_enabled
-        self.allocator = Allocator(cover_search, single_owner, cover_mode)
+        self.allocator = Allocator(cover_search, single_owner, pair_step, fed_contention)
         self.phase = phase
 
         # route table
@@ -80,7 +80,7 @@ class Router:
         self.errors_clear = False
         self.stale_picks = 0
         self.extra_sends = 0
-        self.decisions = {"serve": 0, "cover": 0, "wavefront": 0}
+        self.decisions = {"pair": 0, "cover": 0, "wavefront": 0}
         self.cover_starts = set()
         self.contended = [0] * PORTS
         self.credit_stalls = 0
@@ -168,7 +168,7 @@ class Router:
     def reset(self):
         self.__init__(self.num_tags, self.lookahead, self.allocator.cover_search,
                       self.allocator.single_owner, self.discard_while_enabled,
-                      self.allocator.cover_mode, self.name)
+                      self.allocator.pair_step, self.allocator.fed_contention, self.name)
 
     # Tables
 
@@ -255,18 +255,20 @@ class Router:
         # MA requests from the same registered state
         if self.enable:
             request = [self.input_requests(i) for i in range(PORTS)]
+            fed = [[any(self.eligible(u, o) for u in self.tags_of(i)) for o in range(PORTS)]
+                   for i in range(PORTS)]
             for i in range(PORTS):
                 self.note_decisive_terms(i)
         else:
             request = [[False] * PORTS for _ in range(PORTS)]
-        match, extras, decision = self.allocator.match(request, self.phase)
+            fed = request
+        match, extras, decision = self.allocator.match(request, self.phase, fed)
         if any(any(row) for row in request):
             self.decisions[decision] += 1
-            if decision == "cover":
+            if decision in ("pair", "cover"):
                 self.cover_starts.add(self.phase % len(PERMUTATIONS))
-            for o in range(PORTS):
-                if sum(request[i][o] for i in range(PORTS)) >= 2:
-                    self.contended[o] += 1
+            for o in contended_outputs(request, fed):
+                self.contended[o] += 1
 
         # XB into the output registers
         output_next = [None] * PORTS

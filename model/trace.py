@@ -1073,7 +1073,7 @@ def summary(result):
         tags = sorted({t for (q, t) in result["route"] if q == r})
         lines.append(
             f"{router_name(r)}: {len(tags)} tags, inputs {','.join(PORT_NAMES[p] for p in inputs)}, "
-            f"serve {router.decisions['serve']} cover {router.decisions['cover']} "
+            f"pair {router.decisions['pair']} cover {router.decisions['cover']} "
             f"wavefront {router.decisions['wavefront']}, contended "
             f"{'/'.join(str(c) for c in router.contended)}, extra sends {router.extra_sends}, "
             f"credit stalls {router.credit_stalls}, full {router.full_cycles}, drops {router.drop_count}, "

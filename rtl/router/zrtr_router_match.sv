@@ -1,10 +1,11 @@
 // Match stage (MA). Each tag requests the outputs it is eligible for, minus those that the
-// pick now in RD could take away from it, and each input ORs its tags' requests. We then look
-// for a permutation of inputs to outputs whose requested pairs serve every requested output.
-// Failing that, we take one that covers every contended output and complete it with
-// single-requester outputs, and without either we fall back to a wavefront allocator. The
-// extra outputs that RD may also serve are chosen here too and registered with the match, so
-// that neither stage has to derive them at the start of its cycle.
+// pick now in RD could take away from it, and each input ORs its tags' requests. An output is
+// contended when it is requested and two inputs hold tags eligible for it, withheld requests
+// included. We first look for a permutation of inputs to outputs that covers every contended
+// output and gives the turn's input the turn's output, then for any that covers every contended
+// output, and complete either with single-requester outputs; without a cover we fall back to a
+// wavefront allocator. The extra outputs that RD may also serve are chosen here too and
+// registered with the match, so that neither stage has to derive them at the start of its cycle.
 module zrtr_router_match
   import zrtr_pkg::*;
 (
@@ -78,15 +79,18 @@ module zrtr_router_match
   endfunction
 
   logic [4:0]                             turn_q;
+  logic [4:0]                             pair_input_q;
   logic [NUM_PORTS-1:0]                   block_q;
   logic [BLOCK_SIZE-1:0]                  offset_mask_q;
 
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    reachable;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    request;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    fed;
   logic [NUM_PORTS-1:0]                   contended;
   logic [NUM_PORTS-1:0]                   requested;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    servable;
-  logic [NUM_PERMUTATIONS-1:0]            serving;
+  logic                                   pair_requested;
+  logic [NUM_PERMUTATIONS-1:0]            pairing;
+  logic [NUM_PERMUTATIONS-1:0]            priority_cover;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
   logic [NUM_PERMUTATIONS-1:0]            covering;
   logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_cover;
@@ -101,40 +105,46 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_late;
   logic                                   found;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    permutation_match;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_serve;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_serve_late;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_serve;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_serve_late;
-  logic [NUM_PORTS-1:0]                   any_serve;
-  logic [NUM_PORTS-1:0]                   any_serve_late;
-  logic                                   serve_late_found;
-  logic [NUM_PORTS-1:0]                   next_serve_block;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_serve;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_serve_late;
-  logic                                   serve_found;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    serve_match;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_pair;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_pair_late;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_pair;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_pair_late;
+  logic [NUM_PORTS-1:0]                   any_pair;
+  logic [NUM_PORTS-1:0]                   any_pair_late;
+  logic                                   pair_late_found;
+  logic [NUM_PORTS-1:0]                   next_pair_block;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pair;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pair_late;
+  logic                                   pair_found;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    pair_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    single;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    completion;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_request;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_wavefront;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    wavefront_match;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    cover_match;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    chosen_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    contended_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    match;
   logic [NUM_PORTS-1:0]                   taken;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    wavefront_extra;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    extra;
 
-  // Rotating turn and search start. The start walks the 120 permutations in five blocks of 24
-  // (block b holds the permutations that give input 0 output b), as a one-hot block and a mask
-  // of the positions at or after the start inside the block.
+  // Rotating turn, turn pair and search start. The turn names an output and rotates every cycle;
+  // the pair's input rotates each time the turn wraps, so the pair (pair_input_q, turn_q) visits
+  // all 25 input and output pairs in 25 cycles. The start walks the 120 permutations in five
+  // blocks of 24 (block b holds the permutations that give input 0 output b), as a one-hot block
+  // and a mask of the positions at or after the start inside the block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= 5'b00001;
+      pair_input_q <= 5'b00001;
       block_q <= 5'b00001;
       offset_mask_q <= '1;
     end else begin
       turn_q <= {turn_q[3:0], turn_q[4]};
+      if (turn_q[4]) begin
+        pair_input_q <= {pair_input_q[3:0], pair_input_q[4]};
+      end
       if (offset_mask_q[BLOCK_SIZE-2]) begin
         offset_mask_q <= {offset_mask_q[BLOCK_SIZE-2:0], 1'b0};
       end else begin
@@ -183,6 +193,7 @@ module zrtr_router_match
 
     assign reachable[i] = (|match_q[i]) ? (match_q[i] | extra_q[i]) : '0;
     assign request[i] = enable ? ((reachable[i] & kept_selected) | (~reachable[i] & any_eligible)) : '0;
+    assign fed[i] = enable ? any_eligible : '0;
   end
 
   // Requested and contended outputs
@@ -195,30 +206,41 @@ module zrtr_router_match
     end
   end
 
+  // Contended: requested, and fed by two or more inputs. A request withheld for a tag whose last
+  // flit or credit the pick may spend still counts as a feeder, so an output that two inputs feed
+  // stays covered in the cycle after one of them was matched to it. Every output requested by two
+  // inputs is fed by both.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       contended[o] = 1'b0;
       for (int a = 0; a < NUM_PORTS; a++) begin
         for (int b = a + 1; b < NUM_PORTS; b++) begin
-          contended[o] = contended[o] | (request[a][o] & request[b][o]);
+          contended[o] = contended[o] | (fed[a][o] & fed[b][o]);
         end
       end
+      contended[o] = contended[o] & requested[o];
     end
   end
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_coverable
     assign coverable[i] = request[i] | ~contended;
     assign single[i] = request[i] & ~contended;
-    assign servable[i] = request[i] | ~requested;
   end
 
-  // Permutations serving every requested output
-  for (genvar p = 0; p < NUM_PERMUTATIONS; p++) begin : g_serve
-    assign serving[p] = servable[0][PERMUTATIONS[p][2:0]]
-                        & servable[1][PERMUTATIONS[p][5:3]]
-                        & servable[2][PERMUTATIONS[p][8:6]]
-                        & servable[3][PERMUTATIONS[p][11:9]]
-                        & servable[4][PERMUTATIONS[p][14:12]];
+  // The turn pair, when its input requests its output, and the permutations that give it
+  always_comb begin
+    pair_requested = 1'b0;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      pair_requested = pair_requested | (pair_input_q[i] & |(request[i] & turn_q));
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PERMUTATIONS; p++) begin : g_pairing
+    assign pairing[p] = (pair_input_q[0] & turn_q[PERMUTATIONS[p][2:0]])
+                        | (pair_input_q[1] & turn_q[PERMUTATIONS[p][5:3]])
+                        | (pair_input_q[2] & turn_q[PERMUTATIONS[p][8:6]])
+                        | (pair_input_q[3] & turn_q[PERMUTATIONS[p][11:9]])
+                        | (pair_input_q[4] & turn_q[PERMUTATIONS[p][14:12]]);
   end
 
   // Permutations covering every contended output
@@ -228,6 +250,7 @@ module zrtr_router_match
                          & coverable[2][PERMUTATIONS[p][8:6]]
                          & coverable[3][PERMUTATIONS[p][11:9]]
                          & coverable[4][PERMUTATIONS[p][14:12]];
+    assign priority_cover[p] = covering[p] & pairing[p];
   end
 
   // First covering permutation at or after the rotating start. Each block finds its first
@@ -271,41 +294,42 @@ module zrtr_router_match
     permutation_match = permutation_match & request;
   end
 
-  // First serving permutation, same order and structure as the cover search
-  for (genvar b = 0; b < NUM_PORTS; b++) begin : g_serve_block
-    assign block_serve[b] = serving[BLOCK_SIZE*b +: BLOCK_SIZE];
-    assign block_serve_late[b] = block_serve[b] & offset_mask_q;
-    assign first_serve[b] = block_serve[b] & ~lower_or(block_serve[b]);
-    assign first_serve_late[b] = block_serve_late[b] & ~lower_or(block_serve_late[b]);
-    assign any_serve[b] = |block_serve[b];
-    assign any_serve_late[b] = |block_serve_late[b];
+  // First covering permutation that gives the turn pair, same order and structure as the cover
+  // search
+  for (genvar b = 0; b < NUM_PORTS; b++) begin : g_pair_block
+    assign block_pair[b] = priority_cover[BLOCK_SIZE*b +: BLOCK_SIZE];
+    assign block_pair_late[b] = block_pair[b] & offset_mask_q;
+    assign first_pair[b] = block_pair[b] & ~lower_or(block_pair[b]);
+    assign first_pair_late[b] = block_pair_late[b] & ~lower_or(block_pair_late[b]);
+    assign any_pair[b] = |block_pair[b];
+    assign any_pair_late[b] = |block_pair_late[b];
 
     always_comb begin
-      block_match_serve[b] = '0;
-      block_match_serve_late[b] = '0;
+      block_match_pair[b] = '0;
+      block_match_pair_late[b] = '0;
       for (int q = 0; q < BLOCK_SIZE; q++) begin
         for (int i = 0; i < NUM_PORTS; i++) begin
-          block_match_serve[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_serve[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_serve[b][q];
-          block_match_serve_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_serve_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_serve_late[b][q];
+          block_match_pair[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_pair[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_pair[b][q];
+          block_match_pair_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_pair_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_pair_late[b][q];
         end
       end
     end
   end
 
-  assign serve_found = |any_serve;
-  assign serve_late_found = |(any_serve_late & block_q);
-  assign next_serve_block = first_from(any_serve, {block_q[3:0], block_q[4]});
+  assign pair_found = pair_requested & (|any_pair);
+  assign pair_late_found = |(any_pair_late & block_q);
+  assign next_pair_block = first_from(any_pair, {block_q[3:0], block_q[4]});
 
   always_comb begin
-    serve_match = '0;
+    pair_match = '0;
     for (int b = 0; b < NUM_PORTS; b++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        serve_match[i] = serve_match[i]
-                         | (block_q[b] ? block_match_serve_late[b][i] : '0)
-                         | ((next_serve_block[b] && !serve_late_found) ? block_match_serve[b][i] : '0);
+        pair_match[i] = pair_match[i]
+                        | (block_q[b] ? block_match_pair_late[b][i] : '0)
+                        | ((next_pair_block[b] && !pair_late_found) ? block_match_pair[b][i] : '0);
       end
     end
-    serve_match = serve_match & request;
+    pair_match = pair_match & request;
   end
 
   // Single-requester outputs for inputs left free by the permutation
@@ -351,19 +375,18 @@ module zrtr_router_match
     end
   end
 
-  // Final match. A serving permutation also covers every contended output, so found holds
-  // whenever serve_found does.
+  // Final match. A permutation that gives the turn pair also covers every contended output, so
+  // found holds whenever pair_found does. Inputs without a requested pair in the chosen
+  // permutation take a single-requester output.
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_match
-    assign contended_match[i] = (|permutation_match[i]) ? permutation_match[i] : completion[i];
-    assign cover_match[i] = serve_found ? serve_match[i] : contended_match[i];
-    assign match[i] = found ? cover_match[i] : wavefront_match[i];
+    assign chosen_match[i] = pair_found ? pair_match[i] : permutation_match[i];
+    assign contended_match[i] = (|chosen_match[i]) ? chosen_match[i] : completion[i];
+    assign match[i] = found ? contended_match[i] : wavefront_match[i];
   end
 
   // Extra outputs: every output left unmatched goes to one of its requesters. With a cover,
   // every contended output is matched and a single-requester output can only be taken by its
-  // own requester, so the extras are the unmatched single pairs and need no column OR. A
-  // serving permutation leaves no requested output unmatched and hence no extras, which we use
-  // to keep its match off the extras path.
+  // own requester, so the extras are the unmatched single pairs and need no column OR.
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_extra
     logic [NUM_PORTS-1:0] requesters;
     logic [NUM_PORTS-1:0] granted;
@@ -380,7 +403,7 @@ module zrtr_router_match
 
     for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input
       assign wavefront_extra[i][o] = granted[i] && !taken[o];
-      assign extra[i][o] = found ? (single[i][o] && !contended_match[i][o] && !serve_found) : wavefront_extra[i][o];
+      assign extra[i][o] = found ? (single[i][o] && !contended_match[i][o]) : wavefront_extra[i][o];
     end
   end
 
