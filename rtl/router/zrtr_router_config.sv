@@ -150,7 +150,8 @@ module zrtr_router_config
       if (status_hit || count_hit) begin
         refused = 1'b1;
       end
-      if ((route_hit || credit_hit) && (enable || !empty_q)) begin
+      // The pipeline as it stands in the deciding cycle, input registers included
+      if ((route_hit || credit_hit) && (enable || !idle)) begin
         refused = 1'b1;
       end
       if (route_hit && (request_data_q[23:16] > MAX_DEPTH)) begin
