@@ -1,10 +1,12 @@
 # Asynchronous resets and the APB crossing of zrtr_cluster
 
 # Resets
-# rst_n and apb_presetn are asynchronous and reach only the flops of the
-# reset synchronizers, which release them in their own clock. Their wires
-# are held within one core period, and removal is not checked because the
-# release is resynchronized.
+# rst_n and apb_presetn are asynchronous and reach only the asynchronous
+# clears of the reset synchronizers' flops. Through the clear-to-Q arc of
+# its last flop, each synchronizer drives one plain flop, which retimes both
+# assertion and release to its own clock before any other register sees
+# them. Their wires are held within one core period, and removal is not
+# checked because the release is resynchronized.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 

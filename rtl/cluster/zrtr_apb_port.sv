@@ -31,6 +31,8 @@ module zrtr_apb_port
 );
 
   logic apb_reset_n;
+  logic synchronized_reset_n;
+  logic reset_stage_q;
   logic acknowledge_synchronized;
 
   logic request_q;
@@ -47,8 +49,16 @@ module zrtr_apb_port
   zrtr_reset_sync u_reset_sync (
     .clk         (apb_pclk),
     .rst_async_n (apb_presetn),
-    .rst_sync_n  (apb_reset_n)
+    .rst_sync_n  (synchronized_reset_n)
   );
+
+  // The synchronizer's output falls at any point of the cycle when apb_presetn falls, so one
+  // plain flop retimes it and every register below takes the assertion on the same edge.
+  always_ff @(posedge apb_pclk) begin
+    reset_stage_q <= synchronized_reset_n;
+  end
+
+  assign apb_reset_n = reset_stage_q;
 
   zrtr_sync #(
     .WIDTH (1)

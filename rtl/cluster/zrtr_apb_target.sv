@@ -47,6 +47,8 @@ module zrtr_apb_target
   } state_t;
 
   logic   handshake_reset_n;
+  logic   synchronized_reset_n;
+  logic   reset_stage_q;
   logic   request_synchronized;
   state_t state_q;
   logic   acknowledge_q;
@@ -62,8 +64,16 @@ module zrtr_apb_target
   zrtr_reset_sync u_reset_sync (
     .clk         (clk),
     .rst_async_n (apb_presetn),
-    .rst_sync_n  (handshake_reset_n)
+    .rst_sync_n  (synchronized_reset_n)
   );
+
+  // The synchronizer's output falls at any point of the cycle when apb_presetn falls, so one
+  // plain flop retimes it and every register below takes the assertion on the same edge.
+  always_ff @(posedge clk) begin
+    reset_stage_q <= synchronized_reset_n;
+  end
+
+  assign handshake_reset_n = reset_stage_q;
 
   zrtr_sync #(
     .WIDTH (1)
