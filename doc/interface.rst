@@ -643,11 +643,14 @@ after a core reset (see *Internal timing of rst_n*). Router cycle 0 is the
 cycle that ends with F7, and router cycle n the one that ends n edges later.
 In router cycle n the match stage uses
 
-* the search start s = n mod 120, and
-* the turn r = n mod 5.
+* the search start s = n mod 120,
+* the turn r = n mod 5, and
+* the turn pair (input p, output r), with p = (n div 5) mod 5.
 
-Both advance by one in every cycle whatever the enable, the traffic and the
-register accesses do, and restart only with a core reset. All eight routers
+The start and the turn advance by one in every cycle, and p each time the
+turn wraps from 4 to 0, whatever the enable, the traffic and the register
+accesses do. All three restart only with a core reset, and together they
+repeat every 600 cycles. All eight routers
 of the cluster leave reset in the same cycle, so they share n.
 
 Counting the cluster's cycles from any origin, if ``rst_n`` rises during
@@ -711,29 +714,33 @@ the specification, section *Requests in MA*.
 Match
 -----
 
-An output is requested when some input requests it and contended when two
-or more inputs do. A single output of input i is one that i alone requests.
+An output is requested when some input requests it. It is contended when
+it is requested and two or more inputs hold a tag eligible for it, whether
+or not the request rule withholds those tags' requests. A single output of
+input i is one that i requests and that is not contended. Only i requests
+it, because every output that two inputs request is contended.
 
 The 120 permutations of outputs onto inputs are numbered 0 to 119 in
 lexicographic order of the outputs given to N, S, E, W and core. Permutation
 0 gives every input its own port, permutation 1 gives W core and core W, and
 block b (permutations 24b to 24b + 23) holds those that give N output b. A
 search visits the permutations from s upward, wraps from 119 to 0 and stops
-at s - 1. A permutation serves the requests when every requested output is
-given to an input that requests it, and covers them when every contended
-output is.
+at s - 1. A permutation covers the requests when every contended output is
+given to an input that requests it.
 
-#. If some permutation serves, the first one in search order gives the
-   match, which is its requested pairs. There are no extras.
-#. Otherwise, if some permutation covers, the first one in search order
-   gives its requested pairs. An input left without a pair takes the first
-   of its single outputs counted from output r upward (r, r + 1, and so on
-   mod 5), if it has one. Each input's extras are its single outputs other
-   than its matched one.
+#. If input p requests output r, and some covering permutation gives p
+   output r, the first such permutation in search order is taken.
+#. Otherwise, if some permutation covers, the first one in search order is
+   taken.
 #. Otherwise the wavefront decides. In steps d = 0 to 4, each input i still
    unmatched takes output (i - r + d) mod 5 if it requests it and that output
    is still free. Every requested output left free is then an extra of its
    first requester counted from input r upward.
+
+After step 1 or 2 the match is the permutation's requested pairs. An input
+left without a pair takes the first of its single outputs counted from
+output r upward (r, r + 1, and so on mod 5), if it has one. Each input's
+extras are its single outputs other than its matched one.
 
 Every output is matched or an extra of at most one input, so it receives at
 most one flit a cycle. An input with extras but no match sends nothing.
@@ -774,8 +781,8 @@ Worked example
 Input N of a router holds three tags whose heads owe E, W and core, and
 input W one tag whose head owes E, with credits everywhere and no match
 registered. The requests are N {E, W, core} and W {E}. Only E is contended.
-No permutation serves, because N alone asks for both W and core, so step 2
-decides.
+In cycles 37 and 61 the turn pair's input is E, which requests nothing, so
+step 2 decides.
 
 * In router cycle 37 the search starts at permutation 37 and the first
   covering one is 41, which gives N output S, S output W, E output core, W
@@ -792,6 +799,13 @@ decides.
 Had N held one multicast head owing E, W and core instead, the same cycle 61
 match would have it picked in cycle 62, sent to all three outputs and
 popped.
+
+In router cycle 17 the turn pair is input W and output E, and W requests
+E. The first covering permutation from 17 that gives W output E is 17
+itself, so step 1 matches W to E, and N takes W, its first single output
+from r = 2. Without step 1 the search order alone would share E between
+the two inputs in runs of many cycles. With it, while both inputs keep
+requesting E, each is matched to E at least once in every 25 cycles.
 
 Two inputs whose heads both owe E, W and core leave three contended outputs and
 only two requesters, so nothing covers and the wavefront decides. In router

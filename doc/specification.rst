@@ -280,29 +280,48 @@ request E for X in the same cycle, because the RD pick will pop that flit.
 Match
 ^^^^^
 
-An output is requested when at least one input requests it, and contended
-when two or more do. MA searches the 120 permutations of five inputs onto five
-outputs, in an order that rotates every cycle, in three steps.
+An output is requested when at least one input requests it. It is
+contended when it is requested and two or more inputs hold tags eligible
+for it, counting tags whose requests the rule above withholds. MA searches
+the 120 permutations of five inputs onto five outputs, in an order that
+rotates every cycle, in three steps.
 
-#. MA takes the first permutation whose requested pairs serve every requested
-   output, and the match is those pairs. No requested output is left over,
-   so there is nothing to complete and no extra to give.
+#. A turn pair of one input and one output moves on every cycle and visits
+   all 25 pairs in 25 cycles. If its input requests its output, MA takes the
+   first permutation whose requested pairs cover every contended output and
+   that gives the pair.
 #. Failing that, MA takes the first permutation whose requested pairs cover
-   every contended output. The match is its requested pairs, completed by
-   giving each output still free to its single requester when that input is
-   free as well (rotating priority when one input could take several).
+   every contended output.
 #. Failing both, MA falls back to a 5x5 wavefront allocator with rotating
    priority.
 
-The first step is needed because covering the contended outputs alone can
-leave a requested output idle. Take the requests N {S, E}, S {E, W},
-E {core}, W {N} and core {N, S}. Contended are N, S and E. The second step
-alone can settle on S to E, E to core, W to N and core to S, which leaves
-input N without an output and output W idle, since its only requester went to
-E. N to E, S to W, E to core, W to N and core to S serves all five. Such
-matrices are common, because a tag being read with its last flit withdraws
-its request for a cycle and turns a contended output into one with a single
-requester.
+After either search the match is the permutation's requested pairs,
+completed by giving each output still free to its single requester when
+that input is free as well (rotating priority when one input could take
+several).
+
+Contention counts withheld requests because the request rule hides a
+feeder for exactly the cycle in which the output most needs a second one.
+Take tag 0 from N to core, tags 1 and 2 from S to E and W, and tags 3 and 4
+from E to N and W, all unicast and backlogged. When input E is matched to W
+with one flit of tag 4 queued, E withholds its request for W in the next
+cycle, so the requests are N {core}, S {E, W} and E {N}. Counted by
+requests alone, W has one requester and S may take E instead, leaving W
+idle; the reference model measured 0.66 flits a cycle on W that way. Counted
+by feeders, W is contended, S is matched to W, and W runs at one flit a
+cycle.
+
+The turn pair keeps a busy output from shutting out one of its requesters.
+With tags 1 and 2 at input N owing E and S, and tag 3 at input W owing E,
+every permutation that serves both E and S gives E to W. A search that
+prefers such permutations would never send tag 1, though it has flits and
+credits. The turn pair (N, E) comes round every 25 cycles, and covering E
+alone allows N to E, so N gets E then while S idles for that cycle. A pair
+that no covering permutation can give still waits. For example, with N
+requesting E, S and W, input W requesting S and W, and core requesting E,
+every cover gives E to core and S and W to N and W, so N's tag for E waits
+while core keeps E busy. Giving it E would idle S or W, and the throughput
+rule of the next section comes first.
 
 Every step gives a maximal match. The cover of the contended outputs matters
 where a maximal match alone leaves a contended output idle. Take input N
@@ -436,17 +455,17 @@ active tags from different inputs, under these conditions:
   downstream side returns credits at the rate it receives flits.
 
 MA's guarantee holds for each cycle's request matrix. It gives a match that
-serves every requested output whenever some permutation does, and otherwise
-one that serves every contended output whenever some permutation does. The
-request rule can withhold a tag's request for a cycle, for example while its
-last queued flit is being read, so the match rule alone does not fix the
-rate. With the match rule above, the reference model measured 1.0 on every
-contended output of the patterns it ran: the three-output pattern and the
-design review's R1 pattern, from empty queues and backlogged, two tags from
-different inputs on every output of one router, from empty queues,
-backlogged and at router r0c0 of the cluster, and the cluster workload. The
-sustained workload of the testbench stays inside these conditions and
-reports the lowest rate over the contended outputs.
+serves every contended output whenever some permutation does. An output
+stays contended while two inputs hold eligible tags for it, also in a cycle
+in which one of them withholds its request, so the rule does not lose the
+output when a feeder's last queued flit is being read. With the match rule
+above, the reference model measured 1.0 on every contended output of the
+patterns it ran: the three-output pattern and the design review's R1
+pattern, from empty queues and backlogged, two tags from different inputs
+on every output of one router, from empty queues, backlogged and at router
+r0c0 of the cluster, the pattern of `Match`_ with two tags on W, and the
+cluster workload. The sustained workload of the testbench stays inside these
+conditions and reports the lowest rate over the contended outputs.
 
 
 Configuration
