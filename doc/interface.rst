@@ -103,7 +103,7 @@ routers is given in the specification, section *Cluster overview*.
    * - ``apb_pclk``
      - in
      - 1
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``, may stop between transfers
    * - ``apb_presetn``
      - in
      - 1
@@ -174,14 +174,14 @@ for a ROUTE write, which walks over the tags to recompute the bases.
    * - router register (N = 2)
      - 6
      - 7
-   * - ROUTE write, 24 tags
-     - about 8
-     - about 9
+   * - ROUTE write
+     - 7
+     - 8
 
 A transfer that follows the previous one directly takes one cycle more,
 because the handshake is four-phase and a new request waits until the
-previous acknowledge has dropped. The lengths can vary by a cycle with the
-phase between the clocks.
+previous acknowledge has dropped. The lengths can be one cycle longer with
+the phase between the clocks.
 
 
 Ports of zrtr_router
@@ -237,7 +237,7 @@ register, and no input reaches an output in the same cycle.
    * - ``cfg_enable``
      - in
      - 1
-     - cluster enable, a level
+     - cluster enable, a level, registered in the router
    * - ``cfg_response_valid``
      - out
      - 1
@@ -262,6 +262,10 @@ register, and no input reaches an output in the same cycle.
      - out
      - 1
      - the depths of some input add up to more than 128
+
+A router carries out a request in the cycle after ``cfg_valid`` is 1. A
+read returns the registers as they stand in that cycle, and a write takes
+effect at its end.
 
 The answer to a request comes at least one cycle after it, and the top never
 sends a new request before the answer to the previous one. The levels
@@ -316,8 +320,9 @@ Cluster registers
      - routers may send flits
 
 A write of enable = 1 is refused while any router reports a depth error. The
-enable reaches all eight routers in the same cycle, three cycles after the
-write has been carried out.
+enable reaches the ``cfg_enable`` pins of all eight routers in the same
+cycle, three cycles after the write has been carried out, and the routers
+act on it from the next cycle.
 
 .. list-table:: STATUS (0x0004)
    :header-rows: 1
@@ -335,8 +340,10 @@ write has been carried out.
      - depth error
      - bit 16+r: router r has a depth error
 
-The status levels pass the three return stages of the configuration pipeline,
-so they show the routers' state a few cycles before the read is answered.
+The status levels pass the three return stages of the configuration pipeline.
+STATUS shows the routers' empty, error and depth error levels of the cycle
+that ends three ``clk`` edges before the edge on which the top decides the
+read.
 After a core reset STATUS reads 0x00000001.
 
 .. list-table:: INFO (0x0008)
@@ -422,8 +429,8 @@ up to 128 or less. Tags whose input is none take no entries.
      - 0
      - credit counter of output o for tag t, 0 to 128
 
-A read returns the counter's value in the cycle the request reaches the
-router.
+A read returns the counter's value in the cycle in which the router
+carries out the request.
 
 .. list-table:: Router STATUS (0x800)
    :header-rows: 1
@@ -537,8 +544,8 @@ write answers at once.
 The router accepts a CREDIT write by its own state only, but the counter
 also stands for the receiver at the far end of output o. Software must
 therefore write CREDIT[o][t] only once every receiver fed by o is empty and
-its last credit return has landed. That credit reaches the counter 2 cycles
-after the downstream router's empty flag rises. Software reads STATUS of the
+its last credit return has landed. That credit has reached the counter no
+later than 2 cycles after the downstream router's empty flag rises. Software reads STATUS of the
 downstream router, or asks the neighbouring cluster or core for its state,
 and then waits at least two cycles, which the APB access time already covers.
 A write made earlier is accepted and leaves the counter wrong (see the
@@ -596,7 +603,9 @@ Where requests meet
        not empty.
      - Refused, nothing changes.
    * - A flit arrives while an accepted ROUTE write is being carried out.
-     - The flit is dropped and counted. Software keeps the senders quiet
+     - The flit is dropped and counted, as a tag drop if the new route table
+       does not accept its tag at that input and as a full drop otherwise.
+       Software keeps the senders quiet
        during configuration, so this marks a software error.
    * - The enable is written while router accesses are in flight.
      - Accesses are carried out one at a time in order, so a router sees the

@@ -426,7 +426,10 @@ rate to D/9 flits a cycle, and the model measured 0.67, 0.78 and 0.89 at
 depths 6, 7 and 8. Two tags from different inputs that share an output each
 need about half the loop, because each sends every other cycle. The model
 measured full rate on the output at 5 entries each, and 0.67 and 0.78 at 3
-and 4. Depths below these figures are legal and only lower the rate.
+and 4, for tag 0 from ``mesh_w0`` and tag 1 from ``mesh_n1`` sharing the E
+output of r0c1 and both going on east to ``mesh_e0``. Below 5 entries the
+rate depends on the pattern. Depths below these figures are legal and only
+lower the rate.
 
 The same rule applies at the cluster's edges with the neighbour's loop,
 which this cluster does not control. A multicast head stays until its last
@@ -451,8 +454,9 @@ active tags from different inputs, under these conditions:
   asked of two read ports.
 * The heads of the tags concerned are unicast. A multicast head holds its tag
   until all its outputs have taken it.
-* The queues are deep enough for the credit loop, as given above, and the
-  downstream side returns credits at the rate it receives flits.
+* The queues are deep enough for the credit loop, as given above, the
+  downstream side returns credits at the rate it receives flits, and the
+  tags concerned keep flits queued.
 
 MA's guarantee holds for each cycle's request matrix. It gives a match that
 serves every contended output whenever some permutation does. An output
