@@ -1,6 +1,6 @@
 # Zermatt-RTR cluster: top-level make file
 
-.PHONY: all ci ci-steps signoff bench-router-eco bench-cluster-eco signoff-router signoff-cluster bench-router bench-cluster early-router early-cluster
+.PHONY: all ci ci-steps signoff signoff-router signoff-cluster bench-router bench-cluster early-router early-cluster
 
 all: gds
 
@@ -8,8 +8,6 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
--include flow/eco.mk
--include flow/eco_cluster.mk
 -include flow/handoff.mk
 -include checks/checks.mk
 -include checks/clock_figures.mk
@@ -27,14 +25,6 @@ bench-cluster:
 	$(SIGNOFF) run signoff/cluster.toml -j $(BENCH_CLUSTER_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/ci/cluster
 
-# The patched copy's design and bench, so that a bench change that breaks
-# the ECO's test patch shows at once
-bench-router-eco: build/eco/designs/router.json
-	$(SIGNOFF) run signoff/router_eco.toml -j 1 --only lock,design,bench --out build/ci/router_eco
-
-bench-cluster-eco: build/eco/designs/cluster.json
-	$(SIGNOFF) run signoff/cluster_eco.toml -j 1 --only lock,design,bench --out build/ci/cluster_eco
-
 early-router: build/router/3_1_global.def
 	$(SIGNOFF) run signoff/router.toml -j $(EARLY_CORES) --early build/router/3_1_global.def --out build/ci/router.early
 
@@ -42,8 +32,7 @@ early-cluster: build/cluster/1_synth.v
 	$(SIGNOFF) run signoff/cluster.toml -j $(EARLY_CORES) --early build/cluster/1_synth.v --out build/ci/cluster.early
 
 # Continuous integration: every step runs, and the summary line counts them
-CI_STEPS := bench-router bench-cluster model-test ci-flow check-pins equiv-router early-router early-cluster \
-  bench-router-eco bench-cluster-eco
+CI_STEPS := bench-router bench-cluster model-test ci-flow check-pins equiv-router early-router early-cluster
 CI_DIR := build/ci
 
 # CI runs its steps side by side on 15 cores. The cluster's sign-off groups
@@ -52,9 +41,7 @@ CI_DIR := build/ci
 # threads, and so do equivalence and the early checks' timing sessions, so
 # these run one after another on the remaining 4 cores: ci-flow, equivalence
 # of its netlist, the early router check, check-pins (the rest of the router
-# flow and the cluster's floorplan) and the early cluster check. The patched
-# copy's benches follow the router's bench and the model's tests on their
-# cores.
+# flow and the cluster's floorplan) and the early cluster check.
 BENCH_ROUTER_CORES ?= 1
 BENCH_CLUSTER_CORES ?= 9
 EARLY_CORES ?= 4
@@ -63,8 +50,6 @@ ci-step/equiv-router: | ci-step/ci-flow
 ci-step/early-router: | ci-step/equiv-router
 ci-step/check-pins: | ci-step/early-router
 ci-step/early-cluster: | ci-step/check-pins
-ci-step/bench-router-eco: | ci-step/bench-router
-ci-step/bench-cluster-eco: | ci-step/model-test
 
 # Steps that read what an earlier step built. If that step failed, they fail
 # without running, because they would otherwise rebuild its targets.
@@ -103,7 +88,7 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off, one level at a time, router first, then the project's own
-# checks and the clock figures, then the ECO revision and the hand-off views
+# checks, the clock figures and the hand-off views
 signoff-router: gds
 	$(SIGNOFF) run signoff/router.toml
 
@@ -111,10 +96,8 @@ signoff-cluster: gds views-cluster
 	$(SIGNOFF) run signoff/cluster.toml
 
 # Every part runs even when an earlier one fails, and the last line counts
-# the failures, which are the next work. Release 1.3 is built and signed off
-# as it stands, then the ECO revision of release 1.4 on its database.
-SIGNOFF_PARTS := signoff-router signoff-cluster checks clock-figures signoff-router-eco signoff-cluster-eco \
-  checks-eco handoff
+# the failures, which are the next work.
+SIGNOFF_PARTS := signoff-router signoff-cluster checks clock-figures handoff
 
 signoff: gds
 	@failed=0; \

@@ -11,9 +11,8 @@ UTILIZATION_TOLERANCE := 0.03
 MAX_CHANNEL_UM := 12.0
 MAX_SLVT_SHARE := 0.25
 
-# Inputs of the checks: by default release 1.3's own build. The ECO revision
-# runs the same checks on its patched sources and on netlists and DEF written
-# from its final database (checks-eco).
+# Inputs of the checks: by default the build of both levels. Other builds
+# can name their own sources, netlists and DEF.
 CHECK_RTL_DIR ?= rtl
 CHECK_TB_DIR ?= tb
 CHECK_ROUTER_ODB ?= $(ROUTER_DIR)/3_place.odb

@@ -6,11 +6,6 @@ HANDOFF_LEVELS := router cluster
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-# From release 1.4 the product is the ECO revision: the ECO router, and the
-# cluster's release 1.3 database with that router in its eight places
-HANDOFF_ROUTER_DIR := $(ECO_ROUTER_DIR)
-HANDOFF_CLUSTER_DIR := $(ECO_CLUSTER_DIR)
-
 .PHONY: handoff handoff-views handoff-readback selftest-handoff
 
 handoff: $(HANDOFF_DIR)/manifest.txt
@@ -26,20 +21,25 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)
 
 handoff-views: $(HANDOFF_FILES)
 
-$(HANDOFF_DIR)/router/zrtr_router.gds: $(HANDOFF_ROUTER_DIR)/6_final.gds
+$(HANDOFF_DIR)/router/zrtr_router.gds: $(ROUTER_DIR)/6_final.gds
 	@mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_DIR)/cluster/zrtr_cluster.gds: $(HANDOFF_CLUSTER_DIR)/6_final.gds
+$(HANDOFF_DIR)/cluster/zrtr_cluster.gds: $(CLUSTER_DIR)/6_final.gds
 	@mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_DIR)/router/zrtr_router%: $(HANDOFF_ROUTER_DIR)/zrtr_router%
+$(HANDOFF_DIR)/router/zrtr_router%: $(ROUTER_VIEW_DIR)/zrtr_router%
 	@mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_DIR)/cluster/zrtr_cluster%: $(HANDOFF_CLUSTER_DIR)/zrtr_cluster%
+$(HANDOFF_DIR)/cluster/zrtr_cluster%: $(CLUSTER_VIEW_DIR)/zrtr_cluster%
 	@mkdir -p $(@D) && cp $< $@
 
-# Constraints of each mode, written against the routed block (the router's
-# come with the ECO's views)
+# Constraints of each mode, written against the routed block
+$(HANDOFF_DIR)/router/zrtr_router_%.sdc: flow/sdc/router_%.sdc $(ROUTER_DIR)/6_final.def flow/common/handoff_sdc.tcl $(SDC_FILES)
+	@echo "Constraints of zrtr_router, $* mode"
+	@mkdir -p $(@D)
+	@$(ROUTER_LAYOUT_ENV) SDC_FILE=$< HANDOFF_SDC=$@ $(PNR_RUN) flow/common/handoff_sdc.tcl \
+	  > $(ROUTER_DIR)/logs/7_sdc_$*.log 2>&1 || (tail -20 $(ROUTER_DIR)/logs/7_sdc_$*.log; exit 1)
+
 $(HANDOFF_DIR)/cluster/zrtr_cluster_%.sdc: flow/sdc/cluster_%.sdc $(CLUSTER_DIR)/6_final.def flow/common/handoff_sdc.tcl $(SDC_FILES)
 	@echo "Constraints of zrtr_cluster, $* mode"
 	@mkdir -p $(@D)
@@ -61,10 +61,10 @@ define handoff_liberty
 	@grep -q '^  comment : "$(HANDOFF_NOTE_$(1))";' $@ || (rm -f $@; echo "$@: no library comment to mark"; exit 1)
 endef
 
-$(HANDOFF_DIR)/router/zrtr_router_%.lib: $(HANDOFF_ROUTER_DIR)/zrtr_router_%.lib
+$(HANDOFF_DIR)/router/zrtr_router_%.lib: $(ROUTER_VIEW_DIR)/zrtr_router_%.lib
 	$(call handoff_liberty,$*)
 
-$(HANDOFF_DIR)/cluster/zrtr_cluster_%.lib: $(HANDOFF_CLUSTER_DIR)/zrtr_cluster_%.lib
+$(HANDOFF_DIR)/cluster/zrtr_cluster_%.lib: $(CLUSTER_VIEW_DIR)/zrtr_cluster_%.lib
 	$(call handoff_liberty,$*)
 
 # Read-back, as the level above reads each view: LEF, Liberty, netlist with
