@@ -1,0 +1,21 @@
+# Timing repair on the routed database, before fill
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/common/open.tcl
+source $flow_dir/common/hooks.tcl
+source $flow_dir/$::env(LEVEL)/settings.tcl
+source $flow_dir/$::env(LEVEL)/finish_settings.tcl
+open_stage 5_route
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+
+# The route stage's own rounds stop where a round gains less than it costs in
+# area, which left the router's match paths 16.5 ps short, so these rounds
+# price area low and route every gain.
+run_hook route_repair
+check_antennas -report_file $::env(BUILD_DIR)/repair_antenna.txt
+
+write_db $::env(BUILD_DIR)/5_2_repair.odb
+write_def $::env(BUILD_DIR)/5_2_repair.def
