@@ -11,7 +11,7 @@ PORTS = 5
 PERMUTATIONS = list(permutations(range(PORTS)))
 SEARCH_LENGTH = len(PERMUTATIONS)
 
-PAIR, COVER, WAVEFRONT = "pair", "cover", "wavefront"
+PASS, COVER, WAVEFRONT = "pass", "cover", "wavefront"
 
 
 def requested_outputs(request):
@@ -29,13 +29,6 @@ def contended_outputs(request, fed=None):
             and sum(bool(fed[i][o]) for i in range(PORTS)) >= 2]
 
 
-def turn_pair(phase):
-    """The turn pair (input, output): the output is phase mod 5, and the
-    input moves on each time the output wraps, so all 25 pairs come round
-    in 25 cycles."""
-    return (phase // PORTS) % PORTS, phase % PORTS
-
-
 def single_outputs(request, i):
     """Outputs that input i alone requests."""
     return {o for o in range(PORTS)
@@ -50,14 +43,15 @@ def first_from(candidates, start):
     return None
 
 
-def find_permutation(request, start, outputs, pair=None):
+def find_permutation(request, start, outputs, held=None):
     """First permutation from start, cyclically, whose requested pairs take
-    every output in outputs, and which gives pair[0] the output pair[1] when
-    a pair is given. Returns (index, match) or None."""
+    every output in outputs, and which, when held is given, gives none of
+    them to the input that held[i] says holds it now. Returns (index, match)
+    or None."""
     for step in range(SEARCH_LENGTH):
         k = (start + step) % SEARCH_LENGTH
         perm = PERMUTATIONS[k]
-        if pair is not None and perm[pair[0]] != pair[1]:
+        if held is not None and any(held[i] == perm[i] and perm[i] in outputs for i in range(PORTS)):
             continue
         owner = {perm[i]: i for i in range(PORTS)}
         if all(request[owner[o]][o] for o in outputs):
@@ -65,10 +59,10 @@ def find_permutation(request, start, outputs, pair=None):
     return None
 
 
-def find_cover(request, start, outputs=None, pair=None):
+def find_cover(request, start, outputs=None, held=None):
     if outputs is None:
         outputs = contended_outputs(request)
-    return find_permutation(request, start, outputs, pair)
+    return find_permutation(request, start, outputs, held)
 
 
 def wavefront(request, turn):
@@ -86,26 +80,27 @@ def wavefront(request, turn):
 
 class Allocator:
     """The match stage's search. phase counts the router's cycles from
-    reset; the search starts at permutation phase mod 120, the turn is
-    phase mod 5, and the turn pair is turn_pair(phase).
+    reset; the search starts at permutation phase mod 120 and the turn is
+    phase mod 5.
 
     Variants for the model's tests: cover_search=False leaves only the
     wavefront, single_owner=False gives an unmatched output to every input
-    that requests it, pair_step=False drops the search for a cover that
-    gives the turn pair, and fed_contention=False counts only requests as
-    feeders of an output."""
+    that requests it, pass_step=False drops the search for a cover that
+    moves every contended output away from its holder, and
+    fed_contention=False counts only requests as feeders of an output."""
 
-    def __init__(self, cover_search=True, single_owner=True, pair_step=True, fed_contention=True):
+    def __init__(self, cover_search=True, single_owner=True, pass_step=True, fed_contention=True):
         self.cover_search = cover_search
         self.single_owner = single_owner
-        self.pair_step = pair_step
+        self.pass_step = pass_step
         self.fed_contention = fed_contention
-        self.decisions = {PAIR: 0, COVER: 0, WAVEFRONT: 0}
+        self.decisions = {PASS: 0, COVER: 0, WAVEFRONT: 0}
 
-    def match(self, request, phase, fed=None):
+    def match(self, request, phase, fed=None, held=None):
         """Returns (match, extras, step): match[i] is an output or None,
         extras[i] a set of outputs. fed[i][o] says that input i holds a tag
-        eligible for o, withheld request or not."""
+        eligible for o, withheld request or not, and held[i] is the output
+        that input i is matched to now, or None."""
         start = phase % SEARCH_LENGTH
         turn = phase % PORTS
         extras = [set() for _ in range(PORTS)]
@@ -113,10 +108,9 @@ class Allocator:
 
         if self.cover_search:
             found, step = None, None
-            pair_input, pair_output = turn_pair(phase)
-            if self.pair_step and request[pair_input][pair_output]:
-                found = find_cover(request, start, contended, (pair_input, pair_output))
-                step = PAIR
+            if self.pass_step:
+                found = find_cover(request, start, contended, held or [None] * PORTS)
+                step = PASS
             if found is None:
                 found = find_cover(request, start, contended)
                 step = COVER

@@ -37,13 +37,13 @@ class Router:
     withholding, for the model's own tests."""
 
     def __init__(self, num_tags=NUM_TAGS, lookahead=True, cover_search=True,
-                 single_owner=True, discard_while_enabled=False, pair_step=True,
+                 single_owner=True, discard_while_enabled=False, pass_step=True,
                  fed_contention=True, name="", phase=0):
         self.name = name
         self.num_tags = num_tags
         self.lookahead = lookahead
         self.discard_while_enabled = discard_while_enabled
-        self.allocator = Allocator(cover_search, single_owner, pair_step, fed_contention)
+        self.allocator = Allocator(cover_search, single_owner, pass_step, fed_contention)
         self.phase = phase
 
         # route table
@@ -80,7 +80,7 @@ class Router:
         self.errors_clear = False
         self.stale_picks = 0
         self.extra_sends = 0
-        self.decisions = {"pair": 0, "cover": 0, "wavefront": 0}
+        self.decisions = {"pass": 0, "cover": 0, "wavefront": 0}
         self.cover_starts = set()
         self.contended = [0] * PORTS
         self.credit_stalls = 0
@@ -168,7 +168,7 @@ class Router:
     def reset(self):
         self.__init__(self.num_tags, self.lookahead, self.allocator.cover_search,
                       self.allocator.single_owner, self.discard_while_enabled,
-                      self.allocator.pair_step, self.allocator.fed_contention, self.name)
+                      self.allocator.pass_step, self.allocator.fed_contention, self.name)
 
     # Tables
 
@@ -262,10 +262,10 @@ class Router:
         else:
             request = [[False] * PORTS for _ in range(PORTS)]
             fed = request
-        match, extras, decision = self.allocator.match(request, self.phase, fed)
+        match, extras, decision = self.allocator.match(request, self.phase, fed, self.match)
         if any(any(row) for row in request):
             self.decisions[decision] += 1
-            if decision in ("pair", "cover"):
+            if decision in ("pass", "cover"):
                 self.cover_starts.add(self.phase % len(PERMUTATIONS))
             for o in contended_outputs(request, fed):
                 self.contended[o] += 1

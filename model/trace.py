@@ -828,8 +828,9 @@ def full_drop_follows(cluster, name, flit, rx, credit):
     tried on a copy of the cluster."""
     trial = copy.deepcopy(cluster)
     r, _ = trial.edges[name]
-    before = trial.routers[r].drop_count
     trial.step_edges(dict(rx, **{name: flit}), credit)
+    # drops of flits already in the input registers count before the flit's own
+    before = trial.routers[r].drop_count
     trial.step_edges({}, {})
     return trial.routers[r].drop_count == before + 1
 
@@ -1073,7 +1074,7 @@ def summary(result):
         tags = sorted({t for (q, t) in result["route"] if q == r})
         lines.append(
             f"{router_name(r)}: {len(tags)} tags, inputs {','.join(PORT_NAMES[p] for p in inputs)}, "
-            f"pair {router.decisions['pair']} cover {router.decisions['cover']} "
+            f"pass {router.decisions['pass']} cover {router.decisions['cover']} "
             f"wavefront {router.decisions['wavefront']}, contended "
             f"{'/'.join(str(c) for c in router.contended)}, extra sends {router.extra_sends}, "
             f"credit stalls {router.credit_stalls}, full {router.full_cycles}, drops {router.drop_count}, "

@@ -3,8 +3,7 @@
 
   localparam int TRACE_CONFIG_SIZE = 2048;
   localparam int TRACE_SIZE = 65536;
-  // The match stage repeats its rotation every 600 cycles: 120 search starts and 25 turn pairs
-  localparam int TRACE_ROTATION_LENGTH = 600;
+  localparam int TRACE_SEARCH_LENGTH = 120;
 
   // The routers leave reset on the seventh clk edge after rst_n rises, and the match stage's rotation
   // counts from the cycle that edge ends
@@ -94,7 +93,7 @@
     for (int link = 0; link < link_count; link++) held[link] = '0;
     do begin
       @(negedge clk);
-    end while ((cycle - trace_reset_rise - longint'(TRACE_PHASE_OFFSET)) % longint'(TRACE_ROTATION_LENGTH)
+    end while ((cycle - trace_reset_rise - longint'(TRACE_PHASE_OFFSET)) % longint'(TRACE_SEARCH_LENGTH)
                != longint'(phase));
     note($sformatf("%s starts at phase %0d, %0d cycles", prefix, phase, length));
 

@@ -2,9 +2,9 @@
 // pick now in RD could take away from it, and each input ORs its tags' requests. An output is
 // contended when it is requested and two inputs hold tags eligible for it, withheld requests
 // included. We first look for a permutation of inputs to outputs that covers every contended
-// output and gives the turn's input the turn's output, then for any that covers every contended
-// output, and complete either with single-requester outputs; without a cover we fall back to a
-// wavefront allocator. The extra outputs that RD may also serve are chosen here too and
+// output and moves each one away from the input matched to it now, then for any that covers
+// every contended output, and complete either with single-requester outputs; without a cover
+// we fall back to a wavefront allocator. The extra outputs that RD may also serve are chosen here too and
 // registered with the match, so that neither stage has to derive them at the start of its cycle.
 module zrtr_router_match
   import zrtr_pkg::*;
@@ -79,7 +79,6 @@ module zrtr_router_match
   endfunction
 
   logic [4:0]                             turn_q;
-  logic [4:0]                             pair_input_q;
   logic [NUM_PORTS-1:0]                   block_q;
   logic [BLOCK_SIZE-1:0]                  offset_mask_q;
 
@@ -88,9 +87,8 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    fed;
   logic [NUM_PORTS-1:0]                   contended;
   logic [NUM_PORTS-1:0]                   requested;
-  logic                                   pair_requested;
-  logic [NUM_PERMUTATIONS-1:0]            pairing;
-  logic [NUM_PERMUTATIONS-1:0]            priority_cover;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    passable;
+  logic [NUM_PERMUTATIONS-1:0]            passing;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
   logic [NUM_PERMUTATIONS-1:0]            covering;
   logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_cover;
@@ -105,18 +103,18 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_late;
   logic                                   found;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    permutation_match;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_pair;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_pair_late;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_pair;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_pair_late;
-  logic [NUM_PORTS-1:0]                   any_pair;
-  logic [NUM_PORTS-1:0]                   any_pair_late;
-  logic                                   pair_late_found;
-  logic [NUM_PORTS-1:0]                   next_pair_block;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pair;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pair_late;
-  logic                                   pair_found;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    pair_match;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_pass;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_pass_late;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_pass;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_pass_late;
+  logic [NUM_PORTS-1:0]                   any_pass;
+  logic [NUM_PORTS-1:0]                   any_pass_late;
+  logic                                   pass_late_found;
+  logic [NUM_PORTS-1:0]                   next_pass_block;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pass;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pass_late;
+  logic                                   pass_found;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    pass_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    single;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    completion;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_request;
@@ -129,22 +127,16 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    wavefront_extra;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    extra;
 
-  // Rotating turn, turn pair and search start. The turn names an output and rotates every cycle;
-  // the pair's input rotates each time the turn wraps, so the pair (pair_input_q, turn_q) visits
-  // all 25 input and output pairs in 25 cycles. The start walks the 120 permutations in five
-  // blocks of 24 (block b holds the permutations that give input 0 output b), as a one-hot block
-  // and a mask of the positions at or after the start inside the block.
+  // Rotating turn and search start. The start walks the 120 permutations in five blocks of 24
+  // (block b holds the permutations that give input 0 output b), as a one-hot block and a mask
+  // of the positions at or after the start inside the block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= 5'b00001;
-      pair_input_q <= 5'b00001;
       block_q <= 5'b00001;
       offset_mask_q <= '1;
     end else begin
       turn_q <= {turn_q[3:0], turn_q[4]};
-      if (turn_q[4]) begin
-        pair_input_q <= {pair_input_q[3:0], pair_input_q[4]};
-      end
       if (offset_mask_q[BLOCK_SIZE-2]) begin
         offset_mask_q <= {offset_mask_q[BLOCK_SIZE-2:0], 1'b0};
       end else begin
@@ -222,25 +214,12 @@ module zrtr_router_match
     end
   end
 
+  // A passing permutation covers every contended output from an input other than the one
+  // matched to it now, so that two inputs sharing an output take it in turn
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_coverable
     assign coverable[i] = request[i] | ~contended;
+    assign passable[i] = (request[i] & ~match_q[i]) | ~contended;
     assign single[i] = request[i] & ~contended;
-  end
-
-  // The turn pair, when its input requests its output, and the permutations that give it
-  always_comb begin
-    pair_requested = 1'b0;
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      pair_requested = pair_requested | (pair_input_q[i] & |(request[i] & turn_q));
-    end
-  end
-
-  for (genvar p = 0; p < NUM_PERMUTATIONS; p++) begin : g_pairing
-    assign pairing[p] = (pair_input_q[0] & turn_q[PERMUTATIONS[p][2:0]])
-                        | (pair_input_q[1] & turn_q[PERMUTATIONS[p][5:3]])
-                        | (pair_input_q[2] & turn_q[PERMUTATIONS[p][8:6]])
-                        | (pair_input_q[3] & turn_q[PERMUTATIONS[p][11:9]])
-                        | (pair_input_q[4] & turn_q[PERMUTATIONS[p][14:12]]);
   end
 
   // Permutations covering every contended output
@@ -250,7 +229,11 @@ module zrtr_router_match
                          & coverable[2][PERMUTATIONS[p][8:6]]
                          & coverable[3][PERMUTATIONS[p][11:9]]
                          & coverable[4][PERMUTATIONS[p][14:12]];
-    assign priority_cover[p] = covering[p] & pairing[p];
+    assign passing[p] = passable[0][PERMUTATIONS[p][2:0]]
+                        & passable[1][PERMUTATIONS[p][5:3]]
+                        & passable[2][PERMUTATIONS[p][8:6]]
+                        & passable[3][PERMUTATIONS[p][11:9]]
+                        & passable[4][PERMUTATIONS[p][14:12]];
   end
 
   // First covering permutation at or after the rotating start. Each block finds its first
@@ -294,42 +277,41 @@ module zrtr_router_match
     permutation_match = permutation_match & request;
   end
 
-  // First covering permutation that gives the turn pair, same order and structure as the cover
-  // search
-  for (genvar b = 0; b < NUM_PORTS; b++) begin : g_pair_block
-    assign block_pair[b] = priority_cover[BLOCK_SIZE*b +: BLOCK_SIZE];
-    assign block_pair_late[b] = block_pair[b] & offset_mask_q;
-    assign first_pair[b] = block_pair[b] & ~lower_or(block_pair[b]);
-    assign first_pair_late[b] = block_pair_late[b] & ~lower_or(block_pair_late[b]);
-    assign any_pair[b] = |block_pair[b];
-    assign any_pair_late[b] = |block_pair_late[b];
+  // First passing permutation, same order and structure as the cover search
+  for (genvar b = 0; b < NUM_PORTS; b++) begin : g_pass_block
+    assign block_pass[b] = passing[BLOCK_SIZE*b +: BLOCK_SIZE];
+    assign block_pass_late[b] = block_pass[b] & offset_mask_q;
+    assign first_pass[b] = block_pass[b] & ~lower_or(block_pass[b]);
+    assign first_pass_late[b] = block_pass_late[b] & ~lower_or(block_pass_late[b]);
+    assign any_pass[b] = |block_pass[b];
+    assign any_pass_late[b] = |block_pass_late[b];
 
     always_comb begin
-      block_match_pair[b] = '0;
-      block_match_pair_late[b] = '0;
+      block_match_pass[b] = '0;
+      block_match_pass_late[b] = '0;
       for (int q = 0; q < BLOCK_SIZE; q++) begin
         for (int i = 0; i < NUM_PORTS; i++) begin
-          block_match_pair[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_pair[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_pair[b][q];
-          block_match_pair_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_pair_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_pair_late[b][q];
+          block_match_pass[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_pass[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_pass[b][q];
+          block_match_pass_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_pass_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_pass_late[b][q];
         end
       end
     end
   end
 
-  assign pair_found = pair_requested & (|any_pair);
-  assign pair_late_found = |(any_pair_late & block_q);
-  assign next_pair_block = first_from(any_pair, {block_q[3:0], block_q[4]});
+  assign pass_found = |any_pass;
+  assign pass_late_found = |(any_pass_late & block_q);
+  assign next_pass_block = first_from(any_pass, {block_q[3:0], block_q[4]});
 
   always_comb begin
-    pair_match = '0;
+    pass_match = '0;
     for (int b = 0; b < NUM_PORTS; b++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        pair_match[i] = pair_match[i]
-                        | (block_q[b] ? block_match_pair_late[b][i] : '0)
-                        | ((next_pair_block[b] && !pair_late_found) ? block_match_pair[b][i] : '0);
+        pass_match[i] = pass_match[i]
+                        | (block_q[b] ? block_match_pass_late[b][i] : '0)
+                        | ((next_pass_block[b] && !pass_late_found) ? block_match_pass[b][i] : '0);
       end
     end
-    pair_match = pair_match & request;
+    pass_match = pass_match & request;
   end
 
   // Single-requester outputs for inputs left free by the permutation
@@ -375,18 +357,18 @@ module zrtr_router_match
     end
   end
 
-  // Final match. A permutation that gives the turn pair also covers every contended output, so
-  // found holds whenever pair_found does. Inputs without a requested pair in the chosen
+  // Final match. A passing permutation also covers every contended output, so found holds
+  // whenever pass_found does. Inputs without a requested pass in the chosen
   // permutation take a single-requester output.
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_match
-    assign chosen_match[i] = pair_found ? pair_match[i] : permutation_match[i];
+    assign chosen_match[i] = pass_found ? pass_match[i] : permutation_match[i];
     assign contended_match[i] = (|chosen_match[i]) ? chosen_match[i] : completion[i];
     assign match[i] = found ? contended_match[i] : wavefront_match[i];
   end
 
   // Extra outputs: every output left unmatched goes to one of its requesters. With a cover,
   // every contended output is matched and a single-requester output can only be taken by its
-  // own requester, so the extras are the unmatched single pairs and need no column OR.
+  // own requester, so the extras are the unmatched single passs and need no column OR.
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_extra
     logic [NUM_PORTS-1:0] requesters;
     logic [NUM_PORTS-1:0] granted;
