@@ -845,6 +845,8 @@ module zrtr_tb;
   int     apb_accesses;
   bit     apb_checked;
   bit     apb_presetn_last;
+  bit     apb_fall_now;
+  bit     apb_fall_before;
   real    apb_setup_edge;
   real    apb_end_edge;
   int     apb_length;
@@ -958,9 +960,12 @@ module zrtr_tb;
     last_aborted = aborted;
   endtask
 
-  // Port rules of the APB half
+  // Port rules of the APB half. Its registers take apb_presetn on the second apb_pclk edge after the fall,
+  // so up to that edge they can still answer a transfer that the master abandoned at the fall, and the
+  // first two edges after a fall are not judged.
   always @(posedge apb_pclk) begin
-    if (apb_checked && !(!apb_presetn && apb_presetn_last)) begin
+    apb_fall_now = !apb_presetn && apb_presetn_last;
+    if (apb_checked && !apb_fall_now && !apb_fall_before) begin
       if ($isunknown({apb_pready, apb_pslverr, apb_prdata})) begin
         fail("APB outputs unknown after reset");
       end else begin
@@ -971,6 +976,7 @@ module zrtr_tb;
       end
     end
     apb_presetn_last = apb_presetn;
+    apb_fall_before = apb_fall_now;
   end
 
   // Judges one finished access against the expected refusal and the core reset around it
@@ -2930,9 +2936,9 @@ module zrtr_tb;
     end
 
     // Refused accesses, a top and a router one, cut in each of their cycles. The core half clears its answer
-    // on the first clk edge after apb_presetn falls, so the fall is placed in the last clk cycle before an
-    // apb_pclk edge, where the APB half is already in reset and the error answer is still there. pslverr
-    // must never show outside a pready cycle.
+    // on the second clk edge after apb_presetn falls, so the fall is placed one and a half clk cycles before
+    // an apb_pclk edge. That edge is the last one before the APB half takes the reset, and the error answer
+    // is still there. pslverr must never show outside a pready cycle.
     for (int index = 0; index < 16; index++) begin
       int offset = index % 8;
       logic [15:0] address = index < 8 ? 16'h000C : router_register(index % ROUTERS, 12'h80C);
@@ -2941,7 +2947,7 @@ module zrtr_tb;
         begin
           @(negedge apb_pclk);
           repeat (offset) @(negedge apb_pclk);
-          #(apb_period_ns / 2.0 - period_ns / 2.0);
+          #(apb_period_ns / 2.0 - 1.5 * period_ns);
           apb_presetn = 1'b0;
           repeat (APB_RESET_CYCLES) @(negedge apb_pclk);
           apb_presetn = 1'b1;
@@ -3576,10 +3582,11 @@ module zrtr_tb;
     end
   endtask
 
-  // Reset edges, APB side. The APB half takes a transfer from the third apb_pclk edge after apb_presetn
-  // rises, so one whose first cycle ends on the second edge is held a cycle longer. The core half is reset
-  // as soon as apb_presetn falls: an access it would start on the next clk edge is dropped, and one it
-  // started before the fall is carried out.
+  // Reset edges, APB side. The APB half takes a transfer from the fourth apb_pclk edge after apb_presetn
+  // rises, so one whose first cycle ends on the second edge is held two cycles longer and one that ends
+  // on the third edge one cycle longer. The core half takes the reset on the second clk edge after
+  // apb_presetn falls: an access it would start on that edge is dropped, and one it started on the edge
+  // before is carried out.
   task automatic apb_reset_edges();
     logic [31:0] data;
     int usual;
@@ -3587,13 +3594,13 @@ module zrtr_tb;
     if (enable_mirror) set_enable(1'b0);
     read_register(ADDR_CTRL, 1'b0, "CTRL", data);
     usual = apb_length;
-    for (int late = 0; late < 2; late++) begin
+    for (int late = 0; late < 3; late++) begin
       pulse_apb_reset(APB_RESET_CYCLES);
-      if (late == 1) @(negedge apb_pclk);
+      repeat (late) @(negedge apb_pclk);
       read_register(ADDR_CTRL, 1'b0, "CTRL right after apb_presetn", data);
-      if (apb_length != usual + 1 - late) begin
+      if (apb_length != usual + 2 - late) begin
         $error("CTRL read with its first cycle ending on edge %0d after apb_presetn rose took %0d apb_pclk cycles, expected %0d",
-               2 + late, apb_length, usual + 1 - late);
+               2 + late, apb_length, usual + 2 - late);
         fail("first transfer after apb_presetn");
       end
     end
@@ -3604,7 +3611,7 @@ module zrtr_tb;
         begin
           @(posedge apb_psel);
           @(posedge apb_pclk);
-          repeat (2 + started) @(posedge clk);
+          repeat (1 + started) @(posedge clk);
           @(negedge clk);
           apb_presetn = 1'b0;
           repeat (2) @(negedge apb_pclk);
@@ -3797,6 +3804,7 @@ module zrtr_tb;
     apb_accesses = 0;
     apb_checked = 1'b0;
     apb_presetn_last = 1'b0;
+    apb_fall_before = 1'b0;
     core_reset_fall_cycle = 0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
