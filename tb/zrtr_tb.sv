@@ -2240,6 +2240,70 @@ module zrtr_tb;
     drain(1000);
   endtask
 
+  // Contention at r0c0
+
+  // The match search starts one permutation further in every cycle and goes round all 120 in 120 cycles,
+  // so a rotating priority has served every waiting requester by the end of one round
+  localparam int MATCH_ROUND = 120;
+
+  // Input N of r0c0 holds tag 1 for E and tag 2 for S, and input W holds tag 3 for E. The match that
+  // serves both requested outputs gives E to W and S to N in every cycle, so tag 1 depends on E's
+  // rotating priority alone. Every tag must reach its exit at least once in every round of the match
+  // search, and E must stay busy meanwhile.
+  task automatic contention_waiting_tag();
+    int exits [3] = '{LINK_CORE0 + 1, LINK_CORE0 + 4, LINK_N0 + 1};
+    int window = 1000;
+    longint start_count [3];
+    longint last_count [3];
+    int gap [3];
+    int longest [3];
+    real rate;
+    note("a tag waiting for a contended output of r0c0");
+    fresh_start();
+    clear_plan();
+    plan_route(0, 1, PORT_N, 5'(1 << PORT_E), 16);
+    plan_route(0, 2, PORT_N, 5'(1 << PORT_S), 16);
+    plan_route(0, 3, PORT_W, 5'(1 << PORT_E), 16);
+    plan_route(1, 1, PORT_W, 5'(1 << PORT_CORE), 16);
+    plan_route(1, 3, PORT_W, 5'(1 << PORT_N), 16);
+    plan_route(4, 2, PORT_N, 5'(1 << PORT_CORE), 16);
+    for (int index = 0; index < 3; index++) plan_edge_credit[exits[index]][index + 1] = 32;
+    start_plan(1'b0);
+    feed_every_source(1 << 30);
+    wait_cycles(200);
+
+    for (int index = 0; index < 3; index++) begin
+      start_count[index] = sink_arrivals[exits[index]];
+      last_count[index] = start_count[index];
+      gap[index] = 0;
+      longest[index] = 0;
+    end
+    for (int waited = 0; waited < window; waited++) begin
+      wait_cycles(1);
+      for (int index = 0; index < 3; index++) begin
+        if (sink_arrivals[exits[index]] != last_count[index]) gap[index] = 0;
+        else gap[index]++;
+        last_count[index] = sink_arrivals[exits[index]];
+        if (gap[index] > longest[index]) longest[index] = gap[index];
+      end
+    end
+
+    for (int index = 0; index < 3; index++) begin
+      note($sformatf("tag %0d: %0d flits on %s, longest gap %0d cycles", index + 1,
+                     last_count[index] - start_count[index], link_name(exits[index]), longest[index]));
+      if (longest[index] > MATCH_ROUND) begin
+        fail($sformatf("rotating priority at a contended output: tag %0d of r0c0 went %0d cycles without a flit on %s, more than one round of %0d",
+                       index + 1, longest[index], link_name(exits[index]), MATCH_ROUND));
+      end
+    end
+    rate = real'(last_count[0] - start_count[0] + last_count[2] - start_count[2]) / real'(window);
+    if (rate < 1.0) begin
+      fail($sformatf("one flit a cycle on a contended output: E of r0c0 carried %0.3f flits per cycle, expected 1",
+                     rate));
+    end
+    drain(1000);
+  endtask
+
   // Every tag through every router: even tags go clockwise around the cluster from core0, odd tags the
   // other way from core4. Each router copies a tag to its next router and to all its own edge ports, whose
   // counters are filled by credit returns from the sinks rather than by register writes.
@@ -2306,6 +2370,7 @@ module zrtr_tb;
     directed_r1();
     directed_c3();
     directed_every_output();
+    contention_waiting_tag();
     directed_c1();
     directed_stale_picks();
     check_quiet(8'h00, 8);
@@ -2787,6 +2852,7 @@ module zrtr_tb;
     config_depth_error();
     config_drops();
     errors_clear_with_drop();
+    config_write_with_flit();
     config_depth_change();
     config_discard();
     config_one_router();
@@ -3761,6 +3827,68 @@ module zrtr_tb;
                      $sformatf("ERRORS of router 0 after a write with a tag drop at %s, trial %0d", link_name(link), trial));
     end
     write_register(router_register(0, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
+  endtask
+
+  // ROUTE and CREDIT writes to router 0 with a flit of tag 1 entering at W around the cycle in which the
+  // router decides the write. Placed ERRORS_CLEAR_EDGE edges into the write, the flit is in the input
+  // register in that cycle, and one edge earlier it is already queued. Either way the router is not empty,
+  // so the write is refused and the flit kept. One edge later the write is carried out: a ROUTE write's
+  // walk then drops the flit as a full drop, and after a CREDIT write the flit is queued as usual.
+  task automatic config_write_with_flit();
+    int tag = 1;
+    int spare = 5;
+    note("ROUTE and CREDIT writes decided while a flit enters router 0");
+    fresh_start();
+    clear_plan();
+    plan_route(0, tag, PORT_W, 5'(1 << PORT_CORE), 16);
+    apply_plan(1'b0);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        bit route = kind == 0;
+        bit refused = offset <= 0;
+        bit kept = refused || !route;
+        string name = route ? "ROUTE[1]" : "CREDIT[e][5]";
+        logic [15:0] address = route ? route_address(0, tag) : credit_address(0, PORT_E, spare);
+        logic [31:0] word = route ? route_expected(0, tag) : 32'd7;
+        string what;
+        case (offset)
+          -1: what = $sformatf("%s of router 0 with a flit of tag 1 queued at W", name);
+          0: what = $sformatf("%s of router 0 with a flit of tag 1 in the W input register", name);
+          default: what = $sformatf("%s of router 0 decided a cycle before a flit of tag 1 reaches W", name);
+        endcase
+        wait_cycles(HANDSHAKE_SETTLE);
+        fork
+          write_register(address, word, refused, what);
+          begin
+            wait_access_cycles(ERRORS_CLEAR_EDGE + offset);
+            source_budget[LINK_W0][tag] = 1;
+          end
+        join
+        wait_cycles(10);
+        check_register(count_address(0, tag), 32'(kept), $sformatf("COUNT[1] after a write to %s", what));
+        check_register(router_register(0, OFFSET_ERRORS), kept ? 32'h0 : errors_word(1, PORT_W, tag, 2'b10),
+                       $sformatf("ERRORS after a write to %s", what));
+        if (!route) begin
+          check_register(address, refused ? 32'h0 : word, $sformatf("%s after a write to %s", name, what));
+        end
+
+        // The kept flit is discarded and returns its credit; a dropped one never does
+        forget_expected(LINK_CORE0, tag);
+        if (kept) begin
+          write_register(router_register(0, OFFSET_DISCARD), 32'(tag), 1'b0, "DISCARD of the kept flit");
+          wait_router_quiet(0, 100);
+        end else begin
+          credit_pending[LINK_W0][tag].pop();
+          source_credit[LINK_W0][tag]++;
+          write_register(router_register(0, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
+        end
+        if (!refused && !route) write_credit(0, PORT_E, spare, 0, 1'b0);
+        if (source_credit[LINK_W0][tag] != source_limit[LINK_W0][tag]) begin
+          fail($sformatf("%s holds %0d of %0d credits of tag 1 after a write to %s", link_name(LINK_W0),
+                         source_credit[LINK_W0][tag], source_limit[LINK_W0][tag], what));
+        end
+      end
+    end
   endtask
 
   // A tag drop at every router's core input, of tag first_tag - r, which is recorded as sent
