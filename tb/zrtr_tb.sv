@@ -2304,6 +2304,46 @@ module zrtr_tb;
     drain(1000);
   endtask
 
+  // W of r0c0 is fed by tag 2 from S and tag 4 from E, while S also holds tag 1 for E and E holds tag 3
+  // for N. One input feeds W in each cycle and the other its second output. Tags 1 and 2 come through
+  // r1c0 from core4 and mesh_s0, tags 3 and 4 through r0c1 from core1 and mesh_n1, and N brings tag 0
+  // for the core. W must carry one flit a cycle with the edge sinks returning credits 1, 4 and 7 cycles
+  // after each flit. The present RTL gives about 0.63. r1c0 and r0c1 give most of their contended
+  // outputs to their core inputs, so tags 2 and 4 reach r0c0 at about 0.38 and 0.25 flits a cycle, and
+  // W idles whenever r0c0 holds neither. This therefore runs as a known miss (TB_MISSES in tb.mk) and
+  // not in test=directed.
+  task automatic contention_output_rate();
+    int delays [3] = '{1, 4, 7};
+    int exits [4] = '{LINK_W0, LINK_N0, LINK_CORE0, LINK_CORE0 + 1};
+    real minimum;
+    note("a contended output of r0c0 fed by two inputs that each feed a second output");
+    fresh_start();
+    clear_plan();
+    plan_route(0, 0, PORT_N, 5'(1 << PORT_CORE), 16);
+    plan_route(0, 1, PORT_S, 5'(1 << PORT_E), 16);
+    plan_route(0, 2, PORT_S, 5'(1 << PORT_W), 16);
+    plan_route(0, 3, PORT_E, 5'(1 << PORT_N), 16);
+    plan_route(0, 4, PORT_E, 5'(1 << PORT_W), 16);
+    plan_route(4, 1, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(4, 2, PORT_S, 5'(1 << PORT_N), 16);
+    plan_route(1, 3, PORT_CORE, 5'(1 << PORT_W), 16);
+    plan_route(1, 4, PORT_N, 5'(1 << PORT_W), 16);
+    plan_route(1, 1, PORT_W, 5'(1 << PORT_CORE), 16);
+    for (int tag = 0; tag < 5; tag++) begin
+      foreach (exits[index]) plan_edge_credit[exits[index]][tag] = 32;
+    end
+    start_plan(1'b0);
+    feed_every_source(1 << 30);
+    foreach (delays[round]) begin
+      foreach (exits[index]) sink_delay[exits[index]] = delays[round];
+      measure_rates(NUM_LINKS'(1) << LINK_W0, 200, 500,
+                    $sformatf("one flit a cycle on a contended output, credits back after %0d cycles", delays[round]),
+                    minimum);
+    end
+    foreach (exits[index]) sink_delay[exits[index]] = 1;
+    drain(1000);
+  endtask
+
   // Every tag through every router: even tags go clockwise around the cluster from core0, odd tags the
   // other way from core4. Each router copies a tag to its next router and to all its own edge ports, whose
   // counters are filled by credit returns from the sinks rather than by register writes.
@@ -3955,7 +3995,7 @@ module zrtr_tb;
 
     power_on_reset(test_name == "reset_both");
     if (!(test_name inside {"latency", "workload", "directed", "sweep", "config", "random", "reset_core",
-                            "reset_apb", "reset_both", "reset_transfer", "trace"})) begin
+                            "reset_apb", "reset_both", "reset_transfer", "trace", "contended_rate"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3985,6 +4025,14 @@ module zrtr_tb;
     wait (test_started);
     if (test_name == "directed") begin
       test_directed();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "contended_rate") begin
+      contention_output_rate();
       test_done = 1'b1;
     end
   end
