@@ -845,6 +845,8 @@ module zrtr_tb;
   int     apb_accesses;
   bit     apb_checked;
   bit     apb_presetn_last;
+  bit     apb_fall_now;
+  bit     apb_fall_before;
   real    apb_setup_edge;
   real    apb_end_edge;
   int     apb_length;
@@ -958,9 +960,12 @@ module zrtr_tb;
     last_aborted = aborted;
   endtask
 
-  // Port rules of the APB half
+  // Port rules of the APB half. Its registers take apb_presetn on the second apb_pclk edge after the fall,
+  // so up to that edge they can still answer a transfer that the master abandoned at the fall, and the
+  // first two edges after a fall are not judged.
   always @(posedge apb_pclk) begin
-    if (apb_checked && !(!apb_presetn && apb_presetn_last)) begin
+    apb_fall_now = !apb_presetn && apb_presetn_last;
+    if (apb_checked && !apb_fall_now && !apb_fall_before) begin
       if ($isunknown({apb_pready, apb_pslverr, apb_prdata})) begin
         fail("APB outputs unknown after reset");
       end else begin
@@ -971,6 +976,7 @@ module zrtr_tb;
       end
     end
     apb_presetn_last = apb_presetn;
+    apb_fall_before = apb_fall_now;
   end
 
   // Judges one finished access against the expected refusal and the core reset around it
@@ -2234,6 +2240,110 @@ module zrtr_tb;
     drain(1000);
   endtask
 
+  // Contention at r0c0
+
+  // The match search starts one permutation further in every cycle and goes round all 120 in 120 cycles,
+  // so a rotating priority has served every waiting requester by the end of one round
+  localparam int MATCH_ROUND = 120;
+
+  // Input N of r0c0 holds tag 1 for E and tag 2 for S, and input W holds tag 3 for E. The match that
+  // serves both requested outputs gives E to W and S to N in every cycle, so tag 1 depends on E's
+  // rotating priority alone. Every tag must reach its exit at least once in every round of the match
+  // search, and E must stay busy meanwhile.
+  task automatic contention_waiting_tag();
+    int exits [3] = '{LINK_CORE0 + 1, LINK_CORE0 + 4, LINK_N0 + 1};
+    int window = 1000;
+    longint start_count [3];
+    longint last_count [3];
+    int gap [3];
+    int longest [3];
+    real rate;
+    note("a tag waiting for a contended output of r0c0");
+    fresh_start();
+    clear_plan();
+    plan_route(0, 1, PORT_N, 5'(1 << PORT_E), 16);
+    plan_route(0, 2, PORT_N, 5'(1 << PORT_S), 16);
+    plan_route(0, 3, PORT_W, 5'(1 << PORT_E), 16);
+    plan_route(1, 1, PORT_W, 5'(1 << PORT_CORE), 16);
+    plan_route(1, 3, PORT_W, 5'(1 << PORT_N), 16);
+    plan_route(4, 2, PORT_N, 5'(1 << PORT_CORE), 16);
+    for (int index = 0; index < 3; index++) plan_edge_credit[exits[index]][index + 1] = 32;
+    start_plan(1'b0);
+    feed_every_source(1 << 30);
+    wait_cycles(200);
+
+    for (int index = 0; index < 3; index++) begin
+      start_count[index] = sink_arrivals[exits[index]];
+      last_count[index] = start_count[index];
+      gap[index] = 0;
+      longest[index] = 0;
+    end
+    for (int waited = 0; waited < window; waited++) begin
+      wait_cycles(1);
+      for (int index = 0; index < 3; index++) begin
+        if (sink_arrivals[exits[index]] != last_count[index]) gap[index] = 0;
+        else gap[index]++;
+        last_count[index] = sink_arrivals[exits[index]];
+        if (gap[index] > longest[index]) longest[index] = gap[index];
+      end
+    end
+
+    for (int index = 0; index < 3; index++) begin
+      note($sformatf("tag %0d: %0d flits on %s, longest gap %0d cycles", index + 1,
+                     last_count[index] - start_count[index], link_name(exits[index]), longest[index]));
+      if (longest[index] > MATCH_ROUND) begin
+        fail($sformatf("rotating priority at a contended output: tag %0d of r0c0 went %0d cycles without a flit on %s, more than one round of %0d",
+                       index + 1, longest[index], link_name(exits[index]), MATCH_ROUND));
+      end
+    end
+    rate = real'(last_count[0] - start_count[0] + last_count[2] - start_count[2]) / real'(window);
+    if (rate < 1.0) begin
+      fail($sformatf("one flit a cycle on a contended output: E of r0c0 carried %0.3f flits per cycle, expected 1",
+                     rate));
+    end
+    drain(1000);
+  endtask
+
+  // W of r0c0 is fed by tag 2 from S and tag 4 from E, while S also holds tag 1 for E and E holds tag 3
+  // for N. One input feeds W in each cycle and the other its second output. Tags 1 and 2 come through
+  // r1c0 from core4 and mesh_s0, tags 3 and 4 through r0c1 from core1 and mesh_n1, and N brings tag 0
+  // for the core. W must carry one flit a cycle with the edge sinks returning credits 1, 4 and 7 cycles
+  // after each flit. The present RTL gives about 0.63. r1c0 and r0c1 give most of their contended
+  // outputs to their core inputs, so tags 2 and 4 reach r0c0 at about 0.38 and 0.25 flits a cycle, and
+  // W idles whenever r0c0 holds neither. This therefore runs as a known miss (TB_MISSES in tb.mk) and
+  // not in test=directed.
+  task automatic contention_output_rate();
+    int delays [3] = '{1, 4, 7};
+    int exits [4] = '{LINK_W0, LINK_N0, LINK_CORE0, LINK_CORE0 + 1};
+    real minimum;
+    note("a contended output of r0c0 fed by two inputs that each feed a second output");
+    fresh_start();
+    clear_plan();
+    plan_route(0, 0, PORT_N, 5'(1 << PORT_CORE), 16);
+    plan_route(0, 1, PORT_S, 5'(1 << PORT_E), 16);
+    plan_route(0, 2, PORT_S, 5'(1 << PORT_W), 16);
+    plan_route(0, 3, PORT_E, 5'(1 << PORT_N), 16);
+    plan_route(0, 4, PORT_E, 5'(1 << PORT_W), 16);
+    plan_route(4, 1, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(4, 2, PORT_S, 5'(1 << PORT_N), 16);
+    plan_route(1, 3, PORT_CORE, 5'(1 << PORT_W), 16);
+    plan_route(1, 4, PORT_N, 5'(1 << PORT_W), 16);
+    plan_route(1, 1, PORT_W, 5'(1 << PORT_CORE), 16);
+    for (int tag = 0; tag < 5; tag++) begin
+      foreach (exits[index]) plan_edge_credit[exits[index]][tag] = 32;
+    end
+    start_plan(1'b0);
+    feed_every_source(1 << 30);
+    foreach (delays[round]) begin
+      foreach (exits[index]) sink_delay[exits[index]] = delays[round];
+      measure_rates(NUM_LINKS'(1) << LINK_W0, 200, 500,
+                    $sformatf("one flit a cycle on a contended output, credits back after %0d cycles", delays[round]),
+                    minimum);
+    end
+    foreach (exits[index]) sink_delay[exits[index]] = 1;
+    drain(1000);
+  endtask
+
   // Every tag through every router: even tags go clockwise around the cluster from core0, odd tags the
   // other way from core4. Each router copies a tag to its next router and to all its own edge ports, whose
   // counters are filled by credit returns from the sinks rather than by register writes.
@@ -2300,6 +2410,7 @@ module zrtr_tb;
     directed_r1();
     directed_c3();
     directed_every_output();
+    contention_waiting_tag();
     directed_c1();
     directed_stale_picks();
     check_quiet(8'h00, 8);
@@ -2781,6 +2892,7 @@ module zrtr_tb;
     config_depth_error();
     config_drops();
     errors_clear_with_drop();
+    config_write_with_flit();
     config_depth_change();
     config_discard();
     config_one_router();
@@ -2930,9 +3042,9 @@ module zrtr_tb;
     end
 
     // Refused accesses, a top and a router one, cut in each of their cycles. The core half clears its answer
-    // on the first clk edge after apb_presetn falls, so the fall is placed in the last clk cycle before an
-    // apb_pclk edge, where the APB half is already in reset and the error answer is still there. pslverr
-    // must never show outside a pready cycle.
+    // on the second clk edge after apb_presetn falls, so the fall is placed one and a half clk cycles before
+    // an apb_pclk edge. That edge is the last one before the APB half takes the reset, and the error answer
+    // is still there. pslverr must never show outside a pready cycle.
     for (int index = 0; index < 16; index++) begin
       int offset = index % 8;
       logic [15:0] address = index < 8 ? 16'h000C : router_register(index % ROUTERS, 12'h80C);
@@ -2941,7 +3053,7 @@ module zrtr_tb;
         begin
           @(negedge apb_pclk);
           repeat (offset) @(negedge apb_pclk);
-          #(apb_period_ns / 2.0 - period_ns / 2.0);
+          #(apb_period_ns / 2.0 - 1.5 * period_ns);
           apb_presetn = 1'b0;
           repeat (APB_RESET_CYCLES) @(negedge apb_pclk);
           apb_presetn = 1'b1;
@@ -3576,10 +3688,11 @@ module zrtr_tb;
     end
   endtask
 
-  // Reset edges, APB side. The APB half takes a transfer from the third apb_pclk edge after apb_presetn
-  // rises, so one whose first cycle ends on the second edge is held a cycle longer. The core half is reset
-  // as soon as apb_presetn falls: an access it would start on the next clk edge is dropped, and one it
-  // started before the fall is carried out.
+  // Reset edges, APB side. The APB half takes a transfer from the fourth apb_pclk edge after apb_presetn
+  // rises, so one whose first cycle ends on the second edge is held two cycles longer and one that ends
+  // on the third edge one cycle longer. The core half takes the reset on the second clk edge after
+  // apb_presetn falls: an access it would start on that edge is dropped, and one it started on the edge
+  // before is carried out.
   task automatic apb_reset_edges();
     logic [31:0] data;
     int usual;
@@ -3587,13 +3700,13 @@ module zrtr_tb;
     if (enable_mirror) set_enable(1'b0);
     read_register(ADDR_CTRL, 1'b0, "CTRL", data);
     usual = apb_length;
-    for (int late = 0; late < 2; late++) begin
+    for (int late = 0; late < 3; late++) begin
       pulse_apb_reset(APB_RESET_CYCLES);
-      if (late == 1) @(negedge apb_pclk);
+      repeat (late) @(negedge apb_pclk);
       read_register(ADDR_CTRL, 1'b0, "CTRL right after apb_presetn", data);
-      if (apb_length != usual + 1 - late) begin
+      if (apb_length != usual + 2 - late) begin
         $error("CTRL read with its first cycle ending on edge %0d after apb_presetn rose took %0d apb_pclk cycles, expected %0d",
-               2 + late, apb_length, usual + 1 - late);
+               2 + late, apb_length, usual + 2 - late);
         fail("first transfer after apb_presetn");
       end
     end
@@ -3604,7 +3717,7 @@ module zrtr_tb;
         begin
           @(posedge apb_psel);
           @(posedge apb_pclk);
-          repeat (2 + started) @(posedge clk);
+          repeat (1 + started) @(posedge clk);
           @(negedge clk);
           apb_presetn = 1'b0;
           repeat (2) @(negedge apb_pclk);
@@ -3756,6 +3869,68 @@ module zrtr_tb;
     write_register(router_register(0, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
   endtask
 
+  // ROUTE and CREDIT writes to router 0 with a flit of tag 1 entering at W around the cycle in which the
+  // router decides the write. Placed ERRORS_CLEAR_EDGE edges into the write, the flit is in the input
+  // register in that cycle, and one edge earlier it is already queued. Either way the router is not empty,
+  // so the write is refused and the flit kept. One edge later the write is carried out: a ROUTE write's
+  // walk then drops the flit as a full drop, and after a CREDIT write the flit is queued as usual.
+  task automatic config_write_with_flit();
+    int tag = 1;
+    int spare = 5;
+    note("ROUTE and CREDIT writes decided while a flit enters router 0");
+    fresh_start();
+    clear_plan();
+    plan_route(0, tag, PORT_W, 5'(1 << PORT_CORE), 16);
+    apply_plan(1'b0);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        bit route = kind == 0;
+        bit refused = offset <= 0;
+        bit kept = refused || !route;
+        string name = route ? "ROUTE[1]" : "CREDIT[e][5]";
+        logic [15:0] address = route ? route_address(0, tag) : credit_address(0, PORT_E, spare);
+        logic [31:0] word = route ? route_expected(0, tag) : 32'd7;
+        string what;
+        case (offset)
+          -1: what = $sformatf("%s of router 0 with a flit of tag 1 queued at W", name);
+          0: what = $sformatf("%s of router 0 with a flit of tag 1 in the W input register", name);
+          default: what = $sformatf("%s of router 0 decided a cycle before a flit of tag 1 reaches W", name);
+        endcase
+        wait_cycles(HANDSHAKE_SETTLE);
+        fork
+          write_register(address, word, refused, what);
+          begin
+            wait_access_cycles(ERRORS_CLEAR_EDGE + offset);
+            source_budget[LINK_W0][tag] = 1;
+          end
+        join
+        wait_cycles(10);
+        check_register(count_address(0, tag), 32'(kept), $sformatf("COUNT[1] after a write to %s", what));
+        check_register(router_register(0, OFFSET_ERRORS), kept ? 32'h0 : errors_word(1, PORT_W, tag, 2'b10),
+                       $sformatf("ERRORS after a write to %s", what));
+        if (!route) begin
+          check_register(address, refused ? 32'h0 : word, $sformatf("%s after a write to %s", name, what));
+        end
+
+        // The kept flit is discarded and returns its credit; a dropped one never does
+        forget_expected(LINK_CORE0, tag);
+        if (kept) begin
+          write_register(router_register(0, OFFSET_DISCARD), 32'(tag), 1'b0, "DISCARD of the kept flit");
+          wait_router_quiet(0, 100);
+        end else begin
+          credit_pending[LINK_W0][tag].pop();
+          source_credit[LINK_W0][tag]++;
+          write_register(router_register(0, OFFSET_ERRORS), 32'h0, 1'b0, "ERRORS");
+        end
+        if (!refused && !route) write_credit(0, PORT_E, spare, 0, 1'b0);
+        if (source_credit[LINK_W0][tag] != source_limit[LINK_W0][tag]) begin
+          fail($sformatf("%s holds %0d of %0d credits of tag 1 after a write to %s", link_name(LINK_W0),
+                         source_credit[LINK_W0][tag], source_limit[LINK_W0][tag], what));
+        end
+      end
+    end
+  endtask
+
   // A tag drop at every router's core input, of tag first_tag - r, which is recorded as sent
   task automatic capture_every_router(int first_tag);
     logic [31:0] data;
@@ -3797,6 +3972,7 @@ module zrtr_tb;
     apb_accesses = 0;
     apb_checked = 1'b0;
     apb_presetn_last = 1'b0;
+    apb_fall_before = 1'b0;
     core_reset_fall_cycle = 0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -3819,7 +3995,7 @@ module zrtr_tb;
 
     power_on_reset(test_name == "reset_both");
     if (!(test_name inside {"latency", "workload", "directed", "sweep", "config", "random", "reset_core",
-                            "reset_apb", "reset_both", "reset_transfer", "trace"})) begin
+                            "reset_apb", "reset_both", "reset_transfer", "trace", "contended_rate"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3849,6 +4025,14 @@ module zrtr_tb;
     wait (test_started);
     if (test_name == "directed") begin
       test_directed();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "contended_rate") begin
+      contention_output_rate();
       test_done = 1'b1;
     end
   end
