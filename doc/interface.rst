@@ -652,14 +652,11 @@ after a core reset (see *Internal timing of rst_n*). Router cycle 0 is the
 cycle that ends with F7, and router cycle n the one that ends n edges later.
 In router cycle n the match stage uses
 
-* the search start s = n mod 120,
-* the turn r = n mod 5, and
-* the turn pair (input p, output r), with p = (n div 5) mod 5.
+* the search start s = n mod 120, and
+* the turn r = n mod 5.
 
-The start and the turn advance by one in every cycle, and p each time the
-turn wraps from 4 to 0, whatever the enable, the traffic and the register
-accesses do. All three restart only with a core reset, and together they
-repeat every 600 cycles. All eight routers
+Both advance by one in every cycle whatever the enable, the traffic and the
+register accesses do, and restart only with a core reset. All eight routers
 of the cluster leave reset in the same cycle, so they share n.
 
 Counting the cluster's cycles from any origin, if ``rst_n`` rises during
@@ -735,10 +732,12 @@ lexicographic order of the outputs given to N, S, E, W and core. Permutation
 block b (permutations 24b to 24b + 23) holds those that give N output b. A
 search visits the permutations from s upward, wraps from 119 to 0 and stops
 at s - 1. A permutation covers the requests when every contended output is
-given to an input that requests it.
+given to an input that requests it, and passes them on when it also gives
+no contended output to the input that is matched to it in the current
+cycle.
 
-#. If input p requests output r, and some covering permutation gives p
-   output r, the first such permutation in search order is taken.
+#. If some permutation passes the requests on, the first one in search
+   order is taken.
 #. Otherwise, if some permutation covers, the first one in search order is
    taken.
 #. Otherwise the wavefront decides. In steps d = 0 to 4, each input i still
@@ -790,8 +789,8 @@ Worked example
 Input N of a router holds three tags whose heads owe E, W and core, and
 input W one tag whose head owes E, with credits everywhere and no match
 registered. The requests are N {E, W, core} and W {E}. Only E is contended.
-In cycles 37 and 61 the turn pair's input is E, which requests nothing, so
-step 2 decides.
+With no input matched yet, every covering permutation passes them on, so
+step 1 takes the first covering one.
 
 * In router cycle 37 the search starts at permutation 37 and the first
   covering one is 41, which gives N output S, S output W, E output core, W
@@ -809,12 +808,14 @@ Had N held one multicast head owing E, W and core instead, the same cycle 61
 match would have it picked in cycle 62, sent to all three outputs and
 popped.
 
-In router cycle 17 the turn pair is input W and output E, and W requests
-E. The first covering permutation from 17 that gives W output E is 17
-itself, so step 1 matches W to E, and N takes W, its first single output
-from r = 2. Without step 1 the search order alone would share E between
-the two inputs in runs of many cycles. With it, while both inputs keep
-requesting E, each is matched to E at least once in every 25 cycles.
+If the requests stay the same, the match of cycle 37 decides cycle 38. W
+is matched to E, so step 1 looks for a covering permutation that gives E to
+N, and the first from 38 is 48, which gives N output E. The match is N to E
+alone, with W and core as N's extras. In cycle 39 N holds E, and W gets it
+back with N on core, its first single output from r = 4. The two inputs
+take E in turn for as long as both request it. Without step 1 the search
+order alone would give E to N in one run of 24 of every 120 cycles and to W
+in the other 96.
 
 Two inputs whose heads both owe E, W and core leave three contended outputs and
 only two requesters, so nothing covers and the wavefront decides. In router
@@ -932,13 +933,14 @@ to pass before it issues the next router access. Core traffic, CTRL, the
 route tables and the credit counters are not affected.
 
 While the APB half is in reset, ``apb_pready``, ``apb_pslverr`` and
-``apb_prdata`` are 0 and no transfer is taken. The APB half runs normally from
-the third or fourth ``apb_pclk`` edge after ``apb_presetn`` rises, and the
-core half from the third or fourth ``clk`` edge. The APB half takes a
+``apb_prdata`` are 0 and no transfer is taken. Each half enters reset on the
+second edge of its own clock after ``apb_presetn`` falls. The APB half runs
+normally from the fourth or fifth ``apb_pclk`` edge after ``apb_presetn``
+rises, and the core half from the fourth or fifth ``clk`` edge. The APB half takes a
 transfer in its first idle cycle with ``apb_psel`` at 1, in either phase. A
 transfer whose setup phase comes earlier, even in the first cycle after the
 release, is therefore held in its access phase with ``apb_pready`` at 0 and
-completes normally one or two cycles later than usual.
+completes normally one to three cycles later than usual.
 
 Both resets
 -----------
@@ -982,8 +984,9 @@ two cycles gives margin over that. The reasons are these:
 
 For ``apb_presetn`` one ``apb_pclk`` cycle, across one rising edge, is
 enough because the handshake holds no pipeline. Both synchronizers assert at
-once and each holds its half in reset for at least two edges of its own
-clock. Each half resets its request or acknowledge and the synchronizer of
+once, the flop behind each passes the assertion to every register of its
+half on the next edge of its own clock, and each half stays in reset for at
+least two edges. Each half resets its request or acknowledge and the synchronizer of
 the other side's signal on its first reset edge, and both halves restart from
 an idle handshake. The configuration pipeline is not
 reset by ``apb_presetn`` and keeps track of an access in flight.

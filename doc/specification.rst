@@ -286,10 +286,9 @@ for it, counting tags whose requests the rule above withholds. MA searches
 the 120 permutations of five inputs onto five outputs, in an order that
 rotates every cycle, in three steps.
 
-#. A turn pair of one input and one output moves on every cycle and visits
-   all 25 pairs in 25 cycles. If its input requests its output, MA takes the
-   first permutation whose requested pairs cover every contended output and
-   that gives the pair.
+#. MA takes the first permutation whose requested pairs cover every
+   contended output and give none of them to the input that is matched to
+   it in the current cycle.
 #. Failing that, MA takes the first permutation whose requested pairs cover
    every contended output.
 #. Failing both, MA falls back to a 5x5 wavefront allocator with rotating
@@ -307,21 +306,22 @@ from E to N and W, all unicast and backlogged. When input E is matched to W
 with one flit of tag 4 queued, E withholds its request for W in the next
 cycle, so the requests are N {core}, S {E, W} and E {N}. Counted by
 requests alone, W has one requester and S may take E instead, leaving W
-idle; the reference model measured 0.66 flits a cycle on W that way. Counted
-by feeders, W is contended, S is matched to W, and W runs at one flit a
-cycle.
+idle, and the reference model measured 0.66 flits a cycle on W that way.
+Counted by feeders, W is contended, S is matched to W, and W runs at one
+flit a cycle.
 
-The turn pair keeps a busy output from shutting out one of its requesters.
-With tags 1 and 2 at input N owing E and S, and tag 3 at input W owing E,
-every permutation that serves both E and S gives E to W. A search that
-prefers such permutations would never send tag 1, though it has flits and
-credits. The turn pair (N, E) comes round every 25 cycles, and covering E
-alone allows N to E, so N gets E then while S idles for that cycle. A pair
-that no covering permutation can give still waits. For example, with N
-requesting E, S and W, input W requesting S and W, and core requesting E,
-every cover gives E to core and S and W to N and W, so N's tag for E waits
-while core keeps E busy. Giving it E would idle S or W, and the throughput
-rule of the next section comes first.
+The first step hands a contended output from one requester to another, so
+two inputs that share an output take it in turn. With tags 1 and 2 at
+input N owing E and S, and tag 3 at input W owing E, every permutation that
+also serves S gives E to W, and a search that preferred those would never
+send tag 1. A search from a rotating start alone does no better in the
+cluster: when r0c1's core and N inputs both feed its W output, the first
+covering permutation gives W to core in three cycles of four, and a
+neighbour downstream that needs both of their tags at the same rate runs
+its own shared output at 0.63 flits a cycle. With the first step each of
+the two inputs gets the output every other cycle. With three or more
+requesters the holder still passes the output on every cycle, and the
+rotating start decides which of the others takes it.
 
 Every step gives a maximal match. The cover of the contended outputs matters
 where a maximal match alone leaves a contended output idle. Take input N
@@ -467,8 +467,8 @@ above, the reference model measured 1.0 on every contended output of the
 patterns it ran: the three-output pattern and the design review's R1
 pattern, from empty queues and backlogged, two tags from different inputs
 on every output of one router, from empty queues, backlogged and at router
-r0c0 of the cluster, the pattern of `Match`_ with two tags on W, and the
-cluster workload. The sustained workload of the testbench stays inside these
+r0c0 of the cluster, the pattern of `Match`_ with two tags on W, alone
+and fed through r1c0 and r0c1, and the cluster workload. The sustained workload of the testbench stays inside these
 conditions and reports the lowest rate over the contended outputs.
 
 
@@ -554,16 +554,21 @@ one that arrives while the core logic is in reset. Its answer carries an
 error bit, which drives ``apb_pslverr``, when the core logic is in reset at
 any cycle of the access. An access answered with an error changes nothing.
 
-Both synchronizers assert at once when ``apb_presetn`` falls and set their
-second stage on the second rising edge of their own clock after it rises. The
-APB half therefore takes a transfer from the third ``apb_pclk`` edge after the
-release, and a transfer whose first cycle ends on the second edge is taken one
-edge later and takes one cycle more. The core half starts an access on the
-third ``clk`` edge after A. Because it is held in reset from the moment
-``apb_presetn`` falls, an access is carried out only if the core half started
-it before the fall. For example, a CTRL write is dropped when ``apb_presetn``
-falls between the second and third ``clk`` edges after A, and carried out
-when it falls between the third and fourth.
+Each synchronizer drives one plain flop in its own clock, and every register
+of its half takes the reset from that flop. Both synchronizers assert at
+once when ``apb_presetn`` falls, and the flop passes the assertion on at the
+next rising edge, so all registers of a half enter reset together on the
+second edge after the fall. On release the synchronizer's second stage sets
+on the second rising edge after ``apb_presetn`` rises and the flop on the
+third. The APB half therefore takes a transfer from the fourth ``apb_pclk``
+edge after the release, and a transfer whose first cycle ends on the second
+or third edge takes two cycles or one cycle more than usual. The core half starts
+an access on the third ``clk`` edge after A. Because it enters reset on the
+second ``clk`` edge after ``apb_presetn`` falls, an access is carried out
+only if the core half started it on or before the first edge after the
+fall, and then it is carried out whole. For example, a CTRL write is dropped
+when ``apb_presetn`` falls between the first and second ``clk`` edges after
+A, and carried out when it falls between the second and third.
 
 Configuration pipeline
 ----------------------
@@ -1712,9 +1717,9 @@ deadlock. Both have run, together with a cycle-level reference model of the
 router and the cluster, and their results and counterexamples are given in
 *Protocol and reference models*, section *Findings*. Three findings changed
 the design: a discard stops when the enable rises (see
-`Discarding a tag`_), MA first looks for a match serving every requested
-output (see `Match`_), and a counter write waits for the far end of its
-output to be empty. The counterexamples of the first two are directed
+`Discarding a tag`_), MA looked first for a match serving every requested
+output, which the present `Match`_ rule replaces by counting feeders, and a
+counter write waits for the far end of its output to be empty. The counterexamples of the first two are directed
 testbench cases (``test=directed`` and ``test=config``). The third is a rule
 for software, and no testbench run covers it yet.
 
