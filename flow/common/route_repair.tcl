@@ -1,4 +1,5 @@
-# Timing repair on the routed database, before fill
+# Timing repair on the routed database, before fill. The release 1.5 layouts
+# closed without it, so make no longer runs it; it runs at commit e3761df.
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/common/open.tcl
