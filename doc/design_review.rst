@@ -236,12 +236,12 @@ what is still open.
        two tags from different inputs on every output, from empty queues, N
        and W settle at 0.625 (0.6675 at router r0c0 of the cluster).
      - serious
-     - MA first looks for a permutation whose requested pairs serve every
-       requested output, then for one that covers every contended output,
-       then falls back to the wavefront allocator.
+     - Release 1.5 counts an output as contended while two inputs hold
+       eligible tags for it, so W stays covered when its second feeder
+       withholds its request (A2). The serving search that first fixed this
+       is gone (A1).
      - * reference model tests (every-output pattern
-         from empty queues and at r0c0, 1.0 on all five
-         with the requested-output search)
+         from empty queues and at r0c0, 1.0 on all five)
        * ``test=directed``, this pattern
    * - F3
      - Router 0 sends a flit (counter 2 to 1) and is disabled, router 1 is
@@ -552,6 +552,87 @@ chains' ends). It found two faults in the ECO's mechanics.
        placement, with SE on ``scan_en``, and stitches it.
      - ``scan-shift`` on the ECO revision, with each chain's length
 
+
+Match rule, configuration refusal and APB reset (release 1.5)
+=============================================================
+
+Release 1.5 mends four defects of the router and of the APB crossing, which
+release 1.3 and the release 1.4 ECO revision share, and lays out both levels
+again with the mends and with the first-drop capture of release 1.4 in the
+RTL. A1 to A4 are the defects, each with its failing case. The match rule of
+A1 and A2 changes the architecture, so it was reviewed the same way before
+the layout was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - At r0c0, tag 1 from N to E, tag 2 from N to S and tag 3 from W to E,
+       all backlogged. The serving search always returns N to S with W to
+       E, the only permutation that serves both requested outputs, so tag 1
+       never leaves although it holds flits and credits.
+     - serious
+     - The serving search is gone. MA first takes a covering permutation
+       that gives every contended output to another requester than the input
+       matched to it now, so two inputs take a shared output in turn.
+     - * ``test=directed``, a tag waiting for r0c0's E
+       * reference model tests of the case
+   * - A2
+     - At r0c0, tags 1 and 2 from S to E and W, tags 3 and 4 from E to N
+       and W, tag 0 from N to core, fed through r1c0 and r0c1. In the cycle
+       after E is matched to W with one flit of tag 4, E withholds its
+       request and W counts as uncontended, so S takes E and W idles. The
+       rotating start also gives r0c1's W output to its core input in three
+       cycles of four, so tags 2 and 4 arrive too slowly. mesh_w0 carries
+       0.63 flits a cycle.
+     - serious
+     - An output is contended when two inputs hold eligible tags for it,
+       withheld requests included, and the first search of A1 shares each
+       contended output between its requesters.
+     - * the bench's check of r0c0's W output at three credit return
+         delays
+       * reference model tests of the case, alone and in the cluster
+   * - A3
+     - A ROUTE write is decided in the cycle in which a flit of an accepted
+       tag sits in W's input register. The router refuses writes on the
+       registered empty level of the cycle before, accepts the write, stores
+       the flit, and the walk then empties the queue: the flit is lost
+       without a drop count or a credit.
+     - serious
+     - ROUTE and CREDIT writes are refused on the pipeline's state in the
+       deciding cycle. The other decisions on registered levels were
+       checked: the enable that the refusal reads is the router's own
+       registered level, which it acts on, and the cluster's refusal of an
+       enable on a depth error reads a level that the ROUTE write's answer
+       cannot overtake.
+     - ``test=config``, ROUTE and CREDIT writes with the flit one cycle
+       before, in and after the deciding cycle
+   * - A4
+     - ``apb_presetn`` falls within a few tens of ps of a ``clk`` edge while
+       the core half starts an access or is in DONE. The synchronizer's
+       output reaches the core half's state, held access and clock gate
+       enables as a synchronous reset, each on its own wire, so on the
+       straddled edge some take the reset and some do not. DONE can become
+       ACCESS and issue the finished access again, or an access can start
+       with part of its address cleared, writing a router register that
+       software never addressed. No simulation can show it, since it
+       applies the reset to every flop on one edge.
+     - serious
+     - One plain flop behind each ``apb_presetn`` synchronizer, in either
+       half, retimes the assertion, and every register of the half takes
+       the reset from it on the same edge. The reset ports now reach only
+       the synchronizers and these two flops, as the constraint's reason
+       says.
+     - * the crossing's reset tests, one edge later (``test=reset_apb``,
+         ``test=reset_both``, ``test=reset_transfer``)
+       * the netlists: each half's registers load their reset from the
+         retiming flop alone (equivalence with the RTL)
 
 Open items
 ==========

@@ -932,7 +932,7 @@ timed with that case analysis lifted.
 The figures below come from the layouts of the release sign-off run. Every
 group meets setup and hold, and so does every flat timing session. The
 north and south mesh links have the least setup slack, because their
-outside budget of 650 ps leaves the routers 320 ps.
+outside budget of 650 ps leaves the routers 300 ps.
 
 .. begin generated bus-plan
 
@@ -1573,9 +1573,11 @@ pin. The same budget is used for inputs and outputs of a group.
    * - ``n_*``, ``s_*``
      - cluster N or S edge
      - 650 at the cluster pin + 30 for the strip buffer and its wire, and
-       20 more on inputs for flat timing's later reference
-     - 680 ps out, 700 ps in
-     - 320 ps out, 300 ps in
+       20 more, on inputs for flat timing's later reference and on outputs
+       because the cluster's own registers, from whose mean clock it times
+       its pins, are clocked about 70 ps before the routers' registers
+     - 700 ps
+     - 300 ps
    * - ``e_*``, ``w_*``
      - cluster E or W edge, or the next router
      - 400 at the cluster pin + up to 200 for the top's buffer; between two

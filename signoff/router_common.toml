@@ -28,12 +28,13 @@ reason = "scan flops are swapped in and stitched by the layout flow after the fl
 
 # Port budgets of the partition, derived from the cluster's in the specification (Budgets).
 # Mesh outputs hold 15 ps past the mean edge, for the skew between routers (Clocks).
-# N and S inputs keep 20 ps for flat timing's later reference (Budgets).
+# N and S inputs keep 20 ps for flat timing's later reference, and outputs
+# 20 ps for the cluster's earlier one (Budgets).
 [[timing.port]]
 name = ["n_*", "s_*"]
 modes = ["func"]
 input_ns = [0.0, 0.700]
-output_ns = [-0.015, 0.680]
+output_ns = [-0.015, 0.700]
 
 [[timing.port]]
 name = ["e_*", "w_*"]

@@ -43,10 +43,12 @@ set outputs {direction == output}
 # North and south links: 650 ps at the cluster pin plus 30 ps for the
 # strip buffer and wire, which leaves 320 ps inside. Inputs keep 20 ps
 # more, because flat timing counts the cluster's budget from a mean clock
-# about 30 ps later than the router's own.
+# about 30 ps later than the router's own. Outputs keep 20 ps more too,
+# because the cluster times its pins from the mean clock of its own
+# registers, which reach their clock about 70 ps before the routers' do.
 set_input_delay {*}$outside -max 700 [get_ports -filter $inputs {n_* s_*}]
 set_input_delay {*}$outside -min 0 [get_ports -filter $inputs {n_* s_*}]
-set_output_delay {*}$outside -max 680 [get_ports -filter $outputs {n_* s_*}]
+set_output_delay {*}$outside -max 700 [get_ports -filter $outputs {n_* s_*}]
 set_output_delay {*}$outside -min -15 [get_ports -filter $outputs {n_* s_*}]
 
 # East and west links: 400 ps inside each router leaves 200 ps for the
