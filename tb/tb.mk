@@ -27,13 +27,6 @@ TB_RUNS := test=workload \
            test=trace,apb_period_ns=2.2
 TB_PERIOD_NS ?= 1
 
-# Runs that fail on the present RTL and are kept in the bench as known misses. They run after
-# TB_RUNS and do not fail make sim, but one that passes does, so that its check is moved into a run
-# of TB_RUNS. The sign-off design files take at most twelve runs, all of which must pass, so the
-# misses stay out of them.
-#   contended_rate: W of r0c0 carries about 0.63 flits a cycle against one flit a cycle
-TB_MISSES := test=contended_rate,apb_period_ns=2.2
-
 VERILATOR ?= verilator
 
 $(TB_FILELIST): $(TB_RTL) $(TB_SOURCES) tb/zrtr_tb_trace.svh tb/tb.mk
@@ -44,30 +37,16 @@ $(TB_FILELIST): $(TB_RTL) $(TB_SOURCES) tb/zrtr_tb_trace.svh tb/tb.mk
 .PHONY: sim
 sim: $(TB_FILELIST)
 	@passed=0; failed=0; \
-	for run in $(TB_RUNS) $(TB_MISSES); do \
+	for run in $(TB_RUNS); do \
 	  plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(TB_BUILD)/$$(echo $$run | tr '=,' '-_').log; \
 	  $(SIM_RUN) -f $(TB_FILELIST) --top $(TB_TOP) $$plusargs +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
-	    result=pass; \
+	    passed=$$((passed + 1)); echo "pass $$run"; \
 	  else \
-	    result=fail; \
+	    failed=$$((failed + 1)); echo "FAIL $$run, see $$log"; \
 	  fi; \
-	  case " $(TB_MISSES) " in \
-	    *" $$run "*) \
-	      if [ $$result = pass ]; then \
-	        failed=$$((failed + 1)); echo "FAIL $$run passes, move its check from TB_MISSES into a run of TB_RUNS"; \
-	      else \
-	        echo "miss $$run, see $$log"; \
-	      fi;; \
-	    *) \
-	      if [ $$result = pass ]; then \
-	        passed=$$((passed + 1)); echo "pass $$run"; \
-	      else \
-	        failed=$$((failed + 1)); echo "FAIL $$run, see $$log"; \
-	      fi;; \
-	  esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -2308,10 +2308,8 @@ module zrtr_tb;
   // for N. One input feeds W in each cycle and the other its second output. Tags 1 and 2 come through
   // r1c0 from core4 and mesh_s0, tags 3 and 4 through r0c1 from core1 and mesh_n1, and N brings tag 0
   // for the core. W must carry one flit a cycle with the edge sinks returning credits 1, 4 and 7 cycles
-  // after each flit. The present RTL gives about 0.63. r1c0 and r0c1 give most of their contended
-  // outputs to their core inputs, so tags 2 and 4 reach r0c0 at about 0.38 and 0.25 flits a cycle, and
-  // W idles whenever r0c0 holds neither. This therefore runs as a known miss (TB_MISSES in tb.mk) and
-  // not in test=directed.
+  // after each flit. This also needs r1c0 to alternate its N output between core and S, and r0c1 its W
+  // output between core and N, or tags 2 and 4 reach r0c0 too slowly to keep W busy.
   task automatic contention_output_rate();
     int delays [3] = '{1, 4, 7};
     int exits [4] = '{LINK_W0, LINK_N0, LINK_CORE0, LINK_CORE0 + 1};
@@ -2422,6 +2420,7 @@ module zrtr_tb;
     directed_credit_writes();
     directed_inner_discard();
     first_drop_every_input();
+    contention_output_rate();
   endtask
 
   // Random trees: every tag gets one or two trees from random entry links, each router at most once per tag,
@@ -3995,7 +3994,7 @@ module zrtr_tb;
 
     power_on_reset(test_name == "reset_both");
     if (!(test_name inside {"latency", "workload", "directed", "sweep", "config", "random", "reset_core",
-                            "reset_apb", "reset_both", "reset_transfer", "trace", "contended_rate"})) begin
+                            "reset_apb", "reset_both", "reset_transfer", "trace"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4025,14 +4024,6 @@ module zrtr_tb;
     wait (test_started);
     if (test_name == "directed") begin
       test_directed();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "contended_rate") begin
-      contention_output_rate();
       test_done = 1'b1;
     end
   end
