@@ -2242,14 +2242,11 @@ module zrtr_tb;
 
   // Contention at r0c0
 
-  // The match search starts one permutation further in every cycle and goes round all 120 in 120 cycles,
-  // so a rotating priority has served every waiting requester by the end of one round
-  localparam int MATCH_ROUND = 120;
-
-  // Input N of r0c0 holds tag 1 for E and tag 2 for S, and input W holds tag 3 for E. The match that
-  // serves both requested outputs gives E to W and S to N in every cycle, so tag 1 depends on E's
-  // rotating priority alone. Every tag must reach its exit at least once in every round of the match
-  // search, and E must stay busy meanwhile.
+  // Input N of r0c0 holds tag 1 for E and tag 2 for S, and input W holds tag 3 for E. A match that
+  // serves both requested outputs gives E to W and S to N in every cycle, so only the hand-over of E
+  // sends tag 1. N and W must take E in turn, which leaves each tag at most one cycle without a flit
+  // at its exit, and E must stay busy meanwhile. The bound holds for two requesters only. With a third
+  // one on E the rotating start of the search decides, and a tag can wait up to its 120-cycle round.
   task automatic contention_waiting_tag();
     int exits [3] = '{LINK_CORE0 + 1, LINK_CORE0 + 4, LINK_N0 + 1};
     int window = 1000;
@@ -2291,9 +2288,9 @@ module zrtr_tb;
     for (int index = 0; index < 3; index++) begin
       note($sformatf("tag %0d: %0d flits on %s, longest gap %0d cycles", index + 1,
                      last_count[index] - start_count[index], link_name(exits[index]), longest[index]));
-      if (longest[index] > MATCH_ROUND) begin
-        fail($sformatf("rotating priority at a contended output: tag %0d of r0c0 went %0d cycles without a flit on %s, more than one round of %0d",
-                       index + 1, longest[index], link_name(exits[index]), MATCH_ROUND));
+      if (longest[index] > 1) begin
+        fail($sformatf("two inputs on a contended output take it in turn: tag %0d of r0c0 went %0d cycles without a flit on %s, expected at most 1",
+                       index + 1, longest[index], link_name(exits[index])));
       end
     end
     rate = real'(last_count[0] - start_count[0] + last_count[2] - start_count[2]) / real'(window);
