@@ -27,6 +27,7 @@ EXCUSES = [
     ("$adff", r"\.u_reset_sync\.reset_stage[12]_q$", "reset synchronizer, asynchronous reset from its own input"),
     ("$dff", r"^u_reset_pipe\.reset_pipe_q$", "core reset pipeline, carries rst_n itself"),
     ("$dff", r"^u_router_r\dc\d\.reset_n_q$", "local reset stage of a router, carries rst_n itself"),
+    ("$dff", r"^u_apb_(port|target)\.reset_stage_q$", "apb_presetn retiming stage, carries the synchronized reset itself"),
     ("$dff", r"\.u_queue_ram\.macro_read_data$", "register file read data, not reset in the design"),
     ("memory", r"\.u_macro\.memory$", "register file contents, not reset in the design"),
 ]
