@@ -2242,14 +2242,11 @@ module zrtr_tb;
 
   // Contention at r0c0
 
-  // The match search starts one permutation further in every cycle and goes round all 120 in 120 cycles,
-  // so a rotating priority has served every waiting requester by the end of one round
-  localparam int MATCH_ROUND = 120;
-
-  // Input N of r0c0 holds tag 1 for E and tag 2 for S, and input W holds tag 3 for E. The match that
-  // serves both requested outputs gives E to W and S to N in every cycle, so tag 1 depends on E's
-  // rotating priority alone. Every tag must reach its exit at least once in every round of the match
-  // search, and E must stay busy meanwhile.
+  // Input N of r0c0 holds tag 1 for E and tag 2 for S, and input W holds tag 3 for E. A match that
+  // serves both requested outputs gives E to W and S to N in every cycle, so only the hand-over of E
+  // sends tag 1. N and W must take E in turn, which leaves each tag at most one cycle without a flit
+  // at its exit, and E must stay busy meanwhile. The bound holds for two requesters only. With a third
+  // one on E the rotating start of the search decides, and a tag can wait up to its 120-cycle round.
   task automatic contention_waiting_tag();
     int exits [3] = '{LINK_CORE0 + 1, LINK_CORE0 + 4, LINK_N0 + 1};
     int window = 1000;
@@ -2291,9 +2288,9 @@ module zrtr_tb;
     for (int index = 0; index < 3; index++) begin
       note($sformatf("tag %0d: %0d flits on %s, longest gap %0d cycles", index + 1,
                      last_count[index] - start_count[index], link_name(exits[index]), longest[index]));
-      if (longest[index] > MATCH_ROUND) begin
-        fail($sformatf("rotating priority at a contended output: tag %0d of r0c0 went %0d cycles without a flit on %s, more than one round of %0d",
-                       index + 1, longest[index], link_name(exits[index]), MATCH_ROUND));
+      if (longest[index] > 1) begin
+        fail($sformatf("two inputs on a contended output take it in turn: tag %0d of r0c0 went %0d cycles without a flit on %s, expected at most 1",
+                       index + 1, longest[index], link_name(exits[index])));
       end
     end
     rate = real'(last_count[0] - start_count[0] + last_count[2] - start_count[2]) / real'(window);
@@ -2308,10 +2305,8 @@ module zrtr_tb;
   // for N. One input feeds W in each cycle and the other its second output. Tags 1 and 2 come through
   // r1c0 from core4 and mesh_s0, tags 3 and 4 through r0c1 from core1 and mesh_n1, and N brings tag 0
   // for the core. W must carry one flit a cycle with the edge sinks returning credits 1, 4 and 7 cycles
-  // after each flit. The present RTL gives about 0.63. r1c0 and r0c1 give most of their contended
-  // outputs to their core inputs, so tags 2 and 4 reach r0c0 at about 0.38 and 0.25 flits a cycle, and
-  // W idles whenever r0c0 holds neither. This therefore runs as a known miss (TB_MISSES in tb.mk) and
-  // not in test=directed.
+  // after each flit. This also needs r1c0 to alternate its N output between core and S, and r0c1 its W
+  // output between core and N, or tags 2 and 4 reach r0c0 too slowly to keep W busy.
   task automatic contention_output_rate();
     int delays [3] = '{1, 4, 7};
     int exits [4] = '{LINK_W0, LINK_N0, LINK_CORE0, LINK_CORE0 + 1};
@@ -2422,6 +2417,7 @@ module zrtr_tb;
     directed_credit_writes();
     directed_inner_discard();
     first_drop_every_input();
+    contention_output_rate();
   endtask
 
   // Random trees: every tag gets one or two trees from random entry links, each router at most once per tag,
@@ -3995,7 +3991,7 @@ module zrtr_tb;
 
     power_on_reset(test_name == "reset_both");
     if (!(test_name inside {"latency", "workload", "directed", "sweep", "config", "random", "reset_core",
-                            "reset_apb", "reset_both", "reset_transfer", "trace", "contended_rate"})) begin
+                            "reset_apb", "reset_both", "reset_transfer", "trace"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4025,14 +4021,6 @@ module zrtr_tb;
     wait (test_started);
     if (test_name == "directed") begin
       test_directed();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "contended_rate") begin
-      contention_output_rate();
       test_done = 1'b1;
     end
   end
