@@ -81,7 +81,7 @@ class Router:
         self.stale_picks = 0
         self.extra_sends = 0
         self.decisions = {"pass": 0, "cover": 0, "wavefront": 0}
-        self.cover_starts = set()
+        self.search_starts = {"pass": set(), "cover": set()}
         self.contended = [0] * PORTS
         self.credit_stalls = 0
         self.full_cycles = 0
@@ -265,8 +265,8 @@ class Router:
         match, extras, decision = self.allocator.match(request, self.phase, fed, self.match)
         if any(any(row) for row in request):
             self.decisions[decision] += 1
-            if decision in ("pass", "cover"):
-                self.cover_starts.add(self.phase % len(PERMUTATIONS))
+            if decision in self.search_starts:
+                self.search_starts[decision].add(self.phase % len(PERMUTATIONS))
             for o in contended_outputs(request, fed):
                 self.contended[o] += 1
 

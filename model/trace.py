@@ -20,16 +20,16 @@ COMMAND = "make traces"
 # the trace run caught with it. The third is the slot plan (SLOT_PLAN), and
 # its seed was chosen among five (20 to 24) in the same way. The fourth is
 # the search plan (SEARCH_PLAN), with the first seed from 1 up at which
-# every router covers its requests at all 120 search starts. The fifth and
-# sixth are fanout plans (FANOUT_PLANS), each with the first seed from 1 up
-# that meets FANOUT_TARGETS and the plan's own rules. The seventh is the
+# every router decides by the pass step at all 120 search starts. The fifth
+# and sixth are fanout plans (FANOUT_PLANS), each with the first seed from 1
+# up that meets FANOUT_TARGETS and the plan's own rules. The seventh is the
 # extras plan (EXTRAS_PLAN), with the first seed from 1 up that meets its
 # rules and makes every one of its fixed terms decisive. The eighth is the
 # countdown plan (COUNTDOWN_PLAN), with the first seed from 1 up at which
 # every router picks tag 1 with its last credit in the cycle after a pick
 # with two.
-PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 13), ("trace5", 1), ("trace6", 1),
-         ("trace7", 2), ("trace8", 3))
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 6), ("trace6", 27),
+         ("trace7", 40), ("trace8", 2))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering
@@ -147,10 +147,10 @@ LIGHT_FLITS = 6
 
 # The fourth plan has only the core inputs send. Each takes one tag for
 # each of its router's outputs, and a copy into a neighbour is refused
-# there. No output is then contended, and while two or more of the tags
-# wait, every permutation covers the requests and none serves them. The
-# core input then gets the output that the permutation at the search start
-# gives it, when it requests that one, and its other requested outputs
+# there. No output is then contended, so every permutation passes and the
+# pass step takes the one at the search start. The core input gets the
+# output that this permutation gives it, when it requests that one, else
+# its first requested output from the turn, and its other requested outputs
 # become extras. Its sources never idle, so that the tags stay backlogged
 # past a whole search round.
 SEARCH_PLAN = "trace4"
@@ -187,9 +187,11 @@ FANOUT_TARGETS = {"lose": 160, "gain-matched": 250, "turns": 2, "crowded picks":
 # matched to that output through another tag, the tag is eligible for its
 # other outputs and not for the matched one, which is the second case of
 # the request rule for extra outputs. Five tags are placed at terms that
-# no earlier plan made decisive, (router, tag) to (input, matched output
-# left out, extra output), and must make them decisive; the others are
-# drawn. Every router must also reach EXTRAS_LOSE decisive lose terms.
+# no earlier plan made decisive under the serving search, (router, tag) to
+# (input, matched output left out, extra output), and must make them
+# decisive; the others are drawn. Under the present match rule the sixth
+# plan also makes r0c1's tag 11 term decisive. Every router must also
+# reach EXTRAS_LOSE decisive lose terms.
 EXTRAS_PLAN = "trace7"
 EXTRAS_FIXED = {(4, 5): (SOUTH, EAST, NORTH), (3, 1): (CORE, EAST, WEST), (4, 4): (EAST, NORTH, SOUTH),
                 (1, 11): (NORTH, CORE, NORTH), (3, 10): (CORE, WEST, NORTH)}
