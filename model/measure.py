@@ -110,24 +110,64 @@ def core_latency(r):
 
 # Contended output rate, one router with sources and sinks
 
+def _pattern_bench(pattern, depth, backlog, options):
+    bench = RouterBench(**options)
+    for tag, input_port, mask in pattern:
+        bench.add_tag(tag, input_port, mask, depth=depth)
+        bench.sources[input_port].stream(tag)
+    if backlog:
+        bench.run(4 * depth)
+    bench.router.set_enable(True)
+    return bench
+
+
+def contended_by_pattern(pattern):
+    """Outputs that two or more inputs feed under the pattern."""
+    feeders = [set() for _ in range(PORTS)]
+    for _, input_port, mask in pattern:
+        for o in range(PORTS):
+            if mask >> o & 1:
+                feeders[o].add(input_port)
+    return [o for o in range(PORTS) if len(feeders[o]) >= 2]
+
+
 def pattern_rates(pattern, depth=16, backlog=False, **options):
     """pattern: list of (tag, input, output mask). Returns the rate of every
     output that two or more inputs feed. With backlog the queues fill while
     the router is disabled; otherwise traffic starts into empty queues."""
-    bench = RouterBench(**options)
-    feeders = [set() for _ in range(PORTS)]
-    for tag, input_port, mask in pattern:
-        bench.add_tag(tag, input_port, mask, depth=depth)
-        bench.sources[input_port].stream(tag)
-        for o in range(PORTS):
-            if mask >> o & 1:
-                feeders[o].add(input_port)
-    if backlog:
-        bench.run(4 * depth)
-    bench.router.set_enable(True)
+    bench = _pattern_bench(pattern, depth, backlog, options)
     bench.run(WARMUP + WINDOW)
     return {o: _rate(bench.sinks[o], {t for t, _, _ in pattern}, WARMUP, WARMUP + WINDOW)
-            for o in range(PORTS) if len(feeders[o]) >= 2}
+            for o in range(PORTS) if o in contended_by_pattern(pattern)}
+
+
+def longest_waits(bench, tags, first, last):
+    """For each tag, the most cycles from one of its flits on the output
+    pins to the next within [first, last), with first - 1 and last counted
+    as flits. A tag that waits at most n means one flit in every n
+    consecutive cycles."""
+    sends = {tag: [first - 1] for tag in tags}
+    for sink in bench.sinks:
+        for cycle, flit in sink.received:
+            if first <= cycle < last and flit.tag in sends:
+                sends[flit.tag].append(cycle)
+    waits = {}
+    for tag, cycles in sends.items():
+        cycles = sorted(cycles) + [last]
+        waits[tag] = max(b - a for a, b in zip(cycles, cycles[1:]))
+    return waits
+
+
+def pattern_waits(pattern, window=WINDOW, warmup=WARMUP, depth=16, backlog=True, **options):
+    """Rates of the outputs that two or more inputs feed and the longest
+    wait of every tag, over `window` cycles from `warmup` cycles after the
+    enable."""
+    bench = _pattern_bench(pattern, depth, backlog, options)
+    first = bench.cycle + warmup
+    bench.run(warmup + window)
+    tags = {t for t, _, _ in pattern}
+    rates = {o: _rate(bench.sinks[o], tags, first, first + window) for o in contended_by_pattern(pattern)}
+    return rates, longest_waits(bench, tags, first, first + window)
 
 
 # two active tags from different inputs on every output, within the read ports
@@ -147,6 +187,40 @@ PATTERN_R1 = [
     (1, WEST, 1 << EAST), (4, WEST, 1 << SOUTH),
     (3, CORE, 1 << SOUTH),
 ]
+
+
+# N {E, S} and W {E}: a match that serves every requested output never
+# gives N the output E
+PATTERN_STARVING = [(1, NORTH, 1 << EAST), (2, NORTH, 1 << SOUTH), (3, WEST, 1 << EAST)]
+
+# S {E, W}, E {N, W}, N {core}. After E is matched to W with the last
+# queued flit of tag 4, E withholds its request for W for a cycle, and W is
+# fed by two inputs but requested by one.
+PATTERN_WITHHELD = [
+    (0, NORTH, 1 << CORE),
+    (1, SOUTH, 1 << EAST), (2, SOUTH, 1 << WEST),
+    (3, EAST, 1 << NORTH), (4, EAST, 1 << WEST),
+]
+
+# S {core, S}, E {W, core}, W {E}, core {N, W}. From empty queues the input
+# matched to W or core often reads its last queued flit there and withholds
+# its request for that output in the next cycle.
+PATTERN_WITHHELD_TWICE = [
+    (0, SOUTH, 1 << CORE), (1, SOUTH, 1 << SOUTH),
+    (2, EAST, 1 << WEST), (3, EAST, 1 << CORE),
+    (4, WEST, 1 << EAST),
+    (5, CORE, 1 << NORTH), (6, CORE, 1 << WEST),
+]
+
+
+def random_unicast_pattern(rng, per_input=2):
+    """Up to per_input unicast tags at each input, each to an output drawn
+    at random (its own port included)."""
+    pattern = []
+    for input_port in range(PORTS):
+        for _ in range(rng.randrange(per_input + 1)):
+            pattern.append((len(pattern), input_port, 1 << rng.randrange(PORTS)))
+    return pattern
 
 
 # Cluster workload: two active tags from different inputs on every core
@@ -213,11 +287,39 @@ def corner_every_output_rates(depth=16, **options):
             for o in range(PORTS)}
 
 
+# The withheld-request pattern at r0c0: S is fed by r1c0 (tag 1 from core4,
+# tag 2 from mesh_s0) and E by r0c1 (tag 3 from core1, tag 4 from mesh_n1).
+# Tag 1 goes on through r0c1 to core1, and the edge receivers hold 32
+# entries.
+
+def corner_withheld_rates(sink_delay=4, depth=16, **options):
+    cluster = Cluster(sink_delay=sink_delay, **options)
+    corner, below, right = router_index(0, 0), router_index(1, 0), router_index(0, 1)
+    streams = {
+        0: ("mesh_n0", [(corner, NORTH, CORE)], "core0"),
+        1: ("core4", [(below, CORE, NORTH), (corner, SOUTH, EAST), (right, WEST, CORE)], "core1"),
+        2: ("mesh_s0", [(below, SOUTH, NORTH), (corner, SOUTH, WEST)], "mesh_w0"),
+        3: ("core1", [(right, CORE, WEST), (corner, EAST, NORTH)], "mesh_n0"),
+        4: ("mesh_n1", [(right, NORTH, WEST), (corner, EAST, WEST)], "mesh_w0"),
+    }
+    for tag, (_, path, _) in streams.items():
+        cluster.connect(path, tag, depth=depth, edge_depth=32)
+    cluster.enable()
+    for tag, (source, _, _) in streams.items():
+        cluster.sources[source].stream(tag)
+    cluster.run(WARMUP + WINDOW)
+    sinks = sorted({sink for _, _, sink in streams.values()})
+    return {sink: _rate(cluster.sinks[sink], {t for t, v in streams.items() if v[2] == sink},
+                        WARMUP, WARMUP + WINDOW)
+            for sink in sinks}
+
+
 def figures():
     result = {
         "credit_loop": credit_loop_length(),
         "lone_tag_depth": minimum_depth(lone_tag_rate),
         "shared_output_depth": minimum_depth(shared_output_rate),
+        "shared_output_rates": {depth: shared_output_rate(depth) for depth in range(1, 5)},
         "west_east_latency": west_east_latency(),
         "north_south_latency": max(north_south_latency(k) for k in range(4)),
     }
@@ -230,8 +332,16 @@ def figures():
     for name, pattern in patterns:
         result[f"rate_{name}_empty"] = pattern_rates(pattern)
         result[f"rate_{name}_backlog"] = pattern_rates(pattern, backlog=True)
-    result["rate_every_output_empty_contended_cover"] = pattern_rates(
-        PATTERN_EVERY_OUTPUT, cover_mode="contended")
+    result["starving_backlog"] = pattern_waits(PATTERN_STARVING, window=3000)
+    result["starving_backlog_without_pass_step"] = pattern_waits(PATTERN_STARVING, window=3000,
+                                                                 pass_step=False)
+    for name, pattern in (("withheld", PATTERN_WITHHELD), ("withheld_twice", PATTERN_WITHHELD_TWICE)):
+        result[f"{name}_empty"] = pattern_waits(pattern, window=2000, backlog=False)
+        result[f"{name}_empty_requests_as_feeders"] = pattern_waits(pattern, window=2000, backlog=False,
+                                                                    fed_contention=False)
+    result["corner_withheld"] = {delay: corner_withheld_rates(delay) for delay in (1, 4, 7)}
+    result["corner_withheld_without_pass_step"] = {
+        delay: corner_withheld_rates(delay, pass_step=False) for delay in (1, 4, 7)}
     result["rate_three_outputs_backlog_wavefront"] = pattern_rates(
         PATTERN_THREE_OUTPUTS, backlog=True, cover_search=False)
     result["corner_every_output_empty"] = corner_every_output_rates()

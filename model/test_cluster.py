@@ -3,8 +3,9 @@ import random
 import pytest
 
 from . import measure
+from .allocator import PERMUTATIONS
 from .cluster import Cluster, router_index
-from .router import CORE, EAST, NORTH, SOUTH, WEST
+from .router import CORE, EAST, NORTH, PORTS, SOUTH, WEST
 
 
 # Credit loop and depth rule
@@ -56,26 +57,149 @@ def test_every_output_from_empty_queues():
     assert all(rate == 1.0 for rate in rates.values()), rates
 
 
-@pytest.mark.xfail(strict=True, reason="without the serving search, core drops to 0.77")
-def test_every_output_from_empty_queues_with_the_contended_cover_alone():
-    rates = measure.pattern_rates(measure.PATTERN_EVERY_OUTPUT, cover_mode="contended")
-    assert all(rate == 1.0 for rate in rates.values()), rates
-
-
 def test_every_output_at_r0c0():
     rates = measure.corner_every_output_rates()
-    assert all(rate == 1.0 for rate in rates.values()), rates
-
-
-@pytest.mark.xfail(strict=True, reason="without the serving search, core drops to 0.79")
-def test_every_output_at_r0c0_with_the_contended_cover_alone():
-    rates = measure.corner_every_output_rates(cover_mode="contended")
     assert all(rate == 1.0 for rate in rates.values()), rates
 
 
 def test_plain_wavefront_idles_core_on_three_outputs():
     rates = measure.pattern_rates(measure.PATTERN_THREE_OUTPUTS, backlog=True, cover_search=False)
     assert rates == {EAST: 1.0, WEST: 1.0, CORE: 0.6}
+
+
+# Pass step and withheld requests
+
+def test_two_inputs_take_a_shared_output_in_turn():
+    # N {E, S}, W {E}: the pass step hands E to the input that did not hold
+    # it, so N and W alternate on E and N takes S while W has E
+    rates, waits = measure.pattern_waits(measure.PATTERN_STARVING, window=3000)
+    assert rates == {EAST: 1.0}
+    assert max(waits.values()) <= 2, waits
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="without the pass step tag 1 waits up to 97 cycles (E at 1.0)")
+def test_two_inputs_take_a_shared_output_in_turn_without_the_pass_step():
+    _, waits = measure.pattern_waits(measure.PATTERN_STARVING, window=3000, pass_step=False)
+    assert max(waits.values()) <= 2, waits
+
+
+def test_withheld_request_keeps_its_output_contended():
+    rates, _ = measure.pattern_waits(measure.PATTERN_WITHHELD, window=2000, backlog=False)
+    assert rates == {WEST: 1.0}
+
+
+def test_withheld_requests_on_two_outputs():
+    rates, _ = measure.pattern_waits(measure.PATTERN_WITHHELD_TWICE, window=2000, backlog=False)
+    assert rates == {WEST: 1.0, CORE: 1.0}
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="with requests alone counted as feeders, core runs at 0.774 (W at 1.0)")
+def test_withheld_requests_on_two_outputs_with_requests_as_feeders():
+    rates, _ = measure.pattern_waits(measure.PATTERN_WITHHELD_TWICE, window=2000, backlog=False,
+                                     fed_contention=False)
+    assert rates == {WEST: 1.0, CORE: 1.0}
+
+
+@pytest.mark.parametrize("sink_delay", [1, 4, 7])
+def test_withheld_request_pattern_at_r0c0(sink_delay):
+    rates = measure.corner_withheld_rates(sink_delay)
+    assert rates["mesh_w0"] == 1.0, rates
+
+
+# r1c0 and r0c1 split their contended outputs unevenly without the pass
+# step, and r0c0's W can only pass on what arrives
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="without the pass step mesh_w0 runs at 0.645 at all three delays")
+@pytest.mark.parametrize("sink_delay", [1, 4, 7])
+def test_withheld_request_pattern_at_r0c0_without_the_pass_step(sink_delay):
+    rates = measure.corner_withheld_rates(sink_delay, pass_step=False)
+    assert rates["mesh_w0"] == 1.0, rates
+
+
+# Random unicast patterns
+
+SEARCH_ROUND = len(PERMUTATIONS)
+
+
+def output_of(mask):
+    return mask.bit_length() - 1
+
+
+def feeds_in_one_cycle(pattern, outputs):
+    """The first throughput condition: distinct inputs can feed the outputs."""
+    feeds = {(input_port, output_of(mask)) for _, input_port, mask in pattern}
+    return any(all((perm.index(o), o) in feeds for o in outputs) for perm in PERMUTATIONS)
+
+
+def paired_outputs(pattern):
+    """Whether every contended output has exactly two feeders and no input
+    feeds two contended outputs. A cover that moves every contended output
+    to its other feeder then exists in every cycle."""
+    contended = measure.contended_by_pattern(pattern)
+    feeders = {o: {p for _, p, m in pattern if output_of(m) == o} for o in contended}
+    fed_by = [{o for o in contended if p in feeders[o]} for p in range(PORTS)]
+    return all(len(f) == 2 for f in feeders.values()) and all(len(o) <= 1 for o in fed_by)
+
+
+def bounded_tags(pattern):
+    """Tags of a pattern with paired outputs that wait at most two cycles
+    for each tag of their input with the same output: those on a contended
+    output, and those on the only uncontended output that their input
+    feeds."""
+    contended = measure.contended_by_pattern(pattern)
+    uncontended = [set() for _ in range(PORTS)]
+    for _, p, m in pattern:
+        if output_of(m) not in contended:
+            uncontended[p].add(output_of(m))
+    return [tag for tag, p, m in pattern if output_of(m) in contended or len(uncontended[p]) == 1]
+
+
+@pytest.fixture(scope="module")
+def random_unicast_runs():
+    """The first 300 draws from seed 2027 in which two inputs feed some
+    output, each backlogged and measured over cycles 50 to 250 after the
+    enable."""
+    rng = random.Random(2027)
+    runs = []
+    while len(runs) < 300:
+        pattern = measure.random_unicast_pattern(rng)
+        if measure.contended_by_pattern(pattern):
+            runs.append((pattern, *measure.pattern_waits(pattern, window=200, warmup=50)))
+    return runs
+
+
+def sharing(pattern, tag):
+    _, input_port, mask = next(entry for entry in pattern if entry[0] == tag)
+    return sum(1 for _, p, m in pattern if (p, m) == (input_port, mask))
+
+
+def test_random_unicast_patterns(random_unicast_runs):
+    # The heads are unicast and the queues 16 deep, so the rates are checked
+    # wherever the contended outputs can be fed by distinct inputs
+    checked = 0
+    for pattern, rates, waits in random_unicast_runs:
+        if feeds_in_one_cycle(pattern, measure.contended_by_pattern(pattern)):
+            assert all(rate == 1.0 for rate in rates.values()), (pattern, rates)
+        if paired_outputs(pattern):
+            for tag in bounded_tags(pattern):
+                assert waits[tag] <= 2 * sharing(pattern, tag), (pattern, waits)
+                checked += 1
+    assert checked > 500
+
+
+# With three or more feeders of one output the rotating start decides which
+# of the inputs other than the holder gets it. In N {core, W}, S {E},
+# W {core, W}, core {core, N} the match settles into two covers taken in
+# turn. Only every other cycle has a choice, so starts of one parity decide
+# it, and none of them gives W's input the core output.
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="2 of 300 patterns leave a tag unsent for the whole window of 200 cycles")
+def test_random_unicast_patterns_starve_no_tag(random_unicast_runs):
+    for pattern, _, waits in random_unicast_runs:
+        for tag, wait in waits.items():
+            assert wait <= sharing(pattern, tag) * SEARCH_ROUND, (pattern, waits)
 
 
 # Cluster traffic, recovery and conservation
