@@ -90,9 +90,9 @@ Order within a tag follows from these, since only the head is ever sent and
 it leaves only after every owed output took it. The model leaves out the
 other inputs' tables (their requests are free instead), more than two tags
 per input, depths and counters above 2, and the IR, WR and XB stages. Its
-match procedure is the earlier one, which covers the contended outputs
-without first looking for a match that serves every requested output
-(finding 4). That first step is checked by the reference model only.
+match procedure is an earlier one. It calls an output contended when two
+inputs request it and has no pass step, so neither part of the present
+match rule (finding 6) is checked here. The reference model checks both.
 
 Results
 -------
@@ -164,18 +164,36 @@ registers.
 The model raises ``ModelError`` on two flits to one output in a cycle, a flit
 sent twice to one output, two pops at one input in a cycle, and a credit
 counter above the value software wrote. It counts stale picks and drops.
-Three options swap an allocation rule: ``lookahead``, ``single_owner`` and
-``cover_mode``. The last one takes ``contended`` (the earlier match rule,
-still the model's default), ``requested`` (the rule the router now follows,
-finding 4) or ``largest``. ``cover_search=False`` gives a
-plain wavefront allocator, and ``discard_while_enabled=True`` lets a discard
-run on after the enable rises.
+Its defaults follow the router. Options swap one rule each for the model's
+own tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - effect
+   * - ``lookahead=False``
+     - plain eligibility in place of the look-ahead request rule
+   * - ``single_owner=False``
+     - every requester of an unmatched output gets it as an extra
+   * - ``pass_step=False``
+     - no search for a cover that moves every contended output away from
+       the input matched to it now (finding 6)
+   * - ``fed_contention=False``
+     - only requesting inputs count as feeders of an output, as in the
+       earlier rule (finding 6)
+   * - ``cover_search=False``
+     - a plain wavefront allocator
+   * - ``discard_while_enabled=True``
+     - a discard runs on after the enable rises
 
 Figures
 ~~~~~~~
 
 ``make model-figures`` prints these. Rates are flits per cycle over cycles
-200 to 600, with every queue 16 deep unless a depth is given.
+200 to 600, with every queue 16 deep unless a depth is given. The wait of a
+tag is the most cycles from one of its flits on the output pins to the
+next, and the rows that give waits count their window from the enable.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +204,10 @@ Figures
      - 9 cycles
    * - lone tag at one flit per cycle, smallest depth
      - 9 (depths 6, 7 and 8 give 0.67, 0.78 and 0.89)
-   * - two tags from different inputs sharing one output, smallest depth each
-     - 5 (depths 3 and 4 give 0.67 and 0.78)
+   * - two tags from different inputs sharing one output, smallest depth
+       each (tag 0 from mesh_w0 and tag 1 from mesh_n1 on the E output of
+       r0c1, both going on east to mesh_e0)
+     - 5 (depths 1 to 4 give 0.2225, 0.445, 0.6675 and 0.7775)
    * - west to east, mesh_w0 to mesh_e0
      - 20 cycles
    * - north to south, mesh_n<k> to mesh_s<k>, every k
@@ -198,14 +218,24 @@ Figures
      - 1.0 on W, E and core
    * - design review R1 pattern, from empty queues and backlogged
      - 1.0 on E and S
-   * - two tags from different inputs on every output, backlogged
+   * - two tags from different inputs on every output, backlogged, from
+       empty queues and at router r0c0 of the cluster
      - 1.0 on all five
-   * - the same from empty queues, ``contended`` search
-     - 0.625 on N and W, 1.0 elsewhere (finding 4)
-   * - the same at router r0c0 of the cluster, ``contended`` search
-     - 0.6675 on N and W, 1.0 elsewhere
-   * - both with the ``requested`` search, as the router now matches
-     - 1.0 on all five
+   * - starving-tag pattern, backlogged, cycles 200 to 3,200
+     - 1.0 on E, longest wait 2 for every tag
+   * - the same with ``pass_step=False``
+     - 1.0 on E, tag 1 waits up to 97
+   * - withheld-request pattern from empty queues, cycles 200 to 2,200
+     - 1.0 on W, also with ``fed_contention=False``
+   * - second withheld-request pattern, the same way
+     - 1.0 on W and core
+   * - the same with ``fed_contention=False``
+     - 0.774 on core, 1.0 on W
+   * - withheld-request pattern at router r0c0 of the cluster, edge
+       receivers of 32 entries returning credits after 1, 4 or 7 cycles
+     - 1.0 on mesh_w0 at all three
+   * - the same with ``pass_step=False``
+     - 0.645 on mesh_w0 at all three
    * - three-output pattern with a plain wavefront allocator, backlogged
      - 0.6 on core, 1.0 on W and E
    * - cluster workload (two tags from different inputs on every core output and on mesh_e0 and mesh_e1)
@@ -219,45 +249,110 @@ depth >= loop length, one more entry than the loop alone would need, because
 the look-ahead rule asks for a second credit while the tag is being read.
 With the plain request rule depth 8 is enough, but picks go stale.
 
+Two tags that share an output each send every other cycle, so each needs
+about half the loop. The figures in the table hold for that one pattern,
+and below 5 entries the rate depends on the pattern. They are the same
+under the pass step as under the earlier rules.
+
 In the every-output pattern input i holds two tags, one to output i + 1 and
 one to output i + 2 (port order N, S, E, W, core), and every source sends one
 flit a cycle, alternating between its tags. The three-output pattern is N to
 W and core, S to E and core, core to W and E. The R1 pattern is N {E, S},
-W {E, S}, core {S}.
+W {E, S}, core {S}. The starving-tag pattern is N {E, S} and W {E}, the
+withheld-request pattern is N {core}, S {E, W} and E {N, W}, and the second
+withheld-request pattern is S {core, S}, E {W, core}, W {E} and
+core {N, W}, one tag for each output. At r0c0 the withheld-request pattern
+takes its S tags from r1c0 (from core4 and mesh_s0) and its E tags from
+r0c1 (from core1 and mesh_n1), and the tag to E goes on through r0c1 to
+core1.
 
 Tests
 ~~~~~
 
-``make model-test`` runs the pytest suite in ``model/``. At commit c73f9af it
-collected 134 cases and took 135 s: 78 passed, 2 failed as expected (the
-cluster cases without the serving search, marked xfail), and 54 were skipped
-because they belong to another trace plan than the one they were given.
-It checks the match procedure on random request matrices against a brute
-force search, random multicast traffic through one router with a scoreboard
-(per-tag order on every output, nothing lost or repeated, every counter back
-at its written value when quiet, no stale pick, no drop), the lone-flit and
-shared-extras cases, discard, drops, unicast traffic across the cluster, the
-recovery of one router reset in mid-traffic, and every figure above. The
-two every-output rates from empty queues with the earlier search rule,
-which covered the contended outputs only, are expected failures (``xfail``,
-strict). The model's default now follows the arbitration order of the
-interface specification cycle by cycle (search start and turn from the
-cycle number, the three-step match, pick pointer, extras and discard
-order), and ``test_trace.py`` checks that the committed testbench vectors
-are what the generator writes.
+``make model-test`` runs the pytest suite in ``model/``. At commit 2571775
+it collected 165 cases and took 255 s on one core, with other jobs running
+on the machine: 105 passed, 6 failed as expected, and 54 were skipped
+because they belong to another trace plan than the one they were given. It
+checks the match procedure on random request matrices, with feeders added
+for withheld requests and a random registered match, against a brute
+force search: the match is maximal, covers every contended output whenever
+a permutation does, moves every contended output away from its holder
+whenever such a cover exists, and keeps the requested pairs of the first
+cover from the search start. It also runs random multicast traffic through
+one router with a scoreboard (per-tag order on every output, nothing lost or
+repeated, every counter back at its written value when quiet, no stale pick,
+no drop), the lone-flit and shared-extras cases, discard, drops, unicast
+traffic across the cluster, the recovery of one router reset in mid-traffic,
+random unicast patterns and every figure above. ``test_trace.py`` checks
+that the committed testbench vectors are what the generator writes.
+
+The random unicast patterns put up to two tags at each input of one router,
+each to an output drawn at random, and keep the first 300 draws from seed
+2027 in which two inputs feed some output. The queues fill while the router
+is disabled, and the window is cycles 50 to 250 after the enable. Every
+contended output must run at 1.0 where the contended outputs can be fed by
+distinct inputs. The other two throughput conditions hold by construction
+(unicast heads, 16-entry queues, receivers that return every credit). The
+first holds for every such draw too, because an input with two tags feeds
+at most two outputs, so any set of contended outputs has at least as many
+feeding inputs. All 300 patterns run their contended outputs at 1.0.
+
+The wait bound that the pass step gives holds for patterns in which every
+contended output has exactly two feeders and no input feeds two contended
+outputs (161 of the 300). There the two feeders of a contended output take
+it in turn, and a tag on it waits at most 2 cycles for each tag of its
+input with the same output, because the round-robin pick shares that
+input's turns among them. A tag on an uncontended output waits as long when
+that output is the only uncontended one its input feeds, since the input
+gets it whenever it does not hold its contended output. The suite checks
+the bound for these 715 tags, and all pass. For the other tags the rotating
+start decides, and no bound follows from the rule (finding 6). The case
+that asks every tag to be sent within 120 cycles for each tag of its input
+with the same output fails in 2 patterns, where a tag is never sent. On the
+same draw the model with the turn pair sent every tag and its longest wait
+was 50 cycles, and the model with the serving search left some tag without
+a flit for the whole window in 165 patterns. Both kept every contended
+output at 1.0. The 300 patterns take about 38 s of the suite's time.
+
+The expected failures are strict and count only a failed assertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - measured
+   * - starving-tag pattern with ``pass_step=False``, every wait within 2
+     - tag 1 waits 97 cycles
+   * - second withheld-request pattern with ``fed_contention=False``, W and
+       core at 1.0
+     - 0.774 on core
+   * - withheld-request pattern at r0c0 with ``pass_step=False``, mesh_w0 at
+       1.0, receivers returning credits after 1, 4 and 7 cycles
+     - 0.645 in all three
+   * - random unicast patterns, every tag within 120 cycles for each tag of
+       its input with the same output
+     - 2 patterns with a tag never sent (finding 6)
+
+We also ran the starving-tag and withheld-request cases on the model at
+c6356ab, which has the serving search. The withheld-request pattern at r0c0
+fails there at all three return delays (0.6325 on mesh_w0), as do the
+starving-tag pattern (tag 1 never sent) and the withheld-request pattern on
+one router (0.6575 on W).
 
 ``make traces`` runs ``model/trace.py``, which drives the whole cluster
-model through six traffic plans (seeds 10, 13, 23, 13, 1 and 1), each a
-fixed configuration and stimulus, and writes them, with the expected output
-of every cluster port in every cycle, into ``tb/vectors`` (files
-``trace_*`` to ``trace6_*``). Each plan ends with the reads that it checks: the drop
-count and errors of every router and the cluster's status.
+model through eight traffic plans (seeds 10, 13, 23, 1, 6, 27, 40 and 2),
+each a fixed configuration and stimulus, and writes them, with the expected
+output of every cluster port in every cycle, into ``tb/vectors`` (files
+``trace_*`` to ``trace8_*``). The seventh plan is made for the extras
+request rule and the eighth for the countdown of small credit counters, and
+``model/trace.py`` describes both. Each plan ends with the reads that it
+checks: the drop count and errors of every router and the cluster's status.
 The first plan also reads every credit counter written above 64. The second
 reads all 640 credit counters (8 routers, 5 outputs, 16 tags) against the
 model's values, so that a counter left set by the core reset or written
 through a wrong decode shows up too. The testbench run ``test=trace``
-replays the plans in turn with a core reset before each after the first,
-and stops at the first output that differs.
+replays the plans in turn with a core reset before each after the first, and
+stops at the first output that differs.
 
 The first two plans are random trees. The third is built for the allocator.
 Every input of every router takes two tags, and each tag is taken at five
@@ -269,7 +364,7 @@ router that takes the tag at another input is refused there as a tag drop.
 Every output is therefore contended whenever two inputs hold flits, and a
 head goes out over several cycles as outputs and credits free up. With
 fewer than five inputs busy no permutation covers the contended outputs, so
-the wavefront decides some 250 times at every router. When an input is
+the wavefront decides 607 to 771 times at every router. When an input is
 matched to one output with another as its extra, it often holds a second
 tag that still owes the extra but not the matched output, and that tag must
 keep requesting the extra. The core input of every router also takes the
@@ -283,16 +378,19 @@ The fourth plan checks the order of the permutation search. Only the core
 inputs send, and each takes five tags, one for each output of its router
 (tag 5r + o, modulo 16, at router r for output o), so that the eight core
 inputs hold 40 different pairs of tag and output. A copy into a neighbour
-is refused there. No output is contended, so while two or more of these
-tags wait every permutation covers the requests and none serves them. The
-core input is then matched to the output that the permutation at the
-search start gives it, if it requests that output, and its other requested
-outputs become its extras. Two permutations that follow each other in the
-search order never give the core input the same output, so a search that
-takes the next permutation as well as, or instead of, the first shows on
-the pins or in the drop counts. The sources never idle, and the seed is the
-first from 1 up at which every router decides by a covering permutation at
-all 120 search starts, which ``test_trace.py`` checks.
+is refused there. Only the core input feeds any output, so no output is
+contended, every permutation passes, and the pass step takes the one at
+the search start. The core input is matched to the output that this
+permutation gives it, if it requests that output, and otherwise to its
+first requested output from the turn. Its other requested outputs become
+its extras. Two permutations that follow each other in the search order
+never give the core input the same output, so a search that takes the next
+permutation as well as, or instead of, the first shows on the pins or in
+the drop counts. The sources never idle, and the seed is the first from 1
+up at which every router decides by the pass step at all 120 search
+starts, which ``test_trace.py`` checks. The cover step and the wavefront
+never decide in this plan, and the pass step decides 500 to 593 times at
+every router in 825 cycles.
 
 The fifth and sixth plans are fanout plans, made for three rules that the
 earlier plans reach too seldom: the request rule for an input's extra
@@ -308,8 +406,8 @@ the accepted copies hold 2 to 4 credits as well. The edge counters are not
 written, and the receivers return 2 to 4 credits for each tag at the start.
 The generator begins with a random assignment of tags to inputs and swaps
 tags between the inputs of one router, first to break feeder loops and then
-to avoid the (router, input, tag) that an earlier plan already has. Only 7
-of the fifth plan's 128 occur in an earlier plan, and 28 of the sixth
+to avoid the (router, input, tag) that an earlier plan already has. Only 6
+of the fifth plan's 128 occur in an earlier plan, and 30 of the sixth
 plan's, where ``test_trace.py`` allows a quarter. Each plan adds 449 APB
 writes and about 16 us of simulated time.
 
@@ -350,19 +448,20 @@ whole cluster:
      - first four plans
      - with the fanout plans
    * - lose
-     - 206 to 267, 1,987 (15.5%)
-     - 615 to 686, 5,193 (40.6%)
+     - 194 to 257, 1,863 (14.6%)
+     - 549 to 652, 4,786 (37.4%)
    * - gain-matched
-     - 221 to 263, 1,954 (15.3%)
-     - 766 to 831, 6,447 (50.4%)
+     - 223 to 259, 1,951 (15.2%)
+     - 756 to 830, 6,413 (50.1%)
    * - gain-extra
-     - 364 to 419, 3,115 (24.3%)
-     - 909 to 996, 7,682 (60.0%)
+     - 360 to 416, 3,106 (24.3%)
+     - 924 to 1,015, 7,649 (59.8%)
 
 In each of the first four plans some input has at most one pointer position
 at which the pick turns, and every input of the fanout plans has two or
-three. The fanout plans count down 56 and 61 counters, against 7 to 51 in
-each earlier plan. ``test_trace.py`` checks each fanout plan against these
+three. The fanout plans count down 29 and 32 counters, against 5 to 30 in
+each earlier plan, and they reach at least 3 at every router, which no
+earlier plan does. ``test_trace.py`` checks each fanout plan against these
 targets:
 
 .. list-table::
@@ -383,10 +482,12 @@ targets:
 
 The seed of each fanout plan is the first from 1 up whose plan meets these
 targets and the plan rules of the first plans (every input used, tag 15
-taken at N somewhere, and so on), which is seed 1 for both. The targets
-were set after the statistics of seeds 1 to 9 of each plan had been looked
-at, so they describe what these plans reach rather than a bar fixed in
-advance. No mutant run was used to choose them. ``make traces`` prints the
+taken at N somewhere, and so on), which is seed 6 for the fifth and seed 27
+for the sixth. Most of the seeds before them fall short on countdowns at
+one to three routers. Seed 1 met the targets for both plans under the
+serving search. The targets were set after the statistics of seeds 1 to 9
+of each plan had been looked at, so they describe what these plans reach
+rather than a bar fixed in advance. No mutant run was used to choose them. ``make traces`` prints the
 targets that a plan misses.
 
 The seeds of the second and third plans were chosen by which mutants the
@@ -399,8 +500,8 @@ the run record gives the catch of a later, unused seed.
 
 The option ``--allocator-variant`` swaps one rule for the whole suite, so that
 we can see the tests catch a broken allocator. The results below are from
-runs at commit 6e8a045; the trace tests compare the committed vectors with
-the specified model, whatever the option.
+runs at commit 2571775 without ``test_trace.py``, which compares the
+committed vectors with the specified model whatever the option.
 
 .. list-table::
    :header-rows: 1
@@ -408,11 +509,11 @@ the specified model, whatever the option.
    * - variant
      - result
    * - ``specified``
-     - 42 passed, 2 xfailed
+     - 62 passed, 6 xfailed
    * - ``shared-extras`` (every requester of a free output sends to it)
      - 7 failed: the three match checks, the three random multicast runs and the shared-extras case
    * - ``no-lookahead`` (plain eligibility)
-     - 5 failed: 164 to 279 stale picks in each random run, 2 in the lone-flit case, and the cluster run
+     - 5 failed: 53 to 93 stale picks in each random run, 2 in the lone-flit case, and the cluster run
 
 Findings
 --------
@@ -507,23 +608,22 @@ and r0c1, N and W reach 0.6675. One matrix from the first case:
 
 W has one requester (S), so the search is content with S on E, and N is left
 without an output. N to E, S to W, E to core, W to N, core to S serves all
-five. Over random 5x5 request matrices the earlier search returns a match
-smaller than the largest one in about 40% of cases (density 0.3), against 12%
-for the ``requested`` search and 0.2% for ``largest``, where only the wavefront
-fallback falls short.
+five. Over random 5x5 request matrices that search returned a match smaller
+than the largest one in about 40% of cases (density 0.3), against 12% for
+the serving search below and 0.2% for a search for the covering permutation
+with the most requested pairs, where only the wavefront fallback fell short.
 
 The pattern meets every throughput condition of the specification (five
 contended outputs that five inputs can feed, unicast heads, 16 entries per
 tag), so the statement there that the request rule kept each contended
-output requested did not hold. The fix is the ``requested`` search, which the
-router and the specification now follow: first look for a permutation
-whose requested pairs cover every requested output, then for one that covers
-every contended output, then fall back to the wavefront. It is a second copy
-of the same 120-way check against a different output mask. With it both
-every-output cases run at 1.0 on all five outputs, and the credit loop, the
-depths and the other rates come out as in the table. The ``largest`` search (the covering permutation with the most
-requested pairs) always gives a largest match when a cover exists, at the
-cost of a 120-way comparison.
+output requested did not hold. The first fix was a serving search: first
+look for a permutation whose requested pairs cover every requested output,
+then for one that covers every contended output, then fall back to the
+wavefront. With it both every-output cases ran at 1.0 on all five outputs.
+It starved a tag in other patterns and has been replaced by the rule of
+finding 6, under which W in the matrix above counts as contended, because
+E holds a tag for it. Both every-output cases run at 1.0 under that rule
+as well.
 
 5. Plain wavefront on the three-output pattern
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,6 +634,137 @@ diagonals it matches N to W and S to E first, after which core's requesters
 are both taken. From empty queues the look-ahead rule leaves each input a
 single request per cycle, so there is no contention and even the wavefront
 reaches 1.0. The pattern therefore only shows the difference when backlogged.
+
+6. A starving tag, hidden contention and the pass step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults of the serving search led to the present match rule. In the
+starving-tag pattern (N {E, S}, W {E}, backlogged), N to S with W to E
+serves both requested outputs, and the search takes it in every cycle, so
+tag 1 (N to E) was never sent in 3,000 cycles. In the withheld-request
+pattern (N {core}, S {E, W}, E {N, W}, sources that never idle), E is
+matched to W with the last queued flit of tag 4 and withholds its request
+for W in the next cycle. W then had one requester and counted as
+uncontended, and over cycles 200 to 2,200 it ran at 0.6575, with E at
+0.8425 and N at 0.5.
+
+The present rule changes two things. An output is contended when at least
+one input requests it and at least two inputs hold a tag eligible for it,
+withheld requests included. And the first search is the pass step, which
+looks at the registered match, the output that each input is matched to
+now. The steps are:
+
+#. Take the first permutation from the search start that covers every
+   contended output and gives none of them to the input matched to it now.
+#. Failing that, take the first covering permutation from the search
+   start.
+#. Either match is completed by giving each free input one of the outputs
+   that it alone requests, from the turn on, and the rest of those outputs
+   become extras. Failing both searches, the wavefront decides.
+
+When exactly two inputs feed a contended output, the pass step gives it to
+the one that does not hold it, so the two take it in turn. In a backlogged
+pattern a cover that does so exists in every cycle as long as no input
+feeds two contended outputs, because every contended output then has a
+feeder other than its holder, and these feeders are distinct inputs. In
+the starving-tag pattern N gets E in every other cycle and S in the cycles
+between, and every tag waits at most 2 cycles.
+
+An earlier version of the rule had a turn-pair step in its place, which
+looked for a cover that gave a rotating pair of input and output. The
+table compares the rules and the model options on the same patterns.
+Random patterns are the 300 backlogged draws of the test suite, cycles 50
+to 250 after the enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - serving search
+     - turn pair
+     - pass step
+     - ``pass_step=False``
+     - ``fed_contention=False``
+   * - starving-tag, longest wait of tag 1 (cycles 200 to 3,200)
+     - never sent
+     - 25
+     - 2
+     - 97
+     - 2
+   * - withheld-request, W (cycles 200 to 2,200)
+     - 0.6575
+     - 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+   * - second withheld-request, core (cycles 200 to 2,200)
+     - 0.774
+     - 0.9075
+     - 1.0
+     - 0.9015
+     - 0.774
+   * - withheld-request at r0c0, mesh_w0 at every return delay
+     - 0.6325
+     - 0.6725
+     - 1.0
+     - 0.645
+     - 1.0
+   * - random patterns with a tag never sent
+     - 165
+     - 0
+     - 2
+     - 0
+     - 2
+   * - random patterns, longest wait of a tag that was sent
+     - 120
+     - 50
+     - 116
+     - 118
+     - 116
+
+Under the turn pair, r1c0 and r0c1 split their contended outputs unevenly
+between the two inputs (r1c0's N 0.61 for core4 against 0.39 for S, r0c1's W
+0.75 for its core against 0.25 for N), so r0c0 received too few flits for
+W, although the specification's three conditions hold at r0c0. The pass
+step gives each input half of either output, and mesh_w0 runs at 1.0. Requests alone as
+feeders no longer cost the first withheld-request pattern anything,
+because its two inputs now take W in turn, but the second one still needs
+the fed count. Every contended output runs at 1.0 in all 300 random
+patterns, backlogged and from empty queues (cycles 200 to 2,200), where
+the turn pair left 2 of them below 1.0 from empty queues and the serving
+search 11.
+
+The rule still falls short in three ways, all in the waits of single tags.
+
+* With three or more feeders of one output, the pass step only keeps the
+  output from its holder, and the rotating start decides among the
+  others. The match can settle into two covers taken in turn, with a
+  choice in every other cycle only, so that starts of one parity decide
+  it. In N {core, W}, S {E}, W {core, W}, core {core, N} (backlogged) the
+  matches alternate between N to core, W to W, core to N and N to W, core
+  to core, and W's tag for core is never sent when the router is enabled
+  in a cycle of even phase. Enabled one cycle later, the same tag waits up
+  to 106 cycles. The other random pattern that starves a tag is N {N, E},
+  S {W, W}, W {N}, core {N, W}, where core's tag for N is never sent. Both
+  starve from empty queues too (cycles 200 to 2,200). In the other
+  patterns a tag with three or more feeders on its output waits up to 116
+  cycles (120 from empty queues).
+* An input that feeds two contended outputs can leave no passing cover,
+  and the cover step may then leave an output with its holder. In
+  S {N}, E {W, core}, W {W}, core {E, core} (backlogged) the cover step
+  decides 57 of 250 cycles, and E's tag for core waits up to 12 cycles.
+* An input with two outputs that no other input feeds gets one of them
+  from the permutation that the search takes, which the pass step moves
+  away from the search start in some cycles. In N {W}, E {N, S},
+  W {core, E}, core {N, S} (backlogged) W's tag for E waits up to 65
+  cycles, and no tag of that kind waited more than 25 under the turn pair.
+  From empty queues such tags waited at most 2 cycles.
+
+The two patterns that starve a tag meet the specification's throughput
+conditions and keep their contended outputs at 1.0, so its throughput
+statement holds there. But a tag with flits and credits is shut out of a
+busy output for good, which is what the first search of the match rule is
+meant to prevent.
 
 Running
 -------
@@ -553,3 +784,12 @@ Running
 The models need the ``rumur`` package (version 2025.02.02 was used), and the
 generated verifiers are compiled with ``cc -O2 -mcx16``. The reference model
 needs Python 3.11 and pytest.
+
+For the pass step we ran ``make traces``, ``make model-test`` (counts
+above), ``make model-figures`` (46 s) and the bench's trace run of all
+eight plans, which compares the RTL with the vectors cycle by cycle and
+passed. ``make traces`` reports no missed target. The Murphi models were
+not run again, because neither has the pass step. The two patterns in which
+a tag starves were run on the reference model only. The RTL agrees with
+the model cycle by cycle over the eight trace plans, so we expect it to
+starve the same tags, but it was not run on these patterns.
