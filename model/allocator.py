@@ -10,8 +10,10 @@ PORTS = 5
 # output b
 PERMUTATIONS = list(permutations(range(PORTS)))
 SEARCH_LENGTH = len(PERMUTATIONS)
+# The start skips permutation 119, so that its period is odd
+START_PERIOD = SEARCH_LENGTH - 1
 
-PASS, COVER, WAVEFRONT = "pass", "cover", "wavefront"
+PAIR, PASS, COVER, WAVEFRONT = "pair", "pass", "cover", "wavefront"
 
 
 def requested_outputs(request):
@@ -43,15 +45,18 @@ def first_from(candidates, start):
     return None
 
 
-def find_permutation(request, start, outputs, held=None):
+def find_permutation(request, start, outputs, held=None, pair=None):
     """First permutation from start, cyclically, whose requested pairs take
     every output in outputs, and which, when held is given, gives none of
-    them to the input that held[i] says holds it now. Returns (index, match)
+    them to the input that held[i] says holds it now, and, when pair is
+    given, which gives input pair[0] output pair[1]. Returns (index, match)
     or None."""
     for step in range(SEARCH_LENGTH):
         k = (start + step) % SEARCH_LENGTH
         perm = PERMUTATIONS[k]
         if held is not None and any(held[i] == perm[i] and perm[i] in outputs for i in range(PORTS)):
+            continue
+        if pair is not None and perm[pair[0]] != pair[1]:
             continue
         owner = {perm[i]: i for i in range(PORTS)}
         if all(request[owner[o]][o] for o in outputs):
@@ -59,10 +64,17 @@ def find_permutation(request, start, outputs, held=None):
     return None
 
 
-def find_cover(request, start, outputs=None, held=None):
+def find_cover(request, start, outputs=None, held=None, pair=None):
     if outputs is None:
         outputs = contended_outputs(request)
-    return find_permutation(request, start, outputs, held)
+    return find_permutation(request, start, outputs, held, pair)
+
+
+def turn_pair(phase):
+    """The turn pair (input, output): the output is phase mod 5, and the
+    input moves on each time the output wraps, so all 25 pairs come round
+    in 25 cycles."""
+    return (phase // PORTS) % PORTS, phase % PORTS
 
 
 def wavefront(request, turn):
@@ -80,35 +92,42 @@ def wavefront(request, turn):
 
 class Allocator:
     """The match stage's search. phase counts the router's cycles from
-    reset; the search starts at permutation phase mod 120 and the turn is
+    reset; the search starts at permutation phase mod 119 and the turn is
     phase mod 5.
 
     Variants for the model's tests: cover_search=False leaves only the
     wavefront, single_owner=False gives an unmatched output to every input
-    that requests it, pass_step=False drops the search for a cover that
+    that requests it, pair_step=False drops the search for a cover that
+    gives the turn pair, pass_step=False drops the search for a cover that
     moves every contended output away from its holder, and
     fed_contention=False counts only requests as feeders of an output."""
 
-    def __init__(self, cover_search=True, single_owner=True, pass_step=True, fed_contention=True):
+    def __init__(self, cover_search=True, single_owner=True, pass_step=True, fed_contention=True,
+                 pair_step=True):
         self.cover_search = cover_search
         self.single_owner = single_owner
         self.pass_step = pass_step
+        self.pair_step = pair_step
         self.fed_contention = fed_contention
-        self.decisions = {PASS: 0, COVER: 0, WAVEFRONT: 0}
+        self.decisions = {PAIR: 0, PASS: 0, COVER: 0, WAVEFRONT: 0}
 
     def match(self, request, phase, fed=None, held=None):
         """Returns (match, extras, step): match[i] is an output or None,
         extras[i] a set of outputs. fed[i][o] says that input i holds a tag
         eligible for o, withheld request or not, and held[i] is the output
         that input i is matched to now, or None."""
-        start = phase % SEARCH_LENGTH
+        start = phase % START_PERIOD
         turn = phase % PORTS
         extras = [set() for _ in range(PORTS)]
         contended = contended_outputs(request, fed if self.fed_contention else None)
 
         if self.cover_search:
             found, step = None, None
-            if self.pass_step:
+            pair_input, pair_output = turn_pair(phase)
+            if self.pair_step and request[pair_input][pair_output]:
+                found = find_cover(request, start, contended, pair=(pair_input, pair_output))
+                step = PAIR
+            if found is None and self.pass_step:
                 found = find_cover(request, start, contended, held or [None] * PORTS)
                 step = PASS
             if found is None:

@@ -3,7 +3,7 @@ interface specification, section Arbitration order."""
 
 from collections import deque, namedtuple
 
-from .allocator import PERMUTATIONS, PORTS, Allocator, contended_outputs
+from .allocator import PERMUTATIONS, PORTS, START_PERIOD, Allocator, contended_outputs
 
 NORTH, SOUTH, EAST, WEST, CORE = range(PORTS)
 PORT_NAMES = ("n", "s", "e", "w", "core")
@@ -38,12 +38,12 @@ class Router:
 
     def __init__(self, num_tags=NUM_TAGS, lookahead=True, cover_search=True,
                  single_owner=True, discard_while_enabled=False, pass_step=True,
-                 fed_contention=True, name="", phase=0):
+                 fed_contention=True, pair_step=True, name="", phase=0):
         self.name = name
         self.num_tags = num_tags
         self.lookahead = lookahead
         self.discard_while_enabled = discard_while_enabled
-        self.allocator = Allocator(cover_search, single_owner, pass_step, fed_contention)
+        self.allocator = Allocator(cover_search, single_owner, pass_step, fed_contention, pair_step)
         self.phase = phase
 
         # route table
@@ -80,8 +80,8 @@ class Router:
         self.errors_clear = False
         self.stale_picks = 0
         self.extra_sends = 0
-        self.decisions = {"pass": 0, "cover": 0, "wavefront": 0}
-        self.search_starts = {"pass": set(), "cover": set()}
+        self.decisions = {"pair": 0, "pass": 0, "cover": 0, "wavefront": 0}
+        self.search_starts = {"pair": set(), "pass": set(), "cover": set()}
         self.contended = [0] * PORTS
         self.credit_stalls = 0
         self.full_cycles = 0
@@ -168,7 +168,8 @@ class Router:
     def reset(self):
         self.__init__(self.num_tags, self.lookahead, self.allocator.cover_search,
                       self.allocator.single_owner, self.discard_while_enabled,
-                      self.allocator.pass_step, self.allocator.fed_contention, self.name)
+                      self.allocator.pass_step, self.allocator.fed_contention, self.allocator.pair_step,
+                      self.name)
 
     # Tables
 
@@ -266,7 +267,7 @@ class Router:
         if any(any(row) for row in request):
             self.decisions[decision] += 1
             if decision in self.search_starts:
-                self.search_starts[decision].add(self.phase % len(PERMUTATIONS))
+                self.search_starts[decision].add(self.phase % START_PERIOD)
             for o in contended_outputs(request, fed):
                 self.contended[o] += 1
 

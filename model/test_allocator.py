@@ -2,7 +2,7 @@ import random
 
 import pytest
 
-from .allocator import (COVER, PASS, PERMUTATIONS, PORTS, SEARCH_LENGTH, WAVEFRONT, Allocator,
+from .allocator import (COVER, PASS, PERMUTATIONS, PORTS, SEARCH_LENGTH, START_PERIOD, WAVEFRONT, Allocator,
                         contended_outputs, is_maximal, wavefront)
 
 
@@ -100,7 +100,7 @@ def test_match_takes_the_first_cover_from_the_phase():
         if step == WAVEFRONT:
             continue
         contended = contended_outputs(request, fed)
-        start = phase % SEARCH_LENGTH
+        start = phase % START_PERIOD
         k = first_cover(request, start, contended, held if step == PASS else None)
         perm = PERMUTATIONS[k]
         for i in range(PORTS):
@@ -144,22 +144,23 @@ def test_three_output_pattern_has_a_cover():
 def test_search_starts_at_the_phase():
     # every input requests every output, so every permutation covers and
     # every output is contended. Without a registered match the pass step
-    # takes the permutation at the phase, and with one it takes the first
+    # takes the permutation at the start (phase mod 119), and with one it takes the first
     # from there that moves every input to another output.
     request = [[True] * PORTS for _ in range(PORTS)]
-    for phase in (0, 1, 23, 24, 119, 120, 247, 599):
+    for phase in (0, 1, 23, 24, 118, 119, 120, 247, 599):
+        start = phase % START_PERIOD
         match, extras, step = Allocator(pass_step=False).match(request, phase)
-        assert step == COVER and tuple(match) == PERMUTATIONS[phase % 120]
+        assert step == COVER and tuple(match) == PERMUTATIONS[start]
         assert not any(extras)
 
         match, extras, step = Allocator().match(request, phase)
-        assert step == PASS and tuple(match) == PERMUTATIONS[phase % 120]
+        assert step == PASS and tuple(match) == PERMUTATIONS[start]
         assert not any(extras)
 
-        held = list(PERMUTATIONS[phase % 120])
+        held = list(PERMUTATIONS[start])
         match, extras, step = Allocator().match(request, phase, held=held)
-        expected = next(PERMUTATIONS[(phase + k) % 120] for k in range(120)
-                        if all(PERMUTATIONS[(phase + k) % 120][i] != held[i] for i in range(PORTS)))
+        expected = next(PERMUTATIONS[(start + k) % 120] for k in range(120)
+                        if all(PERMUTATIONS[(start + k) % 120][i] != held[i] for i in range(PORTS)))
         assert step == PASS and tuple(match) == expected
         assert not any(extras)
 

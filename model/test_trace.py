@@ -3,7 +3,7 @@ from pathlib import Path
 import pytest
 
 from . import trace
-from .allocator import COVER, PASS, SEARCH_LENGTH, WAVEFRONT
+from .allocator import COVER, PASS, START_PERIOD, WAVEFRONT
 
 VECTORS = Path(__file__).resolve().parent.parent / "tb" / "vectors"
 FILES = ("_config.hex", "_stimulus.hex", "_expected.hex")
@@ -79,7 +79,7 @@ def test_search_plan_covers_at_every_start(plan):
         pytest.skip("not the search plan")
     assert trace.search_shortfalls(result["route"]) == []
     for router in result["cluster"].routers:
-        assert len(router.search_starts[PASS]) == SEARCH_LENGTH, router.name
+        assert len(router.search_starts[PASS]) == START_PERIOD, router.name
         assert not router.search_starts[COVER], router.name
 
 

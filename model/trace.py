@@ -20,7 +20,7 @@ COMMAND = "make traces"
 # the trace run caught with it. The third is the slot plan (SLOT_PLAN), and
 # its seed was chosen among five (20 to 24) in the same way. The fourth is
 # the search plan (SEARCH_PLAN), with the first seed from 1 up at which
-# every router decides by the pass step at all 120 search starts. The fifth
+# every router decides by the pass step at all 119 search starts. The fifth
 # and sixth are fanout plans (FANOUT_PLANS), each with the first seed from 1
 # up that meets FANOUT_TARGETS and the plan's own rules. The seventh is the
 # extras plan (EXTRAS_PLAN), with the first seed from 1 up that meets its
@@ -1076,7 +1076,7 @@ def summary(result):
         tags = sorted({t for (q, t) in result["route"] if q == r})
         lines.append(
             f"{router_name(r)}: {len(tags)} tags, inputs {','.join(PORT_NAMES[p] for p in inputs)}, "
-            f"pass {router.decisions['pass']} cover {router.decisions['cover']} "
+            f"pair {router.decisions['pair']} pass {router.decisions['pass']} cover {router.decisions['cover']} "
             f"wavefront {router.decisions['wavefront']}, contended "
             f"{'/'.join(str(c) for c in router.contended)}, extra sends {router.extra_sends}, "
             f"credit stalls {router.credit_stalls}, full {router.full_cycles}, drops {router.drop_count}, "

@@ -3,7 +3,8 @@
 
   localparam int TRACE_CONFIG_SIZE = 2048;
   localparam int TRACE_SIZE = 65536;
-  localparam int TRACE_SEARCH_LENGTH = 120;
+  // The match stage's rotation repeats every 2,975 cycles: 119 search starts and 25 turn pairs
+  localparam int TRACE_ROTATION_LENGTH = 2975;
 
   // The routers leave reset on the seventh clk edge after rst_n rises, and the match stage's rotation
   // counts from the cycle that edge ends
@@ -93,7 +94,7 @@
     for (int link = 0; link < link_count; link++) held[link] = '0;
     do begin
       @(negedge clk);
-    end while ((cycle - trace_reset_rise - longint'(TRACE_PHASE_OFFSET)) % longint'(TRACE_SEARCH_LENGTH)
+    end while ((cycle - trace_reset_rise - longint'(TRACE_PHASE_OFFSET)) % longint'(TRACE_ROTATION_LENGTH)
                != longint'(phase));
     note($sformatf("%s starts at phase %0d, %0d cycles", prefix, phase, length));
 
