@@ -634,6 +634,103 @@ the layout was signed off.
        * the netlists: each half's registers load their reset from the
          retiming flop alone (equivalence with the RTL)
 
+Review of the match rule
+------------------------
+
+The change of A1 and A2 was reviewed twice from the requirements and the
+specification's changed sections, by cycle models of the rule as written.
+The first review took an earlier version with a turn pair ahead of the
+cover search, the second the rule as built. M1 to M10 are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Over a start period of 120, a match that repeats every other cycle
+       meets starts of one parity only. N {core, W}, S {E}, W {core, W},
+       core {core, N}: W's tag for core is never sent.
+     - serious
+     - The start runs over 119 permutations.
+     - reference model, 300 random patterns
+   * - M2
+     - Passing can settle into two matches taken in turn that never reach a
+       third requester. S {N}, E {W}, W {N, E}, core {N, E, W}: core's tag
+       for N is never sent, although core to N, W to E and E to W keep all
+       three outputs busy.
+     - serious
+     - None in this release. A turn pair ahead of the pass step bounds the
+       wait at 25 cycles in the reference model, but the third search
+       overflowed the router's routes (run record *Release 1.5*). The
+       specification, *Match*, states the limit.
+     - reference model, the turn pair as a variant
+   * - M3
+     - A pair that no cover can give waits for good. N {E, S, W}, W {S, W},
+       core {E}: sending N's tag for E idles S or W.
+     - serious (requirements conflict)
+     - None, by design: the throughput rule comes first. The specification,
+       *Match*, says so.
+     - specification
+   * - M4
+     - Sources that send 4 flits in 5 cycles, tags S to E and W to S, with
+       E to N and three core tags backlogged. Every fifth cycle both holders
+       withhold, no cover exists, and the wavefront leaves E idle: E runs at
+       0.82 (0.85 before the change).
+     - serious
+     - None in this release. The case is listed as open.
+     - not covered
+   * - M5
+     - Two tags that share an output need 5 entries each only where the
+       match really alternates. Under M3, core's tag carries E alone and is
+       limited to 5 of 9 cycles.
+     - moderate
+     - The specification, *Credit loop and queue depths*, says that a tag
+       that may carry its output alone needs the lone tag's 9 entries.
+     - specification
+   * - M6
+     - Three requesters of one output, N, S and W for E, get shares of 0.15,
+       0.35 and 0.50, and N waits up to 86 cycles.
+     - minor
+     - None. The rotating start decides among requesters other than the
+       holder, as the specification says.
+     - reference model, random patterns
+   * - M7
+     - The pick keeps one last-picked pointer per input. With tags 0 and 3
+       for N and tag 1 for core at input W, each N pick follows a pick of
+       tag 1 and takes tag 3, so tag 0 is never sent.
+     - serious
+     - None in this release; the pick is not part of this change.
+     - not covered
+   * - M8
+     - The specification's eligibility named the enable and left out the
+       discard flag, while the interface did the reverse.
+     - minor
+     - Both now say the same.
+     - specification
+   * - M9
+     - The allocation pipeline's Murphi model checks deadlock, not
+       liveness, and keeps the earlier contention rule.
+     - minor
+     - None; the model was not run again (rumur is not installed).
+     - not covered
+   * - M10
+     - The worked example's wavefront case named router cycle 0, in which
+       no flit can be requested yet.
+     - minor
+     - It names cycle 595, with the same start and turn.
+     - interface specification
+
+The reviews found no fault in the worked example's other cycles, in the
+maximal match and the single flit per output, in the five-cycle latency
+with no contention, or in counting withheld requests as feeders, which was
+never worse than counting requests in 265 random patterns of the second
+review.
+
 Open items
 ==========
 

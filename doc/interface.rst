@@ -652,14 +652,12 @@ after a core reset (see *Internal timing of rst_n*). Router cycle 0 is the
 cycle that ends with F7, and router cycle n the one that ends n edges later.
 In router cycle n the match stage uses
 
-* the search start s = n mod 119,
-* the turn r = n mod 5, and
-* the turn pair (input p, output r), with p = (n div 5) mod 5.
+* the search start s = n mod 119, and
+* the turn r = n mod 5.
 
-The start and the turn advance by one in every cycle, and p each time the
-turn wraps from 4 to 0, whatever the enable, the traffic and the register
-accesses do. All three restart only with a core reset, and together they
-repeat every 2,975 cycles. Permutation 119
+Both advance by one in every cycle whatever the enable, the traffic and the
+register accesses do, restart only with a core reset, and together repeat
+every 595 cycles. Permutation 119
 is searched but is never a start. Over the odd period of 119 a match that
 repeats every other cycle still meets every start, where over 120 it would
 meet starts of one parity only and could leave a third requester of an
@@ -743,10 +741,8 @@ given to an input that requests it, and passes them on when it also gives
 no contended output to the input that is matched to it in the current
 cycle.
 
-#. If input p requests output r, and some covering permutation gives p
-   output r, the first such permutation in search order is taken.
-#. Otherwise, if some permutation passes the requests on, the first one in
-   search order is taken.
+#. If some permutation passes the requests on, the first one in search
+   order is taken.
 #. Otherwise, if some permutation covers, the first one in search order is
    taken.
 #. Otherwise the wavefront decides. In steps d = 0 to 4, each input i still
@@ -754,7 +750,7 @@ cycle.
    is still free. Every requested output left free is then an extra of its
    first requester counted from input r upward.
 
-After step 1, 2 or 3 the match is the permutation's requested pairs. An input
+After step 1 or 2 the match is the permutation's requested pairs. An input
 left without a pair takes the first of its single outputs counted from
 output r upward (r, r + 1, and so on mod 5), if it has one. Each input's
 extras are its single outputs other than its matched one.
@@ -798,9 +794,8 @@ Worked example
 Input N of a router holds three tags whose heads owe E, W and core, and
 input W one tag whose head owes E, with credits everywhere and no match
 registered. The requests are N {E, W, core} and W {E}. Only E is contended.
-In cycles 37 and 61 the turn pair's input is E, which requests nothing, and
-with no input matched yet every covering permutation passes the requests
-on, so step 2 takes the first covering one.
+With no input matched yet, every covering permutation passes the requests
+on, so step 1 takes the first covering one.
 
 * In router cycle 37 the search starts at permutation 37 and the first
   covering one is 41, which gives N output S, S output W, E output core, W
@@ -819,21 +814,19 @@ match would have it picked in cycle 62, sent to all three outputs and
 popped.
 
 If the requests stay the same, the match of cycle 37 decides cycle 38. W
-is matched to E, so step 2 looks for a covering permutation that gives E to
+is matched to E, so step 1 looks for a covering permutation that gives E to
 N, and the first from 38 is 48, which gives N output E. The match is N to E
 alone, with W and core as N's extras. In cycle 39 N holds E, and W gets it
 back with N on core, its first single output from r = 4. The two inputs
-take E in turn for as long as both request it, apart from the cycles in
-which the turn pair names one of them with E. Without steps 1 and 2 the
-search order alone would give E to N in one run of 24 of every 119 cycles
-and to W in the other 95.
+take E in turn for as long as both request it. Without step 1 the search
+order alone would give E to N in one run of 24 of every 119 cycles and to W
+in the other 95.
 
 Two inputs whose heads both owe E, W and core leave three contended outputs and
 only two requesters, so nothing covers and the wavefront decides. In router
-cycle 595 (s = 0, r = 0, and the turn pair's input is core, which requests
-nothing) with N and W requesting E, W and core, step d = 0 offers N
-output N and W output W. W takes W, N gets nothing until step d = 2 offers it E,
-and core is left for the extras. Its first requester from input 0 is N, so
+cycle 595 (s = 0, r = 0) with N and W requesting E, W and core, step
+d = 0 offers N output N and W output W. W takes W, N gets nothing until
+step d = 2 offers it E, and core is left for the extras. Its first requester from input 0 is N, so
 N is matched to E with core as an extra, and W to W.
 
 

@@ -236,9 +236,10 @@ Allocation
 Eligibility
 ^^^^^^^^^^^
 
-Tag u at input i is eligible for output o when the cluster is enabled, u has
-at least one flit, the head of u still owes o, and the counter for (o, u) is
-at least 1.
+Tag u at input i is eligible for output o when u has at least one flit, its
+discard flag is clear, the head of u still owes o, and the counter for
+(o, u) is at least 1. The enable is not part of eligibility. It gates the
+requests and the picks, so a disabled router requests nothing.
 
 Requests in MA
 ^^^^^^^^^^^^^^
@@ -286,19 +287,15 @@ for it, counting tags whose requests the rule above withholds. MA searches
 the 120 permutations of five inputs onto five outputs, in an order that
 rotates every cycle, in three steps.
 
-#. A turn pair of one input and one output moves on every cycle and visits
-   all 25 pairs in 25 cycles. If its input requests its output, MA takes the
-   first permutation whose requested pairs cover every contended output and
-   that gives the pair.
-#. Failing that, MA takes the first permutation whose requested pairs cover
-   every contended output and give none of them to the input that is matched
-   to it in the current cycle.
+#. MA takes the first permutation whose requested pairs cover every
+   contended output and give none of them to the input that is matched to
+   it in the current cycle.
 #. Failing that, MA takes the first permutation whose requested pairs cover
    every contended output.
-#. Failing all three, MA falls back to a 5x5 wavefront allocator with
-   rotating priority.
+#. Failing both, MA falls back to a 5x5 wavefront allocator with rotating
+   priority.
 
-After any of the searches the match is the permutation's requested pairs,
+After either search the match is the permutation's requested pairs,
 completed by giving each output still free to its single requester when
 that input is free as well (rotating priority when one input could take
 several).
@@ -314,7 +311,7 @@ idle, and the reference model measured 0.66 flits a cycle on W that way.
 Counted by feeders, W is contended, S is matched to W, and W runs at one
 flit a cycle.
 
-The second step hands a contended output from one requester to another, so
+The first step hands a contended output from one requester to another, so
 two inputs that share an output take it in turn. With tags 1 and 2 at
 input N owing E and S, and tag 3 at input W owing E, every permutation that
 also serves S gives E to W, and a search that preferred those would never
@@ -322,28 +319,31 @@ send tag 1. A search from a rotating start alone does no better in the
 cluster: when r0c1's core and N inputs both feed its W output, the first
 covering permutation gives W to core in three cycles of four, and a
 neighbour downstream that needs both of their tags at the same rate runs
-its own shared output at 0.63 flits a cycle. With the second step each of
-the two inputs gets the output every other cycle.
-
-Passing the output on alone can settle into two matches taken in turn that
-never reach a third requester. With S {N}, E {W}, W {N, E} and core
-{N, E, W}, all backlogged, the match alternates between E to W, W to N,
-core to E and S to N, W to E, core to W, and core's tag for N is never sent,
-although core to N, W to E and E to W would keep all three outputs busy.
-The turn pair breaks such a cycle: (core, N) comes round every 25 cycles,
-and a cover that gives it exists, so core's tag for N waits at most 25
-cycles there. A pair that no covering permutation can give still waits.
-With N requesting E, S and W, input W requesting S and W, and core
-requesting E, every cover gives E to core and S and W to N and W, so N's tag
-for E waits as long as core keeps E busy. Giving it E would idle S or W,
-and the throughput rule of the next section comes first.
+its own shared output at 0.63 flits a cycle. With the first step each of
+the two inputs gets the output every other cycle. With three or more
+requesters the holder still passes the output on every cycle, and the
+rotating start decides which of the others takes it.
 
 The start runs over 119 of the permutations, an odd period, so that a match
-that repeats every other cycle still meets every start. In the reference
-model's draw of 300 random patterns of up to two backlogged unicast tags
-per input, the longest wait of any tag was 50 cycles with all four steps,
-224 cycles without the turn pair, and without end in two patterns when the
-start also ran over all 120 permutations.
+that repeats every other cycle still meets every start. Over 120 starts the
+reference model found two of 300 random patterns of backlogged unicast
+tags in which a third requester never got its output, and over 119 none.
+
+Two limits remain. Passing the output on can settle into two matches taken
+in turn that never reach a third requester, when exactly one permutation
+passes in each of them. With S {N}, E {W}, W {N, E} and core {N, E, W}, all
+backlogged, the match alternates between E to W, W to N, core to E and S to
+N, W to E, core to W, and core's tag for N is never sent, although core to
+N, W to E and E to W would keep all three outputs busy. A first search for
+a cover that gives a rotating turn pair of input and output bounds such a
+wait at 25 cycles in the reference model, but it needs a third search in
+MA, and a layout of the router with it overflowed its routes (see the run
+record of release 1.5), so it is not built. And a pair that no covering
+permutation can give waits by design: with N requesting E, S and W, input W
+requesting S and W, and core requesting E, every cover gives E to core and S
+and W to N and W, so N's tag for E waits as long as core keeps E busy.
+Giving it E would idle S or W, and the throughput rule of the next section
+comes first.
 
 Every step gives a maximal match. The cover of the contended outputs matters
 where a maximal match alone leaves a contended output idle. Take input N
@@ -450,7 +450,10 @@ need about half the loop, because each sends every other cycle. The model
 measured full rate on the output at 5 entries each, and 0.67 and 0.78 at 3
 and 4, for tag 0 from ``mesh_w0`` and tag 1 from ``mesh_n1`` sharing the E
 output of r0c1 and both going on east to ``mesh_e0``. Below 5 entries the
-rate depends on the pattern. Depths below these figures are legal and only
+rate depends on the pattern. Half the loop is enough only where the
+match really alternates between the two tags' inputs. A tag that may have
+to carry its output alone, as in the forced wait of `Match`_, needs the lone
+tag's 9 entries. Depths below these figures are legal and only
 lower the rate.
 
 The same rule applies at the cluster's edges with the neighbour's loop,

@@ -97,13 +97,14 @@ class Allocator:
 
     Variants for the model's tests: cover_search=False leaves only the
     wavefront, single_owner=False gives an unmatched output to every input
-    that requests it, pair_step=False drops the search for a cover that
-    gives the turn pair, pass_step=False drops the search for a cover that
+    that requests it, pair_step=True adds a first search, which the router
+    does not have, for a cover that gives the turn pair, pass_step=False
+    drops the search for a cover that
     moves every contended output away from its holder, and
     fed_contention=False counts only requests as feeders of an output."""
 
     def __init__(self, cover_search=True, single_owner=True, pass_step=True, fed_contention=True,
-                 pair_step=True):
+                 pair_step=False):
         self.cover_search = cover_search
         self.single_owner = single_owner
         self.pass_step = pass_step

@@ -38,7 +38,7 @@ class Router:
 
     def __init__(self, num_tags=NUM_TAGS, lookahead=True, cover_search=True,
                  single_owner=True, discard_while_enabled=False, pass_step=True,
-                 fed_contention=True, pair_step=True, name="", phase=0):
+                 fed_contention=True, pair_step=False, name="", phase=0):
         self.name = name
         self.num_tags = num_tags
         self.lookahead = lookahead

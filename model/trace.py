@@ -28,7 +28,7 @@ COMMAND = "make traces"
 # countdown plan (COUNTDOWN_PLAN), with the first seed from 1 up at which
 # every router picks tag 1 with its last credit in the cycle after a pick
 # with two.
-PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 6), ("trace6", 27),
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 116), ("trace6", 9),
          ("trace7", 40), ("trace8", 2))
 SEED = PLANS[0][1]
 
@@ -1076,7 +1076,7 @@ def summary(result):
         tags = sorted({t for (q, t) in result["route"] if q == r})
         lines.append(
             f"{router_name(r)}: {len(tags)} tags, inputs {','.join(PORT_NAMES[p] for p in inputs)}, "
-            f"pair {router.decisions['pair']} pass {router.decisions['pass']} cover {router.decisions['cover']} "
+            f"pass {router.decisions['pass']} cover {router.decisions['cover']} "
             f"wavefront {router.decisions['wavefront']}, contended "
             f"{'/'.join(str(c) for c in router.contended)}, extra sends {router.extra_sends}, "
             f"credit stalls {router.credit_stalls}, full {router.full_cycles}, drops {router.drop_count}, "

@@ -3,8 +3,8 @@
 
   localparam int TRACE_CONFIG_SIZE = 2048;
   localparam int TRACE_SIZE = 65536;
-  // The match stage's rotation repeats every 2,975 cycles: 119 search starts and 25 turn pairs
-  localparam int TRACE_ROTATION_LENGTH = 2975;
+  // The match stage's rotation repeats every 595 cycles: 119 search starts and 5 turns
+  localparam int TRACE_ROTATION_LENGTH = 595;
 
   // The routers leave reset on the seventh clk edge after rst_n rises, and the match stage's rotation
   // counts from the cycle that edge ends

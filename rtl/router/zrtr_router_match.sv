@@ -1,11 +1,10 @@
 // Match stage (MA). Each tag requests the outputs it is eligible for, minus those that the
 // pick now in RD could take away from it, and each input ORs its tags' requests. An output is
 // contended when it is requested and two inputs hold tags eligible for it, withheld requests
-// included. We look for a permutation of inputs to outputs that covers every contended output
-// and gives the turn pair's input the turn pair's output, then for one that covers them and
-// moves each away from the input matched to it now, then for any that covers them, and
-// complete the first found with single-requester outputs; without a cover we fall back to a
-// wavefront allocator. The extra outputs that RD may also serve are chosen here too and
+// included. We first look for a permutation of inputs to outputs that covers every contended
+// output and moves each one away from the input matched to it now, then for any that covers
+// every contended output, and complete either with single-requester outputs; without a cover
+// we fall back to a wavefront allocator. The extra outputs that RD may also serve are chosen here too and
 // registered with the match, so that neither stage has to derive them at the start of its cycle.
 module zrtr_router_match
   import zrtr_pkg::*;
@@ -80,7 +79,6 @@ module zrtr_router_match
   endfunction
 
   logic [4:0]                             turn_q;
-  logic [4:0]                             pair_input_q;
   logic [NUM_PORTS-1:0]                   block_q;
   logic [BLOCK_SIZE-1:0]                  offset_mask_q;
 
@@ -91,9 +89,6 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0]                   requested;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    passable;
   logic [NUM_PERMUTATIONS-1:0]            passing;
-  logic                                   pair_requested;
-  logic [NUM_PERMUTATIONS-1:0]            pairing;
-  logic [NUM_PERMUTATIONS-1:0]            paired;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
   logic [NUM_PERMUTATIONS-1:0]            covering;
   logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_cover;
@@ -120,18 +115,6 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pass_late;
   logic                                   pass_found;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    pass_match;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_pair;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_pair_late;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_pair;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_pair_late;
-  logic [NUM_PORTS-1:0]                   any_pair;
-  logic [NUM_PORTS-1:0]                   any_pair_late;
-  logic                                   pair_late_found;
-  logic [NUM_PORTS-1:0]                   next_pair_block;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pair;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pair_late;
-  logic                                   pair_found;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    pair_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    single;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    completion;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_request;
@@ -144,9 +127,7 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    wavefront_extra;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    extra;
 
-  // Rotating turn, turn pair and search start. The turn names an output and rotates every cycle;
-  // the pair's input moves on each time the turn wraps, so the pair (pair_input_q, turn_q) visits
-  // all 25 input and output pairs in 25 cycles. The start walks the permutations in five blocks of 24
+  // Rotating turn and search start. The start walks the permutations in five blocks of 24
   // (block b holds the permutations that give input 0 output b), as a one-hot block and a mask
   // of the positions at or after the start inside the block. It skips permutation 119, which is
   // still searched, because over an odd period of 119 starts a match that repeats every other
@@ -154,14 +135,10 @@ module zrtr_router_match
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= 5'b00001;
-      pair_input_q <= 5'b00001;
       block_q <= 5'b00001;
       offset_mask_q <= '1;
     end else begin
       turn_q <= {turn_q[3:0], turn_q[4]};
-      if (turn_q[4]) begin
-        pair_input_q <= {pair_input_q[3:0], pair_input_q[4]};
-      end
       if (block_q[4] ? offset_mask_q[BLOCK_SIZE-3] : offset_mask_q[BLOCK_SIZE-2]) begin
         offset_mask_q <= {offset_mask_q[BLOCK_SIZE-2:0], 1'b0};
       end else begin
@@ -247,14 +224,6 @@ module zrtr_router_match
     assign single[i] = request[i] & ~contended;
   end
 
-  // The turn pair counts only when its input requests its output
-  always_comb begin
-    pair_requested = 1'b0;
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      pair_requested = pair_requested | (pair_input_q[i] & |(request[i] & turn_q));
-    end
-  end
-
   // Permutations covering every contended output
   for (genvar p = 0; p < NUM_PERMUTATIONS; p++) begin : g_cover
     assign covering[p] = coverable[0][PERMUTATIONS[p][2:0]]
@@ -267,12 +236,6 @@ module zrtr_router_match
                         & passable[2][PERMUTATIONS[p][8:6]]
                         & passable[3][PERMUTATIONS[p][11:9]]
                         & passable[4][PERMUTATIONS[p][14:12]];
-    assign pairing[p] = (pair_input_q[0] & turn_q[PERMUTATIONS[p][2:0]])
-                        | (pair_input_q[1] & turn_q[PERMUTATIONS[p][5:3]])
-                        | (pair_input_q[2] & turn_q[PERMUTATIONS[p][8:6]])
-                        | (pair_input_q[3] & turn_q[PERMUTATIONS[p][11:9]])
-                        | (pair_input_q[4] & turn_q[PERMUTATIONS[p][14:12]]);
-    assign paired[p] = covering[p] & pairing[p];
   end
 
   // First covering permutation at or after the rotating start. Each block finds its first
@@ -314,43 +277,6 @@ module zrtr_router_match
       end
     end
     permutation_match = permutation_match & request;
-  end
-
-  // First covering permutation that gives the turn pair, same order and structure
-  for (genvar b = 0; b < NUM_PORTS; b++) begin : g_pair_block
-    assign block_pair[b] = paired[BLOCK_SIZE*b +: BLOCK_SIZE];
-    assign block_pair_late[b] = block_pair[b] & offset_mask_q;
-    assign first_pair[b] = block_pair[b] & ~lower_or(block_pair[b]);
-    assign first_pair_late[b] = block_pair_late[b] & ~lower_or(block_pair_late[b]);
-    assign any_pair[b] = |block_pair[b];
-    assign any_pair_late[b] = |block_pair_late[b];
-
-    always_comb begin
-      block_match_pair[b] = '0;
-      block_match_pair_late[b] = '0;
-      for (int q = 0; q < BLOCK_SIZE; q++) begin
-        for (int i = 0; i < NUM_PORTS; i++) begin
-          block_match_pair[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_pair[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_pair[b][q];
-          block_match_pair_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_pair_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_pair_late[b][q];
-        end
-      end
-    end
-  end
-
-  assign pair_found = pair_requested & (|any_pair);
-  assign pair_late_found = |(any_pair_late & block_q);
-  assign next_pair_block = first_from(any_pair, {block_q[3:0], block_q[4]});
-
-  always_comb begin
-    pair_match = '0;
-    for (int b = 0; b < NUM_PORTS; b++) begin
-      for (int i = 0; i < NUM_PORTS; i++) begin
-        pair_match[i] = pair_match[i]
-                        | (block_q[b] ? block_match_pair_late[b][i] : '0)
-                        | ((next_pair_block[b] && !pair_late_found) ? block_match_pair[b][i] : '0);
-      end
-    end
-    pair_match = pair_match & request;
   end
 
   // First passing permutation, same order and structure as the cover search
@@ -433,11 +359,11 @@ module zrtr_router_match
     end
   end
 
-  // Final match. A permutation that gives the turn pair or passes also covers every contended
-  // output, so found holds whenever pair_found or pass_found does. Inputs without a requested pass in the chosen
+  // Final match. A passing permutation also covers every contended output, so found holds
+  // whenever pass_found does. Inputs without a requested pass in the chosen
   // permutation take a single-requester output.
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_match
-    assign chosen_match[i] = pair_found ? pair_match[i] : (pass_found ? pass_match[i] : permutation_match[i]);
+    assign chosen_match[i] = pass_found ? pass_match[i] : permutation_match[i];
     assign contended_match[i] = (|chosen_match[i]) ? chosen_match[i] : completion[i];
     assign match[i] = found ? contended_match[i] : wavefront_match[i];
   end
