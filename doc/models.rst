@@ -269,9 +269,9 @@ core1.
 Tests
 ~~~~~
 
-``make model-test`` runs the pytest suite in ``model/``. At commit 2571775
-it collected 165 cases and took 255 s on one core, with other jobs running
-on the machine: 105 passed, 6 failed as expected, and 54 were skipped
+``make model-test`` runs the pytest suite in ``model/``. On the release 1.5
+model it collected 166 cases and took 268 s on one core, with other jobs
+running on the machine: 106 passed, 6 failed as expected, and 54 were skipped
 because they belong to another trace plan than the one they were given. It
 checks the match procedure on random request matrices, with feeders added
 for withheld requests and a random registered match, against a brute
@@ -308,10 +308,12 @@ gets it whenever it does not hold its contended output. The suite checks
 the bound for these 715 tags, and all pass. For the other tags the rotating
 start decides, and no bound follows from the rule (finding 6). The case
 that asks every tag to be sent within 120 cycles for each tag of its input
-with the same output fails in 2 patterns, where a tag is never sent. On the
-same draw the model with the turn pair sent every tag and its longest wait
-was 50 cycles, and the model with the serving search left some tag without
-a flit for the whole window in 165 patterns. Both kept every contended
+with the same output fails in 1 pattern, where a tag waits 190 cycles. With
+the start over all 120 permutations, as first built, 2 patterns left a tag
+unsent for the whole window. On the same draw the model with the turn pair
+(``pair_step=True``, which the router does not have) sent every tag within
+50 cycles, and the model with the serving search left some tag without a
+flit for the whole window in 165 patterns. Both kept every contended
 output at 1.0. The 300 patterns take about 38 s of the suite's time.
 
 The expected failures are strict and count only a failed assertion:
@@ -323,15 +325,15 @@ The expected failures are strict and count only a failed assertion:
      - measured
    * - starving-tag pattern with ``pass_step=False``, every wait within 2
      - tag 1 waits 97 cycles
-   * - second withheld-request pattern with ``fed_contention=False``, W and
-       core at 1.0
-     - 0.774 on core
+   * - N {E, S}, S {W}, W {W, core}, core {S, N} from empty queues with
+       ``fed_contention=False``, S and W at 1.0
+     - 0.9775 on S
    * - withheld-request pattern at r0c0 with ``pass_step=False``, mesh_w0 at
        1.0, receivers returning credits after 1, 4 and 7 cycles
      - 0.645 in all three
    * - random unicast patterns, every tag within 120 cycles for each tag of
        its input with the same output
-     - 2 patterns with a tag never sent (finding 6)
+     - 1 pattern with a tag waiting 190 cycles (finding 6)
 
 We also ran the starving-tag and withheld-request cases on the model at
 c6356ab, which has the serving search. The withheld-request pattern at r0c0
@@ -340,7 +342,7 @@ starving-tag pattern (tag 1 never sent) and the withheld-request pattern on
 one router (0.6575 on W).
 
 ``make traces`` runs ``model/trace.py``, which drives the whole cluster
-model through eight traffic plans (seeds 10, 13, 23, 1, 6, 27, 40 and 2),
+model through eight traffic plans (seeds 10, 13, 23, 1, 116, 9, 40 and 2),
 each a fixed configuration and stimulus, and writes them, with the expected
 output of every cluster port in every cycle, into ``tb/vectors`` (files
 ``trace_*`` to ``trace8_*``). The seventh plan is made for the extras
@@ -387,7 +389,7 @@ its extras. Two permutations that follow each other in the search order
 never give the core input the same output, so a search that takes the next
 permutation as well as, or instead of, the first shows on the pins or in
 the drop counts. The sources never idle, and the seed is the first from 1
-up at which every router decides by the pass step at all 120 search
+up at which every router decides by the pass step at all 119 search
 starts, which ``test_trace.py`` checks. The cover step and the wavefront
 never decide in this plan, and the pass step decides 500 to 593 times at
 every router in 825 cycles.
@@ -709,7 +711,7 @@ to 250 after the enable.
      - 1.0
      - 0.645
      - 1.0
-   * - random patterns with a tag never sent
+   * - random patterns with a tag never sent, start period 120
      - 165
      - 0
      - 2
@@ -739,16 +741,20 @@ The rule still falls short in three ways, all in the waits of single tags.
 * With three or more feeders of one output, the pass step only keeps the
   output from its holder, and the rotating start decides among the
   others. The match can settle into two covers taken in turn, with a
-  choice in every other cycle only, so that starts of one parity decide
-  it. In N {core, W}, S {E}, W {core, W}, core {core, N} (backlogged) the
-  matches alternate between N to core, W to W, core to N and N to W, core
-  to core, and W's tag for core is never sent when the router is enabled
-  in a cycle of even phase. Enabled one cycle later, the same tag waits up
-  to 106 cycles. The other random pattern that starves a tag is N {N, E},
-  S {W, W}, W {N}, core {N, W}, where core's tag for N is never sent. Both
-  starve from empty queues too (cycles 200 to 2,200). In the other
-  patterns a tag with three or more feeders on its output waits up to 116
-  cycles (120 from empty queues).
+  choice in every other cycle only. Over a start period of 120 such
+  cycles met starts of one parity only: in N {core, W}, S {E}, W {core, W},
+  core {core, N} (backlogged) W's tag for core was never sent when the
+  router was enabled in a cycle of even phase, and in N {N, E}, S {W, W},
+  W {N}, core {N, W} core's tag for N was never sent. The start therefore
+  runs over 119 permutations, and with that period no tag of the 300
+  patterns goes unsent; over a window of 1,000 cycles the longest wait is
+  224 cycles. With exactly one passing cover in each of the two matches
+  the start never decides, and the wait has no end: S {N}, E {W}, W {N, E},
+  core {N, E, W} leaves core's tag for N unsent, although core to N, W to
+  E and E to W would keep all three outputs busy. The turn pair as a first
+  step (``pair_step=True``) bounds that wait at 25 cycles and the longest
+  wait of the 300 patterns at 50, but the router does not have it (the
+  specification, *Match*).
 * An input that feeds two contended outputs can leave no passing cover,
   and the cover step may then leave an output with its holder. In
   S {N}, E {W, core}, W {W}, core {E, core} (backlogged) the cover step

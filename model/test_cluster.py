@@ -94,12 +94,24 @@ def test_withheld_requests_on_two_outputs():
     assert rates == {WEST: 1.0, CORE: 1.0}
 
 
+# N {E, S}, S {W}, W {W, core}, core {S, N} from empty queues: S is fed by
+# N and core, and a request that one of them withholds leaves it to the other
+REQUESTS_AS_FEEDERS = [(0, NORTH, 1 << EAST), (1, NORTH, 1 << SOUTH), (2, SOUTH, 1 << WEST),
+                       (3, WEST, 1 << WEST), (4, WEST, 1 << CORE), (5, CORE, 1 << SOUTH),
+                       (6, CORE, 1 << NORTH)]
+
+
+def test_withheld_requests_keep_a_shared_output_busy():
+    rates, _ = measure.pattern_waits(REQUESTS_AS_FEEDERS, window=2000, backlog=False)
+    assert rates == {SOUTH: 1.0, WEST: 1.0}
+
+
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="with requests alone counted as feeders, core runs at 0.774 (W at 1.0)")
-def test_withheld_requests_on_two_outputs_with_requests_as_feeders():
-    rates, _ = measure.pattern_waits(measure.PATTERN_WITHHELD_TWICE, window=2000, backlog=False,
+                   reason="with requests alone counted as feeders, S runs at 0.9775 (W at 1.0)")
+def test_withheld_requests_keep_a_shared_output_busy_with_requests_as_feeders():
+    rates, _ = measure.pattern_waits(REQUESTS_AS_FEEDERS, window=2000, backlog=False,
                                      fed_contention=False)
-    assert rates == {WEST: 1.0, CORE: 1.0}
+    assert rates == {SOUTH: 1.0, WEST: 1.0}
 
 
 @pytest.mark.parametrize("sink_delay", [1, 4, 7])
@@ -190,12 +202,11 @@ def test_random_unicast_patterns(random_unicast_runs):
 
 
 # With three or more feeders of one output the rotating start decides which
-# of the inputs other than the holder gets it. In N {core, W}, S {E},
-# W {core, W}, core {core, N} the match settles into two covers taken in
-# turn. Only every other cycle has a choice, so starts of one parity decide
-# it, and none of them gives W's input the core output.
+# of the inputs other than the holder gets it, and one round of 119 starts
+# need not bring every input its turn. In N {core, W}, S {S}, E {N, W},
+# W {core, W}, core {W}, W's tag for W waits 190 cycles.
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="2 of 300 patterns leave a tag unsent for the whole window of 200 cycles")
+                   reason="1 of 300 patterns has a tag that waits 190 cycles, over one round of starts")
 def test_random_unicast_patterns_starve_no_tag(random_unicast_runs):
     for pattern, _, waits in random_unicast_runs:
         for tag, wait in waits.items():
