@@ -380,6 +380,86 @@ the SRAMs.
      - none
      - pass
      - 861 (top cells)
+   * - release 1.5 run 1, contention by feeders and a turn pair
+     - 1d7b3b8
+     - router
+     - detailed route, fill
+     - -16.6
+     - -590
+     - +6.7
+     - 211 gcell edges at global route
+     - 14 markers
+     - not recorded
+   * - release 1.5 run 2, the pass step
+     - f151854
+     - router
+     - detailed route, fill
+     - +11.9
+     - 0
+     - +7.7
+     - 56 gcell edges
+     - 0
+     - not recorded
+   * - release 1.5 run 2 at the top
+     - f151854
+     - cluster
+     - detailed route, fill
+     - -12.0
+     - -71
+     - +14.5
+     - none
+     - 0
+     - not recorded
+   * - release 1.5 run 3, N and S outputs at 700 ps
+     - d5a0923
+     - router
+     - sign-off: all groups but record
+     - +18.6 (sign-off)
+     - 0
+     - +7.6
+     - none
+     - pass
+     - 3,714
+   * - release 1.5 run 3 at the top
+     - d5a0923
+     - cluster
+     - detailed route, fill
+     - +22.3
+     - 0
+     - +12.6
+     - none
+     - 0
+     - not recorded
+   * - release 1.5 run 4, start over 119 permutations
+     - 5086c92
+     - router
+     - detailed route, fill
+     - +21.6
+     - 0
+     - +8.0
+     - none
+     - 0
+     - see sign-off
+   * - release 1.5 run 4 at the top
+     - 5086c92
+     - cluster
+     - detailed route, fill
+     - +24.9
+     - 0
+     - +16.5
+     - none
+     - 0
+     - see sign-off
+   * - release 1.5 run 5, a turn pair ahead of the pass step
+     - 6debe83
+     - router
+     - global route, stopped in detailed route
+     - -356.8
+     - -6,400
+     - +0.3
+     - 742 gcell edges by 1,055 tracks
+     - not run
+     - not recorded
 
 The records below explain the runs that decided something.
 
@@ -402,3 +482,4 @@ The records below explain the runs that decided something.
 * `Survivor tests, bench time and CI side by side <17_bench_survivors_ci.rst>`_
 * `Release 1.4: the first drop in ERRORS as a router ECO <18_router_eco.rst>`_
 * `Survivor 21 of the ECO draw: extras that repeat the match <19_match_extras_survivor.rst>`_
+* `Release 1.5: match rule, configuration refusal and APB reset <20_release_1_5.rst>`_
