@@ -483,18 +483,21 @@ active tags from different inputs, under these conditions:
   downstream side returns credits at the rate it receives flits, and the
   tags concerned keep flits queued.
 
-MA's guarantee holds for each cycle's request matrix. It gives a match that
-serves every contended output whenever some permutation does. An output
-stays contended while two inputs hold eligible tags for it, also in a cycle
-in which one of them withholds its request, so the rule does not lose the
-output when a feeder's last queued flit is being read. With the match rule
-above, the reference model measured 1.0 on every contended output of the
-patterns it ran: the three-output pattern and the design review's R1
+MA's guarantee holds for each cycle's request matrix. It gives every
+contended output to one of its requesters whenever some permutation does.
+An output stays contended while two inputs hold eligible tags for it, also
+in a cycle in which one of them withholds its request, so a cover keeps it
+busy after a feeder's last queued flit is read. Where no cover exists the
+wavefront decides and can leave a contended output idle, which the design
+review's M4 shows for sources that send 4 flits in 5 cycles. With the match
+rule above, the reference model measured 1.0 on every contended output of
+the patterns it ran: the three-output pattern and the design review's R1
 pattern, from empty queues and backlogged, two tags from different inputs
 on every output of one router, from empty queues, backlogged and at router
-r0c0 of the cluster, the pattern of `Match`_ with two tags on W, alone
-and fed through r1c0 and r0c1, and the cluster workload. The sustained workload of the testbench stays inside these
-conditions and reports the lowest rate over the contended outputs.
+r0c0 of the cluster, the pattern of `Match`_ with two tags on W, alone and
+fed through r1c0 and r0c1, and the cluster workload. The sustained workload
+of the testbench stays inside these conditions and reports the lowest rate
+over the contended outputs.
 
 
 Configuration
