@@ -434,7 +434,9 @@ registers*, and specification, *Drops*). The router is changed as a
 functional ECO on its routed release 1.3 database, while the cluster's own
 layout stays as it is, so the ECO plan was reviewed the same way before the
 change was built. E1 to E5 are the faults shown in the plan, and each was
-fixed in it.
+fixed in it. From release 1.5 the change is part of the RTL and both levels
+are laid out again, so the ECO and the checks named below run only at
+commit 06a4f73.
 
 .. list-table::
    :header-rows: 1
@@ -734,8 +736,9 @@ review.
 Open items
 ==========
 
-None. In the release 1.2 sign-off run every check behind these tables
-passed at both levels, mutants included (router 30 of 30, cluster 28 of
-30), and so did flat timing in all eight sessions and the ``sram-duty``
-check (run record *Queue SRAM clock gating*). The cluster's mutants 26, 31
-and 105 rest on equivalence arguments, not on finished proofs.
+M2, M4, M7 and M9 have no fix in release 1.5, and M3 is a limit by design;
+the specification states M2 and M3. Every other row is fixed, and the checks
+named in its last column passed in the release 1.5 sign-off runs of both
+levels and the project's checks (run record *Release 1.5*). The cluster's
+mutant survivors, if any, rest on equivalence arguments, not on finished
+proofs, as the README says.
