@@ -307,9 +307,10 @@ from E to N and W, all unicast and backlogged. When input E is matched to W
 with one flit of tag 4 queued, E withholds its request for W in the next
 cycle, so the requests are N {core}, S {E, W} and E {N}. Counted by
 requests alone, W has one requester and S may take E instead, leaving W
-idle, and the reference model measured 0.66 flits a cycle on W that way.
-Counted by feeders, W is contended, S is matched to W, and W runs at one
-flit a cycle.
+idle. Under the earlier rule, which counted requests and preferred a
+permutation that served every requested output, the reference model
+measured 0.66 flits a cycle on W. Counted by feeders, W is contended, S is
+matched to W, and W runs at one flit a cycle.
 
 The first step hands a contended output from one requester to another, so
 two inputs that share an output take it in turn. With tags 1 and 2 at

@@ -5,19 +5,19 @@ cluster,bench_north_south_latency,10
 cluster,bench_rate_window_end_ns,7729.5
 cluster,bench_rate_window_start_ns,6729.5
 cluster,bench_west_east_latency,20
-cluster,cell_area_um2,860.993
+cluster,cell_area_um2,924.037
 cluster,core_area_um2,87371.7
 cluster,die_area_um2,88735
 cluster,excepted_endpoints,308
 cluster,exceptions,8
-cluster,hold_slack_ns,0.011813
+cluster,hold_slack_ns,0.01594
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,167.253
-cluster,setup_slack_ns,0.032664
-cluster,synth_cells,1121
-cluster,timed_endpoints,7838
-cluster,wire_length_um,184516
+cluster,power_mw,167.405
+cluster,setup_slack_ns,0.023314
+cluster,synth_cells,1126
+cluster,timed_endpoints,7846
+cluster,wire_length_um,180783
 cluster_eco,bench_contended_output_rate,1
 cluster_eco,bench_core_latency_spread,0
 cluster_eco,bench_north_south_latency,10
@@ -43,18 +43,18 @@ router,bench_north_south_latency,10
 router,bench_rate_window_end_ns,7729.5
 router,bench_rate_window_start_ns,6729.5
 router,bench_west_east_latency,20
-router,cell_area_um2,3573.97
+router,cell_area_um2,3705.06
 router,core_area_um2,7828.53
 router,die_area_um2,8215.42
 router,excepted_endpoints,0
 router,exceptions,2
-router,hold_slack_ns,0.007737
+router,hold_slack_ns,0.007602
 router,period_ns,1
-router,power_mw,20.6324
-router,setup_slack_ns,0.013096
-router,synth_cells,22678
-router,timed_endpoints,11680
-router,wire_length_um,202802
+router,power_mw,20.59
+router,setup_slack_ns,0.029685
+router,synth_cells,23239
+router,timed_endpoints,11720
+router,wire_length_um,210435
 router_eco,bench_contended_output_rate,1
 router_eco,bench_core_latency_spread,0
 router_eco,bench_north_south_latency,10
