@@ -95,6 +95,25 @@ pins from the mean clock of its own registers, which reach their clock about
 70 ps before the routers' registers. The router's N and S outputs now keep
 20 ps more inside, as its inputs already did.
 
+Sign-off
+--------
+
+``signoff run --record`` on each level, on run 4's layouts::
+
+  SIGNOFF PASS router: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, faults, record
+  router  setup +29.7 ps, hold +7.6 ps, 23,239 cells, 20.59 mW, IR 0.13% / 0.12%, mutants 30/30, 20/20
+  cluster setup +23.3 ps, hold +15.9 ps, 167.4 mW, IR 0.45% / 0.43%, mutants 28/30 (+2 equivalent), 19/20
+  checks: 12 passed, 0 failed
+  flat-timing func ss setup: WNS 7.36 ps; func ff hold: WNS 8.02 ps; 8 sessions, PASS
+
+The cluster's survivors 26, 30 and 107 are equivalent by argument. 30 holds
+the base of tag 0 at 0, which the walk always gives the lowest tag of an
+input. 26 drops the reset of one tag's owed outputs and 107 the reset term
+of one region clock gate's enable; after a reset no tag is accepted until a
+ROUTE write, whose walk loads the bases, the last entries and the owed
+outputs of every tag. No test can catch them, and no proof was run.
+
 Before and after
 ----------------
 
