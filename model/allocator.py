@@ -13,7 +13,7 @@ SEARCH_LENGTH = len(PERMUTATIONS)
 # The start skips permutation 119, so that its period is odd
 START_PERIOD = SEARCH_LENGTH - 1
 
-PAIR, PASS, COVER, WAVEFRONT = "pair", "pass", "cover", "wavefront"
+GRANT, PASS, COVER, WAVEFRONT = "grant", "pass", "cover", "wavefront"
 
 
 def requested_outputs(request):
@@ -45,18 +45,17 @@ def first_from(candidates, start):
     return None
 
 
-def find_permutation(request, start, outputs, held=None, pair=None):
+def find_permutation(request, start, outputs, held=None, allowed=None):
     """First permutation from start, cyclically, whose requested pairs take
-    every output in outputs, and which, when held is given, gives none of
-    them to the input that held[i] says holds it now, and, when pair is
-    given, which gives input pair[0] output pair[1]. Returns (index, match)
-    or None."""
+    every output in outputs. With held, it gives none of them to the input
+    that held[i] says holds it now. With allowed, every input's slot in it
+    must be allowed[i][o]. Returns (index, match) or None."""
     for step in range(SEARCH_LENGTH):
         k = (start + step) % SEARCH_LENGTH
         perm = PERMUTATIONS[k]
         if held is not None and any(held[i] == perm[i] and perm[i] in outputs for i in range(PORTS)):
             continue
-        if pair is not None and perm[pair[0]] != pair[1]:
+        if allowed is not None and not all(allowed[i][perm[i]] for i in range(PORTS)):
             continue
         owner = {perm[i]: i for i in range(PORTS)}
         if all(request[owner[o]][o] for o in outputs):
@@ -64,17 +63,45 @@ def find_permutation(request, start, outputs, held=None, pair=None):
     return None
 
 
-def find_cover(request, start, outputs=None, held=None, pair=None):
+def find_cover(request, start, outputs=None, held=None, allowed=None):
     if outputs is None:
         outputs = contended_outputs(request)
-    return find_permutation(request, start, outputs, held, pair)
+    return find_permutation(request, start, outputs, held, allowed)
 
 
-def turn_pair(phase):
-    """The turn pair (input, output): the output is phase mod 5, and the
-    input moves on each time the output wraps, so all 25 pairs come round
-    in 25 cycles."""
-    return (phase // PORTS) % PORTS, phase % PORTS
+def accepted_grants(fed, request, grant_pointer, accept_pointer):
+    """Each output grants the first input from its grant pointer that fed
+    it (fed holds the previous cycle's feeders), and each input accepts the
+    first grant from its accept pointer. An
+    accepted grant binds the search only where the input requests the
+    output. Returns {input: output}."""
+    grants = [set() for _ in range(PORTS)]
+    for o in range(PORTS):
+        feeders = {i for i in range(PORTS) if fed[i][o]}
+        if feeders:
+            grants[first_from(feeders, grant_pointer[o])].add(o)
+    accepted = {}
+    for i in range(PORTS):
+        if grants[i]:
+            o = first_from(grants[i], accept_pointer[i])
+            if request[i][o]:
+                accepted[i] = o
+    return accepted
+
+
+def grant_slots(request, contended, accepted):
+    """Slots of a permutation that keeps every accepted grant: an input
+    with one takes exactly that output, no other input takes it, and every
+    other slot holds a requested or uncontended output."""
+    taken = set(accepted.values())
+    allowed = [[False] * PORTS for _ in range(PORTS)]
+    for i in range(PORTS):
+        for o in range(PORTS):
+            if i in accepted:
+                allowed[i][o] = accepted[i] == o
+            else:
+                allowed[i][o] = o not in taken and (bool(request[i][o]) or o not in contended)
+    return allowed
 
 
 def wavefront(request, turn):
@@ -93,42 +120,61 @@ def wavefront(request, turn):
 class Allocator:
     """The match stage's search. phase counts the router's cycles from
     reset; the search starts at permutation phase mod 119 and the turn is
-    phase mod 5.
+    phase mod 5. The grant and accept pointers, and the feeders of the
+    previous cycle, are the allocator's own registers.
 
     Variants for the model's tests: cover_search=False leaves only the
     wavefront, single_owner=False gives an unmatched output to every input
-    that requests it, pair_step=True adds a first search, which the router
-    does not have, for a cover that gives the turn pair, pass_step=False
-    drops the search for a cover that
-    moves every contended output away from its holder, and
-    fed_contention=False counts only requests as feeders of an output."""
+    that requests it, grant_step=False drops the search that keeps the
+    accepted grants, pass_step=True (with grant_step=False) puts back the
+    earlier rule's search for a cover that moves every contended output
+    away from its holder, and fed_contention=False counts only requests as
+    feeders of an output."""
 
-    def __init__(self, cover_search=True, single_owner=True, pass_step=True, fed_contention=True,
-                 pair_step=False):
+    def __init__(self, cover_search=True, single_owner=True, grant_step=True, fed_contention=True,
+                 pass_step=False):
         self.cover_search = cover_search
         self.single_owner = single_owner
+        self.grant_step = grant_step
         self.pass_step = pass_step
-        self.pair_step = pair_step
         self.fed_contention = fed_contention
-        self.decisions = {PAIR: 0, PASS: 0, COVER: 0, WAVEFRONT: 0}
+        self.grant_pointer = [0] * PORTS
+        self.accept_pointer = [0] * PORTS
+        self.accepted = {}
+        self.fed_before = [[False] * PORTS for _ in range(PORTS)]
+        self.decisions = {GRANT: 0, PASS: 0, COVER: 0, WAVEFRONT: 0}
 
     def match(self, request, phase, fed=None, held=None):
         """Returns (match, extras, step): match[i] is an output or None,
         extras[i] a set of outputs. fed[i][o] says that input i holds a tag
         eligible for o, withheld request or not, and held[i] is the output
-        that input i is matched to now, or None."""
+        that input i is matched to now, or None. Call it once a cycle, with
+        the requests of a disabled router all false."""
         start = phase % START_PERIOD
         turn = phase % PORTS
         extras = [set() for _ in range(PORTS)]
+        if fed is None:
+            fed = request
         contended = contended_outputs(request, fed if self.fed_contention else None)
+        # grants go to the inputs that fed each output in the previous cycle
+        accepted = {}
+        if self.grant_step:
+            accepted = accepted_grants(self.fed_before, request, self.grant_pointer, self.accept_pointer)
+        self.accepted = accepted
+        self.fed_before = [[bool(fed[i][o]) for o in range(PORTS)] for i in range(PORTS)]
+
+        # every accepted grant moves both pointers past it, kept or not
+        for i, o in accepted.items():
+            self.grant_pointer[o] = (i + 1) % PORTS
+            self.accept_pointer[i] = (o + 1) % PORTS
 
         if self.cover_search:
             found, step = None, None
-            pair_input, pair_output = turn_pair(phase)
-            if self.pair_step and request[pair_input][pair_output]:
-                found = find_cover(request, start, contended, pair=(pair_input, pair_output))
-                step = PAIR
-            if found is None and self.pass_step:
+            if self.grant_step:
+                found = find_cover(request, start, contended,
+                                   allowed=grant_slots(request, contended, accepted))
+                step = GRANT
+            elif self.pass_step:
                 found = find_cover(request, start, contended, held or [None] * PORTS)
                 step = PASS
             if found is None:

@@ -37,13 +37,14 @@ class Router:
     withholding, for the model's own tests."""
 
     def __init__(self, num_tags=NUM_TAGS, lookahead=True, cover_search=True,
-                 single_owner=True, discard_while_enabled=False, pass_step=True,
-                 fed_contention=True, pair_step=False, name="", phase=0):
+                 single_owner=True, discard_while_enabled=False, grant_step=True,
+                 fed_contention=True, pass_step=False, pick_by_output=True, name="", phase=0):
         self.name = name
         self.num_tags = num_tags
         self.lookahead = lookahead
         self.discard_while_enabled = discard_while_enabled
-        self.allocator = Allocator(cover_search, single_owner, pass_step, fed_contention, pair_step)
+        self.pick_by_output = pick_by_output
+        self.allocator = Allocator(cover_search, single_owner, grant_step, fed_contention, pass_step)
         self.phase = phase
 
         # route table
@@ -65,7 +66,8 @@ class Router:
         self.input_reg = [None] * PORTS
         self.match = [None] * PORTS
         self.extras = [set() for _ in range(PORTS)]
-        self.last_pick = [None] * PORTS
+        # last tag picked by each input for each matched output
+        self.last_pick = [[None] * PORTS for _ in range(PORTS)]
         self.read_reg = [None] * PORTS
         self.output_reg = [None] * PORTS
         self.output_data = [Flit(0, 0, 0)] * PORTS
@@ -80,8 +82,8 @@ class Router:
         self.errors_clear = False
         self.stale_picks = 0
         self.extra_sends = 0
-        self.decisions = {"pair": 0, "pass": 0, "cover": 0, "wavefront": 0}
-        self.search_starts = {"pair": set(), "pass": set(), "cover": set()}
+        self.decisions = {"grant": 0, "pass": 0, "cover": 0, "wavefront": 0}
+        self.search_starts = {"grant": set(), "pass": set(), "cover": set()}
         self.contended = [0] * PORTS
         self.credit_stalls = 0
         self.full_cycles = 0
@@ -168,8 +170,8 @@ class Router:
     def reset(self):
         self.__init__(self.num_tags, self.lookahead, self.allocator.cover_search,
                       self.allocator.single_owner, self.discard_while_enabled,
-                      self.allocator.pass_step, self.allocator.fed_contention, self.allocator.pair_step,
-                      self.name)
+                      self.allocator.grant_step, self.allocator.fed_contention, self.allocator.pass_step,
+                      self.pick_by_output, self.name)
 
     # Tables
 
@@ -244,10 +246,12 @@ class Router:
             if not ready:
                 self.stale_picks += 1
                 continue
-            after = [t for t in ready if self.last_pick[i] is not None and t > self.last_pick[i]]
+            pointer = m if self.pick_by_output else 0
+            last = self.last_pick[i][pointer]
+            after = [t for t in ready if last is not None and t > last]
             u = after[0] if after else ready[0]
             if u != ready[0]:
-                self.turns[i].add(self.last_pick[i])
+                self.turns[i].add((pointer, last))
             if len(ready) >= 3:
                 self.crowded_picks[i] += 1
             outputs = {m} | {x for x in self.extras[i] if self.eligible(u, x)}
@@ -309,7 +313,7 @@ class Router:
             if len(outputs) > 1:
                 self.extra_sends += 1
             read_next[i] = Read(u, control, payload, frozenset(outputs))
-            self.last_pick[i] = u
+            self.last_pick[i][self.match[i] if self.pick_by_output else 0] = u
             if self.owed[u] == 0:
                 self.queue[u].popleft()
                 self.owed[u] = self.mask[u]

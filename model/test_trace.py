@@ -3,7 +3,7 @@ from pathlib import Path
 import pytest
 
 from . import trace
-from .allocator import COVER, PASS, START_PERIOD, WAVEFRONT
+from .allocator import COVER, GRANT, START_PERIOD, WAVEFRONT
 
 VECTORS = Path(__file__).resolve().parent.parent / "tb" / "vectors"
 FILES = ("_config.hex", "_stimulus.hex", "_expected.hex")
@@ -39,7 +39,7 @@ def test_every_router_sees_each_search_step(plan):
     if plan[0] == trace.COUNTDOWN_PLAN:
         pytest.skip("two tags per router")
     for router in plan[2]["cluster"].routers:
-        for step in (PASS, COVER, WAVEFRONT):
+        for step in (GRANT, COVER, WAVEFRONT):
             assert router.decisions[step] > 0, (router.name, step)
         assert min(router.contended) > 0, router.name
         assert router.extra_sends > 0 and router.credit_stalls > 0 and router.full_cycles > 0
@@ -79,7 +79,7 @@ def test_search_plan_covers_at_every_start(plan):
         pytest.skip("not the search plan")
     assert trace.search_shortfalls(result["route"]) == []
     for router in result["cluster"].routers:
-        assert len(router.search_starts[PASS]) == START_PERIOD, router.name
+        assert len(router.search_starts[GRANT]) == START_PERIOD, router.name
         assert not router.search_starts[COVER], router.name
 
 

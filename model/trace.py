@@ -20,16 +20,16 @@ COMMAND = "make traces"
 # the trace run caught with it. The third is the slot plan (SLOT_PLAN), and
 # its seed was chosen among five (20 to 24) in the same way. The fourth is
 # the search plan (SEARCH_PLAN), with the first seed from 1 up at which
-# every router decides by the pass step at all 119 search starts. The fifth
-# and sixth are fanout plans (FANOUT_PLANS), each with the first seed from 1
-# up that meets FANOUT_TARGETS and the plan's own rules. The seventh is the
-# extras plan (EXTRAS_PLAN), with the first seed from 1 up that meets its
-# rules and makes every one of its fixed terms decisive. The eighth is the
-# countdown plan (COUNTDOWN_PLAN), with the first seed from 1 up at which
-# every router picks tag 1 with its last credit in the cycle after a pick
-# with two.
-PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 116), ("trace6", 9),
-         ("trace7", 40), ("trace8", 2))
+# every router decides by the grant step at all 119 search starts and never
+# by the cover step. The fifth and sixth are fanout plans (FANOUT_PLANS),
+# each with the first seed from 1 up that meets FANOUT_TARGETS and the
+# plan's own rules. The seventh is the extras plan (EXTRAS_PLAN), with the
+# first seed from 1 up that meets its rules and makes every one of its fixed
+# terms decisive. The eighth is the countdown plan (COUNTDOWN_PLAN), with
+# the first seed from 1 up at which every router picks tag 1 with its last
+# credit in the cycle after a pick with two.
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 1), ("trace6", 1),
+         ("trace7", 24), ("trace8", 2))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering
@@ -147,12 +147,14 @@ LIGHT_FLITS = 6
 
 # The fourth plan has only the core inputs send. Each takes one tag for
 # each of its router's outputs, and a copy into a neighbour is refused
-# there. No output is then contended, so every permutation passes and the
-# pass step takes the one at the search start. The core input gets the
-# output that this permutation gives it, when it requests that one, else
-# its first requested output from the turn, and its other requested outputs
-# become extras. Its sources never idle, so that the tags stay backlogged
-# past a whole search round.
+# there. No output is then contended, so the grant step decides in every
+# cycle. It takes the first permutation from the search start that gives
+# the core input its accepted output, or the one at the start when the
+# input has no bound grant. The core input gets the output that this
+# permutation gives it, when it requests that one, else its first requested
+# output from the turn, and its other requested outputs become extras. Its
+# sources never idle, so that the tags stay backlogged past a whole search
+# round.
 SEARCH_PLAN = "trace4"
 SEARCH_FLITS = 100
 SEARCH_SPAN = 300
@@ -1076,7 +1078,7 @@ def summary(result):
         tags = sorted({t for (q, t) in result["route"] if q == r})
         lines.append(
             f"{router_name(r)}: {len(tags)} tags, inputs {','.join(PORT_NAMES[p] for p in inputs)}, "
-            f"pass {router.decisions['pass']} cover {router.decisions['cover']} "
+            f"grant {router.decisions['grant']} cover {router.decisions['cover']} "
             f"wavefront {router.decisions['wavefront']}, contended "
             f"{'/'.join(str(c) for c in router.contended)}, extra sends {router.extra_sends}, "
             f"credit stalls {router.credit_stalls}, full {router.full_cycles}, drops {router.drop_count}, "

@@ -417,6 +417,8 @@ module zrtr_tb;
   int          source_next_tag [NUM_LINKS];
   int          source_gap [NUM_LINKS];
   int          source_wait [NUM_LINKS];
+  int          source_skip_period [NUM_LINKS];
+  int          source_skip_phase [NUM_LINKS];
   bit          sources_on;
   bit          reset_noise;
   zrtr_tb_queue injected [NUM_LINKS];
@@ -435,6 +437,7 @@ module zrtr_tb;
   bit          sink_ignore [NUM_LINKS];
   zrtr_tb_queue sink_returns [NUM_LINKS];
   longint      sink_arrivals [NUM_LINKS];
+  longint      sink_tag_arrivals [NUM_LINKS][MAX_TAGS];
   int          last_latency [NUM_LINKS];
   int          latency_min [NUM_LINKS];
   int          latency_max [NUM_LINKS];
@@ -530,6 +533,8 @@ module zrtr_tb;
       source_idle_percent[link] = 0;
       source_gap[link] = 0;
       source_wait[link] = 0;
+      source_skip_period[link] = 0;
+      source_skip_phase[link] = 0;
       sink_bogus_percent[link] = 0;
       source_sent[link] = 0;
       credit_returns[link] = 0;
@@ -539,6 +544,7 @@ module zrtr_tb;
       sink_stall[link] = 1'b0;
       sink_ignore[link] = 1'b0;
       sink_arrivals[link] = 0;
+      for (int tag = 0; tag < tag_limit; tag++) sink_tag_arrivals[link][tag] = 0;
       last_latency[link] = 0;
     end
     clear_statistics();
@@ -633,6 +639,7 @@ module zrtr_tb;
     flit = {link_tx_data[link][37], link_tx_data[link][31:0]};
     if (debug) note($sformatf("arrival %s tag %0d %s", link_name(link), tag, flit_text(flit)));
     sink_arrivals[link]++;
+    sink_tag_arrivals[link][tag]++;
     if (sink_ignore[link]) return;
     if (int'(tag) >= NUM_TAGS) begin
       fail($sformatf("%s sent tag %0d, beyond the tag count", link_name(link), tag));
@@ -778,6 +785,8 @@ module zrtr_tb;
       source_wait[link]--;
       return;
     end
+    if (source_skip_period[link] > 0
+        && cycle % longint'(source_skip_period[link]) == longint'(source_skip_phase[link])) return;
     if (source_idle_percent[link] > 0 && $urandom_range(99) < source_idle_percent[link]) return;
     for (int step = 1; step <= tag_limit; step++) begin
       int tag = (source_next_tag[link] + step) % MAX_TAGS;
@@ -2339,6 +2348,214 @@ module zrtr_tb;
     drain(1000);
   endtask
 
+  // Flits and the longest run of cycles without a flit of every tag at a set of exit links over a window.
+  // A tag that sends nothing in the window has the whole window as its gap.
+  longint window_flits [NUM_LINKS][MAX_TAGS];
+  int     window_gap [NUM_LINKS][MAX_TAGS];
+  longint window_link_flits [NUM_LINKS];
+
+  task automatic watch_exits(logic [NUM_LINKS-1:0] links, int window);
+    longint start_count [NUM_LINKS];
+    longint last_count [NUM_LINKS][MAX_TAGS];
+    int gap [NUM_LINKS][MAX_TAGS];
+    for (int link = 0; link < link_count; link++) begin
+      start_count[link] = sink_arrivals[link];
+      for (int tag = 0; tag < tag_count; tag++) begin
+        last_count[link][tag] = sink_tag_arrivals[link][tag];
+        window_flits[link][tag] = 0;
+        window_gap[link][tag] = 0;
+        gap[link][tag] = 0;
+      end
+    end
+
+    for (int waited = 0; waited < window; waited++) begin
+      wait_cycles(1);
+      for (int link = 0; link < link_count; link++) begin
+        if (!links[link]) continue;
+        for (int tag = 0; tag < tag_count; tag++) begin
+          if (sink_tag_arrivals[link][tag] != last_count[link][tag]) begin
+            window_flits[link][tag] += sink_tag_arrivals[link][tag] - last_count[link][tag];
+            gap[link][tag] = 0;
+          end else begin
+            gap[link][tag]++;
+          end
+          last_count[link][tag] = sink_tag_arrivals[link][tag];
+          if (gap[link][tag] > window_gap[link][tag]) window_gap[link][tag] = gap[link][tag];
+        end
+      end
+    end
+
+    for (int link = 0; link < link_count; link++) window_link_flits[link] = sink_arrivals[link] - start_count[link];
+  endtask
+
+  // Output of r0c0 over the last window, as the sum of the one or two exit links that it drains to
+  function automatic void check_output_rate(int port, int first, int second, int window, string rule);
+    longint flits = window_link_flits[first];
+    real rate;
+    if (second >= 0) flits += window_link_flits[second];
+    rate = real'(flits) / real'(window);
+    note($sformatf("output %s of r0c0: %0.3f flits per cycle", port_name(port), rate));
+    if (rate < 1.0) begin
+      fail($sformatf("%s: output %s of r0c0 carried %0.3f flits per cycle, expected 1", rule, port_name(port), rate));
+    end
+  endfunction
+
+  function automatic void note_tag(int tag, int link);
+    note($sformatf("tag %0d: %0d flits on %s, longest gap %0d cycles", tag, window_flits[link][tag], link_name(link),
+                   window_gap[link][tag]));
+  endfunction
+
+  // N of r0c0 is fed by S (tag 1), W (tag 3) and core (tag 5). W and core also feed E (tags 4 and 6), and
+  // core and E feed W (tags 7 and 2). A match that only looks for covers can serve N from S and W for ever
+  // and leave tag 5 behind. Every tag must leave, and tag 5 must go at most 25 cycles without a flit.
+  task automatic contention_three_requesters();
+    int window = 1000;
+    int tags [7] = '{1, 2, 3, 4, 5, 6, 7};
+    int exits [7] = '{LINK_N0, LINK_W0, LINK_N0, LINK_CORE0 + 1, LINK_N0, LINK_N0 + 1, LINK_W0};
+    logic [NUM_LINKS-1:0] watched = '0;
+    string rule = "every feeder of a contended output is granted in turn";
+    note("three inputs of r0c0 on one contended output");
+    fresh_start();
+    clear_plan();
+    plan_route(4, 1, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(0, 1, PORT_S, 5'(1 << PORT_N), 16);
+    plan_route(1, 2, PORT_CORE, 5'(1 << PORT_W), 16);
+    plan_route(0, 2, PORT_E, 5'(1 << PORT_W), 16);
+    plan_route(0, 3, PORT_W, 5'(1 << PORT_N), 16);
+    plan_route(0, 4, PORT_W, 5'(1 << PORT_E), 16);
+    plan_route(1, 4, PORT_W, 5'(1 << PORT_CORE), 16);
+    plan_route(0, 5, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(0, 6, PORT_CORE, 5'(1 << PORT_E), 16);
+    plan_route(1, 6, PORT_W, 5'(1 << PORT_N), 16);
+    plan_route(0, 7, PORT_CORE, 5'(1 << PORT_W), 16);
+    foreach (tags[index]) begin
+      plan_edge_credit[exits[index]][tags[index]] = 32;
+      watched[exits[index]] = 1'b1;
+    end
+    start_plan(1'b0);
+    feed_every_source(1 << 30);
+    wait_cycles(200);
+    watch_exits(watched, window);
+
+    foreach (tags[index]) note_tag(tags[index], exits[index]);
+    foreach (tags[index]) begin
+      if (window_flits[exits[index]][tags[index]] == 0) begin
+        fail($sformatf("%s: tag %0d of r0c0 sent no flit on %s in %0d cycles", rule, tags[index],
+                       link_name(exits[index]), window));
+      end
+    end
+    if (window_flits[LINK_N0][5] > 0 && window_gap[LINK_N0][5] > 25) begin
+      fail($sformatf("%s: tag 5 of r0c0 went %0d cycles without a flit on %s, expected at most 25", rule,
+                     window_gap[LINK_N0][5], link_name(LINK_N0)));
+    end
+    check_output_rate(PORT_N, LINK_N0, -1, window, "one flit a cycle on a contended output");
+    check_output_rate(PORT_E, LINK_CORE0 + 1, LINK_N0 + 1, window, "one flit a cycle on a contended output");
+    check_output_rate(PORT_W, LINK_W0, -1, window, "one flit a cycle on a contended output");
+    drain(1000);
+  endtask
+
+  // W of r0c0 holds tags 0 and 3 for N and tag 1 for core, S brings tag 4 for N and E tag 5 for core. W
+  // gets N in one cycle of two, and its picks for N must take tags 0 and 3 in turn even though the picks
+  // for core come in between. Neither may go more than 8 cycles without a flit.
+  task automatic contention_pick_by_output();
+    int window = 1000;
+    int tags [5] = '{0, 1, 3, 4, 5};
+    int exits [5] = '{LINK_N0, LINK_CORE0, LINK_N0, LINK_N0, LINK_CORE0};
+    logic [NUM_LINKS-1:0] watched = '0;
+    string rule = "an input takes its tags for each output in turn";
+    note("picks of one input of r0c0 for two outputs");
+    fresh_start();
+    clear_plan();
+    plan_route(0, 0, PORT_W, 5'(1 << PORT_N), 16);
+    plan_route(0, 3, PORT_W, 5'(1 << PORT_N), 16);
+    plan_route(0, 1, PORT_W, 5'(1 << PORT_CORE), 16);
+    plan_route(4, 4, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(0, 4, PORT_S, 5'(1 << PORT_N), 16);
+    plan_route(1, 5, PORT_CORE, 5'(1 << PORT_W), 16);
+    plan_route(0, 5, PORT_E, 5'(1 << PORT_CORE), 16);
+    foreach (tags[index]) begin
+      plan_edge_credit[exits[index]][tags[index]] = 32;
+      watched[exits[index]] = 1'b1;
+    end
+    start_plan(1'b0);
+    feed_every_source(1 << 30);
+    wait_cycles(200);
+    watch_exits(watched, window);
+
+    foreach (tags[index]) note_tag(tags[index], exits[index]);
+    foreach (tags[index]) begin
+      int tag = tags[index];
+      if (tag != 0 && tag != 3) continue;
+      if (window_flits[LINK_N0][tag] == 0) begin
+        fail($sformatf("%s: tag %0d of r0c0 sent no flit on %s in %0d cycles", rule, tag, link_name(LINK_N0), window));
+      end else if (window_gap[LINK_N0][tag] > 8) begin
+        fail($sformatf("%s: tag %0d of r0c0 went %0d cycles without a flit on %s, expected at most 8", rule, tag,
+                       window_gap[LINK_N0][tag], link_name(LINK_N0)));
+      end
+    end
+    check_output_rate(PORT_N, LINK_N0, -1, window, "one flit a cycle on a contended output");
+    note($sformatf("output core of r0c0: %0.3f flits per cycle", real'(window_link_flits[LINK_CORE0]) / real'(window)));
+    drain(1000);
+  endtask
+
+  // E, N and S of r0c0 are each fed by two inputs: S (tag 0) and core (tag 5) feed E, E (tag 2) and core
+  // (tag 3) feed N, W (tag 1) and core (tag 4) feed S. The queues are filled while the cluster is disabled.
+  // Tags 0 and 2 come from core4 and core1, which skip the same cycle in every five, and the three outputs
+  // must still carry one flit a cycle.
+  task automatic contention_paced_sources();
+    int window = 1000;
+    int positions [2] = '{0, 2};
+    int paced [2] = '{LINK_CORE0 + 4, LINK_CORE0 + 1};
+    int tags [6] = '{0, 1, 2, 3, 4, 5};
+    int exits [6] = '{LINK_CORE0 + 1, LINK_CORE0 + 4, LINK_N0, LINK_N0, LINK_S0, LINK_N0 + 1};
+    logic [NUM_LINKS-1:0] watched = '0;
+    note("r0c0 fed by sources at 4 flits in 5");
+    fresh_start();
+    clear_plan();
+    plan_route(4, 0, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(0, 0, PORT_S, 5'(1 << PORT_E), 16);
+    plan_route(1, 0, PORT_W, 5'(1 << PORT_CORE), 16);
+    plan_route(0, 1, PORT_W, 5'(1 << PORT_S), 16);
+    plan_route(4, 1, PORT_N, 5'(1 << PORT_CORE), 16);
+    plan_route(1, 2, PORT_CORE, 5'(1 << PORT_W), 16);
+    plan_route(0, 2, PORT_E, 5'(1 << PORT_N), 16);
+    plan_route(0, 3, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(0, 4, PORT_CORE, 5'(1 << PORT_S), 16);
+    plan_route(4, 4, PORT_N, 5'(1 << PORT_S), 16);
+    plan_route(0, 5, PORT_CORE, 5'(1 << PORT_E), 16);
+    plan_route(1, 5, PORT_W, 5'(1 << PORT_N), 16);
+    foreach (tags[index]) begin
+      plan_edge_credit[exits[index]][tags[index]] = 32;
+      watched[exits[index]] = 1'b1;
+    end
+    apply_plan(1'b0);
+    foreach (paced[index]) source_skip_period[paced[index]] = 5;
+
+    foreach (positions[round]) begin
+      string rule = $sformatf("one flit a cycle on a contended output, with core4 and core1 skipping cycle %0d of 5",
+                              positions[round]);
+      note($sformatf("sources skip cycle %0d of every 5 after the enable", positions[round]));
+
+      // Fill while disabled
+      if (enable_mirror) set_enable(1'b0);
+      feed_every_source(1 << 30);
+      wait_cycles(200);
+      set_enable(1'b1);
+
+      // Positions count from the end of the enabling access
+      foreach (paced[index]) source_skip_phase[paced[index]] = int'((cycle + longint'(positions[round])) % 5);
+      wait_cycles(200);
+      watch_exits(watched, window);
+
+      foreach (tags[index]) note_tag(tags[index], exits[index]);
+      check_output_rate(PORT_E, LINK_CORE0 + 1, LINK_N0 + 1, window, rule);
+      check_output_rate(PORT_N, LINK_N0, -1, window, rule);
+      check_output_rate(PORT_S, LINK_CORE0 + 4, LINK_S0, window, rule);
+      drain(1000);
+    end
+    foreach (paced[index]) source_skip_period[paced[index]] = 0;
+  endtask
+
   // Every tag through every router: even tags go clockwise around the cluster from core0, odd tags the
   // other way from core4. Each router copies a tag to its next router and to all its own edge ports, whose
   // counters are filled by credit returns from the sinks rather than by register writes.
@@ -2418,6 +2635,9 @@ module zrtr_tb;
     directed_inner_discard();
     first_drop_every_input();
     contention_output_rate();
+    contention_three_requesters();
+    contention_pick_by_output();
+    contention_paced_sources();
   endtask
 
   // Random trees: every tag gets one or two trees from random entry links, each router at most once per tag,

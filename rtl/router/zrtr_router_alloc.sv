@@ -189,6 +189,7 @@ module zrtr_router_alloc
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
+      .matched        (match_q[i]),
       .candidate      (candidate),
       .drain          (drain),
       .pops_if_picked (pops_if_picked),

@@ -1,10 +1,11 @@
 // Match stage (MA). Each tag requests the outputs it is eligible for, minus those that the
 // pick now in RD could take away from it, and each input ORs its tags' requests. An output is
 // contended when it is requested and two inputs hold tags eligible for it, withheld requests
-// included. We first look for a permutation of inputs to outputs that covers every contended
-// output and moves each one away from the input matched to it now, then for any that covers
-// every contended output, and complete either with single-requester outputs; without a cover
-// we fall back to a wavefront allocator. The extra outputs that RD may also serve are chosen here too and
+// included. Each output also grants one of the inputs that fed it in the previous cycle, from a
+// rotating pointer, and each input accepts one grant from its own pointer. We first look for a permutation of inputs to outputs
+// that keeps every accepted grant the input requests and covers every contended output, then for
+// any that covers every contended output, and complete either with single-requester outputs;
+// without a cover we fall back to a wavefront allocator. The extra outputs that RD may also serve are chosen here too and
 // registered with the match, so that neither stage has to derive them at the start of its cycle.
 module zrtr_router_match
   import zrtr_pkg::*;
@@ -87,8 +88,17 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    fed;
   logic [NUM_PORTS-1:0]                   contended;
   logic [NUM_PORTS-1:0]                   requested;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    passable;
-  logic [NUM_PERMUTATIONS-1:0]            passing;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    fed_q;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    grant_pointer_q;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    accept_pointer_q;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    grant;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    offered;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    accepted;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    bound;
+  logic [NUM_PORTS-1:0]                   bound_input;
+  logic [NUM_PORTS-1:0]                   bound_output;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    keepable;
+  logic [NUM_PERMUTATIONS-1:0]            keeping;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
   logic [NUM_PERMUTATIONS-1:0]            covering;
   logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_cover;
@@ -103,18 +113,18 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_late;
   logic                                   found;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    permutation_match;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_pass;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_pass_late;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_pass;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_pass_late;
-  logic [NUM_PORTS-1:0]                   any_pass;
-  logic [NUM_PORTS-1:0]                   any_pass_late;
-  logic                                   pass_late_found;
-  logic [NUM_PORTS-1:0]                   next_pass_block;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pass;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_pass_late;
-  logic                                   pass_found;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    pass_match;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_keep;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_keep_late;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_keep;
+  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_keep_late;
+  logic [NUM_PORTS-1:0]                   any_keep;
+  logic [NUM_PORTS-1:0]                   any_keep_late;
+  logic                                   keep_late_found;
+  logic [NUM_PORTS-1:0]                   next_keep_block;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_keep;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_keep_late;
+  logic                                   keep_found;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    keep_match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    single;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    completion;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    rotated_request;
@@ -216,11 +226,74 @@ module zrtr_router_match
     end
   end
 
-  // A passing permutation covers every contended output from an input other than the one
-  // matched to it now, so that two inputs sharing an output take it in turn
+  // Grants. Output o grants the first input from grant_pointer_q[o] that fed it in the previous
+  // cycle, and input i accepts the first grant from accept_pointer_q[i]. Only an accepted grant
+  // that the input requests now binds the search. The grants take the registered feeders so
+  // that they settle before the requests, which keeps them off the search's critical path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fed_q <= '0;
+    end else begin
+      fed_q <= fed;
+    end
+  end
+
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_grant
+    logic [NUM_PORTS-1:0] feeders;
+
+    always_comb begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        feeders[i] = fed_q[i][o];
+      end
+    end
+
+    assign grant[o] = first_from(feeders, grant_pointer_q[o]);
+  end
+
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_accept
+    always_comb begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        offered[i][o] = grant[o][i];
+      end
+    end
+
+    assign accepted[i] = first_from(offered[i], accept_pointer_q[i]);
+    assign bound[i] = accepted[i] & request[i];
+    assign bound_input[i] = |bound[i];
+  end
+
+  always_comb begin
+    bound_output = '0;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      bound_output = bound_output | bound[i];
+    end
+  end
+
+  // Every bound pair moves both of its pointers one place past it, whether the search keeps it
+  // or not, so that a pair no cover can keep does not hold up the others
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_pointer_q <= {NUM_PORTS{5'b00001}};
+      accept_pointer_q <= {NUM_PORTS{5'b00001}};
+    end else begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        if (bound_input[i]) begin
+          accept_pointer_q[i] <= {bound[i][3:0], bound[i][4]};
+        end
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          if (bound[i][o]) begin
+            grant_pointer_q[o] <= NUM_PORTS'(1) << ((i + 1) % NUM_PORTS);
+          end
+        end
+      end
+    end
+  end
+
+  // A keeping permutation gives every bound input its accepted output, gives no other input a
+  // bound output, and covers every contended output
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_coverable
     assign coverable[i] = request[i] | ~contended;
-    assign passable[i] = (request[i] & ~match_q[i]) | ~contended;
+    assign keepable[i] = bound_input[i] ? bound[i] : (coverable[i] & ~bound_output);
     assign single[i] = request[i] & ~contended;
   end
 
@@ -231,11 +304,11 @@ module zrtr_router_match
                          & coverable[2][PERMUTATIONS[p][8:6]]
                          & coverable[3][PERMUTATIONS[p][11:9]]
                          & coverable[4][PERMUTATIONS[p][14:12]];
-    assign passing[p] = passable[0][PERMUTATIONS[p][2:0]]
-                        & passable[1][PERMUTATIONS[p][5:3]]
-                        & passable[2][PERMUTATIONS[p][8:6]]
-                        & passable[3][PERMUTATIONS[p][11:9]]
-                        & passable[4][PERMUTATIONS[p][14:12]];
+    assign keeping[p] = keepable[0][PERMUTATIONS[p][2:0]]
+                        & keepable[1][PERMUTATIONS[p][5:3]]
+                        & keepable[2][PERMUTATIONS[p][8:6]]
+                        & keepable[3][PERMUTATIONS[p][11:9]]
+                        & keepable[4][PERMUTATIONS[p][14:12]];
   end
 
   // First covering permutation at or after the rotating start. Each block finds its first
@@ -279,41 +352,41 @@ module zrtr_router_match
     permutation_match = permutation_match & request;
   end
 
-  // First passing permutation, same order and structure as the cover search
-  for (genvar b = 0; b < NUM_PORTS; b++) begin : g_pass_block
-    assign block_pass[b] = passing[BLOCK_SIZE*b +: BLOCK_SIZE];
-    assign block_pass_late[b] = block_pass[b] & offset_mask_q;
-    assign first_pass[b] = block_pass[b] & ~lower_or(block_pass[b]);
-    assign first_pass_late[b] = block_pass_late[b] & ~lower_or(block_pass_late[b]);
-    assign any_pass[b] = |block_pass[b];
-    assign any_pass_late[b] = |block_pass_late[b];
+  // First keeping permutation, same order and structure as the cover search
+  for (genvar b = 0; b < NUM_PORTS; b++) begin : g_keep_block
+    assign block_keep[b] = keeping[BLOCK_SIZE*b +: BLOCK_SIZE];
+    assign block_keep_late[b] = block_keep[b] & offset_mask_q;
+    assign first_keep[b] = block_keep[b] & ~lower_or(block_keep[b]);
+    assign first_keep_late[b] = block_keep_late[b] & ~lower_or(block_keep_late[b]);
+    assign any_keep[b] = |block_keep[b];
+    assign any_keep_late[b] = |block_keep_late[b];
 
     always_comb begin
-      block_match_pass[b] = '0;
-      block_match_pass_late[b] = '0;
+      block_match_keep[b] = '0;
+      block_match_keep_late[b] = '0;
       for (int q = 0; q < BLOCK_SIZE; q++) begin
         for (int i = 0; i < NUM_PORTS; i++) begin
-          block_match_pass[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_pass[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_pass[b][q];
-          block_match_pass_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_pass_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_pass_late[b][q];
+          block_match_keep[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_keep[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_keep[b][q];
+          block_match_keep_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_keep_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_keep_late[b][q];
         end
       end
     end
   end
 
-  assign pass_found = |any_pass;
-  assign pass_late_found = |(any_pass_late & block_q);
-  assign next_pass_block = first_from(any_pass, {block_q[3:0], block_q[4]});
+  assign keep_found = |any_keep;
+  assign keep_late_found = |(any_keep_late & block_q);
+  assign next_keep_block = first_from(any_keep, {block_q[3:0], block_q[4]});
 
   always_comb begin
-    pass_match = '0;
+    keep_match = '0;
     for (int b = 0; b < NUM_PORTS; b++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        pass_match[i] = pass_match[i]
-                        | (block_q[b] ? block_match_pass_late[b][i] : '0)
-                        | ((next_pass_block[b] && !pass_late_found) ? block_match_pass[b][i] : '0);
+        keep_match[i] = keep_match[i]
+                        | (block_q[b] ? block_match_keep_late[b][i] : '0)
+                        | ((next_keep_block[b] && !keep_late_found) ? block_match_keep[b][i] : '0);
       end
     end
-    pass_match = pass_match & request;
+    keep_match = keep_match & request;
   end
 
   // Single-requester outputs for inputs left free by the permutation
@@ -359,18 +432,18 @@ module zrtr_router_match
     end
   end
 
-  // Final match. A passing permutation also covers every contended output, so found holds
-  // whenever pass_found does. Inputs without a requested pass in the chosen
+  // Final match. A keeping permutation also covers every contended output, so found holds
+  // whenever keep_found does. Inputs without a requested pair in the chosen
   // permutation take a single-requester output.
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_match
-    assign chosen_match[i] = pass_found ? pass_match[i] : permutation_match[i];
+    assign chosen_match[i] = keep_found ? keep_match[i] : permutation_match[i];
     assign contended_match[i] = (|chosen_match[i]) ? chosen_match[i] : completion[i];
     assign match[i] = found ? contended_match[i] : wavefront_match[i];
   end
 
   // Extra outputs: every output left unmatched goes to one of its requesters. With a cover,
   // every contended output is matched and a single-requester output can only be taken by its
-  // own requester, so the extras are the unmatched single passs and need no column OR.
+  // own requester, so the extras are the unmatched single requests and need no column OR.
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_extra
     logic [NUM_PORTS-1:0] requesters;
     logic [NUM_PORTS-1:0] granted;

@@ -6,6 +6,7 @@ module zrtr_router_pick
   input  logic                                     rst_n,
   input  logic                                     scan_en,
 
+  input  logic [NUM_PORTS-1:0]                     matched,
   input  logic [NUM_TAGS-1:0]                      candidate,
   input  logic [NUM_TAGS-1:0]                      drain,
   input  logic [NUM_TAGS-1:0]                      pops_if_picked,
@@ -43,7 +44,11 @@ module zrtr_router_pick
   endfunction
 
   logic                        pointer_clk;
-  logic [NUM_TAGS-1:0]         after_q;
+  localparam int LAST_W = $clog2(NUM_TAGS);
+
+  logic [NUM_PORTS-1:0][LAST_W-1:0] last_q;
+  logic [LAST_W-1:0]           last;
+  logic [NUM_TAGS-1:0]         after;
   logic [NUM_TAGS-1:0]         upper;
   logic [NUM_TAGS-1:0]         upper_pick;
   logic [NUM_TAGS-1:0]         any_pick;
@@ -53,8 +58,21 @@ module zrtr_router_pick
   logic [TAG_W-1:0]            pick_tag;
   logic [TAG_W-1:0]            pop_tag;
 
-  // Round-robin pick, starting after the last picked tag
-  assign upper = candidate & after_q;
+  // Round-robin pick, starting after the last tag picked for the matched output. Each output
+  // keeps its own pointer, because a shared one would start every pick for one output after
+  // the tag last picked for another. The reset value, the highest tag, makes the first pick
+  // the lowest candidate.
+  always_comb begin
+    last = '0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      last = last | (matched[o] ? last_q[o] : '0);
+    end
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      after[t] = LAST_W'(t) > last;
+    end
+  end
+
+  assign upper = candidate & after;
   assign upper_pick = upper & ~lower_or(upper);
   assign any_pick = candidate & ~lower_or(candidate);
   assign pick = (|upper) ? upper_pick : any_pick;
@@ -69,9 +87,13 @@ module zrtr_router_pick
 
   always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
-      after_q <= '0;
+      last_q <= '1;
     end else begin
-      after_q <= lower_or(pick);
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (matched[o]) begin
+          last_q[o] <= LAST_W'(pick_tag);
+        end
+      end
     end
   end
 
