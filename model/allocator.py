@@ -15,6 +15,10 @@ START_PERIOD = SEARCH_LENGTH - 1
 
 GRANT, PASS, COVER, WAVEFRONT = "grant", "pass", "cover", "wavefront"
 
+# Cycles in a row for which bound grants that the grant step could not keep
+# keep their pointers
+HOLD_CYCLES = 3
+
 
 def requested_outputs(request):
     return [o for o in range(PORTS) if any(request[i][o] for i in range(PORTS))]
@@ -69,12 +73,11 @@ def find_cover(request, start, outputs=None, held=None, allowed=None):
     return find_permutation(request, start, outputs, held, allowed)
 
 
-def accepted_grants(fed, request, grant_pointer, accept_pointer):
+def accepted_grants(fed, grant_pointer, accept_pointer):
     """Each output grants the first input from its grant pointer that fed
     it (fed holds the previous cycle's feeders), and each input accepts the
-    first grant from its accept pointer. An
-    accepted grant binds the search only where the input requests the
-    output. Returns {input: output}."""
+    first grant from its accept pointer. Returns {input: output}, whether
+    or not the input requests the output."""
     grants = [set() for _ in range(PORTS)]
     for o in range(PORTS):
         feeders = {i for i in range(PORTS) if fed[i][o]}
@@ -83,22 +86,20 @@ def accepted_grants(fed, request, grant_pointer, accept_pointer):
     accepted = {}
     for i in range(PORTS):
         if grants[i]:
-            o = first_from(grants[i], accept_pointer[i])
-            if request[i][o]:
-                accepted[i] = o
+            accepted[i] = first_from(grants[i], accept_pointer[i])
     return accepted
 
 
-def grant_slots(request, contended, accepted):
-    """Slots of a permutation that keeps every accepted grant: an input
-    with one takes exactly that output, no other input takes it, and every
-    other slot holds a requested or uncontended output."""
-    taken = set(accepted.values())
+def grant_slots(request, contended, bound):
+    """Slots of a permutation that keeps every bound grant: an input with
+    one takes exactly that output, no other input takes it, and every other
+    slot holds a requested or uncontended output."""
+    taken = set(bound.values())
     allowed = [[False] * PORTS for _ in range(PORTS)]
     for i in range(PORTS):
         for o in range(PORTS):
-            if i in accepted:
-                allowed[i][o] = accepted[i] == o
+            if i in bound:
+                allowed[i][o] = bound[i] == o
             else:
                 allowed[i][o] = o not in taken and (bool(request[i][o]) or o not in contended)
     return allowed
@@ -140,7 +141,8 @@ class Allocator:
         self.fed_contention = fed_contention
         self.grant_pointer = [0] * PORTS
         self.accept_pointer = [0] * PORTS
-        self.accepted = {}
+        self.bound = {}
+        self.held = 0
         self.fed_before = [[False] * PORTS for _ in range(PORTS)]
         self.decisions = {GRANT: 0, PASS: 0, COVER: 0, WAVEFRONT: 0}
 
@@ -156,23 +158,20 @@ class Allocator:
         if fed is None:
             fed = request
         contended = contended_outputs(request, fed if self.fed_contention else None)
-        # grants go to the inputs that fed each output in the previous cycle
+        # grants go to the inputs that fed each output in the previous cycle,
+        # and an accepted grant binds where the input requests the output
         accepted = {}
         if self.grant_step:
-            accepted = accepted_grants(self.fed_before, request, self.grant_pointer, self.accept_pointer)
-        self.accepted = accepted
+            accepted = accepted_grants(self.fed_before, self.grant_pointer, self.accept_pointer)
+        bound = {i: o for i, o in accepted.items() if request[i][o]}
+        self.bound = bound
         self.fed_before = [[bool(fed[i][o]) for o in range(PORTS)] for i in range(PORTS)]
-
-        # every accepted grant moves both pointers past it, kept or not
-        for i, o in accepted.items():
-            self.grant_pointer[o] = (i + 1) % PORTS
-            self.accept_pointer[i] = (o + 1) % PORTS
 
         if self.cover_search:
             found, step = None, None
             if self.grant_step:
                 found = find_cover(request, start, contended,
-                                   allowed=grant_slots(request, contended, accepted))
+                                   allowed=grant_slots(request, contended, bound))
                 step = GRANT
             elif self.pass_step:
                 found = find_cover(request, start, contended, held or [None] * PORTS)
@@ -188,6 +187,7 @@ class Allocator:
                         match[i] = first_from(singles, turn)
                     extras[i] = singles - {match[i]}
                 self.decisions[step] += 1
+                self.move_pointers(accepted, bound, step)
                 return match, extras, step
 
         match = wavefront(request, turn)
@@ -204,7 +204,20 @@ class Allocator:
                 for i in owners:
                     extras[i].add(o)
         self.decisions[WAVEFRONT] += 1
+        self.move_pointers(accepted, bound, WAVEFRONT)
         return match, extras, WAVEFRONT
+
+    def move_pointers(self, accepted, bound, step):
+        """Every accepted grant moves its output's and its input's pointer
+        one place past it. Bound grants that the grant step could not keep
+        stay where they are instead, for up to HOLD_CYCLES cycles in a row."""
+        hold = bool(bound) and step != GRANT and self.held < HOLD_CYCLES
+        self.held = self.held + 1 if hold else 0
+        for i, o in accepted.items():
+            if hold and i in bound:
+                continue
+            self.grant_pointer[o] = (i + 1) % PORTS
+            self.accept_pointer[i] = (o + 1) % PORTS
 
 
 def is_maximal(request, match):

@@ -28,8 +28,8 @@ COMMAND = "make traces"
 # terms decisive. The eighth is the countdown plan (COUNTDOWN_PLAN), with
 # the first seed from 1 up at which every router picks tag 1 with its last
 # credit in the cycle after a pick with two.
-PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 1), ("trace6", 1),
-         ("trace7", 24), ("trace8", 2))
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 53), ("trace6", 18),
+         ("trace7", 64), ("trace8", 2))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering
@@ -149,8 +149,8 @@ LIGHT_FLITS = 6
 # each of its router's outputs, and a copy into a neighbour is refused
 # there. No output is then contended, so the grant step decides in every
 # cycle. It takes the first permutation from the search start that gives
-# the core input its accepted output, or the one at the start when the
-# input has no bound grant. The core input gets the output that this
+# the core input the output of its bound grant, or the one at the start
+# when the input has none. The core input gets the output that this
 # permutation gives it, when it requests that one, else its first requested
 # output from the turn, and its other requested outputs become extras. Its
 # sources never idle, so that the tags stay backlogged past a whole search
@@ -192,7 +192,7 @@ FANOUT_TARGETS = {"lose": 160, "gain-matched": 250, "turns": 2, "crowded picks":
 # no earlier plan made decisive under the serving search, (router, tag) to
 # (input, matched output left out, extra output), and must make them
 # decisive; the others are drawn. Under the present match rule the sixth
-# plan also makes r0c1's tag 11 term decisive. Every router must also
+# plan also makes r0c3's tag 1 term decisive. Every router must also
 # reach EXTRAS_LOSE decisive lose terms.
 EXTRAS_PLAN = "trace7"
 EXTRAS_FIXED = {(4, 5): (SOUTH, EAST, NORTH), (3, 1): (CORE, EAST, WEST), (4, 4): (EAST, NORTH, SOUTH),

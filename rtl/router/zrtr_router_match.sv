@@ -25,6 +25,7 @@ module zrtr_router_match
 
   localparam int NUM_PERMUTATIONS = 120;
   localparam int BLOCK_SIZE = 24;
+  localparam int HOLD_CYCLES = 3;
 
   // Output of input slot k in permutation p, three bits per slot
   function automatic logic [NUM_PERMUTATIONS-1:0][14:0] permutation_table();
@@ -97,6 +98,8 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    bound;
   logic [NUM_PORTS-1:0]                   bound_input;
   logic [NUM_PORTS-1:0]                   bound_output;
+  logic [1:0]                             held_q;
+  logic                                   hold;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    keepable;
   logic [NUM_PERMUTATIONS-1:0]            keeping;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
@@ -269,19 +272,26 @@ module zrtr_router_match
     end
   end
 
-  // Every bound pair moves both of its pointers one place past it, whether the search keeps it
-  // or not, so that a pair no cover can keep does not hold up the others
+  // Every accepted grant moves both of its pointers one place past it. When the first search
+  // fails, the bound grants keep their pointers for up to HOLD_CYCLES cycles in a row, because
+  // a withheld request can fall into step with the pointers and block the same pair at each of
+  // its turns. After that they move on, so that a pair no cover can keep does not hold up the
+  // others.
+  assign hold = (|bound_input) && !keep_found && (held_q != 2'(HOLD_CYCLES));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_pointer_q <= {NUM_PORTS{5'b00001}};
       accept_pointer_q <= {NUM_PORTS{5'b00001}};
+      held_q <= '0;
     end else begin
+      held_q <= hold ? held_q + 1'b1 : '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
-        if (bound_input[i]) begin
-          accept_pointer_q[i] <= {bound[i][3:0], bound[i][4]};
+        if ((|accepted[i]) && !(hold && bound_input[i])) begin
+          accept_pointer_q[i] <= {accepted[i][3:0], accepted[i][4]};
         end
         for (int o = 0; o < NUM_PORTS; o++) begin
-          if (bound[i][o]) begin
+          if (accepted[i][o] && !(hold && bound[i][o])) begin
             grant_pointer_q[o] <= NUM_PORTS'(1) << ((i + 1) % NUM_PORTS);
           end
         end
