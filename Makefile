@@ -37,11 +37,12 @@ CI_DIR := build/ci
 
 # CI runs its steps side by side on 15 cores. The cluster's sign-off groups
 # take longest, mostly in its mutant runs, so they get 9 cores. The router's
-# bench and the model's tests take one core each. The layout steps take 4
-# threads, and so do equivalence and the early checks' timing sessions, so
-# these run one after another on the remaining 4 cores: ci-flow, equivalence
-# of its netlist, the early router check, check-pins (the rest of the router
-# flow and the cluster's floorplan) and the early cluster check.
+# bench and the model's tests take one core each (MODEL_PROCESSES=1). The
+# layout steps take 4 threads, and so do equivalence and the early checks'
+# timing sessions, so these run one after another on the remaining 4 cores:
+# ci-flow, equivalence of its netlist, the early router check, check-pins
+# (the rest of the router flow and the cluster's floorplan) and the early
+# cluster check.
 BENCH_ROUTER_CORES ?= 1
 BENCH_CLUSTER_CORES ?= 9
 EARLY_CORES ?= 4
@@ -75,7 +76,7 @@ ci-steps: $(addprefix ci-step/,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/*.result
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) ci-steps; \
+	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) MODEL_PROCESSES=1 ci-steps; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if grep -q '^PASS' $(CI_DIR)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \

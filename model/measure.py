@@ -1,10 +1,18 @@
 """Figures from the reference model: credit loop, depth rule, latency, throughput."""
 
-from .cluster import Cluster, RouterBench, router_index
+import os
+from functools import partial
+from multiprocessing import Pool
+
+from .cluster import Cluster, RouterBench, Source, router_index
 from .router import CORE, EAST, NORTH, PORTS, SOUTH, WEST
 
 WARMUP = 200
 WINDOW = 400
+
+# match and pick variants
+WITHOUT_GRANT_STEP = {"grant_step": False, "pass_step": False}
+RELEASE_1_5 = {"grant_step": False, "pass_step": True, "pick_by_output": False}
 
 
 def _rate(sink, tags, first, last):
@@ -141,21 +149,27 @@ def pattern_rates(pattern, depth=16, backlog=False, **options):
             for o in range(PORTS) if o in contended_by_pattern(pattern)}
 
 
+def _waits(sends, tags, first, last):
+    """sends: (cycle, tag) pairs. For each tag, the most cycles from one of
+    its flits to the next within [first, last), with first - 1 and last
+    counted as flits."""
+    cycles = {tag: [first - 1] for tag in tags}
+    for cycle, tag in sends:
+        if first <= cycle < last and tag in cycles:
+            cycles[tag].append(cycle)
+    waits = {}
+    for tag, seen in cycles.items():
+        seen = sorted(seen) + [last]
+        waits[tag] = max(b - a for a, b in zip(seen, seen[1:]))
+    return waits
+
+
 def longest_waits(bench, tags, first, last):
     """For each tag, the most cycles from one of its flits on the output
-    pins to the next within [first, last), with first - 1 and last counted
-    as flits. A tag that waits at most n means one flit in every n
-    consecutive cycles."""
-    sends = {tag: [first - 1] for tag in tags}
-    for sink in bench.sinks:
-        for cycle, flit in sink.received:
-            if first <= cycle < last and flit.tag in sends:
-                sends[flit.tag].append(cycle)
-    waits = {}
-    for tag, cycles in sends.items():
-        cycles = sorted(cycles) + [last]
-        waits[tag] = max(b - a for a, b in zip(cycles, cycles[1:]))
-    return waits
+    pins to the next within [first, last). A tag that waits at most n means
+    one flit in every n consecutive cycles."""
+    sends = [(cycle, flit.tag) for sink in bench.sinks for cycle, flit in sink.received]
+    return _waits(sends, tags, first, last)
 
 
 def pattern_waits(pattern, window=WINDOW, warmup=WARMUP, depth=16, backlog=True, **options):
@@ -211,6 +225,94 @@ PATTERN_WITHHELD_TWICE = [
     (4, WEST, 1 << EAST),
     (5, CORE, 1 << NORTH), (6, CORE, 1 << WEST),
 ]
+
+
+# Single-router patterns after an idle start, one unicast tag per listed
+# output. A: E {W, N}, W {E, N}, core {W, E, N}
+PATTERN_A = [
+    (0, EAST, 1 << WEST), (1, EAST, 1 << NORTH),
+    (2, WEST, 1 << EAST), (3, WEST, 1 << NORTH),
+    (4, CORE, 1 << WEST), (5, CORE, 1 << EAST), (6, CORE, 1 << NORTH),
+]
+
+# B: N {E}, S {core, N, W}, E {S, W}, W {N}
+PATTERN_B = [
+    (0, NORTH, 1 << EAST),
+    (1, SOUTH, 1 << CORE), (2, SOUTH, 1 << NORTH), (3, SOUTH, 1 << WEST),
+    (4, EAST, 1 << SOUTH), (5, EAST, 1 << WEST),
+    (6, WEST, 1 << NORTH),
+]
+
+# C: N {E}, S {E}, E {core, W}, W {E, core, S}, core {E, S, N}
+PATTERN_C = [
+    (0, NORTH, 1 << EAST),
+    (1, SOUTH, 1 << EAST),
+    (2, EAST, 1 << CORE), (3, EAST, 1 << WEST),
+    (4, WEST, 1 << EAST), (5, WEST, 1 << CORE), (6, WEST, 1 << SOUTH),
+    (7, CORE, 1 << EAST), (8, CORE, 1 << SOUTH), (9, CORE, 1 << NORTH),
+]
+
+IDLE_STARTS = range(0, 85, 4)
+
+
+def move_bound_pointers_only(allocator):
+    """Swaps in the pointer rule of the first grant step, under which only
+    bound grants move their pointers and none is held."""
+    def move_pointers(accepted, bound, step):
+        for i, o in bound.items():
+            allocator.grant_pointer[o] = (i + 1) % PORTS
+            allocator.accept_pointer[i] = (o + 1) % PORTS
+    allocator.move_pointers = move_pointers
+
+
+def idle_start_waits(pattern, start, window=3000, bound_moves_only=False, **options):
+    """The router idles for `start` cycles, then the enable rises and every
+    source starts to stream. Over `window` cycles from the enable it returns
+    the longest wait and the flit count of every tag."""
+    bench = RouterBench(sink_delay=1, **options)
+    if bound_moves_only:
+        move_bound_pointers_only(bench.router.allocator)
+    for tag, input_port, mask in pattern:
+        bench.add_tag(tag, input_port, mask, depth=16)
+    bench.run(start)
+
+    bench.router.set_enable(True)
+    for tag, input_port, _ in pattern:
+        bench.sources[input_port].stream(tag)
+    first = bench.cycle
+    bench.run(window)
+    tags = {t for t, _, _ in pattern}
+    counts = {t: 0 for t in tags}
+    for sink in bench.sinks:
+        for cycle, flit in sink.received:
+            if cycle >= first and flit.tag in tags:
+                counts[flit.tag] += 1
+    return longest_waits(bench, tags, first, first + window), counts
+
+
+def idle_start_runs(pattern, processes=None, **options):
+    """idle_start_waits at every start of IDLE_STARTS, by start."""
+    runs = in_parallel(partial(idle_start_waits, pattern), IDLE_STARTS, processes, **options)
+    return dict(zip(IDLE_STARTS, runs))
+
+
+def idle_start_summary(pattern, **options):
+    runs = idle_start_runs(pattern, **options).values()
+    return {"longest_wait": max(max(waits.values()) for waits, _ in runs),
+            "fewest_flits": min(min(counts.values()) for _, counts in runs)}
+
+
+def in_parallel(function, items, processes=None, **options):
+    """function(item, **options) for every item, in up to `processes`
+    processes (MODEL_PROCESSES from the environment, else 4)."""
+    if processes is None:
+        processes = int(os.environ.get("MODEL_PROCESSES", "4"))
+    with Pool(processes) as pool:
+        return pool.map(partial(function, **options), items)
+
+
+def pattern_waits_in_parallel(patterns, processes=None, **options):
+    return in_parallel(pattern_waits, patterns, processes, **options)
 
 
 def random_unicast_pattern(rng, per_input=2):
@@ -314,6 +416,102 @@ def corner_withheld_rates(sink_delay=4, depth=16, **options):
             for sink in sinks}
 
 
+# Cases of the match and pick rules at r0c0. Every queue holds 16 entries,
+# the edge receivers hold 32 per tag and return each credit in the cycle
+# after its flit, and each source streams its tags in turn.
+
+CORNER, BELOW, RIGHT = router_index(0, 0), router_index(1, 0), router_index(0, 1)
+
+# N is requested by S, W and core, and core feeds N, E and W
+CASE_THREE_REQUESTERS = {
+    1: ("core4", [(BELOW, CORE, NORTH), (CORNER, SOUTH, NORTH)], "mesh_n0"),
+    2: ("core1", [(RIGHT, CORE, WEST), (CORNER, EAST, WEST)], "mesh_w0"),
+    3: ("mesh_w0", [(CORNER, WEST, NORTH)], "mesh_n0"),
+    4: ("mesh_w0", [(CORNER, WEST, EAST), (RIGHT, WEST, CORE)], "core1"),
+    5: ("core0", [(CORNER, CORE, NORTH)], "mesh_n0"),
+    6: ("core0", [(CORNER, CORE, EAST), (RIGHT, WEST, NORTH)], "mesh_n1"),
+    7: ("core0", [(CORNER, CORE, WEST)], "mesh_w0"),
+}
+
+# W holds tags 0 and 3 for N and tag 1 for core between them
+CASE_PICK_OF_ONE_INPUT = {
+    0: ("mesh_w0", [(CORNER, WEST, NORTH)], "mesh_n0"),
+    1: ("mesh_w0", [(CORNER, WEST, CORE)], "core0"),
+    3: ("mesh_w0", [(CORNER, WEST, NORTH)], "mesh_n0"),
+    4: ("core4", [(BELOW, CORE, NORTH), (CORNER, SOUTH, NORTH)], "mesh_n0"),
+    5: ("core1", [(RIGHT, CORE, WEST), (CORNER, EAST, CORE)], "core0"),
+}
+
+# core4 and core1 are the paced sources
+CASE_PACED_SOURCES = {
+    0: ("core4", [(BELOW, CORE, NORTH), (CORNER, SOUTH, EAST), (RIGHT, WEST, CORE)], "core1"),
+    1: ("mesh_w0", [(CORNER, WEST, SOUTH), (BELOW, NORTH, CORE)], "core4"),
+    2: ("core1", [(RIGHT, CORE, WEST), (CORNER, EAST, NORTH)], "mesh_n0"),
+    3: ("core0", [(CORNER, CORE, NORTH)], "mesh_n0"),
+    4: ("core0", [(CORNER, CORE, SOUTH), (BELOW, NORTH, SOUTH)], "mesh_s0"),
+    5: ("core0", [(CORNER, CORE, EAST), (RIGHT, WEST, NORTH)], "mesh_n1"),
+}
+
+
+class PacedSource(Source):
+    """A source that sends in four cycles of every five, never in a cycle
+    equal to `skipped` mod 5."""
+
+    def __init__(self, skipped, num_tags=32):
+        super().__init__(num_tags)
+        self.skipped = skipped
+
+    def drive(self, cycle):
+        if cycle % 5 == self.skipped:
+            return None
+        return super().drive(cycle)
+
+
+def corner_case(streams, warmup, window, fill=0, paced=(), skipped=0, **options):
+    """Runs a case of the match and pick rules, enabled after `fill` cycles
+    in which the sources already send. Over `window` cycles from `warmup`
+    cycles after the enable it returns the rate of every output of r0c0,
+    the longest wait of every tag on r0c0's outputs and the number of
+    flits of every tag that reached its receiver."""
+    cluster = Cluster(sink_delay=1, **options)
+    for name in paced:
+        cluster.sources[name] = PacedSource(skipped)
+    for tag, (_, path, _) in streams.items():
+        cluster.connect(path, tag, depth=16, edge_depth=32)
+    for tag, (source, _, _) in streams.items():
+        cluster.sources[source].stream(tag)
+    cluster.run(fill)
+    cluster.enable()
+
+    first = cluster.cycle + warmup
+    last = first + window
+    sends = []
+    while cluster.cycle < last:
+        if cluster.cycle >= first:
+            sends += [(cluster.cycle, flit.tag, o) for o, flit in enumerate(cluster.routers[CORNER].tx())
+                      if flit is not None]
+        cluster.step()
+    rates = {o: sum(1 for _, _, p in sends if p == o) / window for o in range(PORTS)}
+    waits = _waits([(cycle, tag) for cycle, tag, _ in sends], streams, first, last)
+    arrivals = {tag: sum(1 for cycle, flit in cluster.sinks[sink].received
+                         if first <= cycle < last and flit.tag == tag)
+                for tag, (_, _, sink) in streams.items()}
+    return rates, waits, arrivals
+
+
+def three_requesters(**options):
+    return corner_case(CASE_THREE_REQUESTERS, warmup=200, window=2000, **options)
+
+
+def pick_of_one_input(**options):
+    return corner_case(CASE_PICK_OF_ONE_INPUT, warmup=200, window=2000, **options)
+
+
+def paced_sources(skipped, window=1000, **options):
+    return corner_case(CASE_PACED_SOURCES, warmup=50, window=window, fill=200,
+                       paced=("core4", "core1"), skipped=skipped, **options)
+
+
 def figures():
     result = {
         "credit_loop": credit_loop_length(),
@@ -333,15 +531,24 @@ def figures():
         result[f"rate_{name}_empty"] = pattern_rates(pattern)
         result[f"rate_{name}_backlog"] = pattern_rates(pattern, backlog=True)
     result["starving_backlog"] = pattern_waits(PATTERN_STARVING, window=3000)
-    result["starving_backlog_without_pass_step"] = pattern_waits(PATTERN_STARVING, window=3000,
-                                                                 pass_step=False)
+    result["starving_backlog_without_grant_step"] = pattern_waits(PATTERN_STARVING, window=3000,
+                                                                  **WITHOUT_GRANT_STEP)
     for name, pattern in (("withheld", PATTERN_WITHHELD), ("withheld_twice", PATTERN_WITHHELD_TWICE)):
         result[f"{name}_empty"] = pattern_waits(pattern, window=2000, backlog=False)
         result[f"{name}_empty_requests_as_feeders"] = pattern_waits(pattern, window=2000, backlog=False,
                                                                     fed_contention=False)
     result["corner_withheld"] = {delay: corner_withheld_rates(delay) for delay in (1, 4, 7)}
-    result["corner_withheld_without_pass_step"] = {
-        delay: corner_withheld_rates(delay, pass_step=False) for delay in (1, 4, 7)}
+    result["corner_withheld_without_grant_step"] = {
+        delay: corner_withheld_rates(delay, **WITHOUT_GRANT_STEP) for delay in (1, 4, 7)}
+    for name, case in (("three_requesters", three_requesters), ("pick_of_one_input", pick_of_one_input)):
+        result[name] = case()
+        result[f"{name}_release_1_5"] = case(**RELEASE_1_5)
+    result["paced_sources"] = {skipped: paced_sources(skipped)[0] for skipped in range(5)}
+    result["paced_sources_release_1_5"] = {skipped: paced_sources(skipped, **RELEASE_1_5)[0]
+                                           for skipped in range(5)}
+    for name, pattern in (("a", PATTERN_A), ("b", PATTERN_B), ("c", PATTERN_C)):
+        result[f"idle_start_{name}"] = idle_start_summary(pattern)
+    result["idle_start_a_bound_moves_only"] = idle_start_summary(PATTERN_A, bound_moves_only=True)
     result["rate_three_outputs_backlog_wavefront"] = pattern_rates(
         PATTERN_THREE_OUTPUTS, backlog=True, cover_search=False)
     result["corner_every_output_empty"] = corner_every_output_rates()

@@ -48,8 +48,11 @@ model-variants:
 	  echo "$$name without $$constant: fails with '$$message' as expected"; \
 	done
 
+# The long random tests run in MODEL_PROCESSES processes
+MODEL_PROCESSES ?= 4
+
 model-test:
-	python3 -m pytest -q model
+	MODEL_PROCESSES=$(MODEL_PROCESSES) python3 -m pytest -q model
 
 model-figures:
 	python3 -m model.measure

@@ -67,20 +67,22 @@ def test_plain_wavefront_idles_core_on_three_outputs():
     assert rates == {EAST: 1.0, WEST: 1.0, CORE: 0.6}
 
 
-# Pass step and withheld requests
+# Grant step and withheld requests
 
 def test_two_inputs_take_a_shared_output_in_turn():
-    # N {E, S}, W {E}: the pass step hands E to the input that did not hold
-    # it, so N and W alternate on E and N takes S while W has E
+    # N {E, S}, W {E}: the grant and accept pointers move past every
+    # accepted grant, so N and W alternate on E and N takes S while W has E
     rates, waits = measure.pattern_waits(measure.PATTERN_STARVING, window=3000)
     assert rates == {EAST: 1.0}
     assert max(waits.values()) <= 2, waits
 
 
+# The release 1.5 rule passes this one too, because its pass step moved E
+# away from its holder in every cycle
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="without the pass step tag 1 waits up to 97 cycles (E at 1.0)")
-def test_two_inputs_take_a_shared_output_in_turn_without_the_pass_step():
-    _, waits = measure.pattern_waits(measure.PATTERN_STARVING, window=3000, pass_step=False)
+                   reason="without the grant step tag 1 waits up to 96 cycles (E at 1.0)")
+def test_two_inputs_take_a_shared_output_in_turn_without_the_grant_step():
+    _, waits = measure.pattern_waits(measure.PATTERN_STARVING, window=3000, **measure.WITHOUT_GRANT_STEP)
     assert max(waits.values()) <= 2, waits
 
 
@@ -106,8 +108,9 @@ def test_withheld_requests_keep_a_shared_output_busy():
     assert rates == {SOUTH: 1.0, WEST: 1.0}
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="with requests alone counted as feeders, S runs at 0.9775 (W at 1.0)")
+# Under the release 1.5 rule S ran at 0.9775 here with requests alone
+# counted as feeders. The grant step keeps S busy without the withheld
+# requests.
 def test_withheld_requests_keep_a_shared_output_busy_with_requests_as_feeders():
     rates, _ = measure.pattern_waits(REQUESTS_AS_FEEDERS, window=2000, backlog=False,
                                      fed_contention=False)
@@ -120,14 +123,112 @@ def test_withheld_request_pattern_at_r0c0(sink_delay):
     assert rates["mesh_w0"] == 1.0, rates
 
 
-# r1c0 and r0c1 split their contended outputs unevenly without the pass
-# step, and r0c0's W can only pass on what arrives
+# r1c0 and r0c1 split their contended outputs unevenly without the grant
+# step, and r0c0's W can only pass on what arrives. The release 1.5 rule
+# keeps mesh_w0 at 1.0 here.
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="without the pass step mesh_w0 runs at 0.645 at all three delays")
+                   reason="without the grant step mesh_w0 runs at 0.65 at all three delays")
 @pytest.mark.parametrize("sink_delay", [1, 4, 7])
-def test_withheld_request_pattern_at_r0c0_without_the_pass_step(sink_delay):
-    rates = measure.corner_withheld_rates(sink_delay, pass_step=False)
+def test_withheld_request_pattern_at_r0c0_without_the_grant_step(sink_delay):
+    rates = measure.corner_withheld_rates(sink_delay, **measure.WITHOUT_GRANT_STEP)
     assert rates["mesh_w0"] == 1.0, rates
+
+
+# Cases of the grant step and the pick by output at r0c0
+
+def check_three_requesters(**options):
+    # Tag 5 waits up to 6 cycles, and tags 3 and 7 wait longest, 58 and
+    # 71 cycles
+    rates, waits, arrivals = measure.three_requesters(**options)
+    assert all(arrivals.values()), arrivals
+    assert waits[5] <= 6 and max(waits.values()) <= 71, waits
+    assert rates[NORTH] == rates[EAST] == rates[WEST] == 1.0, rates
+
+
+def test_three_requesters_of_one_output():
+    check_three_requesters()
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="under the release 1.5 rule tag 5 (core to N) leaves three flits by cycle 50 "
+                          "and none in the next 4,950")
+def test_three_requesters_of_one_output_under_release_1_5():
+    check_three_requesters(**measure.RELEASE_1_5)
+
+
+def check_pick_of_one_input(**options):
+    rates, waits, _ = measure.pick_of_one_input(**options)
+    assert waits[0] <= 4 and waits[3] <= 4, waits
+    assert all(waits[tag] <= 2 for tag in (1, 4, 5)), waits
+    assert rates[NORTH] == rates[CORE] == 1.0, rates
+
+
+def test_pick_of_one_input():
+    check_pick_of_one_input()
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="under the release 1.5 rule tag 0 (W to N) leaves five flits by cycle 65 and none after")
+def test_pick_of_one_input_under_release_1_5():
+    check_pick_of_one_input(**measure.RELEASE_1_5)
+
+
+@pytest.fixture(scope="module")
+def paced_rates():
+    return measure.in_parallel(measure.paced_sources, range(5))
+
+
+@pytest.fixture(scope="module")
+def paced_rates_under_release_1_5():
+    return measure.in_parallel(measure.paced_sources, range(5), **measure.RELEASE_1_5)
+
+
+def check_paced_sources(run):
+    rates, _, _ = run
+    assert rates[NORTH] == rates[SOUTH] == rates[EAST] == 1.0, rates
+
+
+@pytest.mark.parametrize("skipped", range(5))
+def test_paced_sources(paced_rates, skipped):
+    check_paced_sources(paced_rates[skipped])
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="under the release 1.5 rule r0c0's E or N carries 0.855 to 0.864")
+@pytest.mark.parametrize("skipped", range(5))
+def test_paced_sources_under_release_1_5(paced_rates_under_release_1_5, skipped):
+    check_paced_sources(paced_rates_under_release_1_5[skipped])
+
+
+# Patterns A to C on one router, enabled after an idle start
+
+# Longest wait of any tag over the starts. W's tag for E in pattern C
+# leaves only 23 to 41 flits in the 3,000 cycles.
+IDLE_START_WAITS = {"A": 9, "B": 9, "C": 1230}
+
+
+@pytest.fixture(scope="module")
+def idle_start_runs():
+    return {name: measure.idle_start_runs(getattr(measure, f"PATTERN_{name}")) for name in IDLE_START_WAITS}
+
+
+def check_idle_starts(runs, longest):
+    for start, (waits, counts) in runs.items():
+        assert all(counts.values()), (start, counts)
+        assert max(waits.values()) <= longest, (start, waits)
+
+
+@pytest.mark.parametrize("name", sorted(IDLE_START_WAITS))
+def test_patterns_after_an_idle_start(idle_start_runs, name):
+    check_idle_starts(idle_start_runs[name], IDLE_START_WAITS[name])
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="with only bound grants moving and no hold, core's tag for N in pattern A stops "
+                          "after 5 to 10 flits and waits 2,918 to 2,938 cycles at every start")
+def test_pattern_a_after_an_idle_start_with_bound_moves_only():
+    runs = measure.idle_start_runs(measure.PATTERN_A, bound_moves_only=True)
+    check_idle_starts(runs, IDLE_START_WAITS["A"])
 
 
 # Random unicast patterns
@@ -147,8 +248,7 @@ def feeds_in_one_cycle(pattern, outputs):
 
 def paired_outputs(pattern):
     """Whether every contended output has exactly two feeders and no input
-    feeds two contended outputs. A cover that moves every contended output
-    to its other feeder then exists in every cycle."""
+    feeds two contended outputs."""
     contended = measure.contended_by_pattern(pattern)
     feeders = {o: {p for _, p, m in pattern if output_of(m) == o} for o in contended}
     fed_by = [{o for o in contended if p in feeders[o]} for p in range(PORTS)]
@@ -172,14 +272,15 @@ def bounded_tags(pattern):
 def random_unicast_runs():
     """The first 300 draws from seed 2027 in which two inputs feed some
     output, each backlogged and measured over cycles 50 to 250 after the
-    enable."""
+    enable, in MODEL_PROCESSES processes."""
     rng = random.Random(2027)
-    runs = []
-    while len(runs) < 300:
+    patterns = []
+    while len(patterns) < 300:
         pattern = measure.random_unicast_pattern(rng)
         if measure.contended_by_pattern(pattern):
-            runs.append((pattern, *measure.pattern_waits(pattern, window=200, warmup=50)))
-    return runs
+            patterns.append(pattern)
+    runs = measure.pattern_waits_in_parallel(patterns, window=200, warmup=50)
+    return [(pattern, *run) for pattern, run in zip(patterns, runs)]
 
 
 def sharing(pattern, tag):
@@ -201,16 +302,99 @@ def test_random_unicast_patterns(random_unicast_runs):
     assert checked > 500
 
 
-# With three or more feeders of one output the rotating start decides which
-# of the inputs other than the holder gets it, and one round of 119 starts
-# need not bring every input its turn. In N {core, W}, S {S}, E {N, W},
-# W {core, W}, core {W}, W's tag for W waits 190 cycles.
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="1 of 300 patterns has a tag that waits 190 cycles, over one round of starts")
+# With three or more feeders of one output the release 1.5 rule left it to
+# the rotating start which input other than the holder got it, and W's tag
+# for W in N {core, W}, S {S}, E {N, W}, W {core, W}, core {W} waited 190
+# cycles.
 def test_random_unicast_patterns_starve_no_tag(random_unicast_runs):
     for pattern, _, waits in random_unicast_runs:
         for tag, wait in waits.items():
             assert wait <= sharing(pattern, tag) * SEARCH_ROUND, (pattern, waits)
+
+
+# Long runs of patterns with up to three tags at each input
+
+LONG_PATTERNS = 200
+LONG_WINDOW = 3000
+
+# A tag that a covering permutation can serve waits at most 595 cycles, five
+# rounds of the 119 search starts. That is the longest wait over the 1,600
+# patterns of seeds 1 to 4 (400 of each), and draw 95 of seed 2 reaches it:
+# N {core}, S {core, E}, E {S, N}, W {core, N, N}, core {S, core, E}. Only
+# one covering permutation gives core to core and the grant step never
+# takes it, so that tag leaves only when the cover step decides at the
+# start of that permutation. The longest wait of the 200 patterns here is
+# 476 cycles, draw 188.
+LONG_WAIT_BOUND = 5 * 119
+
+# Patterns with a tag that no covering permutation serves. Such a tag never
+# leaves while the pattern lasts (142 of the 1,600 patterns have one, and
+# none of those tags leaves in any of them).
+FORCED_WAIT_PATTERNS = 18
+
+
+def covered_pairs(pattern):
+    """(input, output) pairs that some permutation covering every contended
+    output gives, with the pattern's tags as the requests."""
+    feeds = {(input_port, output_of(mask)) for _, input_port, mask in pattern}
+    contended = measure.contended_by_pattern(pattern)
+    pairs = set()
+    for perm in PERMUTATIONS:
+        if all((perm.index(o), o) in feeds for o in contended):
+            pairs |= {(i, o) for i, o in enumerate(perm) if (i, o) in feeds}
+    return pairs
+
+
+def long_unicast_patterns():
+    rng = random.Random(4)
+    patterns = []
+    while len(patterns) < LONG_PATTERNS:
+        pattern = measure.random_unicast_pattern(rng, per_input=3)
+        if measure.contended_by_pattern(pattern):
+            patterns.append(pattern)
+    return patterns
+
+
+@pytest.fixture(scope="module")
+def long_unicast_runs():
+    """The first 200 draws from seed 4 in which two inputs feed some output,
+    each backlogged and measured over 3,000 cycles from 50 after the
+    enable, in MODEL_PROCESSES processes."""
+    patterns = long_unicast_patterns()
+    runs = measure.pattern_waits_in_parallel(patterns, processes=4, window=LONG_WINDOW, warmup=50)
+    return [(pattern, waits) for pattern, (_, waits) in zip(patterns, runs)]
+
+
+def check_long_waits(pattern, waits):
+    """Checks the waits of the tags that a cover serves and returns whether
+    the pattern has a tag outside every cover."""
+    pairs = covered_pairs(pattern)
+    for tag, input_port, mask in pattern:
+        if (input_port, output_of(mask)) in pairs:
+            assert waits[tag] <= LONG_WAIT_BOUND, (pattern, waits)
+    return bool(pairs) and any((p, output_of(m)) not in pairs for _, p, m in pattern)
+
+
+def test_random_unicast_patterns_over_long_runs(long_unicast_runs):
+    forced = sum(check_long_waits(pattern, waits) for pattern, waits in long_unicast_runs)
+    assert forced == FORCED_WAIT_PATTERNS
+
+    # forced waits last the whole window, except where the wavefront decides
+    for pattern, waits in long_unicast_runs:
+        pairs = covered_pairs(pattern)
+        if pairs:
+            outside = [t for t, p, m in pattern if (p, output_of(m)) not in pairs]
+            assert all(waits[t] == LONG_WINDOW + 1 for t in outside), (pattern, waits)
+
+
+# The patterns run one at a time and the test stops at the first miss
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="under the release 1.5 rule 91 of 200 patterns have a covered tag "
+                          "that never leaves, the first at draw 2")
+def test_random_unicast_patterns_over_long_runs_under_release_1_5():
+    for pattern in long_unicast_patterns():
+        _, waits = measure.pattern_waits(pattern, window=LONG_WINDOW, warmup=50, **measure.RELEASE_1_5)
+        check_long_waits(pattern, waits)
 
 
 # Cluster traffic, recovery and conservation
