@@ -1859,6 +1859,81 @@ module zrtr_tb;
     core_reset_full();
   endtask
 
+  // Every tag of every router on the core input and back out of the core output, with every queue kept
+  // backlogged, so all 16 tags are eligible in every cycle. Each core input must then pick them in turn,
+  // and its core output carries 0, 1, ... 15, 0 and so on. Breaks are noted per router and failed once
+  // for all routers, so that a run which ends at its first failure still names each router that broke.
+  task automatic directed_pick_rotation();
+    int depth = QUEUE_DEPTH / NUM_TAGS;
+    int window = 400;
+    string rule = "an input picks its eligible tags in turn";
+    longint seen [ROUTERS][MAX_TAGS];
+    int previous [ROUTERS];
+    int flits [ROUTERS];
+    bit broke [ROUTERS];
+    string routers = "";
+    int fewest = 1 << 30;
+    note("round-robin pick over every tag at every core input");
+    fresh_start();
+    plan_core_queues();
+    for (int router = 0; router < router_count; router++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        credit_value[router][PORT_CORE][tag] = depth;
+        grant_credits(LINK_CORE0 + router, tag, depth);
+      end
+    end
+    refresh_paths();
+
+    // Fill while disabled
+    feed_every_source(1 << 30);
+    wait_cycles(NUM_TAGS * depth + 20);
+    set_enable(1'b1);
+
+    // Order of the tags at every core output
+    for (int router = 0; router < router_count; router++) begin
+      previous[router] = -1;
+      flits[router] = 0;
+      broke[router] = 1'b0;
+      for (int tag = 0; tag < tag_count; tag++) seen[router][tag] = sink_tag_arrivals[LINK_CORE0 + router][tag];
+    end
+    for (int waited = 0; waited < window; waited++) begin
+      wait_cycles(1);
+      for (int router = 0; router < router_count; router++) begin
+        for (int tag = 0; tag < tag_count; tag++) begin
+          if (sink_tag_arrivals[LINK_CORE0 + router][tag] == seen[router][tag]) continue;
+          seen[router][tag] = sink_tag_arrivals[LINK_CORE0 + router][tag];
+          if (previous[router] >= 0 && tag != (previous[router] + 1) % NUM_TAGS && !broke[router]) begin
+            broke[router] = 1'b1;
+            note($sformatf("r%0dc%0d: tag %0d left the core output after tag %0d, expected tag %0d",
+                           router_row(router), router_col(router), tag, previous[router],
+                           (previous[router] + 1) % NUM_TAGS));
+          end
+          previous[router] = tag;
+          flits[router]++;
+        end
+      end
+    end
+
+    // A router that sends too little is a break as well, because its order shows nothing
+    for (int router = 0; router < router_count; router++) begin
+      if (flits[router] < 2 * NUM_TAGS) begin
+        broke[router] = 1'b1;
+        note($sformatf("r%0dc%0d: %0d flits on the core output in %0d cycles", router_row(router),
+                       router_col(router), flits[router], window));
+      end
+      if (broke[router]) begin
+        routers = {routers, routers == "" ? "" : ", ", $sformatf("r%0dc%0d", router_row(router), router_col(router))};
+      end
+      if (flits[router] < fewest) fewest = flits[router];
+    end
+    note($sformatf("core outputs: at least %0d flits each in %0d cycles", fewest, window));
+    if (routers != "") begin
+      fail($sformatf("%s: the %0d backlogged tags were not taken in turn at the core input of %s over %0d cycles",
+                     rule, NUM_TAGS, routers, window));
+    end
+    drain(1000);
+  endtask
+
   // Queues of the largest depth, 128 entries. In each round every router takes one tag on its core input
   // and the next tag on its mesh edge input, both sent back out of the port they came from. Eight rounds
   // take every tag of every router once. A full queue counts exactly 128, the next flit is a full drop,
@@ -2626,6 +2701,7 @@ module zrtr_tb;
     directed_c1();
     directed_stale_picks();
     check_quiet(8'h00, 8);
+    directed_pick_rotation();
     directed_core_queues();
     core_pick_after_reset();
     status_every_router();
