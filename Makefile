@@ -32,7 +32,7 @@ early-cluster: build/cluster/1_synth.v
 	$(SIGNOFF) run signoff/cluster.toml -j $(EARLY_CORES) --early build/cluster/1_synth.v --out build/ci/cluster.early
 
 # Continuous integration: every step runs, and the summary line counts them
-CI_STEPS := bench-router bench-cluster model-test ci-flow check-pins equiv-router early-router early-cluster
+CI_STEPS := bench-router bench-cluster model-test ci-flow check-floorplan check-pins equiv-router early-router early-cluster
 CI_DIR := build/ci
 
 # CI runs its steps side by side on 15 cores. The cluster's sign-off groups
@@ -40,20 +40,22 @@ CI_DIR := build/ci
 # bench and the model's tests take one core each (MODEL_PROCESSES=1). The
 # layout steps take 4 threads, and so do equivalence and the early checks'
 # timing sessions, so these run one after another on the remaining 4 cores:
-# ci-flow, equivalence of its netlist, the early router check, check-pins
-# (the rest of the router flow and the cluster's floorplan) and the early
-# cluster check.
+# ci-flow, the router's floorplan and scan targets, equivalence of its
+# netlist, the early router check, check-pins (the rest of the router flow
+# and the cluster's floorplan) and the early cluster check.
 BENCH_ROUTER_CORES ?= 1
 BENCH_CLUSTER_CORES ?= 9
 EARLY_CORES ?= 4
 
-ci-step/equiv-router: | ci-step/ci-flow
+ci-step/check-floorplan: | ci-step/ci-flow
+ci-step/equiv-router: | ci-step/check-floorplan
 ci-step/early-router: | ci-step/equiv-router
 ci-step/check-pins: | ci-step/early-router
 ci-step/early-cluster: | ci-step/check-pins
 
 # Steps that read what an earlier step built. If that step failed, they fail
 # without running, because they would otherwise rebuild its targets.
+CI_NEEDS_check-floorplan := ci-flow
 CI_NEEDS_equiv-router := ci-flow
 CI_NEEDS_early-router := ci-flow
 CI_NEEDS_check-pins := ci-flow

@@ -57,7 +57,7 @@ LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 .PHONY: synth place synth-router floorplan-router global-router place-router \
   cts-router global-route-router route-router final-router views-router gds \
   synth-cluster floorplan-cluster global-cluster place-cluster cts-cluster global-route-cluster \
-  route-cluster final-cluster views-cluster ci-flow check-router check-cluster check-pins FORCE
+  route-cluster final-cluster views-cluster ci-flow check-floorplan check-router check-cluster check-pins FORCE
 FORCE:
 
 synth: synth-router synth-cluster
@@ -188,12 +188,16 @@ check-router: $(ROUTER_DIR)/3_place.odb
 	  --floorplan-def $(ROUTER_DIR)/2_floorplan.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/router/settings.tcl
 
-# Continuous integration: the router through global placement
+# Continuous integration: the router through global placement, then its
+# floorplan and scan targets as a step of their own, so that the steps that
+# read the placed router run whatever the targets give
 ci-flow: $(ROUTER_DIR)/3_1_global.odb
 	@echo "Design checks of zrtr_router"
 	@$(ROUTER_LAYOUT_ENV) CHECK_STAGE=3_1_global $(PNR_RUN) flow/common/check_design.tcl \
 	  > $(ROUTER_DIR)/logs/check_design.log 2>&1 || (cat $(ROUTER_DIR)/logs/check_design.log; exit 1)
 	@tail -1 $(ROUTER_DIR)/logs/check_design.log
+
+check-floorplan: $(ROUTER_DIR)/3_1_global.odb
 	@python3 flow/scripts/check_floorplan.py --level router --def $(ROUTER_DIR)/3_1_global.def \
 	  --floorplan-def $(ROUTER_DIR)/2_floorplan.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/router/settings.tcl
