@@ -54,6 +54,6 @@ SIGNOFF_ROUTER_REPORT ?= build/signoff/router/report.json
 signoff-tables:
 	@mkdir -p $(DOCS_DIR)
 	$(DOCS_PYTHON) flow/scripts/signoff_tables.py --report $(SIGNOFF_CLUSTER_REPORT) \
-	  --router-report $(SIGNOFF_ROUTER_REPORT) --config signoff/cluster.toml \
+	  --router-report $(SIGNOFF_ROUTER_REPORT) --config signoff/cluster_common.toml \
 	  --router-limits signoff/router.limits.toml --settings flow/cluster/settings.tcl \
 	  --out $(DOCS_DIR)/signoff_tables.rst --into doc/integration.rst
