@@ -4,7 +4,7 @@ import pytest
 
 from . import measure
 from .allocator import PERMUTATIONS
-from .cluster import Cluster, router_index
+from .cluster import Cluster, RouterBench, router_index
 from .router import CORE, EAST, NORTH, PORTS, SOUTH, WEST
 
 
@@ -229,6 +229,40 @@ def test_patterns_after_an_idle_start(idle_start_runs, name):
 def test_pattern_a_after_an_idle_start_with_bound_moves_only():
     runs = measure.idle_start_runs(measure.PATTERN_A, bound_moves_only=True)
     check_idle_starts(runs, IDLE_START_WAITS["A"])
+
+
+
+# Design review H1: bound grants that never fit one cover with the other
+# bound grants of their cycles. The queues fill while the router is
+# disabled, and the enable rises `start` cycles later.
+REVIEW_H1 = {
+    "one phase in seven": ([(0, NORTH, 1 << CORE), (1, SOUTH, 1 << EAST), (2, SOUTH, 1 << CORE),
+                            (3, EAST, 1 << NORTH), (4, WEST, 1 << NORTH), (5, CORE, 1 << NORTH),
+                            (6, CORE, 1 << SOUTH), (7, CORE, 1 << EAST), (8, CORE, 1 << WEST)], 4),
+    "every start": ([(0, NORTH, 1 << EAST), (1, NORTH, 1 << CORE), (2, SOUTH, 1 << WEST),
+                     (3, EAST, 1 << NORTH), (4, EAST, 1 << EAST), (5, WEST, 1 << NORTH),
+                     (6, WEST, 1 << SOUTH), (7, WEST, 1 << WEST), (8, WEST, 1 << CORE),
+                     (9, CORE, 1 << NORTH), (10, CORE, 1 << SOUTH), (11, CORE, 1 << WEST)], 0),
+}
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="design review H1, open: core's tag for N never leaves in either pattern")
+@pytest.mark.parametrize("name", sorted(REVIEW_H1))
+def test_review_h1_patterns_send_every_covered_tag(name):
+    pattern, start = REVIEW_H1[name]
+    bench = RouterBench(sink_delay=1)
+    for tag, input_port, mask in pattern:
+        bench.add_tag(tag, input_port, mask, depth=16)
+        bench.sources[input_port].stream(tag)
+    bench.run(64 + start)
+    bench.router.set_enable(True)
+    first = bench.cycle
+    bench.run(3000)
+    sent = {tag for sink in bench.sinks for cycle, flit in sink.received if cycle >= first + 100}
+    pairs = covered_pairs(pattern)
+    covered = {tag for tag, input_port, mask in pattern if (input_port, output_of(mask)) in pairs}
+    assert covered <= sent, sorted(covered - sent)
 
 
 # Random unicast patterns
