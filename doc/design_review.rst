@@ -666,11 +666,8 @@ cover search, the second the rule as built. M1 to M10 are the faults shown.
        for N is never sent, although core to N, W to E and E to W keep all
        three outputs busy.
      - serious
-     - None in this release. A turn pair ahead of the pass step bounds the
-       wait at 25 cycles in the reference model, but the third search
-       overflowed the router's routes (run record *Release 1.5*). The
-       specification, *Match*, states the limit.
-     - reference model, the turn pair as a variant
+     - Release 1.6: the grant round of B1 in place of the pass step.
+     - see B1
    * - M3
      - A pair that no cover can give waits for good. N {E, S, W}, W {S, W},
        core {E}: sending N's tag for E idles S or W.
@@ -684,8 +681,8 @@ cover search, the second the rule as built. M1 to M10 are the faults shown.
        withhold, no cover exists, and the wavefront leaves E idle: E runs at
        0.82 (0.85 before the change).
      - serious
-     - None in this release. The case is listed as open.
-     - not covered
+     - Release 1.6: see B3.
+     - see B3
    * - M5
      - Two tags that share an output need 5 entries each only where the
        match really alternates. Under M3, core's tag carries E alone and is
@@ -698,16 +695,16 @@ cover search, the second the rule as built. M1 to M10 are the faults shown.
      - Three requesters of one output, N, S and W for E, get shares of 0.15,
        0.35 and 0.50, and N waits up to 86 cycles.
      - minor
-     - None. The rotating start decides among requesters other than the
-       holder, as the specification says.
-     - reference model, random patterns
+     - Release 1.6: every feeder holds the output's grant in turn (B1),
+       and the shares are not fixed (G3).
+     - see B1
    * - M7
      - The pick keeps one last-picked pointer per input. With tags 0 and 3
        for N and tag 1 for core at input W, each N pick follows a pick of
        tag 1 and takes tag 3, so tag 0 is never sent.
      - serious
-     - None in this release; the pick is not part of this change.
-     - not covered
+     - Release 1.6: a pointer per output, see B2.
+     - see B2
    * - M8
      - The specification's eligibility named the enable and left out the
        discard flag, while the interface did the reverse.
@@ -733,12 +730,198 @@ with no contention, or in counting withheld requests as feeders, which was
 never worse than counting requests in 265 random patterns of the second
 review.
 
+Grant round and pick pointers (release 1.6)
+===========================================
+
+Release 1.6 mends three patterns in which release 1.5 still starved a tag
+or lost cycles on a contended output, all in the router's allocator and the
+same in every router. The match rule and the pick change the architecture,
+so the change was reviewed the same way before both levels were laid out
+again. B1 to B3 are the defects, each with its failing case at router r0c0
+(queues 16 deep, unicast tags, edge receivers returning each credit in the
+cycle after its flit, sources sending whenever they hold a credit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - S {N}, E {W}, W {N, E}, core {N, E, W}. The pass step alternates
+       between two matches in which exactly one permutation passes, and
+       core's tag for N is never sent in 5,000 cycles (design review M2).
+     - serious
+     - Each output grants one of the inputs that fed it in the previous
+       cycle, each input accepts one grant, and the first search keeps
+       every accepted grant that its input requests. The pointers move past
+       every accepted grant, so every feeder of an output holds its grant
+       in turn.
+     - * ``test=directed``, three requesters of r0c0's N
+       * reference model tests of the case and random patterns over 3,000
+         cycles
+   * - B2
+     - Input W holds tags 0 and 3 for N and tag 1 for core. The single
+       last-picked pointer of the input makes every pick for N follow a
+       pick of tag 1, so tag 3 is always taken and tag 0 never (M7).
+     - serious
+     - Each input keeps its last-picked tag for each output.
+     - * ``test=directed``, picks of one input for two outputs
+       * reference model tests of the case
+   * - B3
+     - Tags S to E and E to N whose sources send 4 flits in 5 cycles, W to
+       S, and core's tags for N, S and E. The cover keeps S on E and E on N
+       and never gives core a turn, so their queues never build, and in
+       the skipped cycle no cover exists: E and N run at 0.85 (M4).
+     - serious
+     - The grants of B1 give core its turn on each output, the other
+       feeders' queues build, and every cycle has a cover.
+     - * ``test=directed``, r0c0 fed by sources at 4 flits in 5, with the
+         skip at two positions
+       * reference model tests at every skip position
+
+Review of the grant round
+-------------------------
+
+The change was reviewed twice from the requirements and the changed
+sections of the specification and the interface specification, with the
+RTL change, by cycle models of the rule written from the text alone. The
+first review took the rule without the hold, in which only bound grants
+moved their pointers. Its model agreed with the RTL's match stage cycle for
+cycle on 80 patterns. G1 to G3 are the faults it showed. The second review
+took the rule as built; its model agreed with the RTL's match stage, both
+pointer sets and the hold count in every cycle over about 100,000 cycles
+with the enable toggling. H1 to H5 are the faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - E {W, N}, W {E, N}, core {W, E, N}, each input's tags sharing its
+       source. The tags of E and W hold one flit, withhold their requests in
+       turn, and core's grant for N is bound only in cycles in which no
+       cover can keep it, so core's tag for N is never sent. Two further
+       patterns (N {E}, S {core, N, W}, E {S, W}, W {N}, and N {E}, S {E},
+       E {core, W}, W {E, core, S}, core {E, S, N}) leave a tag unsent from
+       some start cycles, where release 1.5 sent it.
+     - serious
+     - When the first search fails, the bound grants keep their pointers
+       for up to three cycles in a row, so that the rhythm of withheld
+       requests cannot meet the same pair at each of its turns.
+     - reference model tests of the three patterns from 22 start cycles
+       each
+   * - G2
+     - S {core, N}, E {W, S, N}, W {S, core, N}. N's grant pointer stays on
+       E, which fed N in the previous cycle but does not request it, and no
+       grant for N is ever bound. The bound of 25 cycles in the text fails
+       where a feeder is not backlogged.
+     - moderate
+     - Every accepted grant moves its pointers, whether or not its input
+       requests the output.
+     - reference model tests of the pointers
+   * - G3
+     - The text said that three or more feeders take an output in the
+       order of its pointer. In the worked example W takes E in two cycles
+       of three, and at r0c0 with three requesters of N, W's tag waits up
+       to 60 cycles while core's waits 3.
+     - minor
+     - The specification says that each feeder holds the grant in turn and
+       that its share of cycles is not fixed.
+     - specification
+
+The first review found no fault in the three cases, in the worked example
+(permutations and pointer values), in the pair that waits by design, in
+the throughput of 150 random patterns with sources that skip cycles, in the
+pick's pointers under random picks and resets, or in the reset and disabled
+behaviour of the new registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - N {core}, S {E, core}, E {N}, W {N}, core {N, S, E, W}, backlogged.
+       Each time core's grant for N is bound, S's grant for core is bound
+       too, the two leave E without a requester, the first search fails,
+       and both are held and move on together in a period of seven cycles.
+       From one start phase in seven core's tag for N is never sent,
+       although N to core, S to E and core to N is a cover. With
+       N {E, core}, S {W}, E {N, E}, W {N, S, W, core}, core {N, S, W},
+       core's tag for N and W's tag for S are never sent from any start.
+     - serious
+     - None in this release; the specification states that the rule gives
+       no fixed bound. The review's model binds one accepted grant a
+       cycle, from an input priority pointer, and moves the pointers only
+       once that grant is bound, without the hold: over 2,000 random
+       patterns no covered pair went unserved and the longest wait was 22
+       cycles, and both patterns, the three cases and G1's patterns were
+       served. That rule is not yet modelled or built here.
+     - reference model runs of both patterns (17 of 119 starts, and all)
+   * - H2
+     - The text promised a bound grant within five cycles for each feeder,
+       25 at most. Held grants of other inputs take up to four cycles each,
+       and one pair went 26 cycles without a bound grant with three
+       feeders of its output.
+     - moderate
+     - The specification and the interface specification count the held
+       grants and state no fixed bound.
+     - specification
+   * - H3
+     - E {W}, W {core}, core {S, E, W}. W is shared by E and core, neither
+       feeds another contended output, and the grants give W to E, E and
+       core in turn. With 5 entries each, W carries 0.90 flits a cycle,
+       where the text said that such inputs take the output in turn and
+       half the loop is enough.
+     - moderate
+     - The specification no longer says that two such inputs alternate,
+       and its depth rule names this case.
+     - specification
+   * - H4
+     - The text gave core's tag for N in case 1 a flit in every 4 cycles;
+       the rule as built gives 6.
+     - minor
+     - The specification gives 6.
+     - reference model test of case 1
+   * - H5
+     - The text said the grants stay off MA's critical path. Synthesized
+       at SS before repair, MA's worst path runs from ``fed_q`` through the
+       grant, accept and bound logic to ``extra_q``, at -7.3 ps (the worst
+       MA path of release 1.5 was -23.8 ps).
+     - minor
+     - The specification says that the grants run beside the requests and
+       that MA's worst path runs through them. The routed router meets
+       timing (+19.0 ps at sign-off).
+     - router sign-off ``slack``
+
+The second review found no fault in the worked example, in cases 1 to 3
+with backlogged and shared-link sources, in G1's first two patterns over
+four source timings and seven enable phases, in the pair that waits by
+design, in 120,000 cycles of random unicast and multicast traffic (no
+covered contended output left unmatched, no matched input without a flit,
+no output with two flits in a cycle, no order broken within a tag), in the
+reset and disabled behaviour, or in the timing of the pick's loop.
+
 Open items
 ==========
 
-M2, M4, M7 and M9 have no fix in release 1.5, and M3 is a limit by design;
-the specification states M2 and M3. Every other row is fixed, and the checks
-named in its last column passed in the release 1.5 sign-off runs of both
-levels and the project's checks (run record *Release 1.5*). The cluster's
+H1 and M9 have no fix, and M3 is a limit by design, which the
+specification and the interface specification state together with H1.
+Every other row is fixed, and the checks
+named in its last column passed in the release 1.6 sign-off runs of both
+levels and the project's checks (run record *Release 1.6*). The cluster's
 mutant survivors, if any, rest on equivalence arguments, not on finished
 proofs, as the README says.

@@ -561,9 +561,20 @@ Where requests meet
    * - case
      - outcome
    * - Two inputs have flits for one output in the same cycle.
-     - One input is matched to the output, with rotating priority, and the
-       other waits. Order within a tag is kept on every output and order
-       between tags is free.
+     - One input is matched to the output and the other waits. The output
+       grants its feeders in turn (see *Arbitration order*). An input whose
+       tags stay backlogged and that keeps requesting the output holds a
+       bound grant for it within five cycles for each input that feeds the
+       output, plus up to four for each grant of another input held in
+       between and one for each cycle in which its request is withheld. It
+       is matched to the output in that cycle unless no permutation that
+       gives every contended output to a requester keeps all of that
+       cycle's bound grants. There is no fixed bound on the wait: an input
+       that no such permutation can give the output, because another output
+       would go idle, waits for as long as the pattern lasts, and so can an
+       input whose bound grants never fit one such permutation with the
+       others of their cycles (specification, *Match*). Order within a tag
+       is kept on every output and order between tags is free.
    * - A multicast head owes an output that is busy or out of credits.
      - The head goes to every owed output that it can take in this cycle and
        stays at the head. It is sent to the remaining outputs in later cycles
@@ -657,12 +668,11 @@ In router cycle n the match stage uses
 
 Both advance by one in every cycle whatever the enable, the traffic and the
 register accesses do, restart only with a core reset, and together repeat
-every 595 cycles. Permutation 119
-is searched but is never a start. Over the odd period of 119 a match that
-repeats every other cycle still meets every start, where over 120 it would
-meet starts of one parity only and could leave a third requester of an
-output without it for good. All eight routers
-of the cluster leave reset in the same cycle, so they share n.
+every 595 cycles. Permutation 119 is searched but is never a start. Over
+the odd period of 119 a match that repeats every other cycle still meets
+every start, where over 120 it would meet starts of one parity only. All
+eight routers of the cluster leave reset in the same cycle, so they share
+n.
 
 Counting the cluster's cycles from any origin, if ``rst_n`` rises during
 cycle R, so that F1 ends cycle R, router cycle 0 is cycle R + 6.
@@ -676,8 +686,11 @@ start of that cycle:
 * per tag: the count, the owed outputs and the discard flag;
 * per output and tag: the credit counter;
 * per input: the matched output (or none) and the extra outputs that the
-  match stage registered at the end of the previous cycle, and the last tag
-  that the input picked.
+  match stage registered at the end of the previous cycle, the last tag
+  that the input picked for each output, its accept pointer, and the
+  outputs it fed in the previous cycle;
+* per output: its grant pointer;
+* the hold count of the grants.
 
 Tag u at input i is eligible for output o when u has at least one flit, its
 discard flag is clear, the head of u still owes o and the counter (o, u) is
@@ -737,12 +750,25 @@ lexicographic order of the outputs given to N, S, E, W and core. Permutation
 block b (permutations 24b to 24b + 23) holds those that give N output b. A
 search visits the permutations from s upward, wraps from 119 to 0 and stops
 at s - 1. A permutation covers the requests when every contended output is
-given to an input that requests it, and passes them on when it also gives
-no contended output to the input that is matched to it in the current
-cycle.
+given to an input that requests it.
 
-#. If some permutation passes the requests on, the first one in search
-   order is taken.
+Input i fed output o in the previous cycle when, with the enable at 1, one
+of its tags was eligible for o at the start of that cycle. Every output o
+grants the first input counted from its grant pointer g(o) upward (g(o),
+g(o) + 1, and so on mod 5) that fed it in the previous cycle, if any did.
+Every input i accepts the first output counted from its accept pointer a(i)
+upward that granted it. An accepted grant (i, o) is bound when i requests o
+in the current cycle. At the end of the cycle, for every accepted grant
+(i, o), bound or not, g(o) becomes i + 1 and a(i) becomes o + 1 (mod 5). The
+exception is a cycle that step 2 or 3 below decides while some grant is
+bound and the hold count h is below 3. The pointers of the bound grants
+then stay as they are, and h rises by one. In every other cycle h returns to
+0. The pointers and h are 0 after a core reset. A permutation keeps the
+grants when it gives every bound input its accepted output, gives no other
+input a bound output, and covers the requests.
+
+#. If some permutation keeps the grants, the first one in search order is
+   taken.
 #. Otherwise, if some permutation covers, the first one in search order is
    taken.
 #. Otherwise the wavefront decides. In steps d = 0 to 4, each input i still
@@ -762,10 +788,11 @@ Pick and send
 -------------
 
 In RD each matched input picks one of its tags that is eligible for m: the
-lowest-numbered such tag above the last tag this input picked, or, if there
-is none, the lowest-numbered one. After a reset the lowest is taken. The
-last-picked tag changes only when the input picks. A matched input without
-an eligible tag sends nothing that cycle.
+lowest-numbered such tag above the last tag this input picked for m, or, if
+there is none, the lowest-numbered one. Each input keeps its last-picked tag
+for each of the five outputs. After a reset the lowest is taken for every
+output. The last-picked tag for m changes only when the input picks for m.
+A matched input without an eligible tag sends nothing that cycle.
 
 The picked head is sent to m and to every extra output for which the tag is
 eligible. Those owed bits are cleared and those counters decremented. When
@@ -792,35 +819,37 @@ Worked example
 --------------
 
 Input N of a router holds three tags whose heads owe E, W and core, and
-input W one tag whose head owes E, with credits everywhere and no match
-registered. The requests are N {E, W, core} and W {E}. Only E is contended.
-With no input matched yet, every covering permutation passes the requests
-on, so step 1 takes the first covering one.
+input W one tag whose head owes E, with two or more flits in every queue and
+credits everywhere. The requests are N {E, W, core} and W {E}, and they were
+the same in the cycle before, so both inputs fed those outputs then. Only E
+is contended. Let every pointer be 0 in router cycle 37.
 
-* In router cycle 37 the search starts at permutation 37 and the first
-  covering one is 41, which gives N output S, S output W, E output core, W
-  output E and core output N. Its only requested pair is W to E. N is left
-  without a pair, and its single outputs are W and core. Counting from
-  output r = 2 it takes W. The match is N to W and W to E, and N has core as
-  an extra. In cycle 38 N picks the head of its W tag and W the head of its
-  E tag, and both are on the pins in cycle 40. The extra core stays idle,
-  because the picked head does not owe it.
-* In router cycle 61 the first covering permutation is 61 itself, which
-  gives N output E. The match is N to E alone, N's extras are W and core,
-  and input W waits. In cycle 62 N picks the head of its E tag.
+* In cycle 37, E, W and core all grant N, the first feeder from input 0,
+  and N accepts E, the first from output 0. N to E is bound. The first
+  permutation from 37 that gives N output E is 48, which gives N E, S N, E
+  S, W W and core core. Its only requested pair is N to E. W has no single
+  output and waits, and N's extras are W and core. At the end of the cycle
+  g(E) becomes 1 and a(N) becomes 3. In cycle 38 N picks the head of its E
+  tag, which is on the pins in cycle 40. The extras stay idle, because the
+  picked head does not owe them.
+* In cycle 38, E grants W, the first feeder from input 1, while W and core
+  grant N. N accepts W, the first from output 3, and W accepts E. Both are
+  bound, and permutation 72 (N W, S N, E S, W E, core core) is the first
+  that keeps them. The match is N to W and W to E, with core as N's extra.
+  g(E) becomes 4, g(W) 1, a(N) 4 and a(W) 3.
+* In cycle 39, E grants N, the first feeder from input 4 upward, and N
+  accepts core, the first from output 4. W holds no grant. Permutation 96
+  (N core, S N, E S, W E, core W) gives N core, leaves E to its other
+  requester W, and is the first that keeps the grant. The match is N to
+  core and W to E, with W as N's extra.
 
-Had N held one multicast head owing E, W and core instead, the same cycle 61
-match would have it picked in cycle 62, sent to all three outputs and
-popped.
+From cycle 40 the three matches repeat for as long as the requests stay the
+same. N takes E, W and core in turn, and W takes E in the two cycles of
+every three in which N is on another output.
 
-If the requests stay the same, the match of cycle 37 decides cycle 38. W
-is matched to E, so step 1 looks for a covering permutation that gives E to
-N, and the first from 38 is 48, which gives N output E. The match is N to E
-alone, with W and core as N's extras. In cycle 39 N holds E, and W gets it
-back with N on core, its first single output from r = 4. The two inputs
-take E in turn for as long as both request it. Without step 1 the search
-order alone would give E to N in one run of 24 of every 119 cycles and to W
-in the other 95.
+Had N held one multicast head owing E, W and core instead, the cycle 37
+match would have it picked in cycle 38, sent to E and to its extras W and
+core, and popped.
 
 Two inputs whose heads both owe E, W and core leave three contended outputs and
 only two requesters, so nothing covers and the wavefront decides. In router

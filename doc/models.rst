@@ -91,8 +91,8 @@ it leaves only after every owed output took it. The model leaves out the
 other inputs' tables (their requests are free instead), more than two tags
 per input, depths and counters above 2, and the IR, WR and XB stages. Its
 match procedure is an earlier one. It calls an output contended when two
-inputs request it and has no pass step, so neither part of the present
-match rule (finding 6) is checked here. The reference model checks both.
+inputs request it and has no grants, so neither part of the present match
+rule (finding 6) is checked here. The reference model checks both.
 
 Results
 -------
@@ -164,7 +164,46 @@ registers.
 The model raises ``ModelError`` on two flits to one output in a cycle, a flit
 sent twice to one output, two pops at one input in a cycle, and a credit
 counter above the value software wrote. It counts stale picks and drops.
-Its defaults follow the router. Options swap one rule each for the model's
+
+Match and pick
+~~~~~~~~~~~~~~
+
+``model.allocator.Allocator`` is the match stage, in the order of the
+interface specification, section *Match*. It keeps a grant pointer for
+every output, an accept pointer for every input, the hold count and the
+feeders of the previous cycle (``fed_before``). In every cycle it works in
+this order.
+
+#. Each output grants the first input from its grant pointer that fed it
+   in the previous cycle, and each input accepts the first of its grants
+   from its accept pointer. An accepted grant is bound when the input
+   requests that output in the current cycle (``Allocator.bound``).
+#. The grant step takes the first permutation from the search start that
+   gives every bound input its accepted output, gives no bound output to
+   another input and gives every contended output to an input that
+   requests it.
+#. Failing that, the cover step takes the first permutation from the start
+   that covers the contended outputs, and failing both the wavefront
+   decides. The completion with single outputs and the extras are those of
+   the specification and did not change with the grants.
+#. Every accepted grant, bound or not, moves its output's pointer to the
+   input after it and its input's pointer to the output after it
+   (``Allocator.move_pointers``).
+
+There is one exception to the last step. When the cover step or the
+wavefront decides while a grant is bound, the bound grants keep their
+pointers and the hold count (``Allocator.held``) rises by one, for at most
+``HOLD_CYCLES`` = 3 cycles in a row. In every other cycle the count
+returns to 0. Both halves of this rule are needed, the moves of grants
+that are not bound for pattern A below and the hold for pattern C, as
+finding 6 shows.
+
+In RD each input keeps a last-picked tag for each output
+(``Router.last_pick[i][o]``) and picks the lowest eligible tag above the
+one it last picked for the matched output, else the lowest eligible tag.
+The pick of one output therefore no longer moves the turn of another.
+
+The defaults follow the router. Options swap one rule each for the model's
 own tests:
 
 .. list-table::
@@ -176,9 +215,10 @@ own tests:
      - plain eligibility in place of the look-ahead request rule
    * - ``single_owner=False``
      - every requester of an unmatched output gets it as an extra
-   * - ``pass_step=False``
-     - no search for a cover that moves every contended output away from
-       the input matched to it now (finding 6)
+   * - ``grant_step=False``
+     - no grants and no grant step, so the cover step searches first
+   * - ``pick_by_output=False``
+     - one last-picked tag per input, shared by all outputs
    * - ``fed_contention=False``
      - only requesting inputs count as feeders of an output, as in the
        earlier rule (finding 6)
@@ -186,6 +226,13 @@ own tests:
      - a plain wavefront allocator
    * - ``discard_while_enabled=True``
      - a discard runs on after the enable rises
+
+The release 1.5 rule stays as a model variant
+(``grant_step=False, pass_step=True, pick_by_output=False``) for the tests
+that show its faults. The figure helpers in ``model/measure.py`` take the
+same options, and ``idle_start_waits`` also takes ``bound_moves_only=True``,
+which moves the pointers of bound grants only and never holds them, as the
+first version of the grant step did.
 
 Figures
 ~~~~~~~
@@ -223,19 +270,32 @@ next, and the rows that give waits count their window from the enable.
      - 1.0 on all five
    * - starving-tag pattern, backlogged, cycles 200 to 3,200
      - 1.0 on E, longest wait 2 for every tag
-   * - the same with ``pass_step=False``
-     - 1.0 on E, tag 1 waits up to 97
+   * - the same with ``grant_step=False``
+     - 1.0 on E, tag 1 waits up to 96
    * - withheld-request pattern from empty queues, cycles 200 to 2,200
      - 1.0 on W, also with ``fed_contention=False``
    * - second withheld-request pattern, the same way
-     - 1.0 on W and core
-   * - the same with ``fed_contention=False``
-     - 0.774 on core, 1.0 on W
+     - 1.0 on W and core, also with ``fed_contention=False``
    * - withheld-request pattern at router r0c0 of the cluster, edge
        receivers of 32 entries returning credits after 1, 4 or 7 cycles
      - 1.0 on mesh_w0 at all three
-   * - the same with ``pass_step=False``
-     - 0.645 on mesh_w0 at all three
+   * - the same with ``grant_step=False``
+     - 0.65 on mesh_w0 at all three
+   * - case 1, three requesters of N at r0c0, cycles 200 to 2,200
+     - 1.0 on N, E and W, every tag sent, tag 5 waits up to 6, tags 3
+       and 7 up to 58 and 71
+   * - case 2, the pick of one input at r0c0, the same cycles
+     - 1.0 on N and core, tags 0 and 3 wait up to 4, tags 1, 4 and 5 up
+       to 2
+   * - case 3, sources at 4 flits in 5, cycles 50 to 1,050, each of the
+       five skipped cycles
+     - 1.0 on N, S and E of r0c0
+   * - patterns A, B and C on one router, enabled after 0 to 84 idle
+       cycles in steps of 4, the 3,000 cycles from the enable
+     - every tag sent at every start, longest wait 9, 9 and 1,230
+   * - pattern A with ``bound_moves_only=True``
+     - core's tag for N stops after 5 to 10 flits and then waits 2,918 to
+       2,938 cycles, at every start
    * - three-output pattern with a plain wavefront allocator, backlogged
      - 0.6 on core, 1.0 on W and E
    * - cluster workload (two tags from different inputs on every core output and on mesh_e0 and mesh_e1)
@@ -252,7 +312,7 @@ With the plain request rule depth 8 is enough, but picks go stale.
 Two tags that share an output each send every other cycle, so each needs
 about half the loop. The figures in the table hold for that one pattern,
 and below 5 entries the rate depends on the pattern. They are the same
-under the pass step as under the earlier rules.
+under the present match rule as under the earlier ones.
 
 In the every-output pattern input i holds two tags, one to output i + 1 and
 one to output i + 2 (port order N, S, E, W, core), and every source sends one
@@ -266,25 +326,78 @@ takes its S tags from r1c0 (from core4 and mesh_s0) and its E tags from
 r0c1 (from core1 and mesh_n1), and the tag to E goes on through r0c1 to
 core1.
 
+The three cases are the patterns at r0c0 in which the release 1.5 rule
+starved a tag or lost cycles. Every queue holds 16 entries, the edge
+receivers hold 32 per tag and return each credit in the cycle after its
+flit, and each source sends a flit in every cycle in which it holds a
+credit, taking its tags in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - tags (source, path)
+   * - 1, three requesters
+     - 1 S to N (core4 through r1c0), 2 E to W (core1 through r0c1), 3 and 4
+       W to N and E (mesh_w0, tag 4 on to core1), 5, 6 and 7 core to N, E
+       and W (core0, tag 6 on to mesh_n1)
+   * - 2, the pick of one input
+     - 0 and 3 W to N and 1 W to core (mesh_w0), 4 S to N (core4 through
+       r1c0), 5 E to core (core1 through r0c1)
+   * - 3, paced sources
+     - 0 S to E (core4 through r1c0, on to core1), 1 W to S (mesh_w0, on to
+       core4), 2 E to N (core1 through r0c1), 3, 4 and 5 core to N, S and E
+       (core0, tag 4 on to mesh_s0 and tag 5 on to mesh_n1)
+
+In case 3 the sources run for 200 cycles with the enable at 0 and fill the
+queues, and core4 and core1 then send in four cycles of every five, all
+skipping the same one. Patterns A to C are single-router patterns on
+``RouterBench`` with sinks that return each credit after one cycle and
+queues 16 deep, with one unicast tag for each listed output, numbered in
+the order given:
+
+* A: E {W, N}, W {E, N}, core {W, E, N}
+* B: N {E}, S {core, N, W}, E {S, W}, W {N}
+* C: N {E}, S {E}, E {core, W}, W {E, core, S}, core {E, S, N}
+
+The router idles for the start (0 to 84 cycles in steps of 4), which sets
+the search start and the turn at the enable, and the sources start with the
+enable. In B the W output carries 0.832, which is what S and E can deliver
+to it when S sends to three tags in turn and E to two. In C, W's tag for E
+(tag 4) is the slow one. It gets 23 to 41 flits in the 3,000 cycles and
+waits 470 to 1,230 cycles, while every other tag waits at most 88.
+
 Tests
 ~~~~~
 
-``make model-test`` runs the pytest suite in ``model/``. On the release 1.5
-model it collected 166 cases and took 268 s on one core, with other jobs
-running on the machine: 106 passed, 6 failed as expected, and 54 were skipped
-because they belong to another trace plan than the one they were given. It
-checks the match procedure on random request matrices, with feeders added
-for withheld requests and a random registered match, against a brute
-force search: the match is maximal, covers every contended output whenever
-a permutation does, moves every contended output away from its holder
-whenever such a cover exists, and keeps the requested pairs of the first
-cover from the search start. It also runs random multicast traffic through
-one router with a scoreboard (per-tag order on every output, nothing lost or
-repeated, every counter back at its written value when quiet, no stale pick,
-no drop), the lone-flit and shared-extras cases, discard, drops, unicast
-traffic across the cluster, the recovery of one router reset in mid-traffic,
-random unicast patterns and every figure above. ``test_trace.py`` checks
-that the committed testbench vectors are what the generator writes.
+``make model-test`` runs the pytest suite in ``model/``. It checks the
+match procedure on random request matrices, with feeders added for
+withheld requests, against a brute force search and a separate copy of the
+pointers. In every cycle the match must be maximal and cover every
+contended output whenever a permutation does, and it must keep every bound
+pair whenever a cover keeps them all, with the grant step deciding exactly
+then. The bound pairs, the hold count and both sets of pointers must agree
+with the copy, which moves the pointers of every accepted grant and holds
+the bound ones as described above. Over the 9,000 cycles of the three
+densities the copy sees holds and accepted grants that are not requested.
+Directed cases check that a bound pair which no cover keeps is held for
+three cycles and moves in the fourth, after which the other feeder gets
+the output, that an accepted grant without a request still moves both
+pointers, and that the search starts at the phase. The permutation taken
+must be the first from the search start that the deciding step allows.
+The suite also runs random multicast traffic through one router with a
+scoreboard (per-tag order on every output, nothing lost or repeated, every
+counter back at its written value when quiet, no stale pick, no drop), the
+lone-flit and shared-extras cases, discard, drops, unicast traffic across
+the cluster, the recovery of one router reset in mid-traffic, random
+unicast patterns and every figure above. ``test_trace.py`` checks that the
+committed testbench vectors are what the generator writes.
+
+Without ``test_trace.py`` the suite collects 93 cases. On the present
+model 80 passed and 13 failed as expected, in 170 s. The pattern runs use
+four processes, and other jobs were running on the machine (a load of
+about 18 on 15 cores). Patterns A to C take about 30 s of that, and the
+same run took 224 s under a load of about 20.
 
 The random unicast patterns put up to two tags at each input of one router,
 each to an output drawn at random, and keep the first 300 draws from seed
@@ -297,24 +410,35 @@ first holds for every such draw too, because an input with two tags feeds
 at most two outputs, so any set of contended outputs has at least as many
 feeding inputs. All 300 patterns run their contended outputs at 1.0.
 
-The wait bound that the pass step gives holds for patterns in which every
-contended output has exactly two feeders and no input feeds two contended
-outputs (161 of the 300). There the two feeders of a contended output take
-it in turn, and a tag on it waits at most 2 cycles for each tag of its
-input with the same output, because the round-robin pick shares that
-input's turns among them. A tag on an uncontended output waits as long when
-that output is the only uncontended one its input feeds, since the input
-gets it whenever it does not hold its contended output. The suite checks
-the bound for these 715 tags, and all pass. For the other tags the rotating
-start decides, and no bound follows from the rule (finding 6). The case
-that asks every tag to be sent within 120 cycles for each tag of its input
-with the same output fails in 1 pattern, where a tag waits 190 cycles. With
-the start over all 120 permutations, as first built, 2 patterns left a tag
-unsent for the whole window. On the same draw the model with the turn pair
-(``pair_step=True``, which the router does not have) sent every tag within
-50 cycles, and the model with the serving search left some tag without a
-flit for the whole window in 165 patterns. Both kept every contended
-output at 1.0. The 300 patterns take about 38 s of the suite's time.
+In 161 of the 300 patterns every contended output has exactly two feeders
+and no input feeds two contended outputs. In all of them the two feeders
+of a contended output take it in turn, although the rule does not make
+them do so in every such pattern (design review H3), and a tag on it waits
+at most 2 cycles for each tag of its input with the same output, because the pick shares
+that input's turns on the output among them. A tag on an uncontended
+output waits as long when that output is the only uncontended one its
+input feeds, since the input gets it whenever it does not hold its
+contended output. The suite checks this bound for those 715 tags, and
+every tag of the 300 patterns must be sent within 120 cycles for each tag
+of its input with the same output. Both hold, and the longest wait is 113
+cycles. The 300 patterns take about 8 s of the suite's time in four
+processes.
+
+The long random test puts up to three tags at each input and keeps the
+first 200 draws from seed 4 in which two inputs feed some output, each
+backlogged and run for 3,000 cycles from 50 cycles after the enable. Here
+the contended outputs cannot always be fed by distinct inputs, so the test
+looks at the tags. A tag whose input and output some covering permutation
+gives (with the pattern's tags as requests) must wait at most 595 cycles,
+five rounds of the 119 search starts. A tag that no covering permutation
+serves must never leave while the pattern lasts, because the throughput
+rule comes first, and the test counts the patterns that have such a tag,
+which must be 18. We set the bound from the first 400 such draws of each
+of seeds 1 to 4, 1,600 patterns in all, run the same way. The longest wait
+of a covered tag there is 595 cycles (draw 95 of seed 2), and 142 patterns
+have a tag outside every cover, none of which is ever sent. In the test's
+own 200 patterns the longest wait is 476 cycles (draw 188). This test
+takes about 65 s in four processes.
 
 The expected failures are strict and count only a failed assertion:
 
@@ -323,17 +447,30 @@ The expected failures are strict and count only a failed assertion:
 
    * - case
      - measured
-   * - starving-tag pattern with ``pass_step=False``, every wait within 2
-     - tag 1 waits 97 cycles
-   * - N {E, S}, S {W}, W {W, core}, core {S, N} from empty queues with
-       ``fed_contention=False``, S and W at 1.0
-     - 0.9775 on S
-   * - withheld-request pattern at r0c0 with ``pass_step=False``, mesh_w0 at
-       1.0, receivers returning credits after 1, 4 and 7 cycles
-     - 0.645 in all three
-   * - random unicast patterns, every tag within 120 cycles for each tag of
-       its input with the same output
-     - 1 pattern with a tag waiting 190 cycles (finding 6)
+   * - starving-tag pattern with ``grant_step=False``, every wait within 2
+     - tag 1 waits 96 cycles
+   * - withheld-request pattern at r0c0 with ``grant_step=False``, mesh_w0
+       at 1.0, receivers returning credits after 1, 4 and 7 cycles
+     - 0.65 in all three
+   * - case 1 under the release 1.5 rule
+     - tag 5 (core to N) is not sent in cycles 200 to 2,200
+   * - case 2 under the release 1.5 rule
+     - tag 0 (W to N) is not sent in cycles 200 to 2,200
+   * - case 3 under the release 1.5 rule, each of the five skipped cycles
+     - r0c0's E or N carries 0.855 to 0.864
+   * - long random test under the release 1.5 rule, stopping at the first
+       pattern that fails
+     - 91 of the 200 patterns have a covered tag that never leaves, the
+       first at draw 2
+   * - pattern A with ``bound_moves_only=True``, every start
+     - core's tag for N waits 2,918 to 2,938 cycles
+
+Two cases that were expected to fail under release 1.5 now pass and are
+plain tests again. With requests alone counted as feeders, N {E, S},
+S {W}, W {W, core}, core {S, N} from empty queues ran S at 0.9775, and it
+now runs S and W at 1.0, because the grants keep S busy without the
+withheld requests. And one of the 300 random patterns had a tag that waited
+190 cycles, where the longest wait is now 113.
 
 We also ran the starving-tag and withheld-request cases on the model at
 c6356ab, which has the serving search. The withheld-request pattern at r0c0
@@ -342,7 +479,7 @@ starving-tag pattern (tag 1 never sent) and the withheld-request pattern on
 one router (0.6575 on W).
 
 ``make traces`` runs ``model/trace.py``, which drives the whole cluster
-model through eight traffic plans (seeds 10, 13, 23, 1, 116, 9, 40 and 2),
+model through eight traffic plans (seeds 10, 13, 23, 1, 53, 18, 64 and 2),
 each a fixed configuration and stimulus, and writes them, with the expected
 output of every cluster port in every cycle, into ``tb/vectors`` (files
 ``trace_*`` to ``trace8_*``). The seventh plan is made for the extras
@@ -366,7 +503,7 @@ router that takes the tag at another input is refused there as a tag drop.
 Every output is therefore contended whenever two inputs hold flits, and a
 head goes out over several cycles as outputs and credits free up. With
 fewer than five inputs busy no permutation covers the contended outputs, so
-the wavefront decides 607 to 771 times at every router. When an input is
+the wavefront decides 599 to 796 times at every router. When an input is
 matched to one output with another as its extra, it often holds a second
 tag that still owes the extra but not the matched output, and that tag must
 keep requesting the extra. The core input of every router also takes the
@@ -381,18 +518,19 @@ inputs send, and each takes five tags, one for each output of its router
 (tag 5r + o, modulo 16, at router r for output o), so that the eight core
 inputs hold 40 different pairs of tag and output. A copy into a neighbour
 is refused there. Only the core input feeds any output, so no output is
-contended, every permutation passes, and the pass step takes the one at
-the search start. The core input is matched to the output that this
-permutation gives it, if it requests that output, and otherwise to its
-first requested output from the turn. Its other requested outputs become
-its extras. Two permutations that follow each other in the search order
-never give the core input the same output, so a search that takes the next
-permutation as well as, or instead of, the first shows on the pins or in
-the drop counts. The sources never idle, and the seed is the first from 1
-up at which every router decides by the pass step at all 119 search
-starts, which ``test_trace.py`` checks. The cover step and the wavefront
-never decide in this plan, and the pass step decides 500 to 593 times at
-every router in 825 cycles.
+contended and the grant step decides in every cycle. It takes the first
+permutation from the search start that gives the core input its accepted
+output, or the one at the start when that input has no bound grant. The
+core input is matched to the output that this permutation gives it, if it
+requests that output, and otherwise to its first requested output from the
+turn. Its other requested outputs become its extras. Two permutations that
+follow each other in the search order never give the core input the same
+output, so a search that takes the next permutation as well as, or instead
+of, the first shows on the pins or in the drop counts. The sources never
+idle, and the seed is the first from 1 up at which every router decides by
+the grant step at all 119 search starts, which ``test_trace.py`` checks.
+The cover step and the wavefront never decide in this plan, and the grant
+step decides 500 to 593 times at every router in 807 cycles.
 
 The fifth and sixth plans are fanout plans, made for three rules that the
 earlier plans reach too seldom: the request rule for an input's extra
@@ -408,7 +546,7 @@ the accepted copies hold 2 to 4 credits as well. The edge counters are not
 written, and the receivers return 2 to 4 credits for each tag at the start.
 The generator begins with a random assignment of tags to inputs and swaps
 tags between the inputs of one router, first to break feeder loops and then
-to avoid the (router, input, tag) that an earlier plan already has. Only 6
+to avoid the (router, input, tag) that an earlier plan already has. Only 5
 of the fifth plan's 128 occur in an earlier plan, and 30 of the sixth
 plan's, where ``test_trace.py`` allows a quarter. Each plan adds 449 APB
 writes and about 16 us of simulated time.
@@ -432,11 +570,12 @@ or add i's request for o.
    * - gain-extra
      - eligible for neither, and no tag at i requests o
 
-For the pick, the model records for each input the last-picked tags (the
-pointer positions) at which the round-robin pick differed from the lowest
-pickable tag, and counts the picks made among three or more pickable tags.
-The pointer can only stand at one of the input's own tags, so an input with
-three or four tags reaches at most two or three positions. For the credit
+For the pick, the model records for each input the pairs of matched
+output and last-picked tag (the pointer positions) at which the pick
+differed from the lowest pickable tag, and counts the picks made among
+three or more pickable tags. The pointer of an output can only stand at
+one of the input's own tags, so an input with three or four tags reaches
+at most two or three positions for each output. For the credit
 flags, it records the counters that a spend took from 3 to 2 and, in the
 next cycle, from 2 to 1, with at least two flits queued in both cycles.
 
@@ -450,21 +589,25 @@ whole cluster:
      - first four plans
      - with the fanout plans
    * - lose
-     - 194 to 257, 1,863 (14.6%)
-     - 549 to 652, 4,786 (37.4%)
+     - 185 to 253, 1,807 (14.1%)
+     - 545 to 635, 4,710 (36.8%)
    * - gain-matched
-     - 223 to 259, 1,951 (15.2%)
-     - 756 to 830, 6,413 (50.1%)
+     - 226 to 264, 1,988 (15.5%)
+     - 784 to 850, 6,493 (50.7%)
    * - gain-extra
-     - 360 to 416, 3,106 (24.3%)
-     - 924 to 1,015, 7,649 (59.8%)
+     - 362 to 417, 3,103 (24.2%)
+     - 924 to 988, 7,651 (59.8%)
 
-In each of the first four plans some input has at most one pointer position
-at which the pick turns, and every input of the fanout plans has two or
-three. The fanout plans count down 29 and 32 counters, against 5 to 30 in
-each earlier plan, and they reach at least 3 at every router, which no
-earlier plan does. ``test_trace.py`` checks each fanout plan against these
-targets:
+In the first, second and fourth plans some input never turns its pick, and
+in the third every input turns at 5 to 23 pointer positions. Every input of
+the fanout plans turns at all the positions it can reach, 10 with three
+tags and 15 with four, except r1c3's S input in the sixth plan, which turns
+at 9. At least 30 of the 40 inputs in each of the first four plans never
+pick among three or more pickable tags, and every input of the fanout plans
+does so at least 10 times. The fanout plans count down 43 and 37 counters.
+The earlier plans count down 5 to 46 each (the second plan has the 46), but
+none of them reaches 3 at every router, as both fanout plans do.
+``test_trace.py`` checks each fanout plan against these targets:
 
 .. list-table::
    :header-rows: 1
@@ -484,13 +627,15 @@ targets:
 
 The seed of each fanout plan is the first from 1 up whose plan meets these
 targets and the plan rules of the first plans (every input used, tag 15
-taken at N somewhere, and so on), which is seed 6 for the fifth and seed 27
-for the sixth. Most of the seeds before them fall short on countdowns at
-one to three routers. Seed 1 met the targets for both plans under the
-serving search. The targets were set after the statistics of seeds 1 to 9
-of each plan had been looked at, so they describe what these plans reach
-rather than a bar fixed in advance. No mutant run was used to choose them. ``make traces`` prints the
-targets that a plan misses.
+taken at N somewhere, and so on), which is seed 53 for the fifth and seed
+18 for the sixth. Of the 52 and 17 seeds before them, 49 and 16 fall short
+on countdowns, mostly at one to three routers, and 28 and 10 on lose terms.
+Under release 1.5 the seeds were 6 and 27, and under the serving search
+seed 1 met the targets for both plans. The targets were set after the
+statistics of seeds 1 to 9 of each plan had been looked at, so they
+describe what these plans reach rather than a bar fixed in advance. No
+mutant run was used to choose them. ``make traces`` prints the targets
+that a plan misses.
 
 The seeds of the second and third plans were chosen by which mutants the
 trace caught with them: the second among seeds 11 to 14 on the sign-off's
@@ -502,7 +647,7 @@ the run record gives the catch of a later, unused seed.
 
 The option ``--allocator-variant`` swaps one rule for the whole suite, so that
 we can see the tests catch a broken allocator. The results below are from
-runs at commit 2571775 without ``test_trace.py``, which compares the
+runs of the present model without ``test_trace.py``, which compares the
 committed vectors with the specified model whatever the option.
 
 .. list-table::
@@ -511,11 +656,13 @@ committed vectors with the specified model whatever the option.
    * - variant
      - result
    * - ``specified``
-     - 62 passed, 6 xfailed
+     - 80 passed, 13 xfailed
    * - ``shared-extras`` (every requester of a free output sends to it)
-     - 7 failed: the three match checks, the three random multicast runs and the shared-extras case
+     - 6 failed: the three match checks, two of the three random multicast
+       runs (two flits on one output) and the shared-extras case
    * - ``no-lookahead`` (plain eligibility)
-     - 5 failed: 53 to 93 stale picks in each random run, 2 in the lone-flit case, and the cluster run
+     - 5 failed: 103 to 152 stale picks in each random run, 2 in the
+       lone-flit case, and the cluster run
 
 Findings
 --------
@@ -637,11 +784,11 @@ are both taken. From empty queues the look-ahead rule leaves each input a
 single request per cycle, so there is no contention and even the wavefront
 reaches 1.0. The pattern therefore only shows the difference when backlogged.
 
-6. A starving tag, hidden contention and the pass step
+6. Starving tags, hidden contention and the grant step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two faults of the serving search led to the present match rule. In the
-starving-tag pattern (N {E, S}, W {E}, backlogged), N to S with W to E
+Two faults of the serving search started the changes to the match rule. In
+the starving-tag pattern (N {E, S}, W {E}, backlogged), N to S with W to E
 serves both requested outputs, and the search takes it in every cycle, so
 tag 1 (N to E) was never sent in 3,000 cycles. In the withheld-request
 pattern (N {core}, S {E, W}, E {N, W}, sources that never idle), E is
@@ -650,127 +797,156 @@ for W in the next cycle. W then had one requester and counted as
 uncontended, and over cycles 200 to 2,200 it ran at 0.6575, with E at
 0.8425 and N at 0.5.
 
-The present rule changes two things. An output is contended when at least
-one input requests it and at least two inputs hold a tag eligible for it,
-withheld requests included. And the first search is the pass step, which
-looks at the registered match, the output that each input is matched to
-now. The steps are:
+The first fault was mended by counting feeders. An output is contended
+when at least one input requests it and at least two inputs hold a tag
+eligible for it, withheld requests included, and this still holds. For
+the second, release 1.5 searched first for a cover that gave every
+contended output to an input other than the one matched to it now (the
+pass step). Two feeders of an output then took it in turn, but with three
+or more the rotating start chose among them, and the match could settle
+into two covers taken in turn. The three cases at r0c0 came from this and
+from the pick pointer that an input shared among its outputs. In case 1
+core's tag for N was never sent, in case 2 W's pick for N always followed
+a pick of tag 1 and took tag 3, so tag 0 was never sent, and in case 3 the
+cover kept S on E and E on N, so the skipped cycle had no cover and E or N
+carried 0.855 to 0.864. In the long random test 91 of the 200 patterns had
+a tag that a cover could serve and that was never sent.
 
-#. Take the first permutation from the search start that covers every
-   contended output and gives none of them to the input matched to it now.
-#. Failing that, take the first covering permutation from the search
-   start.
-#. Either match is completed by giving each free input one of the outputs
-   that it alone requests, from the turn on, and the rest of those outputs
-   become extras. Failing both searches, the wavefront decides.
+The present rule puts one round of grants ahead of the search. The grants
+go to the feeders of the previous cycle, and the pointers move past every
+accepted grant, so each feeder of an output gets its grant in turn whatever
+the search start does. The grant step keeps the bound grants when a cover
+allows it and gives way to the cover step otherwise, and a bound pair that
+the search could not keep holds its pointers for up to three cycles. The
+pick keeps a pointer for each output, which mends case 2. Both halves of
+the pointer rule are needed. We ran patterns A to C at all 22 starts with
+the pointer rule swapped in the allocator. The suite repeats the last row
+and pattern A of the first, and the other rows were one-off runs.
 
-When exactly two inputs feed a contended output, the pass step gives it to
-the one that does not hold it, so the two take it in turn. In a backlogged
-pattern a cover that does so exists in every cycle as long as no input
-feeds two contended outputs, because every contended output then has a
-feeder other than its holder, and these feeders are distinct inputs. In
-the starving-tag pattern N gets E in every other cycle and S in the cycles
-between, and every tag waits at most 2 cycles.
+.. list-table::
+   :header-rows: 1
 
-An earlier version of the rule had a turn-pair step in its place, which
-looked for a cover that gave a rotating pair of input and output. The
-table compares the rules and the model options on the same patterns.
-Random patterns are the 300 backlogged draws of the test suite, cycles 50
-to 250 after the enable.
+   * - pointers move for
+     - hold
+     - A, longest wait
+     - B, longest wait
+     - C, longest wait
+   * - bound grants only (``bound_moves_only=True``)
+     - no
+     - 2,918 to 2,938, core to N stops
+     - 33 to 2,839, S to N stops at 15 starts
+     - 480 to 697
+   * - every accepted grant
+     - no
+     - 11 to 12
+     - 50
+     - 537 to 2,944, W to E gets 5 to 32 flits
+   * - bound grants only
+     - yes
+     - 2,884 to 2,915, core to N stops
+     - 9
+     - 227 to 506
+   * - every accepted grant (present rule)
+     - yes
+     - 8 to 9
+     - 9
+     - 470 to 1,230
+
+Without moving every accepted grant, core's tag for N in A stops after a
+few flits at every start, and without the hold, W's tag for E in C gets as
+few as 5 flits in 3,000 cycles. The table below compares the rules and the
+model options on the other patterns. Random patterns are the 300
+backlogged draws of the test suite (cycles 50 to 250 after the enable) and
+the 200 of the long random test.
 
 .. list-table::
    :header-rows: 1
 
    * - pattern
-     - serving search
-     - turn pair
-     - pass step
-     - ``pass_step=False``
+     - release 1.5
+     - present rule
+     - ``grant_step=False``
      - ``fed_contention=False``
    * - starving-tag, longest wait of tag 1 (cycles 200 to 3,200)
-     - never sent
-     - 25
      - 2
-     - 97
+     - 2
+     - 96
      - 2
    * - withheld-request, W (cycles 200 to 2,200)
-     - 0.6575
      - 1.0
      - 1.0
      - 1.0
      - 1.0
-   * - second withheld-request, core (cycles 200 to 2,200)
-     - 0.774
-     - 0.9075
-     - 1.0
-     - 0.9015
-     - 0.774
+   * - second withheld-request, W and core (cycles 200 to 2,200)
+     - 1.0 and 1.0
+     - 1.0 and 1.0
+     - 0.975 and 0.9
+     - 1.0 and 1.0
    * - withheld-request at r0c0, mesh_w0 at every return delay
-     - 0.6325
-     - 0.6725
      - 1.0
-     - 0.645
      - 1.0
-   * - random patterns with a tag never sent, start period 120
-     - 165
+     - 0.65
+     - 1.0
+   * - case 1, longest wait of tag 5 (cycles 200 to 2,200)
+     - never sent
+     - 6
+     - 60
+     - 3, with E at 0.6665
+   * - case 2, longest wait of tag 0 (the same cycles)
+     - never sent
+     - 4
+     - 62
+     - 4
+   * - case 3, lowest rate of N, S and E over the skipped cycles
+     - 0.855
+     - 1.0
+     - 0.862
+     - 1.0
+   * - random patterns, longest wait
+     - 190
+     - 113
+     - 117
+     - 113
+   * - long random patterns with a covered tag never sent
+     - 91
      - 0
-     - 2
      - 0
-     - 2
-   * - random patterns, longest wait of a tag that was sent
-     - 120
-     - 50
-     - 116
-     - 118
-     - 116
+     - 0
+   * - long random patterns, longest wait of a covered tag that was sent
+     - 2,962
+     - 476
+     - 119
+     - 476
 
-Under the turn pair, r1c0 and r0c1 split their contended outputs unevenly
-between the two inputs (r1c0's N 0.61 for core4 against 0.39 for S, r0c1's W
-0.75 for its core against 0.25 for N), so r0c0 received too few flits for
-W, although the specification's three conditions hold at r0c0. The pass
-step gives each input half of either output, and mesh_w0 runs at 1.0. Requests alone as
-feeders no longer cost the first withheld-request pattern anything,
-because its two inputs now take W in turn, but the second one still needs
-the fed count. Every contended output runs at 1.0 in all 300 random
-patterns, backlogged and from empty queues (cycles 200 to 2,200), where
-the turn pair left 2 of them below 1.0 from empty queues and the serving
-search 11.
+Every contended output runs at 1.0 in all 300 random patterns under each
+of the four. The present rule is not the best in every row. The cover
+step alone (``grant_step=False``) gives shorter waits in C (214) and in
+the long random patterns, where a tag waits for one round of starts at
+most, but it starves a tag in A (2,884) and leaves the withheld-request
+pattern at r0c0 and case 3 short of 1.0. Counting requests alone as
+feeders costs E a third of its cycles in case 1.
 
-The rule still falls short in three ways, all in the waits of single tags.
+Two patterns in which release 1.5 made single tags wait now give every tag
+a flit in every 2 cycles (backlogged, cycles 50 to 250 after the enable).
+In S {N}, E {W, core}, W {W}, core {E, core} E's tag for core waited up to
+11 cycles, and in N {W}, E {N, S}, W {core, E}, core {N, S} W's tag for E
+waited up to 65.
 
-* With three or more feeders of one output, the pass step only keeps the
-  output from its holder, and the rotating start decides among the
-  others. The match can settle into two covers taken in turn, with a
-  choice in every other cycle only. Over a start period of 120 such
-  cycles met starts of one parity only: in N {core, W}, S {E}, W {core, W},
-  core {core, N} (backlogged) W's tag for core was never sent when the
-  router was enabled in a cycle of even phase, and in N {N, E}, S {W, W},
-  W {N}, core {N, W} core's tag for N was never sent. The start therefore
-  runs over 119 permutations, and with that period no tag of the 300
-  patterns goes unsent; over a window of 1,000 cycles the longest wait is
-  224 cycles. With exactly one passing cover in each of the two matches
-  the start never decides, and the wait has no end: S {N}, E {W}, W {N, E},
-  core {N, E, W} leaves core's tag for N unsent, although core to N, W to
-  E and E to W would keep all three outputs busy. The turn pair as a first
-  step (``pair_step=True``) bounds that wait at 25 cycles and the longest
-  wait of the 300 patterns at 50, but the router does not have it (the
-  specification, *Match*).
-* An input that feeds two contended outputs can leave no passing cover,
-  and the cover step may then leave an output with its holder. In
-  S {N}, E {W, core}, W {W}, core {E, core} (backlogged) the cover step
-  decides 57 of 250 cycles, and E's tag for core waits up to 12 cycles.
-* An input with two outputs that no other input feeds gets one of them
-  from the permutation that the search takes, which the pass step moves
-  away from the search start in some cycles. In N {W}, E {N, S},
-  W {core, E}, core {N, S} (backlogged) W's tag for E waits up to 65
-  cycles, and no tag of that kind waited more than 25 under the turn pair.
-  From empty queues such tags waited at most 2 cycles.
-
-The two patterns that starve a tag meet the specification's throughput
-conditions and keep their contended outputs at 1.0, so its throughput
-statement holds there. But a tag with flits and credits is shut out of a
-busy output for good, which is what the first search of the match rule is
-meant to prevent.
+The present rule still leaves long waits where the grants of a cycle
+conflict. In C, W's tag for E waits up to 1,230 cycles. In the long random
+patterns a tag that a single covering permutation serves can wait for
+several rounds of the 119 starts, because it leaves only when the cover
+step decides while the start stands at that permutation. The longest such
+wait over 1,600 patterns is 595 cycles. A tag that no covering permutation
+serves waits by design, because the throughput rule comes first (the
+specification, *Match*). 142 of those patterns have one, and it is never
+sent. The second design review found backlogged patterns in which a pair
+that a cover gives is never matched either (H1). We ran its two on one
+router from 119 start phases each: with N {core}, S {E, core}, E {N},
+W {N} and core {N, S, E, W}, core's tag for N was never sent from 17 of
+them (one phase in seven), and with N {E, core}, S {W}, E {N, E},
+W {N, S, W, core} and core {N, S, W}, core's tag for N and W's tag for S
+were never sent from any. These runs are not part of the suite.
 
 Running
 -------
@@ -791,11 +967,11 @@ The models need the ``rumur`` package (version 2025.02.02 was used), and the
 generated verifiers are compiled with ``cc -O2 -mcx16``. The reference model
 needs Python 3.11 and pytest.
 
-For the pass step we ran ``make traces``, ``make model-test`` (counts
-above), ``make model-figures`` (46 s) and the bench's trace run of all
-eight plans, which compares the RTL with the vectors cycle by cycle and
-passed. ``make traces`` reports no missed target. The Murphi models were
-not run again, because neither has the pass step. The two patterns in which
-a tag starves were run on the reference model only. The RTL agrees with
-the model cycle by cycle over the eight trace plans, so we expect it to
-starve the same tags, but it was not run on these patterns.
+For the present match rule we ran the reference model's suite without
+``test_trace.py`` (counts above), ``make model-figures`` (146 s), the long
+random patterns of seeds 1 to 4, the comparisons of finding 6 and
+``make traces``, whose vectors the bench's ``test=trace`` run replays on the
+RTL cycle for cycle (111,135 cycles, BENCH PASS), and ``test_trace.py``,
+which passed. The Murphi models were not run again, because neither has
+the grants. The bench's directed run checks the three cases on the RTL as
+well; patterns A to C were run on the reference model only.

@@ -283,13 +283,29 @@ Match
 
 An output is requested when at least one input requests it. It is
 contended when it is requested and two or more inputs hold tags eligible
-for it, counting tags whose requests the rule above withholds. MA searches
-the 120 permutations of five inputs onto five outputs, in an order that
-rotates every cycle, in three steps.
+for it, counting tags whose requests the rule above withholds.
 
-#. MA takes the first permutation whose requested pairs cover every
-   contended output and give none of them to the input that is matched to
-   it in the current cycle.
+Before the search, each output grants one of the inputs that fed it in the
+previous cycle, the first from the output's grant pointer, and each input
+accepts one of the grants it got, the first from its accept pointer. An
+accepted grant binds the search when the input requests that output in the
+current cycle. For every accepted grant the output's pointer moves to the
+input after the one it granted and the input's pointer to the output after
+the one it accepted, whether or not it binds and whether or not the match
+keeps the pair. The one exception is a cycle in which the first step below
+finds nothing: the binding grants then keep their pointers, for up to three
+such cycles in a row. Without it a withheld request can fall into step with
+the pointers and block the same pair at each of its turns. The grants use
+the registered feeders of the previous cycle, so that the grant and accept
+logic runs beside the request logic rather than behind it. MA's worst path
+still runs through it, from the registered feeders to the match registers.
+
+MA then searches the 120 permutations of five inputs onto five outputs, in
+an order that rotates every cycle, in three steps.
+
+#. MA takes the first permutation that gives every bound input the output
+   it accepted, gives no bound output to another input, and gives every
+   contended output to an input that requests it.
 #. Failing that, MA takes the first permutation whose requested pairs cover
    every contended output.
 #. Failing both, MA falls back to a 5x5 wavefront allocator with rotating
@@ -307,44 +323,48 @@ from E to N and W, all unicast and backlogged. When input E is matched to W
 with one flit of tag 4 queued, E withholds its request for W in the next
 cycle, so the requests are N {core}, S {E, W} and E {N}. Counted by
 requests alone, W has one requester and S may take E instead, leaving W
-idle. Under the earlier rule, which counted requests and preferred a
-permutation that served every requested output, the reference model
-measured 0.66 flits a cycle on W. Counted by feeders, W is contended, S is
-matched to W, and W runs at one flit a cycle.
+idle. Counted by feeders, W is contended, S is matched to W, and W runs at
+one flit a cycle.
 
-The first step hands a contended output from one requester to another, so
-two inputs that share an output take it in turn. With tags 1 and 2 at
-input N owing E and S, and tag 3 at input W owing E, every permutation that
-also serves S gives E to W, and a search that preferred those would never
-send tag 1. A search from a rotating start alone does no better in the
-cluster: when r0c1's core and N inputs both feed its W output, the first
-covering permutation gives W to core in three cycles of four, and a
-neighbour downstream that needs both of their tags at the same rate runs
-its own shared output at 0.63 flits a cycle. With the first step each of
-the two inputs gets the output every other cycle. With three or more
-requesters the holder still passes the output on every cycle, and the
-rotating start decides which of the others takes it.
+The grants give every requester of an output its turn. An output's pointer
+passes each of its feeders before it comes back, and an input's pointer
+passes each output that grants it, so with backlogged tags an input that
+feeds and requests an output holds a binding grant for it within five
+cycles for each feeder of the output, when no grant of another input is
+held in between. Each held grant can add up to four cycles, and a
+withheld request adds its cycle. The first step gives the input the output
+in that cycle unless no covering permutation keeps every binding grant of
+the cycle. Each feeder holds the output's grant in turn, but its share of
+the cycles is not fixed, because the search order decides where the
+binding grants of a cycle conflict. With S {N}, E {W}, W {N, E} and
+core {N, E, W}, all backlogged at router r0c0, the reference model sends
+every tag, core's tag for N at least once in every 6 cycles and W's at
+least once in every 58, while N, E and W carry a flit in every cycle.
+
+The rule gives no fixed bound on the wait. Where the binding grants of a
+pair's turns never fit one cover together, the pair can go without its
+output for good although some cover gives it, as in these backlogged
+patterns of the design review (H1): with N {core}, S {E, core}, E {N},
+W {N} and core {N, S, E, W}, core's tag for N is never sent from one start
+phase in seven, and with N {E, core}, S {W}, E {N, E}, W {N, S, W, core}
+and core {N, S, W}, core's tag for N and W's tag for S are never sent from
+any start. Over 1,600 random patterns with up to
+three backlogged unicast tags at each input, the longest wait in the
+reference model of a tag that some cover serves was 595 cycles, and with
+N {E}, S {E}, E {core, W}, W {E, core, S} and core {E, S, N}, W's tag for E
+waits up to 1,230 cycles (*Protocol and reference models*, *Starving tags,
+hidden contention and the grant step*).
+
+A pair that no covering permutation can give waits by design. With N
+requesting E, S and W, input W requesting S and W, and core requesting E,
+every cover gives E to core and S and W to N and W, so N's tag for E waits
+as long as core keeps E busy. Giving it E would idle S or W, and the
+throughput rule of the next section comes first. The grant is still bound
+in its turn, held for three cycles and then passed on, so the other
+requesters keep theirs.
 
 The start runs over 119 of the permutations, an odd period, so that a match
-that repeats every other cycle still meets every start. Over 120 starts the
-reference model found two of 300 random patterns of backlogged unicast
-tags in which a third requester never got its output, and over 119 none.
-
-Two limits remain. Passing the output on can settle into two matches taken
-in turn that never reach a third requester, when exactly one permutation
-passes in each of them. With S {N}, E {W}, W {N, E} and core {N, E, W}, all
-backlogged, the match alternates between E to W, W to N, core to E and S to
-N, W to E, core to W, and core's tag for N is never sent, although core to
-N, W to E and E to W would keep all three outputs busy. A first search for
-a cover that gives a rotating turn pair of input and output bounds such a
-wait at 25 cycles in the reference model, but it needs a third search in
-MA, and a layout of the router with it overflowed its routes (see the run
-record of release 1.5), so it is not built. And a pair that no covering
-permutation can give waits by design: with N requesting E, S and W, input W
-requesting S and W, and core requesting E, every cover gives E to core and S
-and W to N and W, so N's tag for E waits as long as core keeps E busy.
-Giving it E would idle S or W, and the throughput rule of the next section
-comes first.
+that repeats every other cycle still meets every start.
 
 Every step gives a maximal match. The cover of the contended outputs matters
 where a maximal match alone leaves a contended output idle. Take input N
@@ -369,7 +389,11 @@ Pick in RD
 ^^^^^^^^^^
 
 An input matched to output m picks one tag round-robin among its tags that
-are eligible for m in the current registered state. The head of that tag is
+are eligible for m in the current registered state, starting after the last
+tag it picked for m. Each input keeps one such pointer for each output, so a
+pick for one output never moves the turn of another, and a tag that stays
+eligible for m is picked within as many of the input's picks for m as it has
+tags eligible for m. The head of that tag is
 read and sent to m, and also to every extra output of the input that the head
 still owes and that has a credit for the tag. The owed bits of those outputs
 are cleared and their counters decremented. If no owed bit is left, the head
@@ -452,9 +476,11 @@ measured full rate on the output at 5 entries each, and 0.67 and 0.78 at 3
 and 4, for tag 0 from ``mesh_w0`` and tag 1 from ``mesh_n1`` sharing the E
 output of r0c1 and both going on east to ``mesh_e0``. Below 5 entries the
 rate depends on the pattern. Half the loop is enough only where the
-match really alternates between the two tags' inputs. A tag that may have
-to carry its output alone, as in the forced wait of `Match`_, needs the lone
-tag's 9 entries. Depths below these figures are legal and only
+match really alternates between the two tags' inputs, and the grants need
+not alternate: with E {W}, W {core} and core {S, E, W} they give W to E in
+two cycles of three, and with 5 entries each W carries 0.90 flits a cycle
+(design review H3). A tag that may have to carry its output alone, as in
+the forced wait of `Match`_, needs the lone tag's 9 entries. Depths below these figures are legal and only
 lower the rate.
 
 The same rule applies at the cluster's edges with the neighbour's loop,
@@ -489,14 +515,19 @@ contended output to one of its requesters whenever some permutation does.
 An output stays contended while two inputs hold eligible tags for it, also
 in a cycle in which one of them withholds its request, so a cover keeps it
 busy after a feeder's last queued flit is read. Where no cover exists the
-wavefront decides and can leave a contended output idle, which the design
-review's M4 shows for sources that send 4 flits in 5 cycles. With the match
+wavefront decides, and a contended output can be idle in that cycle. The
+grants keep such cycles from recurring where the other feeders can queue.
+With sources that send 4 flits in 5 cycles, tags from S to E and from E to
+N, core's tags for N, S and E and W's tag for S, core gets its turn on each
+of the three outputs, the tags from S and E build up queues, and every
+fifth cycle, in which their sources skip, is still covered. With the match
 rule above, the reference model measured 1.0 on every contended output of
 the patterns it ran: the three-output pattern and the design review's R1
 pattern, from empty queues and backlogged, two tags from different inputs
 on every output of one router, from empty queues, backlogged and at router
 r0c0 of the cluster, the pattern of `Match`_ with two tags on W, alone and
-fed through r1c0 and r0c1, and the cluster workload. The sustained workload
+fed through r1c0 and r0c1, the three requesters of N of `Match`_ and the
+pattern above at router r0c0, and the cluster workload. The sustained workload
 of the testbench stays inside these conditions and reports the lowest rate
 over the contended outputs.
 
@@ -739,8 +770,10 @@ release 1.1, so both are now fixed. The router's settings hold the die as
 88.398 x 88.56 um, which is 1,637 sites of 0.054 um by 328 rows of 0.27 um.
 A change of the netlist no longer moves the outline. The floorplan prints
 the synthesized netlist's share of the core against it, and the floorplan
-check still holds that share within 1.5 points of 54% (release 1.2 has
-53.5%). Every signal pin is placed where release 1.1 has
+check holds that share within 1.5 points of 54% (release 1.2 has 53.5% and
+release 1.5 54.3%). The grant round and the pick pointers of release 1.6
+take it to 56.0%, so that check fails for release 1.6. The outline stays as
+fixed at RTL freeze, and the layout places, routes and signs off in it. Every signal pin is placed where release 1.1 has
 it, from a pin-placement script that ``flow/scripts/pin_placement.py``
 wrote from that layout. The router's abstract (LEF) is written with
 whole-layer obstructions, so it depends only on the outline and the pins.
@@ -965,7 +998,7 @@ outside budget of 650 ps leaves the routers 300 ps.
 
 .. begin generated bus-plan
 
-Generated by ``make bus-plan`` (``checks/bus_plan.py`` and ``checks/bus_plan.tcl``) from ``6_final.def`` (sha256 26fe2421) and the flat sessions ``func_ss func_ff shift_ss shift_ff``. Do not edit by hand.
+Generated by ``make bus-plan`` (``checks/bus_plan.py`` and ``checks/bus_plan.tcl``) from ``6_final.def`` (sha256 024bd9b8) and the flat sessions ``func_ss func_ff shift_ss shift_ff``. Do not edit by hand.
 
 .. list-table:: Bus groups of the routed cluster
    :header-rows: 1
@@ -984,146 +1017,146 @@ Generated by ``make bus-plan`` (``checks/bus_plan.py`` and ``checks/bus_plan.tcl
    * - top-row core ports
      - ``core0`` to ``core3`` (360)
      - south edge pins to core of ``r0c0`` to ``r0c3``, across row 1
-     - 113 to 219
-     - M7 49%, M4 13%, M5 11%, M3 11%, M6 8%, M2 8%
+     - 112 to 218
+     - M7 70%, M4 8%, M5 7%, M3 7%
      - none
-     - 1 to 8
-     - 114 on M7, 299 allowed with ``BUFx2``
-     - 44%
-     - +41.6
-     - +34.8
+     - 1 to 7
+     - 120 on M7, 265 allowed with ``BUFx2``
+     - 65%
+     - +69.3
+     - +42.5
    * - bottom-row core ports
      - ``core4`` to ``core7`` (360)
      - south edge pins to core of ``r1c0`` to ``r1c3``
-     - 11 to 16
-     - M5 44%, M3 41%, M4 9%, M2 5%
+     - 11 to 17
+     - M5 48%, M3 36%, M4 9%, M2 6%
      - none
      - 1 to 4
      - 13 on M5, 214 allowed with ``BUFx2``
      - 0%
-     - +113.8
-     - +19.4
+     - +139.3
+     - +20.2
    * - north mesh links
      - ``mesh_n0`` to ``mesh_n3`` (360)
      - north edge pins to N of ``r0c0`` to ``r0c3``
-     - 6 to 8
-     - M5 55%, M3 38%
+     - 6 to 9
+     - M5 55%, M3 35%
      - none
-     - 1 to 3
-     - 6 on M3, 61 allowed with ``BUFx2``
+     - 1 to 4
+     - 6 on M3, 53 allowed with ``BUFx2``
      - 0%
-     - +2.0
-     - +17.0
+     - +14.3
+     - +19.2
    * - south mesh links
      - ``mesh_s0`` to ``mesh_s3`` (360)
      - S of ``r1c0`` to ``r1c3`` to south edge pins
-     - 11 to 23
-     - M3 36%, M5 35%, M4 15%, M7 6%, M2 6%
+     - 11 to 25
+     - M5 38%, M3 25%, M7 13%, M4 12%, M6 7%, M2 6%
      - none
-     - 1 to 3
-     - 17 on M6, 53 allowed with ``BUFx2``
-     - 0%
-     - +20.8
-     - +13.2
+     - 1 to 4
+     - 20 on M4, 47 allowed with ``BUFx2``
+     - 1%
+     - +9.9
+     - +18.6
    * - east and west mesh links
      - ``mesh_w0``, ``mesh_w1``, ``mesh_e0``, ``mesh_e1`` (360)
      - side strip pins to W of column 0 and E of column 3
-     - 6 to 57
-     - M4 38%, M2 31%, M3 18%, M5 9%
+     - 5 to 57
+     - M4 37%, M2 31%, M3 17%, M5 10%
      - none
      - 1 to 4
-     - 47 on M7, 265 allowed with ``BUFx2``
+     - 44 on M3, 192 allowed with ``BUFx2``
      - 0%
-     - +213.9
-     - +20.9
+     - +246.1
+     - +18.9
    * - links along the rows
      - six E to W links (540)
      - E of ``r<row>c<k>`` to W of ``r<row>c<k+1>``
      - 12 to 50
-     - M4 34%, M3 20%, M5 19%, M2 12%, M6 10%, M7 6%
+     - M4 33%, M5 22%, M3 18%, M2 11%, M6 11%, M7 5%
      - none
      - 0 to 3
-     - 37 on M5, 214 allowed with ``BUFx2``
+     - 38 on M5, 252 allowed with ``BUFx3``
      - 1%
-     - +505.2
-     - +67.2
+     - +507.7
+     - +58.8
    * - links between the rows
      - four S to N links (360)
      - S of ``r0c<k>`` to N of ``r1c<k>``
      - 11 to 35
-     - M5 40%, M4 19%, M6 17%, M7 11%, M3 10%
+     - M5 43%, M6 19%, M4 18%, M7 12%, M3 6%
      - none
      - 0 to 1
-     - 32 on M4, 197 allowed with ``BUFx2``
-     - 3%
-     - +511.6
-     - +72.4
+     - 35 on M6, 230 allowed with ``BUFx2``
+     - 4%
+     - +488.1
+     - +58.1
    * - configuration requests
      - ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``, ``cfg_enable`` (41, 104 tied)
      - last request stage of the configuration pipeline to ``cfg_`` inputs of all routers
-     - 87 to 432
-     - M6 71%, M2 8%, M3 7%, M5 6%
-     - 3 stages, the one at the routers placed at x 14 to 97, y 103 to 115
-     - 2 to 12
-     - 115 on M6, 230 allowed with ``BUFx2``
+     - 87 to 419
+     - M6 71%, M2 7%, M3 7%, M5 5%, M7 5%
+     - 3 stages, the one at the routers placed at x 16 to 124, y 99 to 110
+     - 2 to 13
+     - 116 on M6, 230 allowed with ``BUFx2``
      - 71%
-     - +200.3
-     - +100.8
+     - +179.2
+     - +96.8
    * - configuration responses
      - ``cfg_response_*``, ``cfg_read_data``, ``cfg_empty``, ``cfg_error``, ``cfg_depth_error`` (296)
      - ``cfg_`` outputs of all routers to the first response stage
-     - 65 to 336
-     - M6 26%, M2 23%, M4 19%, M3 13%, M5 13%, M7 6%
-     - 3 stages, the one at the routers placed at x 58 to 99, y 103 to 111
-     - 0 to 13
-     - 112 on M6, 230 allowed with ``BUFx2``
-     - 21%
-     - +156.1
-     - +55.3
+     - 71 to 336
+     - M4 24%, M6 23%, M2 21%, M3 14%, M5 12%, M7 6%
+     - 3 stages, the one at the routers placed at x 59 to 126, y 103 to 111
+     - 0 to 10
+     - 107 on M6, 230 allowed with ``BUFx2``
+     - 15%
+     - +201.2
+     - +60.8
    * - core reset
      - ``rst_n`` of the routers (1)
      - last stage of the reset pipeline to ``rst_n`` of all routers
-     - 124 to 370
-     - M6 26%, M4 20%, M3 19%, M2 14%, M5 12%, M7 10%
-     - 3 stages, the one at the routers placed at x 58, y 108
-     - 5 to 13
-     - 99 on M6, 314 allowed with ``BUFx3``
-     - 28%
-     - +185.4
-     - +135.4
+     - 92 to 432
+     - M6 40%, M7 17%, M5 16%, M4 14%, M3 8%
+     - 3 stages, the one at the routers placed at x 18, y 107
+     - 3 to 12
+     - 98 on M6, 336 allowed with ``BUFx4``
+     - 29%
+     - +168.7
+     - +106.3
    * - router scan chains
      - ``scan_in[15:0]``, ``scan_out[15:0]`` (32)
      - west edge pins to ``scan_in`` and from ``scan_out`` of all routers
-     - 20 to 383
-     - M6 62%, M4 19%, M2 9%, M7 6%
+     - 20 to 370
+     - M6 70%, M4 18%, M2 7%
      - none
-     - 1 to 11
-     - 105 on M6, 264 allowed with ``BUFx2``
-     - 43%
-     - +4497.9 (shift)
-     - +14.6 (shift)
+     - 1 to 8
+     - 103 on M6, 351 allowed with ``BUFx6f``
+     - 50%
+     - +4537.7 (shift)
+     - +20.9 (shift)
    * - scan enable
      - ``scan_en`` (1)
      - west edge pin to ``scan_en`` of all routers
-     - 80 to 472
-     - M6 46%, M3 19%, M2 14%, M4 9%, M7 6%, M5 6%
+     - 84 to 463
+     - M6 43%, M3 23%, M2 13%, M4 12%, M5 6%
      - none
-     - 3 to 16
+     - 2 to 16
      - 97 on M6, 230 allowed with ``BUFx2``
      - 43%
-     - +2635.0, slew 104 (shift)
-     - +76.7, slew 69 (shift)
+     - +2907.8, slew 97 (shift)
+     - +60.8, slew 65 (shift)
    * - core clock
      - ``clk`` (1)
      - west edge pin to ``clk`` of all routers
-     - 548 to 589
-     - M6 56%, M7 40%
+     - 522 to 544
+     - M6 50%, M7 44%
      - none
-     - 6
-     - 98 on M6, 135 allowed with ``BUFx12f``
-     - 0%
-     - arrival 218 to 225, slew 9
-     - arrival 113 to 119, slew 5
+     - 7
+     - 125 on M6, 135 allowed with ``BUFx12f``
+     - 8%
+     - arrival 224 to 231, slew 9
+     - arrival 123 to 126, slew 5
 
 .. end generated bus-plan
 

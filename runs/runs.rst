@@ -460,6 +460,56 @@ the SRAMs.
      - 742 gcell edges by 1,055 tracks
      - not run
      - not recorded
+   * - release 1.6 run 1, grants from the current feeders
+     - before 5a11409
+     - router
+     - global route, stopped in detailed route
+     - -46.2
+     - -1,823
+     - -13.2
+     - not recorded
+     - not run
+     - not recorded
+   * - release 1.6 run 2, registered feeders
+     - 5a11409
+     - router
+     - detailed route, fill
+     - +6.2
+     - 0
+     - +7.8
+     - none
+     - 0
+     - not recorded
+   * - release 1.6 run 2 at the top
+     - 5a11409
+     - cluster
+     - detailed route, fill
+     - +6.6
+     - 0
+     - +14.9
+     - none
+     - 0
+     - not recorded
+   * - release 1.6 run 3, accepted grants move, bound grants hold
+     - db6a500
+     - router
+     - detailed route, fill
+     - +11.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 3,904 (sign-off)
+   * - release 1.6 run 3 at the top
+     - db6a500
+     - cluster
+     - detailed route, fill
+     - +10.6
+     - 0
+     - +12.7
+     - none
+     - 0
+     - see sign-off
 
 The records below explain the runs that decided something.
 
@@ -483,3 +533,4 @@ The records below explain the runs that decided something.
 * `Release 1.4: the first drop in ERRORS as a router ECO <18_router_eco.rst>`_
 * `Survivor 21 of the ECO draw: extras that repeat the match <19_match_extras_survivor.rst>`_
 * `Release 1.5: match rule, configuration refusal and APB reset <20_release_1_5.rst>`_
+* `Release 1.6: grant round and pick pointers <21_release_1_6.rst>`_
