@@ -74,6 +74,22 @@ of every accepted grant and holds those of bound grants for up to three
 cycles in which the first search fails. In the reference model every tag
 of the review's three patterns now leaves from 22 start cycles each.
 
+A second review of run 3's rule found that it still gives no fixed bound
+(design review H1 to H5). Where a pair's bound grant never fits one cover
+with the other bound grants of its cycles, the pair can go without its
+output for good although a cover gives it. We ran its two patterns on one
+router with the queues filled before the enable, from 119 start phases::
+
+  N {core}, S {E, core}, E {N}, W {N}, core {N, S, E, W}: core's tag for N never sent from 17 of 119
+  N {E, core}, S {W}, E {N, E}, W {N, S, W, core}, core {N, S, W}: core's tag for N and W's for S never sent from 119 of 119
+
+Both stand in the model's suite as strict xfails. The review's own model of
+a rule that binds one accepted grant a cycle, from an input priority
+pointer, and moves the pointers only once that grant is bound, served every
+covered pair of 2,000 random patterns within 22 cycles, with cases 1 to 3
+at 1.0; it was not modelled or built here, because a new rule would have
+needed another layout and sign-off of both levels.
+
 Sign-off
 --------
 
@@ -147,8 +163,9 @@ Not done
   (56.0% of the core against 54% within 1.5 points); the outline is fixed.
 * A pair that no cover can give waits by design (N {E, S, W}, W {S, W},
   core {E}), because the throughput rule comes first.
-* The waits that the rule leaves are bounded in the reference model but
-  can be long: over 1,600 random patterns the longest wait of a tag that
+* The rule gives no fixed bound on a wait, and covered pairs in the two
+  patterns above are never matched (design review H1, open).
+* Where waits end they can be long: over 1,600 random patterns the longest wait of a tag that
   some cover serves was 595 cycles, and in the review's pattern with four
   feeders of E (N {E}, S {E}, E {core, W}, W {E, core, S}, core {E, S, N})
   W's tag for E waits up to 1,230 cycles.
