@@ -297,8 +297,9 @@ finds nothing: the binding grants then keep their pointers, for up to three
 such cycles in a row. Without it a withheld request can fall into step with
 the pointers and block the same pair at each of its turns. The grants use
 the registered feeders of the previous cycle, so that the grant and accept
-logic runs beside the request logic rather than behind it. MA's worst path
-still runs through it, from the registered feeders to the match registers.
+logic runs beside the request logic rather than behind it. In the
+synthesized netlist, before repair, MA's worst path still runs through it,
+from the registered feeders to the match registers.
 
 MA then searches the 120 permutations of five inputs onto five outputs, in
 an order that rotates every cycle, in three steps.
