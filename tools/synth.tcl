@@ -35,9 +35,10 @@ if {[llength $gates] > 0} {
 }
 puts "Clock gates held: [llength $gates]"
 
-# Build and write
+# Build and write. The router's outline was fixed at RTL freeze, so the
+# longest search for area is worth its run time here.
 set_tie_cells -per_port
-synthesize -stages $out_dir/stages
+synthesize -effort max -stages $out_dir/stages
 write_netlist $out_dir/1_synth.v
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
