@@ -105,23 +105,23 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
   logic [NUM_PERMUTATIONS-1:0]            covering;
   logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_cover;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_late;
   logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_cover;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_late;
   logic [NUM_PORTS-1:0]                   any_cover;
-  logic [NUM_PORTS-1:0]                   any_late;
   logic                                   late_found;
+  logic [BLOCK_SIZE-1:0]                  start_cover;
+  logic [BLOCK_SIZE-1:0]                  start_late;
+  logic [BLOCK_SIZE-1:0]                  first_start_late;
+  logic [BLOCK_SIZE-1:0]                  start_keep;
+  logic [BLOCK_SIZE-1:0]                  start_keep_late;
+  logic [BLOCK_SIZE-1:0]                  first_start_keep_late;
   logic [NUM_PORTS-1:0]                   next_block;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_cover;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_late;
   logic                                   found;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    permutation_match;
   logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_keep;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   block_keep_late;
   logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_keep;
-  logic [NUM_PORTS-1:0][BLOCK_SIZE-1:0]   first_keep_late;
   logic [NUM_PORTS-1:0]                   any_keep;
-  logic [NUM_PORTS-1:0]                   any_keep_late;
   logic                                   keep_late_found;
   logic [NUM_PORTS-1:0]                   next_keep_block;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] block_match_keep;
@@ -322,17 +322,14 @@ module zrtr_router_match
   end
 
   // First covering permutation at or after the rotating start. Each block finds its first
-  // covering permutation and its first one at or after the start offset in parallel, and a
-  // small rotating pick over the blocks then selects one of them. The order is the same as a
-  // single search over all 120 from the start: the start block from the offset on, the
+  // covering permutation, the start block's vector is also searched from the start offset on,
+  // and a small rotating pick over the blocks then selects one of them. The order is the same
+  // as a single search over all 120 from the start: the start block from the offset on, the
   // following blocks, and the start block below the offset last.
   for (genvar b = 0; b < NUM_PORTS; b++) begin : g_block
     assign block_cover[b] = covering[BLOCK_SIZE*b +: BLOCK_SIZE];
-    assign block_late[b] = block_cover[b] & offset_mask_q;
     assign first_cover[b] = block_cover[b] & ~lower_or(block_cover[b]);
-    assign first_late[b] = block_late[b] & ~lower_or(block_late[b]);
     assign any_cover[b] = |block_cover[b];
-    assign any_late[b] = |block_late[b];
 
     always_comb begin
       block_match_cover[b] = '0;
@@ -340,14 +337,25 @@ module zrtr_router_match
       for (int q = 0; q < BLOCK_SIZE; q++) begin
         for (int i = 0; i < NUM_PORTS; i++) begin
           block_match_cover[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_cover[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_cover[b][q];
-          block_match_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_late[b][q];
+          block_match_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_start_late[q];
         end
       end
     end
   end
 
   assign found = |any_cover;
-  assign late_found = |(any_late & block_q);
+  always_comb begin
+    start_cover = '0;
+    start_keep = '0;
+    for (int b = 0; b < NUM_PORTS; b++) begin
+      start_cover = start_cover | (block_q[b] ? block_cover[b] : '0);
+      start_keep = start_keep | (block_q[b] ? block_keep[b] : '0);
+    end
+  end
+
+  assign start_late = start_cover & offset_mask_q;
+  assign first_start_late = start_late & ~lower_or(start_late);
+  assign late_found = |start_late;
   assign next_block = first_from(any_cover, {block_q[3:0], block_q[4]});
 
   always_comb begin
@@ -365,11 +373,8 @@ module zrtr_router_match
   // First keeping permutation, same order and structure as the cover search
   for (genvar b = 0; b < NUM_PORTS; b++) begin : g_keep_block
     assign block_keep[b] = keeping[BLOCK_SIZE*b +: BLOCK_SIZE];
-    assign block_keep_late[b] = block_keep[b] & offset_mask_q;
     assign first_keep[b] = block_keep[b] & ~lower_or(block_keep[b]);
-    assign first_keep_late[b] = block_keep_late[b] & ~lower_or(block_keep_late[b]);
     assign any_keep[b] = |block_keep[b];
-    assign any_keep_late[b] = |block_keep_late[b];
 
     always_comb begin
       block_match_keep[b] = '0;
@@ -377,14 +382,16 @@ module zrtr_router_match
       for (int q = 0; q < BLOCK_SIZE; q++) begin
         for (int i = 0; i < NUM_PORTS; i++) begin
           block_match_keep[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_keep[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_keep[b][q];
-          block_match_keep_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_keep_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_keep_late[b][q];
+          block_match_keep_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] = block_match_keep_late[b][i][PERMUTATIONS[BLOCK_SIZE*b+q][3*i +: 3]] | first_start_keep_late[q];
         end
       end
     end
   end
 
   assign keep_found = |any_keep;
-  assign keep_late_found = |(any_keep_late & block_q);
+  assign start_keep_late = start_keep & offset_mask_q;
+  assign first_start_keep_late = start_keep_late & ~lower_or(start_keep_late);
+  assign keep_late_found = |start_keep_late;
   assign next_keep_block = first_from(any_keep, {block_q[3:0], block_q[4]});
 
   always_comb begin
