@@ -16,7 +16,7 @@ START_PERIOD = SEARCH_LENGTH - 1
 GRANT, PASS, COVER, WAVEFRONT = "grant", "pass", "cover", "wavefront"
 
 # Cycles in a row for which bound grants that the grant step could not keep
-# keep their pointers
+# keep their pointers. The cycle after them is armed.
 HOLD_CYCLES = 3
 
 
@@ -124,24 +124,34 @@ class Allocator:
     phase mod 5. The grant and accept pointers, and the feeders of the
     previous cycle, are the allocator's own registers.
 
+    In an armed cycle, the one after HOLD_CYCLES held cycles, only the
+    accepted grant of the first input from the priority pointer binds, and
+    the other requested grants keep their pointers until their inputs get
+    their turn.
+
     Variants for the model's tests: cover_search=False leaves only the
     wavefront, single_owner=False gives an unmatched output to every input
     that requests it, grant_step=False drops the search that keeps the
     accepted grants, pass_step=True (with grant_step=False) puts back the
     earlier rule's search for a cover that moves every contended output
-    away from its holder, and fed_contention=False counts only requests as
-    feeders of an output."""
+    away from its holder, fed_contention=False counts only requests as
+    feeders of an output, and armed_cycle=False lets every held grant move
+    on after HOLD_CYCLES cycles, as release 1.6 did."""
 
     def __init__(self, cover_search=True, single_owner=True, grant_step=True, fed_contention=True,
-                 pass_step=False):
+                 pass_step=False, armed_cycle=True):
         self.cover_search = cover_search
+        self.armed_cycle = armed_cycle
         self.single_owner = single_owner
         self.grant_step = grant_step
         self.pass_step = pass_step
         self.fed_contention = fed_contention
         self.grant_pointer = [0] * PORTS
         self.accept_pointer = [0] * PORTS
+        self.priority_pointer = 0
         self.bound = {}
+        self.armed_input = None
+        self.waiting = {}
         self.held = 0
         self.fed_before = [[False] * PORTS for _ in range(PORTS)]
         self.decisions = {GRANT: 0, PASS: 0, COVER: 0, WAVEFRONT: 0}
@@ -163,8 +173,17 @@ class Allocator:
         accepted = {}
         if self.grant_step:
             accepted = accepted_grants(self.fed_before, self.grant_pointer, self.accept_pointer)
-        bound = {i: o for i, o in accepted.items() if request[i][o]}
+        # in an armed cycle only the grant of the input that the priority
+        # pointer picks binds, and the others that are requested stay held
+        self.armed_input = None
+        if self.armed_cycle and accepted and self.held == HOLD_CYCLES:
+            self.armed_input = first_from(set(accepted), self.priority_pointer)
+        waiting = {i: o for i, o in accepted.items() if request[i][o]}
+        bound = waiting
+        if self.armed_input is not None:
+            bound = {i: o for i, o in waiting.items() if i == self.armed_input}
         self.bound = bound
+        self.waiting = waiting
         self.fed_before = [[bool(fed[i][o]) for o in range(PORTS)] for i in range(PORTS)]
 
         if self.cover_search:
@@ -210,7 +229,18 @@ class Allocator:
     def move_pointers(self, accepted, bound, step):
         """Every accepted grant moves its output's and its input's pointer
         one place past it. Bound grants that the grant step could not keep
-        stay where they are instead, for up to HOLD_CYCLES cycles in a row."""
+        stay where they are instead, for up to HOLD_CYCLES cycles in a row.
+        An armed cycle holds the requested grants of every input but the one
+        it picked, and moves the priority pointer past that input."""
+        if self.armed_input is not None:
+            self.priority_pointer = (self.armed_input + 1) % PORTS
+            self.held = 0
+            for i, o in accepted.items():
+                if i != self.armed_input and i in self.waiting:
+                    continue
+                self.grant_pointer[o] = (i + 1) % PORTS
+                self.accept_pointer[i] = (o + 1) % PORTS
+            return
         hold = bool(bound) and step != GRANT and self.held < HOLD_CYCLES
         self.held = self.held + 1 if hold else 0
         for i, o in accepted.items():

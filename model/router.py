@@ -38,13 +38,13 @@ class Router:
 
     def __init__(self, num_tags=NUM_TAGS, lookahead=True, cover_search=True,
                  single_owner=True, discard_while_enabled=False, grant_step=True,
-                 fed_contention=True, pass_step=False, pick_by_output=True, name="", phase=0):
+                 fed_contention=True, pass_step=False, pick_by_output=True, armed_cycle=True, name="", phase=0):
         self.name = name
         self.num_tags = num_tags
         self.lookahead = lookahead
         self.discard_while_enabled = discard_while_enabled
         self.pick_by_output = pick_by_output
-        self.allocator = Allocator(cover_search, single_owner, grant_step, fed_contention, pass_step)
+        self.allocator = Allocator(cover_search, single_owner, grant_step, fed_contention, pass_step, armed_cycle)
         self.phase = phase
 
         # route table
@@ -171,7 +171,7 @@ class Router:
         self.__init__(self.num_tags, self.lookahead, self.allocator.cover_search,
                       self.allocator.single_owner, self.discard_while_enabled,
                       self.allocator.grant_step, self.allocator.fed_contention, self.allocator.pass_step,
-                      self.pick_by_output, self.name)
+                      self.pick_by_output, self.allocator.armed_cycle, self.name)
 
     # Tables
 

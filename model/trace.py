@@ -18,18 +18,20 @@ COMMAND = "make traces"
 # reaches other corners of the match search; the second seed was chosen
 # among four candidates (11 to 14) by which mutants of the sign-off's draws
 # the trace run caught with it. The third is the slot plan (SLOT_PLAN), and
-# its seed was chosen among five (20 to 24) in the same way. The fourth is
-# the search plan (SEARCH_PLAN), with the first seed from 1 up at which
-# every router decides by the grant step at all 119 search starts and never
-# by the cover step. The fifth and sixth are fanout plans (FANOUT_PLANS),
+# its seed was chosen among five (20 to 24) in the same way. Both seeds were
+# chosen under the release 1.6 match rule and are kept for release 1.7
+# without rerunning the mutants. The fourth is the search plan
+# (SEARCH_PLAN), with the first seed from 1 up at which every router
+# decides by the grant step at all 119 search starts and never by the
+# cover step. The fifth and sixth are fanout plans (FANOUT_PLANS),
 # each with the first seed from 1 up that meets FANOUT_TARGETS and the
 # plan's own rules. The seventh is the extras plan (EXTRAS_PLAN), with the
 # first seed from 1 up that meets its rules and makes every one of its fixed
 # terms decisive. The eighth is the countdown plan (COUNTDOWN_PLAN), with
 # the first seed from 1 up at which every router picks tag 1 with its last
 # credit in the cycle after a pick with two.
-PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 53), ("trace6", 18),
-         ("trace7", 64), ("trace8", 2))
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 33), ("trace6", 1),
+         ("trace7", 49), ("trace8", 2))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering
@@ -191,9 +193,9 @@ FANOUT_TARGETS = {"lose": 160, "gain-matched": 250, "turns": 2, "crowded picks":
 # the request rule for extra outputs. Five tags are placed at terms that
 # no earlier plan made decisive under the serving search, (router, tag) to
 # (input, matched output left out, extra output), and must make them
-# decisive; the others are drawn. Under the present match rule the sixth
-# plan also makes r0c3's tag 1 term decisive. Every router must also
-# reach EXTRAS_LOSE decisive lose terms.
+# decisive; the others are drawn. Under the present match rule the fifth
+# plan also makes r0c1's tag 11 term decisive. Every router must also reach
+# EXTRAS_LOSE decisive lose terms.
 EXTRAS_PLAN = "trace7"
 EXTRAS_FIXED = {(4, 5): (SOUTH, EAST, NORTH), (3, 1): (CORE, EAST, WEST), (4, 4): (EAST, NORTH, SOUTH),
                 (1, 11): (NORTH, CORE, NORTH), (3, 10): (CORE, WEST, NORTH)}
@@ -829,14 +831,17 @@ class Neighbour:
 
 def full_drop_follows(cluster, name, flit, rx, credit):
     """Whether a flit sent now without credit is dropped as a full drop,
-    tried on a copy of the cluster."""
-    trial = copy.deepcopy(cluster)
-    r, _ = trial.edges[name]
-    trial.step_edges(dict(rx, **{name: flit}), credit)
-    # drops of flits already in the input registers count before the flit's own
-    before = trial.routers[r].drop_count
-    trial.step_edges({}, {})
-    return trial.routers[r].drop_count == before + 1
+    tried on copies of the cluster."""
+    r, _ = cluster.edges[name]
+    drops = []
+    # Another link's flit can be dropped by the same router in the same
+    # cycle, so the count is compared with a copy that does not get the flit.
+    for sent in (rx, dict(rx, **{name: flit})):
+        trial = copy.deepcopy(cluster)
+        trial.step_edges(sent, credit)
+        trial.step_edges({}, {})
+        drops.append(trial.routers[r].drop_count)
+    return drops[1] == drops[0] + 1
 
 
 def run(seed, flits_per_tag=180, overruns=100, bad_tags=80, span=3000, limit=30000, every_counter=False,

@@ -100,6 +100,11 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0]                   bound_output;
   logic [1:0]                             held_q;
   logic                                   hold;
+  logic                                   armed;
+  logic [NUM_PORTS-1:0]                   priority_pointer_q;
+  logic [NUM_PORTS-1:0]                   has_grant;
+  logic [NUM_PORTS-1:0]                   chosen;
+  logic [NUM_PORTS-1:0]                   waiting;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    keepable;
   logic [NUM_PERMUTATIONS-1:0]            keeping;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    coverable;
@@ -230,9 +235,9 @@ module zrtr_router_match
   end
 
   // Grants. Output o grants the first input from grant_pointer_q[o] that fed it in the previous
-  // cycle, and input i accepts the first grant from accept_pointer_q[i]. Only an accepted grant
-  // that the input requests now binds the search. The grants take the registered feeders so
-  // that they settle before the requests, which keeps them off the search's critical path.
+  // cycle, and input i accepts the first grant from accept_pointer_q[i]. An accepted grant that
+  // the input requests now binds the search. The grants take the registered feeders so that
+  // they settle before the requests, which keeps them off the search's critical path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fed_q <= '0;
@@ -253,6 +258,11 @@ module zrtr_router_match
     assign grant[o] = first_from(feeders, grant_pointer_q[o]);
   end
 
+  // After HOLD_CYCLES held cycles the next cycle is armed. Only the accepted grant of the input
+  // that the priority pointer picks can bind then, and the other requested grants keep their
+  // pointers, so that every held grant waits for its own input's turn instead of moving on.
+  assign armed = (held_q == 2'(HOLD_CYCLES));
+
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_accept
     always_comb begin
       for (int o = 0; o < NUM_PORTS; o++) begin
@@ -261,7 +271,14 @@ module zrtr_router_match
     end
 
     assign accepted[i] = first_from(offered[i], accept_pointer_q[i]);
-    assign bound[i] = accepted[i] & request[i];
+    assign has_grant[i] = |offered[i];
+  end
+
+  assign chosen = first_from(has_grant, priority_pointer_q);
+
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_bound
+    assign waiting[i] = |(accepted[i] & request[i]);
+    assign bound[i] = (armed && !chosen[i]) ? '0 : (accepted[i] & request[i]);
     assign bound_input[i] = |bound[i];
   end
 
@@ -275,23 +292,27 @@ module zrtr_router_match
   // Every accepted grant moves both of its pointers one place past it. When the first search
   // fails, the bound grants keep their pointers for up to HOLD_CYCLES cycles in a row, because
   // a withheld request can fall into step with the pointers and block the same pair at each of
-  // its turns. After that they move on, so that a pair no cover can keep does not hold up the
-  // others.
-  assign hold = (|bound_input) && !keep_found && (held_q != 2'(HOLD_CYCLES));
+  // its turns. The armed cycle that follows holds the requested grants of every input but the
+  // one it picked, and moves the priority pointer past that input.
+  assign hold = (|bound_input) && !keep_found && !armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_pointer_q <= {NUM_PORTS{5'b00001}};
       accept_pointer_q <= {NUM_PORTS{5'b00001}};
+      priority_pointer_q <= 5'b00001;
       held_q <= '0;
     end else begin
       held_q <= hold ? held_q + 1'b1 : '0;
+      if (armed && (|has_grant)) begin
+        priority_pointer_q <= {chosen[3:0], chosen[4]};
+      end
       for (int i = 0; i < NUM_PORTS; i++) begin
-        if ((|accepted[i]) && !(hold && bound_input[i])) begin
+        if ((|accepted[i]) && !(hold && bound_input[i]) && !(armed && !chosen[i] && waiting[i])) begin
           accept_pointer_q[i] <= {accepted[i][3:0], accepted[i][4]};
         end
         for (int o = 0; o < NUM_PORTS; o++) begin
-          if (accepted[i][o] && !(hold && bound[i][o])) begin
+          if (accepted[i][o] && !(hold && bound[i][o]) && !(armed && !chosen[i] && waiting[i])) begin
             grant_pointer_q[o] <= NUM_PORTS'(1) << ((i + 1) % NUM_PORTS);
           end
         end
