@@ -82,8 +82,8 @@ module zrtr_router_queue_state
     assign tail_advanced = (tail_q == last_q) ? base_q : tail_q + 1'b1;
     assign count_up = count_q + 1'b1;
 
-    // Queue pointers and owed outputs
-    assign state_enable = !rst_n || push[t] || pop[t] || (|sent[t]) || regions_reset;
+    // Queue pointers
+    assign state_enable = !rst_n || push[t] || pop[t] || regions_reset;
 
     zrtr_icg u_state_icg (
       .clk         (clk),
@@ -104,13 +104,11 @@ module zrtr_router_queue_state
         head_q <= '0;
         tail_q <= '0;
         count_q <= '0;
-        owed_q <= '0;
         full_q <= 1'b1;
       end else if (regions_reset) begin
         head_q <= base_q;
         tail_q <= base_q;
         count_q <= '0;
-        owed_q <= route_mask[t];
         full_q <= (route_depth[t] == '0);
       end else begin
         if (pop[t]) begin
@@ -127,11 +125,16 @@ module zrtr_router_queue_state
         end else if (shrink) begin
           full_q <= 1'b0;
         end
-        if (pop[t]) begin
-          owed_q <= route_mask[t];
-        end else begin
-          owed_q <= owed_q & ~sent[t];
-        end
+      end
+    end
+
+    // The owed outputs run on the ungated clock. They feed MA's requests in the cycle after
+    // they change, and behind the tag's clock gate their late launch sat on MA's worst path.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed_q <= '0;
+      end else begin
+        owed_q <= owed_next[t];
       end
     end
 
