@@ -145,11 +145,17 @@ $(ROUTER_DIR)/5_route.odb: $(ROUTER_DIR)/route.key
 	@echo "Detailed route of zrtr_router"
 	@$(call timed_run,$(ROUTER_DIR),5_route,$(ROUTER_LATE_ENV) LEVEL=router $(PNR_RUN) flow/common/detail_route.tcl)
 
-$(ROUTER_DIR)/final.key: $(ROUTER_DIR)/5_route.odb flow/common/final.tcl $(call hook,extract) $(ROUTER_LATE_INPUTS) FORCE
+$(ROUTER_DIR)/repair.key: $(ROUTER_DIR)/5_route.odb flow/common/route_repair.tcl $(call hook,route_repair) $(ROUTER_LATE_INPUTS) FORCE
+	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC) $(FAST_CELL_LIBS)
+$(ROUTER_DIR)/5_2_repair.odb: $(ROUTER_DIR)/repair.key
+	@echo "Repair on the routed router"
+	@$(call timed_run,$(ROUTER_DIR),5_2_repair,$(ROUTER_LATE_ENV) LEVEL=router $(PNR_RUN) flow/common/route_repair.tcl)
+
+$(ROUTER_DIR)/final.key: $(ROUTER_DIR)/5_2_repair.odb flow/common/final.tcl $(call hook,extract) $(ROUTER_LATE_INPUTS) FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) $(ROUTER_SDC) $(FAST_CELL_LIBS)
 $(ROUTER_DIR)/6_final.def: $(ROUTER_DIR)/final.key
 	@echo "Fill and final reports of zrtr_router"
-	@$(call timed_run,$(ROUTER_DIR),6_final,$(ROUTER_LATE_ENV) LEVEL=router $(PNR_RUN) flow/common/final.tcl)
+	@$(call timed_run,$(ROUTER_DIR),6_final,$(ROUTER_LATE_ENV) LEVEL=router FINAL_FROM=5_2_repair $(PNR_RUN) flow/common/final.tcl)
 	@head -8 $(ROUTER_DIR)/final_timing.txt
 $(ROUTER_DIR)/6_final.odb $(ROUTER_DIR)/6_final.v: $(ROUTER_DIR)/6_final.def
 

@@ -5,7 +5,8 @@ source $flow_dir/common/open.tcl
 source $flow_dir/common/hooks.tcl
 source $flow_dir/$::env(LEVEL)/settings.tcl
 source $flow_dir/$::env(LEVEL)/finish_settings.tcl
-open_stage 5_route
+# The last routed stage of the level: its route, or the repair after it
+open_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_route"}]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

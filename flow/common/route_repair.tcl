@@ -1,5 +1,4 @@
-# Timing repair on the routed database, before fill. The release 1.5 layouts
-# closed without it, so make no longer runs it; it runs at commit e3761df.
+# Timing repair on the routed database, before fill
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/common/open.tcl
@@ -13,8 +12,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
 # The route stage's own rounds stop where a round gains less than it costs in
-# area, which left the router's match paths 16.5 ps short, so these rounds
-# price area low and route every gain.
+# area, which can leave the router's match paths a few picoseconds short, so
+# these rounds price area low and route every gain.
 run_hook route_repair
 check_antennas -report_file $::env(BUILD_DIR)/repair_antenna.txt
 
