@@ -13,6 +13,10 @@ WINDOW = 400
 # match and pick variants
 WITHOUT_GRANT_STEP = {"grant_step": False, "pass_step": False}
 RELEASE_1_5 = {"grant_step": False, "pass_step": True, "pick_by_output": False}
+RELEASE_1_6 = {"armed_cycle": False}
+# Without the cover search the armed cycle moves only pointers, which the
+# wavefront never reads, so turning it off as well changes no figure
+PLAIN_WAVEFRONT = {"cover_search": False, "armed_cycle": False}
 
 
 def _rate(sink, tags, first, last):
@@ -253,6 +257,21 @@ PATTERN_C = [
 ]
 
 IDLE_STARTS = range(0, 85, 4)
+
+# N {E, S, W}, W {S, W}, core {E}. Every cover gives E to core, so N's tag
+# for E is outside every cover.
+PATTERN_FORCED_WAIT = [
+    (0, NORTH, 1 << EAST), (1, NORTH, 1 << SOUTH), (2, NORTH, 1 << WEST),
+    (3, WEST, 1 << SOUTH), (4, WEST, 1 << WEST),
+    (5, CORE, 1 << EAST),
+]
+
+
+def forced_wait(**options):
+    """Rates and longest waits of the forced-wait pattern, backlogged, with
+    credits back in the cycle after each flit, over 3,000 cycles from 50
+    after the enable."""
+    return pattern_waits(PATTERN_FORCED_WAIT, window=3000, warmup=50, sink_delay=1, **options)
 
 
 def move_bound_pointers_only(allocator):
@@ -549,8 +568,10 @@ def figures():
     for name, pattern in (("a", PATTERN_A), ("b", PATTERN_B), ("c", PATTERN_C)):
         result[f"idle_start_{name}"] = idle_start_summary(pattern)
     result["idle_start_a_bound_moves_only"] = idle_start_summary(PATTERN_A, bound_moves_only=True)
+    result["forced_wait"] = forced_wait()
+    result["forced_wait_release_1_6"] = forced_wait(**RELEASE_1_6)
     result["rate_three_outputs_backlog_wavefront"] = pattern_rates(
-        PATTERN_THREE_OUTPUTS, backlog=True, cover_search=False)
+        PATTERN_THREE_OUTPUTS, backlog=True, **PLAIN_WAVEFRONT)
     result["corner_every_output_empty"] = corner_every_output_rates()
     result["cluster_workload_minimum"] = min(cluster_workload_rates().values())
     return result

@@ -6,6 +6,7 @@ from .allocator import (COVER, GRANT, HOLD_CYCLES, PASS, PERMUTATIONS, PORTS, SE
                         WAVEFRONT, Allocator, contended_outputs, is_maximal, wavefront)
 
 RELEASE_1_5 = {"grant_step": False, "pass_step": True}
+RELEASE_1_6 = {"armed_cycle": False}
 
 
 def random_requests(rng, density):
@@ -53,18 +54,22 @@ def first_cover(request, start, outputs, held=None, bound=None):
 
 
 class Pointers:
-    """The grant and accept pointers, the hold count and the registered
-    feeders, kept apart from the allocator's own."""
+    """The grant, accept and priority pointers, the hold count and the
+    registered feeders, kept apart from the allocator's own."""
 
     def __init__(self):
         self.grant = [0] * PORTS
         self.accept = [0] * PORTS
+        self.priority = 0
         self.held = 0
+        self.picked = None
         self.fed = [[False] * PORTS for _ in range(PORTS)]
 
     def grants(self, request, fed):
-        """Accepted and bound grants {input: output} of this cycle, granted
-        to the last cycle's feeders."""
+        """Accepted, waiting and bound grants {input: output} of this cycle,
+        granted to the last cycle's feeders. A waiting grant is requested.
+        In an armed cycle only the grant of the first input from the
+        priority pointer that holds one can bind."""
         granted = [[] for _ in range(PORTS)]
         for o in range(PORTS):
             order = sorted(range(PORTS), key=lambda i: (i - self.grant[o]) % PORTS)
@@ -76,16 +81,51 @@ class Pointers:
             if granted[i]:
                 accepted[i] = min(granted[i], key=lambda o: (o - self.accept[i]) % PORTS)
         self.fed = [list(row) for row in fed]
-        return accepted, {i: o for i, o in accepted.items() if request[i][o]}
 
-    def move(self, accepted, bound, step):
-        hold = bool(bound) and step != GRANT and self.held < HOLD_CYCLES
-        self.held = self.held + 1 if hold else 0
+        self.picked = None
+        if self.held == HOLD_CYCLES and accepted:
+            self.picked = min(accepted, key=lambda i: (i - self.priority) % PORTS)
+        waiting = {i: o for i, o in accepted.items() if request[i][o]}
+        bound = {i: o for i, o in waiting.items() if self.picked in (None, i)}
+        return accepted, waiting, bound
+
+    def move(self, accepted, waiting, bound, step):
+        """Moves the pointers past every accepted grant but the held ones,
+        and returns the inputs whose grants are held."""
+        if self.picked is not None:
+            self.priority = (self.picked + 1) % PORTS
+            self.held = 0
+            kept = set(waiting) - {self.picked}
+        elif bound and step != GRANT and self.held < HOLD_CYCLES:
+            self.held += 1
+            kept = set(bound)
+        else:
+            self.held = 0
+            kept = set()
         for i, o in accepted.items():
-            if not (hold and i in bound):
+            if i not in kept:
                 self.grant[o] = (i + 1) % PORTS
                 self.accept[i] = (o + 1) % PORTS
-        return hold
+        return kept
+
+
+def diagonal_match(request, turn, single_owner=True):
+    """The wavefront: diagonal d offers input i the output (i - turn + d)
+    mod 5, and an unmatched output goes to its first requester from the
+    turn (to every requester without single_owner)."""
+    match = [None] * PORTS
+    for diagonal in range(PORTS):
+        for i in range(PORTS):
+            o = (i - turn + diagonal) % PORTS
+            if request[i][o] and match[i] is None and o not in match:
+                match[i] = o
+    extras = [set() for _ in range(PORTS)]
+    for o in range(PORTS):
+        owners = [(turn + k) % PORTS for k in range(PORTS) if request[(turn + k) % PORTS][o]]
+        if owners and o not in match:
+            for i in owners if not single_owner else owners[:1]:
+                extras[i].add(o)
+    return match, extras
 
 
 def check_extras(request, match, extras):
@@ -97,50 +137,129 @@ def check_extras(request, match, extras):
         assert all(request[i][o] for i in owners)
 
 
-@pytest.mark.parametrize("density", [0.2, 0.4, 0.7])
-def test_match_is_maximal_and_covers(density, router_options):
+def check_against_reference(allocator, density, single_owner=True, cycles=3000):
+    """Runs random requests through the allocator and checks every match
+    and every pointer against the reference. Returns the steps taken and
+    the counts of the pointer events seen."""
     rng = random.Random(7)
-    allocator = Allocator(single_owner=router_options.get("single_owner", True))
     pointers = Pointers()
     steps = {GRANT: 0, COVER: 0, WAVEFRONT: 0}
-    events = {"hold": 0, "unbound": 0}
-    for phase in range(3000):
-        request = random_requests(rng, density)
-        fed = random_feeders(rng, request, density / 2)
+    events = {"hold": 0, "unbound": 0, "armed kept": 0, "armed not kept": 0, "armed withheld": 0,
+              "armed holds another": 0, "armed moves an unrequested other": 0}
+    for phase in range(cycles):
+        # requests often stay for a few cycles, so that holds run to an
+        # armed cycle
+        if phase == 0 or rng.random() < 0.5:
+            request = random_requests(rng, density)
+            fed = random_feeders(rng, request, density / 2)
         match, extras, step = allocator.match(request, phase, fed, random_held(rng))
         steps[step] += 1
 
         outputs = [o for o in match if o is not None]
         assert len(outputs) == len(set(outputs))
         assert all(o is None or request[i][o] for i, o in enumerate(match))
-        assert is_maximal(request, match)
+        assert is_maximal(request, match), phase
         check_extras(request, match, extras)
 
-        # contended outputs are covered whenever a permutation covers them
-        accepted, bound = pointers.grants(request, fed)
-        contended = contended_outputs(request, fed)
-        if first_cover(request, 0, contended) is not None:
-            assert set(contended) <= set(outputs)
-            expected = COVER
-        else:
-            expected = WAVEFRONT
+        # grants, and the input picked in an armed cycle
+        accepted, waiting, bound = pointers.grants(request, fed)
+        assert allocator.armed_input == pointers.picked, phase
+        assert allocator.waiting == waiting and allocator.bound == bound, phase
 
-        # and the bound pairs stay whenever a cover keeps them all
+        # the bound grants stay whenever a cover keeps them all, and the
+        # contended outputs are covered whenever a permutation covers them
+        contended = contended_outputs(request, fed)
+        covered = first_cover(request, 0, contended) is not None
         if first_cover(request, 0, contended, bound=bound) is not None:
             assert all(match[i] == o for i, o in bound.items()), (phase, bound, match)
             expected = GRANT
+        elif covered:
+            expected = COVER
+        else:
+            expected = WAVEFRONT
+            assert (match, extras) == diagonal_match(request, phase % PORTS, single_owner), phase
         assert step == expected, (phase, bound, match)
+        if covered:
+            assert set(contended) <= set(outputs), phase
 
-        # every accepted grant moves both pointers, bound or not, unless the
-        # bound ones are held
-        hold = pointers.move(accepted, bound, expected)
-        assert allocator.bound == bound, phase
+        # pointers
+        kept = pointers.move(accepted, waiting, bound, expected)
         assert allocator.held == pointers.held, phase
         assert allocator.grant_pointer == pointers.grant and allocator.accept_pointer == pointers.accept, phase
-        events["hold"] += hold
-        events["unbound"] += len(accepted) - len(bound)
+        assert allocator.priority_pointer == pointers.priority, phase
+
+        picked = pointers.picked
+        if picked is None:
+            events["hold"] += bool(kept)
+        elif picked not in waiting:
+            events["armed withheld"] += 1
+        else:
+            events["armed kept" if expected == GRANT else "armed not kept"] += 1
+        if picked is not None:
+            events["armed holds another"] += bool(kept)
+            events["armed moves an unrequested other"] += any(i != picked for i in accepted if i not in waiting)
+        events["unbound"] += len(accepted) - len(waiting)
+    return steps, events
+
+
+@pytest.mark.parametrize("density", [0.2, 0.4, 0.7])
+def test_match_is_maximal_and_covers(density, router_options):
+    single_owner = router_options.get("single_owner", True)
+    steps, events = check_against_reference(Allocator(single_owner=single_owner), density, single_owner)
     assert min(steps.values()) > 0, steps
-    assert events["hold"] and events["unbound"], events
+    assert min(events.values()) > 0, events
+
+
+# Faults in the armed cycle that the reference must catch
+
+class FixedPriorityPointer(Allocator):
+    def move_pointers(self, accepted, bound, step):
+        priority = self.priority_pointer
+        super().move_pointers(accepted, bound, step)
+        self.priority_pointer = priority
+
+
+class ArmedCycleMovesEveryGrant(Allocator):
+    def move_pointers(self, accepted, bound, step):
+        waiting = self.waiting
+        self.waiting = {}
+        super().move_pointers(accepted, bound, step)
+        self.waiting = waiting
+
+
+class ArmedCycleHoldsThePickedGrant(Allocator):
+    def move_pointers(self, accepted, bound, step):
+        picked = self.armed_input
+        output = self.waiting.get(picked)
+        if output is not None:
+            pointers = self.grant_pointer[output], self.accept_pointer[picked]
+        super().move_pointers(accepted, bound, step)
+        if output is not None:
+            self.grant_pointer[output], self.accept_pointer[picked] = pointers
+
+
+class LowestInputPicked(Allocator):
+    def match(self, request, phase, fed=None, held=None):
+        priority = self.priority_pointer
+        self.priority_pointer = 0
+        result = super().match(request, phase, fed, held)
+        if self.armed_input is None:
+            self.priority_pointer = priority
+        return result
+
+
+FAULTS = {
+    "fixed priority pointer": FixedPriorityPointer,
+    "armed cycle moves every grant": ArmedCycleMovesEveryGrant,
+    "armed cycle holds the picked grant": ArmedCycleHoldsThePickedGrant,
+    "lowest input picked": LowestInputPicked,
+}
+
+
+@pytest.mark.parametrize("fault", sorted(FAULTS))
+def test_reference_catches_a_faulty_armed_cycle(fault):
+    with pytest.raises(AssertionError):
+        check_against_reference(FAULTS[fault](), 0.4)
 
 
 def test_release_1_5_pass_step_moves_contended_outputs_on():
@@ -178,8 +297,8 @@ def test_match_takes_the_first_cover_from_the_phase(rule):
         match, _, step = allocator.match(request, phase, fed, held)
         bound = {}
         if rule == "grant":
-            accepted, bound = pointers.grants(request, fed)
-            pointers.move(accepted, bound, step)
+            accepted, waiting, bound = pointers.grants(request, fed)
+            pointers.move(accepted, waiting, bound, step)
         if step == WAVEFRONT:
             continue
         contended = contended_outputs(request, fed)
@@ -313,27 +432,148 @@ def test_grant_step_gives_way_to_the_cover():
         assert allocator.grant_pointer[2] == 0 and allocator.accept_pointer[0] == 2
 
 
-def test_held_pair_moves_after_three_cycles():
+def hold_three_cycles(allocator, request, fed, start):
+    for cycle in range(HOLD_CYCLES):
+        _, _, step = allocator.match(request, start + cycle, fed)
+        assert step == COVER and allocator.bound == {0: 2} and allocator.held == cycle + 1
+        assert allocator.grant_pointer[2] == 0 and allocator.accept_pointer[0] == 2
+        assert allocator.armed_input is None
+
+
+@pytest.mark.parametrize("priority", range(PORTS))
+def test_held_pair_moves_on_in_the_armed_cycle(priority):
     # The same requests in every cycle. (N, E) stays bound and held while
-    # the cover step decides, its pointers move in the fourth cycle, and in
-    # the fifth E grants W and S grants N, which the grant step keeps.
+    # the cover step decides. The fourth cycle is armed and N is the only
+    # input with a grant, so the priority pointer picks it wherever it
+    # stands. No cover keeps (N, E), so N takes S and W takes E as before,
+    # and the pair's pointers move on. In the fifth cycle E grants W and S
+    # grants N, which the grant step keeps.
     request, fed = held_pair_requests()
     for start in range(PORTS):
         allocator = Allocator()
         allocator.fed_before = [row[:] for row in fed]
         allocator.accept_pointer[0] = 2
-        for cycle in range(HOLD_CYCLES):
-            _, _, step = allocator.match(request, start + cycle, fed)
-            assert step == COVER and allocator.bound == {0: 2} and allocator.held == cycle + 1
-            assert allocator.grant_pointer[2] == 0 and allocator.accept_pointer[0] == 2
+        allocator.priority_pointer = priority
+        hold_three_cycles(allocator, request, fed, start)
 
-        _, _, step = allocator.match(request, start + HOLD_CYCLES, fed)
-        assert step == COVER and allocator.bound == {0: 2} and allocator.held == 0
+        match, _, step = allocator.match(request, start + HOLD_CYCLES, fed)
+        assert allocator.armed_input == 0 and allocator.bound == {0: 2}
+        assert step == COVER and match[0] == 1 and match[3] == 2
+        assert allocator.held == 0 and allocator.priority_pointer == 1
+        assert allocator.grant_pointer[2] == 1 and allocator.accept_pointer[0] == 3
+
+        match, _, step = allocator.match(request, start + HOLD_CYCLES + 1, fed)
+        assert allocator.bound == {0: 1, 3: 2} and allocator.held == 0 and allocator.armed_input is None
+        assert step == GRANT and match[0] == 1 and match[3] == 2
+
+
+def test_held_pair_moves_after_three_cycles_under_release_1_6():
+    # Without the armed cycle the fourth cycle moves the pointers of every
+    # bound grant, and leaves the priority pointer alone
+    request, fed = held_pair_requests()
+    for start in range(PORTS):
+        allocator = Allocator(**RELEASE_1_6)
+        allocator.fed_before = [row[:] for row in fed]
+        allocator.accept_pointer[0] = 2
+        hold_three_cycles(allocator, request, fed, start)
+
+        match, _, step = allocator.match(request, start + HOLD_CYCLES, fed)
+        assert step == COVER and match[0] == 1 and match[3] == 2
+        assert allocator.bound == {0: 2} and allocator.held == 0 and allocator.priority_pointer == 0
         assert allocator.grant_pointer[2] == 1 and allocator.accept_pointer[0] == 3
 
         match, _, step = allocator.match(request, start + HOLD_CYCLES + 1, fed)
         assert allocator.bound == {0: 1, 3: 2} and allocator.held == 0
         assert step == GRANT and match[0] == 1 and match[3] == 2
+
+
+# N {E, S}, W {E}, S {N}, E {N, core}, and core and S hold tags for S and
+# core whose requests are withheld. N's output grants E first, and N
+# accepts E first. Only N requests S and only E requests core, so no cover
+# keeps (N, E) or (E, N), and every cover gives N S, S N, E core and W E.
+TWO_PAIRS = {0: 2, 2: 0}
+TWO_PAIRS_MATCH = [1, 0, 4, 2, None]
+
+
+def two_pairs_allocator(priority=0):
+    request = [[False] * PORTS for _ in range(PORTS)]
+    fed = [[False] * PORTS for _ in range(PORTS)]
+    for i, o in ((0, 2), (0, 1), (3, 2), (1, 0), (2, 0), (2, 4)):
+        request[i][o] = fed[i][o] = True
+    fed[4][1] = fed[1][4] = True
+    allocator = Allocator()
+    allocator.fed_before = [row[:] for row in fed]
+    allocator.grant_pointer[0] = 2
+    allocator.accept_pointer[0] = 2
+    allocator.priority_pointer = priority
+    for cycle in range(HOLD_CYCLES):
+        match, _, step = allocator.match(request, cycle, fed)
+        assert allocator.waiting == allocator.bound == TWO_PAIRS and allocator.held == cycle + 1
+        assert step == COVER and match == TWO_PAIRS_MATCH
+    return allocator, request, fed
+
+
+def pair_pointers(allocator, i):
+    o = TWO_PAIRS[i]
+    return allocator.grant_pointer[o], allocator.accept_pointer[i]
+
+
+@pytest.mark.parametrize("priority", range(PORTS))
+def test_armed_cycles_take_two_held_pairs_in_turn(priority):
+    # Both pairs are held for three cycles. The armed cycle picks the first
+    # of N and E from the priority pointer and moves that pair on, and the
+    # other pair keeps its pointers. That one is held again and the next
+    # armed cycle, four cycles later, picks it.
+    first, second = sorted(TWO_PAIRS, key=lambda i: (i - priority) % PORTS)
+    allocator, request, fed = two_pairs_allocator(priority)
+    before = pair_pointers(allocator, second)
+
+    match, _, step = allocator.match(request, HOLD_CYCLES, fed)
+    assert allocator.armed_input == first and allocator.bound == {first: TWO_PAIRS[first]}
+    assert step == COVER and match == TWO_PAIRS_MATCH
+    assert allocator.held == 0 and allocator.priority_pointer == first + 1
+    assert pair_pointers(allocator, first) == (first + 1, TWO_PAIRS[first] + 1)
+    assert pair_pointers(allocator, second) == before
+
+    for cycle in range(HOLD_CYCLES + 1, 2 * HOLD_CYCLES + 1):
+        allocator.match(request, cycle, fed)
+        assert allocator.armed_input is None and allocator.held == cycle - HOLD_CYCLES
+        assert allocator.waiting[second] == TWO_PAIRS[second]
+        assert pair_pointers(allocator, second) == before
+
+    match, _, step = allocator.match(request, 2 * HOLD_CYCLES + 1, fed)
+    assert allocator.armed_input == second and allocator.bound == {second: TWO_PAIRS[second]}
+    assert step == COVER and match == TWO_PAIRS_MATCH
+    assert allocator.held == 0 and allocator.priority_pointer == second + 1
+    assert pair_pointers(allocator, second) == (second + 1, TWO_PAIRS[second] + 1)
+
+
+def test_armed_pair_that_a_cover_keeps_is_kept():
+    # In the armed cycle core requests S as well, so a cover keeps (N, E)
+    # with core on S, and the grant step takes it. (E, N) is requested and
+    # keeps its pointers.
+    allocator, request, fed = two_pairs_allocator()
+    before = pair_pointers(allocator, 2)
+    request[4][1] = True
+    match, _, step = allocator.match(request, HOLD_CYCLES, fed)
+    assert allocator.armed_input == 0 and allocator.bound == {0: 2}
+    assert step == GRANT and match == [2, 0, 4, None, 1]
+    assert allocator.held == 0 and allocator.priority_pointer == 1
+    assert pair_pointers(allocator, 0) == (1, 3) and pair_pointers(allocator, 2) == before
+
+
+def test_withheld_armed_pair_moves_and_the_others_hold():
+    # In the armed cycle N withholds its request for E, so nothing binds
+    # and the grant step takes the cover. The pointers move past (N, E)
+    # all the same, and (E, N), still requested, keeps its pointers.
+    allocator, request, fed = two_pairs_allocator()
+    before = pair_pointers(allocator, 2)
+    request[0][2] = False
+    match, _, step = allocator.match(request, HOLD_CYCLES, fed)
+    assert allocator.armed_input == 0 and allocator.bound == {} and allocator.waiting == {2: 0}
+    assert step == GRANT and match == TWO_PAIRS_MATCH
+    assert allocator.held == 0 and allocator.priority_pointer == 1
+    assert pair_pointers(allocator, 0) == (1, 3) and pair_pointers(allocator, 2) == before
 
 
 def test_unrequested_grant_moves_its_pointers():

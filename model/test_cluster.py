@@ -62,8 +62,10 @@ def test_every_output_at_r0c0():
     assert all(rate == 1.0 for rate in rates.values()), rates
 
 
+# The wavefront alone serves E and W in every cycle and core in three of
+# five (0.6)
 def test_plain_wavefront_idles_core_on_three_outputs():
-    rates = measure.pattern_rates(measure.PATTERN_THREE_OUTPUTS, backlog=True, cover_search=False)
+    rates = measure.pattern_rates(measure.PATTERN_THREE_OUTPUTS, backlog=True, **measure.PLAIN_WAVEFRONT)
     assert rates == {EAST: 1.0, WEST: 1.0, CORE: 0.6}
 
 
@@ -137,11 +139,11 @@ def test_withheld_request_pattern_at_r0c0_without_the_grant_step(sink_delay):
 # Cases of the grant step and the pick by output at r0c0
 
 def check_three_requesters(**options):
-    # Tag 5 waits up to 6 cycles, and tags 3 and 7 wait longest, 58 and
-    # 71 cycles
+    # Tag 5 waits up to 7 cycles, and tags 3 and 7 wait longest, 8 cycles.
+    # Under the release 1.6 rule those were 6, 58 and 71.
     rates, waits, arrivals = measure.three_requesters(**options)
     assert all(arrivals.values()), arrivals
-    assert waits[5] <= 6 and max(waits.values()) <= 71, waits
+    assert waits[5] <= 7 and max(waits.values()) <= 8, waits
     assert rates[NORTH] == rates[EAST] == rates[WEST] == 1.0, rates
 
 
@@ -203,8 +205,9 @@ def test_paced_sources_under_release_1_5(paced_rates_under_release_1_5, skipped)
 # Patterns A to C on one router, enabled after an idle start
 
 # Longest wait of any tag over the starts. W's tag for E in pattern C
-# leaves only 23 to 41 flits in the 3,000 cycles.
-IDLE_START_WAITS = {"A": 9, "B": 9, "C": 1230}
+# waits up to 179 cycles (start 32) and leaves only 113 to 133 flits in the
+# 3,000 cycles.
+IDLE_START_WAITS = {"A": 9, "B": 9, "C": 179}
 
 
 @pytest.fixture(scope="module")
@@ -246,12 +249,9 @@ REVIEW_H1 = {
 }
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="design review H1, open: core's tag for N never leaves in either pattern")
-@pytest.mark.parametrize("name", sorted(REVIEW_H1))
-def test_review_h1_patterns_send_every_covered_tag(name):
+def check_review_h1(name, **options):
     pattern, start = REVIEW_H1[name]
-    bench = RouterBench(sink_delay=1)
+    bench = RouterBench(sink_delay=1, **options)
     for tag, input_port, mask in pattern:
         bench.add_tag(tag, input_port, mask, depth=16)
         bench.sources[input_port].stream(tag)
@@ -259,10 +259,35 @@ def test_review_h1_patterns_send_every_covered_tag(name):
     bench.router.set_enable(True)
     first = bench.cycle
     bench.run(3000)
-    sent = {tag for sink in bench.sinks for cycle, flit in sink.received if cycle >= first + 100}
+    sent = {flit.tag for sink in bench.sinks for cycle, flit in sink.received if cycle >= first + 100}
     pairs = covered_pairs(pattern)
     covered = {tag for tag, input_port, mask in pattern if (input_port, output_of(mask)) in pairs}
     assert covered <= sent, sorted(covered - sent)
+
+
+@pytest.mark.parametrize("name", sorted(REVIEW_H1))
+def test_review_h1_patterns_send_every_covered_tag(name):
+    check_review_h1(name)
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="under the release 1.6 rule core's tag for N never leaves in either pattern, "
+                          "nor W's tag for S in every start")
+@pytest.mark.parametrize("name", sorted(REVIEW_H1))
+def test_review_h1_patterns_send_every_covered_tag_under_release_1_6(name):
+    check_review_h1(name, **measure.RELEASE_1_6)
+
+
+# Forced wait: N {E, S, W}, W {S, W}, core {E}, backlogged. Every cover
+# gives E to core, so N's tag for E never leaves (a wait of 3,001 cycles in
+# the 3,000), and the armed cycles do not change that. S, E and W carry 1.0, and the other tags wait at most 10
+# cycles (N's tag for S and W's tag for W). The release 1.6 rule leaves
+# N's tag for E waiting as well.
+def test_forced_wait_pattern_keeps_one_tag_waiting():
+    rates, waits = measure.forced_wait()
+    assert rates == {SOUTH: 1.0, EAST: 1.0, WEST: 1.0}, rates
+    assert waits[0] == 3001, waits
+    assert max(wait for tag, wait in waits.items() if tag != 0) <= 10, waits
 
 
 # Random unicast patterns
@@ -351,20 +376,23 @@ def test_random_unicast_patterns_starve_no_tag(random_unicast_runs):
 LONG_PATTERNS = 200
 LONG_WINDOW = 3000
 
-# A tag that a covering permutation can serve waits at most 595 cycles, five
-# rounds of the 119 search starts. That is the longest wait over the 1,600
-# patterns of seeds 1 to 4 (400 of each), and draw 95 of seed 2 reaches it:
-# N {core}, S {core, E}, E {S, N}, W {core, N, N}, core {S, core, E}. Only
-# one covering permutation gives core to core and the grant step never
-# takes it, so that tag leaves only when the cover step decides at the
-# start of that permutation. The longest wait of the 200 patterns here is
-# 476 cycles, draw 188.
-LONG_WAIT_BOUND = 5 * 119
+# A tag that some cover serves waits at most 45 cycles. That is the longest
+# wait over the 1,600 patterns of seeds 1 to 4 (400 of each), reached by
+# S's tag for core in draw 240 of seed 3: N {N, core, S}, S {core, core},
+# E {N, W, N}, W {S, S, E}, core {core}. The test asserts that bound. The
+# longest wait of the 200 patterns here is 37 cycles (N's tag for W, draw
+# 179).
+LONG_WAIT_BOUND = 45
 
-# Patterns with a tag that no covering permutation serves. Such a tag never
-# leaves while the pattern lasts (142 of the 1,600 patterns have one, and
-# none of those tags leaves in any of them).
-FORCED_WAIT_PATTERNS = 18
+# A pair that no covering permutation gives waits by design. Over the 1,600
+# patterns 143 have one, and in 142 of them such a tag never leaves. The
+# other, draw 18 of seed 1, has no cover at all, so the wavefront serves
+# every tag. It is also the only pattern with a contended output below 1.0,
+# and its contended outputs cannot be fed by distinct inputs in one cycle.
+# Here 18 patterns have such a pair, and every one of them keeps its tag
+# waiting for the whole window.
+OUTSIDE_COVER_PATTERNS = 18
+WAITING_PATTERNS = 18
 
 
 def covered_pairs(pattern):
@@ -377,6 +405,11 @@ def covered_pairs(pattern):
         if all((perm.index(o), o) in feeds for o in contended):
             pairs |= {(i, o) for i, o in enumerate(perm) if (i, o) in feeds}
     return pairs
+
+
+def outside_every_cover(pattern):
+    pairs = covered_pairs(pattern)
+    return [tag for tag, input_port, mask in pattern if (input_port, output_of(mask)) not in pairs]
 
 
 def long_unicast_patterns():
@@ -395,36 +428,46 @@ def long_unicast_runs():
     each backlogged and measured over 3,000 cycles from 50 after the
     enable, in MODEL_PROCESSES processes."""
     patterns = long_unicast_patterns()
-    runs = measure.pattern_waits_in_parallel(patterns, processes=4, window=LONG_WINDOW, warmup=50)
-    return [(pattern, waits) for pattern, (_, waits) in zip(patterns, runs)]
+    runs = measure.pattern_waits_in_parallel(patterns, window=LONG_WINDOW, warmup=50)
+    return [(pattern, *run) for pattern, run in zip(patterns, runs)]
 
 
 def check_long_waits(pattern, waits):
-    """Checks the waits of the tags that a cover serves and returns whether
-    the pattern has a tag outside every cover."""
-    pairs = covered_pairs(pattern)
-    for tag, input_port, mask in pattern:
-        if (input_port, output_of(mask)) in pairs:
-            assert waits[tag] <= LONG_WAIT_BOUND, (pattern, waits)
-    return bool(pairs) and any((p, output_of(m)) not in pairs for _, p, m in pattern)
+    """Checks the waits of the tags that a cover serves and returns the
+    tags outside every cover."""
+    outside = outside_every_cover(pattern)
+    for tag, wait in waits.items():
+        if tag not in outside:
+            assert wait <= LONG_WAIT_BOUND, (pattern, waits)
+    return outside
 
 
+# Every one of the 200 patterns here meets the throughput conditions
 def test_random_unicast_patterns_over_long_runs(long_unicast_runs):
-    forced = sum(check_long_waits(pattern, waits) for pattern, waits in long_unicast_runs)
-    assert forced == FORCED_WAIT_PATTERNS
-
-    # forced waits last the whole window, except where the wavefront decides
-    for pattern, waits in long_unicast_runs:
-        pairs = covered_pairs(pattern)
-        if pairs:
-            outside = [t for t, p, m in pattern if (p, output_of(m)) not in pairs]
-            assert all(waits[t] == LONG_WINDOW + 1 for t in outside), (pattern, waits)
+    checked = 0
+    for pattern, rates, waits in long_unicast_runs:
+        check_long_waits(pattern, waits)
+        if feeds_in_one_cycle(pattern, measure.contended_by_pattern(pattern)):
+            assert all(rate == 1.0 for rate in rates.values()), (pattern, rates)
+            checked += 1
+    assert checked == LONG_PATTERNS
 
 
-# The patterns run one at a time and the test stops at the first miss
+def test_random_unicast_patterns_over_long_runs_keep_uncovered_tags_waiting(long_unicast_runs):
+    outside = waiting = 0
+    for pattern, _, waits in long_unicast_runs:
+        tags = outside_every_cover(pattern)
+        outside += bool(tags)
+        waiting += any(waits[tag] == LONG_WINDOW + 1 for tag in tags)
+    assert (outside, waiting) == (OUTSIDE_COVER_PATTERNS, WAITING_PATTERNS)
+
+
+# The patterns run one at a time and the test stops at the first miss.
+# Under the release 1.6 rule every tag that a cover serves leaves here as
+# well, after up to 476 cycles (draw 188), so that rule has no xfail here.
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="under the release 1.5 rule 91 of 200 patterns have a covered tag "
-                          "that never leaves, the first at draw 2")
+                   reason="under the release 1.5 rule a covered tag waits longer than 45 cycles in 158 of "
+                          "200 patterns, from draw 0, and never leaves in 91, from draw 2")
 def test_random_unicast_patterns_over_long_runs_under_release_1_5():
     for pattern in long_unicast_patterns():
         _, waits = measure.pattern_waits(pattern, window=LONG_WINDOW, warmup=50, **measure.RELEASE_1_5)
