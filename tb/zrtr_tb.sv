@@ -2631,6 +2631,125 @@ module zrtr_tb;
     foreach (paced[index]) source_skip_period[paced[index]] = 0;
   endtask
 
+  // N of r0c0 holds tag 0 for core, S tags 1 and 2 for E and core, E tag 3 for N, W tag 4 for N, and core
+  // tags 5 to 8 for N, S, E and W, with the queues filled while the cluster is disabled. Core's grant for N
+  // is bound only in cycles in which S's grant for core is bound too, and no cover keeps both. If such
+  // grants were held and released together, tag 5 would wait for the rotating start or stop for good,
+  // although N to core, S to E and core to N is a cover. Every tag here is in some cover and must leave
+  // with gaps of at most 24 cycles.
+  task automatic contention_held_pairs();
+    int window = 1000;
+    int gap_limit = 24;
+    int tags [9] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    int exits [9] = '{LINK_CORE0, LINK_CORE0 + 1, LINK_CORE0, LINK_N0, LINK_N0, LINK_N0, LINK_CORE0 + 4, LINK_N0 + 1,
+                      LINK_W0};
+    logic [NUM_LINKS-1:0] watched = '0;
+    string rule = "a held grant binds in its own input's armed cycle";
+    note("grants of two inputs of r0c0 that no cover keeps together");
+    fresh_start();
+    clear_plan();
+    plan_route(0, 0, PORT_N, 5'(1 << PORT_CORE), 16);
+    plan_route(4, 1, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(0, 1, PORT_S, 5'(1 << PORT_E), 16);
+    plan_route(1, 1, PORT_W, 5'(1 << PORT_CORE), 16);
+    plan_route(4, 2, PORT_S, 5'(1 << PORT_N), 16);
+    plan_route(0, 2, PORT_S, 5'(1 << PORT_CORE), 16);
+    plan_route(1, 3, PORT_N, 5'(1 << PORT_W), 16);
+    plan_route(0, 3, PORT_E, 5'(1 << PORT_N), 16);
+    plan_route(0, 4, PORT_W, 5'(1 << PORT_N), 16);
+    plan_route(0, 5, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(0, 6, PORT_CORE, 5'(1 << PORT_S), 16);
+    plan_route(4, 6, PORT_N, 5'(1 << PORT_CORE), 16);
+    plan_route(0, 7, PORT_CORE, 5'(1 << PORT_E), 16);
+    plan_route(1, 7, PORT_W, 5'(1 << PORT_N), 16);
+    plan_route(0, 8, PORT_CORE, 5'(1 << PORT_W), 16);
+    foreach (tags[index]) begin
+      plan_edge_credit[exits[index]][tags[index]] = 32;
+      watched[exits[index]] = 1'b1;
+    end
+    apply_plan(1'b0);
+
+    // Fill while disabled
+    feed_every_source(1 << 30);
+    wait_cycles(200);
+    set_enable(1'b1);
+    wait_cycles(100);
+    watch_exits(watched, window);
+
+    foreach (tags[index]) note_tag(tags[index], exits[index]);
+    foreach (tags[index]) begin
+      int tag = tags[index];
+      int link = exits[index];
+      if (window_flits[link][tag] == 0) begin
+        fail($sformatf("%s: tag %0d of r0c0 sent no flit on %s in %0d cycles", rule, tag, link_name(link), window));
+      end else if (window_gap[link][tag] > gap_limit) begin
+        fail($sformatf("%s: tag %0d of r0c0 went %0d cycles without a flit on %s, expected at most %0d", rule, tag,
+                       window_gap[link][tag], link_name(link), gap_limit));
+      end
+    end
+    drain(1000);
+  endtask
+
+  // N of r0c0 holds tags 0 to 2 for E, S and W, W holds tags 3 and 4 for S and W, and core tag 5 for E, all
+  // backlogged. Every cover gives E to core and S and W to N and W, so N's tag for E is in no cover and
+  // waits as long as the other tags keep E, S and W contended. The other tags must leave with gaps of at
+  // most 12 cycles, and E, S and W must carry one flit a cycle.
+  task automatic contention_forced_pair();
+    int window = 1000;
+    int gap_limit = 12;
+    int tags [6] = '{0, 1, 2, 3, 4, 5};
+    int exits [6] = '{LINK_CORE0 + 1, LINK_CORE0 + 4, LINK_W0, LINK_S0, LINK_W0, LINK_N0 + 1};
+    logic [NUM_LINKS-1:0] watched = '0;
+    string rule = "a pair that no cover gives waits while its outputs stay contended";
+    note("a pair of r0c0 outside every cover");
+    fresh_start();
+    clear_plan();
+    plan_route(0, 0, PORT_N, 5'(1 << PORT_E), 16);
+    plan_route(1, 0, PORT_W, 5'(1 << PORT_CORE), 16);
+    plan_route(0, 1, PORT_N, 5'(1 << PORT_S), 16);
+    plan_route(4, 1, PORT_N, 5'(1 << PORT_CORE), 16);
+    plan_route(0, 2, PORT_N, 5'(1 << PORT_W), 16);
+    plan_route(0, 3, PORT_W, 5'(1 << PORT_S), 16);
+    plan_route(4, 3, PORT_N, 5'(1 << PORT_S), 16);
+    plan_route(0, 4, PORT_W, 5'(1 << PORT_W), 16);
+    plan_route(0, 5, PORT_CORE, 5'(1 << PORT_E), 16);
+    plan_route(1, 5, PORT_W, 5'(1 << PORT_N), 16);
+    foreach (tags[index]) begin
+      plan_edge_credit[exits[index]][tags[index]] = 32;
+      watched[exits[index]] = 1'b1;
+    end
+    apply_plan(1'b0);
+
+    // Fill while disabled
+    feed_every_source(1 << 30);
+    wait_cycles(200);
+    set_enable(1'b1);
+    wait_cycles(100);
+    watch_exits(watched, window);
+
+    foreach (tags[index]) note_tag(tags[index], exits[index]);
+    if (window_flits[LINK_CORE0 + 1][0] != 0) begin
+      fail($sformatf("%s: tag 0 of r0c0 sent %0d flits on %s in %0d cycles, expected none", rule,
+                     window_flits[LINK_CORE0 + 1][0], link_name(LINK_CORE0 + 1), window));
+    end
+    foreach (tags[index]) begin
+      int tag = tags[index];
+      int link = exits[index];
+      if (tag == 0) continue;
+      if (window_flits[link][tag] == 0) begin
+        fail($sformatf("every pair that some cover gives is matched: tag %0d of r0c0 sent no flit on %s in %0d cycles",
+                       tag, link_name(link), window));
+      end else if (window_gap[link][tag] > gap_limit) begin
+        fail($sformatf("every pair that some cover gives is matched: tag %0d of r0c0 went %0d cycles without a flit on %s, expected at most %0d",
+                       tag, window_gap[link][tag], link_name(link), gap_limit));
+      end
+    end
+    check_output_rate(PORT_E, LINK_CORE0 + 1, LINK_N0 + 1, window, "one flit a cycle on a contended output");
+    check_output_rate(PORT_S, LINK_CORE0 + 4, LINK_S0, window, "one flit a cycle on a contended output");
+    check_output_rate(PORT_W, LINK_W0, -1, window, "one flit a cycle on a contended output");
+    drain(1000);
+  endtask
+
   // Every tag through every router: even tags go clockwise around the cluster from core0, odd tags the
   // other way from core4. Each router copies a tag to its next router and to all its own edge ports, whose
   // counters are filled by credit returns from the sinks rather than by register writes.
@@ -2714,6 +2833,8 @@ module zrtr_tb;
     contention_three_requesters();
     contention_pick_by_output();
     contention_paced_sources();
+    contention_held_pairs();
+    contention_forced_pair();
   endtask
 
   // Random trees: every tag gets one or two trees from random entry links, each router at most once per tag,
