@@ -11,6 +11,15 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
+# The cluster's flat timing runs the N and S links from the cluster's pins
+# and can find less in hand than the router's own budgets leave for it, so
+# the repair aims those ports 15 ps further in than the constraints do.
+if {$::env(LEVEL) eq "router"} {
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 715 [get_ports -filter {direction == input} {n_* s_*}]
+  set_output_delay {*}$outside -max 715 [get_ports -filter {direction == output} {n_* s_*}]
+}
+
 # The route stage's own rounds stop where a round gains less than it costs in
 # area, which can leave the router's match paths a few picoseconds short, so
 # these rounds price area low and route every gain.

@@ -21,6 +21,14 @@ report_worst_slack -min
 set sram_clock_pin_objects [macro_pins $sram_master $sram_clock_pins]
 global_route -start_incremental
 repair_design
+
+# The functional constraints hold scan_en at 0, so repair_design leaves the
+# scan enable tree alone under them, while the sign-off checks its slew in
+# every mode. The case is lifted for one more round of design repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $setup_margin
 set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pin_objects
 repair_timing -hold -hold_margin $hold_margin
