@@ -13,11 +13,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 
 # The cluster's flat timing runs the N and S links from the cluster's pins
 # and can find less in hand than the router's own budgets leave for it, so
-# the repair aims those ports 15 ps further in than the constraints do.
+# the repair aims those ports 40 ps further in than the constraints do.
 if {$::env(LEVEL) eq "router"} {
   set outside [at_mean_arrival clk]
-  set_input_delay {*}$outside -max 715 [get_ports -filter {direction == input} {n_* s_*}]
-  set_output_delay {*}$outside -max 715 [get_ports -filter {direction == output} {n_* s_*}]
+  set_input_delay {*}$outside -max 740 [get_ports -filter {direction == input} {n_* s_*}]
+  set_output_delay {*}$outside -max 740 [get_ports -filter {direction == output} {n_* s_*}]
 }
 
 # The route stage's own rounds stop where a round gains less than it costs in

@@ -24,9 +24,11 @@ repair_design
 
 # The functional constraints hold scan_en at 0, so repair_design leaves the
 # scan enable tree alone under them, while the sign-off checks its slew in
-# every mode. The case is lifted for one more round of design repair.
+# every mode. The case is lifted for one more round of design repair, with
+# 20% of the slew limit in hand, because the routed wires of that tree came
+# out 8% slower than their estimate here.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $setup_margin
