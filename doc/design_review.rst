@@ -863,22 +863,16 @@ behaviour of the new registers.
        N {E, core}, S {W}, E {N, E}, W {N, S, W, core}, core {N, S, W},
        core's tag for N and W's tag for S are never sent from any start.
      - serious
-     - None in this release; the specification states that the rule gives
-       no fixed bound. The review's model binds one accepted grant a
-       cycle, from an input priority pointer, and moves the pointers only
-       once that grant is bound, without the hold: over 2,000 random
-       patterns no covered pair went unserved and the longest wait was 22
-       cycles, and both patterns, the three cases and G1's patterns were
-       served. That rule is not yet modelled or built here.
-     - reference model runs of both patterns (17 of 119 starts, and all)
+     - Release 1.7: the armed cycle, see K1.
+     - see K1
    * - H2
      - The text promised a bound grant within five cycles for each feeder,
        25 at most. Held grants of other inputs take up to four cycles each,
        and one pair went 26 cycles without a bound grant with three
        feeders of its output.
      - moderate
-     - The specification and the interface specification count the held
-       grants and state no fixed bound.
+     - Release 1.6 stated no fixed bound. Release 1.7 states the bound of
+       K1, derived with the held grants counted.
      - specification
    * - H3
      - E {W}, W {core}, core {S, E, W}. W is shared by E and core, neither
@@ -915,13 +909,82 @@ covered contended output left unmatched, no matched input without a flit,
 no output with two flits in a cycle, no order broken within a tag), in the
 reset and disabled behaviour, or in the timing of the pick's loop.
 
+Armed cycle (release 1.7)
+=========================
+
+Release 1.7 mends H1 in every router. After three held cycles the next
+cycle is armed: only the accepted grant of the input that a priority
+pointer picks can bind, and the other requested grants keep their pointers
+until their own input's turn (specification, *Match*). The change was
+reviewed from the requirements and the changed text before both levels
+were laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - H1's two patterns: bound grants of two inputs that never fit one
+       cover together are held and move on together, so a pair that some
+       cover gives is never matched.
+     - serious
+     - The armed cycle binds one grant, picked in turn among the inputs
+       that hold one, and holds the others. While every request stands a
+       pair that some cover gives is matched within 500 cycles; over 1,600
+       random backlogged patterns the reference model measured at most 45.
+     - * ``test=directed``, held pairs at r0c0
+       * reference model tests of both patterns, with release 1.6 as a
+         strict expected failure, and of random patterns over 3,000 cycles
+   * - K2
+     - N {E}, S {E}, E {core, W}, W {E, core, S}, core {E, S, N},
+       backlogged: W's grant for S is accepted in cycle 1 and keeps its
+       pointers to cycle 12, through three rounds of held cycles and armed
+       cycles that pick N, S and E. The text named the failed first search
+       as the only exception to the pointer moves.
+     - minor
+     - The specification names the armed cycle as the second exception and
+       gives the longest hold, 20 cycles, which the review's model also
+       reached from random start states.
+     - specification
+   * - K3
+     - The measured wait stood for an input's wait in the interface
+       specification and for a tag's in the specification. Over every
+       enable phase of 1,600 random patterns the review's model measured
+       44 cycles for an input and 60 for a tag, against the reference
+       model's 45 for a tag from one phase per pattern.
+     - minor
+     - Both documents give the reference model's figure as a tag's wait
+       and say which runs it comes from, and the 500-cycle bound as an
+       input's.
+     - specification, interface specification
+
+The review's own model, written from the changed text, reproduced H1 under
+the release 1.6 rule (core's tag for N starved from 85 of 595 enable phases
+in the first pattern, two tags from all 595 in the second) and agreed with
+the RTL in 180,000 random cycles with resets, enable toggles, multicast
+heads and tags that no input accepts, about 1.5% of them armed. It found no
+fault in the two H1 patterns, the three requesters of N, pattern C and the
+pair that waits by design at every enable phase and from random start
+states; in 1,600 random backlogged patterns at every phase (no pair that
+some cover gives went without it, and every contended output of a pattern
+with a cover carried 1.0); in 840 runs of the shared-source pattern with
+queue depths and credits from 3 to 16 and sources at full and 4 in 5; in
+the 500-cycle argument, checked by hand; or in the restructured search,
+which eqcheck proved equal to the earlier one from reset. Synthesized
+alone at SS, the match stage's worst slack rose from +2.8 ps to +23.4 ps
+with the change.
+
 Open items
 ==========
 
-H1 and M9 have no fix, and M3 is a limit by design, which the
-specification and the interface specification state together with H1.
-Every other row is fixed, and the checks
-named in its last column passed in the release 1.6 sign-off runs of both
-levels and the project's checks (run record *Release 1.6*). The cluster's
+M9 has no fix, and M3 is a limit by design, which the specification and
+the interface specification state. Every other row is fixed, and the checks
+named in its last column passed in the release 1.7 sign-off runs of both
+levels and the project's checks (run record *Release 1.7*). The cluster's
 mutant survivors, if any, rest on equivalence arguments, not on finished
 proofs, as the README says.

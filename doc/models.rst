@@ -91,8 +91,9 @@ it leaves only after every owed output took it. The model leaves out the
 other inputs' tables (their requests are free instead), more than two tags
 per input, depths and counters above 2, and the IR, WR and XB stages. Its
 match procedure is an earlier one. It calls an output contended when two
-inputs request it and has no grants, so neither part of the present match
-rule (finding 6) is checked here. The reference model checks both.
+inputs request it and has no grants, so the feeders, the grants and the
+armed cycle of the present match rule (finding 6) are not checked here. The
+reference model checks them.
 
 Results
 -------
@@ -170,14 +171,22 @@ Match and pick
 
 ``model.allocator.Allocator`` is the match stage, in the order of the
 interface specification, section *Match*. It keeps a grant pointer for
-every output, an accept pointer for every input, the hold count and the
-feeders of the previous cycle (``fed_before``). In every cycle it works in
-this order.
+every output, an accept pointer for every input, a priority pointer over
+the inputs (``Allocator.priority_pointer``), the hold count
+(``Allocator.held``) and the feeders of the previous cycle
+(``fed_before``). In every cycle it works in this order.
 
 #. Each output grants the first input from its grant pointer that fed it
    in the previous cycle, and each input accepts the first of its grants
-   from its accept pointer. An accepted grant is bound when the input
-   requests that output in the current cycle (``Allocator.bound``).
+   from its accept pointer. An accepted grant is waiting when the input
+   requests that output in the current cycle (``Allocator.waiting``), and
+   every waiting grant is bound (``Allocator.bound``), except in an armed
+   cycle.
+#. A cycle is armed when the hold count stands at ``HOLD_CYCLES`` = 3. In
+   it only the first input from the priority pointer that holds an
+   accepted grant can bind (``Allocator.armed_input``, ``None`` in every
+   other cycle and when no input holds one), and its grant is bound when
+   it is waiting. No other grant is bound in that cycle.
 #. The grant step takes the first permutation from the search start that
    gives every bound input its accepted output, gives no bound output to
    another input and gives every contended output to an input that
@@ -190,13 +199,21 @@ this order.
    input after it and its input's pointer to the output after it
    (``Allocator.move_pointers``).
 
-There is one exception to the last step. When the cover step or the
-wavefront decides while a grant is bound, the bound grants keep their
-pointers and the hold count (``Allocator.held``) rises by one, for at most
-``HOLD_CYCLES`` = 3 cycles in a row. In every other cycle the count
-returns to 0. Both halves of this rule are needed, the moves of grants
-that are not bound for pattern A below and the hold for pattern C, as
-finding 6 shows.
+The last step has two exceptions. When the cover step or the wavefront
+decides while a grant is bound, the bound grants keep their pointers and
+the hold count rises by one, up to 3. In every other cycle the count
+returns to 0. When an armed cycle has an armed input, the priority
+pointer moves to the input after it, and the armed input's grant moves its
+pointers whether or not the match kept it. Every other waiting grant keeps
+its pointers, and the accepted grants that are not requested move as
+usual. A held grant therefore stays held until its own input is picked.
+An armed pair that no cover keeps is not matched in that cycle, but its
+pointers move on all the same.
+
+Each part of the pointer rule is needed, as finding 6 shows. The moves of
+grants that are not bound are needed for pattern A below, the hold for
+pattern C and the armed cycle for the H1 patterns, in which the held grants
+of two inputs never fit one cover together.
 
 In RD each input keeps a last-picked tag for each output
 (``Router.last_pick[i][o]``) and picks the lowest eligible tag above the
@@ -226,11 +243,15 @@ own tests:
      - a plain wavefront allocator
    * - ``discard_while_enabled=True``
      - a discard runs on after the enable rises
+   * - ``armed_cycle=False``
+     - no armed cycle, so held grants move on after three cycles
 
-The release 1.5 rule stays as a model variant
-(``grant_step=False, pass_step=True, pick_by_output=False``) for the tests
-that show its faults. The figure helpers in ``model/measure.py`` take the
-same options, and ``idle_start_waits`` also takes ``bound_moves_only=True``,
+With ``armed_cycle=False`` the model is the release 1.6 rule, and the
+release 1.5 rule stays as a variant as well
+(``grant_step=False, pass_step=True, pick_by_output=False``), both for the
+tests that show their faults. The figure helpers in ``model/measure.py``
+take the same options and name the two rules ``RELEASE_1_6`` and
+``RELEASE_1_5``. ``idle_start_waits`` also takes ``bound_moves_only=True``,
 which moves the pointers of bound grants only and never holds them, as the
 first version of the grant step did.
 
@@ -282,8 +303,8 @@ next, and the rows that give waits count their window from the enable.
    * - the same with ``grant_step=False``
      - 0.65 on mesh_w0 at all three
    * - case 1, three requesters of N at r0c0, cycles 200 to 2,200
-     - 1.0 on N, E and W, every tag sent, tag 5 waits up to 6, tags 3
-       and 7 up to 58 and 71
+     - 1.0 on N, E and W, every tag sent, tag 5 waits up to 7, tags 3
+       and 7 up to 8
    * - case 2, the pick of one input at r0c0, the same cycles
      - 1.0 on N and core, tags 0 and 3 wait up to 4, tags 1, 4 and 5 up
        to 2
@@ -292,10 +313,17 @@ next, and the rows that give waits count their window from the enable.
      - 1.0 on N, S and E of r0c0
    * - patterns A, B and C on one router, enabled after 0 to 84 idle
        cycles in steps of 4, the 3,000 cycles from the enable
-     - every tag sent at every start, longest wait 9, 9 and 1,230
+     - every tag sent at every start, longest wait 9, 9 and 179
    * - pattern A with ``bound_moves_only=True``
      - core's tag for N stops after 5 to 10 flits and then waits 2,918 to
        2,938 cycles, at every start
+   * - forced-wait pattern, backlogged, the 3,000 cycles from 50 cycles
+       after the enable
+     - 1.0 on S, E and W, N's tag for E never sent, every other tag waits
+       up to 10
+   * - the same with ``armed_cycle=False`` (release 1.6)
+     - 1.0 on S, E and W, N's tag for E never sent, every other tag waits
+       up to 6
    * - three-output pattern with a plain wavefront allocator, backlogged
      - 0.6 on core, 1.0 on W and E
    * - cluster workload (two tags from different inputs on every core output and on mesh_e0 and mesh_e1)
@@ -364,8 +392,14 @@ The router idles for the start (0 to 84 cycles in steps of 4), which sets
 the search start and the turn at the enable, and the sources start with the
 enable. In B the W output carries 0.832, which is what S and E can deliver
 to it when S sends to three tags in turn and E to two. In C, W's tag for E
-(tag 4) is the slow one. It gets 23 to 41 flits in the 3,000 cycles and
-waits 470 to 1,230 cycles, while every other tag waits at most 88.
+(tag 4) is the slow one. It gets 113 to 133 flits in the 3,000 cycles and
+waits 85 to 179 cycles, while every other tag waits at most 52.
+
+The forced-wait pattern is N {E, S, W}, W {S, W} and core {E}, numbered
+in the same way and run on ``RouterBench`` with the same sinks and queues,
+but with the queues filled while the router is disabled. Every cover gives
+E to core, so N's tag for E is outside every cover and waits by design
+(finding 6).
 
 Tests
 ~~~~~
@@ -373,31 +407,48 @@ Tests
 ``make model-test`` runs the pytest suite in ``model/``. It checks the
 match procedure on random request matrices, with feeders added for
 withheld requests, against a brute force search and a separate copy of the
-pointers. In every cycle the match must be maximal and cover every
-contended output whenever a permutation does, and it must keep every bound
-pair whenever a cover keeps them all, with the grant step deciding exactly
-then. The bound pairs, the hold count and both sets of pointers must agree
-with the copy, which moves the pointers of every accepted grant and holds
-the bound ones as described above. Over the 9,000 cycles of the three
-densities the copy sees holds and accepted grants that are not requested.
-Directed cases check that a bound pair which no cover keeps is held for
-three cycles and moves in the fourth, after which the other feeder gets
-the output, that an accepted grant without a request still moves both
-pointers, and that the search starts at the phase. The permutation taken
-must be the first from the search start that the deciding step allows.
-The suite also runs random multicast traffic through one router with a
-scoreboard (per-tag order on every output, nothing lost or repeated, every
-counter back at its written value when quiet, no stale pick, no drop), the
-lone-flit and shared-extras cases, discard, drops, unicast traffic across
-the cluster, the recovery of one router reset in mid-traffic, random
-unicast patterns and every figure above. ``test_trace.py`` checks that the
-committed testbench vectors are what the generator writes.
+pointers. Each matrix stays for a few cycles at a time, so that holds run
+on into armed cycles. In every cycle the match must be maximal and cover
+every contended output whenever a permutation does, and it must keep every
+bound pair whenever a cover keeps them all, with the grant step deciding
+exactly then. Where no permutation covers the contended outputs, the match
+and the extras must be those of the wavefront. The waiting and bound
+grants, the armed input, the hold count and all three kinds of pointer
+must agree with the copy, which moves the pointers as described above.
+Over the 9,000 cycles of the three densities the copy sees holds, accepted
+grants that are not requested, and armed cycles in which the armed grant
+is kept, is not kept, or is not requested, in which another waiting grant
+is held, and in which another grant that is not requested moves. The same
+check must fail for four allocators with a fault in the armed cycle: a
+priority pointer that never moves, an armed cycle that moves every grant,
+one that holds the armed input's grant, and one that always arms the
+lowest input.
 
-Without ``test_trace.py`` the suite collects 93 cases. On the present
-model 80 passed and 13 failed as expected, in 170 s. The pattern runs use
-four processes, and other jobs were running on the machine (a load of
-about 18 on 15 cores). Patterns A to C take about 30 s of that, and the
-same run took 224 s under a load of about 20.
+Directed cases check that a bound pair which no cover keeps is held for
+three cycles and moves on in the armed fourth cycle wherever the priority
+pointer stands, after which the other feeder gets the output, and that
+``armed_cycle=False`` moves it in the fourth cycle as well but leaves the
+priority pointer alone. Two pairs held together are taken in turn by two
+armed cycles four cycles apart, starting with the one whose input comes
+first from the priority pointer. An armed pair that a cover keeps is
+matched, and an armed grant whose request is withheld still moves its
+pointers while the other waiting grant keeps its own. Further cases check
+that an accepted grant without a request still moves both pointers and that
+the search starts at the phase, and the permutation taken must be the first
+from the search start that the deciding step allows. The suite also runs
+random multicast traffic through one router with a scoreboard (per-tag
+order on every output, nothing lost or repeated, every counter back at its
+written value when quiet, no stale pick, no drop), the lone-flit and
+shared-extras cases, discard, drops, unicast traffic across the cluster,
+the recovery of one router reset in mid-traffic, the H1 and forced-wait
+patterns, random unicast patterns and every figure above. ``test_trace.py``
+checks that the committed testbench vectors are what the generator writes.
+
+Without ``test_trace.py`` the suite collects 115 cases. On the present
+model 100 passed and 15 failed as expected, in 3 min 40 s with the pattern
+runs in four processes (``MODEL_PROCESSES=4``, the default). In two
+processes the same run took 348 s, of which the long random test took
+152 s, patterns A to C 53 s and the 300 random patterns 20 s.
 
 The random unicast patterns put up to two tags at each input of one router,
 each to an output drawn at random, and keep the first 300 draws from seed
@@ -414,31 +465,37 @@ In 161 of the 300 patterns every contended output has exactly two feeders
 and no input feeds two contended outputs. In all of them the two feeders
 of a contended output take it in turn, although the rule does not make
 them do so in every such pattern (design review H3), and a tag on it waits
-at most 2 cycles for each tag of its input with the same output, because the pick shares
-that input's turns on the output among them. A tag on an uncontended
-output waits as long when that output is the only uncontended one its
-input feeds, since the input gets it whenever it does not hold its
+at most 2 cycles for each tag of its input with the same output, because
+the pick shares that input's turns on the output among them. A tag on an
+uncontended output waits as long when that output is the only uncontended
+one its input feeds, since the input gets it whenever it does not hold its
 contended output. The suite checks this bound for those 715 tags, and
 every tag of the 300 patterns must be sent within 120 cycles for each tag
-of its input with the same output. Both hold, and the longest wait is 113
-cycles. The 300 patterns take about 8 s of the suite's time in four
-processes.
+of its input with the same output. Both hold, and the longest wait is 18
+cycles.
 
 The long random test puts up to three tags at each input and keeps the
 first 200 draws from seed 4 in which two inputs feed some output, each
 backlogged and run for 3,000 cycles from 50 cycles after the enable. Here
 the contended outputs cannot always be fed by distinct inputs, so the test
-looks at the tags. A tag whose input and output some covering permutation
-gives (with the pattern's tags as requests) must wait at most 595 cycles,
-five rounds of the 119 search starts. A tag that no covering permutation
-serves must never leave while the pattern lasts, because the throughput
-rule comes first, and the test counts the patterns that have such a tag,
-which must be 18. We set the bound from the first 400 such draws of each
-of seeds 1 to 4, 1,600 patterns in all, run the same way. The longest wait
-of a covered tag there is 595 cycles (draw 95 of seed 2), and 142 patterns
-have a tag outside every cover, none of which is ever sent. In the test's
-own 200 patterns the longest wait is 476 cycles (draw 188). This test
-takes about 65 s in four processes.
+checks the rates only where they can (in all 200 patterns) and looks at the
+tags. A tag whose input and output some covering permutation gives (with
+the pattern's tags as requests) must wait at most 45 cycles. A tag that no
+covering permutation serves waits by design, because the throughput rule
+comes first. The test counts the patterns that have such a tag and those in
+which one waits for the whole window, which must be 18 and 18. We set the
+bound from the first 400 such draws of each of seeds 1 to 4, 1,600 patterns
+in all, run the same way. Every covered tag leaves there, and the longest
+wait is 45 cycles (S's tag for core in draw 240 of seed 3, N {N, core, S},
+S {core, core}, E {N, W, N}, W {S, S, E}, core {core}). Of the 143 patterns
+with a pair outside every cover, 142 keep its tag waiting for the whole
+window. The other, draw 18 of seed 1, has no cover at all, so the wavefront
+decides and serves every tag. It is also the only pattern with a contended
+output below 1.0, and it does not meet the throughput conditions, because
+its contended outputs cannot be fed by distinct inputs in one cycle. In the
+test's own 200 patterns the longest wait is 37 cycles (N's tag for W, draw
+179). Under release 1.6 every covered tag of these 200 leaves too, after up
+to 476 cycles (draw 188), so that rule has no expected failure here.
 
 The expected failures are strict and count only a failed assertion:
 
@@ -458,19 +515,23 @@ The expected failures are strict and count only a failed assertion:
      - tag 0 (W to N) is not sent in cycles 200 to 2,200
    * - case 3 under the release 1.5 rule, each of the five skipped cycles
      - r0c0's E or N carries 0.855 to 0.864
-   * - long random test under the release 1.5 rule, stopping at the first
-       pattern that fails
-     - 91 of the 200 patterns have a covered tag that never leaves, the
-       first at draw 2
    * - pattern A with ``bound_moves_only=True``, every start
      - core's tag for N waits 2,918 to 2,938 cycles
+   * - both H1 patterns under the release 1.6 rule from one start phase
+       each, every covered tag sent
+     - core's tag for N is never sent in either pattern, and W's tag for S
+       is not sent in the one in which W feeds four outputs
+   * - long random test under the release 1.5 rule, stopping at the first
+       pattern that fails
+     - a covered tag waits longer than 45 cycles in 158 of the 200
+       patterns, the first at draw 0, and never leaves in 91 of them
 
-Two cases that were expected to fail under release 1.5 now pass and are
-plain tests again. With requests alone counted as feeders, N {E, S},
+Two cases that were expected to fail under release 1.5 pass and are
+plain tests. With requests alone counted as feeders, N {E, S},
 S {W}, W {W, core}, core {S, N} from empty queues ran S at 0.9775, and it
 now runs S and W at 1.0, because the grants keep S busy without the
 withheld requests. And one of the 300 random patterns had a tag that waited
-190 cycles, where the longest wait is now 113.
+190 cycles, where the longest wait is now 18.
 
 We also ran the starving-tag and withheld-request cases on the model at
 c6356ab, which has the serving search. The withheld-request pattern at r0c0
@@ -479,7 +540,7 @@ starving-tag pattern (tag 1 never sent) and the withheld-request pattern on
 one router (0.6575 on W).
 
 ``make traces`` runs ``model/trace.py``, which drives the whole cluster
-model through eight traffic plans (seeds 10, 13, 23, 1, 53, 18, 64 and 2),
+model through eight traffic plans (seeds 10, 13, 23, 1, 33, 1, 49 and 2),
 each a fixed configuration and stimulus, and writes them, with the expected
 output of every cluster port in every cycle, into ``tb/vectors`` (files
 ``trace_*`` to ``trace8_*``). The seventh plan is made for the extras
@@ -493,6 +554,17 @@ through a wrong decode shows up too. The testbench run ``test=trace``
 replays the plans in turn with a core reset before each after the first, and
 stops at the first output that differs.
 
+Every plan but the eighth also sends a few flits into the cluster without
+a credit (overruns), which the receiving router must drop as full drops.
+The generator keeps such a flit only where a trial step on copies of the
+cluster shows that drop. It compares the drop count with that of a copy
+that does not get the flit, because the same router can drop another
+link's flit in the same cycle.
+
+The six plans with contention (all but the fourth and the eighth) reach
+185 (the first plan) to 1,126 (the fifth) armed cycles over their eight
+routers, and every router at least 7 in each of them.
+
 The first two plans are random trees. The third is built for the allocator.
 Every input of every router takes two tags, and each tag is taken at five
 routers, once at each input port, so that every pair of input port and tag
@@ -503,15 +575,16 @@ router that takes the tag at another input is refused there as a tag drop.
 Every output is therefore contended whenever two inputs hold flits, and a
 head goes out over several cycles as outputs and credits free up. With
 fewer than five inputs busy no permutation covers the contended outputs, so
-the wavefront decides 599 to 796 times at every router. When an input is
+the wavefront decides 626 to 783 times at every router. When an input is
 matched to one output with another as its extra, it often holds a second
 tag that still owes the extra but not the matched output, and that tag must
 keep requesting the extra. The core input of every router also takes the
 router's six remaining tags, which send a few flits each to the router's
-edge outputs, so that its pick chooses among up to eight tags. The edge counters of this plan
-are not written. The receivers return their credits at the start, one a
-cycle on each link. Among valid placements, the generator prefers those
-that give an input tags the first two plans do not give it.
+edge outputs, so that its pick chooses among up to eight tags. The edge
+counters of this plan are not written. The receivers return their credits
+at the start, one a cycle on each link. Among valid placements, the
+generator prefers those that give an input tags the first two plans do not
+give it.
 
 The fourth plan checks the order of the permutation search. Only the core
 inputs send, and each takes five tags, one for each output of its router
@@ -546,10 +619,10 @@ the accepted copies hold 2 to 4 credits as well. The edge counters are not
 written, and the receivers return 2 to 4 credits for each tag at the start.
 The generator begins with a random assignment of tags to inputs and swaps
 tags between the inputs of one router, first to break feeder loops and then
-to avoid the (router, input, tag) that an earlier plan already has. Only 5
-of the fifth plan's 128 occur in an earlier plan, and 30 of the sixth
+to avoid the (router, input, tag) that an earlier plan already has. Only 6
+of the fifth plan's 128 occur in an earlier plan, and 27 of the sixth
 plan's, where ``test_trace.py`` allows a quarter. Each plan adds 449 APB
-writes and about 16 us of simulated time.
+writes, and their traffic runs for 1,845 and 1,919 cycles.
 
 The model keeps three statistics for these plans. A term of the extras
 request rule is a tuple (input i, tag u at i, matched output j, extra output
@@ -589,23 +662,23 @@ whole cluster:
      - first four plans
      - with the fanout plans
    * - lose
-     - 185 to 253, 1,807 (14.1%)
-     - 545 to 635, 4,710 (36.8%)
+     - 181 to 249, 1,790 (14.0%)
+     - 545 to 626, 4,710 (36.8%)
    * - gain-matched
-     - 226 to 264, 1,988 (15.5%)
-     - 784 to 850, 6,493 (50.7%)
+     - 226 to 264, 1,979 (15.5%)
+     - 792 to 838, 6,557 (51.2%)
    * - gain-extra
-     - 362 to 417, 3,103 (24.2%)
-     - 924 to 988, 7,651 (59.8%)
+     - 361 to 414, 3,114 (24.3%)
+     - 945 to 1,010, 7,774 (60.7%)
 
 In the first, second and fourth plans some input never turns its pick, and
 in the third every input turns at 5 to 23 pointer positions. Every input of
 the fanout plans turns at all the positions it can reach, 10 with three
-tags and 15 with four, except r1c3's S input in the sixth plan, which turns
+tags and 15 with four, except r1c0's S input in the sixth plan, which turns
 at 9. At least 30 of the 40 inputs in each of the first four plans never
 pick among three or more pickable tags, and every input of the fanout plans
-does so at least 10 times. The fanout plans count down 43 and 37 counters.
-The earlier plans count down 5 to 46 each (the second plan has the 46), but
+does so at least 10 times. The fanout plans count down 37 and 36 counters.
+The earlier plans count down 5 to 41 each (the second plan has the 41), but
 none of them reaches 3 at every router, as both fanout plans do.
 ``test_trace.py`` checks each fanout plan against these targets:
 
@@ -627,11 +700,10 @@ none of them reaches 3 at every router, as both fanout plans do.
 
 The seed of each fanout plan is the first from 1 up whose plan meets these
 targets and the plan rules of the first plans (every input used, tag 15
-taken at N somewhere, and so on), which is seed 53 for the fifth and seed
-18 for the sixth. Of the 52 and 17 seeds before them, 49 and 16 fall short
-on countdowns, mostly at one to three routers, and 28 and 10 on lose terms.
-Under release 1.5 the seeds were 6 and 27, and under the serving search
-seed 1 met the targets for both plans. The targets were set after the
+taken at N somewhere, and so on), which is seed 33 for the fifth and seed
+1 for the sixth. Of the 32 seeds before the fifth plan's, 30 fall short on
+countdowns, mostly at one to three routers, and 14 on lose terms. The
+targets were set after the
 statistics of seeds 1 to 9 of each plan had been looked at, so they
 describe what these plans reach rather than a bar fixed in advance. No
 mutant run was used to choose them. ``make traces`` prints the targets
@@ -643,7 +715,9 @@ own draws (run record *Last survivors and the bench's time*), the third
 among seeds 20 to 24 on the allocator survivors of the fresh draws with
 seeds 401 and 402 (run record *Cluster pins held, DRC windows and fresh
 mutant draws*). Those draws therefore no longer measure the trace run, and
-the run record gives the catch of a later, unused seed.
+the run record gives the catch of a later, unused seed. Both seeds were
+chosen under the release 1.6 match rule and are kept for release 1.7
+without running the mutants again.
 
 The option ``--allocator-variant`` swaps one rule for the whole suite, so that
 we can see the tests catch a broken allocator. The results below are from
@@ -656,12 +730,12 @@ committed vectors with the specified model whatever the option.
    * - variant
      - result
    * - ``specified``
-     - 80 passed, 13 xfailed
+     - 100 passed, 15 xfailed
    * - ``shared-extras`` (every requester of a free output sends to it)
-     - 6 failed: the three match checks, two of the three random multicast
-       runs (two flits on one output) and the shared-extras case
+     - 7 failed: the three match checks, the three random multicast runs
+       (two flits on one output) and the shared-extras case
    * - ``no-lookahead`` (plain eligibility)
-     - 5 failed: 103 to 152 stale picks in each random run, 2 in the
+     - 5 failed: 105 to 163 stale picks in each random run, 2 in the
        lone-flit case, and the cluster run
 
 Findings
@@ -812,16 +886,35 @@ cover kept S on E and E on N, so the skipped cycle had no cover and E or N
 carried 0.855 to 0.864. In the long random test 91 of the 200 patterns had
 a tag that a cover could serve and that was never sent.
 
-The present rule puts one round of grants ahead of the search. The grants
-go to the feeders of the previous cycle, and the pointers move past every
+Release 1.6 put one round of grants ahead of the search. The grants go to
+the feeders of the previous cycle, and the pointers move past every
 accepted grant, so each feeder of an output gets its grant in turn whatever
 the search start does. The grant step keeps the bound grants when a cover
 allows it and gives way to the cover step otherwise, and a bound pair that
 the search could not keep holds its pointers for up to three cycles. The
-pick keeps a pointer for each output, which mends case 2. Both halves of
-the pointer rule are needed. We ran patterns A to C at all 22 starts with
-the pointer rule swapped in the allocator. The suite repeats the last row
-and pattern A of the first, and the other rows were one-off runs.
+pick keeps a pointer for each output, which mends case 2.
+
+That rule could still leave a covered pair unmatched for good, as the
+second design review found (H1). With N {core}, S {E, core}, E {N}, W {N}
+and core {N, S, E, W}, all backlogged on one router, core's tag for N was
+never sent from 17 of the 119 start phases, and with N {E, core}, S {W},
+E {N, E}, W {N, S, W, core} and core {N, S, W}, core's tag for N and W's
+tag for S were never sent from any. In both, the bound grants of two inputs
+never fit one cover together, so they are held together, move on together
+and meet in the same conflict at their next turn. Release 1.7 adds the
+armed cycle. After three held cycles only one input's grant can bind,
+picked in turn by the priority pointer, and the other held grants keep
+their pointers until their own inputs are picked. Every covered tag of
+both patterns now leaves from all 119 start phases, and none waits more
+than 19 cycles once the first 100 have passed. The suite runs each pattern
+from one start phase under both rules, with release 1.6 as a strict
+expected failure.
+
+Each part of the pointer rule is needed. We ran patterns A to C at all 22
+starts with the pointer rule swapped in the allocator. Without the hold no
+cycle is armed, so the first two rows hold for both releases. The suite
+runs pattern A of the first row and the whole of the last, and the other
+rows are one-off runs on the release 1.6 model.
 
 .. list-table::
    :header-rows: 1
@@ -842,32 +935,40 @@ and pattern A of the first, and the other rows were one-off runs.
      - 50
      - 537 to 2,944, W to E gets 5 to 32 flits
    * - bound grants only
-     - yes
+     - three cycles
      - 2,884 to 2,915, core to N stops
      - 9
      - 227 to 506
-   * - every accepted grant (present rule)
-     - yes
+   * - every accepted grant (release 1.6)
+     - three cycles
      - 8 to 9
      - 9
      - 470 to 1,230
+   * - every accepted grant (release 1.7)
+     - three cycles, then an armed cycle
+     - 8 to 9
+     - 9
+     - 85 to 179
 
 Without moving every accepted grant, core's tag for N in A stops after a
 few flits at every start, and without the hold, W's tag for E in C gets as
-few as 5 flits in 3,000 cycles. The table below compares the rules and the
-model options on the other patterns. Random patterns are the 300
-backlogged draws of the test suite (cycles 50 to 250 after the enable) and
-the 200 of the long random test.
+few as 5 flits in 3,000 cycles. The armed cycle gives that tag 113 to 133
+flits. The table below compares the rules and the model options on the
+other patterns. The two options are measured on the release 1.7 rule.
+Random patterns are the 300 backlogged draws of the test suite (cycles 50
+to 250 after the enable) and the 200 of the long random test.
 
 .. list-table::
    :header-rows: 1
 
    * - pattern
      - release 1.5
-     - present rule
+     - release 1.6
+     - release 1.7
      - ``grant_step=False``
      - ``fed_contention=False``
    * - starving-tag, longest wait of tag 1 (cycles 200 to 3,200)
+     - 2
      - 2
      - 2
      - 96
@@ -877,7 +978,9 @@ the 200 of the long random test.
      - 1.0
      - 1.0
      - 1.0
+     - 1.0
    * - second withheld-request, W and core (cycles 200 to 2,200)
+     - 1.0 and 1.0
      - 1.0 and 1.0
      - 1.0 and 1.0
      - 0.975 and 0.9
@@ -885,46 +988,54 @@ the 200 of the long random test.
    * - withheld-request at r0c0, mesh_w0 at every return delay
      - 1.0
      - 1.0
+     - 1.0
      - 0.65
      - 1.0
    * - case 1, longest wait of tag 5 (cycles 200 to 2,200)
      - never sent
      - 6
+     - 7
      - 60
      - 3, with E at 0.6665
    * - case 2, longest wait of tag 0 (the same cycles)
      - never sent
+     - 4
      - 4
      - 62
      - 4
    * - case 3, lowest rate of N, S and E over the skipped cycles
      - 0.855
      - 1.0
+     - 1.0
      - 0.862
      - 1.0
    * - random patterns, longest wait
      - 190
      - 113
+     - 18
      - 117
-     - 113
+     - 18
    * - long random patterns with a covered tag never sent
      - 91
+     - 0
      - 0
      - 0
      - 0
    * - long random patterns, longest wait of a covered tag that was sent
      - 2,962
      - 476
+     - 37
      - 119
-     - 476
+     - 37
 
 Every contended output runs at 1.0 in all 300 random patterns under each
-of the four. The present rule is not the best in every row. The cover
-step alone (``grant_step=False``) gives shorter waits in C (214) and in
-the long random patterns, where a tag waits for one round of starts at
-most, but it starves a tag in A (2,884) and leaves the withheld-request
-pattern at r0c0 and case 3 short of 1.0. Counting requests alone as
-feeders costs E a third of its cycles in case 1.
+of the five. Release 1.7 has the shortest wait, alone or shared, in every
+row but case 1. There release 1.6 gives 6 cycles and counting requests
+alone as feeders 3, at the cost of a third of E's cycles, but under
+release 1.7 no tag of case 1 waits more than 8 cycles, against 71 under
+release 1.6. The cover step alone (``grant_step=False``) starves a tag in
+A (up to 2,884 cycles), leaves the withheld-request pattern at r0c0 and
+case 3 short of 1.0, and lets W's tag for E in C wait up to 214 cycles.
 
 Two patterns in which release 1.5 made single tags wait now give every tag
 a flit in every 2 cycles (backlogged, cycles 50 to 250 after the enable).
@@ -932,21 +1043,17 @@ In S {N}, E {W, core}, W {W}, core {E, core} E's tag for core waited up to
 11 cycles, and in N {W}, E {N, S}, W {core, E}, core {N, S} W's tag for E
 waited up to 65.
 
-The present rule still leaves long waits where the grants of a cycle
-conflict. In C, W's tag for E waits up to 1,230 cycles. In the long random
-patterns a tag that a single covering permutation serves can wait for
-several rounds of the 119 starts, because it leaves only when the cover
-step decides while the start stands at that permutation. The longest such
-wait over 1,600 patterns is 595 cycles. A tag that no covering permutation
-serves waits by design, because the throughput rule comes first (the
-specification, *Match*). 142 of those patterns have one, and it is never
-sent. The second design review found backlogged patterns in which a pair
-that a cover gives is never matched either (H1). We ran its two on one
-router from 119 start phases each: with N {core}, S {E, core}, E {N},
-W {N} and core {N, S, E, W}, core's tag for N was never sent from 17 of
-them (one phase in seven), and with N {E, core}, S {W}, E {N, E},
-W {N, S, W, core} and core {N, S, W}, core's tag for N and W's tag for S
-were never sent from any. These runs are not part of the suite.
+W's tag for E in C is still the slowest covered tag of the single-router
+patterns, at up to 179 cycles. In the 1,600 long random patterns every tag
+that some cover serves leaves within 45 cycles, and the specification
+bounds that wait while every request stands (*Match*). A tag that no
+covering permutation serves waits by design, because the throughput rule
+comes first. The forced-wait pattern is the plainest case. Every cover
+gives E to core, so N's tag for E is never sent while S, E and W carry 1.0.
+N's grant for E is still bound in N's armed turn and then moves on, so the
+other feeders keep their turns, and every other tag waits at most 10 cycles
+(6 under release 1.6). Of the 143 long random patterns with such a pair,
+142 keep its tag waiting for the whole window.
 
 Running
 -------
@@ -959,7 +1066,9 @@ Running
    * - ``make model``
      - both Murphi models, then the five variants that must fail (about 4.5 min)
    * - ``make model-test``
-     - the reference model's pytest suite
+     - the reference model's pytest suite (3 min 40 s without
+       ``test_trace.py`` in four processes, and about 3 min for
+       ``test_trace.py``)
    * - ``make model-figures``
      - the figures above
 
@@ -967,11 +1076,13 @@ The models need the ``rumur`` package (version 2025.02.02 was used), and the
 generated verifiers are compiled with ``cc -O2 -mcx16``. The reference model
 needs Python 3.11 and pytest.
 
-For the present match rule we ran the reference model's suite without
-``test_trace.py`` (counts above), ``make model-figures`` (146 s), the long
-random patterns of seeds 1 to 4, the comparisons of finding 6 and
-``make traces``, whose vectors the bench's ``test=trace`` run replays on the
-RTL cycle for cycle (111,135 cycles, BENCH PASS), and ``test_trace.py``,
-which passed. The Murphi models were not run again, because neither has
-the grants. The bench's directed run checks the three cases on the RTL as
-well; patterns A to C were run on the reference model only.
+For release 1.7 we ran the reference model's suite without
+``test_trace.py`` (counts above) and with each allocator variant,
+``make model-figures`` (3 min 25 s in two processes), the long random
+patterns of seeds 1 to 4, the H1 patterns from every start phase, the
+comparisons of finding 6, ``make traces`` and ``test_trace.py``, which
+passed 43 cases and skipped 54 in about 3 minutes. The Murphi models were
+not run again, because neither has the grants. The bench's directed run
+checks the three cases on the RTL as well. Patterns A to C, the H1 and
+forced-wait patterns and the random patterns were run on the reference
+model only.

@@ -292,14 +292,23 @@ accepted grant binds the search when the input requests that output in the
 current cycle. For every accepted grant the output's pointer moves to the
 input after the one it granted and the input's pointer to the output after
 the one it accepted, whether or not it binds and whether or not the match
-keeps the pair. The one exception is a cycle in which the first step below
-finds nothing: the binding grants then keep their pointers, for up to three
-such cycles in a row. Without it a withheld request can fall into step with
-the pointers and block the same pair at each of its turns. The grants use
+keeps the pair. There are two exceptions. In a cycle in which the first
+step below finds nothing, the binding grants keep their pointers, for up to
+three such cycles in a row. Without this a withheld request can fall into
+step with the pointers and block the same pair at each of its turns. The
+second exception is the armed cycle below. The grants use
 the registered feeders of the previous cycle, so that the grant and accept
 logic runs beside the request logic rather than behind it. In the
 synthesized netlist, before repair, MA's worst path still runs through it,
-from the registered feeders to the match registers.
+from a grant pointer to the registered extras.
+
+The cycle after three held cycles is armed. In it only one accepted grant
+can bind, that of the first input from a priority pointer that holds an
+accepted grant, and the priority pointer then moves past that input. That
+grant moves its pointers whether or not the match keeps it, while the
+other grants that their inputs request keep theirs. A held grant therefore
+waits for its own input's turn instead of moving on unmatched, for at most
+five rounds of three held cycles and an armed one, 20 cycles.
 
 MA then searches the 120 permutations of five inputs onto five outputs, in
 an order that rotates every cycle, in three steps.
@@ -327,42 +336,44 @@ requests alone, W has one requester and S may take E instead, leaving W
 idle. Counted by feeders, W is contended, S is matched to W, and W runs at
 one flit a cycle.
 
-The grants give every requester of an output its turn. An output's pointer
-passes each of its feeders before it comes back, and an input's pointer
-passes each output that grants it, so with backlogged tags an input that
-feeds and requests an output holds a binding grant for it within five
-cycles for each feeder of the output, when no grant of another input is
-held in between. Each held grant can add up to four cycles, and a
-withheld request adds its cycle. The first step gives the input the output
-in that cycle unless no covering permutation keeps every binding grant of
-the cycle. Each feeder holds the output's grant in turn, but its share of
-the cycles is not fixed, because the search order decides where the
-binding grants of a cycle conflict. With S {N}, E {W}, W {N, E} and
-core {N, E, W}, all backlogged at router r0c0, the reference model sends
-every tag, core's tag for N at least once in every 6 cycles and W's at
-least once in every 58, while N, E and W carry a flit in every cycle.
+The grants give every requester of an output its turn. An output keeps
+granting the same feeder until that grant moves, and an input's accept
+pointer passes each output that grants it. A grant that the first step
+keeps moves at once. One that it cannot keep, because no cover keeps all
+the binding grants of the cycle, is held, and in the armed cycle that
+follows one input binds alone. An input that holds a grant is picked within
+five armed cycles, since the priority pointer moves towards it in each, and
+its grant then moves, kept if some cover gives the pair. Each feeder holds
+the output's grant in turn, but its share of the cycles is not fixed,
+because the search order decides where the binding grants of a cycle
+conflict. With S {N}, E {W}, W {N, E} and core {N, E, W}, all backlogged at
+router r0c0, the reference model sends every tag, core's tag for N at least
+once in every 7 cycles and W's tag for N at least once in every 8, while
+N, E and W carry a flit in every cycle.
 
-The rule gives no fixed bound on the wait. Where the binding grants of a
-pair's turns never fit one cover together, the pair can go without its
-output for good although some cover gives it, as in these backlogged
-patterns of the design review (H1): with N {core}, S {E, core}, E {N},
-W {N} and core {N, S, E, W}, core's tag for N is never sent from one start
-phase in seven, and with N {E, core}, S {W}, E {N, E}, W {N, S, W, core}
-and core {N, S, W}, core's tag for N and W's tag for S are never sent from
-any start. Over 1,600 random patterns with up to
-three backlogged unicast tags at each input, the longest wait in the
-reference model of a tag that some cover serves was 595 cycles, and with
-N {E}, S {E}, E {core, W}, W {E, core, S} and core {E, S, N}, W's tag for E
-waits up to 1,230 cycles (*Protocol and reference models*, *Starving tags,
-hidden contention and the grant step*).
+This bounds the wait while every request stands. An input's grant then
+moves within 20 cycles (five armed cycles, one in every four), its accept
+pointer reaches an output that keeps granting it within five such moves,
+and the output's grant reaches it within five feeders. A pair that some
+cover gives is therefore matched within 500 cycles, and a tag within 500
+cycles for each tag that its input holds for the same output. Withheld
+requests lengthen the wait by their cycles, and no bound is proved for
+traffic in which they fall into step with the pointers. The reference
+model measures the waits. Over 1,600 random patterns with up to three
+backlogged unicast tags at each input, every tag that some cover serves
+leaves, the longest wait being 45 cycles, and the backlogged patterns
+of the design review that release 1.6 starved (H1) send every such tag
+(*Protocol and reference models*, *Starving tags, hidden contention and the
+grant step*). With N {E}, S {E}, E {core, W}, W {E, core, S} and
+core {E, S, N}, W's tag for E waits at most 179 cycles.
 
 A pair that no covering permutation can give waits by design. With N
 requesting E, S and W, input W requesting S and W, and core requesting E,
 every cover gives E to core and S and W to N and W, so N's tag for E waits
 as long as core keeps E busy. Giving it E would idle S or W, and the
 throughput rule of the next section comes first. The grant is still bound
-in its turn, held for three cycles and then passed on, so the other
-requesters keep theirs.
+in its input's armed turn, and then passed on, so the other requesters keep
+theirs.
 
 The start runs over 119 of the permutations, an odd period, so that a match
 that repeats every other cycle still meets every start.
@@ -518,6 +529,8 @@ in a cycle in which one of them withholds its request, so a cover keeps it
 busy after a feeder's last queued flit is read. Where no cover exists the
 wavefront decides, and a contended output can be idle in that cycle. The
 grants keep such cycles from recurring where the other feeders can queue.
+Over the 1,600 random patterns of `Match`_, every contended output carried
+1.0 in every pattern that meets these conditions.
 With sources that send 4 flits in 5 cycles, tags from S to E and from E to
 N, core's tags for N, S and E and W's tag for S, core gets its turn on each
 of the three outputs, the tags from S and E build up queues, and every
@@ -999,7 +1012,7 @@ outside budget of 650 ps leaves the routers 300 ps.
 
 .. begin generated bus-plan
 
-Generated by ``make bus-plan`` (``checks/bus_plan.py`` and ``checks/bus_plan.tcl``) from ``6_final.def`` (sha256 024bd9b8) and the flat sessions ``func_ss func_ff shift_ss shift_ff``. Do not edit by hand.
+Generated by ``make bus-plan`` (``checks/bus_plan.py`` and ``checks/bus_plan.tcl``) from ``6_final.def`` (sha256 16471311) and the flat sessions ``func_ss func_ff shift_ss shift_ff``. Do not edit by hand.
 
 .. list-table:: Bus groups of the routed cluster
    :header-rows: 1
@@ -1018,146 +1031,146 @@ Generated by ``make bus-plan`` (``checks/bus_plan.py`` and ``checks/bus_plan.tcl
    * - top-row core ports
      - ``core0`` to ``core3`` (360)
      - south edge pins to core of ``r0c0`` to ``r0c3``, across row 1
-     - 112 to 218
-     - M7 70%, M4 8%, M5 7%, M3 7%
+     - 112 to 216
+     - M7 68%, M4 10%, M3 7%, M5 6%
      - none
-     - 1 to 7
-     - 120 on M7, 265 allowed with ``BUFx2``
-     - 65%
-     - +69.3
-     - +42.5
+     - 2 to 6
+     - 121 on M7, 265 allowed with ``BUFx2``
+     - 63%
+     - +36.6
+     - +45.0
    * - bottom-row core ports
      - ``core4`` to ``core7`` (360)
      - south edge pins to core of ``r1c0`` to ``r1c3``
-     - 11 to 17
-     - M5 48%, M3 36%, M4 9%, M2 6%
+     - 11 to 16
+     - M5 45%, M3 41%, M4 8%, M2 5%
      - none
-     - 1 to 4
+     - 1 to 3
      - 13 on M5, 214 allowed with ``BUFx2``
      - 0%
-     - +139.3
-     - +20.2
+     - +118.6
+     - +15.0
    * - north mesh links
      - ``mesh_n0`` to ``mesh_n3`` (360)
      - north edge pins to N of ``r0c0`` to ``r0c3``
      - 6 to 9
-     - M5 55%, M3 35%
+     - M5 59%, M3 35%
      - none
-     - 1 to 4
+     - 1 to 3
      - 6 on M3, 53 allowed with ``BUFx2``
      - 0%
-     - +14.3
-     - +19.2
+     - +33.5
+     - +15.4
    * - south mesh links
      - ``mesh_s0`` to ``mesh_s3`` (360)
      - S of ``r1c0`` to ``r1c3`` to south edge pins
-     - 11 to 25
-     - M5 38%, M3 25%, M7 13%, M4 12%, M6 7%, M2 6%
+     - 11 to 22
+     - M5 39%, M3 24%, M7 14%, M4 12%, M6 8%
      - none
-     - 1 to 4
-     - 20 on M4, 47 allowed with ``BUFx2``
+     - 1 to 3
+     - 20 on M6, 53 allowed with ``BUFx2``
      - 1%
-     - +9.9
-     - +18.6
+     - +23.0
+     - +11.4
    * - east and west mesh links
      - ``mesh_w0``, ``mesh_w1``, ``mesh_e0``, ``mesh_e1`` (360)
      - side strip pins to W of column 0 and E of column 3
      - 5 to 57
-     - M4 37%, M2 31%, M3 17%, M5 10%
+     - M4 36%, M2 33%, M3 18%, M5 9%
      - none
      - 1 to 4
-     - 44 on M3, 192 allowed with ``BUFx2``
+     - 40 on M3, 192 allowed with ``BUFx2``
      - 0%
-     - +246.1
-     - +18.9
+     - +192.5
+     - +11.2
    * - links along the rows
      - six E to W links (540)
      - E of ``r<row>c<k>`` to W of ``r<row>c<k+1>``
-     - 12 to 50
-     - M4 33%, M5 22%, M3 18%, M2 11%, M6 11%, M7 5%
+     - 12 to 49
+     - M4 33%, M3 21%, M5 19%, M2 14%, M6 9%
      - none
      - 0 to 3
-     - 38 on M5, 252 allowed with ``BUFx3``
+     - 37 on M5, 252 allowed with ``BUFx3``
      - 1%
-     - +507.7
-     - +58.8
+     - +460.3
+     - +63.1
    * - links between the rows
      - four S to N links (360)
      - S of ``r0c<k>`` to N of ``r1c<k>``
-     - 11 to 35
-     - M5 43%, M6 19%, M4 18%, M7 12%, M3 6%
+     - 11 to 36
+     - M5 43%, M4 19%, M6 19%, M7 11%, M3 7%
      - none
      - 0 to 1
-     - 35 on M6, 230 allowed with ``BUFx2``
+     - 36 on M4, 233 allowed with ``BUFx3``
      - 4%
-     - +488.1
-     - +58.1
+     - +512.7
+     - +78.9
    * - configuration requests
      - ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``, ``cfg_enable`` (41, 104 tied)
      - last request stage of the configuration pipeline to ``cfg_`` inputs of all routers
-     - 87 to 419
-     - M6 71%, M2 7%, M3 7%, M5 5%, M7 5%
-     - 3 stages, the one at the routers placed at x 16 to 124, y 99 to 110
+     - 82 to 420
+     - M6 71%, M5 7%, M3 7%, M2 6%
+     - 3 stages, the one at the routers placed at x 16 to 85, y 99 to 110
      - 2 to 13
-     - 116 on M6, 230 allowed with ``BUFx2``
-     - 71%
-     - +179.2
-     - +96.8
+     - 120 on M6, 230 allowed with ``BUFx2``
+     - 69%
+     - +188.8
+     - +89.5
    * - configuration responses
      - ``cfg_response_*``, ``cfg_read_data``, ``cfg_empty``, ``cfg_error``, ``cfg_depth_error`` (296)
      - ``cfg_`` outputs of all routers to the first response stage
-     - 71 to 336
-     - M4 24%, M6 23%, M2 21%, M3 14%, M5 12%, M7 6%
-     - 3 stages, the one at the routers placed at x 59 to 126, y 103 to 111
+     - 54 to 345
+     - M6 28%, M4 20%, M2 20%, M3 13%, M5 13%, M7 6%
+     - 3 stages, the one at the routers placed at x 22 to 86, y 103 to 111
      - 0 to 10
-     - 107 on M6, 230 allowed with ``BUFx2``
-     - 15%
-     - +201.2
-     - +60.8
+     - 116 on M6, 230 allowed with ``BUFx2``
+     - 23%
+     - +174.4
+     - +63.5
    * - core reset
      - ``rst_n`` of the routers (1)
      - last stage of the reset pipeline to ``rst_n`` of all routers
-     - 92 to 432
-     - M6 40%, M7 17%, M5 16%, M4 14%, M3 8%
-     - 3 stages, the one at the routers placed at x 18, y 107
-     - 3 to 12
-     - 98 on M6, 336 allowed with ``BUFx4``
-     - 29%
-     - +168.7
-     - +106.3
+     - 101 to 360
+     - M6 42%, M3 16%, M7 15%, M5 11%, M4 9%, M2 7%
+     - 3 stages, the one at the routers placed at x 49, y 105
+     - 4 to 12
+     - 92 on M6, 264 allowed with ``BUFx2``
+     - 24%
+     - +182.9
+     - +129.1
    * - router scan chains
      - ``scan_in[15:0]``, ``scan_out[15:0]`` (32)
      - west edge pins to ``scan_in`` and from ``scan_out`` of all routers
-     - 20 to 370
-     - M6 70%, M4 18%, M2 7%
+     - 20 to 379
+     - M6 66%, M4 19%, M2 6%
      - none
      - 1 to 8
-     - 103 on M6, 351 allowed with ``BUFx6f``
-     - 50%
-     - +4537.7 (shift)
-     - +20.9 (shift)
+     - 104 on M6, 230 allowed with ``BUFx2``
+     - 43%
+     - +4526.1 (shift)
+     - +10.4 (shift)
    * - scan enable
      - ``scan_en`` (1)
      - west edge pin to ``scan_en`` of all routers
-     - 84 to 463
-     - M6 43%, M3 23%, M2 13%, M4 12%, M5 6%
+     - 78 to 498
+     - M6 44%, M3 14%, M4 14%, M2 12%, M5 10%, M7 6%
      - none
-     - 2 to 16
-     - 97 on M6, 230 allowed with ``BUFx2``
-     - 43%
-     - +2907.8, slew 97 (shift)
-     - +60.8, slew 65 (shift)
+     - 2 to 15
+     - 96 on M6, 291 allowed with ``BUFx3``
+     - 44%
+     - +2833.6, slew 132 (shift)
+     - +52.4, slew 88 (shift)
    * - core clock
      - ``clk`` (1)
      - west edge pin to ``clk`` of all routers
-     - 522 to 544
-     - M6 50%, M7 44%
+     - 555 to 564
+     - M6 53%, M7 42%
      - none
-     - 7
-     - 125 on M6, 135 allowed with ``BUFx12f``
-     - 8%
-     - arrival 224 to 231, slew 9
-     - arrival 123 to 126, slew 5
+     - 6
+     - 107 on M6, 135 allowed with ``BUFx12f``
+     - 0%
+     - arrival 214 to 219, slew 9
+     - arrival 113 to 115, slew 5
 
 .. end generated bus-plan
 
@@ -1706,7 +1719,10 @@ the cluster's input budgets from the mean clock over every register, which
 lies about 30 ps after the mean of a router's own registers, so an N input
 that met its router budget by 16 ps missed flat setup by 3.5 ps in the
 first build of release 1.2. The N and S inputs therefore keep 20 ps more
-inside the router. The scan pins of all 16 router chains sit on the
+inside the router. In release 1.7 layouts that met these budgets still
+missed flat setup by up to 17 ps on N and S inputs (a credit return tag
+and an input clock-gate enable), so the repair on the routed router times
+the N and S ports 40 ps inside their budgets. The scan pins of all 16 router chains sit on the
 cluster's west edge, so the chains of the east routers cross about 430 um
 of the top, which took 285 ps in that build. Their router budget includes
 300 ps for it, where it had been the cluster pin's 450 ps alone, and flat

@@ -511,6 +511,47 @@ the SRAMs.
      - 0
      - see sign-off
 
+   * - release 1.7 run 3, armed cycle, synthesis at the highest effort
+     - f058ff3
+     - router
+     - detailed route, repair, fill
+     - -3.7
+     - -8
+     - +8.6
+     - not recorded
+     - 0
+     - not recorded
+   * - release 1.7 run 4, owed outputs on the ungated clock
+     - c5f21ba
+     - router
+     - detailed route, repair, fill
+     - +6.1
+     - 0
+     - +7.7
+     - not recorded
+     - 0
+     - not recorded
+   * - release 1.7 run 7, scan enable repair, N and S aimed 40 ps in
+     - c5f21ba
+     - router
+     - detailed route, repair, fill
+     - +5.2
+     - 0
+     - +8.5
+     - 81 gcell edges over by 85 tracks, all with free tracks
+     - 0
+     - 3,732 (sign-off)
+   * - release 1.7 run 7 at the top
+     - c5f21ba
+     - cluster
+     - detailed route, fill
+     - +13.8
+     - 0
+     - +11.2
+     - none
+     - 0
+     - see sign-off
+
 The records below explain the runs that decided something.
 
 * `Trial placement of the router <01_router_trial_place.rst>`_
@@ -534,3 +575,4 @@ The records below explain the runs that decided something.
 * `Survivor 21 of the ECO draw: extras that repeat the match <19_match_extras_survivor.rst>`_
 * `Release 1.5: match rule, configuration refusal and APB reset <20_release_1_5.rst>`_
 * `Release 1.6: grant round and pick pointers <21_release_1_6.rst>`_
+* `Release 1.7: the armed cycle <22_release_1_7.rst>`_
