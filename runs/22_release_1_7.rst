@@ -121,4 +121,29 @@ Run 8 is the release. Its router synthesizes to 4,206 um2 and 22,270 cells,
 54.2% of the core (56.7% with the scan flops at their own size), inside both
 utilization checks.
 
-SIGNOFFRESULTS
+Sign-off
+--------
+
+``signoff run --record`` on each level at commit dc216fa, on run 8's
+layouts, then ``make checks``, ``make clock-figures`` and ``make handoff``::
+
+  SIGNOFF PASS router: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, faults, record
+  router  setup +12.2 ps, hold +8.1 ps, 22,270 cells, 20.92 mW, IR 0.14% / 0.20%, mutants 30/30 (+1 equivalent), 20/20
+  cluster setup +42.0 ps, hold +10.0 ps, 169.5 mW, IR 0.46% / 0.43%, mutants 29/30 (+2 equivalent), 20/20
+  flat-timing func ss setup: WNS 5.24 ps; func ff hold: WNS 8.49 ps; 8 sessions, PASS
+  checks: 12 passed, 0 failed
+  clock-figures: PASS; every hand-off read-back: PASS
+
+The first cluster run of these layouts failed only ``rebuilt``, because the
+cluster's abstract had not been built (the runs were started by hand, not
+through ``make signoff-cluster``); it passed after ``make views-cluster``,
+byte for byte. The cluster's survivor holds bit 2 of tag 0's region base at
+r1c3 at 0; tag 0 is the first tag the region walk lays out, so its base is
+always 0 and the mutant is equivalent by argument, not by proof. CI in a
+clean clone of dc216fa passed its 9 steps in 1,946 s beside the cluster's
+sign-off.
+
+Not run: ``make signoff`` from a clean clone of the release commit, further
+DRC window draws (36 of the router's 100 windows and 181 of the cluster's
+903 were checked), and a bench check for the cluster's survivor.
