@@ -19,6 +19,10 @@ GRANT, PASS, COVER, WAVEFRONT = "grant", "pass", "cover", "wavefront"
 # keep their pointers. The cycle after them is armed.
 HOLD_CYCLES = 3
 
+# Longest turn, in cycles, and the number of unchanged cycles after which a
+# turn lasts its armed cycle alone
+ARMED_SPAN = 12
+
 
 def requested_outputs(request):
     return [o for o in range(PORTS) if any(request[i][o] for i in range(PORTS))]
@@ -124,10 +128,17 @@ class Allocator:
     phase mod 5. The grant and accept pointers, and the feeders of the
     previous cycle, are the allocator's own registers.
 
-    In an armed cycle, the one after HOLD_CYCLES held cycles, only the
-    accepted grant of the first input from the priority pointer binds, and
-    the other requested grants keep their pointers until their inputs get
-    their turn.
+    The armed cycle, the one after HOLD_CYCLES held cycles, starts the turn
+    of the first input from the priority pointer that holds an accepted
+    grant. Only that input's grant binds in the turn, and the other
+    requested grants keep their pointers until their inputs get theirs. The
+    turn (episode_age counts its cycles) ends when the grant step keeps the
+    grant, after ARMED_SPAN cycles, or after its first cycle when the last
+    ARMED_SPAN cycles were unchanged (quiet counts them): no request
+    withheld, and the feeders and contended outputs those of the cycle
+    before. Holders, where the router model passes them, are the inputs
+    with a queued tag that owes the output, with or without credit, and an
+    output is contended when two of them hold it.
 
     Variants for the model's tests: cover_search=False leaves only the
     wavefront, single_owner=False gives an unmatched output to every input
@@ -135,17 +146,30 @@ class Allocator:
     accepted grants, pass_step=True (with grant_step=False) puts back the
     earlier rule's search for a cover that moves every contended output
     away from its holder, fed_contention=False counts only requests as
-    feeders of an output, and armed_cycle=False lets every held grant move
-    on after HOLD_CYCLES cycles, as release 1.6 did."""
+    feeders of an output, armed_cycle=False lets every held grant move
+    on after HOLD_CYCLES cycles, as release 1.6 did, armed_span=1 ends
+    every turn after its armed cycle, span_on_change=False lets every turn
+    that keeps nothing run ARMED_SPAN cycles, and holder_contention=False
+    counts only inputs with an eligible tag towards contention, as release
+    1.7 did."""
 
     def __init__(self, cover_search=True, single_owner=True, grant_step=True, fed_contention=True,
-                 pass_step=False, armed_cycle=True):
+                 pass_step=False, armed_cycle=True, armed_span=ARMED_SPAN,
+                 span_on_change=True, holder_contention=True):
         self.cover_search = cover_search
         self.armed_cycle = armed_cycle
         self.single_owner = single_owner
         self.grant_step = grant_step
         self.pass_step = pass_step
         self.fed_contention = fed_contention
+        self.armed_span = armed_span
+        self.episode_age = 0
+        self.span_on_change = span_on_change
+        self.holder_contention = holder_contention
+        self.quiet = 0
+        self.changed = False
+        self.request_before = [[False] * PORTS for _ in range(PORTS)]
+        self.contended_before = []
         self.grant_pointer = [0] * PORTS
         self.accept_pointer = [0] * PORTS
         self.priority_pointer = 0
@@ -156,7 +180,7 @@ class Allocator:
         self.fed_before = [[False] * PORTS for _ in range(PORTS)]
         self.decisions = {GRANT: 0, PASS: 0, COVER: 0, WAVEFRONT: 0}
 
-    def match(self, request, phase, fed=None, held=None):
+    def match(self, request, phase, fed=None, held=None, holders=None):
         """Returns (match, extras, step): match[i] is an output or None,
         extras[i] a set of outputs. fed[i][o] says that input i holds a tag
         eligible for o, withheld request or not, and held[i] is the output
@@ -168,6 +192,8 @@ class Allocator:
         if fed is None:
             fed = request
         contended = contended_outputs(request, fed if self.fed_contention else None)
+        if self.holder_contention and holders is not None:
+            contended = contended_outputs(request, holders)
         # grants go to the inputs that fed each output in the previous cycle,
         # and an accepted grant binds where the input requests the output
         accepted = {}
@@ -176,7 +202,9 @@ class Allocator:
         # in an armed cycle only the grant of the input that the priority
         # pointer picks binds, and the others that are requested stay held
         self.armed_input = None
-        if self.armed_cycle and accepted and self.held == HOLD_CYCLES:
+        if self.episode_age > 0:
+            self.armed_input = self.priority_pointer
+        elif self.armed_cycle and accepted and self.held == HOLD_CYCLES:
             self.armed_input = first_from(set(accepted), self.priority_pointer)
         waiting = {i: o for i, o in accepted.items() if request[i][o]}
         bound = waiting
@@ -184,6 +212,11 @@ class Allocator:
             bound = {i: o for i, o in waiting.items() if i == self.armed_input}
         self.bound = bound
         self.waiting = waiting
+        withheld = any(fed[i][o] and not request[i][o] for i in range(PORTS) for o in range(PORTS))
+        fed_now = [[bool(fed[i][o]) for o in range(PORTS)] for i in range(PORTS)]
+        self.changed = fed_now != self.fed_before or withheld or contended != self.contended_before
+        self.request_before = [[bool(request[i][o]) for o in range(PORTS)] for i in range(PORTS)]
+        self.contended_before = contended
         self.fed_before = [[bool(fed[i][o]) for o in range(PORTS)] for i in range(PORTS)]
 
         if self.cover_search:
@@ -227,12 +260,30 @@ class Allocator:
         return match, extras, WAVEFRONT
 
     def move_pointers(self, accepted, bound, step):
+        self.move_pointers_only(accepted, bound, step)
+        self.quiet = 0 if self.changed else min(self.quiet + 1, self.armed_span)
+
+    def move_pointers_only(self, accepted, bound, step):
         """Every accepted grant moves its output's and its input's pointer
         one place past it. Bound grants that the grant step could not keep
         stay where they are instead, for up to HOLD_CYCLES cycles in a row.
-        An armed cycle holds the requested grants of every input but the one
-        it picked, and moves the priority pointer past that input."""
+        A turn holds the requested grants of every input but its own, and
+        its own grant while it goes on. When it ends, the priority pointer
+        moves past its input."""
         if self.armed_input is not None:
+            kept = bool(bound) and step == GRANT
+            stood = not self.changed and self.quiet >= self.armed_span - 1
+            extend = self.episode_age > 0 or not self.span_on_change or not stood
+            if not kept and extend and self.episode_age + 1 < self.armed_span:
+                self.episode_age += 1
+                self.priority_pointer = self.armed_input
+                for i, o in accepted.items():
+                    if i == self.armed_input or i in self.waiting:
+                        continue
+                    self.grant_pointer[o] = (i + 1) % PORTS
+                    self.accept_pointer[i] = (o + 1) % PORTS
+                return
+            self.episode_age = 0
             self.priority_pointer = (self.armed_input + 1) % PORTS
             self.held = 0
             for i, o in accepted.items():

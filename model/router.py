@@ -38,13 +38,16 @@ class Router:
 
     def __init__(self, num_tags=NUM_TAGS, lookahead=True, cover_search=True,
                  single_owner=True, discard_while_enabled=False, grant_step=True,
-                 fed_contention=True, pass_step=False, pick_by_output=True, armed_cycle=True, name="", phase=0):
+                 fed_contention=True, pass_step=False, pick_by_output=True, armed_cycle=True, name="", phase=0,
+                 **allocator_options):
         self.name = name
         self.num_tags = num_tags
         self.lookahead = lookahead
         self.discard_while_enabled = discard_while_enabled
         self.pick_by_output = pick_by_output
-        self.allocator = Allocator(cover_search, single_owner, grant_step, fed_contention, pass_step, armed_cycle)
+        self.allocator = Allocator(cover_search, single_owner, grant_step, fed_contention, pass_step, armed_cycle,
+                                   **allocator_options)
+        self.allocator_options = allocator_options
         self.phase = phase
 
         # route table
@@ -171,7 +174,7 @@ class Router:
         self.__init__(self.num_tags, self.lookahead, self.allocator.cover_search,
                       self.allocator.single_owner, self.discard_while_enabled,
                       self.allocator.grant_step, self.allocator.fed_contention, self.allocator.pass_step,
-                      self.pick_by_output, self.allocator.armed_cycle, self.name)
+                      self.pick_by_output, self.allocator.armed_cycle, self.name, **self.allocator_options)
 
     # Tables
 
@@ -267,7 +270,11 @@ class Router:
         else:
             request = [[False] * PORTS for _ in range(PORTS)]
             fed = request
-        match, extras, decision = self.allocator.match(request, self.phase, fed, self.match)
+        holders = None
+        if self.enable:
+            holders = [[any(len(self.queue[u]) >= 1 and not self.discard_flag[u] and self.owed[u] >> o & 1
+                            for u in self.tags_of(i)) for o in range(PORTS)] for i in range(PORTS)]
+        match, extras, decision = self.allocator.match(request, self.phase, fed, self.match, holders)
         if any(any(row) for row in request):
             self.decisions[decision] += 1
             if decision in self.search_starts:

@@ -1,12 +1,13 @@
 // Match stage (MA). Each tag requests the outputs it is eligible for, minus those that the
 // pick now in RD could take away from it, and each input ORs its tags' requests. An output is
-// contended when it is requested and two inputs hold tags eligible for it, withheld requests
-// included. Each output also grants one of the inputs that fed it in the previous cycle, from a
-// rotating pointer, and each input accepts one grant from its own pointer. We first look for a permutation of inputs to outputs
-// that keeps every accepted grant the input requests and covers every contended output, then for
-// any that covers every contended output, and complete either with single-requester outputs;
-// without a cover we fall back to a wavefront allocator. The extra outputs that RD may also serve are chosen here too and
-// registered with the match, so that neither stage has to derive them at the start of its cycle.
+// contended when it is requested and two inputs hold queued tags that owe it, with or without
+// credit, withheld requests included. Each output also grants one of the inputs that fed it in the
+// previous cycle, from a rotating pointer, and each input accepts one grant from its own pointer.
+// We first look for a permutation of inputs to outputs that keeps every accepted grant the input
+// requests and covers every contended output, then for any that covers every contended output,
+// and complete either with single-requester outputs; without a cover we fall back to a wavefront
+// allocator. The extra outputs that RD may also serve are chosen here too and registered with
+// the match, so that neither stage has to derive them at the start of its cycle.
 module zrtr_router_match
   import zrtr_pkg::*;
 (
@@ -15,6 +16,7 @@ module zrtr_router_match
   input  logic                                 enable,
 
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   owner,
+  input  logic [NUM_TAGS-1:0]                  active,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   eligible,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   owed,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   safe,
@@ -26,6 +28,7 @@ module zrtr_router_match
   localparam int NUM_PERMUTATIONS = 120;
   localparam int BLOCK_SIZE = 24;
   localparam int HOLD_CYCLES = 3;
+  localparam int ARMED_SPAN = 12;
 
   // Output of input slot k in permutation p, three bits per slot
   function automatic logic [NUM_PERMUTATIONS-1:0][14:0] permutation_table();
@@ -87,6 +90,7 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    reachable;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    request;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    fed;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    holding;
   logic [NUM_PORTS-1:0]                   contended;
   logic [NUM_PORTS-1:0]                   requested;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    fed_q;
@@ -102,6 +106,19 @@ module zrtr_router_match
   logic                                   hold;
   logic                                   armed;
   logic [NUM_PORTS-1:0]                   priority_pointer_q;
+  logic [3:0]                             turn_age_q;
+  logic                                   in_turn_q;
+  logic                                   armed_q;
+  logic                                   in_turn;
+  logic                                   turn_open;
+  logic                                   turn_kept;
+  logic                                   extend;
+  logic                                   carry_on;
+  logic                                   changed;
+  logic                                   stood;
+  logic [3:0]                             quiet_q;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    withheld;
+  logic [NUM_PORTS-1:0]                   contended_q;
   logic [NUM_PORTS-1:0]                   has_grant;
   logic [NUM_PORTS-1:0]                   chosen;
   logic [NUM_PORTS-1:0]                   waiting;
@@ -175,15 +192,18 @@ module zrtr_router_match
   // the pick to pop only when the matched output is the last one the tag owes.
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input_request
     logic [NUM_PORTS-1:0]                 any_eligible;
+    logic [NUM_PORTS-1:0]                 any_held;
     logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  kept;
     logic [NUM_PORTS-1:0]                 kept_selected;
 
     always_comb begin
       any_eligible = '0;
+      any_held = '0;
       kept = '0;
       for (int t = 0; t < NUM_TAGS; t++) begin
         for (int o = 0; o < NUM_PORTS; o++) begin
           any_eligible[o] = any_eligible[o] | (owner[t][i] & eligible[t][o]);
+          any_held[o] = any_held[o] | (owner[t][i] & active[t] & owed[t][o]);
           for (int j = 0; j < NUM_PORTS; j++) begin
             if (o == j) begin
               kept[j][o] = kept[j][o] | (owner[t][i] & eligible[t][o] & safe[t][o]
@@ -206,6 +226,7 @@ module zrtr_router_match
     assign reachable[i] = (|match_q[i]) ? (match_q[i] | extra_q[i]) : '0;
     assign request[i] = enable ? ((reachable[i] & kept_selected) | (~reachable[i] & any_eligible)) : '0;
     assign fed[i] = enable ? any_eligible : '0;
+    assign holding[i] = enable ? any_held : '0;
   end
 
   // Requested and contended outputs
@@ -218,16 +239,17 @@ module zrtr_router_match
     end
   end
 
-  // Contended: requested, and fed by two or more inputs. A request withheld for a tag whose last
-  // flit or credit the pick may spend still counts as a feeder, so an output that two inputs feed
-  // stays covered in the cycle after one of them was matched to it. Every output requested by two
-  // inputs is fed by both.
+  // Contended: requested, and held by two or more inputs, counting every queued tag that still
+  // owes the output, with or without credit. A withheld request still counts, so an output that
+  // two inputs feed stays covered in the cycle after one of them was matched to it. A tag waiting
+  // for credit counts too, so that while one of two sharers waits for its credit the other is
+  // matched to the output rather than to an output of its own.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       contended[o] = 1'b0;
       for (int a = 0; a < NUM_PORTS; a++) begin
         for (int b = a + 1; b < NUM_PORTS; b++) begin
-          contended[o] = contended[o] | (fed[a][o] & fed[b][o]);
+          contended[o] = contended[o] | (holding[a][o] & holding[b][o]);
         end
       end
       contended[o] = contended[o] & requested[o];
@@ -258,10 +280,15 @@ module zrtr_router_match
     assign grant[o] = first_from(feeders, grant_pointer_q[o]);
   end
 
-  // After HOLD_CYCLES held cycles the next cycle is armed. Only the accepted grant of the input
-  // that the priority pointer picks can bind then, and the other requested grants keep their
-  // pointers, so that every held grant waits for its own input's turn instead of moving on.
-  assign armed = (held_q == 2'(HOLD_CYCLES));
+  // After HOLD_CYCLES held cycles the next cycle is armed and starts a turn. Only the accepted
+  // grant of the input that the priority pointer picks can bind in it, and the other requested
+  // grants keep their pointers, so that every held grant waits for its own input's turn instead
+  // of moving on. A turn whose grant no cover keeps goes on for up to ARMED_SPAN cycles, with
+  // the priority pointer parked on its input, since a cover may come with the next change of
+  // the requests. Where the requests and the contended outputs have stood for ARMED_SPAN cycles
+  // it ends after one cycle, because a pair that no cover gives now has had no cover all along.
+  assign in_turn = in_turn_q;
+  assign armed = armed_q;
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_accept
     always_comb begin
@@ -274,7 +301,8 @@ module zrtr_router_match
     assign has_grant[i] = |offered[i];
   end
 
-  assign chosen = first_from(has_grant, priority_pointer_q);
+  assign chosen = in_turn ? priority_pointer_q : first_from(has_grant, priority_pointer_q);
+  assign turn_open = armed && (in_turn || (|has_grant));
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_bound
     assign waiting[i] = |(accepted[i] & request[i]);
@@ -296,6 +324,37 @@ module zrtr_router_match
   // one it picked, and moves the priority pointer past that input.
   assign hold = (|bound_input) && !keep_found && !armed;
 
+  // Turn length. A cycle counts as changed when its feeders or contended outputs differ from the
+  // previous cycle's or a request is withheld. Without a withheld request the requests are the
+  // feeders, so ARMED_SPAN unchanged cycles in a row have the same requests and contention.
+  // quiet_q counts the unchanged cycles up to the last one.
+  assign withheld = fed & ~request;
+  assign changed = (fed != fed_q) || (|withheld) || (contended != contended_q);
+  assign stood = !changed && (quiet_q >= 4'(ARMED_SPAN - 1));
+  assign turn_kept = (|bound_input) && keep_found;
+  assign extend = in_turn || !stood;
+  assign carry_on = turn_open && !turn_kept && extend && (turn_age_q < 4'(ARMED_SPAN - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_age_q <= '0;
+      in_turn_q <= 1'b0;
+      armed_q <= 1'b0;
+      quiet_q <= '0;
+      contended_q <= '0;
+    end else begin
+      turn_age_q <= carry_on ? turn_age_q + 1'b1 : '0;
+      in_turn_q <= carry_on;
+      armed_q <= (hold && held_q == 2'(HOLD_CYCLES - 1)) || carry_on;
+      if (changed) begin
+        quiet_q <= '0;
+      end else if (quiet_q != 4'(ARMED_SPAN)) begin
+        quiet_q <= quiet_q + 1'b1;
+      end
+      contended_q <= contended;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_pointer_q <= {NUM_PORTS{5'b00001}};
@@ -304,15 +363,17 @@ module zrtr_router_match
       held_q <= '0;
     end else begin
       held_q <= hold ? held_q + 1'b1 : '0;
-      if (armed && (|has_grant)) begin
-        priority_pointer_q <= {chosen[3:0], chosen[4]};
+      if (turn_open) begin
+        priority_pointer_q <= carry_on ? chosen : {chosen[3:0], chosen[4]};
       end
       for (int i = 0; i < NUM_PORTS; i++) begin
-        if ((|accepted[i]) && !(hold && bound_input[i]) && !(armed && !chosen[i] && waiting[i])) begin
+        if ((|accepted[i]) && !(hold && bound_input[i]) && !(armed && !chosen[i] && waiting[i])
+            && !(carry_on && chosen[i])) begin
           accept_pointer_q[i] <= {accepted[i][3:0], accepted[i][4]};
         end
         for (int o = 0; o < NUM_PORTS; o++) begin
-          if (accepted[i][o] && !(hold && bound[i][o]) && !(armed && !chosen[i] && waiting[i])) begin
+          if (accepted[i][o] && !(hold && bound[i][o]) && !(armed && !chosen[i] && waiting[i])
+              && !(carry_on && chosen[i])) begin
             grant_pointer_q[o] <= NUM_PORTS'(1) << ((i + 1) % NUM_PORTS);
           end
         end
