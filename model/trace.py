@@ -19,8 +19,8 @@ COMMAND = "make traces"
 # among four candidates (11 to 14) by which mutants of the sign-off's draws
 # the trace run caught with it. The third is the slot plan (SLOT_PLAN), and
 # its seed was chosen among five (20 to 24) in the same way. Both seeds were
-# chosen under the release 1.6 match rule and are kept for release 1.7
-# without rerunning the mutants. The fourth is the search plan
+# chosen under the release 1.6 match rule and are kept for releases 1.7
+# and 1.8 without rerunning the mutants. The fourth is the search plan
 # (SEARCH_PLAN), with the first seed from 1 up at which every router
 # decides by the grant step at all 119 search starts and never by the
 # cover step. The fifth and sixth are fanout plans (FANOUT_PLANS),
@@ -29,9 +29,12 @@ COMMAND = "make traces"
 # first seed from 1 up that meets its rules and makes every one of its fixed
 # terms decisive. The eighth is the countdown plan (COUNTDOWN_PLAN), with
 # the first seed from 1 up at which every router picks tag 1 with its last
-# credit in the cycle after a pick with two.
-PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 33), ("trace6", 1),
-         ("trace7", 49), ("trace8", 2))
+# credit in the cycle after a pick with two. The seeds of the fifth to
+# seventh plans were searched under a draft of the release 1.8 match rule
+# that saw a change of the requests by comparing them with the previous
+# cycle's, and meet their targets under the released rule.
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 154), ("trace6", 134),
+         ("trace7", 68), ("trace8", 2))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering

@@ -2750,6 +2750,127 @@ module zrtr_tb;
     drain(1000);
   endtask
 
+  localparam int PACED_SKIP_GAP_LIMIT = 24;
+
+  // E of r0c3 holds tags 2, 3 and 4 for core, E and W, sent by mesh_e0 in every cycle. S holds tags 0 and 1
+  // for core from core7 through r1c3, core holds tags 6 and 7 for E and W, and W brings tag 5 for N from
+  // core2. While S has flits for core and core has flits for both E and W, every cover gives core to S, so
+  // E's tag for core can go only in the gaps that core7 and core3 leave by skipping the same cycle in every
+  // five. Every tag must still leave with gaps of at most 24 cycles, whichever of the five cycles they skip.
+  task automatic contention_paced_skip();
+    int window = 1000;
+    int rotation = 5 * 119;
+    int paced [2] = '{LINK_CORE0 + 7, LINK_CORE0 + 3};
+    int tags [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int exits [8] = '{LINK_CORE0 + 3, LINK_CORE0 + 3, LINK_CORE0 + 3, LINK_E0, LINK_CORE0 + 2, LINK_N0 + 3, LINK_E0,
+                      LINK_N0 + 2};
+    logic [NUM_LINKS-1:0] watched = '0;
+    note("r0c3 with core7 and core3 sending 4 flits in 5");
+    clear_plan();
+    plan_route(7, 0, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(3, 0, PORT_S, 5'(1 << PORT_CORE), 16);
+    plan_route(7, 1, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(3, 1, PORT_S, 5'(1 << PORT_CORE), 16);
+    plan_route(3, 2, PORT_E, 5'(1 << PORT_CORE), 16);
+    plan_route(3, 3, PORT_E, 5'(1 << PORT_E), 16);
+    plan_route(3, 4, PORT_E, 5'(1 << PORT_W), 16);
+    plan_route(2, 4, PORT_E, 5'(1 << PORT_CORE), 16);
+    plan_route(2, 5, PORT_CORE, 5'(1 << PORT_E), 16);
+    plan_route(3, 5, PORT_W, 5'(1 << PORT_N), 16);
+    plan_route(3, 6, PORT_CORE, 5'(1 << PORT_E), 16);
+    plan_route(3, 7, PORT_CORE, 5'(1 << PORT_W), 16);
+    plan_route(2, 7, PORT_E, 5'(1 << PORT_N), 16);
+    foreach (tags[index]) begin
+      plan_edge_credit[exits[index]][tags[index]] = 32;
+      watched[exits[index]] = 1'b1;
+    end
+    foreach (paced[index]) source_skip_period[paced[index]] = 5;
+
+    for (int position = 0; position < 5; position++) begin
+      longint start;
+      string rule = $sformatf("every pair that some cover gives is matched, core7 and core3 skipping cycle %0d of 5",
+                              position);
+      note($sformatf("sources skip cycle %0d of every 5", position));
+      fresh_start();
+      apply_plan(1'b0);
+      set_enable(1'b1);
+
+      // The sources start a whole number of 595-cycle rounds after the reset, because the match's turn
+      // repeats every 5 cycles and its search start every 119. Each position then meets the match in the
+      // same state however long the configuration took. Positions count from the sources' first cycle.
+      start = core_reset_fall_cycle + longint'(rotation) * ((cycle - core_reset_fall_cycle) / longint'(rotation) + 1);
+      while (cycle < start) wait_cycles(1);
+      foreach (paced[index]) source_skip_phase[paced[index]] = int'((start + longint'(position)) % 5);
+      feed_every_source(1 << 30);
+      wait_cycles(300);
+      watch_exits(watched, window);
+
+      foreach (tags[index]) note_tag(tags[index], exits[index]);
+      note($sformatf("outputs of r0c3: core %0.3f, e %0.3f, w %0.3f flits per cycle",
+                     real'(window_link_flits[LINK_CORE0 + 3]) / real'(window),
+                     real'(window_link_flits[LINK_E0]) / real'(window),
+                     real'(window_link_flits[LINK_CORE0 + 2] + window_link_flits[LINK_N0 + 2]) / real'(window)));
+      foreach (tags[index]) begin
+        int tag = tags[index];
+        int link = exits[index];
+        if (window_flits[link][tag] == 0) begin
+          fail($sformatf("%s: tag %0d of r0c3 sent no flit on %s in %0d cycles", rule, tag, link_name(link), window));
+        end else if (window_gap[link][tag] > PACED_SKIP_GAP_LIMIT) begin
+          fail($sformatf("%s: tag %0d of r0c3 went %0d cycles without a flit on %s, expected at most %0d", rule, tag,
+                         window_gap[link][tag], link_name(link), PACED_SKIP_GAP_LIMIT));
+        end
+      end
+      drain(1000);
+    end
+    foreach (paced[index]) source_skip_period[paced[index]] = 0;
+  endtask
+
+  // E of r0c0 holds tag 0 for W from core1 through r0c1, W holds tag 1 for core, and core holds tags 2, 3
+  // and 4 for S, E and W. Only W is contended, by E and core. The receiver on mesh_w0 holds 5 entries for
+  // each of tags 0 and 4 and returns each credit 4 cycles after its flit, so together they have 10 credits
+  // on the 9-cycle loop. That is enough for one flit a cycle on W only if core takes W in every cycle in
+  // which E waits for a credit. The queues are filled while the cluster is disabled.
+  task automatic contention_shared_pair();
+    int window = 1000;
+    int tags [5] = '{0, 1, 2, 3, 4};
+    int exits [5] = '{LINK_W0, LINK_CORE0, LINK_CORE0 + 4, LINK_N0 + 1, LINK_W0};
+    logic [NUM_LINKS-1:0] watched = '0;
+    note("two inputs of r0c0 sharing W at 5 entries each");
+    fresh_start();
+    clear_plan();
+    plan_route(1, 0, PORT_CORE, 5'(1 << PORT_W), 16);
+    plan_route(0, 0, PORT_E, 5'(1 << PORT_W), 16);
+    plan_route(0, 1, PORT_W, 5'(1 << PORT_CORE), 16);
+    plan_route(0, 2, PORT_CORE, 5'(1 << PORT_S), 16);
+    plan_route(4, 2, PORT_N, 5'(1 << PORT_CORE), 16);
+    plan_route(0, 3, PORT_CORE, 5'(1 << PORT_E), 16);
+    plan_route(1, 3, PORT_W, 5'(1 << PORT_N), 16);
+    plan_route(0, 4, PORT_CORE, 5'(1 << PORT_W), 16);
+    foreach (tags[index]) begin
+      plan_edge_credit[exits[index]][tags[index]] = 32;
+      watched[exits[index]] = 1'b1;
+    end
+    plan_edge_credit[LINK_W0][0] = 5;
+    plan_edge_credit[LINK_W0][4] = 5;
+    sink_delay[LINK_W0] = 4;
+    apply_plan(1'b0);
+
+    // Fill while disabled
+    feed_every_source(1 << 30);
+    wait_cycles(200);
+    set_enable(1'b1);
+    wait_cycles(300);
+    watch_exits(watched, window);
+
+    foreach (tags[index]) note_tag(tags[index], exits[index]);
+    note($sformatf("tags 0 and 4 on %s: %0.3f and %0.3f flits per cycle", link_name(LINK_W0),
+                   real'(window_flits[LINK_W0][0]) / real'(window), real'(window_flits[LINK_W0][4]) / real'(window)));
+    check_output_rate(PORT_W, LINK_W0, -1, window,
+                      "two inputs that share an output keep it busy at 5 entries each");
+    drain(1000);
+    sink_delay[LINK_W0] = 1;
+  endtask
+
   // Every tag through every router: even tags go clockwise around the cluster from core0, odd tags the
   // other way from core4. Each router copies a tag to its next router and to all its own edge ports, whose
   // counters are filled by credit returns from the sinks rather than by register writes.
@@ -2835,6 +2956,8 @@ module zrtr_tb;
     contention_paced_sources();
     contention_held_pairs();
     contention_forced_pair();
+    contention_paced_skip();
+    contention_shared_pair();
   endtask
 
   // Random trees: every tag gets one or two trees from random entry links, each router at most once per tag,
