@@ -1,10 +1,13 @@
 """Figures from the reference model: credit loop, depth rule, latency, throughput."""
 
 import os
-from functools import partial
+import random
+import sys
+from functools import lru_cache, partial
 from multiprocessing import Pool
 
-from .cluster import Cluster, RouterBench, Source, router_index
+from .allocator import PERMUTATIONS
+from .cluster import Cluster, RouterBench, Sink, Source, router_index
 from .router import CORE, EAST, NORTH, PORTS, SOUTH, WEST
 
 WARMUP = 200
@@ -12,8 +15,10 @@ WINDOW = 400
 
 # match and pick variants
 WITHOUT_GRANT_STEP = {"grant_step": False, "pass_step": False}
-RELEASE_1_5 = {"grant_step": False, "pass_step": True, "pick_by_output": False}
-RELEASE_1_6 = {"armed_cycle": False}
+RELEASE_1_5 = {"grant_step": False, "pass_step": True, "pick_by_output": False,
+               "holder_contention": False, "armed_span": 1}
+RELEASE_1_6 = {"armed_cycle": False, "holder_contention": False, "armed_span": 1}
+RELEASE_1_7 = {"holder_contention": False, "armed_span": 1}
 # Without the cover search the armed cycle moves only pointers, which the
 # wavefront never reads, so turning it off as well changes no figure
 PLAIN_WAVEFRONT = {"cover_search": False, "armed_cycle": False}
@@ -473,30 +478,37 @@ CASE_PACED_SOURCES = {
 
 
 class PacedSource(Source):
-    """A source that sends in four cycles of every five, never in a cycle
-    equal to `skipped` mod 5."""
+    """A source that never sends in a cycle equal to `skipped` mod
+    `period`, four cycles of every five by default."""
 
-    def __init__(self, skipped, num_tags=32):
+    def __init__(self, skipped, period=5, num_tags=32):
         super().__init__(num_tags)
         self.skipped = skipped
+        self.period = period
 
     def drive(self, cycle):
-        if cycle % 5 == self.skipped:
+        if cycle % self.period == self.skipped:
             return None
         return super().drive(cycle)
 
 
-def corner_case(streams, warmup, window, fill=0, paced=(), skipped=0, **options):
-    """Runs a case of the match and pick rules, enabled after `fill` cycles
-    in which the sources already send. Over `window` cycles from `warmup`
-    cycles after the enable it returns the rate of every output of r0c0,
-    the longest wait of every tag on r0c0's outputs and the number of
-    flits of every tag that reached its receiver."""
+def corner_case(streams, warmup, window, fill=0, idle=0, paced=(), skipped=0, router=CORNER,
+                edge_depths=None, sink_delays=None, **options):
+    """Runs a case of the match and pick rules. The cluster idles for
+    `idle` cycles, then the sources start, and the enable rises `fill`
+    cycles later. Over `window` cycles from `warmup` cycles after the enable
+    it returns the rate of every output of `router` (r0c0 by default), the
+    longest wait of every tag on those outputs and the number of flits of
+    every tag that reached its receiver. edge_depths and sink_delays change
+    the last counter of a tag and the credit delay of a receiver."""
     cluster = Cluster(sink_delay=1, **options)
     for name in paced:
         cluster.sources[name] = PacedSource(skipped)
+    for name, delay in (sink_delays or {}).items():
+        cluster.sinks[name] = Sink(delay)
     for tag, (_, path, _) in streams.items():
-        cluster.connect(path, tag, depth=16, edge_depth=32)
+        cluster.connect(path, tag, depth=16, edge_depth=(edge_depths or {}).get(tag, 32))
+    cluster.run(idle)
     for tag, (source, _, _) in streams.items():
         cluster.sources[source].stream(tag)
     cluster.run(fill)
@@ -507,7 +519,7 @@ def corner_case(streams, warmup, window, fill=0, paced=(), skipped=0, **options)
     sends = []
     while cluster.cycle < last:
         if cluster.cycle >= first:
-            sends += [(cluster.cycle, flit.tag, o) for o, flit in enumerate(cluster.routers[CORNER].tx())
+            sends += [(cluster.cycle, flit.tag, o) for o, flit in enumerate(cluster.routers[router].tx())
                       if flit is not None]
         cluster.step()
     rates = {o: sum(1 for _, _, p in sends if p == o) / window for o in range(PORTS)}
@@ -529,6 +541,255 @@ def pick_of_one_input(**options):
 def paced_sources(skipped, window=1000, **options):
     return corner_case(CASE_PACED_SOURCES, warmup=50, window=window, fill=200,
                        paced=("core4", "core1"), skipped=skipped, **options)
+
+
+# Cases of the turn rule. At r0c3 E feeds core, E and W, core feeds E and
+# W, and S feeds core, so a cover gives E its tag for core only in cycles
+# in which core holds no flit. core7 and core3 skip the same cycle of every
+# five, mesh_e0 and core2 send in every cycle, and every source starts with
+# the enable.
+EAST_CORNER, EAST_BELOW, EAST_LEFT = router_index(0, 3), router_index(1, 3), router_index(0, 2)
+
+CASE_SKIPPED_CYCLE = {
+    0: ("core7", [(EAST_BELOW, CORE, NORTH), (EAST_CORNER, SOUTH, CORE)], "core3"),
+    1: ("core7", [(EAST_BELOW, CORE, NORTH), (EAST_CORNER, SOUTH, CORE)], "core3"),
+    2: ("mesh_e0", [(EAST_CORNER, EAST, CORE)], "core3"),
+    3: ("mesh_e0", [(EAST_CORNER, EAST, EAST)], "mesh_e0"),
+    4: ("mesh_e0", [(EAST_CORNER, EAST, WEST), (EAST_LEFT, EAST, CORE)], "core2"),
+    5: ("core2", [(EAST_LEFT, CORE, EAST), (EAST_CORNER, WEST, NORTH)], "mesh_n3"),
+    6: ("core3", [(EAST_CORNER, CORE, EAST)], "mesh_e0"),
+    7: ("core3", [(EAST_CORNER, CORE, WEST), (EAST_LEFT, EAST, NORTH)], "mesh_n2"),
+}
+
+SKIPPED_CYCLE_STARTS = range(5)
+
+
+def skipped_cycle(item, window=2700, **options):
+    """The skipped-cycle case for item = (skipped, start): core7 and core3
+    skip the cycles equal to `skipped` mod 5, and the enable rises after
+    `start` idle cycles. Returns the longest wait of every tag on r0c3's
+    outputs and its flits at the receiver, over `window` cycles from 300
+    after the enable."""
+    skipped, start = item
+    _, waits, arrivals = corner_case(CASE_SKIPPED_CYCLE, warmup=300, window=window, idle=start,
+                                     paced=("core7", "core3"), skipped=skipped, router=EAST_CORNER,
+                                     **options)
+    return waits, arrivals
+
+
+def skipped_cycle_runs(processes=None, **options):
+    """skipped_cycle for every skipped cycle and every start of
+    SKIPPED_CYCLE_STARTS, by (skipped, start)."""
+    items = [(skipped, start) for skipped in range(5) for start in SKIPPED_CYCLE_STARTS]
+    return dict(zip(items, in_parallel(skipped_cycle, items, processes, **options)))
+
+
+def skipped_cycle_summary(**options):
+    runs = skipped_cycle_runs(**options).values()
+    return {"runs": len(runs),
+            "tag_2_unsent": sum(1 for _, arrivals in runs if arrivals[2] == 0),
+            "fewest_flits": min(min(arrivals.values()) for _, arrivals in runs),
+            "longest_wait": max(max(waits.values()) for waits, _ in runs)}
+
+
+# At r0c0 E's tag 0 and core's tag 4 share W, and core alone feeds S and E.
+# The receiver behind mesh_w0 returns each credit 4 cycles after its flit,
+# a 9-cycle loop, and r0c0 holds 5 credits of each tag for it, so tag 0
+# waits for credit in some cycles.
+CASE_SHARED_PAIR = {
+    0: ("core1", [(RIGHT, CORE, WEST), (CORNER, EAST, WEST)], "mesh_w0"),
+    1: ("mesh_w0", [(CORNER, WEST, CORE)], "core0"),
+    2: ("core0", [(CORNER, CORE, SOUTH), (BELOW, NORTH, CORE)], "core4"),
+    3: ("core0", [(CORNER, CORE, EAST), (RIGHT, WEST, NORTH)], "mesh_n1"),
+    4: ("core0", [(CORNER, CORE, WEST)], "mesh_w0"),
+}
+
+SHARED_PAIR_WINDOW = 4000
+
+
+def shared_pair(**options):
+    """The shared-pair case, filled for 200 cycles while disabled, over
+    4,000 cycles from 300 after the enable. Returns the rates of r0c0's
+    outputs (W drives mesh_w0), the longest waits and the flits of every
+    tag at its receiver."""
+    return corner_case(CASE_SHARED_PAIR, warmup=300, window=SHARED_PAIR_WINDOW, fill=200,
+                       edge_depths={0: 5, 4: 5}, sink_delays={"mesh_w0": 4}, **options)
+
+
+def shared_pair_summary(**options):
+    rates, _, arrivals = shared_pair(**options)
+    return {"mesh_w0": rates[WEST],
+            "tag_0": arrivals[0] / SHARED_PAIR_WINDOW, "tag_4": arrivals[4] / SHARED_PAIR_WINDOW}
+
+
+# Random single-router patterns with paced sources
+
+# A wait counts as covered when a cover gave the tag's pair in at least one
+# of every COVER_SHARE of its cycles
+COVER_SHARE = 12
+PACED_WINDOW = 2700
+PACED_WARMUP = 300
+
+
+@lru_cache(maxsize=1 << 16)
+def _cover_pairs(request, contended):
+    pairs = set()
+    for perm in PERMUTATIONS:
+        if all(request[perm.index(o)][o] for o in contended):
+            pairs |= {(i, o) for i, o in enumerate(perm) if request[i][o]}
+    return frozenset(pairs)
+
+
+def cover_pairs(request, contended):
+    """(input, output) pairs that some permutation covering the contended
+    outputs gives under these requests."""
+    return _cover_pairs(tuple(tuple(bool(x) for x in row) for row in request), tuple(contended))
+
+
+def feed_cover_pairs(feeds):
+    """cover_pairs with a set of (input, output) feeds as the requests, and
+    the outputs that two or more inputs feed as the contended ones."""
+    request = [[(i, o) in feeds for o in range(PORTS)] for i in range(PORTS)]
+    contended = [o for o in range(PORTS) if sum(request[i][o] for i in range(PORTS)) >= 2]
+    return cover_pairs(request, contended)
+
+
+def random_paced_pattern(rng):
+    """One to three unicast tags at every input, mostly to distinct outputs,
+    and a pacing (period, skipped) for every source, (0, 0) for one that
+    sends in every cycle. Most inputs with one or two tags skip one common
+    cycle of every five, as do some with three, and a few sources have a
+    period of 3, 4, 6 or 7 of their own. Returns (pattern, pacing, credit
+    delay of the sinks)."""
+    pattern, counts = [], []
+    for input_port in range(PORTS):
+        count = rng.choice((1, 2, 2, 3, 3))
+        if rng.random() < 0.8:
+            outputs = rng.sample(range(PORTS), count)
+        else:
+            outputs = [rng.randrange(PORTS) for _ in range(count)]
+        pattern += [(len(pattern) + k, input_port, 1 << o) for k, o in enumerate(outputs)]
+        counts.append(count)
+    common = rng.randrange(5)
+    pacing = []
+    for count in counts:
+        share = 0.75 if count <= 2 else 0.3
+        draw = rng.random()
+        if draw < share:
+            pacing.append((5, common))
+        elif draw < share + 0.1:
+            period = rng.choice((3, 4, 6, 7))
+            pacing.append((period, rng.randrange(period)))
+        else:
+            pacing.append((0, 0))
+    return pattern, pacing, rng.choice((1, 4))
+
+
+def skip_dependent_pairs(pattern, pacing):
+    """Pairs outside every cover of the pattern that a cover gives while
+    one input on the common skipped cycle, with at most two tags, holds
+    nothing. The pair's own input sends on another rhythm."""
+    feeds = {(input_port, mask.bit_length() - 1) for _, input_port, mask in pattern}
+    given = feed_cover_pairs(feeds)
+    counts = [sum(1 for _, p, _ in pattern if p == input_port) for input_port in range(PORTS)]
+    pairs = set()
+    for idle in range(PORTS):
+        if pacing[idle][0] != 5 or counts[idle] > 2:
+            continue
+        rest = {(i, o) for i, o in feeds if i != idle}
+        pairs |= {(i, o) for i, o in feed_cover_pairs(rest) - given if pacing[i][0] != 5}
+    return sorted(pairs & feeds)
+
+
+def random_paced_patterns(rng, count):
+    """The first `count` draws of random_paced_pattern that have a
+    skip-dependent pair."""
+    draws = []
+    while len(draws) < count:
+        draw = random_paced_pattern(rng)
+        if skip_dependent_pairs(draw[0], draw[1]):
+            draws.append(draw)
+    return draws
+
+
+def paced_pattern_waits(item, window=PACED_WINDOW, warmup=PACED_WARMUP, **options):
+    """Runs item = ((pattern, pacing, credit delay), start) on one router
+    with queues of 16 and sinks of 32 entries per tag. The enable rises
+    after `start` idle cycles, and the sources start with it. For every
+    tag it returns (wait, covers, covered wait, its covers): its longest
+    wait over `window` cycles from `warmup` after the enable, counted as in
+    longest_waits, the cycles of that wait in which the tag held a flit and
+    a cover of the match stage's requests gave its pair, and the same for
+    its longest covered wait, (0, 0) if none."""
+    (pattern, pacing, delay), start = item
+    bench = RouterBench(sink_delay=delay, **options)
+    for port, (period, skipped) in enumerate(pacing):
+        if period:
+            bench.sources[port] = PacedSource(skipped, period, bench.router.num_tags)
+    for tag, input_port, mask in pattern:
+        bench.add_tag(tag, input_port, mask, depth=16, sink_depth=32)
+    bench.run(start)
+    bench.router.set_enable(True)
+    for tag, input_port, _ in pattern:
+        bench.sources[input_port].stream(tag)
+
+    # the cover check reads back the requests and the contended outputs
+    # that the allocator keeps from its last cycle
+    pairs = {tag: (input_port, mask.bit_length() - 1) for tag, input_port, mask in pattern}
+    covered = {tag: [] for tag in pairs}
+    first = bench.cycle
+    last = first + warmup + window
+    while bench.cycle < last:
+        queued = {tag for tag in pairs if bench.router.queue[tag]}
+        bench.step()
+        allocator = bench.router.allocator
+        given = cover_pairs(allocator.request_before, allocator.contended_before)
+        for tag, pair in pairs.items():
+            covered[tag].append(tag in queued and pair in given)
+
+    sends = {tag: [first + warmup - 1] for tag in pairs}
+    for sink in bench.sinks:
+        for cycle, flit in sink.received:
+            if cycle >= first + warmup:
+                sends[flit.tag].append(cycle)
+    waits = {}
+    for tag, seen in sends.items():
+        seen = sorted(seen) + [last]
+        gaps = [(b - a, sum(covered[tag][a - first:b - first])) for a, b in zip(seen, seen[1:])]
+        longest = max(gaps)
+        longest_covered = max((gap for gap in gaps if gap[1] * COVER_SHARE >= gap[0]), default=(0, 0))
+        waits[tag] = longest + longest_covered
+    return waits
+
+
+def paced_pattern_runs(draws, starts, processes=None, **options):
+    """paced_pattern_waits for every draw at every start, as a list by draw
+    of lists by start."""
+    items = [(draw, start) for draw in draws for start in starts]
+    runs = in_parallel(paced_pattern_waits, items, processes, **options)
+    return [runs[k:k + len(starts)] for k in range(0, len(runs), len(starts))]
+
+
+PACED_SWEEP = {"seed": 34, "count": 480, "starts": (0, 7, 31)}
+
+
+def paced_pattern_sweep(seed, count, starts, **options):
+    """Longest covered wait over `count` draws from `seed`, with the draw,
+    start and tag that reach it, and the number of draws with a covered tag
+    that left no flit in the window."""
+    draws = random_paced_patterns(random.Random(seed), count)
+    runs = paced_pattern_runs(draws, starts, **options)
+    unsent = 0
+    longest = (0, 0, 0, starts[0], draws[0][0][0][0])
+    for k, by_start in enumerate(runs):
+        unsent += any(entry[2] > PACED_WINDOW for waits in by_start for entry in waits.values())
+        for start, waits in zip(starts, by_start):
+            for tag, (_, _, wait, covers) in waits.items():
+                longest = max(longest, (wait, covers, k, start, tag))
+    wait, covers, k, start, tag = longest
+    return {"draws": count, "runs": count * len(starts), "unsent": unsent,
+            "longest_covered_wait": wait, "its_covers": covers, "draw": k, "start": start, "tag": tag,
+            "pattern": draws[k]}
 
 
 def figures():
@@ -570,6 +831,10 @@ def figures():
     result["idle_start_a_bound_moves_only"] = idle_start_summary(PATTERN_A, bound_moves_only=True)
     result["forced_wait"] = forced_wait()
     result["forced_wait_release_1_6"] = forced_wait(**RELEASE_1_6)
+    result["skipped_cycle"] = skipped_cycle_summary()
+    result["skipped_cycle_release_1_7"] = skipped_cycle_summary(**RELEASE_1_7)
+    result["shared_pair"] = shared_pair_summary()
+    result["shared_pair_release_1_7"] = shared_pair_summary(**RELEASE_1_7)
     result["rate_three_outputs_backlog_wavefront"] = pattern_rates(
         PATTERN_THREE_OUTPUTS, backlog=True, **PLAIN_WAVEFRONT)
     result["corner_every_output_empty"] = corner_every_output_rates()
@@ -578,5 +843,11 @@ def figures():
 
 
 if __name__ == "__main__":
-    for key, value in figures().items():
-        print(f"{key} {value}")
+    # the sweep of random paced patterns takes about 20 minutes in eight
+    # processes, so it runs only when asked for
+    if sys.argv[1:] == ["paced-sweep"]:
+        for name, options in (("release_1_8", {}), ("release_1_7", RELEASE_1_7)):
+            print(f"paced_sweep_{name} {paced_pattern_sweep(**PACED_SWEEP, **options)}")
+    else:
+        for key, value in figures().items():
+            print(f"{key} {value}")

@@ -1,12 +1,14 @@
 import random
+from functools import partial
 
 import pytest
 
-from .allocator import (COVER, GRANT, HOLD_CYCLES, PASS, PERMUTATIONS, PORTS, SEARCH_LENGTH, START_PERIOD,
-                        WAVEFRONT, Allocator, contended_outputs, is_maximal, wavefront)
+from .allocator import (ARMED_SPAN, COVER, GRANT, HOLD_CYCLES, PASS, PERMUTATIONS, PORTS, SEARCH_LENGTH,
+                        START_PERIOD, WAVEFRONT, Allocator, contended_outputs, is_maximal, wavefront)
 
-RELEASE_1_5 = {"grant_step": False, "pass_step": True}
-RELEASE_1_6 = {"armed_cycle": False}
+RELEASE_1_5 = {"grant_step": False, "pass_step": True, "holder_contention": False, "armed_span": 1}
+RELEASE_1_6 = {"armed_cycle": False, "holder_contention": False, "armed_span": 1}
+RELEASE_1_7 = {"holder_contention": False, "armed_span": 1}
 
 
 def random_requests(rng, density):
@@ -54,22 +56,29 @@ def first_cover(request, start, outputs, held=None, bound=None):
 
 
 class Pointers:
-    """The grant, accept and priority pointers, the hold count and the
-    registered feeders, kept apart from the allocator's own."""
+    """The grant, accept and priority pointers, the hold count, the turn
+    and the registered feeders, kept apart from the allocator's own.
+    armed_span=1 gives the release 1.7 armed cycle."""
 
-    def __init__(self):
+    def __init__(self, armed_span=ARMED_SPAN):
         self.grant = [0] * PORTS
         self.accept = [0] * PORTS
         self.priority = 0
         self.held = 0
         self.picked = None
         self.fed = [[False] * PORTS for _ in range(PORTS)]
+        self.armed_span = armed_span
+        self.turn = 0
+        self.quiet = 0
+        self.stood = False
+        self.contended = []
 
     def grants(self, request, fed):
         """Accepted, waiting and bound grants {input: output} of this cycle,
         granted to the last cycle's feeders. A waiting grant is requested.
         In an armed cycle only the grant of the first input from the
-        priority pointer that holds one can bind."""
+        priority pointer that holds one can bind, and in the later cycles of
+        a turn only that of the input the priority pointer stays on."""
         granted = [[] for _ in range(PORTS)]
         for o in range(PORTS):
             order = sorted(range(PORTS), key=lambda i: (i - self.grant[o]) % PORTS)
@@ -80,19 +89,43 @@ class Pointers:
         for i in range(PORTS):
             if granted[i]:
                 accepted[i] = min(granted[i], key=lambda o: (o - self.accept[i]) % PORTS)
-        self.fed = [list(row) for row in fed]
+
+        # A cycle counts as changed when the feeders or the contended
+        # outputs differ from the last cycle's, or when a request is
+        # withheld, since the requests are the feeders otherwise
+        fed = [[bool(x) for x in row] for row in fed]
+        contended = contended_outputs(request, fed)
+        withheld = any(fed[i][o] and not request[i][o] for i in range(PORTS) for o in range(PORTS))
+        changed = withheld or fed != self.fed or contended != self.contended
+        self.stood = not changed and self.quiet >= self.armed_span - 1
+        self.quiet = 0 if changed else min(self.quiet + 1, self.armed_span)
+        self.fed = fed
+        self.contended = contended
 
         self.picked = None
-        if self.held == HOLD_CYCLES and accepted:
+        if self.turn:
+            self.picked = self.priority
+        elif self.held == HOLD_CYCLES and accepted:
             self.picked = min(accepted, key=lambda i: (i - self.priority) % PORTS)
         waiting = {i: o for i, o in accepted.items() if request[i][o]}
         bound = {i: o for i, o in waiting.items() if self.picked in (None, i)}
         return accepted, waiting, bound
 
+    def goes_on(self, bound, step):
+        """Whether the turn of the picked input goes on into the next cycle."""
+        if (bound and step == GRANT) or self.turn + 1 >= self.armed_span:
+            return False
+        return self.turn > 0 or not self.stood
+
     def move(self, accepted, waiting, bound, step):
         """Moves the pointers past every accepted grant but the held ones,
         and returns the inputs whose grants are held."""
-        if self.picked is not None:
+        if self.picked is not None and self.goes_on(bound, step):
+            self.turn += 1
+            self.priority = self.picked
+            kept = set(waiting) | {self.picked}
+        elif self.picked is not None:
+            self.turn = 0
             self.priority = (self.picked + 1) % PORTS
             self.held = 0
             kept = set(waiting) - {self.picked}
@@ -137,15 +170,18 @@ def check_extras(request, match, extras):
         assert all(request[i][o] for i in owners)
 
 
-def check_against_reference(allocator, density, single_owner=True, cycles=3000):
+def check_against_reference(allocator, density, single_owner=True, cycles=3000, armed_span=ARMED_SPAN):
     """Runs random requests through the allocator and checks every match
-    and every pointer against the reference. Returns the steps taken and
-    the counts of the pointer events seen."""
+    and every pointer against the reference, whose turns last up to
+    armed_span cycles. Returns the steps taken and the counts of the
+    pointer events seen."""
     rng = random.Random(7)
-    pointers = Pointers()
+    pointers = Pointers(armed_span)
     steps = {GRANT: 0, COVER: 0, WAVEFRONT: 0}
     events = {"hold": 0, "unbound": 0, "armed kept": 0, "armed not kept": 0, "armed withheld": 0,
               "armed holds another": 0, "armed moves an unrequested other": 0}
+    if armed_span > 1:
+        events.update({"turn goes on": 0, "turn kept after its first cycle": 0, "turn ends at its span": 0})
     for phase in range(cycles):
         # requests often stay for a few cycles, so that holds run to an
         # armed cycle
@@ -161,7 +197,7 @@ def check_against_reference(allocator, density, single_owner=True, cycles=3000):
         assert is_maximal(request, match), phase
         check_extras(request, match, extras)
 
-        # grants, and the input picked in an armed cycle
+        # grants, and the input picked in an armed cycle or a turn
         accepted, waiting, bound = pointers.grants(request, fed)
         assert allocator.armed_input == pointers.picked, phase
         assert allocator.waiting == waiting and allocator.bound == bound, phase
@@ -183,6 +219,7 @@ def check_against_reference(allocator, density, single_owner=True, cycles=3000):
             assert set(contended) <= set(outputs), phase
 
         # pointers
+        turn = pointers.turn
         kept = pointers.move(accepted, waiting, bound, expected)
         assert allocator.held == pointers.held, phase
         assert allocator.grant_pointer == pointers.grant and allocator.accept_pointer == pointers.accept, phase
@@ -196,8 +233,12 @@ def check_against_reference(allocator, density, single_owner=True, cycles=3000):
         else:
             events["armed kept" if expected == GRANT else "armed not kept"] += 1
         if picked is not None:
-            events["armed holds another"] += bool(kept)
+            events["armed holds another"] += bool(kept - {picked})
             events["armed moves an unrequested other"] += any(i != picked for i in accepted if i not in waiting)
+        if picked is not None and armed_span > 1:
+            events["turn goes on"] += pointers.turn > turn
+            events["turn kept after its first cycle"] += turn > 0 and picked in bound and expected == GRANT
+            events["turn ends at its span"] += turn == armed_span - 1
         events["unbound"] += len(accepted) - len(waiting)
     return steps, events
 
@@ -207,10 +248,21 @@ def test_match_is_maximal_and_covers(density, router_options):
     single_owner = router_options.get("single_owner", True)
     steps, events = check_against_reference(Allocator(single_owner=single_owner), density, single_owner)
     assert min(steps.values()) > 0, steps
+    # at density 0.7 some cover keeps the turn's grant within 12 cycles
+    # every time, so no turn runs to its span there
+    if density > 0.5:
+        assert events.pop("turn ends at its span") == 0, events
     assert min(events.values()) > 0, events
 
 
-# Faults in the armed cycle that the reference must catch
+@pytest.mark.parametrize("density", [0.2, 0.4, 0.7])
+def test_match_is_maximal_and_covers_under_release_1_7(density):
+    steps, events = check_against_reference(Allocator(**RELEASE_1_7), density, armed_span=1)
+    assert min(steps.values()) > 0, steps
+    assert min(events.values()) > 0, events
+
+
+# Faults in the armed cycle and the turn that the reference must catch
 
 class FixedPriorityPointer(Allocator):
     def move_pointers(self, accepted, bound, step):
@@ -248,11 +300,31 @@ class LowestInputPicked(Allocator):
         return result
 
 
+class TurnMovesThePriorityPointer(Allocator):
+    def move_pointers(self, accepted, bound, step):
+        super().move_pointers(accepted, bound, step)
+        if self.episode_age > 0:
+            self.priority_pointer = (self.armed_input + 1) % PORTS
+
+
+class TurnMovesTheArmedGrant(Allocator):
+    def move_pointers(self, accepted, bound, step):
+        super().move_pointers(accepted, bound, step)
+        output = accepted.get(self.armed_input)
+        if self.episode_age > 0 and output is not None:
+            self.grant_pointer[output] = (self.armed_input + 1) % PORTS
+            self.accept_pointer[self.armed_input] = (output + 1) % PORTS
+
+
 FAULTS = {
     "fixed priority pointer": FixedPriorityPointer,
     "armed cycle moves every grant": ArmedCycleMovesEveryGrant,
     "armed cycle holds the picked grant": ArmedCycleHoldsThePickedGrant,
     "lowest input picked": LowestInputPicked,
+    "turn never goes on": partial(Allocator, armed_span=1),
+    "turn of half the span": partial(Allocator, armed_span=ARMED_SPAN // 2),
+    "turn moves the priority pointer": TurnMovesThePriorityPointer,
+    "turn moves the armed grant": TurnMovesTheArmedGrant,
 }
 
 
@@ -440,20 +512,25 @@ def hold_three_cycles(allocator, request, fed, start):
         assert allocator.armed_input is None
 
 
+def held_pair_allocator(priority, **options):
+    request, fed = held_pair_requests()
+    allocator = Allocator(**options)
+    allocator.fed_before = [row[:] for row in fed]
+    allocator.accept_pointer[0] = 2
+    allocator.priority_pointer = priority
+    return allocator, request, fed
+
+
 @pytest.mark.parametrize("priority", range(PORTS))
-def test_held_pair_moves_on_in_the_armed_cycle(priority):
+def test_held_pair_moves_on_in_the_armed_cycle_under_release_1_7(priority):
     # The same requests in every cycle. (N, E) stays bound and held while
     # the cover step decides. The fourth cycle is armed and N is the only
     # input with a grant, so the priority pointer picks it wherever it
     # stands. No cover keeps (N, E), so N takes S and W takes E as before,
     # and the pair's pointers move on. In the fifth cycle E grants W and S
     # grants N, which the grant step keeps.
-    request, fed = held_pair_requests()
     for start in range(PORTS):
-        allocator = Allocator()
-        allocator.fed_before = [row[:] for row in fed]
-        allocator.accept_pointer[0] = 2
-        allocator.priority_pointer = priority
+        allocator, request, fed = held_pair_allocator(priority, **RELEASE_1_7)
         hold_three_cycles(allocator, request, fed, start)
 
         match, _, step = allocator.match(request, start + HOLD_CYCLES, fed)
@@ -463,6 +540,32 @@ def test_held_pair_moves_on_in_the_armed_cycle(priority):
         assert allocator.grant_pointer[2] == 1 and allocator.accept_pointer[0] == 3
 
         match, _, step = allocator.match(request, start + HOLD_CYCLES + 1, fed)
+        assert allocator.bound == {0: 1, 3: 2} and allocator.held == 0 and allocator.armed_input is None
+        assert step == GRANT and match[0] == 1 and match[3] == 2
+
+
+@pytest.mark.parametrize("priority", range(PORTS))
+def test_held_pair_turn_runs_its_span(priority):
+    # The same requests, but core's request for S is withheld in every
+    # cycle and the requests have not stood for 12 cycles, so N's turn
+    # goes on from the armed cycle. No cover keeps (N, E) in any of its 12
+    # cycles. The priority pointer stays on N and the pair keeps its
+    # pointers until the last cycle of the turn, which moves both.
+    for start in range(PORTS):
+        allocator, request, fed = held_pair_allocator(priority)
+        hold_three_cycles(allocator, request, fed, start)
+
+        for cycle in range(ARMED_SPAN):
+            match, _, step = allocator.match(request, start + HOLD_CYCLES + cycle, fed)
+            assert allocator.armed_input == 0 and allocator.bound == {0: 2}, cycle
+            assert step == COVER and match[0] == 1 and match[3] == 2
+            if cycle < ARMED_SPAN - 1:
+                assert allocator.priority_pointer == 0, cycle
+                assert allocator.grant_pointer[2] == 0 and allocator.accept_pointer[0] == 2, cycle
+        assert allocator.held == 0 and allocator.priority_pointer == 1
+        assert allocator.grant_pointer[2] == 1 and allocator.accept_pointer[0] == 3
+
+        match, _, step = allocator.match(request, start + HOLD_CYCLES + ARMED_SPAN, fed)
         assert allocator.bound == {0: 1, 3: 2} and allocator.held == 0 and allocator.armed_input is None
         assert step == GRANT and match[0] == 1 and match[3] == 2
 
@@ -495,13 +598,13 @@ TWO_PAIRS = {0: 2, 2: 0}
 TWO_PAIRS_MATCH = [1, 0, 4, 2, None]
 
 
-def two_pairs_allocator(priority=0):
+def two_pairs_allocator(priority=0, **options):
     request = [[False] * PORTS for _ in range(PORTS)]
     fed = [[False] * PORTS for _ in range(PORTS)]
     for i, o in ((0, 2), (0, 1), (3, 2), (1, 0), (2, 0), (2, 4)):
         request[i][o] = fed[i][o] = True
     fed[4][1] = fed[1][4] = True
-    allocator = Allocator()
+    allocator = Allocator(**options)
     allocator.fed_before = [row[:] for row in fed]
     allocator.grant_pointer[0] = 2
     allocator.accept_pointer[0] = 2
@@ -519,13 +622,13 @@ def pair_pointers(allocator, i):
 
 
 @pytest.mark.parametrize("priority", range(PORTS))
-def test_armed_cycles_take_two_held_pairs_in_turn(priority):
+def test_armed_cycles_take_two_held_pairs_in_turn_under_release_1_7(priority):
     # Both pairs are held for three cycles. The armed cycle picks the first
     # of N and E from the priority pointer and moves that pair on, and the
     # other pair keeps its pointers. That one is held again and the next
     # armed cycle, four cycles later, picks it.
     first, second = sorted(TWO_PAIRS, key=lambda i: (i - priority) % PORTS)
-    allocator, request, fed = two_pairs_allocator(priority)
+    allocator, request, fed = two_pairs_allocator(priority, **RELEASE_1_7)
     before = pair_pointers(allocator, second)
 
     match, _, step = allocator.match(request, HOLD_CYCLES, fed)
@@ -548,6 +651,50 @@ def test_armed_cycles_take_two_held_pairs_in_turn(priority):
     assert pair_pointers(allocator, second) == (second + 1, TWO_PAIRS[second] + 1)
 
 
+@pytest.mark.parametrize("priority", range(PORTS))
+def test_turn_parks_the_pointers(priority):
+    # The first of N and E from the priority pointer gets a turn of 12
+    # cycles, in which the priority pointer stays on it and both pairs keep
+    # their pointers. The last cycle of the turn moves the first pair on and
+    # the priority pointer past it, and the other pair, still requested,
+    # keeps its pointers through all of it.
+    first, second = sorted(TWO_PAIRS, key=lambda i: (i - priority) % PORTS)
+    allocator, request, fed = two_pairs_allocator(priority)
+    before = {i: pair_pointers(allocator, i) for i in TWO_PAIRS}
+
+    for cycle in range(HOLD_CYCLES, HOLD_CYCLES + ARMED_SPAN - 1):
+        match, _, step = allocator.match(request, cycle, fed)
+        assert allocator.armed_input == first and allocator.bound == {first: TWO_PAIRS[first]}, cycle
+        assert step == COVER and match == TWO_PAIRS_MATCH
+        assert allocator.priority_pointer == first, cycle
+        assert {i: pair_pointers(allocator, i) for i in TWO_PAIRS} == before, cycle
+
+    match, _, step = allocator.match(request, HOLD_CYCLES + ARMED_SPAN - 1, fed)
+    assert allocator.armed_input == first and step == COVER and match == TWO_PAIRS_MATCH
+    assert allocator.held == 0 and allocator.priority_pointer == first + 1
+    assert pair_pointers(allocator, first) == (first + 1, TWO_PAIRS[first] + 1)
+    assert pair_pointers(allocator, second) == before[second]
+
+
+def test_turn_goes_on_until_a_cover_keeps_its_pair():
+    # N's turn starts in the armed cycle and goes on while no cover keeps
+    # (N, E). In its fourth cycle core requests S as well, a cover keeps
+    # (N, E) with core on S, and the turn ends there.
+    allocator, request, fed = two_pairs_allocator()
+    before = pair_pointers(allocator, 2)
+    for cycle in range(HOLD_CYCLES, HOLD_CYCLES + 3):
+        match, _, step = allocator.match(request, cycle, fed)
+        assert allocator.armed_input == 0 and step == COVER, cycle
+        assert allocator.priority_pointer == 0 and pair_pointers(allocator, 0) == (0, 2), cycle
+
+    request[4][1] = True
+    match, _, step = allocator.match(request, HOLD_CYCLES + 3, fed)
+    assert allocator.armed_input == 0 and allocator.bound == {0: 2}
+    assert step == GRANT and match == [2, 0, 4, None, 1]
+    assert allocator.held == 0 and allocator.priority_pointer == 1
+    assert pair_pointers(allocator, 0) == (1, 3) and pair_pointers(allocator, 2) == before
+
+
 def test_armed_pair_that_a_cover_keeps_is_kept():
     # In the armed cycle core requests S as well, so a cover keeps (N, E)
     # with core on S, and the grant step takes it. (E, N) is requested and
@@ -562,11 +709,11 @@ def test_armed_pair_that_a_cover_keeps_is_kept():
     assert pair_pointers(allocator, 0) == (1, 3) and pair_pointers(allocator, 2) == before
 
 
-def test_withheld_armed_pair_moves_and_the_others_hold():
+def test_withheld_armed_pair_moves_and_the_others_hold_under_release_1_7():
     # In the armed cycle N withholds its request for E, so nothing binds
     # and the grant step takes the cover. The pointers move past (N, E)
     # all the same, and (E, N), still requested, keeps its pointers.
-    allocator, request, fed = two_pairs_allocator()
+    allocator, request, fed = two_pairs_allocator(**RELEASE_1_7)
     before = pair_pointers(allocator, 2)
     request[0][2] = False
     match, _, step = allocator.match(request, HOLD_CYCLES, fed)
@@ -574,6 +721,93 @@ def test_withheld_armed_pair_moves_and_the_others_hold():
     assert step == GRANT and match == TWO_PAIRS_MATCH
     assert allocator.held == 0 and allocator.priority_pointer == 1
     assert pair_pointers(allocator, 0) == (1, 3) and pair_pointers(allocator, 2) == before
+
+
+def test_turn_goes_on_over_a_withheld_armed_pair():
+    # In the armed cycle N withholds its request for E, so nothing binds.
+    # The requests changed, so N's turn goes on with both pairs' pointers
+    # kept, and in the next cycle N's grant binds again.
+    allocator, request, fed = two_pairs_allocator()
+    before = {i: pair_pointers(allocator, i) for i in TWO_PAIRS}
+    request[0][2] = False
+    match, _, step = allocator.match(request, HOLD_CYCLES, fed)
+    assert allocator.armed_input == 0 and allocator.bound == {} and allocator.waiting == {2: 0}
+    assert step == GRANT and match == TWO_PAIRS_MATCH
+    assert allocator.priority_pointer == 0 and {i: pair_pointers(allocator, i) for i in TWO_PAIRS} == before
+
+    request[0][2] = True
+    match, _, step = allocator.match(request, HOLD_CYCLES + 1, fed)
+    assert allocator.armed_input == 0 and allocator.bound == {0: 2}
+    assert step == COVER and allocator.priority_pointer == 0
+
+
+def forced_wait_requests():
+    # N {E, S, W}, W {S, W}, core {E}: every cover gives E to core, and no
+    # request is withheld
+    request = [[False] * PORTS for _ in range(PORTS)]
+    for i, o in ((0, 2), (0, 1), (0, 3), (3, 1), (3, 3), (4, 2)):
+        request[i][o] = True
+    return request
+
+
+def armed_turns(allocator, request, cycles):
+    """Runs the same requests for `cycles` cycles from reset and returns
+    the turns as (first cycle, input, length)."""
+    turns = []
+    for cycle in range(cycles):
+        allocator.match(request, cycle)
+        picked = allocator.armed_input
+        if picked is None:
+            continue
+        if turns and turns[-1][2] is None:
+            assert picked == turns[-1][1], cycle
+        else:
+            turns.append([cycle, picked, None])
+        if allocator.priority_pointer != picked:
+            turns[-1][2] = cycle - turns[-1][0] + 1
+    return [tuple(turn) for turn in turns]
+
+
+def test_turn_ends_after_one_cycle_on_standing_requests():
+    # The requests appear in cycle 0 and stand from then on. N's grant for
+    # E is held from cycle 2 and armed in cycle 5, before the requests have
+    # stood for 12 cycles, so N's turn runs its 12 cycles. Every later turn
+    # comes after 12 cycles of the same requests and lasts one cycle, as
+    # the release 1.7 armed cycle did: W's grant for S is kept in its turn,
+    # and N's grant for E, which no cover keeps, moves on at once.
+    turns = armed_turns(Allocator(), forced_wait_requests(), 60)
+    assert turns[0] == (5, 0, ARMED_SPAN)
+    assert all(length == 1 for _, _, length in turns[1:]), turns
+    assert {picked for _, picked, _ in turns[1:]} == {0, 3}, turns
+
+
+def test_armed_cycle_lasts_one_cycle_under_release_1_7():
+    turns = armed_turns(Allocator(**RELEASE_1_7), forced_wait_requests(), 60)
+    assert turns[0] == (5, 0, 1)
+    assert all(length == 1 for _, _, length in turns), turns
+
+
+def test_contention_counts_a_holder_without_credit():
+    # core requests S, E and W, W requests core, and E holds a tag for W
+    # that has no credit, so E neither requests nor feeds W. Counting
+    # holders, W is contended and every cover gives it to core. Counting
+    # feeders, as release 1.7 did, nothing is contended and the search
+    # start decides which of S, E and W core gets.
+    request = [[False] * PORTS for _ in range(PORTS)]
+    for i, o in ((4, 1), (4, 2), (4, 3), (3, 4)):
+        request[i][o] = True
+    holders = [row[:] for row in request]
+    holders[2][3] = True
+    assert contended_outputs(request, holders) == [3]
+    assert contended_outputs(request, request) == []
+
+    outputs = {True: set(), False: set()}
+    for phase in range(START_PERIOD):
+        for holder_contention in outputs:
+            allocator = Allocator(holder_contention=holder_contention)
+            match, _, _ = allocator.match(request, phase, request, holders=holders)
+            outputs[holder_contention].add(match[4])
+    assert outputs == {True: {3}, False: {1, 2, 3}}
 
 
 def test_unrequested_grant_moves_its_pointers():

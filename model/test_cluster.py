@@ -202,12 +202,62 @@ def test_paced_sources_under_release_1_5(paced_rates_under_release_1_5, skipped)
     check_paced_sources(paced_rates_under_release_1_5[skipped])
 
 
+# Cases of the turn rule
+
+# Longest wait of any tag on r0c3's outputs in the skipped-cycle case,
+# over every skipped cycle and start
+SKIPPED_CYCLE_WAIT = 10
+
+
+@pytest.fixture(scope="module")
+def skipped_cycle_runs():
+    return measure.skipped_cycle_runs()
+
+
+def check_skipped_cycle(waits, arrivals):
+    assert all(arrivals.values()), arrivals
+    assert max(waits.values()) <= SKIPPED_CYCLE_WAIT, waits
+
+
+@pytest.mark.parametrize("skipped", range(5))
+def test_skipped_cycle_at_r0c3(skipped_cycle_runs, skipped):
+    for start in measure.SKIPPED_CYCLE_STARTS:
+        check_skipped_cycle(*skipped_cycle_runs[skipped, start])
+
+
+# The runs go one at a time and the test stops at the first miss
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="under the release 1.7 rule tag 2 (E to core) stops after about 60 flits and "
+                          "leaves none from cycle 300 in 9 of the 25 runs, the first with skipped cycle 0 "
+                          "and start 0")
+def test_skipped_cycle_at_r0c3_under_release_1_7():
+    for skipped in range(5):
+        for start in measure.SKIPPED_CYCLE_STARTS:
+            check_skipped_cycle(*measure.skipped_cycle((skipped, start), **measure.RELEASE_1_7))
+
+
+def check_shared_pair(**options):
+    rates, _, arrivals = measure.shared_pair(**options)
+    assert rates[WEST] == 1.0, (rates, arrivals)
+
+
+def test_shared_pair_at_r0c0():
+    check_shared_pair()
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="under the release 1.7 rule mesh_w0 carries 0.9, tag 0 at 0.5 and tag 4 at 0.4")
+def test_shared_pair_at_r0c0_under_release_1_7():
+    check_shared_pair(**measure.RELEASE_1_7)
+
+
 # Patterns A to C on one router, enabled after an idle start
 
 # Longest wait of any tag over the starts. W's tag for E in pattern C
-# waits up to 179 cycles (start 32) and leaves only 113 to 133 flits in the
-# 3,000 cycles.
-IDLE_START_WAITS = {"A": 9, "B": 9, "C": 179}
+# waits up to 90 cycles (starts 4, 8, 40, 60 and 76) and leaves 170 to 192
+# flits in the 3,000 cycles. Under the release 1.7 rule it waited up to 179
+# cycles and left 113 to 133 flits.
+IDLE_START_WAITS = {"A": 9, "B": 9, "C": 90}
 
 
 @pytest.fixture(scope="module")
@@ -472,6 +522,74 @@ def test_random_unicast_patterns_over_long_runs_under_release_1_5():
     for pattern in long_unicast_patterns():
         _, waits = measure.pattern_waits(pattern, window=LONG_WINDOW, warmup=50, **measure.RELEASE_1_5)
         check_long_waits(pattern, waits)
+
+
+# Random single-router patterns with paced sources. Each draw has a pair
+# that no cover gives while every input holds a flit but that a cover gives
+# while some input on the common skipped cycle holds none, so whether the
+# pair is covered changes from cycle to cycle. A covered wait is one in
+# which a cover gave the tag's pair in at least one of every 12 cycles.
+
+PACED_SEED = 34
+PACED_PATTERNS = 96
+PACED_STARTS = (0, 7, 31)
+
+# Longest covered wait over the 480 draws of the sweep in model.measure
+# (seed 34, the same starts), reached by W's tag for N in draw 406 at
+# start 31: N {E, core}, S {W, core, N}, E {N}, W {W, E, N},
+# core {E, S, N}, with N and E paced and credits back after 4 cycles. No
+# covered tag of the sweep is left without a flit. The longest covered
+# wait here is 71 cycles (draw 82).
+PACED_WAIT_BOUND = 125
+
+
+def paced_patterns():
+    return measure.random_paced_patterns(random.Random(PACED_SEED), PACED_PATTERNS)
+
+
+@pytest.fixture(scope="module")
+def paced_pattern_runs():
+    """The first 96 draws from seed 34, each enabled after 0, 7 and 31 idle
+    cycles and measured over cycles 300 to 3,000 after the enable, in
+    MODEL_PROCESSES processes."""
+    draws = paced_patterns()
+    return list(zip(draws, measure.paced_pattern_runs(draws, PACED_STARTS)))
+
+
+def check_covered_waits(draw, by_start):
+    """Checks the covered waits of a draw at every start and returns the
+    number of tags that had one."""
+    covered = 0
+    for start, waits in zip(PACED_STARTS, by_start):
+        for tag, (_, _, wait, covers) in waits.items():
+            assert wait <= PACED_WAIT_BOUND, (draw, start, tag, waits[tag])
+            covered += covers > 0
+    return covered
+
+
+def test_skip_dependent_pair_of_the_r0c3_case():
+    # the skipped-cycle case on one router: E's tag for core
+    pattern = [(0, SOUTH, 1 << CORE), (1, SOUTH, 1 << CORE), (2, EAST, 1 << CORE), (3, EAST, 1 << EAST),
+               (4, EAST, 1 << WEST), (5, WEST, 1 << NORTH), (6, CORE, 1 << EAST), (7, CORE, 1 << WEST)]
+    pacing = [(0, 0), (5, 2), (0, 0), (0, 0), (5, 2)]
+    assert measure.skip_dependent_pairs(pattern, pacing) == [(EAST, CORE)]
+
+
+def test_random_paced_patterns(paced_pattern_runs):
+    checked = sum(check_covered_waits(draw, by_start) for draw, by_start in paced_pattern_runs)
+    assert checked > 3000
+
+
+# The draws run eight at a time and the test stops at the first miss
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="under the release 1.7 rule a covered tag waits longer than 125 cycles in 10 of the "
+                          "96 draws, from draw 42, and leaves no flit in the window in draw 76")
+def test_random_paced_patterns_under_release_1_7():
+    draws = paced_patterns()
+    for first in range(0, len(draws), 8):
+        chunk = draws[first:first + 8]
+        for draw, by_start in zip(chunk, measure.paced_pattern_runs(chunk, PACED_STARTS, **measure.RELEASE_1_7)):
+            check_covered_waits(draw, by_start)
 
 
 # Cluster traffic, recovery and conservation
