@@ -25,7 +25,7 @@ check_rtl = $(patsubst rtl/%,$(CHECK_RTL_DIR)/%,$(patsubst tb/%,$(CHECK_TB_DIR)/
 
 # Scan flops in each chain of the stitched layouts, chains 0 and 1 of the
 # router and 16 and 17 of the top
-ROUTER_CHAIN_LENGTHS ?= 1385 1386
+ROUTER_CHAIN_LENGTHS ?= 1377 1378
 CLUSTER_CHAIN_LENGTHS ?= 356 75
 
 include tools/equiv.mk

@@ -155,7 +155,7 @@ class Allocator:
 
     def __init__(self, cover_search=True, single_owner=True, grant_step=True, fed_contention=True,
                  pass_step=False, armed_cycle=True, armed_span=ARMED_SPAN,
-                 span_on_change=True, holder_contention=True):
+                 span_on_change=True, holder_contention=False):
         self.cover_search = cover_search
         self.armed_cycle = armed_cycle
         self.single_owner = single_owner

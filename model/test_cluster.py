@@ -241,8 +241,18 @@ def check_shared_pair(**options):
     assert rates[WEST] == 1.0, (rates, arrivals)
 
 
+# The release keeps release 1.7's contention, because counting holders
+# without credit let a credit stall at one input block other inputs' tags
+# (design review L3 and L4), so the shared pair is a listed miss. Counting
+# holders, the model's holder_contention option, gives 1.0.
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="listed miss: mesh_w0 carries 0.9, tag 0 at 0.5 and tag 4 at 0.4 (design review L2)")
 def test_shared_pair_at_r0c0():
     check_shared_pair()
+
+
+def test_shared_pair_at_r0c0_counting_holders():
+    check_shared_pair(holder_contention=True)
 
 
 @pytest.mark.xfail(strict=True, raises=AssertionError,

@@ -51,6 +51,22 @@ sim: $(TB_FILELIST)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Listed misses: runs that fail on the present RTL and stay in the bench until it is mended. The
+# target passes while each run still fails with its expected message.
+TB_MISSES := test=misses,apb_period_ns=2.2:output.w.of.r0c0.carried
+
+.PHONY: bench-misses
+bench-misses: $(TB_FILELIST)
+	@for entry in $(TB_MISSES); do \
+	  run=$${entry%%:*}; message=$$(echo $${entry#*:} | tr . ' '); \
+	  plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  log=$(TB_BUILD)/$$(echo $$run | tr '=,' '-_').log; \
+	  $(SIM_RUN) -f $(TB_FILELIST) --top $(TB_TOP) $$plusargs +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q 'BENCH PASS' $$log; then echo "bench-misses: $$run passes, the miss is mended"; exit 1; fi; \
+	  grep -q "$$message" $$log || { echo "bench-misses: $$run fails, but not with '$$message', see $$log"; exit 1; }; \
+	  echo "bench-misses: $$run fails with '$$message', a listed miss"; \
+	done
+
 # Lint of the bench's own files. Blocking assignments in clocked processes, unused bits of integer
 # loop variables and real-valued delays are the bench's style, so those warnings are off.
 TB_LINT_OFF := -Wno-BLKSEQ -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-SYNCASYNCNET

@@ -56,7 +56,6 @@ module zrtr_router_alloc
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     credit_one_next;
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     credit_two_next;
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     eligible_q;
-  logic [NUM_TAGS-1:0]                    active_q;
   logic [NUM_TAGS-1:0][NUM_PORTS-1:0]     safe_q;
 
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    match_q;
@@ -121,17 +120,15 @@ module zrtr_router_alloc
     .credit_two_next (credit_two_next)
   );
 
-  // Eligibility, the second-credit terms and the queued flag of the match, registered from
-  // next-state values. Both stages then start from a flop instead of the counter zero tests.
+  // Eligibility and the second-credit terms of the match, registered from next-state values.
+  // Both stages then start from a flop instead of the counter zero tests.
   for (genvar t = 0; t < NUM_TAGS; t++) begin : g_flags
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         eligible_q[t] <= '0;
         safe_q[t] <= '0;
-        active_q[t] <= 1'b0;
       end else begin
         eligible_q[t] <= (count_one_next[t] && !discard_next[t]) ? (owed_next[t] & credit_one_next[t]) : '0;
-        active_q[t] <= count_one_next[t] && !discard_next[t];
         safe_q[t] <= count_two_next[t] ? credit_two_next[t] : '0;
       end
     end
@@ -171,7 +168,6 @@ module zrtr_router_alloc
     .rst_n          (rst_n),
     .enable         (enable),
     .owner          (owner),
-    .active         (active_q),
     .eligible       (eligible_q),
     .owed           (owed),
     .safe           (safe_q),

@@ -1,8 +1,8 @@
 // Match stage (MA). Each tag requests the outputs it is eligible for, minus those that the
 // pick now in RD could take away from it, and each input ORs its tags' requests. An output is
-// contended when it is requested and two inputs hold queued tags that owe it, with or without
-// credit, withheld requests included. Each output also grants one of the inputs that fed it in the
-// previous cycle, from a rotating pointer, and each input accepts one grant from its own pointer.
+// contended when it is requested and two inputs hold tags eligible for it, withheld requests
+// included. Each output also grants one of the inputs that fed it in the previous cycle, from a
+// rotating pointer, and each input accepts one grant from its own pointer.
 // We first look for a permutation of inputs to outputs that keeps every accepted grant the input
 // requests and covers every contended output, then for any that covers every contended output,
 // and complete either with single-requester outputs; without a cover we fall back to a wavefront
@@ -16,7 +16,6 @@ module zrtr_router_match
   input  logic                                 enable,
 
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   owner,
-  input  logic [NUM_TAGS-1:0]                  active,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   eligible,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   owed,
   input  logic [NUM_TAGS-1:0][NUM_PORTS-1:0]   safe,
@@ -90,7 +89,6 @@ module zrtr_router_match
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    reachable;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    request;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    fed;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    holding;
   logic [NUM_PORTS-1:0]                   contended;
   logic [NUM_PORTS-1:0]                   requested;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    fed_q;
@@ -192,18 +190,15 @@ module zrtr_router_match
   // the pick to pop only when the matched output is the last one the tag owes.
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input_request
     logic [NUM_PORTS-1:0]                 any_eligible;
-    logic [NUM_PORTS-1:0]                 any_held;
     logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  kept;
     logic [NUM_PORTS-1:0]                 kept_selected;
 
     always_comb begin
       any_eligible = '0;
-      any_held = '0;
       kept = '0;
       for (int t = 0; t < NUM_TAGS; t++) begin
         for (int o = 0; o < NUM_PORTS; o++) begin
           any_eligible[o] = any_eligible[o] | (owner[t][i] & eligible[t][o]);
-          any_held[o] = any_held[o] | (owner[t][i] & active[t] & owed[t][o]);
           for (int j = 0; j < NUM_PORTS; j++) begin
             if (o == j) begin
               kept[j][o] = kept[j][o] | (owner[t][i] & eligible[t][o] & safe[t][o]
@@ -226,7 +221,6 @@ module zrtr_router_match
     assign reachable[i] = (|match_q[i]) ? (match_q[i] | extra_q[i]) : '0;
     assign request[i] = enable ? ((reachable[i] & kept_selected) | (~reachable[i] & any_eligible)) : '0;
     assign fed[i] = enable ? any_eligible : '0;
-    assign holding[i] = enable ? any_held : '0;
   end
 
   // Requested and contended outputs
@@ -239,17 +233,16 @@ module zrtr_router_match
     end
   end
 
-  // Contended: requested, and held by two or more inputs, counting every queued tag that still
-  // owes the output, with or without credit. A withheld request still counts, so an output that
-  // two inputs feed stays covered in the cycle after one of them was matched to it. A tag waiting
-  // for credit counts too, so that while one of two sharers waits for its credit the other is
-  // matched to the output rather than to an output of its own.
+  // Contended: requested, and fed by two or more inputs. A request withheld for a tag whose last
+  // flit or credit the pick may spend still counts as a feeder, so an output that two inputs feed
+  // stays covered in the cycle after one of them was matched to it. Every output requested by two
+  // inputs is fed by both.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       contended[o] = 1'b0;
       for (int a = 0; a < NUM_PORTS; a++) begin
         for (int b = a + 1; b < NUM_PORTS; b++) begin
-          contended[o] = contended[o] | (holding[a][o] & holding[b][o]);
+          contended[o] = contended[o] | (fed[a][o] & fed[b][o]);
         end
       end
       contended[o] = contended[o] & requested[o];
