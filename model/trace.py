@@ -29,12 +29,9 @@ COMMAND = "make traces"
 # first seed from 1 up that meets its rules and makes every one of its fixed
 # terms decisive. The eighth is the countdown plan (COUNTDOWN_PLAN), with
 # the first seed from 1 up at which every router picks tag 1 with its last
-# credit in the cycle after a pick with two. The seeds of the fifth to
-# seventh plans were searched under a draft of the release 1.8 match rule
-# that saw a change of the requests by comparing them with the previous
-# cycle's, and meet their targets under the released rule.
-PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 154), ("trace6", 134),
-         ("trace7", 68), ("trace8", 2))
+# credit in the cycle after a pick with two.
+PLANS = (("trace", 10), ("trace2", 13), ("trace3", 23), ("trace4", 1), ("trace5", 10), ("trace6", 12),
+         ("trace7", 79), ("trace8", 2))
 SEED = PLANS[0][1]
 
 # Edge links in the testbench's numbering
