@@ -20,6 +20,16 @@ if {$::env(LEVEL) eq "router"} {
   set_output_delay {*}$outside -max 740 [get_ports -filter {direction == output} {n_* s_*}]
 }
 
+# The router's timing view gives the cluster a minimum period found without
+# clock reconvergence pessimism removal, which lay 11 ps above the router's
+# own worst path, so the repair at this level times the router that way too,
+# and aims 10 ps further in, because its last rounds stop a few picoseconds
+# short of their margin.
+if {$::env(LEVEL) eq "router"} {
+  set sta_crpr_enabled 0
+  set setup_margin [expr {$setup_margin + 10}]
+}
+
 # The route stage's own rounds stop where a round gains less than it costs in
 # area, which can leave the router's match paths a few picoseconds short, so
 # these rounds price area low and route every gain.
