@@ -979,12 +979,118 @@ which eqcheck proved equal to the earlier one from reset. Synthesized
 alone at SS, the match stage's worst slack rose from +2.8 ps to +23.4 ps
 with the change.
 
+Turns (release 1.8)
+===================
+
+Release 1.8 mends L1 in every router. The armed cycle now starts a turn
+that goes on, with the priority pointer and the armed grant held, until
+the grant step keeps that grant or for 12 cycles, and that ends after its
+armed cycle when the last 12 cycles were unchanged (specification,
+*Match*). L2 is not mended. The change was reviewed from the requirements
+and the plan of the change, which then also counted a tag without credit
+towards contention; the review's L3 and L4 are faults of that part, which
+was taken out before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - r0c3: S {core, core} and core {E, W} fed by sources that skip the
+       same cycle in five, E {core, E, W} backlogged, W {N}. E's armed
+       cycle always falls two cycles after the skip, where no cover gives
+       E the output core, and tag 2 is never sent from some starts,
+       although a cover gives E core in one cycle in ten.
+     - serious
+     - The turn: it goes on until a cover keeps the pair. Every tag now
+       waits at most 10 cycles at every skip position and start tried.
+     - * ``test=directed``, paced skip at r0c3 (positions 0 to 4)
+       * reference model tests, with release 1.7 as a strict expected
+         failure, and random paced patterns
+   * - L2
+     - r0c0: E {W} and core {S, E, W}, W shared at 5 entries each on the
+       9-cycle loop. Core accepts W's grant in one cycle of three, and in
+       cycles in which E waits for a credit W is not contended and core
+       is often matched to S or E: W carries 0.90 flits a cycle.
+     - moderate
+     - None in this release. Counting a tag without credit towards
+       contention gives 1.0, but fails L3 and L4.
+     - listed misses: ``make bench-misses`` (``test=misses``) and the
+       model's strict expected failure
+   * - L3
+     - With a tag without credit counted: W holds tags for S and E whose
+       credits stop, core holds tags for core and S. S stays contended
+       with core as its only requester, every cover gives S to core, and
+       core's tag for the core output sends nothing for as long as the
+       stall lasts (2,300 cycles; release 1.7 1,150 flits). In 296 random
+       patterns with one input stalled, other inputs' tags went unsent in
+       109 (23 under release 1.7).
+     - serious
+     - Not taken: the release counts eligible tags as release 1.7 did. A
+       holder counted for one credit loop after it last fed the output
+       would bound it, at 25 more counters.
+     - the review's model runs
+   * - L4
+     - With a tag without credit counted: N's tags for W and E stalled,
+       core fed by S and W. E, W and core are contended and no cover
+       exists, so the wavefront decides in 2,968 of 3,000 cycles and core
+       carries 0.60 (release 1.7 1.00); with 1 to 4 downstream entries for
+       N's tags, core fell below 1.0 in 16 of 18 runs.
+     - serious
+     - Not taken, as L3. A second search for a cover of the eligible
+       feeders' contention would mend it, at the size of a whole search.
+     - the review's model runs
+   * - L5
+     - The r0c3 pattern with the sources skipping one cycle in a longer
+       period: at a period of 24 the 12-cycle turns of E end 3 cycles
+       before the only cycles that cover its pair, and tag 2 waited 532
+       cycles (release 1.7 46). Up to a period of 20 its wait stayed at
+       the period.
+     - moderate
+     - None. The specification bounds only a pair that a cover gives in
+       at least one of any 12 consecutive cycles, and says that a pair
+       covered more rarely has no bound.
+     - specification
+   * - L6
+     - The argument took the armed input to hold its pair's grant in the
+       covering cycle. Grants go to the previous cycle's feeders, so it
+       may not: 408 of about 30,900 turns met a cycle that covered their
+       pair and did not keep it (no wait over 36 cycles followed).
+     - minor
+     - The specification's argument names the grant that the turn binds,
+       and the measured waits stand beside it.
+     - specification
+   * - L7
+     - The text still gave a held grant at most 20 cycles on its
+       pointers; with 12-cycle turns the review measured 41.
+     - minor
+     - The specification no longer gives that figure; the turn's length
+       bounds it.
+     - specification
+
+L3, L4, L6 and L7 were measured on the review's copy of the reference
+model with the holder count in; L5 with it too. The review found no fault
+in the shared output at 5 entries in 395 backlogged random shapes, in
+1,200 random patterns with paced sources and credit delays of 1, 4 and 7
+(every tag left unsent belonged to a pair that no cover gives in any
+cycle, as under release 1.7), in the held-pairs, C, three-requester and
+forced-wait patterns with each input paced (1,614 runs, waits at most 25
+cycles over release 1.7's), or in the test of standing requests, after
+which only 2 of 1,595 one-cycle turns met a cover of their pair in the
+next 11 cycles. It did not simulate the RTL.
+
 Open items
 ==========
 
-M9 has no fix, and M3 is a limit by design, which the specification and
-the interface specification state. Every other row is fixed, and the checks
-named in its last column passed in the release 1.7 sign-off runs of both
-levels and the project's checks (run record *Release 1.7*). The cluster's
-mutant survivors, if any, rest on equivalence arguments, not on finished
-proofs, as the README says.
+L2 has no fix in release 1.8 and is a listed miss. L5 has no fix, M9 has
+none, and M3 is a limit by design, which the specification and the
+interface specification state. Every other row is fixed or was not taken,
+and the checks named in its last column passed in the release 1.8 sign-off
+runs of both levels and the project's checks (run record *Release 1.8*).
+The cluster's mutant survivors, if any, rest on equivalence arguments, not
+on finished proofs, as the README says.

@@ -563,15 +563,21 @@ Where requests meet
    * - Two inputs have flits for one output in the same cycle.
      - One input is matched to the output and the other waits. The output
        grants its feeders in turn, and a grant that cannot be kept is held
-       until its input's turn in an armed cycle (see *Arbitration order*).
-       While every request stands, an input that some permutation covering
+       until its input's turn (see *Arbitration order*). While every request
+       stands and none is withheld, an input that some permutation covering
        the requests gives the output is matched to it within 500 cycles.
-       In the reference model's 1,600 random backlogged patterns every tag
-       that some cover serves left within 45 cycles. This does not hold for an input that no such
-       permutation gives the output, because another contended output would
-       go idle: it waits for as long as the pattern lasts, since throughput
-       comes first (specification, *Match*). Order within a tag is kept on
-       every output and order between tags is free.
+       Where the requests come and go, an input that such a permutation
+       gives the output in at least one of any 12 consecutive cycles, while
+       it requests the output, is matched to it within 1,875 cycles. In the
+       reference model's 1,600 random backlogged patterns every tag that
+       some cover serves left within 45 cycles, and in 480 random patterns
+       with sources that skip cycles every tag whose pair a cover gave in
+       one of every 12 cycles left within 125 cycles. Neither bound
+       holds for an input that no such permutation gives the output, because
+       another contended output would go idle: it waits for as long as the
+       pattern lasts, since throughput comes first (specification, *Match*).
+       Order within a tag is kept on every output and order between tags is
+       free.
    * - A multicast head owes an output that is busy or out of credits.
      - The head goes to every owed output that it can take in this cycle and
        stays at the head. It is sent to the remaining outputs in later cycles
@@ -686,8 +692,10 @@ start of that cycle:
   match stage registered at the end of the previous cycle, the last tag
   that the input picked for each output, its accept pointer, and the
   outputs it fed in the previous cycle;
-* per output: its grant pointer;
-* the hold count of the grants and the priority pointer.
+* per output: its grant pointer and whether it was contended in the
+  previous cycle;
+* the hold count of the grants, the priority pointer, the age of the
+  current turn and the count of unchanged cycles.
 
 Tag u at input i is eligible for output o when u has at least one flit, its
 discard flag is clear, the head of u still owes o and the counter (o, u) is
@@ -757,11 +765,19 @@ Every input i accepts the first output counted from its accept pointer a(i)
 upward that granted it. An accepted grant (i, o) is requested when i
 requests o in the current cycle.
 
-A cycle is armed when the hold count h is 3. In a cycle that is not armed,
-every requested accepted grant is bound. In an armed cycle only the
-accepted grant of input c can be bound, c being the first input counted
-from the priority pointer p upward that accepted a grant, and it is bound
-when it is requested. A permutation keeps the grants when it gives every
+A cycle is changed when some input fed an output in it but not in the
+previous cycle or the reverse, when its contended outputs differ from the
+previous cycle's, or when an input withholds a request, that is, feeds an
+output that it does not request. The count q of unchanged cycles is 0
+after a reset and at the end of a changed cycle, and rises by one, up to
+12, at the end of every other cycle.
+
+A cycle is armed when the hold count h is 3 or when the turn's age t is
+above 0. In a cycle that is not armed, every requested accepted grant is
+bound. In an armed cycle only the accepted grant of input c can be bound,
+and it is bound when it is requested. c is p itself when t is above 0, and
+otherwise the first input counted from the priority pointer p upward that
+accepted a grant. A permutation keeps the grants when it gives every
 bound input its accepted output, gives no other input a bound output, and
 covers the requests.
 
@@ -778,11 +794,16 @@ At the end of a cycle that is not armed, for every accepted grant (i, o),
 bound or not, g(o) becomes i + 1 and a(i) becomes o + 1 (mod 5). The
 exception is a cycle that step 2 or 3 decides while some grant is bound.
 The pointers of the bound grants then stay as they are, and h rises by
-one. In every other cycle h returns to 0. At the end of an armed cycle in
-which some input accepted a grant, p becomes c + 1, and g(o) and a(i) move
-in the same way for the accepted grant of c and for every accepted grant
-that is not requested. The other requested grants keep their pointers. The
-pointers, p and h are 0 after a core reset.
+one. In every other cycle h returns to 0. An armed cycle in which t is
+above 0 or some input accepted a grant belongs to the turn of c. The turn
+goes on when step 1 did not keep a bound grant, t is below 11, and t is
+above 0, the cycle is changed or q is below 11. Then t rises by one, p
+becomes c, and g(o) and a(i) move for every accepted grant of another input
+than c that is not requested. Otherwise t returns to 0, p becomes c + 1,
+and g(o) and a(i) move for the accepted grant of c and for every accepted
+grant that is not requested. In both cases the other requested grants keep
+their pointers. The pointers, p, h, t and q are 0 after a core reset, and
+no output counts as contended in the cycle before.
 
 After step 1 or 2 the match is the permutation's requested pairs. An input
 left without a pair takes the first of its single outputs counted from

@@ -296,19 +296,27 @@ keeps the pair. There are two exceptions. In a cycle in which the first
 step below finds nothing, the binding grants keep their pointers, for up to
 three such cycles in a row. Without this a withheld request can fall into
 step with the pointers and block the same pair at each of its turns. The
-second exception is the armed cycle below. The grants use
+second exception is the turn below. The grants use
 the registered feeders of the previous cycle, so that the grant and accept
 logic runs beside the request logic rather than behind it. In the
 synthesized netlist, before repair, MA's worst path still runs through it,
 from a grant pointer to the registered extras.
 
-The cycle after three held cycles is armed. In it only one accepted grant
-can bind, that of the first input from a priority pointer that holds an
-accepted grant, and the priority pointer then moves past that input. That
-grant moves its pointers whether or not the match keeps it, while the
-other grants that their inputs request keep theirs. A held grant therefore
-waits for its own input's turn instead of moving on unmatched, for at most
-five rounds of three held cycles and an armed one, 20 cycles.
+The cycle after three held cycles is armed and starts a turn. In a turn
+only one accepted grant can bind, that of the first input from a priority
+pointer that holds an accepted grant in the armed cycle, while the other
+grants that their inputs request keep their pointers. The turn ends when
+the first step below keeps that grant, and after 12 cycles in any case.
+It also ends after its first cycle when the last 12 cycles, the armed one
+included, were unchanged. A cycle is unchanged when no request is withheld
+in it and its feeders and contended outputs are those of the cycle before,
+so twelve unchanged cycles have the same requests and contention, and a
+pair that no cover gives in the armed cycle had none in any of them. While
+the turn goes on, the priority pointer stays on its input and the input's
+grant keeps its pointers. When it ends, that grant moves its pointers
+whether or not the match kept it, and the priority pointer moves past the
+input. A held grant therefore waits for its own input's turn instead of
+moving on unmatched.
 
 MA then searches the 120 permutations of five inputs onto five outputs, in
 an order that rotates every cycle, in three steps.
@@ -336,14 +344,21 @@ requests alone, W has one requester and S may take E instead, leaving W
 idle. Counted by feeders, W is contended, S is matched to W, and W runs at
 one flit a cycle.
 
+A tag that waits for a credit is not counted. Counting it would keep two
+sharers of an output at full rate through each other's credit waits, but
+a credit stall at one input would then keep the output contended for as
+long as it lasts, every cover would give the output to the other sharer,
+and that input's tags for other outputs would wait as long (design review
+L3).
+
 The grants give every requester of an output its turn. An output keeps
 granting the same feeder until that grant moves, and an input's accept
 pointer passes each output that grants it. A grant that the first step
 keeps moves at once. One that it cannot keep, because no cover keeps all
-the binding grants of the cycle, is held, and in the armed cycle that
-follows one input binds alone. An input that holds a grant is picked within
-five armed cycles, since the priority pointer moves towards it in each, and
-its grant then moves, kept if some cover gives the pair. Each feeder holds
+the binding grants of the cycle, is held, and in the turn that follows one
+input binds alone. An input that holds a grant gets its turn within five
+turns, since the priority pointer moves towards it with each, and its
+grant then moves, kept if some cover gives the pair during the turn. Each feeder holds
 the output's grant in turn, but its share of the cycles is not fixed,
 because the search order decides where the binding grants of a cycle
 conflict. With S {N}, E {W}, W {N, E} and core {N, E, W}, all backlogged at
@@ -351,29 +366,51 @@ router r0c0, the reference model sends every tag, core's tag for N at least
 once in every 7 cycles and W's tag for N at least once in every 8, while
 N, E and W carry a flit in every cycle.
 
-This bounds the wait while every request stands. An input's grant then
-moves within 20 cycles (five armed cycles, one in every four), its accept
-pointer reaches an output that keeps granting it within five such moves,
-and the output's grant reaches it within five feeders. A pair that some
-cover gives is therefore matched within 500 cycles, and a tag within 500
-cycles for each tag that its input holds for the same output. Withheld
-requests lengthen the wait by their cycles, and no bound is proved for
-traffic in which they fall into step with the pointers. The reference
-model measures the waits. Over 1,600 random patterns with up to three
-backlogged unicast tags at each input, every tag that some cover serves
-leaves, the longest wait being 45 cycles, and the backlogged patterns
-of the design review that release 1.6 starved (H1) send every such tag
-(*Protocol and reference models*, *Starving tags, hidden contention and the
-grant step*). With N {E}, S {E}, E {core, W}, W {E, core, S} and
-core {E, S, N}, W's tag for E waits at most 179 cycles.
+This bounds the wait in two ways. While every request stands and none is
+withheld, each turn lasts one cycle from 12 cycles after the last change.
+An input's grant then moves within 20 cycles (five turns, one in every four
+cycles), its accept pointer reaches an output that keeps granting it within
+five such moves, and the output's grant reaches it within five feeders. A
+pair that some cover gives is therefore matched within 500 cycles, and a
+tag within 500 cycles for each tag that its input holds for the same
+output. Where the requests come and go, as with withheld requests, sources
+that skip cycles or credits that come back late, a turn goes on until a
+cover keeps its pair, for up to 12 cycles. A pair that some cover gives in
+at least one of any 12 consecutive cycles while its input requests it is
+then kept in its input's turn, in the armed cycle itself when the requests
+have stood for 12 cycles and later in the turn when they have not. Each
+turn of another input takes at most 15 cycles with the held cycles before
+it, so an input's grant moves within 75 cycles, and such a pair is matched
+within 1,875 cycles.
+
+The reference model measures the waits. Over 1,600 random patterns with up
+to three backlogged unicast tags at each input, every tag that some cover
+serves leaves, the longest wait being 45 cycles, and the backlogged
+patterns of the design review that release 1.6 starved (H1) send every such
+tag (*Protocol and reference models*, *Starving tags, hidden contention and
+the grant step*). With N {E}, S {E}, E {core, W}, W {E, core, S} and
+core {E, S, N}, W's tag for E waits at most 90 cycles. At router r0c3, with
+S {core, core} and core {E, W} fed by sources that skip the same cycle in
+every five, E {core, E, W} and W {N}, every tag waits at most 10 cycles
+at each position of the skipped cycle, from each of the 25 starts tried in
+the cluster and the 50 tried on one router. Over 480 random single-router
+patterns with one to three tags at each input, most sources skipping the
+same cycle in every five and some skipping one in 3, 4, 6 or 7, credits
+back 1 or 4 cycles after their flits and three starts each, no tag whose
+pair a cover gave in at least one of every 12 cycles of its wait was left
+unsent, the longest such wait being 125 cycles. The bound says
+nothing of a pair that the traffic leaves a cover more rarely: with the
+sources of the r0c3 case skipping one cycle in 24, E's turns end just
+before the cycles that cover its pair, and tag 2 waited 532 cycles in the
+design review's model, which also counted tags without credit (L5).
 
 A pair that no covering permutation can give waits by design. With N
 requesting E, S and W, input W requesting S and W, and core requesting E,
 every cover gives E to core and S and W to N and W, so N's tag for E waits
 as long as core keeps E busy. Giving it E would idle S or W, and the
 throughput rule of the next section comes first. The grant is still bound
-in its input's armed turn, and then passed on, so the other requesters keep
-theirs.
+in its input's turn, which lasts one cycle while the requests stand, and is
+then passed on, so the other requesters keep theirs.
 
 The start runs over 119 of the permutations, an odd period, so that a match
 that repeats every other cycle still meets every start.
@@ -487,13 +524,13 @@ need about half the loop, because each sends every other cycle. The model
 measured full rate on the output at 5 entries each, and 0.67 and 0.78 at 3
 and 4, for tag 0 from ``mesh_w0`` and tag 1 from ``mesh_n1`` sharing the E
 output of r0c1 and both going on east to ``mesh_e0``. Below 5 entries the
-rate depends on the pattern. Half the loop is enough only where the
-match really alternates between the two tags' inputs, and the grants need
-not alternate: with E {W}, W {core} and core {S, E, W} they give W to E in
-two cycles of three, and with 5 entries each W carries 0.90 flits a cycle
-(design review H3). A tag that may have to carry its output alone, as in
-the forced wait of `Match`_, needs the lone tag's 9 entries. Depths below these figures are legal and only
-lower the rate.
+rate depends on the pattern. Half the loop is enough only where the match
+really alternates between the two tags' inputs, and the grants need not
+alternate: at router r0c0, with tag 0 from E and tag 4 from core sharing W
+and core also feeding S and E, they give W to E in two cycles of three,
+and with 5 entries each W carries 0.90 flits a cycle (design review L2). A tag that may have to carry its output alone,
+as in the forced wait of `Match`_, needs the lone tag's 9 entries. Depths
+below these figures are legal and only lower the rate.
 
 The same rule applies at the cluster's edges with the neighbour's loop,
 which this cluster does not control. A multicast head stays until its last
