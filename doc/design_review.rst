@@ -975,7 +975,7 @@ some cover gives went without it, and every contended output of a pattern
 with a cover carried 1.0); in 840 runs of the shared-source pattern with
 queue depths and credits from 3 to 16 and sources at full and 4 in 5; in
 the 500-cycle argument, checked by hand; or in the restructured search,
-which eqcheck proved equal to the earlier one from reset. Synthesized
+which the equivalence checker proved equal to the earlier one from reset. Synthesized
 alone at SS, the match stage's worst slack rose from +2.8 ps to +23.4 ps
 with the change.
 

@@ -92,8 +92,8 @@ other inputs' tables (their requests are free instead), more than two tags
 per input, depths and counters above 2, and the IR, WR and XB stages. Its
 match procedure is an earlier one. It calls an output contended when two
 inputs request it and has no grants, so the feeders, the grants and the
-armed cycle of the present match rule (finding 6) are not checked here. The
-reference model checks them.
+turns of the present match rule (findings 6 and 7) are not checked here.
+The reference model checks them.
 
 Results
 -------
@@ -173,20 +173,33 @@ Match and pick
 interface specification, section *Match*. It keeps a grant pointer for
 every output, an accept pointer for every input, a priority pointer over
 the inputs (``Allocator.priority_pointer``), the hold count
-(``Allocator.held``) and the feeders of the previous cycle
-(``fed_before``). In every cycle it works in this order.
+(``Allocator.held``), the age of the current turn
+(``Allocator.episode_age``), a count of unchanged cycles
+(``Allocator.quiet``), and the feeders and contended outputs of the
+previous cycle (``fed_before`` and ``contended_before``).
+
+An output is contended when it is requested and two or more inputs feed
+it, that is, hold a tag eligible for it, withheld requests included. The
+router model also passes the holders to ``Allocator.match``
+(``holders``), the inputs with a queued tag that is not being discarded and
+still owes the output, with or without a credit for it. Only the option
+``holder_contention=True`` counts them (finding 7). In every cycle the
+allocator works in this order.
 
 #. Each output grants the first input from its grant pointer that fed it
    in the previous cycle, and each input accepts the first of its grants
    from its accept pointer. An accepted grant is waiting when the input
    requests that output in the current cycle (``Allocator.waiting``), and
-   every waiting grant is bound (``Allocator.bound``), except in an armed
-   cycle.
-#. A cycle is armed when the hold count stands at ``HOLD_CYCLES`` = 3. In
-   it only the first input from the priority pointer that holds an
-   accepted grant can bind (``Allocator.armed_input``, ``None`` in every
-   other cycle and when no input holds one), and its grant is bound when
-   it is waiting. No other grant is bound in that cycle.
+   every waiting grant is bound (``Allocator.bound``), except in a turn.
+#. A cycle is armed when the hold count stands at ``HOLD_CYCLES`` = 3, and
+   it starts a turn. In the armed cycle the turn goes to the first input
+   from the priority pointer that holds an accepted grant
+   (``Allocator.armed_input``). In the later cycles of the turn the
+   priority pointer stays on that input, which keeps the turn whether or
+   not it holds an accepted grant then. Only the turn's input can bind,
+   and its grant is bound when it is waiting. ``armed_input`` is ``None``
+   outside turns and in an armed cycle in which no input holds an accepted
+   grant.
 #. The grant step takes the first permutation from the search start that
    gives every bound input its accepted output, gives no bound output to
    another input and gives every contended output to an input that
@@ -199,26 +212,42 @@ the inputs (``Allocator.priority_pointer``), the hold count
    input after it and its input's pointer to the output after it
    (``Allocator.move_pointers``).
 
-The last step has two exceptions. When the cover step or the wavefront
-decides while a grant is bound, the bound grants keep their pointers and
-the hold count rises by one, up to 3. In every other cycle the count
-returns to 0. When an armed cycle has an armed input, the priority
-pointer moves to the input after it, and the armed input's grant moves its
-pointers whether or not the match kept it. Every other waiting grant keeps
-its pointers, and the accepted grants that are not requested move as
-usual. A held grant therefore stays held until its own input is picked.
-An armed pair that no cover keeps is not matched in that cycle, but its
-pointers move on all the same.
+The last step has two exceptions. Outside a turn, when the cover step or
+the wavefront decides while a grant is bound, the bound grants keep their
+pointers and the hold count rises by one, up to 3. In every other cycle
+outside a turn the count returns to 0. In a turn the other inputs' waiting
+grants keep their pointers, and the accepted grants that are not requested
+move as usual. A held grant therefore stays held until its own input gets
+a turn.
 
-Each part of the pointer rule is needed, as finding 6 shows. The moves of
-grants that are not bound are needed for pattern A below, the hold for
-pattern C and the armed cycle for the H1 patterns, in which the held grants
-of two inputs never fit one cover together.
+A turn ends when the grant step keeps the bound grant of its input, when
+it has lasted ``ARMED_SPAN`` = 12 cycles, or after its armed cycle when the
+last 12 cycles, the armed one included, were unchanged. A cycle is changed
+when its feeders or its contended outputs differ from those of the cycle
+before, or when any request is withheld in it (``Allocator.changed``), and
+``Allocator.quiet`` counts the unchanged cycles up to the previous one,
+stopping at 12. When the turn ends, its input's accepted grant moves its
+pointers whether or not the match kept it, the priority pointer moves to
+the next input and the hold count returns to 0. While the turn goes on,
+the priority pointer stays and the input's grant keeps its pointers. So
+once the requests have stood for 12 cycles, none of them withheld, every
+turn is a single cycle, exactly the armed cycle of release 1.7, and where
+the requests come and go a turn lasts until a cover keeps its pair or 12
+cycles have passed. A pair that no cover keeps during its turn is not
+matched, but its pointers move on when the turn ends.
+
+Each part of the pointer rule is needed, as findings 6 and 7 show. The
+moves of grants that are not bound are needed for pattern A below, the
+hold for pattern C, the armed cycle for the H1 patterns, in which the held
+grants of two inputs never fit one cover together, and the turn's span for
+the skipped-cycle case at r0c3. None of them mends the shared-pair case at
+r0c0, which only counting holders would.
 
 In RD each input keeps a last-picked tag for each output
 (``Router.last_pick[i][o]``) and picks the lowest eligible tag above the
 one it last picked for the matched output, else the lowest eligible tag.
-The pick of one output therefore no longer moves the turn of another.
+The pick for one output therefore no longer moves the round robin of
+another.
 
 The defaults follow the router. Options swap one rule each for the model's
 own tests:
@@ -238,20 +267,32 @@ own tests:
      - one last-picked tag per input, shared by all outputs
    * - ``fed_contention=False``
      - only requesting inputs count as feeders of an output, as in the
-       earlier rule (finding 6)
+       earlier rule (finding 6), with no effect together with
+       ``holder_contention=True``
    * - ``cover_search=False``
      - a plain wavefront allocator
    * - ``discard_while_enabled=True``
      - a discard runs on after the enable rises
    * - ``armed_cycle=False``
-     - no armed cycle, so held grants move on after three cycles
+     - no armed cycle and no turns, so held grants move on after three
+       cycles
+   * - ``armed_span=1``
+     - every turn ends after its armed cycle
+   * - ``span_on_change=False``
+     - a turn that keeps nothing runs its 12 cycles, also after standing
+       requests
+   * - ``holder_contention=True``
+     - the holders count towards contention in place of the feeders, so a
+       tag that waits for a credit counts too
 
-With ``armed_cycle=False`` the model is the release 1.6 rule, and the
-release 1.5 rule stays as a variant as well
-(``grant_step=False, pass_step=True, pick_by_output=False``), both for the
-tests that show their faults. The figure helpers in ``model/measure.py``
-take the same options and name the two rules ``RELEASE_1_6`` and
-``RELEASE_1_5``. ``idle_start_waits`` also takes ``bound_moves_only=True``,
+The earlier rules stay as option sets, for the tests that show their
+faults. ``RELEASE_1_7`` is ``armed_span=1``, ``RELEASE_1_6`` adds
+``armed_cycle=False``, and ``RELEASE_1_5`` is ``grant_step=False,
+pass_step=True, pick_by_output=False, armed_span=1``. Each of them also
+sets ``holder_contention=False``, the default. The figure helpers in
+``model/measure.py`` and the allocator tests define the same sets, except
+that the allocator tests leave out ``pick_by_output``, which belongs to
+the router. ``idle_start_waits`` also takes ``bound_moves_only=True``,
 which moves the pointers of bound grants only and never holds them, as the
 first version of the grant step did.
 
@@ -313,7 +354,7 @@ next, and the rows that give waits count their window from the enable.
      - 1.0 on N, S and E of r0c0
    * - patterns A, B and C on one router, enabled after 0 to 84 idle
        cycles in steps of 4, the 3,000 cycles from the enable
-     - every tag sent at every start, longest wait 9, 9 and 179
+     - every tag sent at every start, longest wait 9, 9 and 90
    * - pattern A with ``bound_moves_only=True``
      - core's tag for N stops after 5 to 10 flits and then waits 2,918 to
        2,938 cycles, at every start
@@ -321,9 +362,22 @@ next, and the rows that give waits count their window from the enable.
        after the enable
      - 1.0 on S, E and W, N's tag for E never sent, every other tag waits
        up to 10
-   * - the same with ``armed_cycle=False`` (release 1.6)
+   * - the same under release 1.6
      - 1.0 on S, E and W, N's tag for E never sent, every other tag waits
        up to 6
+   * - skipped-cycle case at r0c3, each of the five skipped cycles from
+       starts 0 to 4, cycles 300 to 3,000 after the enable
+     - every tag sent in all 25 runs, at least 539 flits each, longest
+       wait 10
+   * - the same under release 1.7
+     - tag 2 (E to core) sends no flit in 9 of the 25 runs
+   * - shared-pair case at r0c0, 5 entries each for tags 0 and 4 behind
+       mesh_w0, 4,000 cycles from 300 after the enable
+     - 0.9 on mesh_w0, tag 0 at 0.5 and tag 4 at 0.4, also under release
+       1.7
+   * - the same with ``holder_contention=True`` (a test of the suite, not
+       printed)
+     - 1.0 on mesh_w0, tag 0 at 0.5455 and tag 4 at 0.4545
    * - three-output pattern with a plain wavefront allocator, backlogged
      - 0.6 on core, 1.0 on W and E
    * - cluster workload (two tags from different inputs on every core output and on mesh_e0 and mesh_e1)
@@ -338,9 +392,13 @@ the look-ahead rule asks for a second credit while the tag is being read.
 With the plain request rule depth 8 is enough, but picks go stale.
 
 Two tags that share an output each send every other cycle, so each needs
-about half the loop. The figures in the table hold for that one pattern,
-and below 5 entries the rate depends on the pattern. They are the same
-under the present match rule as under the earlier ones.
+about half the loop. The depth figures in the table hold for the pattern
+at r0c1, and below 5 entries the rate depends on the pattern. They are the
+same under the release 1.8 rule as under the earlier ones. Half the loop
+is enough only where the match really alternates between the two inputs,
+and the shared-pair case shows that it need not. There the grants give W
+to E in two cycles of three, and while tag 0 waits for a credit W has a
+single feeder, is not contended, and can be left idle (finding 7).
 
 In the every-output pattern input i holds two tags, one to output i + 1 and
 one to output i + 2 (port order N, S, E, W, core), and every source sends one
@@ -379,21 +437,61 @@ credit, taking its tags in turn.
 
 In case 3 the sources run for 200 cycles with the enable at 0 and fill the
 queues, and core4 and core1 then send in four cycles of every five, all
-skipping the same one. Patterns A to C are single-router patterns on
-``RouterBench`` with sinks that return each credit after one cycle and
-queues 16 deep, with one unicast tag for each listed output, numbered in
-the order given:
+skipping the same one.
+
+Two more cluster cases come from the faults of release 1.7 (finding 7).
+They use the same queues, edge receivers and sources, except where said
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - tags (source, path)
+   * - skipped cycle, r0c3
+     - 0 and 1 S to core (core7 through r1c3, on to core3), 2 and 3 E to
+       core and E (mesh_e0, tag 2 on to core3 and tag 3 back to mesh_e0),
+       4 E to W (mesh_e0, on through r0c2 to core2), 5 W to N (core2
+       through r0c2, on to mesh_n3), 6 and 7 core to E and W (core3, tag 6
+       on to mesh_e0 and tag 7 on through r0c2 to mesh_n2)
+   * - shared pair, r0c0
+     - 0 E to W (core1 through r0c1, on to mesh_w0), 1 W to core (mesh_w0,
+       on to core0), 2, 3 and 4 core to S, E and W (core0, tag 2 on through
+       r1c0 to core4, tag 3 on through r0c1 to mesh_n1, tag 4 to mesh_w0)
+
+At r0c3 this gives S {core, core}, E {core, E, W}, W {N} and
+core {E, W}. core7 and core3 send in four cycles of every five, skipping
+the same one, while mesh_e0 and core2 send in every cycle. While core's
+input holds a flit, every cover gives the core output to S and the E and W
+outputs to the inputs E and core, so a cover gives E its tag for core only
+in cycles in which core's input holds no flit. The cluster idles with the
+enable at 0 for 0 to 4 cycles (the start), and then the sources start as
+the enable rises. The window is 2,700 cycles from 300 after the enable.
+
+At r0c0 the shared-pair case gives E {W}, W {core} and core {S, E, W}, the
+pattern of design review H3 and L2. The receiver behind mesh_w0 returns each
+credit 4 cycles after its flit, so W is on a 9-cycle credit loop, and r0c0
+holds 5 credits for each of tags 0 and 4 there. Only core feeds S and E.
+The sources fill the queues for 200 cycles with the enable at 0, and the
+window is 4,000 cycles from 300 after the enable.
+
+Patterns A to C are single-router patterns on ``RouterBench`` with sinks
+that return each credit after one cycle and queues 16 deep, with one
+unicast tag for each listed output, numbered in the order given:
 
 * A: E {W, N}, W {E, N}, core {W, E, N}
 * B: N {E}, S {core, N, W}, E {S, W}, W {N}
 * C: N {E}, S {E}, E {core, W}, W {E, core, S}, core {E, S, N}
 
 The router idles for the start (0 to 84 cycles in steps of 4), which sets
-the search start and the turn at the enable, and the sources start with the
-enable. In B the W output carries 0.832, which is what S and E can deliver
-to it when S sends to three tags in turn and E to two. In C, W's tag for E
-(tag 4) is the slow one. It gets 113 to 133 flits in the 3,000 cycles and
-waits 85 to 179 cycles, while every other tag waits at most 52.
+the search start and the wavefront's rotation at the enable, and the
+sources start with the enable. In B the W output carries 0.832, which is
+what S and E can deliver to it when S sends to three tags in turn and E to
+two. In C, W's tag for E (tag 4) is the slow one. It gets 170 to 192
+flits in the 3,000 cycles and waits 49 to 90 cycles (90 at starts 4, 8,
+40, 60 and 76), while every other tag waits at most 45. Under release 1.7
+it got 113 to 133 flits and waited 85 to 179 cycles, and the other tags up
+to 52.
 
 The forced-wait pattern is N {E, S, W}, W {S, W} and core {E}, numbered
 in the same way and run on ``RouterBench`` with the same sinks and queues,
@@ -407,48 +505,77 @@ Tests
 ``make model-test`` runs the pytest suite in ``model/``. It checks the
 match procedure on random request matrices, with feeders added for
 withheld requests, against a brute force search and a separate copy of the
-pointers. Each matrix stays for a few cycles at a time, so that holds run
-on into armed cycles. In every cycle the match must be maximal and cover
-every contended output whenever a permutation does, and it must keep every
-bound pair whenever a cover keeps them all, with the grant step deciding
-exactly then. Where no permutation covers the contended outputs, the match
-and the extras must be those of the wavefront. The waiting and bound
-grants, the armed input, the hold count and all three kinds of pointer
-must agree with the copy, which moves the pointers as described above.
-Over the 9,000 cycles of the three densities the copy sees holds, accepted
-grants that are not requested, and armed cycles in which the armed grant
+pointers and the turn. Each matrix stays for a few cycles at a time, so
+that holds run on into turns. In every cycle the match must be maximal and
+cover every contended output whenever a permutation does, and it must keep
+every bound pair whenever a cover keeps them all, with the grant step
+deciding exactly then. Where no permutation covers the contended outputs,
+the match and the extras must be those of the wavefront. The waiting and
+bound grants, the turn's input, the hold count and all three kinds of
+pointer must agree with the copy, which moves the pointers as described
+above. Over the 9,000 cycles of the three densities the copy sees holds,
+accepted grants that are not requested, and turns in which the armed grant
 is kept, is not kept, or is not requested, in which another waiting grant
-is held, and in which another grant that is not requested moves. The same
-check must fail for four allocators with a fault in the armed cycle: a
+is held, and in which another grant that is not requested moves. It also
+sees turns that go on, turns whose grant is kept after their first cycle
+and, at densities 0.2 and 0.4, turns that run their 12 cycles. At 0.7 some
+cover keeps the turn's grant within 12 cycles every time. The same check
+runs against a copy with one-cycle turns under release 1.7. It must fail
+for eight allocators with a fault in the armed cycle or the turn: a
 priority pointer that never moves, an armed cycle that moves every grant,
-one that holds the armed input's grant, and one that always arms the
-lowest input.
+one that holds the armed input's grant, one that always arms the lowest
+input, turns that never go on, turns of half the span, and a turn that
+moves the priority pointer or the armed grant while it goes on.
 
-Directed cases check that a bound pair which no cover keeps is held for
-three cycles and moves on in the armed fourth cycle wherever the priority
-pointer stands, after which the other feeder gets the output, and that
-``armed_cycle=False`` moves it in the fourth cycle as well but leaves the
-priority pointer alone. Two pairs held together are taken in turn by two
-armed cycles four cycles apart, starting with the one whose input comes
-first from the priority pointer. An armed pair that a cover keeps is
-matched, and an armed grant whose request is withheld still moves its
-pointers while the other waiting grant keeps its own. Further cases check
-that an accepted grant without a request still moves both pointers and that
-the search starts at the phase, and the permutation taken must be the first
-from the search start that the deciding step allows. The suite also runs
-random multicast traffic through one router with a scoreboard (per-tag
-order on every output, nothing lost or repeated, every counter back at its
-written value when quiet, no stale pick, no drop), the lone-flit and
-shared-extras cases, discard, drops, unicast traffic across the cluster,
-the recovery of one router reset in mid-traffic, the H1 and forced-wait
-patterns, random unicast patterns and every figure above. ``test_trace.py``
-checks that the committed testbench vectors are what the generator writes.
+Directed cases check the turn. A bound pair that no cover keeps is held
+for three cycles, and from the armed fourth cycle its input's turn runs
+12 cycles wherever the priority pointer stands, with the pointer parked
+on that input and the pair's pointers kept until the turn's last cycle
+moves both. In that case core withholds a request in every cycle, so the
+requests never stand. Two pairs held together keep their pointers through
+the 12-cycle turn of the first from the priority pointer, after which
+only the first pair and the priority pointer move. A turn ends in the
+cycle in which a cover keeps its pair, an armed pair that a cover keeps at
+once is matched, and a turn goes on over an armed cycle in which its
+input withholds the pair's request, with both pairs' pointers kept. With
+the forced-wait requests standing from reset, the first turn starts in
+cycle 5 and runs 12 cycles, because the requests have not yet stood for
+12, and every later turn, which goes to N or W, lasts one cycle. A
+holder without credit (E's tag for W, beside core {S, E, W} and W {core})
+makes W contended under ``holder_contention=True``, and every cover then
+gives W to core at each of the 119 search starts, where counting feeders,
+as the release does, leaves core's output to the start.
 
-Without ``test_trace.py`` the suite collects 115 cases. On the present
-model 100 passed and 15 failed as expected, in 3 min 40 s with the pattern
-runs in four processes (``MODEL_PROCESSES=4``, the default). In two
-processes the same run took 348 s, of which the long random test took
-152 s, patterns A to C 53 s and the 300 random patterns 20 s.
+The claims of the release 1.7 armed cycle stay as tests run under
+``RELEASE_1_7``: the held pair that moves on in the armed fourth cycle,
+two held pairs taken by two armed cycles four cycles apart, the withheld
+armed pair that moves while the other waiting grant keeps its pointers,
+and one-cycle armed cycles on the forced-wait requests. Under
+``RELEASE_1_6`` the held pair moves in the fourth cycle as well but leaves
+the priority pointer alone. Further cases check that an
+accepted grant without a request still moves both pointers and that the
+search starts at the phase, and the permutation taken must be the first
+from the search start that the deciding step allows.
+
+The suite also runs random multicast traffic through one router with a
+scoreboard (per-tag order on every output, nothing lost or repeated, every
+counter back at its written value when quiet, no stale pick, no drop), the
+lone-flit and shared-extras cases, discard, drops, unicast traffic across
+the cluster, the recovery of one router reset in mid-traffic, the H1 and
+forced-wait patterns, random unicast and paced patterns and every figure
+above. The skipped-cycle case runs at every skipped cycle and start, and
+every tag must be sent with waits of at most 10 cycles. The shared-pair
+case must keep mesh_w0 at 1.0 with ``holder_contention=True``. Under the
+release rule it is a strict expected failure, as the listed miss of the
+design review (L2). ``test_trace.py`` checks that the committed testbench
+vectors are what the generator writes.
+
+The suite collects 246 cases, 97 of them in ``test_trace.py``. On the
+present model 173 passed, 54 were skipped and 19 failed as expected, in
+11 min 44 s with the pattern runs in four processes (``MODEL_PROCESSES=4``,
+the default). The skipped cases are all in ``test_trace.py``, whose checks
+each apply to some plans only, so the other files gave 130 passes and the
+19 expected failures.
 
 The random unicast patterns put up to two tags at each input of one router,
 each to an output drawn at random, and keep the first 300 draws from seed
@@ -464,15 +591,15 @@ feeding inputs. All 300 patterns run their contended outputs at 1.0.
 In 161 of the 300 patterns every contended output has exactly two feeders
 and no input feeds two contended outputs. In all of them the two feeders
 of a contended output take it in turn, although the rule does not make
-them do so in every such pattern (design review H3), and a tag on it waits
-at most 2 cycles for each tag of its input with the same output, because
-the pick shares that input's turns on the output among them. A tag on an
-uncontended output waits as long when that output is the only uncontended
-one its input feeds, since the input gets it whenever it does not hold its
-contended output. The suite checks this bound for those 715 tags, and
-every tag of the 300 patterns must be sent within 120 cycles for each tag
-of its input with the same output. Both hold, and the longest wait is 18
-cycles.
+them do so in every such pattern (the shared-pair case), and a tag on it
+waits at most 2 cycles for each tag of its input with the same output,
+because the pick shares that input's cycles on the output among them. A
+tag on an uncontended output waits as long when that output is the only
+uncontended one its input feeds, since the input gets it whenever it does
+not hold its contended output. The suite checks this bound for those 715
+tags, and every tag of the 300 patterns must be sent within 120 cycles for
+each tag of its input with the same output. Both hold, and the longest
+wait is 18 cycles.
 
 The long random test puts up to three tags at each input and keeps the
 first 200 draws from seed 4 in which two inputs feed some output, each
@@ -485,17 +612,67 @@ covering permutation serves waits by design, because the throughput rule
 comes first. The test counts the patterns that have such a tag and those in
 which one waits for the whole window, which must be 18 and 18. We set the
 bound from the first 400 such draws of each of seeds 1 to 4, 1,600 patterns
-in all, run the same way. Every covered tag leaves there, and the longest
-wait is 45 cycles (S's tag for core in draw 240 of seed 3, N {N, core, S},
-S {core, core}, E {N, W, N}, W {S, S, E}, core {core}). Of the 143 patterns
-with a pair outside every cover, 142 keep its tag waiting for the whole
-window. The other, draw 18 of seed 1, has no cover at all, so the wavefront
-decides and serves every tag. It is also the only pattern with a contended
-output below 1.0, and it does not meet the throughput conditions, because
-its contended outputs cannot be fed by distinct inputs in one cycle. In the
-test's own 200 patterns the longest wait is 37 cycles (N's tag for W, draw
-179). Under release 1.6 every covered tag of these 200 leaves too, after up
-to 476 cycles (draw 188), so that rule has no expected failure here.
+in all, run the same way. Under release 1.7 and again under release 1.8
+every covered tag leaves there, and the longest wait is 45 cycles (S's tag
+for core in draw 240 of seed 3, N {N, core, S}, S {core, core},
+E {N, W, N}, W {S, S, E}, core {core}). Of the 143 patterns with a pair
+outside every cover, 142 keep its tag waiting for the whole window. The
+other, draw 18 of seed 1, has no cover at all, so the wavefront decides and
+serves every tag. It is also the only pattern with a contended output below
+1.0, and it does not meet the throughput conditions, because its contended
+outputs cannot be fed by distinct inputs in one cycle. In the test's own
+200 patterns the longest wait is 37 cycles (N's tag for W, draw 179), under
+release 1.8 as under release 1.7. Under release 1.6 every covered tag of
+these 200 leaves too, after up to 476 cycles (draw 188), so that rule has
+no expected failure here.
+
+The random paced patterns are made for the turn. They run on one router with
+queues of 16 and sinks of 32 entries per tag. Each input takes one to three
+unicast tags, mostly to different outputs. Most inputs with one or two tags
+and some with three are fed by a source that skips one common cycle of every
+five, a few sources skip one cycle in 3, 4, 6 or 7 of their own, and the
+others send in every cycle. The sinks return each credit 1 or 4 cycles after
+its flit. Without a filter, random paced patterns showed no fault of release
+1.7 in runs of 64, 120 and 240 patterns, so the test keeps only draws with a
+skip-dependent pair. That is a pair that no cover gives while every input
+holds a flit, but that some cover gives while one input on the common skip,
+with at most two tags, holds none, and whose own input is not on the common
+skip. ``test_skip_dependent_pair_of_the_r0c3_case`` checks the filter on the
+skipped-cycle case, where it finds E's pair for core alone.
+
+Each draw runs from three starts (0, 7 and 31 idle cycles before the
+enable), with the sources starting at the enable, and the window is 2,700
+cycles from 300 after it. For the longest wait of each tag the model
+counts the cycles in which the tag held a flit and some cover of that
+cycle's requests gave its pair. It reads the requests and contended
+outputs that the allocator keeps from its last cycle
+(``Allocator.request_before`` and ``contended_before``), so the covers are
+those of the match stage itself. A wait counts as covered when a cover gave
+the pair in at least a twelfth of its cycles, and the bound applies to
+covered waits only.
+
+The test takes the first 96 such draws from seed 34, and every covered
+wait must be at most 125 cycles. 3,109 tags, counted once for each start,
+have a covered wait, where the test asks for more than 3,000, and the
+longest is 71 cycles (draw 82).
+Under release 1.7 a covered wait is longer than 125 cycles in 10 of the 96
+draws, from draw 42, and in draw 76 a covered tag leaves no flit. The
+bound comes from the sweep ``python3 -m model.measure paced-sweep``, which
+runs the first 480 draws from the same seed at the same starts under both
+rules. Under release 1.8 every covered tag of the sweep leaves, and the
+longest covered wait is 125 cycles: W's tag for N in draw 406 at start 31,
+with N {S, core}, S {W, core, N}, E {N}, W {W, E, N} and core {E, S, N},
+N and E paced, and credits back after 4 cycles. Under release 1.7 a covered tag leaves no flit in 7 of the 480
+draws, and covered waits reach 2,701 cycles.
+
+Two limits remain. A request that is withheld in every cycle makes every
+cycle a changed one, so each turn that no cover ends runs its 12 cycles
+even while the requests stand. And the bound says nothing of a pair that
+the traffic leaves to a cover only rarely. In a pattern outside the
+sweep, N {W}, S {E, S}, E {N, E, W}, W {core}, core {N, core, S} with N,
+S and W on a common skip and credits back after 4 cycles, the match
+settles into a 30-cycle loop in which E's tag for W waits 1,115 cycles,
+and a cover gives its pair in only one of them.
 
 The expected failures are strict and count only a failed assertion:
 
@@ -525,6 +702,19 @@ The expected failures are strict and count only a failed assertion:
        pattern that fails
      - a covered tag waits longer than 45 cycles in 158 of the 200
        patterns, the first at draw 0, and never leaves in 91 of them
+   * - skipped-cycle case under release 1.7, every skipped cycle and
+       start, stopping at the first run that fails
+     - tag 2 (E to core) stops after about 60 flits and sends none from
+       cycle 300 in 9 of the 25 runs, the first at skipped cycle 0 and
+       start 0
+   * - shared-pair case, mesh_w0 at 1.0 (a listed miss, design review L2)
+     - 0.9, tag 0 at 0.5 and tag 4 at 0.4
+   * - shared-pair case under release 1.7, the same
+     - 0.9, tag 0 at 0.5 and tag 4 at 0.4
+   * - random paced patterns under release 1.7, eight draws at a time,
+       stopping at the first that fails
+     - covered waits above 125 cycles in 10 of the 96 draws, from draw
+       42, and no flit in the window in draw 76
 
 Two cases that were expected to fail under release 1.5 pass and are
 plain tests. With requests alone counted as feeders, N {E, S},
@@ -540,7 +730,7 @@ starving-tag pattern (tag 1 never sent) and the withheld-request pattern on
 one router (0.6575 on W).
 
 ``make traces`` runs ``model/trace.py``, which drives the whole cluster
-model through eight traffic plans (seeds 10, 13, 23, 1, 33, 1, 49 and 2),
+model through eight traffic plans (seeds 10, 13, 23, 1, 10, 12, 79 and 2),
 each a fixed configuration and stimulus, and writes them, with the expected
 output of every cluster port in every cycle, into ``tb/vectors`` (files
 ``trace_*`` to ``trace8_*``). The seventh plan is made for the extras
@@ -561,9 +751,12 @@ cluster shows that drop. It compares the drop count with that of a copy
 that does not get the flit, because the same router can drop another
 link's flit in the same cycle.
 
-The six plans with contention (all but the fourth and the eighth) reach
-185 (the first plan) to 1,126 (the fifth) armed cycles over their eight
-routers, and every router at least 7 in each of them.
+The committed vectors come from the release 1.8 rule, and a run of the
+generator into a scratch folder writes them unchanged. Every plan but the
+fourth and the eighth starts turns at every router, 174 (the first plan) to
+708 (the sixth) over its eight routers and at least 4 at each, and those
+turns go on for another 417 to 3,744 cycles in all. The fourth and the
+eighth plans never reach an armed cycle.
 
 The first two plans are random trees. The third is built for the allocator.
 Every input of every router takes two tags, and each tag is taken at five
@@ -575,7 +768,7 @@ router that takes the tag at another input is refused there as a tag drop.
 Every output is therefore contended whenever two inputs hold flits, and a
 head goes out over several cycles as outputs and credits free up. With
 fewer than five inputs busy no permutation covers the contended outputs, so
-the wavefront decides 626 to 783 times at every router. When an input is
+the wavefront decides 618 to 765 times at every router. When an input is
 matched to one output with another as its extra, it often holds a second
 tag that still owes the extra but not the matched output, and that tag must
 keep requesting the extra. The core input of every router also takes the
@@ -596,14 +789,15 @@ permutation from the search start that gives the core input its accepted
 output, or the one at the start when that input has no bound grant. The
 core input is matched to the output that this permutation gives it, if it
 requests that output, and otherwise to its first requested output from the
-turn. Its other requested outputs become its extras. Two permutations that
-follow each other in the search order never give the core input the same
-output, so a search that takes the next permutation as well as, or instead
-of, the first shows on the pins or in the drop counts. The sources never
-idle, and the seed is the first from 1 up at which every router decides by
-the grant step at all 119 search starts, which ``test_trace.py`` checks.
-The cover step and the wavefront never decide in this plan, and the grant
-step decides 500 to 593 times at every router in 807 cycles.
+wavefront's rotation. Its other requested outputs become its extras. Two
+permutations that follow each other in the search order never give the core
+input the same output, so a search that takes the next permutation as well
+as, or instead of, the first shows on the pins or in the drop counts. The
+sources never idle, and the seed is the first from 1 up at which every
+router decides by the grant step at all 119 search starts, which
+``test_trace.py`` checks. The cover step and the wavefront never decide in
+this plan, and the grant step decides 500 to 593 times at every router in
+807 cycles.
 
 The fifth and sixth plans are fanout plans, made for three rules that the
 earlier plans reach too seldom: the request rule for an input's extra
@@ -619,10 +813,10 @@ the accepted copies hold 2 to 4 credits as well. The edge counters are not
 written, and the receivers return 2 to 4 credits for each tag at the start.
 The generator begins with a random assignment of tags to inputs and swaps
 tags between the inputs of one router, first to break feeder loops and then
-to avoid the (router, input, tag) that an earlier plan already has. Only 6
-of the fifth plan's 128 occur in an earlier plan, and 27 of the sixth
+to avoid the (router, input, tag) that an earlier plan already has. Only 5
+of the fifth plan's 128 occur in an earlier plan, and 26 of the sixth
 plan's, where ``test_trace.py`` allows a quarter. Each plan adds 449 APB
-writes, and their traffic runs for 1,845 and 1,919 cycles.
+writes, and they run for 1,871 and 1,887 cycles.
 
 The model keeps three statistics for these plans. A term of the extras
 request rule is a tuple (input i, tag u at i, matched output j, extra output
@@ -662,24 +856,24 @@ whole cluster:
      - first four plans
      - with the fanout plans
    * - lose
-     - 181 to 249, 1,790 (14.0%)
-     - 545 to 626, 4,710 (36.8%)
+     - 196 to 256, 1,814 (14.2%)
+     - 557 to 647, 4,807 (37.6%)
    * - gain-matched
-     - 226 to 264, 1,979 (15.5%)
-     - 792 to 838, 6,557 (51.2%)
+     - 227 to 268, 1,986 (15.5%)
+     - 775 to 865, 6,588 (51.5%)
    * - gain-extra
-     - 361 to 414, 3,114 (24.3%)
-     - 945 to 1,010, 7,774 (60.7%)
+     - 362 to 420, 3,116 (24.3%)
+     - 942 to 1,027, 7,798 (60.9%)
 
 In the first, second and fourth plans some input never turns its pick, and
-in the third every input turns at 5 to 23 pointer positions. Every input of
+in the third every input turns at 4 to 23 pointer positions. Every input of
 the fanout plans turns at all the positions it can reach, 10 with three
-tags and 15 with four, except r1c0's S input in the sixth plan, which turns
-at 9. At least 30 of the 40 inputs in each of the first four plans never
-pick among three or more pickable tags, and every input of the fanout plans
-does so at least 10 times. The fanout plans count down 37 and 36 counters.
-The earlier plans count down 5 to 41 each (the second plan has the 41), but
-none of them reaches 3 at every router, as both fanout plans do.
+tags and 15 with four. At least 30 of the 40 inputs in each of the first
+four plans never pick among three or more pickable tags, and every input
+of the fanout plans does so at least 11 times. The fanout plans count down
+38 and 37 counters. The earlier plans count down 5 to 37 each (the second
+plan has the 37), but none of them reaches 3 at every router, as both
+fanout plans do.
 ``test_trace.py`` checks each fanout plan against these targets:
 
 .. list-table::
@@ -700,10 +894,11 @@ none of them reaches 3 at every router, as both fanout plans do.
 
 The seed of each fanout plan is the first from 1 up whose plan meets these
 targets and the plan rules of the first plans (every input used, tag 15
-taken at N somewhere, and so on), which is seed 33 for the fifth and seed
-1 for the sixth. Of the 32 seeds before the fifth plan's, 30 fall short on
-countdowns, mostly at one to three routers, and 14 on lose terms. The
-targets were set after the
+taken at N somewhere, and so on), which is seed 10 for the fifth and seed
+12 for the sixth. The seventh plan's seed, 79, is the first from 1 up that
+meets its own rules and makes every one of its fixed terms decisive. All
+three were searched again from 1 up under the release 1.8 rule, and under
+release 1.7 they were 33, 1 and 49. The targets were set after the
 statistics of seeds 1 to 9 of each plan had been looked at, so they
 describe what these plans reach rather than a bar fixed in advance. No
 mutant run was used to choose them. ``make traces`` prints the targets
@@ -716,13 +911,14 @@ among seeds 20 to 24 on the allocator survivors of the fresh draws with
 seeds 401 and 402 (run record *Cluster pins held, DRC windows and fresh
 mutant draws*). Those draws therefore no longer measure the trace run, and
 the run record gives the catch of a later, unused seed. Both seeds were
-chosen under the release 1.6 match rule and are kept for release 1.7
-without running the mutants again.
+chosen under the release 1.6 match rule and are kept for releases 1.7 and
+1.8 without running the mutants again.
 
 The option ``--allocator-variant`` swaps one rule for the whole suite, so that
 we can see the tests catch a broken allocator. The results below are from
 runs of the present model without ``test_trace.py``, which compares the
-committed vectors with the specified model whatever the option.
+committed vectors with the specified model whatever the option. The two
+variants ran in four processes in 11 min 39 s and 11 min 16 s.
 
 .. list-table::
    :header-rows: 1
@@ -730,13 +926,16 @@ committed vectors with the specified model whatever the option.
    * - variant
      - result
    * - ``specified``
-     - 100 passed, 15 xfailed
+     - 130 passed, 18 xfailed (the full run of the suite, less
+       ``test_trace.py``)
    * - ``shared-extras`` (every requester of a free output sends to it)
-     - 7 failed: the three match checks, the three random multicast runs
-       (two flits on one output) and the shared-extras case
+     - 7 failed, 123 passed, 18 xfailed: the three match checks, the three
+       random multicast runs (two flits on one output) and the
+       shared-extras case
    * - ``no-lookahead`` (plain eligibility)
-     - 5 failed: 105 to 163 stale picks in each random run, 2 in the
-       lone-flit case, and the cluster run
+     - 6 failed, 124 passed, 18 xfailed: 108 to 165 stale picks in each
+       random run, 2 in the lone-flit case, the cluster run, and the
+       shared-pair case with mesh_w0 at 0.9
 
 Findings
 --------
@@ -873,18 +1072,19 @@ uncontended, and over cycles 200 to 2,200 it ran at 0.6575, with E at
 
 The first fault was mended by counting feeders. An output is contended
 when at least one input requests it and at least two inputs hold a tag
-eligible for it, withheld requests included, and this still holds. For
-the second, release 1.5 searched first for a cover that gave every
-contended output to an input other than the one matched to it now (the
-pass step). Two feeders of an output then took it in turn, but with three
-or more the rotating start chose among them, and the match could settle
-into two covers taken in turn. The three cases at r0c0 came from this and
-from the pick pointer that an input shared among its outputs. In case 1
-core's tag for N was never sent, in case 2 W's pick for N always followed
-a pick of tag 1 and took tag 3, so tag 0 was never sent, and in case 3 the
-cover kept S on E and E on N, so the skipped cycle had no cover and E or N
-carried 0.855 to 0.864. In the long random test 91 of the 200 patterns had
-a tag that a cover could serve and that was never sent.
+eligible for it, withheld requests included, and this still holds
+(finding 7). For the second, release 1.5 searched
+first for a cover that gave every contended output to an input other than
+the one matched to it now (the pass step). Two feeders of an output then
+took it in turn, but with three or more the rotating start chose among
+them, and the match could settle into two covers taken in turn. The three
+cases at r0c0 came from this and from the pick pointer that an input shared
+among its outputs. In case 1 core's tag for N was never sent, in case 2 W's
+pick for N always followed a pick of tag 1 and took tag 3, so tag 0 was
+never sent, and in case 3 the cover kept S on E and E on N, so the skipped
+cycle had no cover and E or N carried 0.855 to 0.864. In the long random
+test 91 of the 200 patterns had a tag that a cover could serve and that was
+never sent.
 
 Release 1.6 put one round of grants ahead of the search. The grants go to
 the feeders of the previous cycle, and the pointers move past every
@@ -904,17 +1104,19 @@ never fit one cover together, so they are held together, move on together
 and meet in the same conflict at their next turn. Release 1.7 adds the
 armed cycle. After three held cycles only one input's grant can bind,
 picked in turn by the priority pointer, and the other held grants keep
-their pointers until their own inputs are picked. Every covered tag of
-both patterns now leaves from all 119 start phases, and none waits more
-than 19 cycles once the first 100 have passed. The suite runs each pattern
-from one start phase under both rules, with release 1.6 as a strict
-expected failure.
+their pointers until their own inputs are picked. Under release 1.7, and
+again under release 1.8, every covered tag of both patterns leaves from
+all 119 start phases, and none waits more than 19 cycles once the first
+100 have passed. The suite runs each pattern from one start phase under
+both rules, with release 1.6 as a strict expected failure.
 
 Each part of the pointer rule is needed. We ran patterns A to C at all 22
-starts with the pointer rule swapped in the allocator. Without the hold no
-cycle is armed, so the first two rows hold for both releases. The suite
-runs pattern A of the first row and the whole of the last, and the other
-rows are one-off runs on the release 1.6 model.
+starts with the pointer rule swapped in the allocator. The first four rows
+are one-off runs on the release 1.6 model, and without the hold no cycle
+is armed, so the first two rows hold for release 1.7 as well. The suite
+runs pattern A of the first row on the present model and the whole of the
+last row. The release 1.7 row comes from the release 1.7 model and again
+from ``RELEASE_1_7`` on the present one, with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -949,14 +1151,21 @@ rows are one-off runs on the release 1.6 model.
      - 8 to 9
      - 9
      - 85 to 179
+   * - every accepted grant (release 1.8)
+     - three cycles, then a turn
+     - 8 to 9
+     - 9
+     - 49 to 90
 
 Without moving every accepted grant, core's tag for N in A stops after a
 few flits at every start, and without the hold, W's tag for E in C gets as
-few as 5 flits in 3,000 cycles. The armed cycle gives that tag 113 to 133
-flits. The table below compares the rules and the model options on the
-other patterns. The two options are measured on the release 1.7 rule.
-Random patterns are the 300 backlogged draws of the test suite (cycles 50
-to 250 after the enable) and the 200 of the long random test.
+few as 5 flits in 3,000 cycles. The armed cycle of release 1.7 gives that
+tag 113 to 133 flits, and the turns of release 1.8 give it 170 to 192. The
+table below compares the rules and the model options on the other
+patterns. The two options were measured on the release 1.7 rule and have
+not been run again. Random patterns are the 300 backlogged draws of the
+test suite (cycles 50 to 250 after the enable) and the 200 of the long
+random test.
 
 .. list-table::
    :header-rows: 1
@@ -965,9 +1174,11 @@ to 250 after the enable) and the 200 of the long random test.
      - release 1.5
      - release 1.6
      - release 1.7
+     - release 1.8
      - ``grant_step=False``
      - ``fed_contention=False``
    * - starving-tag, longest wait of tag 1 (cycles 200 to 3,200)
+     - 2
      - 2
      - 2
      - 2
@@ -979,7 +1190,9 @@ to 250 after the enable) and the 200 of the long random test.
      - 1.0
      - 1.0
      - 1.0
+     - 1.0
    * - second withheld-request, W and core (cycles 200 to 2,200)
+     - 1.0 and 1.0
      - 1.0 and 1.0
      - 1.0 and 1.0
      - 1.0 and 1.0
@@ -989,16 +1202,19 @@ to 250 after the enable) and the 200 of the long random test.
      - 1.0
      - 1.0
      - 1.0
+     - 1.0
      - 0.65
      - 1.0
    * - case 1, longest wait of tag 5 (cycles 200 to 2,200)
      - never sent
      - 6
      - 7
+     - 7
      - 60
      - 3, with E at 0.6665
    * - case 2, longest wait of tag 0 (the same cycles)
      - never sent
+     - 4
      - 4
      - 4
      - 62
@@ -1007,11 +1223,13 @@ to 250 after the enable) and the 200 of the long random test.
      - 0.855
      - 1.0
      - 1.0
+     - 1.0
      - 0.862
      - 1.0
    * - random patterns, longest wait
      - 190
      - 113
+     - 18
      - 18
      - 117
      - 18
@@ -1021,39 +1239,92 @@ to 250 after the enable) and the 200 of the long random test.
      - 0
      - 0
      - 0
+     - 0
    * - long random patterns, longest wait of a covered tag that was sent
      - 2,962
      - 476
+     - 37
      - 37
      - 119
      - 37
 
 Every contended output runs at 1.0 in all 300 random patterns under each
-of the five. Release 1.7 has the shortest wait, alone or shared, in every
-row but case 1. There release 1.6 gives 6 cycles and counting requests
-alone as feeders 3, at the cost of a third of E's cycles, but under
-release 1.7 no tag of case 1 waits more than 8 cycles, against 71 under
-release 1.6. The cover step alone (``grant_step=False``) starves a tag in
-A (up to 2,884 cycles), leaves the withheld-request pattern at r0c0 and
-case 3 short of 1.0, and lets W's tag for E in C wait up to 214 cycles.
+of the six. Releases 1.7 and 1.8 give the same figures in every row, and
+they have the shortest wait, alone or shared, in every row but case 1.
+There release 1.6 gives 6 cycles and counting requests alone as feeders 3,
+at the cost of a third of E's cycles, but under releases 1.7 and 1.8 no
+tag of case 1 waits more than 8 cycles, against 71 under release 1.6. The
+cover step alone (``grant_step=False``) starves a tag in A (up to 2,884
+cycles), leaves the withheld-request pattern at r0c0 and case 3 short of
+1.0, and lets W's tag for E in C wait up to 214 cycles.
 
-Two patterns in which release 1.5 made single tags wait now give every tag
-a flit in every 2 cycles (backlogged, cycles 50 to 250 after the enable).
-In S {N}, E {W, core}, W {W}, core {E, core} E's tag for core waited up to
-11 cycles, and in N {W}, E {N, S}, W {core, E}, core {N, S} W's tag for E
-waited up to 65.
+Two patterns in which release 1.5 made single tags wait give every tag a
+flit in every 2 cycles under release 1.8 (backlogged, cycles 50 to 250
+after the enable). In S {N}, E {W, core}, W {W}, core {E, core} E's tag for
+core waited up to 11 cycles, and in N {W}, E {N, S}, W {core, E},
+core {N, S} W's tag for E waited up to 65.
 
-W's tag for E in C is still the slowest covered tag of the single-router
-patterns, at up to 179 cycles. In the 1,600 long random patterns every tag
-that some cover serves leaves within 45 cycles, and the specification
-bounds that wait while every request stands (*Match*). A tag that no
-covering permutation serves waits by design, because the throughput rule
-comes first. The forced-wait pattern is the plainest case. Every cover
+W's tag for E in C is the slowest covered tag of the backlogged
+single-router patterns, at up to 90 cycles. In the 1,600 long random
+patterns every tag that some cover serves leaves within 45 cycles, and the
+specification bounds that wait while every request stands (*Match*). A tag
+that no covering permutation serves waits by design, because the throughput
+rule comes first. The forced-wait pattern is the plainest case. Every cover
 gives E to core, so N's tag for E is never sent while S, E and W carry 1.0.
-N's grant for E is still bound in N's armed turn and then moves on, so the
-other feeders keep their turns, and every other tag waits at most 10 cycles
-(6 under release 1.6). Of the 143 long random patterns with such a pair,
-142 keep its tag waiting for the whole window.
+N's grant for E is still bound in N's turn, which lasts one cycle once the
+requests have stood for 12 cycles, and then moves on, so the other feeders
+keep their turns, and every other tag waits at most 10 cycles (6 under
+release 1.6). Of the 143 long random patterns with such a pair, 142 keep
+its tag waiting for the whole window.
+
+7. The turn, and the shared pair that stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 could still starve a pair that a cover gives in some cycles
+only. In the skipped-cycle case at r0c3 a cover gives E its tag for core
+only in cycles in which core's input holds no flit. The armed cycle of
+input E kept falling in a cycle without such a cover, E's grant moved on
+unmatched each time, and tag 2 stopped after about 60 flits. It sent
+nothing from cycle 300 in 9 of the 25 runs. In release 1.8 the armed cycle
+starts a turn that lasts until a cover keeps its pair, for up to 12 cycles,
+so the turn reaches a cycle with a cover. Every tag now leaves in all 25
+runs and waits at most 10 cycles.
+
+If turns ran on while the requests stand, every turn that keeps nothing
+would last 12 cycles, and the specification's bound of 500 cycles for
+standing requests would no longer follow. A turn therefore ends after its
+armed cycle when the last 12 cycles were unchanged. With standing requests
+every turn is then the armed cycle of release 1.7, and that bound holds as
+before. Where the requests come and go, a pair that some cover gives in at
+least one of any 12 consecutive cycles is kept in its input's turn, and
+the specification bounds its wait at 1,875 cycles (*Match*). A pair that
+the traffic leaves to a cover more rarely has no bound, as with the r0c3
+sources skipping one cycle in 24 (design review L5).
+
+Random paced patterns without the filter showed no fault of release 1.7,
+so we looked for it with the filtered random paced patterns of `Tests`_.
+There release 1.7 leaves a covered tag without a flit in 7 of the 480
+draws of the sweep, and release 1.8 in none. Pattern C gains as well, from
+179 to 90 cycles for W's tag for E. Every other figure of the model is the
+same under both rules, except that tags 4 and 6 of case 1 deliver 1,224
+and 776 flits instead of 1,242 and 758, with the same waits.
+
+The shared-pair case at r0c0 (design review H3 and L2) is not mended. With
+E {W}, W {core} and core {S, E, W}, and tags 0 and 4 holding 5 entries each
+behind W on the 9-cycle credit loop, the grants give W to E in two cycles
+of three. In a cycle in which tag 0 waits for a credit, E neither requests
+nor feeds W, so W has core as its only feeder and is not contended. The
+search can then match core to S or E, which only core feeds, and W goes
+idle. mesh_w0 carries 0.9, tag 0 at 0.5 and tag 4 at 0.4, under release
+1.8 as under release 1.7. Counting the holders instead of the feeders
+(``holder_contention=True``) keeps W contended while tag 0 waits, every
+cover then gives W to core, and mesh_w0 carries 1.0 (tag 0 at 0.5455, tag
+4 at 0.4545). The release does not take that rule. A credit stall at one
+input would then keep the output contended for as long as the stall lasts,
+every cover would give it to the other sharer, and that sharer's tags for
+other outputs would wait as long. A stall could also leave no cover at all
+(design review L3 and L4). The suite keeps the case as a strict
+expected failure and checks the option at 1.0.
 
 Running
 -------
@@ -1066,18 +1337,23 @@ Running
    * - ``make model``
      - both Murphi models, then the five variants that must fail (about 4.5 min)
    * - ``make model-test``
-     - the reference model's pytest suite (3 min 40 s without
-       ``test_trace.py`` in four processes, and about 3 min for
-       ``test_trace.py``)
+     - the reference model's pytest suite, ``test_trace.py`` included
+       (11 min 44 s in four processes)
    * - ``make model-figures``
-     - the figures above
+     - the figures above (about 5 min in four processes)
+   * - ``python3 -m model.measure paced-sweep``
+     - the 480 random paced patterns under releases 1.8 and 1.7 (about
+       20 min in eight processes)
+   * - ``make traces``
+     - the trace plans, written into ``tb/vectors`` (about 2.5 min)
 
 The models need the ``rumur`` package (version 2025.02.02 was used), and the
 generated verifiers are compiled with ``cc -O2 -mcx16``. The reference model
 needs Python 3.11 and pytest.
 
 For release 1.7 we ran the reference model's suite without
-``test_trace.py`` (counts above) and with each allocator variant,
+``test_trace.py`` (100 passed and 15 expected failures, in 3 min 40 s in
+four processes) and with each allocator variant,
 ``make model-figures`` (3 min 25 s in two processes), the long random
 patterns of seeds 1 to 4, the H1 patterns from every start phase, the
 comparisons of finding 6, ``make traces`` and ``test_trace.py``, which
@@ -1086,3 +1362,21 @@ not run again, because neither has the grants. The bench's directed run
 checks the three cases on the RTL as well. Patterns A to C, the H1 and
 forced-wait patterns and the random patterns were run on the reference
 model only.
+
+For release 1.8 we ran the whole suite in four processes (counts under
+`Tests`_), the suite without ``test_trace.py`` with each allocator variant,
+``python3 -m model.measure`` in four processes, the release 1.8 half of the
+paced sweep, and the long random patterns of seeds 1 to 4. The release 1.7
+figures of the sweep come from an earlier run of it, and ``RELEASE_1_7``
+has not changed since. We also ran patterns A to C at every start under
+releases 1.8 and 1.7, the random and long random patterns of the suite,
+the two release 1.5 patterns and the H1 patterns from every start phase,
+all for the figures of finding 6, and the generator of ``make traces`` into
+a scratch folder for the plan statistics above. The two option columns of
+the comparison in finding 6 were not run again. The Murphi models were not
+run again either, because neither has the turns. The bench's directed run
+has the skipped-cycle case for the RTL too (``contention_paced_skip``),
+and ``make bench-misses`` the shared-pair case (``contention_shared_pair``),
+but the bench was not run for these figures. The random paced patterns,
+the H1, forced-wait and A to C patterns and the random patterns were run
+on the reference model only.

@@ -551,6 +551,66 @@ the SRAMs.
      - none
      - 0
      - see sign-off
+   * - release 1.8 run 1, contention by queued tags, turns
+     - not committed
+     - router
+     - detailed route, repair, fill
+     - -31.0
+     - -1,862
+     - +7.2
+     - not recorded
+     - 0
+     - 4,259 (synthesis)
+   * - release 1.8 run 2, queued flag registered, turn state in flops
+     - 5f1a919
+     - router
+     - detailed route, repair, fill
+     - +8.4
+     - 0
+     - +5.7
+     - not recorded
+     - 0
+     - 4,250 (synthesis)
+   * - release 1.8 run 2 at the top
+     - 5f1a919
+     - cluster
+     - detailed route, fill
+     - +11.7
+     - 0
+     - +12.5
+     - none
+     - 0
+     - see sign-off
+   * - release 1.8 run 4, turns alone, repair without reconvergence removal
+     - 28d25bb
+     - router
+     - detailed route, repair, fill
+     - -2.3
+     - -2.3
+     - +7.4
+     - not recorded
+     - 0
+     - 4,213 (synthesis)
+   * - release 1.8 run 5, repair 10 ps further in
+     - 65a8f33
+     - router
+     - detailed route, repair, fill
+     - -3.7 (sign-off +5.0)
+     - -3.7
+     - +7.4 (sign-off +8.4)
+     - not recorded
+     - 0
+     - 4,213 (synthesis)
+   * - release 1.8 run 5 at the top
+     - 65a8f33
+     - cluster
+     - detailed route, fill
+     - +6.1
+     - 0
+     - +12.1
+     - none
+     - 0
+     - see sign-off
 
 The records below explain the runs that decided something.
 
@@ -576,3 +636,4 @@ The records below explain the runs that decided something.
 * `Release 1.5: match rule, configuration refusal and APB reset <20_release_1_5.rst>`_
 * `Release 1.6: grant round and pick pointers <21_release_1_6.rst>`_
 * `Release 1.7: the armed cycle <22_release_1_7.rst>`_
+* `Release 1.8: the armed turn <23_release_1_8.rst>`_
