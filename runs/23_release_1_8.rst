@@ -135,8 +135,8 @@ with the scan flops at their own size, inside both utilization checks.
 Sign-off
 --------
 
-``signoff run --record`` on the router at commit 65a8f33 and on the
-cluster at 96fa1f3 (documents only in between), on run 5's layouts, then
+``signoff run --record`` on the router at commit 594fa86 and on the
+cluster at 4bb4e79 (documents only in between), on run 5's layouts, then
 ``make checks``::
 
   SIGNOFF PASS router: 29 passed; not applicable: frozen, antenna, levels, faults, record
@@ -154,7 +154,7 @@ router's own sign-off, with its budgets, passes it.
 Not run: another layout to mend the minimum period and the flat path,
 ``make clock-figures`` and ``make handoff`` on these layouts, ``make
 signoff`` from a clean clone, further DRC window draws, and the Murphi
-model. CI in a clean clone of 96fa1f3 with an empty HOME passed 8 of its 9
+model. CI in a clean clone of 4bb4e79 with an empty HOME passed 8 of its 9
 steps (bench and mutants of both levels, the router's flow, floorplan and
 pin checks, equivalence and both early sign-offs) beside the cluster's
 sign-off; its model-test step, which runs the reference model's suite in

@@ -592,7 +592,7 @@ the SRAMs.
      - 0
      - 4,213 (synthesis)
    * - release 1.8 run 5, repair 10 ps further in
-     - 65a8f33
+     - 594fa86
      - router
      - detailed route, repair, fill
      - -3.7 (sign-off +5.0)
@@ -602,7 +602,7 @@ the SRAMs.
      - 0
      - 4,213 (synthesis)
    * - release 1.8 run 5 at the top
-     - 65a8f33
+     - 594fa86
      - cluster
      - detailed route, fill
      - +6.1
