@@ -154,8 +154,6 @@ router's own sign-off, with its budgets, passes it.
 Not run: another layout to mend the minimum period and the flat path,
 ``make clock-figures`` and ``make handoff`` on these layouts, ``make
 signoff`` from a clean clone, further DRC window draws, and the Murphi
-model. CI in a clean clone of 4bb4e79 with an empty HOME passed 8 of its 9
-steps (bench and mutants of both levels, the router's flow, floorplan and
-pin checks, equivalence and both early sign-offs) beside the cluster's
-sign-off; its model-test step, which runs the reference model's suite in
-one process, had not finished when this record was written.
+model. CI in a clean clone of 4bb4e79 with an empty HOME passed its 9
+steps in 2,939 s beside the cluster's sign-off; its model-test step, which
+runs the reference model's suite in one process, took all of that time.
