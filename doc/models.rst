@@ -662,17 +662,21 @@ runs the first 480 draws from the same seed at the same starts under both
 rules. Under release 1.8 every covered tag of the sweep leaves, and the
 longest covered wait is 125 cycles: W's tag for N in draw 406 at start 31,
 with N {S, core}, S {W, core, N}, E {N}, W {W, E, N} and core {E, S, N},
-N and E paced, and credits back after 4 cycles. Under release 1.7 a covered tag leaves no flit in 7 of the 480
-draws, and covered waits reach 2,701 cycles.
+N and E paced, and credits back after 4 cycles. Under release 1.7 a
+covered tag leaves no flit in 7 of the 480 draws, and covered waits reach
+2,701 cycles.
 
 Two limits remain. A request that is withheld in every cycle makes every
 cycle a changed one, so each turn that no cover ends runs its 12 cycles
 even while the requests stand. And the bound says nothing of a pair that
-the traffic leaves to a cover only rarely. In a pattern outside the
-sweep, N {W}, S {E, S}, E {N, E, W}, W {core}, core {N, core, S} with N,
-S and W on a common skip and credits back after 4 cycles, the match
-settles into a 30-cycle loop in which E's tag for W waits 1,115 cycles,
-and a cover gives its pair in only one of them.
+the traffic leaves to a cover only rarely. In an exploratory run outside
+the sweep, N {W}, S {E, S}, E {N, E, W}, W {core}, core {N, core, S} with
+N, S and W on a common skip and credits back after 4 cycles, the match
+settled into a 30-cycle loop in which E's tag for W waited 1,115 cycles,
+and a cover gave its pair in only one of them. The start of that run was
+not kept. From the sweep's three starts at each of the five skip
+positions the same pattern gives E's tag for W at most 277 cycles under
+release 1.8, in a wait with 2 covering cycles.
 
 The expected failures are strict and count only a failed assertion:
 
@@ -918,7 +922,7 @@ The option ``--allocator-variant`` swaps one rule for the whole suite, so that
 we can see the tests catch a broken allocator. The results below are from
 runs of the present model without ``test_trace.py``, which compares the
 committed vectors with the specified model whatever the option. The two
-variants ran in four processes in 11 min 39 s and 11 min 16 s.
+variants ran in four processes in 11 min 25 s and 11 min 9 s.
 
 .. list-table::
    :header-rows: 1
@@ -926,16 +930,15 @@ variants ran in four processes in 11 min 39 s and 11 min 16 s.
    * - variant
      - result
    * - ``specified``
-     - 130 passed, 18 xfailed (the full run of the suite, less
+     - 130 passed, 19 xfailed (the full run of the suite, less
        ``test_trace.py``)
    * - ``shared-extras`` (every requester of a free output sends to it)
-     - 7 failed, 123 passed, 18 xfailed: the three match checks, the three
+     - 7 failed, 123 passed, 19 xfailed: the three match checks, the three
        random multicast runs (two flits on one output) and the
        shared-extras case
    * - ``no-lookahead`` (plain eligibility)
-     - 6 failed, 124 passed, 18 xfailed: 108 to 165 stale picks in each
-       random run, 2 in the lone-flit case, the cluster run, and the
-       shared-pair case with mesh_w0 at 0.9
+     - 5 failed, 125 passed, 19 xfailed: 108 to 165 stale picks in each
+       random run, 2 in the lone-flit case, and the cluster run
 
 Findings
 --------
@@ -1345,7 +1348,7 @@ Running
      - the 480 random paced patterns under releases 1.8 and 1.7 (about
        20 min in eight processes)
    * - ``make traces``
-     - the trace plans, written into ``tb/vectors`` (about 2.5 min)
+     - the trace plans, written into ``tb/vectors`` (about 3 min)
 
 The models need the ``rumur`` package (version 2025.02.02 was used), and the
 generated verifiers are compiled with ``cc -O2 -mcx16``. The reference model

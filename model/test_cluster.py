@@ -546,7 +546,7 @@ PACED_STARTS = (0, 7, 31)
 
 # Longest covered wait over the 480 draws of the sweep in model.measure
 # (seed 34, the same starts), reached by W's tag for N in draw 406 at
-# start 31: N {E, core}, S {W, core, N}, E {N}, W {W, E, N},
+# start 31: N {S, core}, S {W, core, N}, E {N}, W {W, E, N},
 # core {E, S, N}, with N and E paced and credits back after 4 cycles. No
 # covered tag of the sweep is left without a flit. The longest covered
 # wait here is 71 cycles (draw 82).
