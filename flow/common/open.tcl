@@ -113,3 +113,38 @@ proc macro_pins {master pins} {
   }
   return $found
 }
+
+# Flops whose data input a net reaches through at most depth cells
+proc flops_behind {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[flops_behind [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Timer clock pins of the flops behind the named ports
+proc port_flop_clocks {ports depth} {
+  set block [ord::get_db_block]
+  set clocks {}
+  foreach port $ports {
+    foreach inst [flops_behind [[$block findBTerm $port] getNet] $depth] {
+      lappend clocks [get_pins [string map {\\ {} [ \\[ ] \\]} [$inst getName]]/CLK]
+    }
+  }
+  return [lsort -unique $clocks]
+}

@@ -6,6 +6,9 @@ source $flow_dir/common/hooks.tcl
 source $flow_dir/$::env(LEVEL)/settings.tcl
 source $flow_dir/$::env(LEVEL)/finish_settings.tcl
 open_stage 5_route
+if {[info exists clock_gate_dont_use]} {
+  set_dont_use $clock_gate_dont_use
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -20,11 +23,11 @@ if {$::env(LEVEL) eq "router"} {
   set_output_delay {*}$outside -max 740 [get_ports -filter {direction == output} {n_* s_*}]
 }
 
-# The router's timing view gives the cluster a minimum period found without
-# clock reconvergence pessimism removal, which lay 11 ps above the router's
-# own worst path, so the repair at this level times the router that way too,
-# and aims 10 ps further in, because its last rounds stop a few picoseconds
-# short of their margin.
+# The router's timing view removes reconvergence pessimism, but flat timing
+# read the match paths up to 9 ps worse in some router copies than in the
+# router alone. The repair at this level times the router without the
+# removal, which costs those paths 6 to 9 ps because their registers part
+# below the tree's first branch, and aims 10 ps further in.
 if {$::env(LEVEL) eq "router"} {
   set sta_crpr_enabled 0
   set setup_margin [expr {$setup_margin + 10}]

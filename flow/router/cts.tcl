@@ -6,6 +6,7 @@ source $flow_dir/common/hooks.tcl
 source $flow_dir/router/settings.tcl
 source $flow_dir/router/finish_settings.tcl
 open_stage 3_place
+set_dont_use $clock_gate_dont_use
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
@@ -146,8 +147,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 set sram_clock_pin_objects [macro_pins $sram_master $sram_clock_pins]
 set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pin_objects
+set valid_clock_pins [port_flop_clocks $valid_inputs 4]
+set_clock_uncertainty -hold $valid_hold_uncertainty $valid_clock_pins
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $sram_clock_pin_objects
+unset_clock_uncertainty -hold $valid_clock_pins
 detailed_placement
 check_placement -verbose
 

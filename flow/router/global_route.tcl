@@ -5,6 +5,7 @@ source $flow_dir/common/open.tcl
 source $flow_dir/router/settings.tcl
 source $flow_dir/router/finish_settings.tcl
 open_stage 4_cts
+set_dont_use $clock_gate_dont_use
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -33,8 +34,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $setup_margin
 set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pin_objects
+set valid_clock_pins [port_flop_clocks $valid_inputs 4]
+set_clock_uncertainty -hold $valid_hold_uncertainty $valid_clock_pins
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $sram_clock_pin_objects
+unset_clock_uncertainty -hold $valid_clock_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt
 check_placement -verbose
