@@ -51,9 +51,11 @@ sim: $(TB_FILELIST)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Listed misses: runs that fail on the present RTL and stay in the bench until it is mended. The
-# target passes while each run still fails with its expected message.
-TB_MISSES := test=misses,apb_period_ns=2.2:output.w.of.r0c0.carried
+# Listed misses: runs that fail on the present RTL and stay in the bench until it is mended, each as
+# run:message with dots for spaces (test=misses runs the bench's listed checks). The target passes
+# while each run still fails with its expected message.
+TB_MISSES := test=misses,miss=shared_pair,apb_period_ns=2.2:mesh_w0.idle.with.tags.0.and.4 \
+             test=misses,miss=paced_pair,apb_period_ns=2.2:tag.6.of.r0c3.waited
 
 .PHONY: bench-misses
 bench-misses: $(TB_FILELIST)

@@ -2752,6 +2752,18 @@ module zrtr_tb;
 
   localparam int PACED_SKIP_GAP_LIMIT = 24;
 
+  // The match's rotating priority repeats every 5 cycles and its search start every 119, so its state
+  // repeats every 595 cycles from a core reset
+  localparam int MATCH_ROTATION = 5 * 119;
+
+  // Waits for the next cycle a whole number of rotations after the last core reset. Sources started
+  // there meet the match in the same state however long the configuration took.
+  task automatic wait_rotation(output longint start);
+    start = core_reset_fall_cycle
+            + longint'(MATCH_ROTATION) * ((cycle - core_reset_fall_cycle) / longint'(MATCH_ROTATION) + 1);
+    while (cycle < start) wait_cycles(1);
+  endtask
+
   // E of r0c3 holds tags 2, 3 and 4 for core, E and W, sent by mesh_e0 in every cycle. S holds tags 0 and 1
   // for core from core7 through r1c3, core holds tags 6 and 7 for E and W, and W brings tag 5 for N from
   // core2. While S has flits for core and core has flits for both E and W, every cover gives core to S, so
@@ -2759,7 +2771,6 @@ module zrtr_tb;
   // five. Every tag must still leave with gaps of at most 24 cycles, whichever of the five cycles they skip.
   task automatic contention_paced_skip();
     int window = 1000;
-    int rotation = 5 * 119;
     int paced [2] = '{LINK_CORE0 + 7, LINK_CORE0 + 3};
     int tags [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int exits [8] = '{LINK_CORE0 + 3, LINK_CORE0 + 3, LINK_CORE0 + 3, LINK_E0, LINK_CORE0 + 2, LINK_N0 + 3, LINK_E0,
@@ -2795,11 +2806,8 @@ module zrtr_tb;
       apply_plan(1'b0);
       set_enable(1'b1);
 
-      // The sources start a whole number of 595-cycle rounds after the reset, because the match's turn
-      // repeats every 5 cycles and its search start every 119. Each position then meets the match in the
-      // same state however long the configuration took. Positions count from the sources' first cycle.
-      start = core_reset_fall_cycle + longint'(rotation) * ((cycle - core_reset_fall_cycle) / longint'(rotation) + 1);
-      while (cycle < start) wait_cycles(1);
+      // Positions count from the sources' first cycle
+      wait_rotation(start);
       foreach (paced[index]) source_skip_phase[paced[index]] = int'((start + longint'(position)) % 5);
       feed_every_source(1 << 30);
       wait_cycles(300);
@@ -2825,16 +2833,131 @@ module zrtr_tb;
     foreach (paced[index]) source_skip_period[paced[index]] = 0;
   endtask
 
+  localparam int PACED_PAIR_WAIT_PERIODS = 8;
+  localparam int PACED_PAIR_WARM_UP = 100;
+
+  // N of r0c3 holds tags 0, 1 and 2 for N, core and E, sent by mesh_n3, and E holds tags 4, 5 and 6 for E,
+  // N and core, sent by mesh_e0. S brings tag 3 for core from core7 through r1c3, and core sends tag 7 back
+  // through r1c3 to core7. N and E share outputs N and E, so while both feed both, every cover gives core
+  // to S. mesh_n3 and core3 skip the same cycle in every P, and the cycles in which a cover gives core to N
+  // or E come with the skips, at least once in every P. Each run takes one position of the skipped cycle,
+  // for every position at five periods. Every tag must leave, and core must carry a flit in every cycle.
+  //
+  // Eight pairs can wait here, and a cover gives each of N's and E's pairs for core at least once in every
+  // P. A rule that takes such pairs in turn matches each within eight of its covered cycles, so we allow a
+  // tag 8P cycles from one of its flits to the next, and the window of 6P + 200 cycles is longer than that
+  // at every period here. The present rule fails this check, which is a listed miss.
+  task automatic contention_paced_pair();
+    int periods [5] = '{13, 24, 25, 30, 61};
+    int paced [2] = '{LINK_N0 + 3, LINK_CORE0 + 3};
+    int tags [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int exits [8] = '{LINK_N0 + 3, LINK_CORE0 + 3, LINK_E0, LINK_CORE0 + 3, LINK_E0, LINK_N0 + 3, LINK_CORE0 + 3,
+                      LINK_CORE0 + 7};
+    logic [NUM_LINKS-1:0] watched = '0;
+    note("paced pair at r0c3: mesh_n3 and core3 skipping one cycle in every P");
+    clear_plan();
+    plan_route(3, 0, PORT_N, 5'(1 << PORT_N), 16);
+    plan_route(3, 1, PORT_N, 5'(1 << PORT_CORE), 16);
+    plan_route(3, 2, PORT_N, 5'(1 << PORT_E), 16);
+    plan_route(7, 3, PORT_CORE, 5'(1 << PORT_N), 16);
+    plan_route(3, 3, PORT_S, 5'(1 << PORT_CORE), 16);
+    plan_route(3, 4, PORT_E, 5'(1 << PORT_E), 16);
+    plan_route(3, 5, PORT_E, 5'(1 << PORT_N), 16);
+    plan_route(3, 6, PORT_E, 5'(1 << PORT_CORE), 16);
+    plan_route(3, 7, PORT_CORE, 5'(1 << PORT_S), 16);
+    plan_route(7, 7, PORT_N, 5'(1 << PORT_CORE), 16);
+    foreach (tags[index]) begin
+      plan_edge_credit[exits[index]][tags[index]] = 32;
+      watched[exits[index]] = 1'b1;
+    end
+
+    foreach (periods[round]) begin
+      int period = periods[round];
+      int window = 6 * period + 200;
+      int limit = PACED_PAIR_WAIT_PERIODS * period;
+      int longest = 0;
+      int longest_tag = 0;
+      int longest_position = 0;
+      foreach (paced[index]) source_skip_period[paced[index]] = period;
+      for (int position = 0; position < period; position++) begin
+        longint start;
+        string waits = "";
+        string rule = $sformatf("every pair that some cover gives is matched, mesh_n3 and core3 skipping cycle %0d of %0d",
+                                position, period);
+        fresh_start();
+        apply_plan(1'b0);
+        set_enable(1'b1);
+
+        // Positions count from the sources' first cycle
+        wait_rotation(start);
+        foreach (paced[index]) source_skip_phase[paced[index]] = int'((start + longint'(position)) % longint'(period));
+        feed_every_source(1 << 30);
+        wait_cycles(PACED_PAIR_WARM_UP);
+        idle_watch = NUM_LINKS'(1) << (LINK_CORE0 + 3);
+        idle_reports = 6;
+        watch_exits(watched, window);
+        idle_watch = '0;
+
+        // A wait counts the cycles from one flit of a tag to its next, with the cycles just outside the
+        // window taken as flits
+        foreach (tags[index]) begin
+          int tag = tags[index];
+          int link = exits[index];
+          int tag_wait = window_gap[link][tag] + 1;
+          waits = {waits, $sformatf(" %0d", tag_wait)};
+          if (tag_wait > longest) begin
+            longest = tag_wait;
+            longest_tag = tag;
+            longest_position = position;
+          end
+          if (window_flits[link][tag] == 0) begin
+            fail($sformatf("%s: tag %0d of r0c3 sent no flit on %s in %0d cycles", rule, tag, link_name(link), window));
+          end else if (tag_wait > limit) begin
+            fail($sformatf("%s: tag %0d of r0c3 waited %0d cycles for a flit on %s, expected at most %0d (%0d periods)",
+                           rule, tag, tag_wait, link_name(link), limit, PACED_PAIR_WAIT_PERIODS));
+          end
+        end
+        note($sformatf("period %0d, skipped cycle %0d: waits of tags 0 to 7%s, core %0d flits in %0d cycles", period,
+                       position, waits, window_link_flits[LINK_CORE0 + 3], window));
+        if (window_link_flits[LINK_CORE0 + 3] != longint'(window)) begin
+          fail($sformatf("%s: output core of r0c3 carried %0d flits in %0d cycles, expected one in every cycle", rule,
+                         window_link_flits[LINK_CORE0 + 3], window));
+        end
+        drain(1000);
+      end
+      note($sformatf("period %0d: longest wait %0d cycles (%0.2f periods), tag %0d at skipped cycle %0d", period,
+                     longest, real'(longest) / real'(period), longest_tag, longest_position));
+    end
+    foreach (paced[index]) source_skip_period[paced[index]] = 0;
+  endtask
+
+  // Fails in the first cycle in which a link sends nothing while two tags both have flits on their way to it
+  task automatic watch_shared_link(int link, int first_tag, int second_tag, int window, string rule);
+    longint last_count = sink_arrivals[link];
+    for (int waited = 0; waited < window; waited++) begin
+      wait_cycles(1);
+      if (sink_arrivals[link] == last_count && expected[link][first_tag].size() > 0
+          && expected[link][second_tag].size() > 0) begin
+        report_idle(link);
+        fail($sformatf("%s: %s idle with tags %0d and %0d both queued for it", rule, link_name(link), first_tag,
+                       second_tag));
+      end
+      last_count = sink_arrivals[link];
+    end
+  endtask
+
   // E of r0c0 holds tag 0 for W from core1 through r0c1, W holds tag 1 for core, and core holds tags 2, 3
   // and 4 for S, E and W. Only W is contended, by E and core. The receiver on mesh_w0 holds 5 entries for
   // each of tags 0 and 4 and returns each credit 4 cycles after its flit, so together they have 10 credits
   // on the 9-cycle loop. That is enough for one flit a cycle on W only if core takes W in every cycle in
-  // which E waits for a credit. The queues are filled while the cluster is disabled.
+  // which E waits for a credit. The queues are filled while the cluster is disabled, and W must not idle in
+  // any cycle of the window while both tags have flits on their way to it.
   task automatic contention_shared_pair();
     int window = 1000;
     int tags [5] = '{0, 1, 2, 3, 4};
     int exits [5] = '{LINK_W0, LINK_CORE0, LINK_CORE0 + 4, LINK_N0 + 1, LINK_W0};
     logic [NUM_LINKS-1:0] watched = '0;
+    string rule = "two inputs that share an output keep it busy at 5 entries each";
     note("two inputs of r0c0 sharing W at 5 entries each");
     fresh_start();
     clear_plan();
@@ -2860,13 +2983,15 @@ module zrtr_tb;
     wait_cycles(200);
     set_enable(1'b1);
     wait_cycles(300);
-    watch_exits(watched, window);
+    fork
+      watch_exits(watched, window);
+      watch_shared_link(LINK_W0, 0, 4, window, rule);
+    join
 
     foreach (tags[index]) note_tag(tags[index], exits[index]);
     note($sformatf("tags 0 and 4 on %s: %0.3f and %0.3f flits per cycle", link_name(LINK_W0),
                    real'(window_flits[LINK_W0][0]) / real'(window), real'(window_flits[LINK_W0][4]) / real'(window)));
-    check_output_rate(PORT_W, LINK_W0, -1, window,
-                      "two inputs that share an output keep it busy at 5 entries each");
+    check_output_rate(PORT_W, LINK_W0, -1, window, rule);
     drain(1000);
     sink_delay[LINK_W0] = 1;
   endtask
@@ -2959,9 +3084,17 @@ module zrtr_tb;
     contention_paced_skip();
   endtask
 
-  // Checks that the present match rule fails, kept as listed misses outside the sign-off's runs
+  // Checks that the present match rule fails, kept as listed misses outside the sign-off's runs, one a run
   task automatic test_misses();
-    contention_shared_pair();
+    string miss;
+    if (!$value$plusargs("miss=%s", miss)) miss = "";
+    if (miss == "shared_pair") begin
+      contention_shared_pair();
+    end else if (miss == "paced_pair") begin
+      contention_paced_pair();
+    end else begin
+      fail($sformatf("misses: no listed miss named '%s'", miss));
+    end
   endtask
 
   // Random trees: every tag gets one or two trees from random entry links, each router at most once per tag,
@@ -4488,10 +4621,13 @@ module zrtr_tb;
     end
   endtask
 
-  // Watchdog
+  // Watchdog. The listed misses take longer than the others, mostly in the paced pair's 153 runs.
   initial begin
     int limit_us;
+    string test;
     limit_us = 200;
+    if ($value$plusargs("test=%s", test) && test == "directed") limit_us = 400;
+    if ($value$plusargs("test=%s", test) && test == "misses") limit_us = 600;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
