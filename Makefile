@@ -36,15 +36,17 @@ CI_STEPS := bench-router bench-cluster model-test ci-flow check-floorplan check-
 CI_DIR := build/ci
 
 # CI runs its steps side by side on 15 cores. The cluster's sign-off groups
-# take longest, mostly in its mutant runs, so they get 9 cores. The router's
-# bench and the model's tests take one core each (MODEL_PROCESSES=1). The
-# layout steps take 4 threads, and so do equivalence and the early checks'
-# timing sessions, so these run one after another on the remaining 4 cores:
-# ci-flow, the router's floorplan and scan targets, equivalence of its
-# netlist, the early router check, check-pins (the rest of the router flow
-# and the cluster's floorplan) and the early cluster check.
+# take longest, mostly in its mutant runs, so they get 8 cores. The router's
+# bench takes one core and the model's tests three, because their pattern
+# runs take some 45 minutes of one core. The layout steps take 4 threads,
+# and so do equivalence and the early checks' timing sessions, so these run
+# one after another on the remaining cores: ci-flow, the router's floorplan
+# and scan targets, equivalence of its netlist, the early router check,
+# check-pins (the rest of the router flow and the cluster's floorplan) and
+# the early cluster check.
 BENCH_ROUTER_CORES ?= 1
-BENCH_CLUSTER_CORES ?= 9
+BENCH_CLUSTER_CORES ?= 8
+CI_MODEL_PROCESSES ?= 3
 EARLY_CORES ?= 4
 
 ci-step/check-floorplan: | ci-step/ci-flow
@@ -78,7 +80,7 @@ ci-steps: $(addprefix ci-step/,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/*.result
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) MODEL_PROCESSES=1 ci-steps; \
+	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) MODEL_PROCESSES=$(CI_MODEL_PROCESSES) ci-steps; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if grep -q '^PASS' $(CI_DIR)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \

@@ -8,7 +8,7 @@ from multiprocessing import Pool
 
 from .allocator import PERMUTATIONS
 from .cluster import Cluster, RouterBench, Sink, Source, router_index
-from .router import CORE, EAST, NORTH, PORTS, SOUTH, WEST
+from .router import CORE, EAST, NO_INPUT, NORTH, PORTS, SOUTH, WEST, ModelError
 
 WARMUP = 200
 WINDOW = 400
@@ -19,6 +19,9 @@ RELEASE_1_5 = {"grant_step": False, "pass_step": True, "pick_by_output": False,
                "holder_contention": False, "armed_span": 1}
 RELEASE_1_6 = {"armed_cycle": False, "holder_contention": False, "armed_span": 1}
 RELEASE_1_7 = {"holder_contention": False, "armed_span": 1}
+# Holders without credit counted towards contention, as in the design
+# review's copy of release 1.8
+COUNTING_HOLDERS = {"holder_contention": True}
 # Without the cover search the armed cycle moves only pointers, which the
 # wavefront never reads, so turning it off as well changes no figure
 PLAIN_WAVEFRONT = {"cover_search": False, "armed_cycle": False}
@@ -331,6 +334,8 @@ def in_parallel(function, items, processes=None, **options):
     processes (MODEL_PROCESSES from the environment, else 4)."""
     if processes is None:
         processes = int(os.environ.get("MODEL_PROCESSES", "4"))
+    if processes <= 1:
+        return [function(item, **options) for item in items]
     with Pool(processes) as pool:
         return pool.map(partial(function, **options), items)
 
@@ -492,22 +497,39 @@ class PacedSource(Source):
         return super().drive(cycle)
 
 
-def corner_case(streams, warmup, window, fill=0, idle=0, paced=(), skipped=0, router=CORNER,
-                edge_depths=None, sink_delays=None, **options):
+def skip_idle_routers(cluster):
+    """Routers that take no tag never request or send, so their cycles are
+    skipped to save time. A flit or credit arriving at one is an error."""
+    for router in cluster.routers:
+        if any(port != NO_INPUT for port in router.accept):
+            continue
+
+        def step(rx, tx_credit, router=router):
+            if any(flit is not None for flit in rx) or any(tag is not None for tag in tx_credit):
+                raise ModelError(f"{router.name}: traffic at a router without routes")
+            router.cycle += 1
+            router.phase += 1
+        router.step = step
+
+
+def corner_case(streams, warmup, window, fill=0, idle=0, paced=(), skipped=0, period=5, router=CORNER,
+                edge_depths=None, sink_delay=1, sink_delays=None, **options):
     """Runs a case of the match and pick rules. The cluster idles for
     `idle` cycles, then the sources start, and the enable rises `fill`
     cycles later. Over `window` cycles from `warmup` cycles after the enable
     it returns the rate of every output of `router` (r0c0 by default), the
     longest wait of every tag on those outputs and the number of flits of
-    every tag that reached its receiver. edge_depths and sink_delays change
-    the last counter of a tag and the credit delay of a receiver."""
-    cluster = Cluster(sink_delay=1, **options)
+    every tag that reached its receiver. The paced sources skip the cycles
+    equal to `skipped` mod `period`. edge_depths and sink_delays change the
+    last counter of a tag and the credit delay of a receiver."""
+    cluster = Cluster(sink_delay=sink_delay, **options)
     for name in paced:
-        cluster.sources[name] = PacedSource(skipped)
+        cluster.sources[name] = PacedSource(skipped, period)
     for name, delay in (sink_delays or {}).items():
         cluster.sinks[name] = Sink(delay)
     for tag, (_, path, _) in streams.items():
         cluster.connect(path, tag, depth=16, edge_depth=(edge_depths or {}).get(tag, 32))
+    skip_idle_routers(cluster)
     cluster.run(idle)
     for tag, (source, _, _) in streams.items():
         cluster.sources[source].stream(tag)
@@ -622,6 +644,62 @@ def shared_pair_summary(**options):
             "tag_0": arrivals[0] / SHARED_PAIR_WINDOW, "tag_4": arrivals[4] / SHARED_PAIR_WINDOW}
 
 
+# At r0c3 N {N, core, E} and E {E, N, core} share three outputs, and S
+# feeds core as well. While S holds a flit every cover gives it core, so N
+# and E get core only around the cycle that mesh_n3 and core3 both skip,
+# one in every `period`. core7 and mesh_e0 send in every cycle.
+CASE_PACED_PAIR = {
+    0: ("mesh_n3", [(EAST_CORNER, NORTH, NORTH)], "mesh_n3"),
+    1: ("mesh_n3", [(EAST_CORNER, NORTH, CORE)], "core3"),
+    2: ("mesh_n3", [(EAST_CORNER, NORTH, EAST)], "mesh_e0"),
+    3: ("core7", [(EAST_BELOW, CORE, NORTH), (EAST_CORNER, SOUTH, CORE)], "core3"),
+    4: ("mesh_e0", [(EAST_CORNER, EAST, EAST)], "mesh_e0"),
+    5: ("mesh_e0", [(EAST_CORNER, EAST, NORTH)], "mesh_n3"),
+    6: ("mesh_e0", [(EAST_CORNER, EAST, CORE)], "core3"),
+    7: ("core3", [(EAST_CORNER, CORE, SOUTH), (EAST_BELOW, NORTH, CORE)], "core7"),
+}
+
+PACED_PAIR_PERIODS = (13, 24, 25, 30, 61)
+PACED_PAIR_DELAYS = (1, 4)
+PACED_PAIR_WINDOW = 4000
+
+
+def paced_pair(item, **options):
+    """The paced-pair case for item = (period, skipped, delay): mesh_n3 and
+    core3 skip the cycles equal to `skipped` mod `period`, and the edge
+    receivers return each credit `delay` cycles after its flit. The sources
+    start with the enable. Returns r0c3's rates, the longest waits of the
+    tags on its outputs and their flits at the receivers, over 4,000 cycles
+    from 300 after the enable."""
+    period, skipped, delay = item
+    return corner_case(CASE_PACED_PAIR, warmup=300, window=PACED_PAIR_WINDOW, paced=("mesh_n3", "core3"),
+                       skipped=skipped, period=period, router=EAST_CORNER, sink_delay=delay, **options)
+
+
+def paced_pair_items(periods=PACED_PAIR_PERIODS, delays=PACED_PAIR_DELAYS):
+    """Every position of the skipped cycle of every period, at each delay."""
+    return [(period, skipped, delay) for delay in delays for period in periods for skipped in range(period)]
+
+
+def paced_pair_runs(items=None, processes=None, **options):
+    items = paced_pair_items() if items is None else items
+    return dict(zip(items, in_parallel(paced_pair, items, processes, **options)))
+
+
+def paced_pair_summary(**options):
+    """For each (period, delay), the longest wait of every tag over the
+    skip positions, the positions that leave it without a flit and the
+    lowest rate of r0c3's core output."""
+    summary = {}
+    for (period, _, delay), (rates, waits, arrivals) in paced_pair_runs(**options).items():
+        entry = summary.setdefault((period, delay), {"waits": {}, "unsent": {}, "core": 1.0})
+        for tag in CASE_PACED_PAIR:
+            entry["waits"][tag] = max(entry["waits"].get(tag, 0), waits[tag])
+            entry["unsent"][tag] = entry["unsent"].get(tag, 0) + (arrivals[tag] == 0)
+        entry["core"] = min(entry["core"], rates[CORE])
+    return summary
+
+
 # Random single-router patterns with paced sources
 
 # A wait counts as covered when a cover gave the tag's pair in at least one
@@ -654,13 +732,13 @@ def feed_cover_pairs(feeds):
     return cover_pairs(request, contended)
 
 
-def random_paced_pattern(rng):
+def random_paced_pattern(rng, periods=(5,), own_periods=(3, 4, 6, 7)):
     """One to three unicast tags at every input, mostly to distinct outputs,
     and a pacing (period, skipped) for every source, (0, 0) for one that
     sends in every cycle. Most inputs with one or two tags skip one common
-    cycle of every five, as do some with three, and a few sources have a
-    period of 3, 4, 6 or 7 of their own. Returns (pattern, pacing, credit
-    delay of the sinks)."""
+    cycle of every period, five by default, as do some with three, and a
+    few sources have a period of 3, 4, 6 or 7 of their own. Returns
+    (pattern, pacing, credit delay of the sinks) and the common period."""
     pattern, counts = [], []
     for input_port in range(PORTS):
         count = rng.choice((1, 2, 2, 3, 3))
@@ -670,49 +748,70 @@ def random_paced_pattern(rng):
             outputs = [rng.randrange(PORTS) for _ in range(count)]
         pattern += [(len(pattern) + k, input_port, 1 << o) for k, o in enumerate(outputs)]
         counts.append(count)
-    common = rng.randrange(5)
+    common_period = periods[0] if len(periods) == 1 else rng.choice(periods)
+    common = rng.randrange(common_period)
+    others = [period for period in own_periods if period != common_period]
     pacing = []
     for count in counts:
         share = 0.75 if count <= 2 else 0.3
         draw = rng.random()
         if draw < share:
-            pacing.append((5, common))
+            pacing.append((common_period, common))
         elif draw < share + 0.1:
-            period = rng.choice((3, 4, 6, 7))
+            period = rng.choice(others)
             pacing.append((period, rng.randrange(period)))
         else:
             pacing.append((0, 0))
-    return pattern, pacing, rng.choice((1, 4))
+    return (pattern, pacing, rng.choice((1, 4))), common_period
 
 
-def skip_dependent_pairs(pattern, pacing):
+def skip_dependent_pairs(pattern, pacing, period=5):
     """Pairs outside every cover of the pattern that a cover gives while
-    one input on the common skipped cycle, with at most two tags, holds
-    nothing. The pair's own input sends on another rhythm."""
+    one input on the common skipped cycle, one in every `period`, with at
+    most two tags, holds nothing. The pair's own input sends on another
+    rhythm."""
     feeds = {(input_port, mask.bit_length() - 1) for _, input_port, mask in pattern}
     given = feed_cover_pairs(feeds)
     counts = [sum(1 for _, p, _ in pattern if p == input_port) for input_port in range(PORTS)]
     pairs = set()
     for idle in range(PORTS):
-        if pacing[idle][0] != 5 or counts[idle] > 2:
+        if pacing[idle][0] != period or counts[idle] > 2:
             continue
         rest = {(i, o) for i, o in feeds if i != idle}
-        pairs |= {(i, o) for i, o in feed_cover_pairs(rest) - given if pacing[i][0] != 5}
+        pairs |= {(i, o) for i, o in feed_cover_pairs(rest) - given if pacing[i][0] != period}
     return sorted(pairs & feeds)
 
 
-def random_paced_patterns(rng, count):
+def random_paced_patterns(rng, count, **periods):
     """The first `count` draws of random_paced_pattern that have a
     skip-dependent pair."""
     draws = []
     while len(draws) < count:
-        draw = random_paced_pattern(rng)
-        if skip_dependent_pairs(draw[0], draw[1]):
+        draw, period = random_paced_pattern(rng, **periods)
+        if skip_dependent_pairs(draw[0], draw[1], period):
             draws.append(draw)
     return draws
 
 
-def paced_pattern_waits(item, window=PACED_WINDOW, warmup=PACED_WARMUP, **options):
+# Slow pacing: the common skip and the sources' own come once in 13 to 61
+# cycles, more rarely than a turn of release 1.8 lasts. A covered wait here
+# has a cover of its pair in at least one of every 64 of its cycles.
+SLOW_PERIODS = tuple(range(13, 62))
+SLOW_WINDOW = 10000
+SLOW_SHARE = 64
+
+
+def random_slow_paced_patterns(rng, count):
+    return random_paced_patterns(rng, count, periods=SLOW_PERIODS, own_periods=SLOW_PERIODS)
+
+
+def slow_paced_pattern_waits(item, **options):
+    """paced_pattern_waits over 10,000 cycles from 300 after the enable,
+    with covered waits counted at one cover in 64 cycles."""
+    return paced_pattern_waits(item, window=SLOW_WINDOW, share=SLOW_SHARE, **options)
+
+
+def paced_pattern_waits(item, window=PACED_WINDOW, warmup=PACED_WARMUP, share=COVER_SHARE, **options):
     """Runs item = ((pattern, pacing, credit delay), start) on one router
     with queues of 16 and sinks of 32 entries per tag. The enable rises
     after `start` idle cycles, and the sources start with it. For every
@@ -720,7 +819,8 @@ def paced_pattern_waits(item, window=PACED_WINDOW, warmup=PACED_WARMUP, **option
     wait over `window` cycles from `warmup` after the enable, counted as in
     longest_waits, the cycles of that wait in which the tag held a flit and
     a cover of the match stage's requests gave its pair, and the same for
-    its longest covered wait, (0, 0) if none."""
+    its longest covered wait, one with a cover in at least one of every
+    `share` of its cycles, (0, 0) if none."""
     (pattern, pacing, delay), start = item
     bench = RouterBench(sink_delay=delay, **options)
     for port, (period, skipped) in enumerate(pacing):
@@ -757,7 +857,7 @@ def paced_pattern_waits(item, window=PACED_WINDOW, warmup=PACED_WARMUP, **option
         seen = sorted(seen) + [last]
         gaps = [(b - a, sum(covered[tag][a - first:b - first])) for a, b in zip(seen, seen[1:])]
         longest = max(gaps)
-        longest_covered = max((gap for gap in gaps if gap[1] * COVER_SHARE >= gap[0]), default=(0, 0))
+        longest_covered = max((gap for gap in gaps if gap[1] * share >= gap[0]), default=(0, 0))
         waits[tag] = longest + longest_covered
     return waits
 
@@ -790,6 +890,146 @@ def paced_pattern_sweep(seed, count, starts, **options):
     return {"draws": count, "runs": count * len(starts), "unsent": unsent,
             "longest_covered_wait": wait, "its_covers": covers, "draw": k, "start": start, "tag": tag,
             "pattern": draws[k]}
+
+
+# Credit stalls (design review L3 and L4). The receivers of some tags stop
+# returning their credits, and the stall lasts to the end of the run.
+
+class StalledSink(Sink):
+    """A receiver that keeps the credits of `tags` for every flit from
+    cycle `first` on."""
+
+    def __init__(self, delay, tags, first):
+        super().__init__(delay)
+        self.tags = set(tags)
+        self.first = first
+
+    def accept(self, cycle, flit):
+        if flit is not None and flit.tag in self.tags and cycle >= self.first:
+            self.received.append((cycle, flit))
+            return
+        super().accept(cycle, flit)
+
+
+# L3: W {S, E} stalls, core {core, S}. Counting holders, S stays contended
+# with core as its only requester, and every cover gives S to core.
+PATTERN_STALL_L3 = [(0, WEST, 1 << SOUTH), (1, WEST, 1 << EAST), (2, CORE, 1 << CORE), (3, CORE, 1 << SOUTH)]
+
+# L4: N {W, E} stalls, S {core, W}, W {core, E}. Counting holders, E, W and
+# core are contended and no cover exists.
+PATTERN_STALL_L4 = [(0, NORTH, 1 << WEST), (1, NORTH, 1 << EAST), (2, SOUTH, 1 << CORE), (3, SOUTH, 1 << WEST),
+                    (4, WEST, 1 << CORE), (5, WEST, 1 << EAST)]
+
+STALLED_TAGS = (0, 1)
+STALL_START = 200
+STALL_WINDOW = 2300
+
+
+def credit_stall(pattern, stalled=STALLED_TAGS, delay=4, stalled_depth=16, stall=True, **options):
+    """Runs a pattern on one router, backlogged, with receivers that return
+    each credit `delay` cycles after its flit and hold 16 entries for each
+    tag, `stalled_depth` for the stalled tags. With `stall`, the credits of
+    the stalled tags stop 200 cycles after the enable. Over 2,300 cycles
+    from 100 after the stall starts it returns the rate of every output,
+    the longest wait of every tag and its flits."""
+    bench = RouterBench(sink_delay=delay, **options)
+    for tag, input_port, mask in pattern:
+        bench.add_tag(tag, input_port, mask, depth=16, sink_depth=stalled_depth if tag in stalled else 16)
+        bench.sources[input_port].stream(tag)
+    bench.run(64)
+    if stall:
+        for o in {mask.bit_length() - 1 for tag, _, mask in pattern if tag in stalled}:
+            bench.sinks[o] = StalledSink(delay, stalled, bench.cycle + STALL_START)
+    bench.router.set_enable(True)
+    first = bench.cycle + STALL_START + 100
+    last = first + STALL_WINDOW
+    bench.run(last - bench.cycle)
+    tags = {tag for tag, _, _ in pattern}
+    rates = {o: _rate(bench.sinks[o], tags, first, last) for o in range(PORTS)}
+    flits = {tag: sum(1 for sink in bench.sinks for cycle, flit in sink.received
+                      if first <= cycle < last and flit.tag == tag) for tag in tags}
+    return rates, longest_waits(bench, tags, first, last), flits
+
+
+# Long random patterns: up to three backlogged unicast tags at each input
+
+LONG_SEEDS = (1, 2, 3, 4)
+LONG_DRAWS = 400
+LONG_WINDOW = 3000
+
+
+def long_unicast_patterns(seed, count=LONG_DRAWS):
+    """The first `count` draws from `seed` in which two inputs feed some
+    output."""
+    rng = random.Random(seed)
+    patterns = []
+    while len(patterns) < count:
+        pattern = random_unicast_pattern(rng, per_input=3)
+        if contended_by_pattern(pattern):
+            patterns.append(pattern)
+    return patterns
+
+
+def pattern_feeds(pattern):
+    return {(input_port, mask.bit_length() - 1) for _, input_port, mask in pattern}
+
+
+def distinct_feeders(pattern):
+    """Whether distinct inputs can feed the contended outputs in one cycle."""
+    feeds = pattern_feeds(pattern)
+    return any(all((perm.index(o), o) in feeds for o in contended_by_pattern(pattern)) for perm in PERMUTATIONS)
+
+
+def long_random_sweep(seeds=LONG_SEEDS, count=LONG_DRAWS, **options):
+    """Longest wait of a tag that some cover serves over the long random
+    patterns of every seed, with the seed, draw and tag that reach it, the
+    covered tags left unsent, the patterns with a pair outside every cover
+    and those that keep such a tag waiting for the whole window, and the
+    lowest contended rate of the patterns that distinct inputs can feed."""
+    draws = [(seed, k, pattern) for seed in seeds for k, pattern in enumerate(long_unicast_patterns(seed, count))]
+    runs = pattern_waits_in_parallel([pattern for _, _, pattern in draws], window=LONG_WINDOW, warmup=50,
+                                     **options)
+    longest = (0, None, None, None)
+    unsent = outside = waiting = 0
+    lowest = 1.0
+    for (seed, k, pattern), (rates, waits) in zip(draws, runs):
+        given = feed_cover_pairs(pattern_feeds(pattern))
+        uncovered = [tag for tag, p, mask in pattern if (p, mask.bit_length() - 1) not in given]
+        outside += bool(uncovered)
+        waiting += any(waits[tag] == LONG_WINDOW + 1 for tag in uncovered)
+        for tag, wait in waits.items():
+            if tag not in uncovered:
+                longest = max(longest, (wait, seed, k, tag))
+                unsent += wait > LONG_WINDOW
+        if distinct_feeders(pattern):
+            lowest = min([lowest, *rates.values()])
+    wait, seed, k, tag = longest
+    return {"patterns": len(draws), "longest_covered_wait": wait, "seed": seed, "draw": k, "tag": tag,
+            "covered_unsent": unsent, "outside_every_cover": outside, "kept_waiting": waiting,
+            "lowest_rate": lowest}
+
+
+SLOW_SEEDS = range(1, 401)
+
+
+def slow_paced_draw(seed):
+    return random_slow_paced_patterns(random.Random(seed), 1)[0]
+
+
+def slow_paced_sweep(seeds=SLOW_SEEDS, **options):
+    """Longest covered wait over the first slow paced draw of every seed,
+    enabled after no idle cycles, with its seed and tag, and the seeds that
+    leave a covered tag unsent."""
+    runs = in_parallel(slow_paced_pattern_waits, [(slow_paced_draw(seed), 0) for seed in seeds], **options)
+    longest = (0, None, None)
+    unsent = []
+    for seed, waits in zip(seeds, runs):
+        for tag, (_, _, wait, _) in waits.items():
+            longest = max(longest, (wait, seed, tag))
+        if any(entry[2] > SLOW_WINDOW for entry in waits.values()):
+            unsent.append(seed)
+    return {"draws": len(seeds), "longest_covered_wait": longest[0], "seed": longest[1], "tag": longest[2],
+            "unsent": unsent}
 
 
 def figures():
@@ -835,6 +1075,9 @@ def figures():
     result["skipped_cycle_release_1_7"] = skipped_cycle_summary(**RELEASE_1_7)
     result["shared_pair"] = shared_pair_summary()
     result["shared_pair_release_1_7"] = shared_pair_summary(**RELEASE_1_7)
+    for name, pattern in (("l3", PATTERN_STALL_L3), ("l4", PATTERN_STALL_L4)):
+        result[f"credit_stall_{name}"] = credit_stall(pattern)
+        result[f"credit_stall_{name}_counting_holders"] = credit_stall(pattern, **COUNTING_HOLDERS)
     result["rate_three_outputs_backlog_wavefront"] = pattern_rates(
         PATTERN_THREE_OUTPUTS, backlog=True, **PLAIN_WAVEFRONT)
     result["corner_every_output_empty"] = corner_every_output_rates()
@@ -842,12 +1085,20 @@ def figures():
     return result
 
 
+# The sweeps take 5 to 40 minutes each in four processes, so they run only
+# when asked for
+SWEEPS = {
+    "paced-sweep": (partial(paced_pattern_sweep, **PACED_SWEEP), ("release_1_8", {}), ("release_1_7", RELEASE_1_7)),
+    "paced-pair": (paced_pair_summary, ("release_1_8", {})),
+    "slow-sweep": (slow_paced_sweep, ("release_1_8", {})),
+    "long-random": (long_random_sweep, ("release_1_8", {})),
+}
+
 if __name__ == "__main__":
-    # the sweep of random paced patterns takes about 20 minutes in eight
-    # processes, so it runs only when asked for
-    if sys.argv[1:] == ["paced-sweep"]:
-        for name, options in (("release_1_8", {}), ("release_1_7", RELEASE_1_7)):
-            print(f"paced_sweep_{name} {paced_pattern_sweep(**PACED_SWEEP, **options)}")
+    if sys.argv[1:2] and sys.argv[1] in SWEEPS:
+        sweep, *rules = SWEEPS[sys.argv[1]]
+        for name, options in rules:
+            print(f"{sys.argv[1]} {name} {sweep(**options)}", flush=True)
     else:
         for key, value in figures().items():
-            print(f"{key} {value}")
+            print(f"{key} {value}", flush=True)

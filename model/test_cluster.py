@@ -252,13 +252,69 @@ def test_shared_pair_at_r0c0():
 
 
 def test_shared_pair_at_r0c0_counting_holders():
-    check_shared_pair(holder_contention=True)
+    check_shared_pair(**measure.COUNTING_HOLDERS)
 
 
 @pytest.mark.xfail(strict=True, raises=AssertionError,
                    reason="under the release 1.7 rule mesh_w0 carries 0.9, tag 0 at 0.5 and tag 4 at 0.4")
 def test_shared_pair_at_r0c0_under_release_1_7():
     check_shared_pair(**measure.RELEASE_1_7)
+
+
+# The paced-pair case at r0c3 (design review N1), at every position of the
+# skipped cycle of each period, with credits back 1 and 4 cycles after
+# their flits, which give the same figures. A cover gives N's and E's tags
+# for core (1 and 6) the core output only around the skipped cycle, and
+# they wait up to 39 and 26 cycles at period 13. At the longer periods
+# E's turns end between two such cycles, so one of the two tags, mostly
+# E's, leaves no flit from some positions. Core carries 1.0 and the other
+# tags wait at most 6 cycles everywhere.
+PACED_PAIR_UNSENT = {13: (0, 0), 24: (9, 0), 25: (9, 1), 30: (14, 0), 61: (23, 3)}
+
+
+def paced_pair_wait_bound(period):
+    return 3 * period
+
+
+@pytest.fixture(scope="module")
+def paced_pair_runs():
+    return measure.paced_pair_runs()
+
+
+def check_paced_pair(item, rates, waits, arrivals):
+    assert all(arrivals.values()), (item, arrivals)
+    assert max(waits.values()) <= paced_pair_wait_bound(item[0]), (item, waits)
+    assert rates[CORE] == 1.0, (item, rates)
+
+
+def paced_pair_period(period):
+    if PACED_PAIR_UNSENT[period] == (0, 0):
+        return period
+    miss = pytest.mark.xfail(strict=True, raises=AssertionError,
+                             reason=f"listed miss (design review N1): E's or N's tag for core leaves no flit "
+                                    f"from some positions at period {period}")
+    return pytest.param(period, marks=miss)
+
+
+@pytest.mark.parametrize("delay", measure.PACED_PAIR_DELAYS)
+@pytest.mark.parametrize("period", [paced_pair_period(period) for period in measure.PACED_PAIR_PERIODS])
+def test_paced_pair_at_r0c3(paced_pair_runs, period, delay):
+    for skipped in range(period):
+        item = (period, skipped, delay)
+        check_paced_pair(item, *paced_pair_runs[item])
+
+
+@pytest.mark.parametrize("delay", measure.PACED_PAIR_DELAYS)
+@pytest.mark.parametrize("period", measure.PACED_PAIR_PERIODS)
+def test_paced_pair_at_r0c3_keeps_core_at_full_rate(paced_pair_runs, period, delay):
+    unsent = [0, 0]
+    for skipped in range(period):
+        rates, waits, arrivals = paced_pair_runs[period, skipped, delay]
+        assert rates[CORE] == 1.0, (skipped, rates)
+        assert all(wait <= 6 for tag, wait in waits.items() if tag not in (1, 6)), (skipped, waits)
+        unsent[0] += arrivals[6] == 0
+        unsent[1] += arrivals[1] == 0
+    assert tuple(unsent) == PACED_PAIR_UNSENT[period]
 
 
 # Patterns A to C on one router, enabled after an idle start
@@ -473,13 +529,7 @@ def outside_every_cover(pattern):
 
 
 def long_unicast_patterns():
-    rng = random.Random(4)
-    patterns = []
-    while len(patterns) < LONG_PATTERNS:
-        pattern = measure.random_unicast_pattern(rng, per_input=3)
-        if measure.contended_by_pattern(pattern):
-            patterns.append(pattern)
-    return patterns
+    return measure.long_unicast_patterns(4, LONG_PATTERNS)
 
 
 @pytest.fixture(scope="module")
@@ -600,6 +650,96 @@ def test_random_paced_patterns_under_release_1_7():
         chunk = draws[first:first + 8]
         for draw, by_start in zip(chunk, measure.paced_pattern_runs(chunk, PACED_STARTS, **measure.RELEASE_1_7)):
             check_covered_waits(draw, by_start)
+
+
+# Random single-router patterns with slow pacing: most sources skip one
+# common cycle in a period of 13 to 61, some one cycle in a period of their
+# own, over 10,000 cycles from 300 after the enable. A covered wait here has
+# a cover of its pair in at least one of every 64 of its cycles. Over the
+# first draws of seeds 1 to 400 a covered tag waits more than 500 cycles at
+# 22 seeds, up to 8,917 (seed 166), and E's tag for W in N {W}, S {S, N},
+# E {W, core}, W {W}, core {core, N, S} (seed 7) is never sent. A pair that
+# a cover gives less often than once in 12 cycles has no bound
+# (specification, Match), so these are listed misses.
+SLOW_WAIT_BOUND = 500
+SLOW_MISSES = (7, 9, 26, 112, 166, 181, 201, 208, 397)
+
+
+def check_slow_paced(seed, waits):
+    for tag, (_, _, wait, _) in waits.items():
+        assert wait <= SLOW_WAIT_BOUND, (seed, tag, waits[tag])
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="listed miss: a covered tag waits 2,000 cycles or more, or is never sent (seed 7)")
+@pytest.mark.parametrize("seed", SLOW_MISSES)
+def test_random_slow_paced_pattern(seed):
+    check_slow_paced(seed, measure.slow_paced_pattern_waits((measure.slow_paced_draw(seed), 0)))
+
+
+# Credit stalls of design review L3 and L4 on one router, backlogged. The
+# credits of the stalled tags stop 200 cycles after the enable, and the
+# window is 2,300 cycles from 100 after that. Counting feeders, a stalled
+# tag is not counted, so the stall leaves the other inputs alone.
+
+def check_stall_l3(**options):
+    # W {S, E} stalls, and core's tags for core and S each wait at most 2
+    # cycles. Counting holders, S stays contended with core as its only
+    # requester and every cover gives S to core.
+    _, waits, flits = measure.credit_stall(measure.PATTERN_STALL_L3, **options)
+    assert flits[2] and flits[3], flits
+    assert max(waits[2], waits[3]) <= 2, waits
+
+
+def test_credit_stall_leaves_the_other_input_moving():
+    check_stall_l3()
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="counting holders, core's tag for the core output leaves no flit in the 2,300 cycles "
+                          "and tag 3 sends 2,300")
+def test_credit_stall_leaves_the_other_input_moving_counting_holders():
+    check_stall_l3(**measure.COUNTING_HOLDERS)
+
+
+def check_stall_l4(**options):
+    # N {W, E} stalls, and S {core, W} and W {core, E} keep core at 1.0,
+    # their tags waiting at most 2 cycles
+    rates, waits, _ = measure.credit_stall(measure.PATTERN_STALL_L4, **options)
+    assert rates[CORE] == 1.0, rates
+    assert max(waits[tag] for tag in (2, 3, 4, 5)) <= 2, waits
+
+
+def test_credit_stall_keeps_core_at_full_rate():
+    check_stall_l4()
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="counting holders, E, W and core are contended with no cover, the wavefront decides "
+                          "and core carries 0.6")
+def test_credit_stall_keeps_core_at_full_rate_counting_holders():
+    check_stall_l4(**measure.COUNTING_HOLDERS)
+
+
+def check_shallow_pair(**options):
+    # No stall, but N's tags have 1 to 4 entries downstream, so N feeds W
+    # and E in bursts, one for each credit loop
+    for delay in (1, 4, 7):
+        for depth in range(1, 5):
+            rates, _, _ = measure.credit_stall(measure.PATTERN_STALL_L4, delay=delay, stalled_depth=depth,
+                                               stall=False, **options)
+            assert rates[CORE] == 1.0, (delay, depth, rates)
+
+
+def test_shallow_pair_keeps_core_at_full_rate():
+    check_shallow_pair()
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="counting holders, core carries 0.67 to 0.96 in 10 of the 12 runs, the first at a "
+                          "credit delay of 1 with 1 entry")
+def test_shallow_pair_keeps_core_at_full_rate_counting_holders():
+    check_shallow_pair(**measure.COUNTING_HOLDERS)
 
 
 # Cluster traffic, recovery and conservation
