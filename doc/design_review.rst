@@ -1084,13 +1084,120 @@ cycles over release 1.7's), or in the test of standing requests, after
 which only 2 of 1,595 one-cycle turns met a cover of their pair in the
 next 11 cycles. It did not simulate the RTL.
 
+Release 1.9
+===========
+
+Release 1.9 mends the cluster's timing of release 1.8 (T1) in the router's
+layout flow and leaves the match rule as release 1.8 has it. Two mends of
+the rule were planned, reviewed from the requirements and their plans, and
+measured in the reference model, and neither was taken: shared outputs
+against L2 (N2 to N4 and N6) and a round rule against L5 and N1 (N5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Release 1.8's router timing view gave a minimum period of 1,003.75
+       ps against the 1,000 ps clock, and flat timing failed func SS setup
+       by 9.88 ps on ``mesh_n3_rx_valid`` into r0c3's N input clock gate.
+       The tree builder had sized the input data clock gates to the DC
+       variants, whose enable setup at SS is about 110 ps against 60 ps,
+       and the cluster's hold repair had put a 33 ps buffer ahead of a
+       router's ``n_rx_valid``.
+     - serious
+     - The router keeps to the plain clock gates from the clock tree on,
+       and its hold repair pads the registers behind the N and S valid
+       inputs on their own branch, so the top adds no buffer there.
+     - cluster sign-off (slack), ``make checks`` (flat-timing)
+   * - N1
+     - r0c3: N {N, core, E}, S {core}, E {E, N, core} and core {S}, with
+       N and core fed by sources that skip the same cycle in every P. A
+       cover gives core to N or E only in the cycle after the skip, N's
+       turn takes it, and E's 12-cycle turns end between two such cycles.
+       Over 4,000 cycles a tag for core is sent 0 times from 10 of the 25
+       skip positions at P = 25 (E's at 9, N's at 1), and from 9 of 24, 14
+       of 30 and 26 of 61 at P = 24, 30 and 61.
+     - serious
+     - None in this release (L5). N5 was tried and not taken.
+     - listed misses: ``make bench-misses`` (``test=misses``, the paced
+       pair at P = 13, 24, 25, 30 and 61, every skip position) and the
+       model's strict expected failure
+   * - N2
+     - L2, still open: r0c0, E {W} and core {S, E, W}, W shared at 5
+       entries each on the 9-cycle loop, 0.90 flits a cycle.
+     - moderate
+     - Planned: an output also counts as contended while it is shared,
+       that is, one input feeds it, two fed it in one of the last 7 cycles
+       (a 3-bit count per output), and that input feeds no other output
+       that two feed or fed. In the reference model W carries 1.0, the
+       sole feeder's other tags wait at most 7 cycles after one long
+       stall, and no cover was lost in 200,000 random cycles. Not taken:
+       of 12 synthesis draws of the router with it, 11 came to 57.3% to
+       58.1% of the core, over the utilization check's 57%, and the one
+       that fit missed the clock by 30 ps at global route.
+     - listed misses: ``make bench-misses`` (``test=misses``, the shared
+       pair) and the model's strict expected failure
+   * - N3
+     - With N2's count: an input that shares two outputs, E {W}, W {E} and
+       core {W, E, S} at 5 entries on the 9-cycle loop. Neither output
+       counts as shared, and both carry 0.889, as in release 1.8.
+     - moderate
+     - None; a finding against N2.
+     - the review's model runs
+   * - N4
+     - With N2's count: short credit stalls that recur keep an output
+       shared for good. S {E, W, N}, E {S} and W {S, E, W} on a 6-cycle
+       loop with W's tag for W at 3 entries: S's tag for N waits up to 340
+       cycles (release 1.8 19) at 0.009 flits a cycle.
+     - moderate
+     - None; a finding against N2, whose 7-cycle bound holds for one stall
+       only.
+     - the review's model runs
+   * - N5
+     - A round rule tried against N1: every pair that some cover gives and
+       the match leaves out joins a round, and the first search takes a
+       cover that gives a pair of the round. In the reference model it
+       sent every tag of N1 at every period and position, but at r0c3
+       with sources skipping one cycle in five tag 2 waited 20 cycles (10
+       with the turn), the withheld-request pattern at r0c0 carried 0.93,
+       two inputs sharing an output no longer took it in
+       strict turn in the testbench, a pair served once waited for the
+       round to end, a pair that no cover gave any longer could hold the
+       round open, and its router synthesized to 57.3% of the core and
+       missed the clock by 27 ps at global route.
+     - serious
+     - Not taken.
+     - the review's model runs; run record *Release 1.9*
+   * - N6
+     - With N2's count, from empty queues: some phases of some random
+       patterns lose up to 0.054 on a contended output, while others gain.
+     - minor
+     - None; a finding against N2.
+     - the review's model runs
+
+The reviews ran the reference model only. For N2 they ran 200,000 random
+allocator cycles, 7,516 of them with a shared output, three patterns with
+one input's credits held for 500 cycles, 300 random unicast patterns over
+600 runs, 100 paced patterns over 200 runs, two sharers at 3 to 6 entries
+at credit delays 1, 4 and 7, and every named pattern of the specification,
+which gave the same figures with and without the count. They did not run
+multicast tags or patterns on the whole cluster, or simulate the RTL. The
+testbench ran the round rule's RTL on every run but the trace.
+
 Open items
 ==========
 
-L2 has no fix in release 1.8 and is a listed miss. L5 has no fix, M9 has
-none, and M3 is a limit by design, which the specification and the
+L2 (N2) and L5 (N1) have no fix in release 1.9 and are listed misses. N3
+and N4 are findings against the fix of N2 that was not taken. M9 has no
+fix, and M3 is a limit by design, which the specification and the
 interface specification state. Every other row is fixed or was not taken,
-and the checks named in its last column passed in the release 1.8 sign-off
-runs of both levels and the project's checks (run record *Release 1.8*).
+and the checks named in its last column passed in the release 1.9 sign-off
+runs of both levels and the project's checks (run record *Release 1.9*).
 The cluster's mutant survivors, if any, rest on equivalence arguments, not
 on finished proofs, as the README says.

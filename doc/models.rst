@@ -570,12 +570,13 @@ release rule it is a strict expected failure, as the listed miss of the
 design review (L2). ``test_trace.py`` checks that the committed testbench
 vectors are what the generator writes.
 
-The suite collects 246 cases, 97 of them in ``test_trace.py``. On the
-present model 173 passed, 54 were skipped and 19 failed as expected, in
-11 min 44 s with the pattern runs in four processes (``MODEL_PROCESSES=4``,
+The suite collects 281 cases, 97 of them in ``test_trace.py``. On the
+present model 188 passed, 54 were skipped and 39 failed as expected, in
+15 min 0 s with the pattern runs in four processes (``MODEL_PROCESSES=4``,
 the default). The skipped cases are all in ``test_trace.py``, whose checks
-each apply to some plans only, so the other files gave 130 passes and the
-19 expected failures.
+each apply to some plans only, so the other files gave 145 passes and the
+39 expected failures. The paced pair of section 8 takes about 23 minutes
+of the 44 minutes of processor time.
 
 The random unicast patterns put up to two tags at each input of one router,
 each to an output drawn at random, and keep the first 300 draws from seed
@@ -1328,6 +1329,37 @@ every cover would give it to the other sharer, and that sharer's tags for
 other outputs would wait as long. A stall could also leave no cover at all
 (design review L3 and L4). The suite keeps the case as a strict
 expected failure and checks the option at 1.0.
+
+8. The paced pair, slow patterns and credit stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paced pair at r0c3 (design review N1) has N {N, core, E}, S {core},
+E {E, N, core} and core {S}, with mesh_n3 and core3 skipping the same cycle
+in every P. A cover gives core to N or E only in the cycle after the skip.
+``test_paced_pair_at_r0c3`` runs every position of the skipped cycle at P =
+13, 24, 25, 30 and 61 and credit delays 1 and 4, over 4,000 cycles from 300
+after the sources start, and wants every tag sent and core at 1.0. At P =
+13 every tag leaves, the longest wait being 39 cycles. From P = 24 on a tag
+for core leaves no flit from 9 of 24, 10 of 25, 14 of 30 and 26 of 61
+positions at delay 1, so those cases are strict expected failures, the
+listed miss of the design review. Core carries 1.0 at every position, and
+the test of that passes.
+
+The slow random patterns are single-router draws in which most sources skip
+one common cycle in a period of 13 to 61 and some one cycle in a period of
+their own, over 10,000 cycles, with a wait counted as covered where a cover
+gave its pair in at least one of every 64 of its cycles. Over the first
+draws of seeds 1 to 400 a covered tag waits more than 500 cycles at 22
+seeds, up to 8,917 cycles, and at seed 7 E's tag for W in N {W}, S {S, N},
+E {W, core}, W {W}, core {core, N, S} is never sent. Nine of these seeds
+are strict expected failures in the suite.
+
+The credit stalls of design review L3 and L4 run on one router: the
+credits of two tags stop 200 cycles after the enable, for the rest of the
+run. Counting feeders, as the release does, the other input's tags wait at
+most 2 cycles in the L3 pattern and core stays at 1.0 in L4. Counting the
+holders, core's tag for the core output leaves nothing and core falls to
+0.6, which the suite keeps as strict expected failures.
 
 Running
 -------

@@ -399,10 +399,15 @@ same cycle in every five and some skipping one in 3, 4, 6 or 7, credits
 back 1 or 4 cycles after their flits and three starts each, no tag whose
 pair a cover gave in at least one of every 12 cycles of its wait was left
 unsent, the longest such wait being 125 cycles. The bound says
-nothing of a pair that the traffic leaves a cover more rarely: with the
-sources of the r0c3 case skipping one cycle in 24, E's turns end just
-before the cycles that cover its pair, and tag 2 waited 532 cycles in the
-design review's model, which also counted tags without credit (L5).
+nothing of a pair that the traffic leaves a cover more rarely, and such a
+pair can wait for as long as the traffic lasts. At r0c3, with N {N, core,
+E}, S {core}, E {E, N, core} and core {S}, and N and core fed by sources
+that skip the same cycle in every P cycles, a cover gives core to N or to
+E only in the cycle after the skip. N's turn mostly takes that cycle, and
+E's turns of 12 cycles end between two such cycles, so over 4,000 cycles a
+tag for core, mostly E's, is never sent from 9 of the 24 positions of the
+skipped cycle at P = 24, 10 of 25 at P = 25, 14 of 30 at P = 30 and 26 of
+61 at P = 61 (design review L5 and N1). This is an open fault of the turn.
 
 A pair that no covering permutation can give waits by design. With N
 requesting E, S and W, input W requesting S and W, and core requesting E,

@@ -119,10 +119,11 @@ where the sign-off is named.
      - router -3.74 ps and +7.38 ps, view minimum period 1,003.75 ps;
        cluster +6.09 ps, +12.05 ps; router sign-off +5.0 ps, +8.4 ps
 
-The timing view's minimum period is found without clock reconvergence
-pessimism removal: with it turned off, the router's worst path in the view's
-own session came to 1,002.57 ps, against 991.56 ps with it on and
-1,000 ps of clock. Run 5 repaired the router with the removal off and a
+The timing view's minimum period was taken here to be found without clock
+reconvergence pessimism removal: with it turned off, the router's worst path
+in the view's own session came to 1,002.57 ps, against 991.56 ps with it on
+and 1,000 ps of clock. That was wrong; the run record of release 1.9 gives
+the cause. Run 5 repaired the router with the removal off and a
 margin 10 ps higher, and did not gain: the repair's last rounds stopped
 short of their margin on the match stage's paths, and the worst path
 without the removal ended 1.5 ps further out. Run 2's router sign-off

@@ -612,6 +612,47 @@ the SRAMs.
      - 0
      - see sign-off
 
+   * - release 1.9, round rule (not taken)
+     - not committed
+     - router
+     - global route
+     - -26.7
+     - -1,262
+     - +6.7
+     - not recorded
+     - not run
+     - 4,254 (synthesis)
+   * - release 1.9, shared count (not taken), the draw that fits
+     - not committed
+     - router
+     - global route
+     - -30.3
+     - -810
+     - +8.8
+     - not recorded
+     - not run
+     - 4,224 (synthesis)
+   * - release 1.9, release 1.8's RTL, plain clock gates and valid hold padding
+     - 3ecc292
+     - router
+     - detailed route, repair, fill
+     - +7.5 (sign-off +15.8)
+     - 0
+     - +9.1 (sign-off +9.3)
+     - not recorded
+     - 0
+     - 4,213 (synthesis)
+   * - release 1.9 at the top
+     - 3ecc292
+     - cluster
+     - detailed route, fill
+     - +16.0
+     - 0
+     - +14.8
+     - none
+     - 0
+     - see sign-off
+
 The records below explain the runs that decided something.
 
 * `Trial placement of the router <01_router_trial_place.rst>`_
@@ -637,3 +678,4 @@ The records below explain the runs that decided something.
 * `Release 1.6: grant round and pick pointers <21_release_1_6.rst>`_
 * `Release 1.7: the armed cycle <22_release_1_7.rst>`_
 * `Release 1.8: the armed turn <23_release_1_8.rst>`_
+* `Release 1.9: the cluster's timing <24_release_1_9.rst>`_

@@ -5,19 +5,19 @@ cluster,bench_north_south_latency,10
 cluster,bench_rate_window_end_ns,7729.5
 cluster,bench_rate_window_start_ns,6729.5
 cluster,bench_west_east_latency,20
-cluster,cell_area_um2,880.792
+cluster,cell_area_um2,902.721
 cluster,core_area_um2,87371.7
 cluster,die_area_um2,88735
 cluster,excepted_endpoints,308
 cluster,exceptions,8
-cluster,hold_slack_ns,0.012097
+cluster,hold_slack_ns,0.014827
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,168.358
-cluster,setup_slack_ns,0.004687
+cluster,power_mw,167.392
+cluster,setup_slack_ns,0.050309
 cluster,synth_cells,1124
 cluster,timed_endpoints,7846
-cluster,wire_length_um,182648
+cluster,wire_length_um,178697
 cluster_eco,bench_contended_output_rate,1
 cluster_eco,bench_core_latency_spread,0
 cluster_eco,bench_north_south_latency,10
@@ -43,18 +43,18 @@ router,bench_north_south_latency,10
 router,bench_rate_window_end_ns,7729.5
 router,bench_rate_window_start_ns,6729.5
 router,bench_west_east_latency,20
-router,cell_area_um2,3731.34
+router,cell_area_um2,3691.09
 router,core_area_um2,7828.53
 router,die_area_um2,8215.42
 router,excepted_endpoints,0
 router,exceptions,2
-router,hold_slack_ns,0.008435
+router,hold_slack_ns,0.00934
 router,period_ns,1
-router,power_mw,20.7603
-router,setup_slack_ns,0.004971
+router,power_mw,20.6449
+router,setup_slack_ns,0.015793
 router,synth_cells,22323
 router,timed_endpoints,12198
-router,wire_length_um,209570
+router,wire_length_um,208163
 router_eco,bench_contended_output_rate,1
 router_eco,bench_core_latency_spread,0
 router_eco,bench_north_south_latency,10
