@@ -576,9 +576,9 @@ Where requests meet
        holds for an input that no such permutation gives the output, because
        another contended output would go idle: it waits for as long as the
        pattern lasts, since throughput comes first (specification, *Match*).
-       Neither holds either for an input that such a permutation gives less
-       often than once in 12 cycles, and such an input can stay unmatched
-       for as long as the pattern lasts (specification, *Match*).
+       Nor do they hold for an input that such a permutation gives less
+       often than once in 12 cycles, which can stay unmatched for as long
+       as the pattern lasts (specification, *Match*).
        Order within a tag is kept on every output and order between tags is
        free.
    * - A multicast head owes an output that is busy or out of credits.

@@ -166,10 +166,22 @@ Sign-off
 abstracts are byte for byte the committed ones. The commits after 3ecc292
 change only the model, its CI share and the documents.
 
+``make signoff`` in a clean clone of 2e3f51f (pending rows and documents
+only after 3ecc292) with an empty build folder passed all five parts in
+3,220 s::
+
+  SIGNOFF PASS router: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS cluster: 31 passed; not applicable: frozen, antenna, faults
+  checks: 12 passed, 0 failed
+  make signoff: 0 of 5 parts failed
+
+CI in a clean clone of b763413 with an empty HOME passed its 9 steps in
+1,198 s.
+
 Not run
 -------
 
-``make signoff`` from a clean clone, further DRC window draws (36 of the
+Further DRC window draws (36 of the
 router's 100 windows and 181 of the cluster's 903 were drawn), the Murphi
 model, and the whole suite of the round rule in its last form. The shared
 count and the round rule were laid out only to global route, and neither
